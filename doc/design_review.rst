@@ -1,0 +1,105 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work began. The table keeps each fault that was shown with a
+failing case, its severity, the fix now in the specification and the test or run that covers it. Bench runs are named by their
+plusargs. A cover marked open is not in place yet and stands in the pending list.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 28 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A template rotated for each pass leaves the previous rotation in the code delay line, so the first k samples of lane k use
+       the wrong code. At 24 lanes pass 33 drops the chip-26 term from lags 800 to 815, and with a 10-sample chip window 54
+       lane-passes are wrong even at 32 lanes.
+     - serious
+     - The template runs on unrotated. Each pass starts its replay B/4 words into the window and wraps. Lanes are a multiple of 4.
+     - Bench ``test=workload``, whole CIR bit-exact against the model. Own regression ``make lanes-regression`` at 24 and 48 lanes.
+   * - R2
+     - Capture, CIR and search end at preamble symbol 34 (45 at 24 lanes), so a PSR 16 frame has nothing left to track. At 20 ppm
+       the peak drifts 3.4 samples off a fixed prompt and the early-late slope inverts.
+     - serious
+     - Tracking starts at a programmed time stamp at the peak's preamble phase, moves one sample on the early-late threshold and can
+       use the next frame. The minimum preamble is 34 + N symbols at 32 lanes.
+     - Bench ``test=drift20``, tracking at 20 ppm on the next frame.
+   * - R3
+     - Capture-time weights and delays. At 2 ppm on channel 5 the carrier turns by a further π every 300 symbols at 6.81 Mb/s, and
+       at 20 ppm the chips slip 9 samples by the payload.
+     - serious
+     - Weights turn by the measured phase step at least every eight symbols. The chip grid slips one sample per half sample of drift.
+     - Bench ``test=drift20``, 1,000-symbol payload at 20 ppm, every decision equal to the model's.
+   * - R4
+     - One finger on one full-scale chip gives 32,768, over a 16-bit metric, and at 16 and 128 chips a burst nearly every symbol
+       clips. A 127-octet PSDU needs about 1,230 symbols where the banks held 1,024.
+     - serious
+     - 26-bit accumulation, programmed right shift, signed 8-bit saturation with a count, two symbols a word, 2,048 symbols.
+     - Bench ``test=fullscale``.
+   * - R5
+     - A 6.81 Mb/s frame sends its PHR at 850 kb/s. One burst length per operation demodulates either the PHR or the payload wrongly.
+     - serious
+     - PHR rate, payload rate and PHR length are configured, and the scrambler runs on across the boundary.
+     - Bench ``test=phr_rate``.
+   * - R6
+     - Reset notices and the cut-record count cross between clk_host and the clk_adc family outside the bounded crossings. Since
+       39 × 801.282 = 25 × 1,250 ps, the timer sees a 32 ps window and every such path fails setup.
+     - serious
+     - Every crossing is listed, passes a ``sync_2ff`` or is held data qualified by one, and every path between the clocks has a
+       0.8 ns bound with no hold check.
+     - Sign-off checks crossings and constrained. ``signoff run --early`` in CI.
+   * - R7
+     - After ``rst_adc_n`` the host side learns of the reset 2 to 3 cycles late and accepts writes into logic in reset. After
+       ``rst_host_n`` a toggle handshake makes a phantom access with reset address and data.
+     - serious
+     - The clk_adc family enters reset eight cycles after the warning. Requests in flight end with SLVERR. The handshake is
+       four-phase, and the request address and data have no reset.
+     - Bench ``test=reset_adc`` and ``test=reset_host``, each with an access in the first cycle after the reset.
+   * - R8
+     - ``rst_adc_n`` during a dump with the FIFO full resets a Gray pointer in one step. The reader sees empty or stale entries and the
+       cut record has no tlast. A short ``rst_host_n`` resends words.
+     - serious
+     - The flush is a request and acknowledge, both pointers clear together, a word stays valid until accepted, and a cut record
+       ends with a counted abort word carrying tlast.
+     - Bench ``test=dump_reset_adc`` and ``test=dump_reset_host`` with ``m_axis_tready`` held low and a checker on every word.
+   * - R9
+     - At 48 lanes the last pass makes lags 1,024 to 1,055, whose addresses wrap and overwrite taps 0 to 31 (0 to 7 at 24 lanes).
+     - serious
+     - The last pass masks lags of 1,024 and above.
+     - Bench ``test=workload`` checks taps 0 to 31. Own regression at 24 and 48 lanes.
+   * - R10
+     - Clocking macros 40 ps late adds 40 ps to every macro-input hold check. At FF the 1,056 inputs need 4,200 to 5,300 delay cells.
+     - serious
+     - Macros are clocked about 40 ps before their wrapper registers. The write path has about 600 ps to spare.
+     - Open: hold-buffer share on the routed database and macro-pin hold at FF in sign-off timing (after routing).
+   * - R11
+     - 56% over the core less macros leaves out about 2,300 µm² of keep-outs, so placement starts at 70% and ends near 79%.
+     - serious
+     - Utilization is taken over the placeable area, the core less macros and their keep-outs.
+     - CI floorplan check on the placed database.
+   * - R12
+     - 32 passes take 39,680 cycles with no pipeline. Fill, copy and the last drain add about 20, and 24 or 48 lanes round up to
+       whole passes.
+     - minor
+     - The figure is 1,240 × ceil(1,024 / lanes) plus a fixed latency, at most 1,245 cycles a pass.
+     - Sign-off goal ``cir_cycles_per_pass`` on the workload's figures.
+   * - R13
+     - Scan flop overhead is 91 ps and OCV about 55 ps, so a clk_adc stage holds about 20 LVT gates, not 25.
+     - minor
+     - Budget restated. Multiplies and squares are pipelined.
+     - Placed timing at SS within 5% of the period (runs/ records).
+   * - R14
+     - Carrier error over the 962 ns pulse window scales the normalized correlation by 0.968 at 20 ppm on channel 9.
+     - minor
+     - Each chip's cross sum is turned back by the measured carrier phase before the sum.
+     - Bench ``test=drift20``, pulse figures against the model.
+   * - R15
+     - From the west pin to the east banks is about 200 µm, which puts the clk_adc insertion floor near 300 ps against 350. Not
+       shown to fail.
+     - risk
+     - Root mux and divider at the die centre, fed by a trunk on M6 and M7.
+     - Open: insertion and skew script on the clock tree database (after clock tree synthesis).

@@ -1,0 +1,293 @@
+UWB modulation analyzer
+=======================
+
+``uwb_analyzer`` is one channel of the impulse-radio UWB modulation analyzer in a wireless connectivity tester. The tester ASIC
+holds four copies, one per RF port. The block takes IEEE 802.15.4z HRP frames from the digitizer at 4.992 GS/s, captures a window
+of them, builds a 1,024-tap channel impulse response (CIR) with a bank of correlator lanes, picks the four strongest taps as rake
+fingers, demodulates the PHR and payload, and measures pulse quality, carrier error and chip clock error. The host programs it
+over AXI4-Lite and reads its results as records on AXI4-Stream. Ports, registers and records are in the interface note, and the
+faults found in the plan are in the design review.
+
+We build it in ASAP7 with OpenROAD-flow-scripts as one flat block at 1,248 MHz. Level, top module and sign-off configuration are
+all named ``uwb_analyzer``.
+
+Signal format
+-------------
+
+- Four complex samples arrive in each clk_adc cycle on ``adc_data``, 8-bit I and Q. Sample k of a cycle sits at [16k+15:16k], I in
+  the low byte, and sample 0 is the earliest.
+- The chip rate is 499.2 MHz, so a chip is 10 samples or 2.5 cycles.
+- The preamble uses a length-31 ternary code with each chip followed by 15 empty chips (L = 16). A preamble symbol is 496 chips,
+  4,960 samples or 1,240 cycles.
+- The payload is BPM-BPSK. A symbol has 32 burst slots of Ncpb chips (128, 16, 2 or 1 for 110 kb/s, 850 kb/s, 6.81 Mb/s and
+  27.24 Mb/s at 15.6 MHz mean PRF). The data bit picks the half, slots 0 to 15 or 16 to 31. Within the half the burst sits at one
+  of the first eight slots, and each chip has a polarity. Hop and polarity come from the scrambler, and the parity bit sets the
+  sign of the whole burst. The PHR goes at 850 kb/s ahead of a faster payload, or at 110 kb/s with a 110 kb/s payload.
+
+Function
+--------
+
+We number samples ``n`` from the time stamp, ``n = 4T + k``. Template ``t[n]`` for ``n = 0 .. 4959`` is ``c[j]`` when
+``floor(n / 10) = 16j`` and 0 otherwise, where ``c[j]`` is code chip ``j`` (+1, -1 or 0) from ``CODE_PLUS`` and ``CODE_MINUS``.
+
+CIR
+   The capture holds 2,048 words, that is 8,192 samples ``xcap[m]``. With ``s0 = 4 w0`` from ``CIR_START``, lane k of pass p
+   computes tap ``tau = B + k`` with ``B = p × lanes``:
+
+   ``CIR[tau] = sum over m = 0 .. 4959 of xcap[(s0 + B + m) mod 8192] × t[(m - k) mod 4960]``
+
+   I and Q are summed apart in 20 bits. For a preamble that repeats every 4,960 samples this is the circular correlation of the
+   received symbol with the template, ``sum over n of x[s0 + tau + n] t[n]``. The result is exact, so the model gives it bit for bit.
+Fingers
+   The magnitude of a tap is ``|I| + |Q|``. Fingers are the four taps of largest magnitude at or above ``SEARCH_THRESHOLD``, in
+   descending magnitude, with ties going to the lower tap. A finger's weight is its tap shifted right by ``WEIGHT_SHIFT`` and
+   saturated to 8 bits in I and Q.
+Demodulation
+   The scrambler is a 15-bit register ``r`` loaded from ``DEMOD_SEED``. Each step gives ``s = r[13] xor r[14]`` and shifts ``s``
+   in at bit 0. Symbol k starts at scrambler output ``n_k``, the sum of Ncpb over the symbols before it. Its hop is
+   ``s[n_k] + 2 s[n_k+1] + 4 s[n_k+2]`` and chip c of its burst has polarity ``1 - 2 s[n_k + c]``. PHR symbols use the PHR rate
+   and the rest the payload rate. The scrambler and the symbol timing run on across the boundary. For each half b the metric is
+   the sum over the burst's chips of the chip polarity times ``Re(conj(w_f) x)`` summed over the valid fingers, where finger f
+   takes the one sample ``tap_f`` after the start of the chip. The metric is summed in 26 bits, shifted right by ``DEMOD_SHIFT``
+   and saturated to signed 8 bits, and each saturation is counted. The decision is the half of larger magnitude and the sign of
+   its metric.
+Drift removal
+   The carrier turns the received phase by ``CARRIER_STEP`` in each preamble symbol (4,960 samples). The demodulator turns the
+   weights by the same rate from the demodulation start, with an update at least every eight symbols. Chip clock error moves the
+   chip grid by ``CLOCK_DRIFT`` samples in each preamble symbol, and the demodulator moves its sample points by one sample each time
+   the summed drift passes half a sample. ``DEMOD_CORRECTION`` chooses between the measured values and the override registers.
+Tracking
+   From ``T = 4 × TRACK_TIME``, early, prompt and late correlations are summed over each of N preamble symbols at taps
+   ``tau_k - 1``, ``tau_k`` and ``tau_k + 1``. ``tau_0`` is finger 0. When the early magnitude exceeds the late one by more than
+   the threshold, the next symbol uses ``tau_k - 1``, and ``tau_k + 1`` in the opposite case.
+Estimation
+   ``CARRIER_STEP`` is the mean phase of ``P[k+1] conj(P[k])`` over the tracked symbols. ``CLOCK_DRIFT`` is the change in position
+   from the first to the last symbol over N - 1 symbols, where position is ``tau_k`` plus an early-late fraction
+   ``(|L| - |E|) / (2 (|P| - min(|E|, |L|)))`` clipped to half a sample.
+Pulse quality
+   From capture word ``PULSE_START`` the pulse correlator takes, for each code chip j, the ten samples that start ``tau + 160 j``
+   samples in, where ``tau`` is the tracked position. It sums them against the pulse shape from ``PULSE_SHAPE0`` to
+   ``PULSE_SHAPE2`` times ``c[j]`` to give a cross sum ``X_j``, and it sums the signal energy ``Es`` over the same samples where
+   ``c[j]`` is not 0. The estimator turns each ``X_j`` back by ``j / 31`` of the carrier step, adds them, and divides the magnitude by
+   ``sqrt(Es × Er)``, where ``Er`` is the energy of the ideal pulse train. ``PULSE_CORRELATION`` is 32,768 for a perfect match.
+
+Units and pipeline
+------------------
+
+Data flows west to east. The lane count ``LANES`` is set in one package, ``uwb_pkg``, and reported in ``HWCONFIG``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 70
+
+   * - Unit
+     - Clock
+     - Job
+   * - ``ingress``
+     - adc
+     - Port registers, 48-bit time stamp, trigger and start time, capture write
+   * - ``capture_buffer``
+     - adc
+     - Eight ``sram_256x64`` banks, word w in bank w[10:8], registered read mux
+   * - ``replay``
+     - adc
+     - The only reader of the capture. Replays CIR passes back to back, the pulse window and the capture dump
+   * - ``code_generator``
+     - adc
+     - Periodic ternary template, four values a cycle, period 1,240 cycles
+   * - ``correlator_bank``
+     - adc
+     - Shared code delay line, ``LANES`` correlator lanes, result collector and CIR write
+   * - ``correlator_lane``
+     - adc
+     - Ternary sign-select, four-sample sum and clearable accumulator
+   * - ``cir_buffer``
+     - adc
+     - Four ``sram_256x64`` banks, tap t in bank t mod 4 at address t div 4
+   * - ``finger_search``
+     - adc
+     - Four strongest taps at or above the threshold, four taps read a cycle
+   * - ``burst_demodulator``
+     - adc
+     - Four fingers on the live samples, drift removal, BPM-BPSK metrics, ``soft_buffer`` of four ``sram_256x32`` banks
+   * - ``pulse_tracker``
+     - adc
+     - Early, prompt and late correlations per preamble symbol
+   * - ``pulse_correlator``
+     - adc
+     - Capture window against the ideal pulse train, cross sums and energies
+   * - ``pulse_estimator``
+     - cfg
+     - Carrier step, chip clock drift and normalized correlation
+   * - ``register_file``
+     - cfg
+     - Configuration, status and commands
+   * - ``sequencer``
+     - adc
+     - Runs the selected operations in order and counts their cycles
+   * - ``axil_slave``
+     - host
+     - AXI4-Lite protocol and the request handshake to clk_cfg
+   * - ``result_reader``
+     - adc
+     - Builds records into the result FIFO
+   * - ``result_fifo``
+     - adc, host
+     - 16-entry asynchronous FIFO and the AXI4-Stream master
+   * - ``clock_reset``
+     - all
+     - Root clock muxes, clock divider and reset synchronizers
+
+Every SRAM, clock gate, clock mux and synchronizer sits behind a wrapper (``sram_256x64``, ``sram_256x32``, ``clock_gate``,
+``clock_mux``, ``clock_divider``, ``sync_2ff``, ``reset_sync``).
+
+Capture
+   The port register takes the sample bus, the write register beside the banks takes bank, address and data, and the wrapper's
+   input register writes the macro on the next edge. The array is written three edges after the port, against the limit of four,
+   which leaves one register stage for the floorplan. Capture starts at a time stamp or a programmed delay after the trigger, and
+   the time stamp of capture word 0 is reported, so the host can place the capture against the tester's trigger.
+Correlator
+   Lane k computes lag ``B + k``. Each pass replays 1,240 words from ``w0 + B / 4``, wrapping round the window, against the
+   template, which runs on unrotated. A pass is one template period, so the code delay line already holds the template's tail
+   for the lanes' first samples and passes run back to back. The lane sign-selects four samples (stage 1), sums them (stage 2) and
+   accumulates (stage 3) in a one-cycle loop, ``acc <= clear ? sum : acc + sum``. At the pass boundary each lane copies its total
+   to a result register while it clears, and the collector writes four taps a cycle into the CIR banks during the next pass. Lags
+   of 1,024 and above are not written.
+Finger search
+   Reads four taps a cycle for 256 cycles, keeps a sorted list of four for each bank, then merges the sixteen candidates.
+Demodulator
+   Each finger follows its own timeline on the live samples, since fingers lie up to 1,023 samples apart. Its partial metrics
+   per symbol wait in a short queue until every valid finger has finished the symbol, and are then added, shifted and saturated.
+   A 32-bit bank word holds two soft symbols, so the banks hold 2,048 symbols.
+Pulse quality
+   The tracker runs on the live samples from its start time. The pulse correlator runs after tracking on one replayed window.
+
+Sizes
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Quantity
+     - Derivation
+   * - Accumulator, 20 bits
+     - 160 non-zero template samples a symbol times 128 gives 20,480, within 16 bits. The plan keeps 20 for a longer template.
+   * - Metric, 26 bits
+     - 128 chips × 4 fingers × 2 products × 128 × 128 = 2^24, so 25 bits and a sign.
+   * - CIR time
+     - 1,240 × ceil(1,024 / lanes) cycles plus a fixed latency under 30. At 32 lanes 39,680 + latency, or 31.8 µs.
+   * - Preamble needed
+     - Capture (1.7 symbols), CIR (32 symbols) and search (0.2 symbol) take 34 preamble symbols at 32 lanes. Tracking N symbols
+       needs 34 + N in one frame, or a next frame placed by time stamp.
+   * - Capture
+     - 2,048 words × 64 bits, eight 256x64 banks.
+   * - CIR
+     - 1,024 taps × 64 bits, four 256x64 banks.
+   * - Soft symbols
+     - 2,048 symbols × 16 bits, four 256x32 banks. The longest BPRF frame needs about 1,230.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period
+     - Logic
+   * - clk_adc
+     - Port ``clk_adc``, west
+     - 801.282 ps
+     - Sample path, capture, correlator, CIR, search, demodulator, tracker, pulse correlator, result reader
+   * - clk_cfg
+     - clk_adc divided by two on the block
+     - 1,602.564 ps
+     - Register file, pulse estimator
+   * - clk_host
+     - Port ``clk_host``, east
+     - 1,250 ps
+     - AXI4-Lite slave, AXI4-Stream master, FIFO read side
+   * - scan_clk
+     - Port ``scan_clk``, south
+     - 10 ns
+     - Every flop, in scan shift only
+
+- clk_cfg comes from a clock gate at the clk_adc root whose enable register toggles every cycle. Its rising edges are every other
+  clk_adc rising edge. The divider exports ``cfg_phase``, which is 1 in the clk_adc cycle that ends on a clk_cfg edge.
+- clk_adc and clk_cfg are synchronous and timed both ways in one clk_adc period. A clk_cfg signal is taken by clk_adc logic once,
+  in a cycle with ``cfg_phase`` set, and clk_adc events seen by clk_cfg logic are levels or held over a cycle pair.
+- clk_host is asynchronous to both. Only these signals cross: the AXI4-Lite request and acknowledge levels with their held
+  registers, the result FIFO's Gray pointers and words, the reset notices both ways, the FIFO flush request and acknowledge, and the
+  Gray-coded count of cut records. Each passes a ``sync_2ff`` or is held data qualified by one. Every path between clk_host and the
+  clk_adc family is bounded at 0.8 ns without clock latency and has no hold check. We use no clock groups, since clk_adc and clk_host
+  edges come as close as 32 ps (39 × 801.282 = 25 × 1,250 ps).
+- Every flop has a synchronous reset or none, because the kit's scan flops have no asynchronous reset. Both clocks must run during
+  a reset. The reset outcomes at the ports are in the interface note.
+- ``rst_adc_n`` alone warns the clk_host side at once and resets the clk_adc and clk_cfg logic eight clk_adc cycles later, with
+  the divider passing every edge. ``rst_host_n`` alone resets the AXI4-Lite slave and the stream master, and the clk_adc side
+  drops the record it was writing.
+
+Modes
+-----
+
+- ``func``: ``scan_mode`` = 0 and ``scan_enable`` = 0 by case analysis. Clocks clk_adc, clk_cfg and clk_host. Scan ports are
+  untimed, since ``scan_out`` is forced low.
+- ``shift``: ``scan_mode`` = 1 and ``scan_enable`` = 1. A root mux on each port clock selects scan_clk, the divider is bypassed and
+  the reset synchronizers are held inactive. Every port has 5 ns.
+
+Timing budget
+-------------
+
+At SS, 0.63 V and 100 °C the clk_adc period is 801 ps. Uncertainty takes 24 ps, clock to output and setup of a scan flop about
+91 ps, and 5% OCV on data and the unshared clock about 55 ps. That leaves about 630 ps of logic and wire, or about 20 LVT gates of
+26 to 40 ps. The accumulator's 20-bit add with its clear mux needs about 12. The capture read path is about 480 ps (240 ps clock
+to output with the typical-only derate, 8:1 mux and wire), less the 40 ps by which the macros are clocked early. Multiplies and
+squares are split over two stages. clk_cfg paths get 1,603 ps, and paths between clk_adc and clk_cfg one clk_adc period.
+
+Port budgets count from the mean clock arrival at the port registers: 360 ps input delay on the sample bus, 625 ps in and out on
+AXI4-Stream and 880 ps on AXI4-Lite, with minimum delays of 0, driven by ``BUFx4_ASAP7_75t_L`` and loaded with 10 fF. In shift
+mode every port has 5 ns.
+
+Floorplan
+---------
+
+The die is a 1.5:1 rectangle, long side east-west. Starting utilization is 56%, taken as standard-cell area (synthesized, flops
+counted as scan flops, no taps or fill) over the placeable core, that is the core less the macros and their keep-outs. The
+floorplan script derives the core from the synthesized area and the keep-outs it draws.
+
+.. code-block:: text
+
+                                   north
+    +---------------------------------------------------------------------+
+    | CAP0>|<CAP1 CAP2>|<CAP3    lanes    CIR0>|<CIR1   SS0>|<SS1         |
+  W | ingress   replay      correlator lanes 0 .. LANES-1     demodulator  | E
+    | ------------------------- code delay line ------------------------- |
+    | CAP4>|<CAP5 CAP6>|<CAP7    lanes    CIR2>|<CIR3   SS2>|<SS3  tracker |
+    +---------------------------------------------------------------------+
+                                   south: scan ports
+
+- Macros stand in two rows, flush with the north and south core edges. All fakeram pins are on one 42 µm side on M4, so macros are
+  paired with pin sides facing a shared vertical channel (``>|<``), mirrored about the y axis and never rotated. Capture banks are
+  in the west half beside the ingress, CIR banks east of centre where the lanes end, soft-symbol banks near the east edge.
+- The band between the rows holds the lanes in lane order, west to east, with the code delay line and the sample broadcast
+  along it. The register file, AXI4-Lite slave and result FIFO sit at the east edge.
+- Pins: sample bus, ``clk_adc`` and ``rst_adc_n`` on the west edge; AXI4-Lite, AXI4-Stream, ``clk_host`` and ``rst_host_n`` on the
+  east edge; scan ports on the south edge.
+- Signals route on M1 to M7. M8 and M9 carry only power. The grid has M1 and M2 rails, straps on M5 to M9 and block power pins on
+  M9. The static IR budget is 3% of the supply on each rail, with each 256x64 macro counted at 1.2 mW and each 256x32 at 0.7 mW,
+  17.2 mW of macros in all.
+
+Clock trees, scan and cells
+---------------------------
+
+- Insertion delay is at most 350 ps on clk_adc and clk_host and 420 ps on clk_cfg. Skew is at most 80 ps within each domain and
+  between clk_adc and clk_cfg flops that exchange data.
+- The SRAM clock pins hang on the register tree about 40 ps ahead of their wrapper registers. The macros need 50 ps of hold on
+  every input, 1,056 inputs in all, and the early clock meets most of it.
+- Full scan: every flop becomes an SDFH scan flop through a database script. Eight chains are built per clock tree: chains 0 to 5
+  on clk_adc, 6 on clk_cfg and 7 on clk_host. No chain ends on a synchronizer's first stage.
+- Clock gating uses ``clock_gate`` wrappers on every register group with an enable.
+- LVT first, SLVT only where timing needs it and on at most 35% of cells. Hold buffers and delay cells stay under 10% of the
+  standard-cell area.
