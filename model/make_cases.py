@@ -1,0 +1,734 @@
+#!/usr/bin/env python3
+import math
+import textwrap
+from dataclasses import dataclass
+from pathlib import Path
+
+import numpy as np
+
+import uwb_model as model
+from frame_generator import (
+    CARRIER_FREQUENCIES, SAMPLE_RATE, SHORT_SFD, SYMBOL_CHIPS, Channel, Frame, pulse, pulse_shape_registers,
+    quantize, synthesize, write_stream)
+
+ROOT = Path(__file__).resolve().parent.parent
+CASES = ROOT / "tests" / "cases"
+
+# STREAM TIMING
+LANES_MIN = 24
+LANE_COUNTS = range(24, 49, 4)
+CIR_CYCLES = 1245 * math.ceil(model.CIR_TAPS / LANES_MIN)
+SEARCH_CYCLES = 300
+TRACK_END_CYCLES = 30
+PULSE_CYCLES = 1300
+START_MARGIN = 100
+TRACK_ALLOWANCE = 54000 + 400  # cycles from the end of the capture to the earliest tracking start
+MOVE_OFFSET = 0.6  # peak offset in samples at which the early-late difference reaches the threshold
+BURST_MARGIN = 40  # samples kept either side of a burst's finger samples
+STREAM_LIMIT = 1 << 18
+STREAM_TARGET = 256000
+FILE_LIMIT = 2 * 1024 * 1024
+
+# REGISTER FIELDS
+COMMAND_CAPTURE = 1
+COMMAND_CIR = 2
+COMMAND_SEARCH = 4
+COMMAND_TRACK = 8
+COMMAND_PULSE = 16
+COMMAND_DEMODULATE = 32
+COMMAND_DUMP = 64
+COMMAND_ALL = (COMMAND_CAPTURE | COMMAND_CIR | COMMAND_SEARCH | COMMAND_TRACK | COMMAND_PULSE
+               | COMMAND_DEMODULATE | COMMAND_DUMP)
+DUMP_ALL = 0x1F
+
+# TOLERANCES
+FRACTION_ERROR = 2.0 ** -7  # sample, allowed per early-late fraction
+CARRIER_TOLERANCE = 16  # 2*pi/65536 units
+CORRELATION_TOLERANCE = 328  # 1% of 32768
+UPDATE_SAMPLES = 8 * 32 * 2 * 10  # eight 6.81 Mb/s symbols, the longest weight update interval
+PHASE_ERROR_MIN = np.radians(10.0)
+SLIPS = (np.rint, np.floor, np.ceil)
+PREAMBLE_BEFORE_TRACK = 2
+PREAMBLE_AFTER_TRACK = 1
+RATE_NAMES = {0: "110 kb/s", 1: "850 kb/s", 2: "6.81 Mb/s", 3: "27.24 Mb/s"}
+
+
+@dataclass
+class Case:
+    name: str
+    purpose: str
+    seed: int
+    channel: int
+    code: int
+    clock_ppm: float
+    noise: float
+    lags: tuple
+    gains: tuple  # (magnitude in LSB at the pulse peak, phase in degrees)
+    capture_delay: int
+    cir_start: int
+    pulse_start: int
+    track_symbols: int
+    phr_rate: int
+    payload_rate: int
+    phr_symbols: int
+    payload_symbols: int
+    demod_seed: int
+    demod_shift: int
+    correction: int
+    dump_select: int
+    command: int
+    sparse_data: bool
+    valid_fingers: int = 4
+    weight_shift: int = None
+
+
+CASE_LIST = [
+    Case(
+        name="workload",
+        purpose="Normal frame with every operation and dump. The CIR has a strong path across the lag 96 pass "
+                "boundary (a multiple of 24, 32 and 48), energy at lags that are not multiples of 4, a path at "
+                "lag 12 and one at lag 1018 whose tail reaches past lag 1023.",
+        seed=11, channel=9, code=3, clock_ppm=2.0, noise=4.0,
+        lags=(12.0, 95.0, 517.3, 1018.0), gains=((48, 30), (36, -100), (20, 160), (40, 75)),
+        capture_delay=64, cir_start=37, pulse_start=37, track_symbols=8,
+        phr_rate=1, payload_rate=2, phr_symbols=4, payload_symbols=60, demod_seed=0x4A3B, demod_shift=9,
+        correction=3, dump_select=DUMP_ALL, command=COMMAND_ALL, sparse_data=False),
+    Case(
+        name="drift20",
+        purpose="20 ppm carrier and chip clock error on channel 9 (carrier 7987.2 MHz, transmitter fast), "
+                "tracking over 16 symbols with one move, measured corrections for a 1,000-symbol 6.81 Mb/s "
+                "payload behind an 850 kb/s PHR, and pulse figures at 20 ppm.",
+        seed=23, channel=9, code=4, clock_ppm=20.0, noise=1.5,
+        lags=(203.0, 231.5, 266.0), gains=((64, -40), (27, 50), (18, 170)),
+        capture_delay=64, cir_start=120, pulse_start=120, track_symbols=16,
+        phr_rate=1, payload_rate=2, phr_symbols=2, payload_symbols=1000, demod_seed=0x1D2C, demod_shift=10,
+        correction=3, dump_select=DUMP_ALL, command=COMMAND_ALL, sparse_data=True),
+    Case(
+        name="fullscale",
+        purpose="Full-scale, clipped samples with saturated finger weights and a small metric shift: three "
+                "110 kb/s symbols (Ncpb 128) ahead of a 6.81 Mb/s payload, 1,043 symbols in all, so the soft "
+                "symbols run past the first 1,024. The run has no tracking or pulse replay, so its tracking keys "
+                "are placeholders and it has no pulse.txt.",
+        seed=37, channel=5, code=4, clock_ppm=0.0, noise=2.0,
+        lags=(300.0, 341.0, 377.5, 420.0), gains=((300, 45), (70, -135), (50, 100), (40, -20)),
+        capture_delay=64, cir_start=200, pulse_start=200, track_symbols=0,
+        phr_rate=0, payload_rate=2, phr_symbols=3, payload_symbols=1040, demod_seed=0x2F11, demod_shift=10,
+        correction=0, dump_select=0x0F,
+        command=COMMAND_CAPTURE | COMMAND_CIR | COMMAND_SEARCH | COMMAND_DEMODULATE | COMMAND_DUMP,
+        sparse_data=True, weight_shift=4),
+    Case(
+        name="phr_rate",
+        purpose="6.81 Mb/s frame behind its 19-symbol 850 kb/s PHR, with -5 ppm carrier and chip clock error "
+                "on channel 5 given through the override registers. The replay wraps round the capture window "
+                "for lags from 583 on, and the search threshold leaves three valid fingers.",
+        seed=41, channel=5, code=3, clock_ppm=-5.0, noise=4.0,
+        lags=(140.0, 801.6), gains=((45, 110), (27, -20)),
+        capture_delay=64, cir_start=700, pulse_start=700, track_symbols=4,
+        phr_rate=1, payload_rate=2, phr_symbols=19, payload_symbols=200, demod_seed=0x0B75, demod_shift=10,
+        correction=0, dump_select=DUMP_ALL, command=COMMAND_ALL, sparse_data=False, valid_fingers=3),
+]
+
+
+# HELPERS
+
+def window_sum(offset):
+    return float(sum(pulse(i - 4.5 - offset) for i in range(model.CHIP_SAMPLES)))
+
+
+def interval_mask(mask, first, last):
+    first = max(0, int(first))
+    last = min(len(mask), int(last))
+    if last > first:
+        mask[first:last] = True
+
+
+def plan_track_offset(drift_per_symbol, symbols, limit):
+    """Start offset of the peak from the prompt window so that no symbol comes near the move limit
+    and the last symbol makes no move. Returns the offset and the number of moves."""
+    best = None
+    for start in np.arange(-0.5, 0.5001, 0.01):
+        offset = start
+        distance = []
+        moves = []
+        for k in range(symbols):
+            distance.append(abs(abs(offset) - limit))
+            move = 0
+            if offset > limit:
+                move = 1
+            elif offset < -limit:
+                move = -1
+            moves.append(move)
+            offset += drift_per_symbol - move
+        if moves[-1] != 0:
+            continue
+        score = min(distance)
+        if best is None or score > best[0]:
+            best = (score, float(start), sum(1 for move in moves if move))
+    return best[1], best[2]
+
+
+def choose_track_threshold(stream, start, code, tap, symbols, nominal, moves):
+    """Threshold near the nominal one that gives the planned moves, none after the last symbol,
+    and the widest distance between any early-late difference and the threshold."""
+    best = None
+    for scale in np.arange(0.75, 1.2501, 0.01):
+        threshold = int(round(nominal * scale))
+        trial = model.track(stream, start, code, tap, symbols, threshold)
+        if trial.moves != moves or trial.taps[-1] != trial.taps[-2]:
+            continue
+        score = float(np.min(trial.margins)) / threshold
+        if best is None or score > best[0]:
+            best = (score, threshold, trial)
+    assert best is not None, "no tracking threshold gives the planned moves"
+    return best[1], best[2]
+
+
+def phase_step(carrier):
+    return carrier * model.SYMBOL_SAMPLES / SAMPLE_RATE * model.PHASE_UNITS
+
+
+def first_wrapped_lag(first_word, code):
+    """Smallest lag whose replay reads a nonzero template chip past the end of the capture window."""
+    lags = [model.WINDOW_SAMPLES - 4 * first_word - model.CHIP_SPACING * j - (model.CHIP_SAMPLES - 1)
+            for j in np.flatnonzero(code)]
+    return max(0, min(lags))
+
+
+# BUILD
+
+def build(case):
+    rng = np.random.default_rng(case.seed)
+    code = model.code_values(case.code)
+    error = case.clock_ppm * 1e-6
+    carrier = error * CARRIER_FREQUENCIES[case.channel]
+    lags = np.array(case.lags)
+    gains = tuple(m * np.exp(1j * np.radians(p)) for m, p in case.gains)
+    channel = Channel(tuple(lags - lags[0]), gains)
+    capture_sample = 4 * case.capture_delay
+    s0 = 4 * case.cir_start
+    chip_centre = float(np.mean(np.flatnonzero(code) * model.CHIP_SPACING)) + 4.5
+
+    # FIRST FRAME AND CAPTURE
+    stream_words = STREAM_LIMIT
+    samples = 4 * stream_words
+    lead = math.ceil((capture_sample + s0 + lags[0] + 400) / model.SYMBOL_SAMPLES)
+    first_frame = Frame(
+        code=code,
+        start=capture_sample + s0 + lags[0] - lead * model.SYMBOL_SAMPLES / (1 + error),
+        preamble_symbols=lead + 3,
+        channel=channel, clock_error=error, carrier_offset=carrier,
+        carrier_phase=float(rng.uniform(0, 2 * np.pi)))
+    first_mask = np.zeros(stream_words, dtype=bool)
+    interval_mask(first_mask, 0, case.capture_delay + model.WINDOW_WORDS + 64)
+    stream = quantize(synthesize(first_frame, samples), case.noise, first_mask, rng)
+    capture = stream[capture_sample:capture_sample + model.WINDOW_SAMPLES]
+
+    # CIR AND FINGERS
+    cir = {lanes: model.circular_cir(capture, case.cir_start, code, lanes) for lanes in LANE_COUNTS}
+    cir_i, cir_q = cir[32]
+    for lanes in LANE_COUNTS:
+        assert np.array_equal(cir[lanes][0], cir_i) and np.array_equal(cir[lanes][1], cir_q), lanes
+    for lanes in (24, 32, 48):
+        full_i, full_q = model.circular_cir_full(capture, case.cir_start, code, lanes)
+        assert np.array_equal(full_i, cir_i) and np.array_equal(full_q, cir_q), lanes
+    magnitude = np.abs(cir_i) + np.abs(cir_q)
+    ranked = np.sort(magnitude)[::-1]
+    if case.valid_fingers == 4:
+        threshold = int(ranked[0] // 4)
+    else:
+        threshold = int((ranked[case.valid_fingers - 1] + ranked[case.valid_fingers]) // 2)
+    fingers = model.find_fingers(cir_i, cir_q, threshold)
+    assert sum(f.valid for f in fingers) == case.valid_fingers
+    largest = max(max(abs(f.i), abs(f.q)) for f in fingers if f.valid)
+    weight_shift = case.weight_shift
+    if weight_shift is None:
+        weight_shift = max(0, math.ceil(math.log2((largest + 1) / 128)))
+    weights = model.finger_weights(fingers, weight_shift)
+    tap = fingers[0].tap
+    strongest = int(np.argmin(np.abs(lags - tap)))
+
+    peaks = []
+    for lag in lags:
+        centre = int(round(lag))
+        near = np.arange(max(0, centre - 3), min(model.CIR_TAPS, centre + 4))
+        peaks.append((float(lag), int(near[np.argmax(magnitude[near])])))
+
+    # SECOND FRAME PLACEMENT
+    drift_per_symbol = -model.SYMBOL_SAMPLES * error / (1 + error)
+    earliest = model.WINDOW_WORDS + case.capture_delay + CIR_CYCLES + SEARCH_CYCLES + START_MARGIN
+    track_limit = model.WINDOW_WORDS + case.capture_delay + TRACK_ALLOWANCE
+    if case.track_symbols:
+        track_word = int(math.ceil((track_limit + START_MARGIN) / 100.0) * 100)
+        track_offset, planned_moves = plan_track_offset(drift_per_symbol, case.track_symbols, MOVE_OFFSET)
+        preamble = PREAMBLE_BEFORE_TRACK + case.track_symbols + PREAMBLE_AFTER_TRACK
+        second_start = (4 * track_word + tap - (lags[strongest] - lags[0]) + track_offset
+                        - PREAMBLE_BEFORE_TRACK * model.SYMBOL_SAMPLES / (1 + error))
+    else:
+        track_word = 0
+        track_offset = 0.0
+        preamble = 4
+        data_word = max(earliest, track_limit + START_MARGIN)
+        data_chip = (preamble + len(SHORT_SFD)) * SYMBOL_CHIPS
+        second_start = (4 * data_word + tap - (lags[strongest] - lags[0])
+                        - (model.CHIP_SAMPLES * data_chip + 4.5) / (1 + error))
+    data_chip = (preamble + len(SHORT_SFD)) * SYMBOL_CHIPS
+    path_offset = lags[strongest] - lags[0]
+    demod_real = second_start + (model.CHIP_SAMPLES * data_chip + 4.5) / (1 + error) + path_offset - tap
+    capture_phase_time = capture_sample + s0 + tap + chip_centre
+    second_phase = first_frame.carrier_phase + 2 * np.pi * carrier * (capture_phase_time - demod_real) / SAMPLE_RATE
+
+    total_symbols = case.phr_symbols + case.payload_symbols
+    bits = np.concatenate((rng.integers(0, 2, total_symbols - 2), [0, 0])).astype(np.int64)
+    second_frame = Frame(
+        code=code, start=second_start, preamble_symbols=preamble, channel=channel, clock_error=error,
+        carrier_offset=carrier, carrier_phase=float(second_phase), with_data=True,
+        phr_rate=case.phr_rate, payload_rate=case.payload_rate, phr_symbols=case.phr_symbols,
+        payload_symbols=case.payload_symbols, seed=case.demod_seed, bits=bits)
+    layout = second_frame.layout()
+    position, polarity = second_frame.symbols_sent()
+
+    # SECOND FRAME REGIONS
+    taps = [f.tap for f in fingers if f.valid]
+    reach = BURST_MARGIN
+    end_sample = int(demod_real + model.CHIP_SAMPLES * layout.total_chips / (1 + error) + max(taps) + reach)
+    stream_words = int(math.ceil(end_sample / 4.0)) + 64
+    assert stream_words <= STREAM_LIMIT, stream_words
+    second_mask = np.zeros(STREAM_LIMIT, dtype=bool)
+    if case.track_symbols:
+        interval_mask(second_mask, second_start / 4 - 32, demod_real / 4)
+    if case.sparse_data:
+        for k in range(layout.symbols):
+            for b in (0, 1):
+                chips, _ = layout.burst(k, b)
+                first = demod_real + model.CHIP_SAMPLES * chips[0] / (1 + error) + min(taps) - reach
+                last = demod_real + model.CHIP_SAMPLES * (chips[-1] + 1) / (1 + error) + max(taps) + reach
+                interval_mask(second_mask, first / 4, last / 4 + 1)
+    else:
+        interval_mask(second_mask, demod_real / 4 - 32, stream_words)
+    second_mask[stream_words:] = False
+    assert not np.any(first_mask & second_mask)
+    stream = stream + quantize(synthesize(second_frame, samples), case.noise, second_mask, rng)
+    mask = (first_mask | second_mask)[:stream_words]
+    stream = stream[:4 * stream_words]
+
+    # TRACKING AND PULSE
+    shape, shape_words = pulse_shape_registers()
+    tracking = None
+    track_threshold = 0
+    carrier_step = 0.0
+    clock_drift = 0.0
+    pulse_tap = tap
+    if case.track_symbols:
+        probe = model.track(stream, 4 * track_word, code, tap, 1, 1 << 30)
+        scale = model.l1(probe.prompt[0]) / window_sum(track_offset)
+        nominal = scale * (window_sum(MOVE_OFFSET - 1) - window_sum(MOVE_OFFSET + 1))
+        track_threshold, tracking = choose_track_threshold(
+            stream, 4 * track_word, code, tap, case.track_symbols, nominal, planned_moves)
+        carrier_step, clock_drift = model.estimate(tracking)
+        pulse_tap = tracking.position
+    pulse_result = model.pulse_correlation(capture, case.pulse_start, pulse_tap, code, shape, carrier_step)
+
+    # DEMODULATOR SETTINGS
+    true_carrier = phase_step(carrier)
+    true_drift = drift_per_symbol * model.DRIFT_UNITS
+    if case.correction & 1:
+        demod_carrier = int(round(carrier_step))
+        carrier_override = 0
+    else:
+        demod_carrier = int(round(true_carrier))
+        carrier_override = demod_carrier
+    if case.correction & 2:
+        demod_drift = int(round(clock_drift))
+        drift_override = 0
+    else:
+        demod_drift = int(round(true_drift))
+        drift_override = demod_drift
+
+    drift_tolerance = int(math.ceil(2 * FRACTION_ERROR * model.DRIFT_UNITS / max(1, case.track_symbols - 1)))
+    carrier_spread = (-CARRIER_TOLERANCE, 0, CARRIER_TOLERANCE) if case.correction & 1 else (0,)
+    drift_spread = (-drift_tolerance, 0, drift_tolerance) if case.correction & 2 else (0,)
+
+    sent_half = position
+    sent_polarity = polarity
+    best = None
+    for start in (int(math.floor(demod_real)), int(math.ceil(demod_real))):
+        metrics = model.demodulation_metrics(stream, start, layout, fingers, weights, demod_carrier, demod_drift)
+        chosen = metrics[np.arange(layout.symbols), sent_half]
+        other = metrics[np.arange(layout.symbols), 1 - sent_half]
+        score = float(np.min((np.abs(chosen) - np.abs(other)) / np.abs(chosen)))
+        if best is None or score > best[0]:
+            best = (score, start, metrics)
+    _, demod_start, metrics = best
+    soft, saturations = model.soft_symbols(metrics, case.demod_shift)
+    half, pol = model.decisions(soft)
+    assert np.array_equal(half, sent_half) and np.array_equal(pol, sent_polarity), "nominal decisions"
+    assert np.max(np.abs(metrics)) < (1 << 25), "26-bit metric overflow"
+
+    worst_soft = None
+    variants = 0
+    phase_bound = max(PHASE_ERROR_MIN, abs(demod_carrier) * 2 * np.pi / model.PHASE_UNITS
+                      * UPDATE_SAMPLES / model.SYMBOL_SAMPLES)
+    for phase_error in (-phase_bound, 0.0, phase_bound):
+        for slip in SLIPS:
+            for carrier_delta in carrier_spread:
+                for drift_delta in drift_spread:
+                    trial = model.demodulation_metrics(
+                        stream, demod_start, layout, fingers, weights, demod_carrier + carrier_delta,
+                        demod_drift + drift_delta, phase_error, slip)
+                    trial_soft, _ = model.soft_symbols(trial, case.demod_shift)
+                    trial_half, trial_pol = model.decisions(trial_soft)
+                    assert np.array_equal(trial_half, sent_half) and np.array_equal(trial_pol, sent_polarity), (
+                        case.name, phase_error, slip, carrier_delta, drift_delta)
+                    chosen = np.abs(trial_soft[np.arange(layout.symbols), sent_half])
+                    other = np.abs(trial_soft[np.arange(layout.symbols), 1 - sent_half])
+                    gap = int(np.min(chosen - other))
+                    worst_soft = gap if worst_soft is None else min(worst_soft, gap)
+                    variants += 1
+
+    weight_power = sum(abs(w) ** 2 for w in weights)
+    sigma = case.noise * np.sqrt(layout.burst_chips * weight_power)
+    chosen = metrics[np.arange(layout.symbols), sent_half]
+    other = metrics[np.arange(layout.symbols), 1 - sent_half]
+    position_margin = float(np.min((np.abs(chosen) - np.abs(other)) / sigma))
+    polarity_margin = float(np.min(np.abs(chosen) / sigma))
+    near_limit = int(np.count_nonzero(np.abs(np.abs(metrics) / (1 << case.demod_shift) - 128) < 12.8))
+
+    single_rate = {}
+    if case.phr_rate != case.payload_rate:
+        for rate in (case.phr_rate, case.payload_rate):
+            wrong_layout = model.symbol_layout(rate, rate, case.phr_symbols, case.payload_symbols, case.demod_seed)
+            padded = np.concatenate((stream, np.zeros(model.CHIP_SAMPLES * wrong_layout.total_chips)))
+            wrong = model.demodulation_metrics(padded, demod_start, wrong_layout, fingers, weights,
+                                               demod_carrier, demod_drift)
+            wrong_half, wrong_pol = model.decisions(model.soft_symbols(wrong, case.demod_shift)[0])
+            errors = int(np.count_nonzero((wrong_half != sent_half) | (wrong_pol != sent_polarity)))
+            single_rate[RATE_NAMES[rate]] = errors
+
+    # TIMING CHECKS
+    demod_word = demod_start // 4
+    demod_sample = demod_start % 4
+    if case.track_symbols:
+        assert track_word >= track_limit
+        track_end = track_word + model.SYMBOL_SAMPLES // 4 * case.track_symbols + TRACK_END_CYCLES
+        assert demod_word >= track_end + PULSE_CYCLES + START_MARGIN, (demod_word, track_end)
+    assert demod_word >= earliest
+    wrapped_lag = first_wrapped_lag(case.cir_start, code)
+    pulse_end = 4 * case.pulse_start + pulse_tap + model.CHIP_SPACING * (model.CODE_CHIPS - 1) + model.CHIP_SAMPLES
+    assert pulse_end <= model.WINDOW_SAMPLES, "pulse window wraps"
+
+    # R9 AND R14 FIGURES
+    overflow_i, overflow_q = model.circular_cir(capture, case.cir_start, code, 48, taps=1056)
+    overwrite = int(np.max(np.abs(overflow_i[1024:] - cir_i[:32]) + np.abs(overflow_q[1024:] - cir_q[:32])))
+
+    demod_frame = (case.phr_rate | (case.payload_rate << 2) | (case.phr_symbols << 4)
+                   | (case.payload_symbols << 16))
+    plus, minus = model.code_registers(code)
+    params = {
+        "lanes_min": LANES_MIN,
+        "stream_words": stream_words,
+        "capture_delay": case.capture_delay,
+        "code_plus": plus,
+        "code_minus": minus,
+        "cir_start": case.cir_start,
+        "search_threshold": threshold,
+        "weight_shift": weight_shift,
+        "track_word": track_word,
+        "track_symbols": case.track_symbols if case.track_symbols else 2,
+        "track_threshold": track_threshold,
+        "pulse_shape0": shape_words[0],
+        "pulse_shape1": shape_words[1],
+        "pulse_shape2": shape_words[2],
+        "pulse_start": case.pulse_start,
+        "demod_word": demod_word,
+        "demod_sample": demod_sample,
+        "demod_frame": demod_frame,
+        "demod_seed": case.demod_seed,
+        "demod_shift": case.demod_shift,
+        "demod_correction": case.correction,
+        "carrier_override": carrier_override & 0xFFFF,
+        "drift_override": drift_override & 0xFFFFFFFF,
+        "dump_select": case.dump_select,
+        "command": case.command,
+    }
+
+    if abs(true_carrier) > 5000:
+        assert 2 * CORRELATION_TOLERANCE < abs(pulse_result.correlation - pulse_result.uncorrected)
+
+    pulse_lines = None
+    if tracking is not None:
+        pulse_lines = [
+            ("carrier_step", int(round(carrier_step)), CARRIER_TOLERANCE),
+            ("clock_drift", int(round(clock_drift)), drift_tolerance),
+            ("pulse_correlation", int(round(pulse_result.correlation)), CORRELATION_TOLERANCE),
+            ("track_position", tracking.position, 0),
+        ]
+
+    return dict(
+        case=case, stream=stream, mask=mask, stream_words=stream_words, params=params,
+        cir=(cir_i, cir_q), fingers=fingers, weights=weights, weight_shift=weight_shift, threshold=threshold,
+        half=sent_half, polarity=sent_polarity, soft=soft, saturations=saturations, near_limit=near_limit,
+        metrics=metrics, position_margin=position_margin, polarity_margin=polarity_margin,
+        worst_soft=worst_soft, variants=variants, phase_bound=phase_bound, single_rate=single_rate, tracking=tracking,
+        track_offset=track_offset, carrier_step=carrier_step, clock_drift=clock_drift,
+        true_carrier=true_carrier, true_drift=true_drift, pulse=pulse_result, pulse_tap=pulse_tap,
+        pulse_lines=pulse_lines, drift_tolerance=drift_tolerance, peaks=peaks, overwrite=overwrite,
+        layout=layout, demod_carrier=demod_carrier, demod_drift=demod_drift, demod_start=demod_start,
+        wrapped_lag=wrapped_lag, track_word=track_word, track_threshold=track_threshold)
+
+
+# FILES
+
+def read_stream(path, words):
+    samples = np.zeros(4 * words, dtype=complex)
+    address = 0
+    for line in path.read_text().split():
+        if line.startswith("@"):
+            address = int(line[1:], 16)
+            continue
+        value = int(line, 16)
+        for k in range(4):
+            lane = (value >> (16 * k)) & 0xFFFF
+            real = lane & 0xFF
+            imag = lane >> 8
+            samples[4 * address + k] = complex(real - 256 * (real > 127), imag - 256 * (imag > 127))
+        address += 1
+    return samples
+
+
+def write_case(result):
+    case = result["case"]
+    folder = CASES / case.name
+    folder.mkdir(parents=True, exist_ok=True)
+
+    stream_path = folder / "stream.hex"
+    write_stream(stream_path, result["stream"], result["mask"])
+    assert np.array_equal(read_stream(stream_path, result["stream_words"]), result["stream"]), "stream read-back"
+    assert stream_path.stat().st_size < FILE_LIMIT, stream_path.stat().st_size
+
+    (folder / "params.txt").write_text("".join(f"{key} {value}\n" for key, value in result["params"].items()))
+
+    cir_i, cir_q = result["cir"]
+    (folder / "cir.hex").write_text("".join(f"{word:016x}\n" for word in model.cir_words(cir_i, cir_q)))
+
+    (folder / "fingers.txt").write_text("".join(
+        f"{f.valid} {f.tap} {f.i} {f.q} {f.magnitude}\n" for f in result["fingers"]))
+
+    lines = [f"symbols {len(result['half'])}\n"]
+    lines += [f"{h} {p}\n" for h, p in zip(result["half"], result["polarity"])]
+    (folder / "soft.txt").write_text("".join(lines))
+
+    pulse_path = folder / "pulse.txt"
+    if result["pulse_lines"]:
+        pulse_path.write_text("".join(f"{key} {value} {tolerance}\n" for key, value, tolerance in result["pulse_lines"]))
+    elif pulse_path.exists():
+        pulse_path.unlink()
+    return {path.name: path.stat().st_size for path in sorted(folder.iterdir())}
+
+
+# README
+
+def table(header, rows):
+    widths = [max(len(str(cell)) for cell in column) for column in zip(header, *rows)]
+    rule = "  ".join("=" * width for width in widths)
+    lines = [rule, "  ".join(str(cell).ljust(width) for cell, width in zip(header, widths)).rstrip(), rule]
+    lines += ["  ".join(str(cell).ljust(width) for cell, width in zip(row, widths)).rstrip() for row in rows]
+    lines.append(rule)
+    return "\n".join(lines)
+
+
+def case_section(result):
+    case = result["case"]
+    params = result["params"]
+    layout = result["layout"]
+    title = f"{case.name}"
+    fingers = ", ".join(f"{f.tap}" for f in result["fingers"] if f.valid)
+    error = f"{case.clock_ppm:+g} ppm carrier and chip clock" if case.clock_ppm else "none"
+    paths = ", ".join(f"{lag:g} ({magnitude}, {phase} deg)" for lag, (magnitude, phase) in zip(case.lags, case.gains))
+    rows = [
+        ("channel, code index", f"{case.channel}, {case.code}"),
+        ("frequency error", error),
+        ("noise per component", f"{case.noise:g} LSB"),
+        ("paths: lag (peak LSB, phase)", paths),
+        ("capture_delay, cir_start", f"{case.capture_delay}, {case.cir_start}"),
+        ("CIR peaks found at", ", ".join(str(found) for _, found in result["peaks"])),
+        ("first lag read past the window end", str(result["wrapped_lag"]) if result["wrapped_lag"] < 1024 else "none"),
+        ("search_threshold, valid fingers", f"{result['threshold']}, {fingers}"),
+        ("weight_shift", str(result["weight_shift"])),
+        ("PHR", f"{case.phr_symbols} symbols at {RATE_NAMES[case.phr_rate]}"),
+        ("payload", f"{case.payload_symbols} symbols at {RATE_NAMES[case.payload_rate]}"),
+        ("demod_word, demod_sample", f"{params['demod_word']}, {params['demod_sample']}"),
+        ("demod_shift", str(case.demod_shift)),
+        ("demodulator corrections", "measured" if case.correction == 3 else
+         f"overrides {result['demod_carrier']} and {result['demod_drift']}"),
+        ("stream_words", str(result["stream_words"])),
+    ]
+    if result["tracking"] is not None:
+        tracking = result["tracking"]
+        rows[10:10] = [
+            ("track_word, track_symbols", f"{result['track_word']}, {case.track_symbols}"),
+            ("track_threshold", str(result["track_threshold"])),
+            ("peak offset at tracking symbol 0", f"{result['track_offset']:+.2f} sample"),
+            ("tracked taps", f"{tracking.taps[0]} to {tracking.position} in {tracking.moves} "
+                             + ("move" if tracking.moves == 1 else "moves")),
+            ("smallest early-late distance from the threshold", str(int(np.min(tracking.margins)))),
+        ]
+    text = [title, "-" * len(title), "", textwrap.fill(case.purpose, 112), "", table(("item", "value"), rows), ""]
+
+    figures = [
+        ("DEMOD_SYMBOLS", str(layout.symbols)),
+        ("DEMOD_SATURATIONS", f"{result['saturations']} ({result['near_limit']} metrics within 10% of the limit)"),
+        ("largest metric", f"{int(np.max(np.abs(result['metrics'])))}"),
+        ("largest change of taps 0 to 31 if lags 1,024 to 1,055 were written", str(result["overwrite"])),
+        ("position margin", f"{result['position_margin']:.1f} sigma"),
+        ("polarity margin", f"{result['polarity_margin']:.1f} sigma"),
+        ("smallest soft gap over the variants", f"{result['worst_soft']} ({result['variants']} variants)"),
+    ]
+    for rate, errors in result["single_rate"].items():
+        figures.append((f"wrong decisions with every symbol at {rate}", f"{errors} of {layout.symbols}"))
+    pulse_result = result["pulse"]
+    if result["tracking"] is not None:
+        figures += [
+            ("CARRIER_STEP", f"{result['carrier_step']:.1f} (frequency error alone {result['true_carrier']:.1f})"),
+            ("CLOCK_DRIFT", f"{result['clock_drift']:.1f} (clock error alone {result['true_drift']:.1f})"),
+            ("PULSE_CORRELATION", f"{pulse_result.correlation:.0f} at tap {result['pulse_tap']} "
+                                  f"({pulse_result.uncorrected:.0f} without the carrier turn)"),
+            ("PULSE_ENERGY_SIGNAL", str(pulse_result.energy_signal >> 8)),
+            ("PULSE_ENERGY_REFERENCE", str(pulse_result.energy_reference)),
+        ]
+    text += [table(("expected figure", "value"), figures), ""]
+    return "\n".join(text)
+
+
+def readme(results):
+    drift = next(r for r in results if r["case"].name == "drift20")
+    over_read = 100 * (drift["clock_drift"] / drift["true_drift"] - 1)
+    flatness = 100 * (1 - window_sum(1.0) / window_sum(0.0))
+    turn = abs(drift["demod_carrier"]) * 360 / model.PHASE_UNITS * 5120 / model.SYMBOL_SAMPLES
+    tap_change = abs(drift["pulse_tap"] - drift["fingers"][0].tap)
+    case_rows = [(r["case"].name, r["stream_words"], int(r["mask"].sum()), f"{r['params']['command']:#04x}",
+                  f"{r['params']['dump_select']:#04x}") for r in results]
+    text = f"""Test cases
+==========
+
+The folders below are written by ``model/make_cases.py`` from the reference model in ``model/``, with fixed
+seeds, and are committed with it. We regenerate them with ``python3 model/make_cases.py`` and never edit them by
+hand. Each folder is the input and the expected results of one testbench run.
+
+Files
+-----
+
+{table(("file", "content"), [
+    ("stream.hex", "sample words for $readmemh, 16 hex digits a line, ``@`` lines at each region start"),
+    ("params.txt", "``key value`` lines of decimal register values and stream positions"),
+    ("cir.hex", "1,024 expected CIR record payload words, bit exact"),
+    ("fingers.txt", "``valid tap i q magnitude`` for fingers 0 to 3, bit exact"),
+    ("soft.txt", "``symbols N``, then ``half polarity`` of every symbol (polarity 1 is negative)"),
+    ("pulse.txt", "``key expected tolerance`` for the tracking and pulse registers, absent without tracking"),
+])}
+
+Stream word i is driven in the i-th sample cycle from the trigger, with ``adc_trigger`` on word 0. Words that the
+file leaves out are zero. Register words for signed fields (``carrier_override``, ``drift_override``) are given as
+unsigned 32-bit values, and the signed figures in ``pulse.txt`` are signed decimals. The stream timing holds from
+24 lanes up, since the second frame starts after a 24-lane CIR (1,245 cycles a pass, 43 passes) and the search.
+
+Signal model
+------------
+
+- The preamble uses the length-31 ternary codes 3 and 4 of IEEE Std 802.15.4-2020, clause 15, spread by 16
+  chips, with the 8-symbol short SFD ahead of the PHR.
+- The pulse is the standard's reference root raised cosine (roll-off 0.5, one chip wide) at 10 samples a
+  chip. Its samples over one chip window, scaled to 100, are the PULSE_SHAPE registers.
+- PHR and payload are BPM-BPSK bursts with hop and chip polarity from the scrambler, seeded by
+  ``demod_seed``. The bits are random and pass through the standard's rate-1/2 systematic convolutional code
+  (position bit, polarity bit). Reed-Solomon and PHR parity are not applied, because they only change which
+  bits are sent.
+- The channel is a few complex paths at the listed CIR lags. A frequency error moves the transmitter's chip clock
+  and carrier by the same ppm. The pulses are placed at the transmitter's chip times on the receiver's grid, so
+  the clock error resamples the waveform exactly. Noise is white Gaussian on I and Q, and samples are rounded and
+  saturated to 8 bits.
+- Every run has two frames. The first holds the preamble around the capture window. The second starts after the
+  24-lane CIR and search and carries the tracked preamble symbols, the SFD, PHR and payload.
+- The second frame starts its carrier phase so that its phase at ``demod_word`` equals the phase that the CIR saw,
+  because the demodulator takes the weights' phase as the phase at its start.
+- ``demod_word`` and ``demod_sample`` put the first PHR chip of the strongest finger's path on that finger's
+  sample, so the fingers sample the pulse near its peak.
+- Regions that no operation reads are left out of the stream: the gap between the frames and, in drift20 and
+  fullscale, the PHR and payload slots where no burst can be. Each kept burst window follows the clock slip and
+  has 40 samples of margin beyond the finger samples.
+
+The expected CIR is the correlation of the interface specification, computed for every lane count from 24 to 48
+(multiples of 4), and the results are identical. The template is zero from sample 4,810 of the symbol and a lane
+index is below 48, so the template index never wraps on a nonzero value and the lag's pass does not change which
+samples a tap adds. The capture window wrap (sample index mod 8,192) is applied, and the lags it reaches are listed
+per case.
+
+Cases
+-----
+
+{table(("case", "stream words", "words in file", "command", "dump_select"), case_rows)}
+
+{chr(10).join(case_section(r) for r in results)}
+Decisions and margins
+---------------------
+
+Expected decisions are the transmitted ones (data bit to half, parity bit to polarity). We check them with the
+model's own metrics on the quantized stream, and again for every combination of these variants:
+
+- a weight phase error of plus or minus the carrier turn over eight 6.81 Mb/s symbols (at least 10 degrees),
+  which covers weights updated every eight symbols
+- chip grid slip rounded down, to nearest and up
+- with measured corrections, CARRIER_STEP and CLOCK_DRIFT at the edges of their tolerances.
+
+Every variant gives the transmitted decisions from the 8-bit soft values. The margins are the smallest, over all
+symbols, of the metric gap between the halves and of the chosen half's metric, each over the metric's noise
+deviation. The saturation count follows from the same metrics.
+
+Tolerances
+----------
+
+- ``clock_drift``: 2 x 2^-7 x 65536 / (N - 1), which allows each early-late fraction an error of 2^-7 sample.
+  E, P and L are exact sums, so the only error left is the division.
+- ``carrier_step``: 16 units (0.09 degrees), for the CORDIC angles. In drift20 the payload still decodes at
+  this error together with the update phase error above.
+- ``pulse_correlation``: 328 units (1% of 32768), for the square root and division. In drift20 the figure
+  without the carrier turn is more than twice this away from the expected one.
+- ``track_position``: 0, since the moves are exact integer comparisons (the smallest distance from the
+  threshold is listed per case) and the last symbol makes no move.
+
+Limits
+------
+
+- The early-late fraction is a linear interpolator, but the CIR window (10 samples) on the pulse gives a rounded
+  peak, where ``|P| - |E|`` is only {flatness:.1f}% of ``|P|``. The fraction then reads about ``2d / (1 + 2|d|)`` for a
+  peak d samples off, and it is very sensitive to noise. CLOCK_DRIFT is therefore {over_read:.0f}% above the clock
+  error in drift20 and mostly noise in workload and phr_rate. The expected figures follow the definition.
+- The pulse replay reads the first frame's capture at TRACK_POSITION, which was tracked on the second frame. In
+  drift20 they differ from finger 0 by {tap_change} tap, and the correlation changes little because the peak is flat.
+- The variants hold the weight phase error constant over a run. At 850 kb/s (drift20, 20 ppm) one symbol already
+  turns the carrier by {turn:.0f} degrees, so the weights must turn within each PHR symbol, not every eight
+  symbols.
+- Finger search takes the four largest taps with no spacing rule, so the fingers sit on neighbouring lags of one
+  or two paths.
+- fullscale carries three 110 kb/s symbols and 1,040 payload symbols (not a full 127-octet payload of about
+  1,210 symbols), because 110 kb/s symbols and 1,210 payload symbols do not fit in 2^18 stream words after a
+  24-lane CIR.
+"""
+    return text
+
+
+def main():
+    results = []
+    for case in CASE_LIST:
+        result = build(case)
+        assert result["stream_words"] <= STREAM_TARGET, (case.name, result["stream_words"])
+        for lag, found in result["peaks"]:
+            assert abs(found - lag) <= 0.5 or (lag != round(lag) and abs(found - lag) <= 1), (case.name, lag, found)
+        sizes = write_case(result)
+        results.append(result)
+        print(f"{case.name}: {result['stream_words']} words, {int(result['mask'].sum())} in file, "
+              + ", ".join(f"{name} {size}" for name, size in sizes.items()))
+    (CASES / "README.rst").write_text(readme(results))
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,305 @@
+from dataclasses import dataclass
+
+import numpy as np
+
+# SIZES
+SYMBOL_SAMPLES = 4960
+WINDOW_SAMPLES = 8192
+WINDOW_WORDS = 2048
+CIR_TAPS = 1024
+CHIP_SAMPLES = 10
+CODE_CHIPS = 31
+CHIP_SPACING = 160  # samples between code chips in a preamble symbol
+BURST_SLOTS = 32
+BURST_CHIPS = (128, 16, 2, 1)  # by rate code
+PHASE_UNITS = 65536
+DRIFT_UNITS = 65536
+
+# Length 31 ternary preamble codes of IEEE Std 802.15.4-2020, clause 15 (HRP UWB PHY), SYNC field code table.
+# Channels 5 and 9 use codes 3 and 4 at the 16 MHz mean pulse repetition frequency.
+PREAMBLE_CODES = {
+    3: "-+0++000-+-++00++0+00-0000-0+0-",
+    4: "0000+-00-00-++++0+-+000+0-0++0-",
+}
+
+
+def code_values(index):
+    return np.array([{"+": 1, "-": -1, "0": 0}[chip] for chip in PREAMBLE_CODES[index]], dtype=np.int64)
+
+
+def code_registers(code):
+    plus = sum(1 << j for j, value in enumerate(code) if value > 0)
+    minus = sum(1 << j for j, value in enumerate(code) if value < 0)
+    return plus, minus
+
+
+def saturate(value, bits):
+    low = -(1 << (bits - 1))
+    high = (1 << (bits - 1)) - 1
+    return max(low, min(high, value))
+
+
+def l1(value):
+    return abs(value.real) + abs(value.imag)
+
+
+# TEMPLATE
+
+def template_offsets(code):
+    chips = np.flatnonzero(code)
+    offsets = (chips[:, None] * CHIP_SPACING + np.arange(CHIP_SAMPLES)[None, :]).ravel()
+    values = np.repeat(code[chips], CHIP_SAMPLES)
+    return offsets, values
+
+
+def template(code):
+    values = np.zeros(SYMBOL_SAMPLES, dtype=np.int64)
+    offsets, signs = template_offsets(code)
+    values[offsets] = signs
+    return values
+
+
+# CIR
+
+def circular_cir(capture, first_word, code, lanes, taps=CIR_TAPS):
+    """CIR of the capture as the correlator bank computes it with the given lane count.
+
+    Lane k of pass B / lanes correlates sum_m capture[(s0 + B + m) mod 8192] * t[(m - k) mod 4960].
+    The template is zero from sample 4810 on and k < lanes <= 48, so (m - k) never wraps on a
+    nonzero template value and the result does not depend on lanes for any capture.
+    """
+    offsets, values = template_offsets(code)
+    tap = np.arange(taps)
+    base = lanes * (tap // lanes)
+    lag = tap - base
+    m = (offsets[None, :] + lag[:, None]) % SYMBOL_SAMPLES
+    index = (4 * first_word + base[:, None] + m) % WINDOW_SAMPLES
+    total = (capture[index] * values[None, :]).sum(axis=1)
+    return np.rint(total.real).astype(np.int64), np.rint(total.imag).astype(np.int64)
+
+
+def circular_cir_full(capture, first_word, code, lanes, taps=CIR_TAPS):
+    """Same correlation summed over every template sample, for checking the shortcut above."""
+    shape = template(code)
+    total = np.zeros(taps, dtype=complex)
+    for tau in range(taps):
+        base = lanes * (tau // lanes)
+        k = tau - base
+        m = np.arange(SYMBOL_SAMPLES)
+        total[tau] = np.sum(capture[(4 * first_word + base + m) % WINDOW_SAMPLES] * shape[(m - k) % SYMBOL_SAMPLES])
+    return np.rint(total.real).astype(np.int64), np.rint(total.imag).astype(np.int64)
+
+
+def cir_words(cir_i, cir_q):
+    return [((int(q) & 0xFFFFFFFF) << 32) | (int(i) & 0xFFFFFFFF) for i, q in zip(cir_i, cir_q)]
+
+
+# FINGERS
+
+@dataclass
+class Finger:
+    valid: int
+    tap: int
+    i: int
+    q: int
+    magnitude: int
+
+
+def find_fingers(cir_i, cir_q, threshold):
+    magnitude = np.abs(cir_i) + np.abs(cir_q)
+    order = np.lexsort((np.arange(len(magnitude)), -magnitude))
+    fingers = []
+    for tap in order[:4]:
+        if magnitude[tap] >= threshold:
+            fingers.append(Finger(1, int(tap), int(cir_i[tap]), int(cir_q[tap]), int(magnitude[tap])))
+    while len(fingers) < 4:
+        fingers.append(Finger(0, 0, 0, 0, 0))
+    return fingers
+
+
+def finger_weights(fingers, shift):
+    weights = []
+    for finger in fingers:
+        if finger.valid:
+            weights.append(complex(saturate(finger.i >> shift, 8), saturate(finger.q >> shift, 8)))
+    return weights
+
+
+# SCRAMBLER AND SYMBOLS
+
+def scrambler(seed, count):
+    state = seed & 0x7FFF
+    bits = np.zeros(count, dtype=np.int64)
+    for n in range(count):
+        out = ((state >> 13) ^ (state >> 14)) & 1
+        bits[n] = out
+        state = ((state << 1) & 0x7FFF) | out
+    return bits
+
+
+@dataclass
+class SymbolLayout:
+    burst_chips: np.ndarray  # Ncpb of each symbol
+    first_chip: np.ndarray  # chip of the symbol's first slot, counted from the first PHR chip
+    scrambler_index: np.ndarray  # n_k
+    hop: np.ndarray
+    scrambler_bits: np.ndarray
+
+    def burst(self, k, half):
+        ncpb = int(self.burst_chips[k])
+        first = int(self.first_chip[k]) + (16 * half + int(self.hop[k])) * ncpb
+        polarity = 1 - 2 * self.scrambler_bits[self.scrambler_index[k]:self.scrambler_index[k] + ncpb]
+        return first + np.arange(ncpb), polarity
+
+    @property
+    def symbols(self):
+        return len(self.burst_chips)
+
+    @property
+    def total_chips(self):
+        return int(self.first_chip[-1] + BURST_SLOTS * self.burst_chips[-1])
+
+
+def symbol_layout(phr_rate, payload_rate, phr_symbols, payload_symbols, seed):
+    rates = [phr_rate] * phr_symbols + [payload_rate] * payload_symbols
+    burst_chips = np.array([BURST_CHIPS[rate] for rate in rates], dtype=np.int64)
+    scrambler_index = np.concatenate(([0], np.cumsum(burst_chips)[:-1]))
+    first_chip = BURST_SLOTS * scrambler_index
+    bits = scrambler(seed, int(scrambler_index[-1] + burst_chips[-1] + 3))
+    hop = bits[scrambler_index] + 2 * bits[scrambler_index + 1] + 4 * bits[scrambler_index + 2]
+    return SymbolLayout(burst_chips, first_chip, scrambler_index, hop, bits)
+
+
+# DEMODULATION
+
+def demodulation_metrics(stream, start, layout, fingers, weights, carrier_step, clock_drift,
+                         phase_error=0.0, slip=np.rint):
+    """Metrics M_0 and M_1 of every symbol as floating point, before the shift and saturation."""
+    taps = [finger.tap for finger in fingers if finger.valid]
+    symbol = []
+    half = []
+    chip = []
+    polarity = []
+    for k in range(layout.symbols):
+        for b in (0, 1):
+            chips, signs = layout.burst(k, b)
+            symbol.append(np.full(len(chips), k))
+            half.append(np.full(len(chips), b))
+            chip.append(chips)
+            polarity.append(signs)
+    symbol = np.concatenate(symbol)
+    half = np.concatenate(half)
+    chip = np.concatenate(chip)
+    polarity = np.concatenate(polarity)
+
+    offset = CHIP_SAMPLES * chip
+    grid = slip(clock_drift * offset / (SYMBOL_SAMPLES * DRIFT_UNITS)).astype(np.int64)
+    theta = 2 * np.pi * carrier_step / PHASE_UNITS * offset / SYMBOL_SAMPLES + phase_error
+    rotation = np.exp(-1j * theta)
+    total = np.zeros(len(chip))
+    for tap, weight in zip(taps, weights):
+        samples = stream[start + offset + tap + grid]
+        total += np.real(np.conj(weight) * rotation * samples)
+    total *= polarity
+    metrics = np.zeros((layout.symbols, 2))
+    np.add.at(metrics, (symbol, half), total)
+    return metrics
+
+
+def soft_symbols(metrics, shift):
+    floor = np.floor(metrics / (1 << shift)).astype(np.int64)
+    soft = np.clip(floor, -128, 127)
+    saturations = int(np.count_nonzero(floor != soft))
+    return soft, saturations
+
+
+def decisions(soft):
+    half = (np.abs(soft[:, 1]) > np.abs(soft[:, 0])).astype(np.int64)
+    chosen = soft[np.arange(len(soft)), half]
+    polarity = (chosen < 0).astype(np.int64)
+    return half, polarity
+
+
+# TRACKING AND PULSE
+
+@dataclass
+class Tracking:
+    taps: list  # tau_0 .. tau_N
+    early: np.ndarray
+    prompt: np.ndarray
+    late: np.ndarray
+    margins: np.ndarray  # distance of each early-late difference from the threshold
+
+    @property
+    def position(self):
+        return self.taps[-1]
+
+    @property
+    def moves(self):
+        return sum(1 for a, b in zip(self.taps[:-1], self.taps[1:]) if a != b)
+
+
+def track(stream, start, code, tap, symbols, threshold):
+    offsets, values = template_offsets(code)
+    taps = [tap]
+    early, prompt, late, margins = [], [], [], []
+    for k in range(symbols):
+        base = start + SYMBOL_SAMPLES * k + taps[-1]
+        sums = [complex(np.sum(stream[base + d + offsets] * values)) for d in (-1, 0, 1)]
+        early.append(sums[0])
+        prompt.append(sums[1])
+        late.append(sums[2])
+        difference = l1(sums[2]) - l1(sums[0])
+        margins.append(abs(abs(difference) - threshold))
+        if -difference > threshold:
+            taps.append(taps[-1] - 1)
+        elif difference > threshold:
+            taps.append(taps[-1] + 1)
+        else:
+            taps.append(taps[-1])
+    return Tracking(taps, np.array(early), np.array(prompt), np.array(late), np.array(margins))
+
+
+def early_late_fraction(early, prompt, late):
+    e, p, l = l1(early), l1(prompt), l1(late)
+    denominator = 2 * (p - min(e, l))
+    if denominator <= 0:
+        return 0.5 if l > e else -0.5
+    return float(np.clip((l - e) / denominator, -0.5, 0.5))
+
+
+def estimate(tracking):
+    n = len(tracking.prompt)
+    steps = np.angle(tracking.prompt[1:] * np.conj(tracking.prompt[:-1]))
+    carrier_step = float(np.mean(steps)) * PHASE_UNITS / (2 * np.pi)
+    first = tracking.taps[0] + early_late_fraction(tracking.early[0], tracking.prompt[0], tracking.late[0])
+    last = tracking.taps[n - 1] + early_late_fraction(tracking.early[-1], tracking.prompt[-1], tracking.late[-1])
+    clock_drift = (last - first) / (n - 1) * DRIFT_UNITS
+    return carrier_step, clock_drift
+
+
+@dataclass
+class PulseResult:
+    correlation: float
+    uncorrected: float
+    energy_signal: int
+    energy_reference: int
+
+
+def pulse_correlation(capture, start_word, tap, code, shape, carrier_step):
+    shape = np.asarray(shape, dtype=float)
+    cross = np.zeros(CODE_CHIPS, dtype=complex)
+    energy_signal = 0
+    for j in range(CODE_CHIPS):
+        if code[j] == 0:
+            continue
+        index = (4 * start_word + tap + CHIP_SPACING * j + np.arange(CHIP_SAMPLES)) % WINDOW_SAMPLES
+        samples = capture[index]
+        cross[j] = code[j] * np.sum(samples * shape)
+        energy_signal += int(np.sum(np.rint(samples.real) ** 2 + np.rint(samples.imag) ** 2))
+    energy_reference = int(np.sum(code ** 2) * np.sum(shape ** 2))
+    turn = np.exp(-1j * 2 * np.pi * carrier_step / PHASE_UNITS * np.arange(CODE_CHIPS) / CODE_CHIPS)
+    scale = 32768 / np.sqrt(energy_signal * energy_reference)
+    correlation = min(65535.0, abs(np.sum(cross * turn)) * scale)
+    uncorrected = min(65535.0, abs(np.sum(cross)) * scale)
+    return PulseResult(correlation, uncorrected, energy_signal, energy_reference)
