@@ -1,0 +1,471 @@
+// Carrier step, chip clock drift and normalized pulse correlation from the tracker and pulse correlator.
+module pulse_estimator (
+  input  logic               clk,
+  input  logic               reset,
+  input  logic               scan_enable,
+  input  logic               track_symbol_toggle,
+  input  logic [5:0]         track_symbol_index,
+  input  logic               track_symbol_last,
+  input  logic [9:0]         track_symbol_tap,
+  input  logic [9:0]         track_symbol_next_tap,
+  input  logic [7:0]         track_symbol_moves,
+  input  logic signed [17:0] track_prompt_i,
+  input  logic signed [17:0] track_prompt_q,
+  input  logic [18:0]        track_early_magnitude,
+  input  logic [18:0]        track_prompt_magnitude,
+  input  logic [18:0]        track_late_magnitude,
+  input  logic               pulse_result_toggle,
+  input  logic signed [31:0] pulse_sum_i,
+  input  logic signed [31:0] pulse_sum_q,
+  input  logic [23:0]        pulse_signal_sum,
+  input  logic [22:0]        pulse_reference_sum,
+  output logic [31:0]        rotation_rate,
+  output logic               rotation_ready,
+  output logic [15:0]        carrier_step,
+  output logic [23:0]        clock_drift,
+  output logic [15:0]        pulse_correlation,
+  output logic [9:0]         track_position,
+  output logic [7:0]         track_moves,
+  output logic [31:0]        pulse_energy_signal,
+  output logic [31:0]        pulse_energy_reference,
+  output logic               estimate_valid
+);
+
+  // 2^19 / K^2 for the CORDIC gain K of the correlator's rotation and of the magnitude here, with the
+  // 2^4 input scale and the 2^8 root scale taken out.
+  localparam logic [31:0] CORRELATION_SCALE = 32'd193334;
+
+  typedef enum logic [3:0] {
+    IDLE,
+    TRACK_ANGLE,
+    TRACK_FRACTION,
+    TRACK_CARRIER,
+    TRACK_RATE,
+    TRACK_DRIFT,
+    PULSE_MAGNITUDE,
+    PULSE_PRODUCT,
+    PULSE_ROOT,
+    PULSE_SCALE,
+    PULSE_DIVIDE
+  } state_t;
+
+  state_t state_q;
+  logic   track_seen_q;
+  logic   pulse_seen_q;
+  logic   track_pending;
+  logic   pulse_pending;
+
+  // Both toggles come from clk_adc flops that hold their data for at least a symbol, so a change is taken as a level
+  assign track_pending = track_symbol_toggle != track_seen_q;
+  assign pulse_pending = pulse_result_toggle != pulse_seen_q;
+
+  // ARITHMETIC UNITS
+  logic               cordic_start_q;
+  logic signed [31:0] cordic_x_in;
+  logic signed [31:0] cordic_y_in;
+  logic signed [31:0] cordic_x_out;
+  logic signed [23:0] cordic_angle_out;
+  logic               cordic_done;
+  logic               divider_start_q;
+  logic [47:0]        divider_dividend;
+  logic [31:0]        divider_divisor;
+  logic [47:0]        quotient;
+  logic               divider_done;
+  logic               multiplier_start_q;
+  logic [31:0]        multiplier_a;
+  logic [31:0]        multiplier_b;
+  logic [63:0]        product;
+  logic               multiplier_done;
+  logic               root_start_q;
+  logic [31:0]        root;
+  logic               root_done;
+
+  cordic_vectoring u_cordic (
+    .clk(clk),
+    .reset(reset),
+    .scan_enable(scan_enable),
+    .start(cordic_start_q),
+    .x_in(cordic_x_in),
+    .y_in(cordic_y_in),
+    .x_out(cordic_x_out),
+    .angle_out(cordic_angle_out),
+    .done(cordic_done)
+  );
+
+  serial_divider u_divider (
+    .clk(clk),
+    .reset(reset),
+    .scan_enable(scan_enable),
+    .start(divider_start_q),
+    .dividend(divider_dividend),
+    .divisor(divider_divisor),
+    .quotient(quotient),
+    .done(divider_done)
+  );
+
+  serial_multiplier u_multiplier (
+    .clk(clk),
+    .reset(reset),
+    .scan_enable(scan_enable),
+    .start(multiplier_start_q),
+    .multiplicand(multiplier_a),
+    .multiplier(multiplier_b),
+    .product(product),
+    .done(multiplier_done)
+  );
+
+  serial_square_root u_square_root (
+    .clk(clk),
+    .reset(reset),
+    .scan_enable(scan_enable),
+    .start(root_start_q),
+    .radicand({product[47:0], 16'd0}),
+    .root(root),
+    .done(root_done)
+  );
+
+  // WORKING REGISTERS
+  logic               work_clk;
+  logic               work_enable;
+  logic [5:0]         index_q;
+  logic               last_q;
+  logic [9:0]         tap_q;
+  logic [9:0]         next_tap_q;
+  logic [7:0]         moves_q;
+  logic [9:0]         first_tap_q;
+  logic signed [23:0] previous_angle_q;
+  logic signed [29:0] phase_sum_q;
+  logic signed [16:0] first_fraction_q;
+  logic signed [16:0] last_fraction_q;
+  logic               negative_q;
+
+  assign work_enable = (state_q != IDLE) || track_pending || pulse_pending;
+
+  clock_gate u_work_gate (
+    .clk(clk),
+    .enable(work_enable),
+    .test_enable(scan_enable),
+    .gated_clk(work_clk)
+  );
+
+  // EARLY-LATE FRACTION
+  logic signed [19:0] fraction_numerator;
+  logic signed [19:0] fraction_denominator;
+  logic [18:0]        minimum_magnitude;
+  logic [19:0]        numerator_magnitude;
+  logic [19:0]        denominator_magnitude;
+  logic [16:0]        fraction_magnitude;
+  logic signed [16:0] fraction;
+
+  assign minimum_magnitude = (track_early_magnitude < track_late_magnitude) ? track_early_magnitude : track_late_magnitude;
+  assign fraction_numerator = $signed({1'b0, track_late_magnitude}) - $signed({1'b0, track_early_magnitude});
+  assign fraction_denominator = $signed({1'b0, track_prompt_magnitude}) - $signed({1'b0, minimum_magnitude});
+  assign numerator_magnitude = fraction_numerator[19] ? 20'(-fraction_numerator) : 20'(fraction_numerator);
+  assign denominator_magnitude = fraction_denominator[19] ? 20'(-fraction_denominator) : 20'(fraction_denominator);
+
+  // Clip to half a sample, which also covers a zero denominator
+  always_comb begin
+    if (numerator_magnitude == 20'd0) begin
+      fraction_magnitude = '0;
+    end else if (quotient > 48'd32768) begin
+      fraction_magnitude = 17'd32768;
+    end else begin
+      fraction_magnitude = quotient[16:0];
+    end
+  end
+
+  assign fraction = negative_q ? -$signed(fraction_magnitude) : $signed(fraction_magnitude);
+
+  // ROUNDED QUOTIENTS
+  // Dividends are doubled, so half the quotient plus one rounds to nearest.
+  logic [46:0] rounded;
+  logic signed [15:0] carrier_value;
+  logic signed [23:0] drift_value;
+  logic signed [26:0] drift_numerator;
+
+  assign rounded = 47'((quotient + 48'd1) >> 1);
+
+  always_comb begin
+    if (rounded >= 47'd32768) begin
+      carrier_value = negative_q ? -16'sd32768 : 16'sd32767;
+    end else if (negative_q) begin
+      carrier_value = -$signed({1'b0, rounded[14:0]});
+    end else begin
+      carrier_value = $signed({1'b0, rounded[14:0]});
+    end
+  end
+
+  always_comb begin
+    if (rounded >= 47'd8388608) begin
+      drift_value = negative_q ? -24'sd8388608 : 24'sd8388607;
+    end else if (negative_q) begin
+      drift_value = -$signed({1'b0, rounded[22:0]});
+    end else begin
+      drift_value = $signed({1'b0, rounded[22:0]});
+    end
+  end
+
+  assign drift_numerator = $signed({$signed(10'(tap_q - first_tap_q)), 16'd0}) + 27'(last_fraction_q) - 27'(first_fraction_q);
+
+  // OPERANDS
+  logic [29:0] phase_sum_magnitude;
+  logic [26:0] drift_magnitude;
+  logic [15:0] carrier_magnitude;
+
+  assign phase_sum_magnitude = phase_sum_q[29] ? 30'(-phase_sum_q) : 30'(phase_sum_q);
+  assign drift_magnitude = drift_numerator[26] ? 27'(-drift_numerator) : 27'(drift_numerator);
+  assign carrier_magnitude = carrier_step[15] ? 16'(-$signed(carrier_step)) : carrier_step;
+
+  always_comb begin
+    if (state_q == PULSE_MAGNITUDE) begin
+      cordic_x_in = pulse_sum_i;
+      cordic_y_in = pulse_sum_q;
+    end else begin
+      cordic_x_in = 32'(track_prompt_i) <<< 4;
+      cordic_y_in = 32'(track_prompt_q) <<< 4;
+    end
+  end
+
+  always_comb begin
+    case (state_q)
+      TRACK_FRACTION: begin
+        divider_dividend = {13'd0, numerator_magnitude, 15'd0};
+        divider_divisor = {12'd0, denominator_magnitude};
+      end
+      TRACK_CARRIER: begin
+        divider_dividend = {17'd0, phase_sum_magnitude, 1'b0};
+        divider_divisor = {18'd0, index_q, 8'd0};
+      end
+      TRACK_DRIFT: begin
+        divider_dividend = {20'd0, drift_magnitude, 1'b0};
+        divider_divisor = {26'd0, index_q};
+      end
+      TRACK_RATE: begin
+        divider_dividend = {15'd0, carrier_magnitude, 17'd0};
+        divider_divisor = 32'd31;
+      end
+      default: begin
+        divider_dividend = (product[63:47] != 17'd0) ? '1 : {product[46:0], 1'b0};
+        divider_divisor = root;
+      end
+    endcase
+  end
+
+  always_comb begin
+    if (state_q == PULSE_SCALE) begin
+      multiplier_a = cordic_x_out;
+      multiplier_b = CORRELATION_SCALE;
+    end else begin
+      multiplier_a = {8'd0, pulse_signal_sum};
+      multiplier_b = {9'd0, pulse_reference_sum};
+    end
+  end
+
+  // SEQUENCE
+  logic signed [23:0] angle_step;
+  logic               carrier_update;
+  logic               rate_update;
+  logic               drift_update;
+  logic               pulse_update;
+  logic               clear_valid;
+
+  assign angle_step = cordic_angle_out - previous_angle_q;
+
+  always_ff @(posedge work_clk) begin
+    if (state_q == IDLE && track_pending) begin
+      index_q <= track_symbol_index;
+      last_q <= track_symbol_last;
+      tap_q <= track_symbol_tap;
+      next_tap_q <= track_symbol_next_tap;
+      moves_q <= track_symbol_moves;
+      negative_q <= fraction_numerator[19] ^ fraction_denominator[19];
+    end
+    if (state_q == TRACK_ANGLE && cordic_done) begin
+      previous_angle_q <= cordic_angle_out;
+      if (index_q == 6'd0) begin
+        phase_sum_q <= '0;
+        first_tap_q <= tap_q;
+      end else begin
+        phase_sum_q <= phase_sum_q + 30'(angle_step);
+      end
+    end
+    if (state_q == TRACK_FRACTION && divider_done) begin
+      if (index_q == 6'd0) begin
+        first_fraction_q <= fraction;
+      end else begin
+        last_fraction_q <= fraction;
+      end
+      negative_q <= phase_sum_q[29];
+    end
+    // The carrier keeps the sign of the phase sum, which the rate rounding needs next
+    if (state_q == TRACK_RATE && divider_done) begin
+      negative_q <= drift_numerator[26];
+    end
+  end
+
+  assign carrier_update = (state_q == TRACK_CARRIER) && divider_done;
+  assign rate_update = (state_q == TRACK_RATE) && divider_done;
+  assign drift_update = (state_q == TRACK_DRIFT) && divider_done;
+  assign pulse_update = (state_q == PULSE_DIVIDE) && divider_done;
+  assign clear_valid = (state_q == IDLE) && ((track_pending && track_symbol_index == 6'd0) || (!track_pending && pulse_pending));
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      state_q <= IDLE;
+      track_seen_q <= 1'b0;
+      pulse_seen_q <= 1'b0;
+      cordic_start_q <= 1'b0;
+      divider_start_q <= 1'b0;
+      multiplier_start_q <= 1'b0;
+      root_start_q <= 1'b0;
+    end else begin
+      cordic_start_q <= 1'b0;
+      divider_start_q <= 1'b0;
+      multiplier_start_q <= 1'b0;
+      root_start_q <= 1'b0;
+      case (state_q)
+        IDLE: begin
+          if (track_pending) begin
+            track_seen_q <= track_symbol_toggle;
+            cordic_start_q <= 1'b1;
+            state_q <= TRACK_ANGLE;
+          end else if (pulse_pending) begin
+            pulse_seen_q <= pulse_result_toggle;
+            cordic_start_q <= 1'b1;
+            state_q <= PULSE_MAGNITUDE;
+          end
+        end
+        TRACK_ANGLE: begin
+          if (cordic_done) begin
+            if (index_q == 6'd0 || last_q) begin
+              divider_start_q <= 1'b1;
+              state_q <= TRACK_FRACTION;
+            end else begin
+              state_q <= IDLE;
+            end
+          end
+        end
+        TRACK_FRACTION: begin
+          if (divider_done) begin
+            if (last_q) begin
+              divider_start_q <= 1'b1;
+              state_q <= TRACK_CARRIER;
+            end else begin
+              state_q <= IDLE;
+            end
+          end
+        end
+        TRACK_CARRIER: begin
+          if (divider_done) begin
+            divider_start_q <= 1'b1;
+            state_q <= TRACK_RATE;
+          end
+        end
+        TRACK_RATE: begin
+          if (divider_done) begin
+            divider_start_q <= 1'b1;
+            state_q <= TRACK_DRIFT;
+          end
+        end
+        TRACK_DRIFT: begin
+          if (divider_done) begin
+            state_q <= IDLE;
+          end
+        end
+        PULSE_MAGNITUDE: begin
+          if (cordic_done) begin
+            multiplier_start_q <= 1'b1;
+            state_q <= PULSE_PRODUCT;
+          end
+        end
+        PULSE_PRODUCT: begin
+          if (multiplier_done) begin
+            root_start_q <= 1'b1;
+            state_q <= PULSE_ROOT;
+          end
+        end
+        PULSE_ROOT: begin
+          if (root_done) begin
+            multiplier_start_q <= 1'b1;
+            state_q <= PULSE_SCALE;
+          end
+        end
+        PULSE_SCALE: begin
+          if (multiplier_done) begin
+            divider_start_q <= 1'b1;
+            state_q <= PULSE_DIVIDE;
+          end
+        end
+        PULSE_DIVIDE: begin
+          if (divider_done) begin
+            state_q <= IDLE;
+          end
+        end
+        default: begin
+          state_q <= IDLE;
+        end
+      endcase
+    end
+  end
+
+  // RESULTS
+  logic result_clk;
+  logic result_enable;
+
+  assign result_enable = carrier_update | rate_update | drift_update | pulse_update | clear_valid | reset;
+
+  clock_gate u_result_gate (
+    .clk(clk),
+    .enable(result_enable),
+    .test_enable(scan_enable),
+    .gated_clk(result_clk)
+  );
+
+  always_ff @(posedge result_clk) begin
+    if (reset) begin
+      carrier_step <= '0;
+      clock_drift <= '0;
+      pulse_correlation <= '0;
+      track_position <= '0;
+      track_moves <= '0;
+      pulse_energy_signal <= '0;
+      pulse_energy_reference <= '0;
+      estimate_valid <= 1'b0;
+      rotation_rate <= '0;
+      rotation_ready <= 1'b1;
+    end else begin
+      if (clear_valid) begin
+        estimate_valid <= 1'b0;
+      end
+      if (clear_valid && track_pending) begin
+        rotation_ready <= 1'b0;
+      end
+      if (rate_update) begin
+        rotation_rate <= negative_q ? 32'(rounded) : 32'(-$signed(rounded));
+        rotation_ready <= 1'b1;
+      end
+      if (carrier_update) begin
+        carrier_step <= carrier_value;
+      end
+      if (drift_update) begin
+        clock_drift <= drift_value;
+        track_position <= next_tap_q;
+        track_moves <= moves_q;
+        estimate_valid <= 1'b1;
+      end
+      if (pulse_update) begin
+        if (root == 32'd0) begin
+          pulse_correlation <= '0;
+        end else if (rounded > 47'd65535) begin
+          pulse_correlation <= 16'hFFFF;
+        end else begin
+          pulse_correlation <= rounded[15:0];
+        end
+        pulse_energy_signal <= {16'd0, pulse_signal_sum[23:8]};
+        pulse_energy_reference <= {9'd0, pulse_reference_sum};
+        estimate_valid <= 1'b1;
+      end
+    end
+  end
+
+endmodule
