@@ -142,9 +142,9 @@ Every SRAM, clock gate, clock mux and synchronizer sits behind a wrapper (``sram
 ``clock_mux``, ``clock_divider``, ``sync_2ff``, ``reset_sync``).
 
 Capture
-   The port register takes the sample bus, the write register beside the banks takes bank, address and data, and the wrapper's
-   input register writes the macro on the next edge. The array is written three edges after the port, against the limit of four,
-   which leaves one register stage for the floorplan. Capture starts at a time stamp or a programmed delay after the trigger, and
+   The port register takes the sample bus on edge 1, the write register takes bank, address and data on edge 2, the wrapper's
+   input register beside the macro pins takes them on edge 3, and the array is written on edge 4. That meets the limit of four
+   cycles from the pins to the array exactly, so no register stage may be added on this path. Capture starts at a time stamp or a programmed delay after the trigger, and
    the time stamp of capture word 0 is reported, so the host can place the capture against the tester's trigger.
 Correlator
    Lane k computes lag ``B + k``. Each pass replays 1,240 words from ``w0 + B / 4``, wrapping round the window, against the
