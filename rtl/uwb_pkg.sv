@@ -2,7 +2,7 @@
 package uwb_pkg;
 
   // SIZING
-  localparam int LANES = 32;  // correlator lanes, a multiple of 4 from 24 to 48
+  localparam int LANES = 24;  // correlator lanes, a multiple of 4 from 24 to 48
   localparam int PASSES = (1024 + LANES - 1) / LANES;
 
   // FRAME AND BUFFERS
