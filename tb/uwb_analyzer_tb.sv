@@ -195,6 +195,21 @@ module uwb_analyzer_tb;
   int          stream_aborts;
   int          axil_errors;
 
+  logic [11:0] write_address;
+  logic [31:0] write_value;
+  logic [3:0]  write_strobe;
+  int          write_lag;
+  int          write_stall;
+  bit          write_pending = 1'b0;
+  access_t     write_outcome;
+  logic [11:0] read_address;
+  int          read_stall;
+  bit          read_pending = 1'b0;
+  access_t     read_outcome;
+
+  int          test_selected = 0;
+  bit          run_over = 1'b0;
+
   // CLOCKS
   initial begin
     adc_period = 0.801282;
@@ -355,8 +370,9 @@ module uwb_analyzer_tb;
     $display("BENCH FAIL %s (t=%0.3f ns)", message, $realtime);
   endfunction
 
-  task automatic finish_run();
+  initial begin : verdict
     int total;
+    wait (run_over);
     host_cycles(4);
     total = errors + stream_errors + axil_errors;
     if (total == 0) begin
@@ -367,11 +383,13 @@ module uwb_analyzer_tb;
                axil_errors);
     end
     $finish;
-  endtask
+  end
 
+  // The verdict process ends the run, and the process that stops it waits for ever, so nothing it would do next runs.
   task automatic stop_run(input string message);
     fail(message);
-    finish_run();
+    run_over = 1'b1;
+    wait (!run_over);
   endtask
 
   function automatic void check_value(input string what, input longint actual, input longint expected);
@@ -500,11 +518,11 @@ module uwb_analyzer_tb;
   end
 
   // AXI4-LITE MASTER
-  // A write presents AW and W with data_lag cycles between them (W later when positive, AW later when negative) and holds
-  // bready low for response_stall cycles after bvalid (for ever when negative). A host reset drops the access, as the host
-  // fabric in the same reset does.
-  task automatic write_access(input logic [11:0] address, input logic [31:0] value, input logic [3:0] strobe,
-                              input int data_lag, input int response_stall, output access_t access);
+  // One process drives each channel pair and takes one request at a time from the variables below, so the timed code
+  // exists once and the tasks that tests call only hand over a request and wait for its end. A write presents AW and W with
+  // data_lag cycles between them (W later when positive, AW later when negative) and holds bready low for response_stall
+  // cycles after bvalid (for ever when negative). A host reset drops the access, as the host fabric in the same reset does.
+  task automatic write_transfer();
     int   cycle;
     int   stall_count;
     bit   address_sent;
@@ -513,47 +531,47 @@ module uwb_analyzer_tb;
     bit   data_fire;
     bit   response_fire;
     host_align();
-    access.response = 2'b11;
-    access.data = 32'h0;
-    access.accept_time = 0.0;
-    access.response_time = 0.0;
-    access.aborted = 1'b0;
-    access.response_seen = 1'b0;
+    write_outcome.response = 2'b11;
+    write_outcome.data = 32'h0;
+    write_outcome.accept_time = 0.0;
+    write_outcome.response_time = 0.0;
+    write_outcome.aborted = 1'b0;
+    write_outcome.response_seen = 1'b0;
     cycle = 0;
     stall_count = 0;
     address_sent = 1'b0;
     data_sent = 1'b0;
-    if (data_lag >= 0) begin
-      s_axil_awaddr = address;
+    if (write_lag >= 0) begin
+      s_axil_awaddr = write_address;
       s_axil_awvalid = 1'b1;
     end
-    if (data_lag <= 0) begin
-      s_axil_wdata = value;
-      s_axil_wstrb = strobe;
+    if (write_lag <= 0) begin
+      s_axil_wdata = write_value;
+      s_axil_wstrb = write_strobe;
       s_axil_wvalid = 1'b1;
     end
-    s_axil_bready = (response_stall == 0);
+    s_axil_bready = (write_stall == 0);
     forever begin
       @(posedge clk_host);
       address_fire = s_axil_awvalid && s_axil_awready;
       data_fire = s_axil_wvalid && s_axil_wready;
       response_fire = s_axil_bvalid && s_axil_bready;
       if (address_fire || data_fire) begin
-        access.accept_time = $realtime;
+        write_outcome.accept_time = $realtime;
       end
-      if (s_axil_bvalid && !access.response_seen) begin
-        access.response_seen = 1'b1;
-        access.response_time = $realtime;
+      if (s_axil_bvalid && !write_outcome.response_seen) begin
+        write_outcome.response_seen = 1'b1;
+        write_outcome.response_time = $realtime;
       end
       if (response_fire) begin
-        access.response = s_axil_bresp;
+        write_outcome.response = s_axil_bresp;
       end
       @(negedge clk_host);
       if (!rst_host_n) begin
         s_axil_awvalid = 1'b0;
         s_axil_wvalid = 1'b0;
         s_axil_bready = 1'b0;
-        access.aborted = 1'b1;
+        write_outcome.aborted = 1'b1;
         return;
       end
       cycle++;
@@ -568,70 +586,70 @@ module uwb_analyzer_tb;
       if (response_fire) begin
         s_axil_bready = 1'b0;
         if (!address_sent || !data_sent) begin
-          fail($sformatf("write response at 0x%03h before its address and data were accepted", address));
+          fail($sformatf("write response at 0x%03h before its address and data were accepted", write_address));
         end
         return;
       end
-      if (!address_sent && !s_axil_awvalid && cycle >= -data_lag) begin
-        s_axil_awaddr = address;
+      if (!address_sent && !s_axil_awvalid && cycle >= -write_lag) begin
+        s_axil_awaddr = write_address;
         s_axil_awvalid = 1'b1;
       end
-      if (!data_sent && !s_axil_wvalid && cycle >= data_lag) begin
-        s_axil_wdata = value;
-        s_axil_wstrb = strobe;
+      if (!data_sent && !s_axil_wvalid && cycle >= write_lag) begin
+        s_axil_wdata = write_value;
+        s_axil_wstrb = write_strobe;
         s_axil_wvalid = 1'b1;
       end
-      if (s_axil_bvalid && !s_axil_bready && response_stall > 0) begin
+      if (s_axil_bvalid && !s_axil_bready && write_stall > 0) begin
         stall_count++;
-        if (stall_count >= response_stall) begin
+        if (stall_count >= write_stall) begin
           s_axil_bready = 1'b1;
         end
       end
       if (cycle > AXIL_TIMEOUT_CYCLES) begin
-        stop_run($sformatf("write to 0x%03h not completed in %0d clk_host cycles", address, AXIL_TIMEOUT_CYCLES));
+        stop_run($sformatf("write to 0x%03h not completed in %0d clk_host cycles", write_address, AXIL_TIMEOUT_CYCLES));
       end
     end
   endtask
 
-  task automatic read_access(input logic [11:0] address, input int response_stall, output access_t access);
+  task automatic read_transfer();
     int   cycle;
     int   stall_count;
     bit   address_sent;
     bit   address_fire;
     bit   response_fire;
     host_align();
-    access.response = 2'b11;
-    access.data = 32'h0;
-    access.accept_time = 0.0;
-    access.response_time = 0.0;
-    access.aborted = 1'b0;
-    access.response_seen = 1'b0;
+    read_outcome.response = 2'b11;
+    read_outcome.data = 32'h0;
+    read_outcome.accept_time = 0.0;
+    read_outcome.response_time = 0.0;
+    read_outcome.aborted = 1'b0;
+    read_outcome.response_seen = 1'b0;
     cycle = 0;
     stall_count = 0;
     address_sent = 1'b0;
-    s_axil_araddr = address;
+    s_axil_araddr = read_address;
     s_axil_arvalid = 1'b1;
-    s_axil_rready = (response_stall == 0);
+    s_axil_rready = (read_stall == 0);
     forever begin
       @(posedge clk_host);
       address_fire = s_axil_arvalid && s_axil_arready;
       response_fire = s_axil_rvalid && s_axil_rready;
       if (address_fire) begin
-        access.accept_time = $realtime;
+        read_outcome.accept_time = $realtime;
       end
-      if (s_axil_rvalid && !access.response_seen) begin
-        access.response_seen = 1'b1;
-        access.response_time = $realtime;
+      if (s_axil_rvalid && !read_outcome.response_seen) begin
+        read_outcome.response_seen = 1'b1;
+        read_outcome.response_time = $realtime;
       end
       if (response_fire) begin
-        access.response = s_axil_rresp;
-        access.data = s_axil_rdata;
+        read_outcome.response = s_axil_rresp;
+        read_outcome.data = s_axil_rdata;
       end
       @(negedge clk_host);
       if (!rst_host_n) begin
         s_axil_arvalid = 1'b0;
         s_axil_rready = 1'b0;
-        access.aborted = 1'b1;
+        read_outcome.aborted = 1'b1;
         return;
       end
       cycle++;
@@ -642,20 +660,64 @@ module uwb_analyzer_tb;
       if (response_fire) begin
         s_axil_rready = 1'b0;
         if (!address_sent) begin
-          fail($sformatf("read response at 0x%03h before its address was accepted", address));
+          fail($sformatf("read response at 0x%03h before its address was accepted", read_address));
         end
         return;
       end
-      if (s_axil_rvalid && !s_axil_rready && response_stall > 0) begin
+      if (s_axil_rvalid && !s_axil_rready && read_stall > 0) begin
         stall_count++;
-        if (stall_count >= response_stall) begin
+        if (stall_count >= read_stall) begin
           s_axil_rready = 1'b1;
         end
       end
       if (cycle > AXIL_TIMEOUT_CYCLES) begin
-        stop_run($sformatf("read of 0x%03h not completed in %0d clk_host cycles", address, AXIL_TIMEOUT_CYCLES));
+        stop_run($sformatf("read of 0x%03h not completed in %0d clk_host cycles", read_address, AXIL_TIMEOUT_CYCLES));
       end
     end
+  endtask
+
+  initial begin : write_master
+    forever begin
+      wait (write_pending);
+      write_transfer();
+      write_pending = 1'b0;
+    end
+  end
+
+  initial begin : read_master
+    forever begin
+      wait (read_pending);
+      read_transfer();
+      read_pending = 1'b0;
+    end
+  end
+
+  task automatic write_access(input logic [11:0] address, input logic [31:0] value, input logic [3:0] strobe,
+                              input int data_lag, input int response_stall, output access_t access);
+    if (write_pending) begin
+      fail($sformatf("write to 0x%03h offered while another write runs", address));
+    end
+    wait (!write_pending);
+    write_address = address;
+    write_value = value;
+    write_strobe = strobe;
+    write_lag = data_lag;
+    write_stall = response_stall;
+    write_pending = 1'b1;
+    wait (!write_pending);
+    access = write_outcome;
+  endtask
+
+  task automatic read_access(input logic [11:0] address, input int response_stall, output access_t access);
+    if (read_pending) begin
+      fail($sformatf("read of 0x%03h offered while another read runs", address));
+    end
+    wait (!read_pending);
+    read_address = address;
+    read_stall = response_stall;
+    read_pending = 1'b1;
+    wait (!read_pending);
+    access = read_outcome;
   endtask
 
   task automatic write_register(input logic [11:0] address, input logic [31:0] value);
@@ -1313,12 +1375,10 @@ module uwb_analyzer_tb;
     end
 
     // PULSE FIGURES
-    read_register(ADDRESS_CARRIER_STEP, pulse_registers[0]);
-    read_register(ADDRESS_CLOCK_DRIFT, pulse_registers[1]);
-    read_register(ADDRESS_PULSE_CORRELATION, pulse_registers[2]);
-    read_register(ADDRESS_TRACK_POSITION, pulse_registers[3]);
-    read_register(ADDRESS_PULSE_ENERGY_SIGNAL, pulse_registers[4]);
-    read_register(ADDRESS_PULSE_ENERGY_REFERENCE, pulse_registers[5]);
+    // CARRIER_STEP to PULSE_ENERGY_REFERENCE are consecutive words
+    for (int index = 0; index < 6; index++) begin
+      read_register(ADDRESS_CARRIER_STEP + 12'(4 * index), pulse_registers[index]);
+    end
     $display("BENCH INFO CARRIER_STEP %0d, CLOCK_DRIFT %0d, PULSE_CORRELATION %0d, TRACK_POSITION tap %0d moves %0d",
              $signed(pulse_registers[0][15:0]), $signed(pulse_registers[1][23:0]), pulse_registers[2][15:0],
              pulse_registers[3][9:0], pulse_registers[3][23:16]);
@@ -2153,6 +2213,15 @@ module uwb_analyzer_tb;
   endtask
 
   // RUNS
+  // Each test runs in its own process, so that no process holds the timed code of all of them. The body of each is a
+  // single loop statement: Verilator 5.046 splits a long process at its top level statements only, and a split between a
+  // fork and the join variable declared before it gives C++ that does not compile.
+  localparam int TEST_CASE = 1;
+  localparam int TEST_RESET_ADC = 2;
+  localparam int TEST_RESET_HOST = 3;
+  localparam int TEST_DUMP_RESET = 4;
+  localparam int TEST_AXIL = 5;
+
   initial begin : main
     monitor_enable = 1'b0;
     errors = 0;
@@ -2176,36 +2245,64 @@ module uwb_analyzer_tb;
     initial_reset();
     check_identity();
     case (test_name)
-      "workload": begin
-        run_case(1'b0, 7'h0, 5'h0, 1'b1);
-      end
-      "drift20", "fullscale", "phr_rate": begin
-        run_case(1'b0, 7'h0, 5'h0, 1'b0);
-      end
-      "stream": begin
-        ready_mode = READY_RANDOM;
-        run_case(1'b1, 7'h47, 5'h1F, 1'b0);
+      "workload", "drift20", "fullscale", "phr_rate", "stream": begin
+        test_selected = TEST_CASE;
       end
       "reset_adc": begin
-        test_reset_adc();
+        test_selected = TEST_RESET_ADC;
       end
       "reset_host": begin
-        test_reset_host();
+        test_selected = TEST_RESET_HOST;
       end
-      "dump_reset_adc": begin
-        test_dump_reset(1'b1);
-      end
-      "dump_reset_host": begin
-        test_dump_reset(1'b0);
+      "dump_reset_adc", "dump_reset_host": begin
+        test_selected = TEST_DUMP_RESET;
       end
       "axil": begin
-        test_axil();
+        test_selected = TEST_AXIL;
       end
       default: begin
         fail({"unknown test ", test_name});
+        run_over = 1'b1;
       end
     endcase
-    finish_run();
+  end
+
+  initial forever begin : case_test
+    wait (test_selected == TEST_CASE);
+    if (test_name == "stream") begin
+      ready_mode = READY_RANDOM;
+    end
+    run_case(test_name == "stream", 7'h47, 5'h1F, test_name == "workload");
+    test_selected = 0;
+    run_over = 1'b1;
+  end
+
+  initial forever begin : reset_adc_test
+    wait (test_selected == TEST_RESET_ADC);
+    test_reset_adc();
+    test_selected = 0;
+    run_over = 1'b1;
+  end
+
+  initial forever begin : reset_host_test
+    wait (test_selected == TEST_RESET_HOST);
+    test_reset_host();
+    test_selected = 0;
+    run_over = 1'b1;
+  end
+
+  initial forever begin : dump_reset_test
+    wait (test_selected == TEST_DUMP_RESET);
+    test_dump_reset(test_name == "dump_reset_adc");
+    test_selected = 0;
+    run_over = 1'b1;
+  end
+
+  initial forever begin : axil_test
+    wait (test_selected == TEST_AXIL);
+    test_axil();
+    test_selected = 0;
+    run_over = 1'b1;
   end
 
 endmodule
