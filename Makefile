@@ -1,0 +1,93 @@
+BUILD ?= build
+WORK := $(abspath $(BUILD))/flow
+RESULTS := $(WORK)/results/asap7/uwb_analyzer/base
+REPORTS := $(WORK)/reports/asap7/uwb_analyzer/base
+LOGS := $(WORK)/logs/asap7/uwb_analyzer/base
+STAMPS := $(WORK)/stamps
+
+RTL_FILES ?= rtl/uwb_pkg.sv $(filter-out rtl/uwb_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+NUM_CORES := 8
+
+# The platform sets its own list, so it is given here on make's command line. DFFHQx4 has no scan twin.
+DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+
+ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+  WORK_HOME=$(WORK) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE_CELLS)' \
+  RTL_FILES='$(abspath $(RTL_FILES))'
+OPENROAD := openroad -no_init -threads $(NUM_CORES)
+
+FLOW_SETTINGS := flow/config.mk
+FLOORPLAN_SOURCES := constraints/func.sdc flow/floorplan.py flow/post_floorplan.tcl flow/scan_insert.tcl flow/pdn.tcl
+PLACE_SOURCES := flow/post_global_place_skip_io.tcl flow/scan_insert.tcl flow/post_detail_place.tcl
+REPORT_SOURCES := flow/report_timing.tcl flow/write_def.tcl flow/save_image.py
+
+.PHONY: synth floorplan place ci-flow clean-flow FORCE
+
+synth: $(RESULTS)/1_synth.odb
+floorplan: $(RESULTS)/2_floorplan.odb
+place: $(RESULTS)/3_place.odb $(WORK)/place_timing.txt $(WORK)/place.png
+
+# CONTENT STAMPS
+# A stage's stamp is rewritten only when the content of its inputs changes, so dates of the sources never
+# start a stage.
+define write_stamp
+	@mkdir -p $(STAMPS)
+	@$(1) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+$(STAMPS)/synth.sum: FORCE
+	$(call write_stamp,{ sha256sum $(RTL_FILES) $(FLOW_SETTINGS); echo '$(DONT_USE_CELLS)'; })
+
+$(STAMPS)/floorplan.sum: $(RESULTS)/1_synth.odb FORCE
+	$(call write_stamp,sha256sum $(STAMPS)/synth.sum $(RESULTS)/1_2_yosys.v $(FLOORPLAN_SOURCES))
+
+$(STAMPS)/place.sum: $(RESULTS)/2_floorplan.odb FORCE
+	$(call write_stamp,sha256sum $(STAMPS)/floorplan.sum $(PLACE_SOURCES))
+
+$(STAMPS)/place_report.sum: $(RESULTS)/3_place.odb FORCE
+	$(call write_stamp,sha256sum $(STAMPS)/place.sum $(REPORT_SOURCES))
+
+# SYNTHESIS
+$(RESULTS)/1_synth.odb: $(STAMPS)/synth.sum
+	rm -f $(RESULTS)/1_* $(RESULTS)/clock_period.txt
+	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
+	grep -E "Number of cells|Chip area" $(REPORTS)/synth_stat.txt | tail -2
+
+# FLOORPLAN
+# Synthesis takes only the clock period from the constraints (ABC_CLOCK_PERIOD_IN_PS), so new constraints
+# restart the flow here
+$(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan.sum
+	cp constraints/func.sdc $(RESULTS)/1_synth.sdc
+	$(OPENROAD) -python -exit flow/floorplan.py --synth-odb $(RESULTS)/1_synth.odb --out $(WORK)/floorplan
+	$(ORFS) do-floorplan
+
+# PLACEMENT
+$(RESULTS)/3_place.odb: $(STAMPS)/place.sum
+	$(ORFS) do-place
+
+$(WORK)/place_timing.txt: $(STAMPS)/place_report.sum
+	RESULTS=$(RESULTS) $(OPENROAD) -exit flow/report_timing.tcl | tee $@.log
+	mv $@.log $@
+
+$(WORK)/place.png: $(STAMPS)/place_report.sum
+	DB=$(RESULTS)/3_place.odb DEF=$(WORK)/place.def $(OPENROAD) -exit flow/write_def.tcl > $(WORK)/place_def.log
+	klayout -zz -r flow/save_image.py -rd def_file=$(WORK)/place.def -rd image_file=$@
+
+# CI
+# Fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected
+# supply, then holds the placed design to the floorplan and scan targets.
+ci-flow: $(RESULTS)/3_place.odb
+	for mode in func shift; do \
+	  MODE=$$mode RESULTS=$(RESULTS) $(OPENROAD) -exit flow/ci_checks.tcl > $(WORK)/ci_$$mode.log 2>&1 \
+	    || { grep -E "^ci: FAIL|rror" $(WORK)/ci_$$mode.log; exit 1; }; \
+	  if sed -n '/^ci: constraints/,$$p' $(WORK)/ci_$$mode.log | grep -E "(WARNING|ERROR) STA-"; then \
+	    echo "ci-flow: $$mode constraints name objects that do not exist"; exit 1; fi; \
+	  grep -E "^ci:" $(WORK)/ci_$$mode.log; \
+	done
+	$(OPENROAD) -python -exit scripts/check_floorplan.py --synth-odb $(RESULTS)/1_synth.odb \
+	  --placed-odb $(RESULTS)/3_place.odb --floorplan $(WORK)/floorplan/floorplan.json \
+	  --chains $(WORK)/scan_chains.txt --config flow/config.mk
+
+clean-flow:
+	rm -rf $(WORK)

@@ -1,0 +1,60 @@
+export DESIGN_NAME = uwb_analyzer
+export PLATFORM = asap7
+
+PROJECT_ROOT := $(realpath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_DIR := $(PROJECT_ROOT)/flow
+
+# SYNTHESIS
+RTL_FILES ?= $(PROJECT_ROOT)/rtl/uwb_pkg.sv $(filter-out %/uwb_pkg.sv,$(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv)))
+export VERILOG_FILES = $(RTL_FILES)
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE = $(PROJECT_ROOT)/constraints/func.sdc
+export ABC_CLOCK_PERIOD_IN_PS = 801
+
+# Slow corner for mapping; the stock adder map and ABC's own pass inside synth give slow 20-bit adders
+export CORNER = WC
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export SYNTH_HIERARCHICAL = 0
+export SYNTH_HIER_SEPARATOR = /
+
+# LVT first, so flops, clock buffers, ties and hold buffers are LVT
+export ASAP7_USE_VT = LVT SLVT
+
+# MACROS
+MACRO_NAMES = fakeram_256x64 fakeram7_256x32
+export ADDITIONAL_LEFS = $(foreach m,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(m).lef)
+export ADDITIONAL_LIBS = $(foreach m,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
+
+# CORNERS
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# FLOORPLAN
+# floorplan.py writes the die, core and row halos (floorplan.mk), the macro placement, keep-outs and pin sides
+# from the synthesized netlist
+FLOORPLAN_DIR ?= $(WORK_HOME)/floorplan
+-include $(FLOORPLAN_DIR)/floorplan.mk
+export MACRO_PLACEMENT_TCL = $(FLOORPLAN_DIR)/macros.tcl
+export IO_CONSTRAINTS = $(FLOORPLAN_DIR)/pins.tcl
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/post_floorplan.tcl
+export POST_MACRO_PLACE_TCL = $(FLOORPLAN_DIR)/keepouts.tcl
+
+# ROUTING LAYERS
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+
+# PLACEMENT
+export PLACE_DENSITY = 0.66
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/post_global_place_skip_io.tcl
+export SCAN_CHAINS_FILE = $(WORK_HOME)/scan_chains.txt
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/post_detail_place.tcl
+
+# report_checks from a port never ends where scan_mode selects the clock ahead of a reference pin
+export SKIP_REPORT_METRICS = 1
