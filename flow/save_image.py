@@ -29,4 +29,6 @@ while not layer.at_end():
 
 view.set_config("background-color", "#ffffff")
 view.zoom_fit()
-view.save_image(image_file, 1800, 1200)
+# Width in pixels, 1800 unless given by -rd image_width
+width = int(globals().get("image_width", 1800))
+view.save_image(image_file, width, width * 2 // 3)
