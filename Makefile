@@ -21,7 +21,7 @@ FLOORPLAN_SOURCES := constraints/func.sdc flow/floorplan.py flow/post_floorplan.
 PLACE_SOURCES := flow/post_global_place_skip_io.tcl flow/scan_insert.tcl flow/post_detail_place.tcl
 REPORT_SOURCES := flow/report_timing.tcl flow/write_def.tcl flow/save_image.py
 
-.PHONY: synth floorplan place ci-flow clean-flow FORCE
+.PHONY: synth floorplan place ci-flow clean-flow FORCE test function four-state scan-shift lanes-regression early ci
 
 synth: $(RESULTS)/1_synth.odb
 floorplan: $(RESULTS)/2_floorplan.odb
@@ -91,3 +91,24 @@ ci-flow: $(RESULTS)/3_place.odb
 
 clean-flow:
 	rm -rf $(WORK)
+
+# OWN CHECKS
+# The testbench, mutants and the rest of the function checks are the sign-off command's own.
+test function:
+	signoff run signoff/uwb_analyzer.toml -j 6 --only lock,design,bench,mutants --out $(BUILD)/signoff/function
+
+four-state:
+	python3 tests/four_state/run.py --build $(BUILD)/four_state
+
+scan-shift: $(RESULTS)/3_place.odb
+	python3 tests/scan_shift/scan_shift.py --odb $(RESULTS)/3_place.odb --chains $(WORK)/scan_chains.txt \
+	  --build $(BUILD)/scan_shift
+
+lanes-regression:
+	LANES_RUNS="+test=workload +case=workload;+test=phr_rate" scripts/lanes_regression.sh 24 48
+
+early: $(RESULTS)/3_place.odb
+	signoff run signoff/uwb_analyzer.toml --early $(RESULTS)/3_place.odb --out $(BUILD)/signoff/early
+
+ci:
+	.ci/run

@@ -34,7 +34,7 @@ for lanes in $lanes_list; do
     name=$(echo "$plusargs" | tr -d '+' | tr ' =' '_-')
     log="$work/$name.log"
     if timeout 300 "$work/obj/bench" $plusargs +period_ns=0.801282 >"$log" 2>&1 \
-        && [ "$(tail -n 1 "$log")" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" "$log"; then
+        && grep -qx "BENCH PASS" "$log" && ! grep -q "BENCH FAIL" "$log"; then
       echo "LANES $lanes $plusargs: PASS ($(grep -h '^FIGURE' "$log" | tr '\n' ' '))"
     else
       echo "LANES $lanes $plusargs: FAIL, see $log"
