@@ -457,7 +457,9 @@ Both clocks must run during a reset and for 16 cycles after it. Each reset port 
 ``rst_adc_n`` alone
    The synchronized reset first warns the clk_host side. The AXI4-Lite slave sees the warning two to three clk_host cycles
    later and stops accepting requests (``awready`` and ``arready`` stay low, so new requests wait). A request already passed to
-   the register file and not yet answered ends with SLVERR. The clk_adc and clk_cfg logic enters reset eight clk_adc cycles after
+   the register file and not yet answered ends with SLVERR, and so does an access whose address (and data, for a write) the slave
+   had accepted before it saw the warning. A write with only one of its address and data accepted by then waits over the reset
+   and is done once its other half arrives. The clk_adc and clk_cfg logic enters reset eight clk_adc cycles after
    the warning. While it is in reset, the clock divider passes every clk_adc edge, so the clk_cfg registers take their reset
    too, and the sample bus is ignored. After release every register reads its reset value, and waiting requests are served.
 ``rst_host_n`` alone
@@ -480,7 +482,8 @@ Colliding requests
    * - Requests that meet
      - Outcome
    * - AXI4-Lite write and read offered in the same cycle
-     - The slave serves one transaction at a time. When both are waiting, the read goes first
+     - The slave serves one transaction at a time. When both are waiting, they alternate with the kind served last, and the
+       write goes first after a reset. A read of the address being written returns the value from before the write
    * - Write address and write data in different cycles
      - Either order is accepted. The write is done once both have arrived
    * - ``COMMAND`` while an operation runs

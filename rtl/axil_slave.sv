@@ -77,6 +77,10 @@ module axil_slave (
   logic raise;
   logic complete;
   logic abandon;
+  logic refuse_write;
+  logic refuse_read;
+  logic refuse;
+  logic error;
   logic respond;
   logic write_address_clk;
   logic read_address_clk;
@@ -139,7 +143,14 @@ module axil_slave (
   assign raise = raise_write | raise_read;
   assign complete = (state_q == REQUEST) & acknowledge_seen;
   assign abandon = (state_q == REQUEST) & ~acknowledge_seen & host_sees_adc_reset;
-  assign respond = complete | abandon;
+
+  // An access fully accepted but not yet forwarded when the warning arrives ends with SLVERR at once, because held
+  // over the clk_adc reset it would be done after the release. A write still missing one half waits and is served then.
+  assign refuse_write = (state_q == COLLECT_WRITE) & have_address_q & have_data_q & host_sees_adc_reset;
+  assign refuse_read = (state_q == COLLECT_READ) & have_address_q & host_sees_adc_reset;
+  assign refuse = refuse_write | refuse_read;
+  assign error = abandon | refuse;
+  assign respond = complete | error;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -159,11 +170,15 @@ module axil_slave (
         COLLECT_WRITE: begin
           if (raise_write) begin
             state_q <= REQUEST;
+          end else if (refuse) begin
+            state_q <= RESPOND;
           end
         end
         COLLECT_READ: begin
           if (raise_read) begin
             state_q <= REQUEST;
+          end else if (refuse) begin
+            state_q <= RESPOND;
           end
         end
         REQUEST: begin
@@ -267,7 +282,8 @@ module axil_slave (
 
   // RESPONSES
   // bready and rready reach the valid flops through one gate, because a registered ready cannot end a
-  // response that must stay valid until its handshake and drop right after it.
+  // response that must stay valid until its handshake and drop right after it. last_write_q holds the kind of the
+  // access in progress, which a refused access never copied into request_write_q.
   always_ff @(posedge clk) begin
     if (reset) begin
       bvalid_q <= 1'b0;
@@ -275,24 +291,24 @@ module axil_slave (
       rvalid_q <= 1'b0;
       rresp_q <= RESPONSE_OKAY;
     end else begin
-      bvalid_q <= (bvalid_q & ~s_axil_bready) | (respond & request_write_q);
-      rvalid_q <= (rvalid_q & ~s_axil_rready) | (respond & ~request_write_q);
+      bvalid_q <= (bvalid_q & ~s_axil_bready) | (respond & last_write_q);
+      rvalid_q <= (rvalid_q & ~s_axil_rready) | (respond & ~last_write_q);
       if (respond) begin
-        bresp_q <= abandon ? RESPONSE_SLVERR : RESPONSE_OKAY;
-        rresp_q <= abandon ? RESPONSE_SLVERR : RESPONSE_OKAY;
+        bresp_q <= error ? RESPONSE_SLVERR : RESPONSE_OKAY;
+        rresp_q <= error ? RESPONSE_SLVERR : RESPONSE_OKAY;
       end
     end
   end
 
   clock_gate u_read_data_gate (
     .clk(clk),
-    .enable(respond & ~request_write_q),
+    .enable(respond & ~last_write_q),
     .test_enable(scan_enable),
     .gated_clk(read_data_clk)
   );
 
   always_ff @(posedge read_data_clk) begin
-    rdata_q <= abandon ? 32'h0 : response_data;
+    rdata_q <= error ? 32'h0 : response_data;
   end
 
   // OUTPUTS
