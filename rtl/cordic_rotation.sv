@@ -22,8 +22,10 @@ module cordic_rotation (
   logic signed [24:0] x_q;
   logic signed [24:0] y_q;
   logic signed [23:0] angle_q;
-  logic signed [24:0] x_shifted_q;
-  logic signed [24:0] y_shifted_q;
+  logic signed [24:0] x_term_q;
+  logic signed [24:0] y_term_q;
+  logic signed [23:0] angle_term_q;
+  logic               negative_angle_q;
   logic signed [24:0] shifted;
   logic signed [23:0] arctangent;
   logic               flip;
@@ -85,6 +87,8 @@ module cordic_rotation (
   end
 
   // SHIFT X, SHIFT Y, THEN ADD
+  // The angle sign is stable during both shifts, so the shifted terms are stored already inverted for a
+  // subtraction and the add step is three plain additions. The carry-in completes each negation.
   always_ff @(posedge gated_clk) begin
     if (start) begin
       x_q <= flip ? ~x_in : x_in;
@@ -93,21 +97,17 @@ module cordic_rotation (
     end else if (busy_q) begin
       case (phase_q)
         2'd0: begin
-          x_shifted_q <= shifted;
+          x_term_q <= angle_q[23] ? ~shifted : shifted;
+          angle_term_q <= angle_q[23] ? arctangent : ~arctangent;
+          negative_angle_q <= angle_q[23];
         end
         2'd1: begin
-          y_shifted_q <= shifted;
+          y_term_q <= angle_q[23] ? shifted : ~shifted;
         end
         default: begin
-          if (angle_q[23]) begin
-            x_q <= x_q + y_shifted_q;
-            y_q <= y_q - x_shifted_q;
-            angle_q <= angle_q + arctangent;
-          end else begin
-            x_q <= x_q - y_shifted_q;
-            y_q <= y_q + x_shifted_q;
-            angle_q <= angle_q - arctangent;
-          end
+          x_q <= x_q + y_term_q + {24'd0, ~negative_angle_q};
+          y_q <= y_q + x_term_q + {24'd0, negative_angle_q};
+          angle_q <= angle_q + angle_term_q + {23'd0, ~negative_angle_q};
         end
       endcase
     end

@@ -314,17 +314,40 @@ module pulse_correlator (
     complete_negative_q <= negative_s3;
   end
 
+  // The low 16 bits take each addition and their carry joins the high bits a cycle later, so the total
+  // is the registers plus the pending carry. It settles long before the result toggle.
+  logic        signal_add;
+  logic        signal_carry_q;
+  logic [16:0] signal_low_sum;
+
+  assign signal_add = valid_s3 && nonzero_s3 && !setup_s3;
+  assign signal_low_sum = {1'b0, signal_energy_acc[15:0]} + {1'b0, energy_s3};
+
   always_ff @(posedge run_clk) begin
     if (state_q == SETUP) begin
       signal_energy_acc <= '0;
-    end else if (valid_s3 && nonzero_s3 && !setup_s3) begin
-      signal_energy_acc <= signal_energy_acc + {8'd0, energy_s3};
+      signal_carry_q <= 1'b0;
+    end else begin
+      signal_energy_acc[23:16] <= signal_energy_acc[23:16] + {7'd0, signal_carry_q};
+      signal_carry_q <= signal_add && signal_low_sum[16];
+      if (signal_add) begin
+        signal_energy_acc[15:0] <= signal_low_sum[15:0];
+      end
     end
   end
 
   // REFERENCE ENERGY
+  // Split at bit 16 with a registered carry, as the signal energy
   logic [17:0] shape_energy_q;
   logic [22:0] reference_energy_acc;
+  logic        reference_add;
+  logic        reference_carry_q;
+  logic [16:0] reference_low_sum;
+  logic [1:0]  reference_high_term;
+
+  assign reference_add = complete_q && complete_nonzero_q && !complete_setup_q;
+  assign reference_low_sum = {1'b0, reference_energy_acc[15:0]} + {1'b0, shape_energy_q[15:0]};
+  assign reference_high_term = reference_add ? shape_energy_q[17:16] : 2'd0;
 
   always_ff @(posedge run_clk) begin
     if (complete_q && complete_setup_q) begin
@@ -332,8 +355,13 @@ module pulse_correlator (
     end
     if (state_q == SETUP) begin
       reference_energy_acc <= '0;
-    end else if (complete_q && complete_nonzero_q && !complete_setup_q) begin
-      reference_energy_acc <= reference_energy_acc + {5'd0, shape_energy_q};
+      reference_carry_q <= 1'b0;
+    end else begin
+      reference_energy_acc[22:16] <= reference_energy_acc[22:16] + {5'd0, reference_high_term} + {6'd0, reference_carry_q};
+      reference_carry_q <= reference_add && reference_low_sum[16];
+      if (reference_add) begin
+        reference_energy_acc[15:0] <= reference_low_sum[15:0];
+      end
     end
   end
 
@@ -351,31 +379,51 @@ module pulse_correlator (
   logic signed [24:0] rotated_x;
   logic signed [24:0] rotated_y;
   logic               rotation_done;
+  logic               rotation_done_q;
   logic               rotation_pending_q;
+  logic               rotation_ready_q;
   logic [31:0]        rate_q;
   logic [31:0]        phase_q;
+  logic               phase_carry_q;
+  logic [16:0]        phase_low_sum;
+  logic [15:0]        phase_high_sum;
   logic               chip_complete;
 
   assign chip_complete = complete_q && !complete_setup_q;
+
+  // The phase advances by halves, the low half with the chip sum and the high half with its carry a
+  // cycle later, long before the next chip sum reads it
+  assign phase_low_sum = {1'b0, phase_q[15:0]} + {1'b0, rate_q[15:0]};
+  assign phase_high_sum = phase_q[31:16] + rate_q[31:16] + {15'd0, phase_carry_q};
 
   always_ff @(posedge run_clk) begin
     if (state_q == RATE) begin
       rate_q <= rotation_rate;
       phase_q <= '0;
+      phase_carry_q <= 1'b0;
     end else if (chip_complete) begin
       rotation_x_q <= complete_nonzero_q ? 25'(cross_i_acc) <<< 4 : 25'd0;
       rotation_y_q <= complete_nonzero_q ? 25'(cross_q_acc) <<< 4 : 25'd0;
       rotation_angle_q <= {phase_q[31] ^ complete_negative_q, phase_q[30:8]};
-      phase_q <= phase_q + rate_q;
+      phase_q[15:0] <= phase_low_sum[15:0];
+      phase_carry_q <= phase_low_sum[16];
+    end else if (rotation_start_q) begin
+      phase_q[31:16] <= phase_high_sum;
     end
   end
 
+  // The estimator's ready level comes from clk_cfg and is registered before any logic reads it. The rate
+  // it qualifies was loaded with it, so the rate copied in the RATE state is final.
   always_ff @(posedge clk) begin
     if (reset) begin
       rotation_start_q <= 1'b0;
       rotation_pending_q <= 1'b0;
+      rotation_done_q <= 1'b0;
+      rotation_ready_q <= 1'b0;
     end else begin
       rotation_start_q <= chip_complete;
+      rotation_done_q <= rotation_done;
+      rotation_ready_q <= rotation_ready;
       if (chip_complete) begin
         rotation_pending_q <= 1'b1;
       end else if (rotation_done) begin
@@ -397,13 +445,39 @@ module pulse_correlator (
     .done(rotation_done)
   );
 
+  // SUM OF ROTATED CHIPS
+  // Low halves add with the rotation result and high halves with their carries a cycle later. The sums
+  // settle long before the result toggle, which waits for the drain.
+  logic        sum_i_carry_q;
+  logic        sum_q_carry_q;
+  logic [16:0] sum_i_low;
+  logic [16:0] sum_q_low;
+  logic [15:0] sum_i_high;
+  logic [15:0] sum_q_high;
+  logic [31:0] rotated_x_wide;
+  logic [31:0] rotated_y_wide;
+
+  assign rotated_x_wide = 32'(rotated_x);
+  assign rotated_y_wide = 32'(rotated_y);
+  assign sum_i_low = {1'b0, pulse_sum_i[15:0]} + {1'b0, rotated_x_wide[15:0]};
+  assign sum_q_low = {1'b0, pulse_sum_q[15:0]} + {1'b0, rotated_y_wide[15:0]};
+  assign sum_i_high = pulse_sum_i[31:16] + rotated_x_wide[31:16] + {15'd0, sum_i_carry_q};
+  assign sum_q_high = pulse_sum_q[31:16] + rotated_y_wide[31:16] + {15'd0, sum_q_carry_q};
+
   always_ff @(posedge run_clk) begin
     if (state_q == SETUP) begin
       pulse_sum_i <= '0;
       pulse_sum_q <= '0;
+      sum_i_carry_q <= 1'b0;
+      sum_q_carry_q <= 1'b0;
     end else if (rotation_done) begin
-      pulse_sum_i <= pulse_sum_i + 32'(rotated_x);
-      pulse_sum_q <= pulse_sum_q + 32'(rotated_y);
+      pulse_sum_i[15:0] <= sum_i_low[15:0];
+      pulse_sum_q[15:0] <= sum_q_low[15:0];
+      sum_i_carry_q <= sum_i_low[16];
+      sum_q_carry_q <= sum_q_low[16];
+    end else if (rotation_done_q) begin
+      pulse_sum_i[31:16] <= sum_i_high;
+      pulse_sum_q[31:16] <= sum_q_high;
     end
   end
 
@@ -419,7 +493,7 @@ module pulse_correlator (
       replay_pass_step <= 1'b0;
     end else begin
       replay_request <= 1'b0;
-      if (state_q == RATE && rotation_ready) begin
+      if (state_q == RATE && rotation_ready_q) begin
         replay_request <= 1'b1;
         replay_first_word <= start_word_q + {3'd0, tap_q[9:2]};
         replay_words <= 12'd1240;
@@ -457,7 +531,7 @@ module pulse_correlator (
           end
         end
         RATE: begin
-          if (rotation_ready) begin
+          if (rotation_ready_q) begin
             state_q <= REQUEST;
           end
         end

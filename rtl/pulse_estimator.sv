@@ -50,14 +50,84 @@ module pulse_estimator (
   } state_t;
 
   state_t state_q;
+  logic   track_toggle_q;
+  logic   pulse_toggle_q;
   logic   track_seen_q;
   logic   pulse_seen_q;
   logic   track_pending;
   logic   pulse_pending;
+  logic   track_accept;
+  logic   pulse_accept;
 
-  // Both toggles come from clk_adc flops that hold their data for at least a symbol, so a change is taken as a level
-  assign track_pending = track_symbol_toggle != track_seen_q;
-  assign pulse_pending = pulse_result_toggle != pulse_seen_q;
+  // HAND-OFF CAPTURE
+  // Both toggles come from clk_adc flops that hold their data for at least a symbol. The toggles are
+  // registered here first and the data is copied on the cycle a change is taken, so every path from
+  // clk_adc ends on a clk_cfg register with no logic in between and the arithmetic works from the copies.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      track_toggle_q <= 1'b0;
+      pulse_toggle_q <= 1'b0;
+    end else begin
+      track_toggle_q <= track_symbol_toggle;
+      pulse_toggle_q <= pulse_result_toggle;
+    end
+  end
+
+  assign track_pending = track_toggle_q != track_seen_q;
+  assign pulse_pending = pulse_toggle_q != pulse_seen_q;
+  assign track_accept = (state_q == IDLE) && track_pending;
+  assign pulse_accept = (state_q == IDLE) && !track_pending && pulse_pending;
+
+  logic               track_capture_clk;
+  logic               pulse_capture_clk;
+  logic [5:0]         index_q;
+  logic               last_q;
+  logic [9:0]         tap_q;
+  logic [9:0]         next_tap_q;
+  logic [7:0]         moves_q;
+  logic signed [17:0] prompt_i_q;
+  logic signed [17:0] prompt_q_q;
+  logic [18:0]        early_magnitude_q;
+  logic [18:0]        prompt_magnitude_q;
+  logic [18:0]        late_magnitude_q;
+  logic signed [31:0] sum_i_q;
+  logic signed [31:0] sum_q_q;
+  logic [23:0]        signal_sum_q;
+  logic [22:0]        reference_sum_q;
+
+  clock_gate u_track_capture_gate (
+    .clk(clk),
+    .enable(track_accept),
+    .test_enable(scan_enable),
+    .gated_clk(track_capture_clk)
+  );
+
+  clock_gate u_pulse_capture_gate (
+    .clk(clk),
+    .enable(pulse_accept),
+    .test_enable(scan_enable),
+    .gated_clk(pulse_capture_clk)
+  );
+
+  always_ff @(posedge track_capture_clk) begin
+    index_q <= track_symbol_index;
+    last_q <= track_symbol_last;
+    tap_q <= track_symbol_tap;
+    next_tap_q <= track_symbol_next_tap;
+    moves_q <= track_symbol_moves;
+    prompt_i_q <= track_prompt_i;
+    prompt_q_q <= track_prompt_q;
+    early_magnitude_q <= track_early_magnitude;
+    prompt_magnitude_q <= track_prompt_magnitude;
+    late_magnitude_q <= track_late_magnitude;
+  end
+
+  always_ff @(posedge pulse_capture_clk) begin
+    sum_i_q <= pulse_sum_i;
+    sum_q_q <= pulse_sum_q;
+    signal_sum_q <= pulse_signal_sum;
+    reference_sum_q <= pulse_reference_sum;
+  end
 
   // ARITHMETIC UNITS
   logic               cordic_start_q;
@@ -127,11 +197,6 @@ module pulse_estimator (
   // WORKING REGISTERS
   logic               work_clk;
   logic               work_enable;
-  logic [5:0]         index_q;
-  logic               last_q;
-  logic [9:0]         tap_q;
-  logic [9:0]         next_tap_q;
-  logic [7:0]         moves_q;
   logic [9:0]         first_tap_q;
   logic signed [23:0] previous_angle_q;
   logic signed [29:0] phase_sum_q;
@@ -149,23 +214,24 @@ module pulse_estimator (
   );
 
   // EARLY-LATE FRACTION
+  // Differences, then magnitudes and sign, one register stage each while the angle runs
   logic signed [19:0] fraction_numerator;
   logic signed [19:0] fraction_denominator;
+  logic signed [19:0] numerator_q;
+  logic signed [19:0] denominator_q;
   logic [18:0]        minimum_magnitude;
-  logic [19:0]        numerator_magnitude;
-  logic [19:0]        denominator_magnitude;
+  logic [19:0]        numerator_magnitude_q;
+  logic [19:0]        denominator_magnitude_q;
   logic [16:0]        fraction_magnitude;
   logic signed [16:0] fraction;
 
-  assign minimum_magnitude = (track_early_magnitude < track_late_magnitude) ? track_early_magnitude : track_late_magnitude;
-  assign fraction_numerator = $signed({1'b0, track_late_magnitude}) - $signed({1'b0, track_early_magnitude});
-  assign fraction_denominator = $signed({1'b0, track_prompt_magnitude}) - $signed({1'b0, minimum_magnitude});
-  assign numerator_magnitude = fraction_numerator[19] ? 20'(-fraction_numerator) : 20'(fraction_numerator);
-  assign denominator_magnitude = fraction_denominator[19] ? 20'(-fraction_denominator) : 20'(fraction_denominator);
+  assign minimum_magnitude = (early_magnitude_q < late_magnitude_q) ? early_magnitude_q : late_magnitude_q;
+  assign fraction_numerator = $signed({1'b0, late_magnitude_q}) - $signed({1'b0, early_magnitude_q});
+  assign fraction_denominator = $signed({1'b0, prompt_magnitude_q}) - $signed({1'b0, minimum_magnitude});
 
   // Clip to half a sample, which also covers a zero denominator
   always_comb begin
-    if (numerator_magnitude == 20'd0) begin
+    if (numerator_magnitude_q == 20'd0) begin
       fraction_magnitude = '0;
     end else if (quotient > 48'd32768) begin
       fraction_magnitude = 17'd32768;
@@ -218,19 +284,19 @@ module pulse_estimator (
 
   always_comb begin
     if (state_q == PULSE_MAGNITUDE) begin
-      cordic_x_in = pulse_sum_i;
-      cordic_y_in = pulse_sum_q;
+      cordic_x_in = sum_i_q;
+      cordic_y_in = sum_q_q;
     end else begin
-      cordic_x_in = 32'(track_prompt_i) <<< 4;
-      cordic_y_in = 32'(track_prompt_q) <<< 4;
+      cordic_x_in = 32'(prompt_i_q) <<< 4;
+      cordic_y_in = 32'(prompt_q_q) <<< 4;
     end
   end
 
   always_comb begin
     case (state_q)
       TRACK_FRACTION: begin
-        divider_dividend = {13'd0, numerator_magnitude, 15'd0};
-        divider_divisor = {12'd0, denominator_magnitude};
+        divider_dividend = {13'd0, numerator_magnitude_q, 15'd0};
+        divider_divisor = {12'd0, denominator_magnitude_q};
       end
       TRACK_CARRIER: begin
         divider_dividend = {17'd0, phase_sum_magnitude, 1'b0};
@@ -256,8 +322,8 @@ module pulse_estimator (
       multiplier_a = cordic_x_out;
       multiplier_b = CORRELATION_SCALE;
     end else begin
-      multiplier_a = {8'd0, pulse_signal_sum};
-      multiplier_b = {9'd0, pulse_reference_sum};
+      multiplier_a = {8'd0, signal_sum_q};
+      multiplier_b = {9'd0, reference_sum_q};
     end
   end
 
@@ -267,18 +333,19 @@ module pulse_estimator (
   logic               rate_update;
   logic               drift_update;
   logic               pulse_update;
+  logic               track_clear;
   logic               clear_valid;
 
   assign angle_step = cordic_angle_out - previous_angle_q;
 
+  // The angle takes more than two cycles, so the fraction operands are ready when it ends
   always_ff @(posedge work_clk) begin
-    if (state_q == IDLE && track_pending) begin
-      index_q <= track_symbol_index;
-      last_q <= track_symbol_last;
-      tap_q <= track_symbol_tap;
-      next_tap_q <= track_symbol_next_tap;
-      moves_q <= track_symbol_moves;
-      negative_q <= fraction_numerator[19] ^ fraction_denominator[19];
+    if (state_q == TRACK_ANGLE) begin
+      numerator_q <= fraction_numerator;
+      denominator_q <= fraction_denominator;
+      numerator_magnitude_q <= numerator_q[19] ? 20'(-numerator_q) : 20'(numerator_q);
+      denominator_magnitude_q <= denominator_q[19] ? 20'(-denominator_q) : 20'(denominator_q);
+      negative_q <= numerator_q[19] ^ denominator_q[19];
     end
     if (state_q == TRACK_ANGLE && cordic_done) begin
       previous_angle_q <= cordic_angle_out;
@@ -307,7 +374,8 @@ module pulse_estimator (
   assign rate_update = (state_q == TRACK_RATE) && divider_done;
   assign drift_update = (state_q == TRACK_DRIFT) && divider_done;
   assign pulse_update = (state_q == PULSE_DIVIDE) && divider_done;
-  assign clear_valid = (state_q == IDLE) && ((track_pending && track_symbol_index == 6'd0) || (!track_pending && pulse_pending));
+  assign track_clear = (state_q == TRACK_ANGLE) && cordic_start_q && (index_q == 6'd0);
+  assign clear_valid = track_clear || ((state_q == PULSE_MAGNITUDE) && cordic_start_q);
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -326,11 +394,11 @@ module pulse_estimator (
       case (state_q)
         IDLE: begin
           if (track_pending) begin
-            track_seen_q <= track_symbol_toggle;
+            track_seen_q <= track_toggle_q;
             cordic_start_q <= 1'b1;
             state_q <= TRACK_ANGLE;
           end else if (pulse_pending) begin
-            pulse_seen_q <= pulse_result_toggle;
+            pulse_seen_q <= pulse_toggle_q;
             cordic_start_q <= 1'b1;
             state_q <= PULSE_MAGNITUDE;
           end
@@ -437,7 +505,7 @@ module pulse_estimator (
       if (clear_valid) begin
         estimate_valid <= 1'b0;
       end
-      if (clear_valid && track_pending) begin
+      if (track_clear) begin
         rotation_ready <= 1'b0;
       end
       if (rate_update) begin
@@ -461,8 +529,8 @@ module pulse_estimator (
         end else begin
           pulse_correlation <= rounded[15:0];
         end
-        pulse_energy_signal <= {16'd0, pulse_signal_sum[23:8]};
-        pulse_energy_reference <= {9'd0, pulse_reference_sum};
+        pulse_energy_signal <= {16'd0, signal_sum_q[23:8]};
+        pulse_energy_reference <= {9'd0, reference_sum_q};
         estimate_valid <= 1'b1;
       end
     end

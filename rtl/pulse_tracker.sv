@@ -361,28 +361,33 @@ module pulse_tracker (
   end
 
   // DECISION SEQUENCE
-  // One absolute value pair a cycle: early, prompt, late, then their magnitudes, difference and decision.
-  logic [4:0]         decision_step_q;
+  // One absolute value pair a cycle: early, prompt, late. Their sums, the late-early difference and its
+  // comparison with the threshold follow in registered steps, each add split at the middle with the
+  // carry or borrow registered, and the decision comes at the last step.
+  logic [8:0]         decision_step_q;
   logic signed [17:0] select_i;
   logic signed [17:0] select_q;
   logic [17:0]        absolute_i_q;
   logic [17:0]        absolute_q_q;
-  logic               negative_i_q;
-  logic               negative_q_q;
-  logic [18:0]        magnitude_sum;
+  logic [8:0]         absolute_i_high_q;
+  logic [8:0]         absolute_q_high_q;
+  logic [9:0]         magnitude_low_q;
+  logic [18:0]        magnitude_q;
   logic [18:0]        early_magnitude_q;
   logic [18:0]        prompt_magnitude_q;
   logic [18:0]        late_magnitude_q;
+  logic [10:0]        difference_low_q;
+  logic [9:0]         difference_high;
   logic signed [19:0] difference_q;
   logic               decide;
-  logic               move_later;
-  logic               move_earlier;
+  logic               move_later_q;
+  logic               move_earlier_q;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       decision_step_q <= '0;
     end else begin
-      decision_step_q <= {decision_step_q[3:0], end_s3 && (state_q == RUN)};
+      decision_step_q <= {decision_step_q[7:0], end_s3 && (state_q == RUN)};
     end
   end
 
@@ -399,29 +404,32 @@ module pulse_tracker (
     end
   end
 
-  // The inverted value plus its sign bit is the absolute value
-  assign magnitude_sum = {1'b0, absolute_i_q} + {1'b0, absolute_q_q} + {18'd0, negative_i_q} + {18'd0, negative_q_q};
-  assign decide = decision_step_q[4];
+  assign decide = decision_step_q[8];
+  assign difference_high = {1'b0, late_magnitude_q[18:10]} - {1'b0, early_magnitude_q[18:10]} - {9'd0, difference_low_q[10]};
 
+  // The absolute value of -2^17 is 2^17, which the unsigned 18 bits hold. Less than -threshold is
+  // written as the inverted difference at least the threshold, since ~d = -d - 1.
   always_ff @(posedge run_clk) begin
-    absolute_i_q <= select_i ^ {18{select_i[17]}};
-    absolute_q_q <= select_q ^ {18{select_q[17]}};
-    negative_i_q <= select_i[17];
-    negative_q_q <= select_q[17];
-    if (decision_step_q[0]) begin
-      early_magnitude_q <= magnitude_sum;
-    end
-    if (decision_step_q[1]) begin
-      prompt_magnitude_q <= magnitude_sum;
-    end
+    absolute_i_q <= 18'(select_i[17] ? -select_i : select_i);
+    absolute_q_q <= 18'(select_q[17] ? -select_q : select_q);
+    absolute_i_high_q <= absolute_i_q[17:9];
+    absolute_q_high_q <= absolute_q_q[17:9];
+    magnitude_low_q <= {1'b0, absolute_i_q[8:0]} + {1'b0, absolute_q_q[8:0]};
+    magnitude_q <= {{1'b0, absolute_i_high_q} + {1'b0, absolute_q_high_q} + {9'd0, magnitude_low_q[9]}, magnitude_low_q[8:0]};
     if (decision_step_q[2]) begin
-      late_magnitude_q <= magnitude_sum;
+      early_magnitude_q <= magnitude_q;
     end
-    difference_q <= $signed({1'b0, late_magnitude_q}) - $signed({1'b0, early_magnitude_q});
+    if (decision_step_q[3]) begin
+      prompt_magnitude_q <= magnitude_q;
+    end
+    if (decision_step_q[4]) begin
+      late_magnitude_q <= magnitude_q;
+    end
+    difference_low_q <= {1'b0, late_magnitude_q[9:0]} - {1'b0, early_magnitude_q[9:0]};
+    difference_q <= $signed({difference_high, difference_low_q[9:0]});
+    move_later_q <= difference_q > $signed({4'd0, threshold_q});
+    move_earlier_q <= $signed(~difference_q) >= $signed({4'd0, threshold_q});
   end
-
-  assign move_later = difference_q > $signed({4'd0, threshold_q});
-  assign move_earlier = difference_q < -$signed({4'd0, threshold_q});
 
   // POSITION
   logic [9:0] tap_q;
@@ -432,10 +440,10 @@ module pulse_tracker (
   logic       final_symbol;
 
   always_comb begin
-    if (move_later) begin
+    if (move_later_q) begin
       next_tap = tap_q + 10'd1;
       next_moves = moves_q + 8'd1;
-    end else if (move_earlier) begin
+    end else if (move_earlier_q) begin
       next_tap = tap_q - 10'd1;
       next_moves = moves_q + 8'd1;
     end else begin
@@ -456,9 +464,9 @@ module pulse_tracker (
       tap_q <= next_tap;
       moves_q <= next_moves;
       symbol_q <= symbol_q + 6'd1;
-      if (move_later) begin
+      if (move_later_q) begin
         delta_q <= 2'sd1;
-      end else if (move_earlier) begin
+      end else if (move_earlier_q) begin
         delta_q <= -2'sd1;
       end else begin
         delta_q <= 2'sd0;
