@@ -68,6 +68,9 @@ module burst_demodulator (
   logic        weight_clk;
   logic [2:0]  weight_index;
   logic [19:0] weight_source;
+  logic        weight_load;
+  logic [2:0]  weight_slot;
+  logic [19:0] weight_tap;
   logic [7:0]  weight_value;
   logic [31:0] weight_i;
   logic [31:0] weight_q;
@@ -174,12 +177,28 @@ module burst_demodulator (
 
   // FINGER WEIGHTS
   // The finger outputs are held until the next search, so the eight weights are formed one a cycle while arming.
+  // The tap is selected a cycle ahead of the shift and saturation, so the last weight lands in the cycle after ARM,
+  // well before the first burst result.
   assign weight_source = weight_index[2] ? finger_q[20*weight_index[1:0] +: 20] : finger_i[20*weight_index[1:0] +: 20];
-  assign weight_value = weighted[weight_index[1:0]] ? weight_of(weight_source, weight_shift_q) : 8'd0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      weight_load <= 1'b0;
+    end else begin
+      weight_load <= state == ARM;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    weight_slot <= weight_index;
+    weight_tap <= weight_source;
+  end
+
+  assign weight_value = weighted[weight_slot[1:0]] ? weight_of(weight_tap, weight_shift_q) : 8'd0;
 
   clock_gate u_weight_gate (
     .clk(clk),
-    .enable(reset | (state == ARM)),
+    .enable(reset | weight_load),
     .test_enable(scan_enable),
     .gated_clk(weight_clk)
   );
@@ -188,21 +207,24 @@ module burst_demodulator (
     if (reset) begin
       weight_i <= '0;
       weight_q <= '0;
-    end else if (weight_index[2]) begin
-      weight_q[8*weight_index[1:0] +: 8] <= weight_value;
+    end else if (weight_slot[2]) begin
+      weight_q[8*weight_slot[1:0] +: 8] <= weight_value;
     end else begin
-      weight_i[8*weight_index[1:0] +: 8] <= weight_value;
+      weight_i[8*weight_slot[1:0] +: 8] <= weight_value;
     end
   end
 
   // CONTROL
+  // Arm marks the first ARM cycle from a flop of its own, because it clears most of the unit.
   always_ff @(posedge clk) begin
     if (reset) begin
       state <= IDLE;
       weight_index <= '0;
+      arm <= 1'b0;
       late_start <= 1'b0;
       demod_done <= 1'b0;
     end else begin
+      arm <= demod_start;
       late_start <= 1'b0;
       demod_done <= 1'b0;
       if (demod_start) begin
@@ -243,7 +265,6 @@ module burst_demodulator (
     end
   end
 
-  assign arm = (state == ARM) & (weight_index == 3'd0);
   assign go = (state == WAIT_START) & (word_equal | word_later);
 
   // STREAM

@@ -52,6 +52,10 @@ module finger_search
   logic         magnitude_valid;
   logic [7:0]   magnitude_address;
   logic [20:0]  magnitude [4];
+  logic [3:0]   candidate_valid;
+  logic [7:0]   candidate_address;
+  logic [20:0]  candidate_magnitude [4];
+  logic [3:0]   settle;
   logic         pipeline_busy;
 
   // Rankings
@@ -116,7 +120,7 @@ module finger_search
           end
           MERGE: begin
             merge_count <= merge_count + 5'd1;
-            if (merge_count == 5'd16) begin
+            if (merge_count == 5'd19) begin
               phase <= READBACK;
             end
           end
@@ -201,20 +205,46 @@ module finger_search
     end
   end
 
-  assign pipeline_busy = (|request_valid) | absolute_valid | magnitude_valid;
+  // THRESHOLD
+  // The threshold compare gets a stage of its own, so the rankings insert a registered candidate.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      candidate_valid <= '0;
+    end else begin
+      for (int b = 0; b < 4; b++) begin
+        candidate_valid[b] <= magnitude_valid && magnitude[b] >= threshold;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    candidate_address <= magnitude_address;
+    for (int b = 0; b < 4; b++) begin
+      candidate_magnitude[b] <= magnitude[b];
+    end
+  end
+
+  // A candidate takes four cycles from the threshold stage until the bank lists have settled.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      settle <= '0;
+    end else begin
+      settle <= {settle[2:0], magnitude_valid};
+    end
+  end
+
+  assign pipeline_busy = (|request_valid) | absolute_valid | magnitude_valid | (|settle);
 
   // BANK RANKINGS
   for (genvar b = 0; b < 4; b++) begin : g_bank
-    tap_ranking #(
-      .ORDERED(1'b1)
-    ) u_ranking (
+    tap_ranking u_ranking (
       .clk(clk),
       .reset(reset),
       .scan_enable(scan_enable),
       .clear(search_start),
-      .candidate_valid(magnitude_valid && magnitude[b] >= threshold),
-      .candidate_magnitude(magnitude[b]),
-      .candidate_tap({magnitude_address, 2'(b)}),
+      .candidate_valid(candidate_valid[b]),
+      .candidate_magnitude(candidate_magnitude[b]),
+      .candidate_tap({candidate_address, 2'(b)}),
       .entry_valid(bank_valid[b]),
       .entry_magnitude(bank_magnitude[b]),
       .entry_tap(bank_tap[b])
@@ -222,7 +252,7 @@ module finger_search
   end
 
   // MERGE
-  // Candidate m is entry m div 4 of bank m mod 4.
+  // Candidate m is entry m div 4 of bank m mod 4. The last one reaches the final list at count 16 and has settled after count 19.
   always_ff @(posedge clk) begin
     if (reset) begin
       merge_valid <= 1'b0;

@@ -69,7 +69,10 @@ module metric_combiner (
   logic        operand_completion;
   logic        operand_second;
   logic        prepared_valid;
-  logic [8:0]  prepared_a;
+  logic [3:0]  prepared_single;
+  logic [3:0]  prepared_double;
+  logic [3:0]  prepared_three;
+  logic        prepared_negative;
   logic [25:0] prepared_b;
   logic [27:0] prepared_triple;
   logic [3:0]  prepared_entry;
@@ -89,6 +92,15 @@ module metric_combiner (
   logic [2:0]  partial_hop;
   logic        partial_completion;
   logic        partial_second;
+  logic        sum_valid;
+  logic [34:0] sum_low;
+  logic [34:0] sum_top;
+  logic [3:0]  sum_entry;
+  logic        sum_imaginary;
+  logic        sum_count;
+  logic [2:0]  sum_hop;
+  logic        sum_completion;
+  logic        sum_second;
   logic        write_valid;
   logic [34:0] write_product;
   logic [25:0] write_read;
@@ -100,6 +112,12 @@ module metric_combiner (
   logic        write_second;
   logic [25:0] write_value;
   logic        write_finger;
+  logic        commit_valid;
+  logic [25:0] commit_value;
+  logic [3:0]  commit_entry;
+  logic        commit_imaginary;
+  logic        commit_count;
+  logic [2:0]  commit_hop;
 
   // Burst table
   logic [25:0] table_real [16];
@@ -309,13 +327,9 @@ module metric_combiner (
 
   // MULTIPLY
   // Radix-4 digits of the low eight bits select 0, b, 2b or 3b, with 3b formed a stage ahead, and bit 8 weighs -256 b.
-  function automatic logic [27:0] digit_product(input logic [1:0] digit, input logic [25:0] b, input logic [27:0] b_triple);
-    case (digit)
-      2'd0: digit_product = 28'd0;
-      2'd1: digit_product = 28'(signed'(b));
-      2'd2: digit_product = 28'(signed'(b)) <<< 1;
-      default: digit_product = b_triple;
-    endcase
+  // The digits are decoded to one-hot selects a stage ahead too, so the select is a single AND-OR level.
+  function automatic logic [27:0] digit_product(input logic single, input logic double, input logic three, input logic [25:0] b, input logic [27:0] b_triple);
+    digit_product = ({28{single}} & 28'(signed'(b))) | ({28{double}} & (28'(signed'(b)) <<< 1)) | ({28{three}} & b_triple);
   endfunction
 
   always_ff @(posedge clk) begin
@@ -323,12 +337,16 @@ module metric_combiner (
       operand_valid <= 1'b0;
       prepared_valid <= 1'b0;
       partial_valid <= 1'b0;
+      sum_valid <= 1'b0;
       write_valid <= 1'b0;
+      commit_valid <= 1'b0;
     end else begin
       operand_valid <= issue_valid;
       prepared_valid <= operand_valid;
       partial_valid <= prepared_valid;
-      write_valid <= partial_valid;
+      sum_valid <= partial_valid;
+      write_valid <= sum_valid;
+      commit_valid <= write_finger;
     end
   end
 
@@ -344,7 +362,12 @@ module metric_combiner (
   end
 
   always_ff @(posedge clk) begin
-    prepared_a <= operand_a;
+    for (int d = 0; d < 4; d++) begin
+      prepared_single[d] <= operand_a[2*d +: 2] == 2'd1;
+      prepared_double[d] <= operand_a[2*d +: 2] == 2'd2;
+      prepared_three[d] <= operand_a[2*d +: 2] == 2'd3;
+    end
+    prepared_negative <= operand_a[8];
     prepared_b <= operand_b;
     prepared_triple <= 28'(signed'(operand_b)) + (28'(signed'(operand_b)) <<< 1);
     prepared_entry <= operand_entry;
@@ -356,10 +379,10 @@ module metric_combiner (
   end
 
   always_ff @(posedge clk) begin
-    partial_low <= 30'(signed'(digit_product(prepared_a[1:0], prepared_b, prepared_triple))) + (30'(signed'(digit_product(prepared_a[3:2], prepared_b, prepared_triple))) <<< 2);
-    partial_middle <= 30'(signed'(digit_product(prepared_a[5:4], prepared_b, prepared_triple))) + (30'(signed'(digit_product(prepared_a[7:6], prepared_b, prepared_triple))) <<< 2);
+    partial_low <= 30'(signed'(digit_product(prepared_single[0], prepared_double[0], prepared_three[0], prepared_b, prepared_triple))) + (30'(signed'(digit_product(prepared_single[1], prepared_double[1], prepared_three[1], prepared_b, prepared_triple))) <<< 2);
+    partial_middle <= 30'(signed'(digit_product(prepared_single[2], prepared_double[2], prepared_three[2], prepared_b, prepared_triple))) + (30'(signed'(digit_product(prepared_single[3], prepared_double[3], prepared_three[3], prepared_b, prepared_triple))) <<< 2);
     partial_b <= prepared_b;
-    partial_negative <= prepared_a[8];
+    partial_negative <= prepared_negative;
     partial_entry <= prepared_entry;
     partial_imaginary <= prepared_imaginary;
     partial_count <= prepared_count;
@@ -368,26 +391,49 @@ module metric_combiner (
     partial_second <= prepared_second;
   end
 
-  // The table is read one stage ahead of its update, with a bypass for back-to-back updates of one entry.
+  // The sign digit's product is negated beside the first add, so each stage keeps one carry chain.
   always_ff @(posedge clk) begin
-    write_product <= 35'(signed'(partial_low)) + (35'(signed'(partial_middle)) <<< 4) - (partial_negative ? 35'(signed'(partial_b)) <<< 8 : 35'd0);
-    write_entry <= partial_entry;
-    write_imaginary <= partial_imaginary;
-    write_count <= partial_count;
-    write_hop <= partial_hop;
-    write_completion <= partial_completion;
-    write_second <= partial_second;
-    if (write_finger && write_entry == partial_entry && write_imaginary == partial_imaginary) begin
+    sum_low <= 35'(signed'(partial_low)) + (35'(signed'(partial_middle)) <<< 4);
+    sum_top <= partial_negative ? (35'd0 - 35'(signed'(partial_b))) <<< 8 : 35'd0;
+    sum_entry <= partial_entry;
+    sum_imaginary <= partial_imaginary;
+    sum_count <= partial_count;
+    sum_hop <= partial_hop;
+    sum_completion <= partial_completion;
+    sum_second <= partial_second;
+  end
+
+  // The table is read one stage ahead of the add, with bypasses for updates of one entry still in the add or commit stage.
+  always_ff @(posedge clk) begin
+    write_product <= sum_low + sum_top;
+    write_entry <= sum_entry;
+    write_imaginary <= sum_imaginary;
+    write_count <= sum_count;
+    write_hop <= sum_hop;
+    write_completion <= sum_completion;
+    write_second <= sum_second;
+    if (write_finger && write_entry == sum_entry && write_imaginary == sum_imaginary) begin
       write_read <= write_value;
-    end else if (partial_imaginary) begin
-      write_read <= table_imaginary[partial_entry];
+    end else if (commit_valid && commit_entry == sum_entry && commit_imaginary == sum_imaginary) begin
+      write_read <= commit_value;
+    end else if (sum_imaginary) begin
+      write_read <= table_imaginary[sum_entry];
     end else begin
-      write_read <= table_real[partial_entry];
+      write_read <= table_real[sum_entry];
     end
   end
 
   assign write_finger = write_valid & ~write_completion;
   assign write_value = write_read + write_product[25:0];
+
+  // The sum is registered before it reaches the sixteen entries.
+  always_ff @(posedge clk) begin
+    commit_value <= write_value;
+    commit_entry <= write_entry;
+    commit_imaginary <= write_imaginary;
+    commit_count <= write_count;
+    commit_hop <= write_hop;
+  end
 
   // BURST TABLE
   // Entry j mod 16 sums the finger contributions of burst j until all active fingers have added theirs.
@@ -401,7 +447,7 @@ module metric_combiner (
     logic [2:0]  entry_hop;
 
     assign entry_clear = arm | (clear_valid & (entry == 4'(e)));
-    assign entry_write = write_finger & (write_entry == 4'(e));
+    assign entry_write = commit_valid & (commit_entry == 4'(e));
 
     clock_gate u_entry_gate (
       .clk(clk),
@@ -417,15 +463,15 @@ module metric_combiner (
         entry_count <= '0;
         entry_hop <= '0;
       end else begin
-        if (write_imaginary) begin
-          entry_imaginary <= write_value;
+        if (commit_imaginary) begin
+          entry_imaginary <= commit_value;
         end else begin
-          entry_real <= write_value;
+          entry_real <= commit_value;
         end
-        if (write_count) begin
+        if (commit_count) begin
           entry_count <= entry_count + 3'd1;
         end
-        entry_hop <= write_hop;
+        entry_hop <= commit_hop;
       end
     end
 

@@ -1,7 +1,5 @@
 // Sorted list of the four strongest candidate taps, ties to the lower tap index.
-module tap_ranking #(
-  parameter bit ORDERED = 1'b0  // candidates arrive in rising tap order, so the magnitude alone decides
-) (
+module tap_ranking (
   input  logic        clk,
   input  logic        reset,
   input  logic        scan_enable,
@@ -14,69 +12,91 @@ module tap_ranking #(
   output logic [39:0] entry_tap
 );
 
-  logic        list_clk;
-  logic [3:0]  beats;
-  logic [30:0] candidate_key;
-  logic [3:0]  next_valid;
-  logic [83:0] next_magnitude;
-  logic [39:0] next_tap;
+  // Arrivals: the candidate at entry 0, the loser of entry e-1 at entry e
+  logic [3:0]  arriving_valid;
+  logic [20:0] arriving_magnitude [4];
+  logic [9:0]  arriving_tap [4];
+  logic [3:1]  passed_valid;
+  logic [20:0] passed_magnitude [1:3];
+  logic [9:0]  passed_tap [1:3];
+  logic [3:0]  wins;
+
+  assign arriving_valid = {passed_valid[3:1], candidate_valid};
+  assign arriving_magnitude[0] = candidate_magnitude;
+  assign arriving_tap[0] = candidate_tap;
+  for (genvar e = 1; e < 4; e++) begin : g_arriving
+    assign arriving_magnitude[e] = passed_magnitude[e];
+    assign arriving_tap[e] = passed_tap[e];
+  end
+
 
   // RANK COMPARE
-  // The key puts the inverted tap below the magnitude, so a strictly larger key is a stronger tap or an equal one at a lower index.
-  assign candidate_key = {candidate_magnitude, ~candidate_tap};
-
+  // Each entry compares only with the element arriving at it and hands the weaker one to the next entry a cycle later,
+  // so the list after the last candidate settles in three more cycles. The key puts the inverted tap below the magnitude,
+  // so a strictly larger key is a stronger tap or an equal one at a lower index, whatever order the elements arrive in.
   always_comb begin
     for (int e = 0; e < 4; e++) begin
-      if (ORDERED) begin
-        beats[e] = ~entry_valid[e] | (candidate_magnitude > entry_magnitude[21*e +: 21]);
-      end else begin
-        beats[e] = ~entry_valid[e] | (candidate_key > {entry_magnitude[21*e +: 21], ~entry_tap[10*e +: 10]});
-      end
+      wins[e] = arriving_valid[e] & (~entry_valid[e] | ({arriving_magnitude[e], ~arriving_tap[e]} > {entry_magnitude[21*e +: 21], ~entry_tap[10*e +: 10]}));
     end
   end
 
-  // INSERTION
-  always_comb begin
-    next_valid = entry_valid;
-    next_magnitude = entry_magnitude;
-    next_tap = entry_tap;
-    if (clear) begin
-      next_valid = 4'b0000;
-      next_magnitude = '0;
-      next_tap = '0;
-    end else if (candidate_valid) begin
-      for (int e = 0; e < 4; e++) begin
-        if (beats[e]) begin
-          if (e == 0 || !beats[(e + 3) % 4]) begin
-            next_valid[e] = 1'b1;
-            next_magnitude[21*e +: 21] = candidate_magnitude;
-            next_tap[10*e +: 10] = candidate_tap;
-          end else begin
-            next_valid[e] = entry_valid[(e + 3) % 4];
-            next_magnitude[21*e +: 21] = entry_magnitude[21*((e + 3) % 4) +: 21];
-            next_tap[10*e +: 10] = entry_tap[10*((e + 3) % 4) +: 10];
-          end
+  // ENTRIES
+  for (genvar e = 0; e < 4; e++) begin : g_entry
+    logic        entry_clk;
+    logic        stored_valid;
+    logic [20:0] stored_magnitude;
+    logic [9:0]  stored_tap;
+
+    clock_gate u_entry_gate (
+      .clk(clk),
+      .enable(reset | clear | arriving_valid[e]),
+      .test_enable(scan_enable),
+      .gated_clk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      if (reset || clear) begin
+        stored_valid <= 1'b0;
+        stored_magnitude <= '0;
+        stored_tap <= '0;
+      end else if (wins[e]) begin
+        stored_valid <= 1'b1;
+        stored_magnitude <= arriving_magnitude[e];
+        stored_tap <= arriving_tap[e];
+      end
+    end
+
+    assign entry_valid[e] = stored_valid;
+    assign entry_magnitude[21*e +: 21] = stored_magnitude;
+    assign entry_tap[10*e +: 10] = stored_tap;
+
+    // The loser of entry 3 is dropped
+    if (e < 3) begin : g_pass
+      logic        loser_valid;
+      logic [20:0] loser_magnitude;
+      logic [9:0]  loser_tap;
+
+      always_ff @(posedge clk) begin
+        if (reset || clear) begin
+          loser_valid <= 1'b0;
+        end else begin
+          loser_valid <= arriving_valid[e] & (~wins[e] | stored_valid);
         end
       end
-    end
-  end
 
-  clock_gate u_list_gate (
-    .clk(clk),
-    .enable(reset | clear | candidate_valid),
-    .test_enable(scan_enable),
-    .gated_clk(list_clk)
-  );
+      always_ff @(posedge entry_clk) begin
+        if (wins[e]) begin
+          loser_magnitude <= stored_magnitude;
+          loser_tap <= stored_tap;
+        end else begin
+          loser_magnitude <= arriving_magnitude[e];
+          loser_tap <= arriving_tap[e];
+        end
+      end
 
-  always_ff @(posedge list_clk) begin
-    if (reset) begin
-      entry_valid <= 4'b0000;
-      entry_magnitude <= '0;
-      entry_tap <= '0;
-    end else begin
-      entry_valid <= next_valid;
-      entry_magnitude <= next_magnitude;
-      entry_tap <= next_tap;
+      assign passed_valid[e+1] = loser_valid;
+      assign passed_magnitude[e+1] = loser_magnitude;
+      assign passed_tap[e+1] = loser_tap;
     end
   end
 
