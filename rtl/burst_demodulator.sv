@@ -207,10 +207,15 @@ module burst_demodulator (
     if (reset) begin
       weight_i <= '0;
       weight_q <= '0;
-    end else if (weight_slot[2]) begin
-      weight_q[8*weight_slot[1:0] +: 8] <= weight_value;
     end else begin
-      weight_i[8*weight_slot[1:0] +: 8] <= weight_value;
+      for (int f = 0; f < 4; f++) begin
+        if (weight_slot == {1'b1, 2'(f)}) begin
+          weight_q[8*f +: 8] <= weight_value;
+        end
+        if (weight_slot == {1'b0, 2'(f)}) begin
+          weight_i[8*f +: 8] <= weight_value;
+        end
+      end
     end
   end
 
@@ -392,7 +397,11 @@ module burst_demodulator (
   // Burst j is byte j mod 4 of word j div 4, so a word holds symbols 2q and 2q+1 with half 0 in the low byte.
   always_comb begin
     next_packed_word = packed_word;
-    next_packed_word[8*metric_burst[1:0] +: 8] = metric_value;
+    for (int j = 0; j < 4; j++) begin
+      if (metric_burst[1:0] == 2'(j)) begin
+        next_packed_word[8*j +: 8] = metric_value;
+      end
+    end
   end
 
   // A frame ending in the low word of a read row also gets a zero high word, so the row reads no stale symbols.

@@ -301,17 +301,15 @@ module finger_search
       finger_q <= '0;
       finger_magnitude <= '0;
     end else begin
-      finger_valid[finger_index] <= final_valid[finger_index];
-      if (final_valid[finger_index]) begin
-        finger_tap[10*finger_index +: 10] <= final_tap[10*finger_index +: 10];
-        finger_i[20*finger_index +: 20] <= finger_word_i;
-        finger_q[20*finger_index +: 20] <= finger_word_q;
-        finger_magnitude[21*finger_index +: 21] <= final_magnitude[21*finger_index +: 21];
-      end else begin
-        finger_tap[10*finger_index +: 10] <= '0;
-        finger_i[20*finger_index +: 20] <= '0;
-        finger_q[20*finger_index +: 20] <= '0;
-        finger_magnitude[21*finger_index +: 21] <= '0;
+      // Constant part-selects only: a variable one on the left reads out of range in Verilator once Yosys has processed it
+      for (int f = 0; f < 4; f++) begin
+        if (finger_index == 2'(f)) begin
+          finger_valid[f] <= final_valid[f];
+          finger_tap[10*f +: 10] <= final_valid[f] ? final_tap[10*f +: 10] : 10'd0;
+          finger_i[20*f +: 20] <= final_valid[f] ? finger_word_i : 20'd0;
+          finger_q[20*f +: 20] <= final_valid[f] ? finger_word_q : 20'd0;
+          finger_magnitude[21*f +: 21] <= final_valid[f] ? final_magnitude[21*f +: 21] : 21'd0;
+        end
       end
     end
   end

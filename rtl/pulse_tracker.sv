@@ -340,7 +340,8 @@ module pulse_tracker (
   logic signed [17:0] late_q_acc;
   logic               clear;
 
-  assign clear = (state_q == PREPARE) || wrap_s3;
+  // The totals pipeline has no reset, so the accumulators stay clear until it has flushed
+  assign clear = (state_q != WAIT && state_q != RUN) || wrap_s3;
 
   always_ff @(posedge run_clk) begin
     if (clear) begin
