@@ -43,8 +43,8 @@ DUMP_ALL = 0x1F
 
 # TOLERANCES
 FRACTION_ERROR = 2.0 ** -7  # sample, allowed per early-late fraction
-CARRIER_TOLERANCE = 16  # 2*pi/65536 units
-CORRELATION_TOLERANCE = 328  # 1% of 32768
+CARRIER_TOLERANCE = 2  # 2*pi/65536 units
+CORRELATION_TOLERANCE = 4  # of 32768
 UPDATE_SAMPLES = 8 * 32 * 2 * 10  # eight 6.81 Mb/s symbols, the longest weight update interval
 PHASE_ERROR_MIN = np.radians(10.0)
 SLIPS = (np.rint, np.floor, np.ceil)
@@ -80,6 +80,7 @@ class Case:
     sparse_data: bool
     valid_fingers: int = 4
     weight_shift: int = None
+    small_negative_drift: bool = False
 
 
 CASE_LIST = [
@@ -87,12 +88,16 @@ CASE_LIST = [
         name="workload",
         purpose="Normal frame with every operation and dump. The CIR has a strong path across the lag 96 pass "
                 "boundary (a multiple of 24, 32 and 48), energy at lags that are not multiples of 4, a path at "
-                "lag 12 and one at lag 1018 whose tail reaches past lag 1023.",
-        seed=11, channel=9, code=3, clock_ppm=2.0, noise=4.0,
-        lags=(12.0, 95.0, 517.3, 1018.0), gains=((48, 30), (36, -100), (20, 160), (40, 75)),
+                "lag 12 and the strongest one at lag 1020 whose tail reaches past lag 1023. Tap 1020 is read last "
+                "and is the first entry of its bank's list, which the merge reads first. Frequency error and "
+                "corrections are zero, so the soft metrics and DEMOD_SATURATIONS are exact. The last tracked "
+                "symbol repeats the first one's E, P and L samples, with a few edge samples of both changed by up "
+                "to 3 LSB, so that CLOCK_DRIFT is a small negative value that rounds to 0.",
+        seed=11, channel=9, code=3, clock_ppm=0.0, noise=4.0,
+        lags=(12.0, 95.0, 517.3, 1020.0), gains=((48, 30), (36, -100), (20, 160), (56, 75)),
         capture_delay=64, cir_start=37, pulse_start=37, track_symbols=8,
         phr_rate=1, payload_rate=2, phr_symbols=4, payload_symbols=60, demod_seed=0x4A3B, demod_shift=9,
-        correction=3, dump_select=DUMP_ALL, command=COMMAND_ALL, sparse_data=False),
+        correction=0, dump_select=DUMP_ALL, command=COMMAND_ALL, sparse_data=False, small_negative_drift=True),
     Case(
         name="drift20",
         purpose="20 ppm carrier and chip clock error on channel 9 (carrier 7987.2 MHz, transmitter fast), "
@@ -181,6 +186,46 @@ def choose_track_threshold(stream, start, code, tap, symbols, nominal, moves):
             best = (score, threshold, trial)
     assert best is not None, "no tracking threshold gives the planned moves"
     return best[1], best[2]
+
+
+def fixed_fraction(early, prompt, late):
+    """Early-late fraction in 2^-16 sample as the estimator divides it: truncated, clipped to half a sample."""
+    numerator = model.l1(late) - model.l1(early)
+    denominator = model.l1(prompt) - min(model.l1(early), model.l1(late))
+    if numerator == 0:
+        return 0
+    magnitude = min(32768, int(abs(numerator)) * 32768 // int(denominator)) if denominator > 0 else 32768
+    return magnitude if numerator > 0 else -magnitude
+
+
+def nudge_last_symbol(stream, start, code, tap, symbols, threshold, rng):
+    """Stream with the last tracked symbol's E, P and L samples copied from the first symbol and a few samples
+    of both changed by up to 3 LSB, so that the last fixed-point fraction is 1 to 3 units below the first and
+    CLOCK_DRIFT is a negative value that rounds to 0. Changes go on real parts at the edges of chip windows,
+    where they reach only some of E, P and L."""
+    chips = np.flatnonzero(code)
+    first_base = start + tap
+    last_base = start + model.SYMBOL_SAMPLES * (symbols - 1) + tap
+    copied = stream.copy()
+    for chip in chips:
+        window = model.CHIP_SPACING * chip + np.arange(-1, model.CHIP_SAMPLES + 1)
+        copied[last_base + window] = stream[first_base + window]
+    edges = [(j, edge) for j in range(4) for edge in (-1, 0, 9, 10)]
+    for trial in range(20000):
+        nudged = copied.copy()
+        for base in (first_base, last_base):
+            for j, edge in edges:
+                if rng.random() < 0.3:
+                    nudged[base + model.CHIP_SPACING * chips[j] + edge] += int(rng.integers(-3, 4))
+        if np.any(np.abs(nudged.real) > 127):
+            continue
+        first = model.track(nudged, start, code, tap, 1, threshold)
+        last = model.track(nudged, last_base - tap, code, tap, 1, threshold)
+        difference = (fixed_fraction(last.early[0], last.prompt[0], last.late[0])
+                      - fixed_fraction(first.early[0], first.prompt[0], first.late[0]))
+        if -3 <= difference <= -1:
+            return nudged, difference
+    raise AssertionError("no sample change gives a small negative drift")
 
 
 def phase_step(carrier):
@@ -324,6 +369,12 @@ def build(case):
         nominal = scale * (window_sum(MOVE_OFFSET - 1) - window_sum(MOVE_OFFSET + 1))
         track_threshold, tracking = choose_track_threshold(
             stream, 4 * track_word, code, tap, case.track_symbols, nominal, planned_moves)
+        if case.small_negative_drift:
+            assert tracking.moves == 0
+            stream, drift_units = nudge_last_symbol(
+                stream, 4 * track_word, code, tap, case.track_symbols, track_threshold, rng)
+            tracking = model.track(stream, 4 * track_word, code, tap, case.track_symbols, track_threshold)
+            assert tracking.moves == 0 and 2 * abs(drift_units) < case.track_symbols - 1
         carrier_step, clock_drift = model.estimate(tracking)
         pulse_tap = tracking.position
     pulse_result = model.pulse_correlation(capture, case.pulse_start, pulse_tap, code, shape, carrier_step)
@@ -360,6 +411,7 @@ def build(case):
             best = (score, start, metrics)
     _, demod_start, metrics = best
     soft, saturations = model.soft_symbols(metrics, case.demod_shift)
+    exact_soft = demod_carrier == 0 and demod_drift == 0 and not case.correction
     half, pol = model.decisions(soft)
     assert np.array_equal(half, sent_half) and np.array_equal(pol, sent_polarity), "nominal decisions"
     assert np.max(np.abs(metrics)) < (1 << 25), "26-bit metric overflow"
@@ -466,7 +518,8 @@ def build(case):
     return dict(
         case=case, stream=stream, mask=mask, stream_words=stream_words, params=params,
         cir=(cir_i, cir_q), fingers=fingers, weights=weights, weight_shift=weight_shift, threshold=threshold,
-        half=sent_half, polarity=sent_polarity, soft=soft, saturations=saturations, near_limit=near_limit,
+        half=sent_half, polarity=sent_polarity, soft=soft, exact_soft=exact_soft, saturations=saturations,
+        near_limit=near_limit,
         metrics=metrics, position_margin=position_margin, polarity_margin=polarity_margin,
         worst_soft=worst_soft, variants=variants, phase_bound=phase_bound, single_rate=single_rate, tracking=tracking,
         track_offset=track_offset, carrier_step=carrier_step, clock_drift=clock_drift,
@@ -514,7 +567,11 @@ def write_case(result):
         f"{f.valid} {f.tap} {f.i} {f.q} {f.magnitude}\n" for f in result["fingers"]))
 
     lines = [f"symbols {len(result['half'])}\n"]
-    lines += [f"{h} {p}\n" for h, p in zip(result["half"], result["polarity"])]
+    if result["exact_soft"]:
+        lines.append(f"saturations {result['saturations']}\n")
+        lines += [f"{h} {p} {m0} {m1}\n" for h, p, (m0, m1) in zip(result["half"], result["polarity"], result["soft"])]
+    else:
+        lines += [f"{h} {p}\n" for h, p in zip(result["half"], result["polarity"])]
     (folder / "soft.txt").write_text("".join(lines))
 
     pulse_path = folder / "pulse.txt"
@@ -588,8 +645,9 @@ def case_section(result):
     pulse_result = result["pulse"]
     if result["tracking"] is not None:
         figures += [
-            ("CARRIER_STEP", f"{result['carrier_step']:.1f} (frequency error alone {result['true_carrier']:.1f})"),
-            ("CLOCK_DRIFT", f"{result['clock_drift']:.1f} (clock error alone {result['true_drift']:.1f})"),
+            ("CARRIER_STEP", f"{result['carrier_step']:.1f} "
+                             f"(frequency error alone {result['true_carrier'] + 0.0:.1f})"),
+            ("CLOCK_DRIFT", f"{result['clock_drift']:.1f} (clock error alone {result['true_drift'] + 0.0:.1f})"),
             ("PULSE_CORRELATION", f"{pulse_result.correlation:.0f} at tap {result['pulse_tap']} "
                                   f"({pulse_result.uncorrected:.0f} without the carrier turn)"),
             ("PULSE_ENERGY_SIGNAL", str(pulse_result.energy_signal >> 8)),
@@ -623,6 +681,7 @@ Files
     ("cir.hex", "1,024 expected CIR record payload words, bit exact"),
     ("fingers.txt", "``valid tap i q magnitude`` for fingers 0 to 3, bit exact"),
     ("soft.txt", "``symbols N``, then ``half polarity`` of every symbol (polarity 1 is negative)"),
+    ("", "with zero corrections ``saturations N`` follows, and each symbol line adds its two soft values"),
     ("pulse.txt", "``key expected tolerance`` for the tracking and pulse registers, absent without tracking"),
 ])}
 
@@ -683,15 +742,21 @@ Every variant gives the transmitted decisions from the 8-bit soft values. The ma
 symbols, of the metric gap between the halves and of the chosen half's metric, each over the metric's noise
 deviation. The saturation count follows from the same metrics.
 
+With zero carrier and drift corrections (workload and fullscale) no rotation or grid slip enters, so a metric is an
+exact integer sum of weight and sample products. There soft.txt gives both soft values of every symbol and the
+saturation count, and the testbench compares them exactly.
+
 Tolerances
 ----------
 
 - ``clock_drift``: 2 x 2^-7 x 65536 / (N - 1), which allows each early-late fraction an error of 2^-7 sample.
   E, P and L are exact sums, so the only error left is the division.
-- ``carrier_step``: 16 units (0.09 degrees), for the CORDIC angles. In drift20 the payload still decodes at
-  this error together with the update phase error above.
-- ``pulse_correlation``: 328 units (1% of 32768), for the square root and division. In drift20 the figure
-  without the carrier turn is more than twice this away from the expected one.
+- ``carrier_step``: 2 units (0.011 degrees). The 20-step CORDIC resolves angles to 2^-24 turn, well below
+  one unit of 2^-16 turn, so the rounding of the mean to a whole unit is the main error. In drift20 the
+  payload still decodes at this error together with the update phase error above.
+- ``pulse_correlation``: 4 units, for the CORDIC magnitude, the truncated square root and the rounded
+  division, each below one unit. In drift20 the figure without the carrier turn is more than twice this away
+  from the expected one.
 - ``track_position``: 0, since the moves are exact integer comparisons (the smallest distance from the
   threshold is listed per case) and the last symbol makes no move.
 
@@ -701,7 +766,7 @@ Limits
 - The early-late fraction is a linear interpolator, but the CIR window (10 samples) on the pulse gives a rounded
   peak, where ``|P| - |E|`` is only {flatness:.1f}% of ``|P|``. The fraction then reads about ``2d / (1 + 2|d|)`` for a
   peak d samples off, and it is very sensitive to noise. CLOCK_DRIFT is therefore {over_read:.0f}% above the clock
-  error in drift20 and mostly noise in workload and phr_rate. The expected figures follow the definition.
+  error in drift20 and mostly noise in phr_rate. The expected figures follow the definition.
 - The pulse replay reads the first frame's capture at TRACK_POSITION, which was tracked on the second frame. In
   drift20 they differ from finger 0 by {tap_change} tap, and the correlation changes little because the peak is flat.
 - The variants hold the weight phase error constant over a run. At 850 kb/s (drift20, 20 ppm) one symbol already

@@ -61,6 +61,7 @@ module uwb_analyzer_tb;
   localparam int OPERATION_IDLE = 0;
   localparam int OPERATION_CAPTURE = 1;
   localparam int OPERATION_CIR = 2;
+  localparam int OPERATION_PULSE = 5;
   localparam int OPERATION_DUMP = 7;
 
   localparam int SELECT_CIR = 0;
@@ -83,6 +84,9 @@ module uwb_analyzer_tb;
   localparam int WINDOW_WORDS = 2048;
   localparam int PASS_CYCLES_LIMIT = 1245;
   localparam int PASS_CYCLES = 1240;
+  // The search takes the same cycles for any CIR (256 reads, the pipeline drain, 20 merge cycles and four read-backs).
+  // 296 is this design's figure, held so that a change in the sequence shows.
+  localparam int SEARCH_CYCLES = 296;
   localparam int STREAM_WORDS_MAX = 262144;
   localparam int AXIL_TIMEOUT_CYCLES = 4000;
 
@@ -181,6 +185,9 @@ module uwb_analyzer_tb;
   int          soft_symbols;
   int          soft_half [$];
   int          soft_polarity [$];
+  int          soft_value0 [$];
+  int          soft_value1 [$];
+  longint      soft_saturations;
   longint      pulse_expected [string];
   longint      pulse_tolerance [string];
 
@@ -961,6 +968,8 @@ module uwb_analyzer_tb;
     int    count;
     int    half;
     int    polarity;
+    int    value0;
+    int    value1;
     string line;
     string key;
     file = $fopen(case_path("soft.txt"), "r");
@@ -970,6 +979,9 @@ module uwb_analyzer_tb;
     soft_symbols = -1;
     soft_half.delete();
     soft_polarity.delete();
+    soft_value0.delete();
+    soft_value1.delete();
+    soft_saturations = -1;
     while (!$feof(file)) begin
       line = "";
       count = $fgets(line, file);
@@ -979,13 +991,26 @@ module uwb_analyzer_tb;
           if (count != 2 || key != "symbols") begin
             stop_run({"soft.txt does not begin with its symbol count: ", line});
           end
-        end else begin
-          count = $sscanf(line, "%d %d", half, polarity);
+        end else if (soft_half.size() == 0 && soft_saturations < 0 && line.substr(0, 10) == "saturations") begin
+          count = $sscanf(line, "%s %d", key, soft_saturations);
           if (count != 2) begin
+            fail({"unparsed line in soft.txt: ", line});
+          end
+        end else begin
+          if (soft_saturations < 0) begin
+            count = $sscanf(line, "%d %d", half, polarity);
+          end else begin
+            count = $sscanf(line, "%d %d %d %d", half, polarity, value0, value1);
+          end
+          if (count != (soft_saturations < 0 ? 2 : 4)) begin
             fail({"unparsed line in soft.txt: ", line});
           end
           soft_half.push_back(half);
           soft_polarity.push_back(polarity);
+          if (soft_saturations >= 0) begin
+            soft_value0.push_back(value0);
+            soft_value1.push_back(value1);
+          end
         end
       end
     end
@@ -1144,12 +1169,14 @@ module uwb_analyzer_tb;
     int              half;
     int              polarity;
     int              mismatches;
+    int              value_mismatches;
     logic signed [7:0] metric0;
     logic signed [7:0] metric1;
     int              magnitude0;
     int              magnitude1;
     words = (symbols + 3) / 4;
     mismatches = 0;
+    value_mismatches = 0;
     check_header(position, TYPE_SOFT, words, stamp);
     for (int word = 0; word < words; word++) begin
       beat = payload_beat(position, word, words);
@@ -1173,11 +1200,22 @@ module uwb_analyzer_tb;
                              metric0, metric1, half, polarity, soft_half[symbol], soft_polarity[symbol]));
             end
           end
+          if (symbol < soft_value0.size() && (int'(metric0) != soft_value0[symbol] || int'(metric1) != soft_value1[symbol]))
+          begin
+            value_mismatches++;
+            if (value_mismatches <= 8) begin
+              fail($sformatf("soft symbol %0d has metrics %0d, %0d, expected exactly %0d, %0d", symbol, metric0, metric1,
+                             soft_value0[symbol], soft_value1[symbol]));
+            end
+          end
         end
       end
     end
     if (mismatches > 8) begin
       fail($sformatf("%0d of %0d soft decisions differ", mismatches, symbols));
+    end
+    if (value_mismatches > 8) begin
+      fail($sformatf("%0d of %0d exact soft symbols differ", value_mismatches, symbols));
     end
     return position + 1 + words;
   endfunction
@@ -1209,6 +1247,13 @@ module uwb_analyzer_tb;
     realtime     last_cir_accept;
     realtime     after_cir_response;
     realtime     previous_accept;
+    bit          pulse_seen;
+    bit          pulse_over;
+    bit          pulse_figure_seen;
+    realtime     last_pulse_accept;
+    realtime     after_pulse_response;
+    realtime     pulse_figure_accept;
+    access_t     figure_access;
     longint      lower;
     longint      upper;
     longint      difference;
@@ -1283,6 +1328,12 @@ module uwb_analyzer_tb;
     first_cir_response = 0.0;
     last_cir_accept = 0.0;
     after_cir_response = 0.0;
+    pulse_seen = 1'b0;
+    pulse_over = 1'b0;
+    pulse_figure_seen = 1'b0;
+    last_pulse_accept = 0.0;
+    after_pulse_response = 0.0;
+    pulse_figure_accept = 0.0;
     reads = 0;
     do begin
       read_access(ADDRESS_STATUS, 0, access);
@@ -1302,6 +1353,20 @@ module uwb_analyzer_tb;
       end else if (cir_seen && !cir_over) begin
         cir_over = 1'b1;
         after_cir_response = access.response_time;
+      end
+      if (operation == OPERATION_PULSE) begin
+        pulse_seen = 1'b1;
+        last_pulse_accept = access.accept_time;
+      end else if (pulse_seen && !pulse_over) begin
+        pulse_over = 1'b1;
+        after_pulse_response = access.response_time;
+      end
+      if (pulse_over && !pulse_figure_seen) begin
+        read_access(ADDRESS_PULSE_CORRELATION, 0, figure_access);
+        if (figure_access.data != 32'h0) begin
+          pulse_figure_seen = 1'b1;
+          pulse_figure_accept = figure_access.accept_time;
+        end
       end
       previous_accept = access.accept_time;
       if (!capture_over && (operation != OPERATION_CAPTURE || !status[0])) begin
@@ -1335,6 +1400,9 @@ module uwb_analyzer_tb;
       $display("BENCH INFO CYCLES_%0d = %0d", operation_index, value);
       if (operation_index == COMMAND_CIR) begin
         cir_cycles = value;
+      end
+      if (operation_index == COMMAND_SEARCH && command[COMMAND_SEARCH]) begin
+        check_value("CYCLES_2 (search)", value, SEARCH_CYCLES);
       end
     end
     if (command[COMMAND_CIR]) begin
@@ -1375,6 +1443,12 @@ module uwb_analyzer_tb;
     end
 
     // PULSE FIGURES
+    if (pulse_figure_seen) begin
+      $display("BENCH INFO PULSE_CORRELATION written %0d to %0d clk_adc cycles after the pulse operation ended",
+               longint'((pulse_figure_accept - after_pulse_response) / adc_period),
+               longint'((pulse_figure_accept - last_pulse_accept) / adc_period));
+    end
+
     // CARRIER_STEP to PULSE_ENERGY_REFERENCE are consecutive words
     for (int index = 0; index < 6; index++) begin
       read_register(ADDRESS_CARRIER_STEP + 12'(4 * index), pulse_registers[index]);
@@ -1414,6 +1488,11 @@ module uwb_analyzer_tb;
     $display("BENCH INFO DEMOD_SYMBOLS %0d, DEMOD_SATURATIONS %0d", demod_symbols, value);
     if (command[COMMAND_DEMODULATE]) begin
       check_value("DEMOD_SYMBOLS", demod_symbols, soft_symbols);
+      if (soft_saturations >= 0) begin
+        check_value("DEMOD_SATURATIONS", value, soft_saturations);
+      end else if (select[SELECT_SOFT] && command[COMMAND_DUMP]) begin
+        $display("BENCH INFO soft values and DEMOD_SATURATIONS not compared (corrections applied)");
+      end
     end
     if (test_name == "fullscale") begin
       if (value == 0) begin
@@ -2063,16 +2142,30 @@ module uwb_analyzer_tb;
     end
     write_register(ADDRESS_TRACK_CONTROL, 32'hFFFF_FFFF);
     expect_register(ADDRESS_TRACK_CONTROL, 32'hFFFF_003F, "TRACK_CONTROL after all ones");
+    write_register(ADDRESS_TRACK_CONTROL, 32'h0);
+    read_register(ADDRESS_TRACK_CONTROL, value);
+    if (value[31:6] != 26'h0 || (value[5:0] != 6'd0 && value[5:0] != 6'd2)) begin
+      fail($sformatf("TRACK_CONTROL reads 0x%08h after zero (symbols 0 act as 2)", value));
+    end
     write_register(ADDRESS_CARRIER_OVERRIDE, 32'hFFFF_FFFF);
     read_register(ADDRESS_CARRIER_OVERRIDE, value);
     if (value[15:0] != 16'hFFFF || (value[31:16] != 16'h0000 && value[31:16] != 16'hFFFF)) begin
       fail($sformatf("CARRIER_OVERRIDE reads 0x%08h after all ones", value));
+    end
+    write_register(ADDRESS_CARRIER_OVERRIDE, 32'h0);
+    expect_register(ADDRESS_CARRIER_OVERRIDE, 32'h0, "CARRIER_OVERRIDE after zero");
+    write_register(ADDRESS_DRIFT_OVERRIDE, 32'hFFFF_FFFF);
+    read_register(ADDRESS_DRIFT_OVERRIDE, value);
+    if (value[23:0] != 24'hFF_FFFF || (value[31:24] != 8'h00 && value[31:24] != 8'hFF)) begin
+      fail($sformatf("DRIFT_OVERRIDE reads 0x%08h after all ones", value));
     end
     write_register(ADDRESS_DRIFT_OVERRIDE, 32'h0080_0000);
     read_register(ADDRESS_DRIFT_OVERRIDE, value);
     if (value[23:0] != 24'h80_0000 || (value[31:24] != 8'h00 && value[31:24] != 8'hFF)) begin
       fail($sformatf("DRIFT_OVERRIDE reads 0x%08h after 0x00800000", value));
     end
+    write_register(ADDRESS_DRIFT_OVERRIDE, 32'h0);
+    expect_register(ADDRESS_DRIFT_OVERRIDE, 32'h0, "DRIFT_OVERRIDE after zero");
 
     // WRITE CHANNEL ORDER
     write_access(ADDRESS_PULSE_SHAPE0, 32'h0102_0304, 4'hF, 3, 0, write_result);
