@@ -384,6 +384,10 @@ writes, with OKAY. Fields not listed read 0.
 ``CYCLES_1`` counts from the cycle after the CIR is started to the cycle its last tap is written, both included. It is at most
 1,245 cycles for each pass of the lanes, that is 1,245 × ceil(1,024 / lanes).
 
+Search takes a fixed 296 cycles, and a pulse operation that follows tracking takes a fixed 1,963 cycles. The pulse operation
+ends only once the estimator has written ``CARRIER_STEP`` to ``PULSE_ENERGY_REFERENCE``, so the registers and a dump after it
+carry the new figures.
+
 The rejected and late-start flags are sticky and clear at the next accepted command. Late start is set when a start time stamp
 (capture, tracking or demodulation) had already passed when the operation started. That operation then starts at once, and its
 results have no meaning.

@@ -94,6 +94,9 @@ module uwb_analyzer (
   logic         track_done;
   logic         pulse_start;
   logic         pulse_done;
+  logic         correlator_done;
+  logic         pulse_waiting_q;
+  logic         estimate_cleared_q;
   logic         demod_start;
   logic         demod_done;
   logic         dump_start;
@@ -585,13 +588,37 @@ module uwb_analyzer (
     .replay_data(replay_data),
     .replay_valid(replay_valid),
     .replay_last(replay_last),
-    .pulse_done(pulse_done),
+    .pulse_done(correlator_done),
     .pulse_result_toggle(pulse_result_toggle),
     .pulse_sum_i(pulse_sum_i),
     .pulse_sum_q(pulse_sum_q),
     .pulse_signal_sum(pulse_signal_sum),
     .pulse_reference_sum(pulse_reference_sum)
   );
+
+  // PULSE COMPLETION
+  // The pulse operation ends once the estimator on clk_cfg has cleared and then set its valid flag, so a
+  // dump or a host read after it sees the new figures and not those of the previous operation.
+  always_ff @(posedge clk_adc_root) begin
+    if (adc_reset) begin
+      pulse_waiting_q <= 1'b0;
+      estimate_cleared_q <= 1'b0;
+      pulse_done <= 1'b0;
+    end else begin
+      pulse_done <= 1'b0;
+      if (correlator_done) begin
+        pulse_waiting_q <= 1'b1;
+        estimate_cleared_q <= 1'b0;
+      end else if (pulse_waiting_q) begin
+        if (!estimate_valid) begin
+          estimate_cleared_q <= 1'b1;
+        end else if (estimate_cleared_q) begin
+          pulse_waiting_q <= 1'b0;
+          pulse_done <= 1'b1;
+        end
+      end
+    end
+  end
 
   pulse_estimator u_pulse_estimator (
     .clk(clk_cfg),

@@ -85,8 +85,9 @@ module uwb_analyzer_tb;
   localparam int PASS_CYCLES_LIMIT = 1245;
   localparam int PASS_CYCLES = 1240;
   // The search takes the same cycles for any CIR (256 reads, the pipeline drain, 20 merge cycles and four read-backs).
-  // 296 is this design's figure, held so that a change in the sequence shows.
+  // 296 and 1,963 are this design's figures (interface note, operation times), held so that a change in the sequence shows.
   localparam int SEARCH_CYCLES = 296;
+  localparam int PULSE_AFTER_TRACK_CYCLES = 1963;
   localparam int STREAM_WORDS_MAX = 262144;
   localparam int AXIL_TIMEOUT_CYCLES = 4000;
 
@@ -1404,6 +1405,9 @@ module uwb_analyzer_tb;
       if (operation_index == COMMAND_SEARCH && command[COMMAND_SEARCH]) begin
         check_value("CYCLES_2 (search)", value, SEARCH_CYCLES);
       end
+      if (operation_index == COMMAND_PULSE && command[COMMAND_PULSE] && command[COMMAND_TRACK]) begin
+        check_value("CYCLES_4 (pulse after tracking)", value, PULSE_AFTER_TRACK_CYCLES);
+      end
     end
     if (command[COMMAND_CIR]) begin
       if (cir_cycles > PASS_CYCLES_LIMIT * passes || cir_cycles < PASS_CYCLES * passes) begin
@@ -2365,7 +2369,8 @@ module uwb_analyzer_tb;
     if (test_name == "stream") begin
       ready_mode = READY_RANDOM;
     end
-    run_case(test_name == "stream", 7'h47, 5'h1F, test_name == "workload");
+    // The stream run dumps right after the pulse operation, so a pulse record written before the estimator has finished shows
+    run_case(test_name == "stream", 7'h5F, 5'h1F, test_name == "workload");
     test_selected = 0;
     run_over = 1'b1;
   end
