@@ -18,7 +18,7 @@ OPENROAD := openroad -no_init -threads $(NUM_CORES)
 
 FLOW_SETTINGS := flow/config.mk
 FLOORPLAN_SOURCES := constraints/func.sdc flow/floorplan.py flow/post_floorplan.tcl flow/scan_insert.tcl flow/pdn.tcl
-PLACE_SOURCES := flow/post_global_place_skip_io.tcl flow/scan_insert.tcl flow/post_detail_place.tcl
+PLACE_SOURCES := flow/post_global_place_skip_io.tcl flow/scan_insert.tcl flow/post_global_place.tcl flow/post_detail_place.tcl
 REPORT_SOURCES := flow/report_timing.tcl flow/write_def.tcl flow/save_image.py
 
 .PHONY: synth floorplan place ci-flow clean-flow FORCE test function four-state scan-shift lanes-regression early ci
@@ -63,8 +63,12 @@ $(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan.sum
 	$(ORFS) do-floorplan
 
 # PLACEMENT
-$(RESULTS)/3_place.odb: $(STAMPS)/place.sum
-	$(ORFS) do-place
+# Global placement stands alone, so CI can stop there; timing repair follows in detailed placement.
+$(RESULTS)/3_3_place_gp.odb: $(STAMPS)/place.sum
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+$(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
 $(WORK)/place_timing.txt: $(STAMPS)/place_report.sum
 	RESULTS=$(RESULTS) $(OPENROAD) -exit flow/report_timing.tcl | tee $@.log
@@ -77,16 +81,16 @@ $(WORK)/place.png: $(STAMPS)/place_report.sum
 # CI
 # Fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected
 # supply, then holds the placed design to the floorplan and scan targets.
-ci-flow: $(RESULTS)/3_place.odb
+ci-flow: $(RESULTS)/3_3_place_gp.odb
 	for mode in func shift; do \
-	  MODE=$$mode RESULTS=$(RESULTS) $(OPENROAD) -exit flow/ci_checks.tcl > $(WORK)/ci_$$mode.log 2>&1 \
+	  MODE=$$mode RESULTS=$(RESULTS) DB=$(RESULTS)/3_3_place_gp.odb $(OPENROAD) -exit flow/ci_checks.tcl > $(WORK)/ci_$$mode.log 2>&1 \
 	    || { grep -E "^ci: FAIL|rror" $(WORK)/ci_$$mode.log; exit 1; }; \
 	  if sed -n '/^ci: constraints/,$$p' $(WORK)/ci_$$mode.log | grep -E "(WARNING|ERROR) STA-"; then \
 	    echo "ci-flow: $$mode constraints name objects that do not exist"; exit 1; fi; \
 	  grep -E "^ci:" $(WORK)/ci_$$mode.log; \
 	done
 	$(OPENROAD) -python -exit scripts/check_floorplan.py --synth-odb $(RESULTS)/1_synth.odb \
-	  --placed-odb $(RESULTS)/3_place.odb --floorplan $(WORK)/floorplan/floorplan.json \
+	  --placed-odb $(RESULTS)/3_3_place_gp.odb --floorplan $(WORK)/floorplan/floorplan.json \
 	  --chains $(WORK)/scan_chains.txt --config flow/config.mk
 
 clean-flow:

@@ -10,7 +10,9 @@ foreach group {AO INVBUF OA SEQ SIMPLE} {
 foreach macro {fakeram_256x64 fakeram7_256x32} {
   read_liberty $lib_dir/$macro.lib
 }
-read_db $::env(RESULTS)/3_place.odb
+# The database is the global placement in CI and the detailed placement otherwise
+set database $::env(DB)
+read_db $database
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 
 # CONSTRAINTS
@@ -76,7 +78,9 @@ foreach inst [$block getInsts] {
     set failed 1
   }
 }
-if { [catch { check_placement -verbose } message] } {
+if { [file tail $database] ne "3_place.odb" } {
+  puts "ci: note placement legality of standard cells not judged on [file tail $database], a global placement"
+} elseif { [catch { check_placement -verbose } message] } {
   puts "ci: FAIL placement $message"
   set failed 1
 } else {

@@ -9,7 +9,9 @@ RTL_FILES ?= $(PROJECT_ROOT)/rtl/uwb_pkg.sv $(filter-out %/uwb_pkg.sv,$(sort $(w
 export VERILOG_FILES = $(RTL_FILES)
 export SYNTH_HDL_FRONTEND = slang
 export SDC_FILE = $(PROJECT_ROOT)/constraints/func.sdc
-export ABC_CLOCK_PERIOD_IN_PS = 801
+# ABC's delay target is the logic budget of a stage, not the period: 801 ps less clock to QN, setup, uncertainty,
+# OCV and wire. Given the full period, ABC kept 20-gate ripple carries in compares and accumulators.
+export ABC_CLOCK_PERIOD_IN_PS = 560
 
 # Slow corner for mapping; the stock adder map and ABC's own pass inside synth give slow 20-bit adders
 export CORNER = WC
@@ -53,6 +55,7 @@ export PLACE_DENSITY = 0.66
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/post_global_place_skip_io.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/post_global_place.tcl
 export SCAN_CHAINS_FILE = $(WORK_HOME)/scan_chains.txt
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/post_detail_place.tcl
 
