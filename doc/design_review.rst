@@ -39,7 +39,8 @@ plusargs. A cover marked open is not in place yet and stands in the pending list
        clips. A 127-octet PSDU needs about 1,230 symbols where the banks held 1,024.
      - serious
      - 26-bit accumulation, programmed right shift, signed 8-bit saturation with a count, two symbols a word, 2,048 symbols.
-     - Bench ``test=fullscale``.
+     - Bench ``test=fullscale`` (110 kb/s full-scale symbols and 1,043 stored symbols; a whole 127-octet frame does not fit the
+       bench's stream length, so the 1,024-symbol boundary is crossed but 1,230 symbols are not stored in one run).
    * - R5
      - A 6.81 Mb/s frame sends its PHR at 850 kb/s. One burst length per operation demodulates either the PHR or the payload wrongly.
      - serious
@@ -51,7 +52,7 @@ plusargs. A cover marked open is not in place yet and stands in the pending list
      - serious
      - Every crossing is listed, passes a ``sync_2ff`` or is held data qualified by one, and every path between the clocks has a
        0.8 ns bound with no hold check.
-     - Sign-off checks crossings and constrained. ``signoff run --early`` in CI.
+     - ``signoff run --early`` in CI (constrained, exceptions). Sign-off crossings: open, the entries are not yet written.
    * - R7
      - After ``rst_adc_n`` the host side learns of the reset 2 to 3 cycles late and accepts writes into logic in reset. After
        ``rst_host_n`` a toggle handshake makes a phantom access with reset address and data.
@@ -91,7 +92,7 @@ plusargs. A cover marked open is not in place yet and stands in the pending list
      - Scan flop overhead is 91 ps and OCV about 55 ps, so a clk_adc stage holds about 20 LVT gates, not 25.
      - minor
      - Budget restated. Multiplies and squares are pipelined.
-     - Placed timing at SS within 5% of the period (runs/ records).
+     - Placed timing at SS within 5% of the period (runs/place-timing.rst, run place-repair).
    * - R14
      - Carrier error over the 962 ns pulse window scales the normalized correlation by 0.968 at 20 ppm on channel 9.
      - minor
