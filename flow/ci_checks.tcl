@@ -92,7 +92,13 @@ if { [file tail $database] ne "3_place.odb" } {
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 foreach net {VDD VSS} {
-  if { [catch { check_power_grid -net $net -error_file $::env(RESULTS)/../ci_${net}_grid.rpt } message] } {
+  # A global placement has cells off their rows, so there the grid is checked with fixed instances (macros, taps)
+  # only, and every cell's supply pins by the loop below
+  set grid_args {}
+  if { [file tail $database] ne "3_place.odb" } {
+    set grid_args -floorplanning
+  }
+  if { [catch { check_power_grid -net $net {*}$grid_args -error_file $::env(RESULTS)/../ci_${net}_grid.rpt } message] } {
     puts "ci: FAIL supply $net $message"
     set failed 1
   } else {

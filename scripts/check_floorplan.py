@@ -101,8 +101,18 @@ def driver_of(net):
     return None
 
 
+SOURCES = {}
+
+
 def source_net(net, limit=64):
     """The net above any buffers that the flow put on this one."""
+    key = net.getId()
+    if key not in SOURCES:
+        SOURCES[key] = trace_source(net, limit)
+    return SOURCES[key]
+
+
+def trace_source(net, limit):
     for _ in range(limit):
         driver = driver_of(net)
         if driver is None:
