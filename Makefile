@@ -23,7 +23,8 @@ PLACE_SOURCES := flow/post_global_place_skip_io.tcl flow/scan_insert.tcl flow/po
 REPORT_SOURCES := flow/report_timing.tcl flow/write_def.tcl flow/save_image.py
 CTS_SOURCES := flow/config_layout.mk flow/pre_cts.tcl flow/post_cts.tcl constraints/func.sdc
 SHIFT_HOLD_SOURCES := flow/shift_hold.tcl constraints/shift.sdc
-GRT_SOURCES := flow/post_global_route.tcl
+GRT_SOURCES := flow/pre_global_route.tcl flow/post_global_route.tcl
+ECO_SOURCES := flow/eco_hold.tcl constraints/func.sdc constraints/shift.sdc
 
 .PHONY: synth floorplan place cts grt route final handoff signoff layout-checks scan-shift ci-flow clean-flow FORCE test function four-state scan-shift lanes-regression early ci own-checks-negative
 
@@ -65,6 +66,9 @@ $(STAMPS)/shift_hold.sum: $(RESULTS)/4_1_cts.odb FORCE
 $(STAMPS)/grt.sum: $(RESULTS)/4_cts.odb FORCE
 	$(call write_stamp,sha256sum $(STAMPS)/shift_hold.sum $(GRT_SOURCES))
 
+$(STAMPS)/eco.sum: FORCE
+	$(call write_stamp,sha256sum $(ECO_SOURCES))
+
 # SYNTHESIS
 $(RESULTS)/1_synth.odb: $(STAMPS)/synth.sum
 	rm -f $(RESULTS)/1_* $(RESULTS)/clock_period.txt
@@ -103,12 +107,44 @@ $(RESULTS)/4_cts.odb: $(STAMPS)/shift_hold.sum
 
 # ROUTING
 # The platform's repair after global routing is replaced by flow/post_global_route.tcl, which bounds hold
-# repair. The settings stay out of config_layout.mk so that the tree is not rebuilt for them.
+# repair, and flow/pre_global_route.tcl sets each layer's capacity. The settings stay out of config_layout.mk
+# so that the tree is not rebuilt for them.
 $(RESULTS)/5_1_grt.odb: $(STAMPS)/grt.sum
-	$(ORFS_LAYOUT) SKIP_INCREMENTAL_REPAIR=1 POST_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/post_global_route.tcl do-5_1_grt
+	$(ORFS_LAYOUT) SKIP_INCREMENTAL_REPAIR=1 PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/pre_global_route.tcl \
+	  POST_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/post_global_route.tcl do-5_1_grt
 
-$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
-	$(ORFS_LAYOUT) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+$(RESULTS)/5_2_1_droute.odb: $(RESULTS)/5_1_grt.odb
+	$(ORFS_LAYOUT) do-5_2_route
+	mv $(RESULTS)/5_2_route.odb $@
+
+# HOLD REPAIR ON THE ROUTED DATABASE
+# flow/eco_hold.tcl, one corner and one mode a session (slow first, so that the fast sessions see its
+# buffers), then one session that legalizes the new cells and routes their nets; its result takes the place
+# of the router's for the platform's fill step. ECO_SETUP_DERATE is the slow-to-fast ratio of clock insertion
+# delay on the full-1 global-route database (clk_adc 744.6 / 487.3 ps, clk_cfg 593.3 / 375.9 ps, about 1.55),
+# rounded up.
+ECO := $(RESULTS)/5_2_eco
+ECO_RUN = FLOW_DIR=$(CURDIR)/flow DONT_USE_CELLS='$(DONT_USE_CELLS)' HOLD_SLACK_MARGIN=5 \
+  CELL_PAD_IN_SITES_DETAIL_PLACEMENT=0 ECO_SPEF=$(ECO).spef ECO_NEW=$(ECO)_cells.txt
+ECO_SESSIONS := func:SS func:FF shift:SS shift:FF
+
+$(RESULTS)/5_route.odb: $(STAMPS)/eco.sum $(RESULTS)/5_2_1_droute.odb
+	rm -f $(ECO)* $(RESULTS)/5_2_route.odb
+	in=$(RESULTS)/5_2_1_droute.odb; \
+	for session in $(ECO_SESSIONS); do \
+	  mode=$${session%:*}; corner=$${session#*:}; out=$(ECO)_$${mode}_$$corner.odb; \
+	  derate=; if [ $$corner = FF ]; then derate=1.6; fi; \
+	  skip_ports=0; if [ $$mode = shift ]; then skip_ports=1; fi; \
+	  $(ECO_RUN) ECO_STEP=repair ECO_CORNER=$$corner ECO_SDC=$(CURDIR)/constraints/$$mode.sdc \
+	    ECO_SETUP_DERATE=$$derate ECO_SKIP_PORTS=$$skip_ports ECO_IN=$$in ECO_OUT=$$out \
+	    $(OPENROAD) -exit flow/eco_hold.tcl > $(LOGS)/5_2_eco_$${mode}_$$corner.log 2>&1 || exit 1; \
+	  test -s $$out || exit 1; in=$$out; \
+	done; \
+	$(ECO_RUN) ECO_STEP=route ECO_IN=$$in ECO_OUT=$(RESULTS)/5_2_route.odb ECO_DRC=$(REPORTS)/5_2_eco_drc.rpt \
+	  $(OPENROAD) -exit flow/eco_hold.tcl > $(LOGS)/5_2_eco_route.log 2>&1 || exit 1
+	test -s $(RESULTS)/5_2_route.odb
+	grep -h "^eco:" $(LOGS)/5_2_eco_*.log
+	$(ORFS_LAYOUT) do-5_3_fillcell do-5_route do-5_route.sdc
 
 # FINISHING
 $(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb

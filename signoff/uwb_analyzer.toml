@@ -78,6 +78,9 @@ reason = "the registers are 32-bit words at word-aligned byte addresses, so the 
 
 [power]
 workload = "test=workload,case=workload"
+# The requirements' estimate of each macro's power, which its Liberty view lacks, counts in the static drop
+macro_mw.fakeram_256x64 = 1.2
+macro_mw.fakeram7_256x32 = 0.7
 
 # COVERAGE
 [[coverage.exclude]]

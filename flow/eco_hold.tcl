@@ -1,0 +1,187 @@
+# HOLD REPAIR ON THE ROUTED DATABASE
+# One corner and one mode in each session. With the slow and fast corners loaded together, OpenSTA gives the
+# divided clock clk_cfg the other corner's latency up to its divider: on the full-1 global-route database the
+# two-corner session showed 258 clk_cfg-to-clk_adc hold misses down to -105.8 ps at the slow corner, where the
+# slow corner alone shows none, and the flow's repair chased them without end. Each session here loads one
+# corner, reads one mode's constraints with the tree built, and repairs hold on the routed parasitics.
+#
+# ECO_STEP=repair  ECO_CORNER (SS or FF), ECO_SDC, ECO_IN, ECO_OUT, ECO_SPEF (written and read),
+#                  ECO_NEW (names of inserted cells, appended), ECO_SETUP_DERATE (late data derate, see below),
+#                  ECO_SKIP_PORTS (1 in shift mode, see below)
+# ECO_STEP=route   ECO_IN, ECO_OUT, ECO_NEW: legalizes the inserted cells alone, strips the wires of every
+#                  net they touch and routes those nets again
+
+set step $::env(ECO_STEP)
+set block_db $::env(ECO_IN)
+
+proc read_corner_libraries { corner } {
+  set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+  foreach group {AO INVBUF OA SEQ SIMPLE} {
+    foreach flavour {LVT SLVT} {
+      set found [glob -nocomplain $lib_dir/asap7sc7p5t_${group}_${flavour}_${corner}_nldm_2*.lib*]
+      if { [llength $found] != 1 } {
+        error "eco: no single $group $flavour library at $corner"
+      }
+      read_liberty [lindex $found 0]
+    }
+  }
+  foreach macro {fakeram_256x64 fakeram7_256x32} {
+    read_liberty $lib_dir/$macro.lib
+  }
+}
+
+proc instance_names { } {
+  set names {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    lappend names [$inst getName]
+  }
+  return $names
+}
+
+if { $step == "repair" } {
+  set corner $::env(ECO_CORNER)
+  read_corner_libraries $corner
+  read_db $block_db
+  set ::clock_tree_built 1
+  read_sdc $::env(ECO_SDC)
+  set_propagated_clock [all_clocks]
+  set_dont_use $::env(DONT_USE_CELLS)
+
+  # ROUTED PARASITICS
+  # Extracted by OpenRCX from the router's wires in each session, so that the parasitics match the netlist
+  # that the earlier sessions left. The nets they added have no wires yet; their cells stand beside their
+  # loads, so those wires are short.
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+  write_spef $::env(ECO_SPEF)
+  read_spef $::env(ECO_SPEF)
+
+  # SETUP GUARD AT THE FAST CORNER
+  # A fast-corner session sees fast setup only. Its data paths are slowed by ECO_SETUP_DERATE (the ratio of
+  # slow to fast delay) so that a hold buffer is refused where it would cost setup at the slow corner.
+  if { [info exists ::env(ECO_SETUP_DERATE)] && $::env(ECO_SETUP_DERATE) != "" } {
+    set_timing_derate -late -data -cell_delay $::env(ECO_SETUP_DERATE)
+    set_timing_derate -late -data -net_delay $::env(ECO_SETUP_DERATE)
+  }
+
+  # PORTS IN SHIFT MODE
+  # Shift-mode sessions leave the paths from functional inputs and to functional outputs alone. A hold buffer
+  # there delays a functional port path whose setup at SS has only a few picoseconds (the shift-mode stage
+  # once put 19 buffers ahead of s_axil_bresp[1] and its functional setup fell to -172 ps), and a session that
+  # reads the shift constraints cannot see functional setup. Hold at those ports in shift mode is left to the
+  # sign-off run to report. The scan ports stay in.
+  if { [info exists ::env(ECO_SKIP_PORTS)] && $::env(ECO_SKIP_PORTS) == 1 } {
+    set functional_inputs {}
+    set functional_outputs {}
+    foreach port [get_ports *] {
+      set name [get_full_name $port]
+      if { [string match scan_* $name] || $name == "VDD" || $name == "VSS" } {
+        continue
+      }
+      if { [get_property $port direction] == "input" } {
+        lappend functional_inputs $port
+      } else {
+        lappend functional_outputs $port
+      }
+    }
+    set_false_path -hold -from $functional_inputs
+    set_false_path -hold -to $functional_outputs
+    puts "eco: hold not repaired from [llength $functional_inputs] inputs or to [llength $functional_outputs] outputs"
+  }
+
+  puts "eco: $corner [file tail $::env(ECO_SDC)] before"
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+  report_tns -min -digits 1
+
+  set before [instance_names]
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 0 -verbose
+
+  puts "eco: $corner [file tail $::env(ECO_SDC)] after"
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+  report_tns -min -digits 1
+
+  set known [dict create]
+  foreach name $before {
+    dict set known $name 1
+  }
+  set added 0
+  set out [open $::env(ECO_NEW) a]
+  foreach name [instance_names] {
+    if { ![dict exists $known $name] } {
+      puts $out $name
+      incr added
+    }
+  }
+  close $out
+  puts "eco: $added cells inserted at $corner"
+  write_db $::env(ECO_OUT)
+} elseif { $step == "route" } {
+  read_db $block_db
+  set block [ord::get_db_block]
+  set new_names {}
+  set file [open $::env(ECO_NEW)]
+  foreach name [split [read $file] "\n"] {
+    if { $name != "" } {
+      lappend new_names $name
+    }
+  }
+  close $file
+  set new [dict create]
+  foreach name $new_names {
+    set inst [$block findInst $name]
+    if { $inst == "NULL" } {
+      error "eco: inserted cell $name is not in the database"
+    }
+    dict set new $name $inst
+  }
+  puts "eco: [dict size $new] inserted cells to legalize and route"
+
+  # LEGALIZE THE INSERTED CELLS ALONE
+  # Every other cell is locked, so only the new cells move and the routed wires of the rest stay valid.
+  set locked {}
+  foreach inst [$block getInsts] {
+    if { ![dict exists $new [$inst getName]] && [$inst getPlacementStatus] == "PLACED" } {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  global_connect
+
+  # NETS TO ROUTE AGAIN
+  # A net whose pins changed keeps wires to a pin it no longer has: every net on an inserted cell loses them.
+  set stripped [dict create]
+  dict for {name inst} $new {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net == "NULL" || [$net getSigType] == "POWER" || [$net getSigType] == "GROUND" } {
+        continue
+      }
+      if { ![dict exists $stripped [$net getName]] } {
+        set wire [$net getWire]
+        if { $wire != "NULL" } {
+          odb::dbWire_destroy $wire
+        }
+        dict set stripped [$net getName] 1
+      }
+    }
+  }
+  puts "eco: wires of [dict size $stripped] nets removed"
+
+  set_routing_layers -signal M2-M7 -clock M5-M7
+  source $::env(FLOW_DIR)/pre_global_route.tcl
+  global_route -congestion_iterations 30 -verbose
+  detailed_route -output_drc $::env(ECO_DRC) -verbose 1 -drc_report_iter_step 5
+  check_antennas
+  write_db $::env(ECO_OUT)
+} else {
+  error "eco: unknown step $step"
+}
