@@ -67,7 +67,7 @@ $(STAMPS)/grt.sum: $(RESULTS)/4_cts.odb FORCE
 	$(call write_stamp,sha256sum $(STAMPS)/shift_hold.sum $(GRT_SOURCES))
 
 $(STAMPS)/eco.sum: FORCE
-	$(call write_stamp,sha256sum $(ECO_SOURCES))
+	$(call write_stamp,{ sha256sum $(ECO_SOURCES); echo 'HOLD_ECO=$(HOLD_ECO)'; })
 
 # SYNTHESIS
 $(RESULTS)/1_synth.odb: $(STAMPS)/synth.sum
@@ -123,6 +123,8 @@ $(RESULTS)/5_2_1_droute.odb: $(RESULTS)/5_1_grt.odb
 # of the router's for the platform's fill step. ECO_SETUP_DERATE is the slow-to-fast ratio of clock insertion
 # delay on the full-1 global-route database (clk_adc 744.6 / 487.3 ps, clk_cfg 593.3 / 375.9 ps, about 1.55),
 # rounded up.
+# HOLD_ECO=0 hands the router's database to the fill step unchanged.
+HOLD_ECO ?= 1
 ECO := $(RESULTS)/5_2_eco
 ECO_RUN = FLOW_DIR=$(CURDIR)/flow DONT_USE_CELLS='$(DONT_USE_CELLS)' HOLD_SLACK_MARGIN=5 \
   CELL_PAD_IN_SITES_DETAIL_PLACEMENT=0 ECO_SPEF=$(ECO).spef ECO_NEW=$(ECO)_cells.txt
@@ -130,6 +132,7 @@ ECO_SESSIONS := func:SS func:FF shift:SS shift:FF
 
 $(RESULTS)/5_route.odb: $(STAMPS)/eco.sum $(RESULTS)/5_2_1_droute.odb
 	rm -f $(ECO)* $(RESULTS)/5_2_route.odb
+	if [ "$(HOLD_ECO)" = 0 ]; then cp $(RESULTS)/5_2_1_droute.odb $(RESULTS)/5_2_route.odb; else \
 	in=$(RESULTS)/5_2_1_droute.odb; \
 	for session in $(ECO_SESSIONS); do \
 	  mode=$${session%:*}; corner=$${session#*:}; out=$(ECO)_$${mode}_$$corner.odb; \
@@ -140,10 +143,11 @@ $(RESULTS)/5_route.odb: $(STAMPS)/eco.sum $(RESULTS)/5_2_1_droute.odb
 	    $(OPENROAD) -exit flow/eco_hold.tcl > $(LOGS)/5_2_eco_$${mode}_$$corner.log 2>&1 || exit 1; \
 	  test -s $$out || exit 1; in=$$out; \
 	done; \
-	$(ECO_RUN) ECO_STEP=route ECO_IN=$$in ECO_OUT=$(RESULTS)/5_2_route.odb ECO_DRC=$(REPORTS)/5_2_eco_drc.rpt \
-	  $(OPENROAD) -exit flow/eco_hold.tcl > $(LOGS)/5_2_eco_route.log 2>&1 || exit 1
+	$(ECO_RUN) ECO_STEP=route ECO_SDC=$(CURDIR)/constraints/func.sdc ECO_IN=$$in ECO_OUT=$(RESULTS)/5_2_route.odb \
+	  ECO_DRC=$(REPORTS)/5_2_eco_drc.rpt \
+	  $(OPENROAD) -exit flow/eco_hold.tcl > $(LOGS)/5_2_eco_route.log 2>&1 || exit 1; \
+	grep -h "^eco:" $(LOGS)/5_2_eco_*.log; fi
 	test -s $(RESULTS)/5_2_route.odb
-	grep -h "^eco:" $(LOGS)/5_2_eco_*.log
 	$(ORFS_LAYOUT) do-5_3_fillcell do-5_route do-5_route.sdc
 
 # FINISHING

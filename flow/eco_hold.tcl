@@ -118,7 +118,12 @@ if { $step == "repair" } {
   puts "eco: $added cells inserted at $corner"
   write_db $::env(ECO_OUT)
 } elseif { $step == "route" } {
+  # The constraints tell the global router which nets are clocks, so that any clock net it routes keeps to
+  # M5 to M7
+  read_corner_libraries SS
   read_db $block_db
+  set ::clock_tree_built 1
+  read_sdc $::env(ECO_SDC)
   set block [ord::get_db_block]
   set new_names {}
   set file [open $::env(ECO_NEW)]
