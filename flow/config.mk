@@ -33,6 +33,7 @@ SRAM_WRAPPERS = $(foreach bank,0 1 2 3 4 5 6 7,sram_256x64$$uwb_analyzer.u_captu
   $(foreach bank,0 1 2 3,sram_256x32$$uwb_analyzer.u_burst_demodulator.u_soft_buffer.g_bank[$(bank)].u_bank)
 export SYNTH_KEEP_MODULES = $(SRAM_WRAPPERS)
 export SYNTH_HIER_SEPARATOR = /
+export SYNTH_CANONICALIZE_TCL = $(FLOW_DIR)/synth_canonicalize.tcl
 
 # LVT first, so flops, clock buffers, ties and hold buffers are LVT
 export ASAP7_USE_VT = LVT SLVT
