@@ -2,8 +2,8 @@ Runs
 ====
 
 Each row is a flow run whose figures decided something. WNS and TNS are setup at SS for clk_adc (clk_cfg
-and clk_host met in every row but the first, see the records). Hold, overflow and DRC need a clock tree
-and routing, which only full-1 has.
+and clk_host met in every row but the first and cts-hold, see the records). Hold needs a clock tree, and overflow
+and DRC need routing, which only full-1 and full-2 have.
 
 .. list-table::
    :header-rows: 1
