@@ -118,8 +118,42 @@ and DRC need routing, which only full-1 and full-2 have.
      - 113,516
      - not measured
      - full-1.rst
+   * - cts-hold
+     - clock tree and shift stage
+     - +1.2
+     - 0
+     - -3.0 at FF (2 endpoints)
+     - not run
+     - not run
+     - 118,283
+     - 15,811
+     - cts-hold.rst
+   * - full-2
+     - GDS and the whole sign-off run
+     - -37.3
+     - -97.6
+     - func -42.0 at FF; shift -318.6 at SS
+     - 0
+     - 0 (router and deck)
+     - 113,527
+     - 15,793
+     - full-2.rst, route-layers.rst
+   * - eco-1
+     - hold repair sessions on full-2's routed database (routing stopped)
+     - -37.3
+     - -97.6
+     - func +5.0 at SS and FF in its sessions
+     - 
+     - not run
+     - 113,527 + 3,373
+     - not measured
+     - eco-hold.rst
 
 Cells and areas of synth-32, synth-24, synth-abc, place-fix and place-abc are synthesized figures from
 ``synth_stat.txt``, with the macros taken off the area. place-first gives the synthesized cells and the
 placed cell area, and place-repair the placed standard cells without taps and their area. full-1's WNS and hold are the
 worst over all clocks at the flow's corners on the global routes, and its cells are those of that database.
+full-2's figures are the sign-off command's on the final database (func setup at SS; hold worst over modes and
+corners), and its area is that of the standard cells. cts-hold's figures are from single-corner sessions on
+placement parasitics, and its area is that of the standard cells with taps. Its clk_host outputs miss setup at SS by
+172 ps after the shift stage (cts-hold.rst).
