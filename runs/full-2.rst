@@ -52,12 +52,11 @@ Whole sign-off run
 SS, TT and FF, in 58 minutes, from a checkout of commit 53dd920 (so the lock check found no lock to compare and
 reads N/A; the second run below compares it). Its verdict was FAIL, and every FAIL was the same item: a row of
 ``signoff/pending`` written for full-1's stopped run under which nothing fails any more ("remove the row"). The
-checks whose items fail stand as OPEN:
+checks whose items fail stand as OPEN (the run's check lines, the lock line left out):
 
 .. code-block:: text
 
    N/A   rebuilt      no [[rebuilt]] view is listed
-   N/A   lock         there is no ../shared/lock, so nothing was compared
    N/A   frozen       the configuration freezes nothing
    FAIL  antenna      0 of 1 items passed, 33 s
    FAIL  placement    4 of 5 items passed, 56 s
