@@ -114,6 +114,53 @@ not judged); 97.9 mW in the workload (73.0 mW of it the macro estimates) and 1.5
 of 17 (62 s of simulation), coverage 98.8% of lines and 98.0% of branches; the bench passed on the synthesized and
 the final netlist from three random starts and all ones.
 
+Second whole run
+----------------
+
+With the pending list rewritten, ``signoff run signoff/uwb_analyzer.toml -j 8`` ran again on the same build from
+the repository's checkout (commit fb9ec58; ``runs/signoff.csv`` from the first run), in 50 minutes:
+
+.. code-block:: text
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   frozen       the configuration freezes nothing
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 46 s
+   PASS  size         2 of 2 items passed, 47 s
+   PASS  structure    7 of 7 items passed, 56 s
+   PASS  grid         7 of 7 items passed, 73 s
+   PASS  design       14 of 14 items passed, 97 s
+   PASS  crossings    8 of 8 items passed, 157 s
+   PASS  equiv        6 of 6 items passed, 171 s
+   PASS  coverage     9 of 9 items passed, 326 s
+   PASS  bench        17 of 17 items passed, 340 s
+   PASS  parasitics   3 of 3 items passed, 367 s
+   OPEN  electrical   6 of 13 items passed, 368 s
+   OPEN  slack        26 of 36 items passed, 372 s
+   PASS  corners      11 of 11 items passed, 372 s
+   PASS  lvs          7 of 7 items passed, 390 s
+   PASS  macros       11 of 11 items passed, 390 s
+   PASS  power        5 of 5 items passed, 1656 s
+   PASS  exceptions   3 of 3 items passed, 1956 s
+   PASS  constrained  19 of 19 items passed, 1956 s
+   OPEN  clocks       11 of 13 items passed, 1957 s
+   PASS  sdc          24 of 24 items passed, 1957 s
+   PASS  routing      6 of 6 items passed, 2152 s
+   PASS  ir           2 of 2 items passed, 2314 s
+   PASS  drc          3 of 3 items passed, 2602 s
+   PASS  gatesim      24 of 24 items passed, 2654 s
+   OPEN  rtl          4 of 6 items passed, 2787 s
+   OPEN  mutants      1 of 2 items passed, 3006 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        1 of 1 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       18 of 18 items passed, 0 s
+
+   SIGNOFF OPEN uwb_analyzer (not signed off): 24 passed; open: mutants, rtl, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every item that fails is on the pending list, and the run's figures lie within 2% of ``runs/signoff.csv``.
+
 Own checks on the final database
 --------------------------------
 
