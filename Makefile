@@ -123,8 +123,10 @@ $(RESULTS)/5_2_1_droute.odb: $(RESULTS)/5_1_grt.odb
 # of the router's for the platform's fill step. ECO_SETUP_DERATE is the slow-to-fast ratio of clock insertion
 # delay on the full-1 global-route database (clk_adc 744.6 / 487.3 ps, clk_cfg 593.3 / 375.9 ps, about 1.55),
 # rounded up.
-# HOLD_ECO=0 hands the router's database to the fill step unchanged.
-HOLD_ECO ?= 1
+# The stage is off by default. In run full-3 its routing session read 1,161,855 route guides, far more than its
+# 4,613 stripped nets have, counted 1,164,407 violations at 30% of the router's first pass and passed 41 GB, so
+# it was stopped. HOLD_ECO=1 runs it; HOLD_ECO=0 hands the router's database to the fill step unchanged.
+HOLD_ECO ?= 0
 ECO := $(RESULTS)/5_2_eco
 ECO_RUN = FLOW_DIR=$(CURDIR)/flow DONT_USE_CELLS='$(DONT_USE_CELLS)' HOLD_SLACK_MARGIN=5 \
   CELL_PAD_IN_SITES_DETAIL_PLACEMENT=0 ECO_SPEF=$(ECO).spef ECO_NEW=$(ECO)_cells.txt
