@@ -90,7 +90,7 @@ the flow as it stood on commit 8a711ee.
 
 clk_host stays at 254 ps insertion and 58 ps skew from cts-12 on (245 and 52 in cts-10). Tree buffers are the
 builder's, the delay and trim buffers and the macro buffers. The builder's 1,586 dummy loads (201 µm²) are in
-every tree and not counted. The flow takes cts-16.
+every tree and not counted. Branch ctsbal (commit 3692fb0) takes cts-16; the flow on the main line does not yet.
 
 Cause
 -----
@@ -117,7 +117,7 @@ three buffer levels (about 160 ps) after the ungated ones.
 Fix
 ---
 
-``flow/post_cts.tcl`` now takes the builder's tree apart where it is slow and balances it by measurement:
+``flow/post_cts.tcl`` on branch ctsbal takes the builder's tree apart where it is slow and balances it by measurement:
 
 - The builder's delay buffers are removed (134 on full-3).
 - The divider gate takes its clock from the root mux output and goes back beside the mux, with a BUFx16f of its
@@ -230,4 +230,4 @@ Not run or not checked:
   pin), four gate-tree levels and up to three levels of their own.
 - clk_host was not brought up towards clk_adc. It would shorten the shift-mode hold paths between the trees, but
   clk_host's own insertion limit of 350 ps leaves no room to reach 490 ps.
-- ``signoff/pending`` still holds full-2's figures, since no full run has taken this change.
+- No full run has taken this change, so ``signoff/pending`` holds full-3's figures.

@@ -8,7 +8,7 @@ repaired setup or slew::
 
      2   20.4068    0.3693    0.1611    1.2489 ^ _153311_/Y (AOI211x1_ASAP7_75t_L)
 
-The repair stage on the routed database now starts with one session at SS in function mode that runs
+On branch econext the repair stage on the routed database starts with one session at SS in function mode that runs
 ``repair_design`` and ``repair_timing -setup`` (no pin swaps, cloning or buffer removal, so that no existing
 net loses its driver), ahead of the hold sessions. Resized cells are listed with the inserted ones, so the
 routing session legalizes them and routes their nets again.

@@ -5,7 +5,7 @@ In shift mode every clock gate's test enable is held at 1, and OpenSTA then pass
 ICG, so every register behind a gate went untimed in the flow's shift-mode sessions and in the own TT hold check.
 The sign-off command times them, which is why full-2's sign-off run read shift-mode hold of -318.6 ps at SS
 (342 endpoints) where the flow saw hold met. A case value of 0 on each gate's SE pin, set in the session after
-the shift constraints, lets the clock through with the gate's own delay. OpenSTA warns (STA-1521) that the
+the shift constraints, lets the clock through with the gate's own delay (branch econext). OpenSTA warns (STA-1521) that the
 propagated 1 differs from the pin's value and keeps the pin's value. The constraints themselves are unchanged.
 
 Trials
