@@ -3,7 +3,7 @@ Runs
 
 Each row is a flow run whose figures decided something. WNS and TNS are setup at SS for clk_adc (clk_cfg
 and clk_host met in every row but the first and cts-hold, see the records). Hold needs a clock tree, and overflow
-and DRC need routing, which only full-1 and full-2 have.
+and DRC need routing, which only full-1, full-2 and full-3 have.
 
 .. list-table::
    :header-rows: 1
@@ -148,12 +148,33 @@ and DRC need routing, which only full-1 and full-2 have.
      - 113,527 + 3,373
      - not measured
      - eco-hold.rst
+   * - full-3
+     - make signoff from a clean checkout, GDS and the whole sign-off run (hold repair stage stopped)
+     - -13.3
+     - -67.3
+     - func -41.8 at SS; shift -325.0 at SS
+     - 0
+     - 0 (router and deck)
+     - 115,711
+     - 16,056
+     - full-3.rst
+   * - cts-19
+     - clock tree with the tree step's repair, on full-3's placement (branch ctsbal)
+     - +6.0
+     - not measured
+     - func +4.2 at SS
+     - not run
+     - not run
+     - 106,511
+     - 15,250
+     - cts-balance.rst
 
 Cells and areas of synth-32, synth-24, synth-abc, place-fix and place-abc are synthesized figures from
 ``synth_stat.txt``, with the macros taken off the area. place-first gives the synthesized cells and the
 placed cell area, and place-repair the placed standard cells without taps and their area. full-1's WNS and hold are the
 worst over all clocks at the flow's corners on the global routes, and its cells are those of that database.
 full-2's figures are the sign-off command's on the final database (func setup at SS; hold worst over modes and
-corners), and its area is that of the standard cells. cts-hold's figures are from single-corner sessions on
+corners), and its area is that of the standard cells, as are full-3's. cts-hold's figures are from single-corner sessions on
 placement parasitics, and its area is that of the standard cells with taps. Its clk_host outputs miss setup at SS by
-172 ps after the shift stage (cts-hold.rst).
+172 ps after the shift stage (cts-hold.rst). cts-19's figures are from ``scripts/layout_figures.tcl`` at SS on
+placement parasitics (worst over all clocks), and its area is that of the standard cells.

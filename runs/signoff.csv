@@ -1,17 +1,17 @@
 name,figure,value
 uwb_analyzer,bench_cir_cycles,53339
 uwb_analyzer,bench_cir_passes,43
-uwb_analyzer,cell_area_um2,15793.1
+uwb_analyzer,cell_area_um2,16055.8
 uwb_analyzer,cir_cycles_per_pass,1240.44
-uwb_analyzer,core_area_um2,36338.5
-uwb_analyzer,die_area_um2,38331.9
-uwb_analyzer,excepted_endpoints,358
+uwb_analyzer,core_area_um2,36834
+uwb_analyzer,die_area_um2,38323.2
+uwb_analyzer,excepted_endpoints,360
 uwb_analyzer,exceptions,16
-uwb_analyzer,hold_slack_ns,-0.318556
+uwb_analyzer,hold_slack_ns,-0.324963
 uwb_analyzer,max_delays_ns,0.8
 uwb_analyzer,period_ns,0.801282
-uwb_analyzer,power_mw,97.8501
-uwb_analyzer,setup_slack_ns,-0.037275
-uwb_analyzer,synth_cells,90473
-uwb_analyzer,timed_endpoints,73029
-uwb_analyzer,wire_length_um,650684
+uwb_analyzer,power_mw,98.3188
+uwb_analyzer,setup_slack_ns,-0.013348
+uwb_analyzer,synth_cells,92488
+uwb_analyzer,timed_endpoints,73861
+uwb_analyzer,wire_length_um,660875
