@@ -152,9 +152,9 @@ The open items, each a row of ``signoff/pending``:
 - rtl: outputs, clocks, resets and the 1,072 macro inputs are proved equal to the RTL, but 421 of 17,856 register
   next states are not: 3 differ, 434 are undecided, and 418 RTL registers have no partner in the final netlist
   (``u_finger_search.finger_magnitude``, ``finger_q`` and ``finger_i`` among them), while 85 netlist registers carry
-  generated names. The synthesized netlist had 17,872 flip-flops and the final one has 17,655, and the floorplan
-  step reports ``Removed 115 unused instances and 115 unused nets``. The same synthesis passed the check on its own
-  netlist (runs/rtl-keep.rst), so the layout steps are the place to look; the cause was not found in this run.
+  generated names. The synthesized netlist had 17,872 flip-flops and the final one has 17,769 scan flip-flops, and the
+  floorplan step reports ``Removed 115 unused instances and 115 unused nets``. Synthesis with the same script and RTL passed the check on
+  its own netlist (runs/rtl-keep.rst), so the layout steps are the place to look; the cause was not found in this run.
 - mutants: 25 of 30 against 26, the same survivors as in full-2 (runs/mutant-survivors.rst); control 18 of 20.
 
 Figures of the run (``runs/signoff.csv``): 115,711 placed cells, 16,056 µm² of standard cells and 9,831 µm² of macros,
