@@ -75,3 +75,9 @@ load_ff = 10
 figure = "cir_cycles_per_pass"
 value = "bench_cir_cycles / bench_cir_passes"
 max = 1245
+
+# DIE OUTLINE
+# Fixed at RTL freeze: 239.76 x 159.84 um, the outline that 56% starting utilization gives the frozen RTL
+[[goal]]
+figure = "die_area_um2"
+max = 38323.3
