@@ -21,10 +21,10 @@ FLOW_SETTINGS := flow/config.mk flow/synth_canonicalize.tcl
 FLOORPLAN_SOURCES := constraints/func.sdc flow/floorplan.py flow/post_floorplan.tcl flow/scan_insert.tcl flow/pdn.tcl
 PLACE_SOURCES := flow/post_global_place_skip_io.tcl flow/scan_insert.tcl flow/post_global_place.tcl flow/post_detail_place.tcl
 REPORT_SOURCES := flow/report_timing.tcl flow/write_def.tcl flow/save_image.py
-CTS_SOURCES := flow/config_layout.mk flow/pre_cts.tcl flow/post_cts.tcl constraints/func.sdc
-SHIFT_HOLD_SOURCES := flow/shift_hold.tcl constraints/shift.sdc
+CTS_SOURCES := flow/config_layout.mk flow/pre_cts.tcl flow/post_cts.tcl flow/cts_trim.tcl constraints/func.sdc
+SHIFT_HOLD_SOURCES := flow/shift_hold.tcl flow/shift_session.tcl constraints/shift.sdc
 GRT_SOURCES := flow/pre_global_route.tcl flow/post_global_route.tcl
-ECO_SOURCES := flow/eco_hold.tcl constraints/func.sdc constraints/shift.sdc
+ECO_SOURCES := flow/eco_hold.tcl flow/shift_session.tcl constraints/func.sdc constraints/shift.sdc
 
 .PHONY: synth floorplan place cts grt route final handoff signoff layout-checks scan-shift ci-flow clean-flow FORCE test function four-state scan-shift lanes-regression early ci own-checks-negative
 
@@ -130,19 +130,20 @@ HOLD_ECO ?= 0
 ECO := $(RESULTS)/5_2_eco
 ECO_RUN = FLOW_DIR=$(CURDIR)/flow DONT_USE_CELLS='$(DONT_USE_CELLS)' HOLD_SLACK_MARGIN=5 \
   CELL_PAD_IN_SITES_DETAIL_PLACEMENT=0 ECO_SPEF=$(ECO).spef ECO_NEW=$(ECO)_cells.txt
-ECO_SESSIONS := func:SS func:FF shift:SS shift:FF
+ECO_SESSIONS := setup:SS hold:SS hold:FF shift:SS shift:FF
 
 $(RESULTS)/5_route.odb: $(STAMPS)/eco.sum $(RESULTS)/5_2_1_droute.odb
 	rm -f $(ECO)* $(RESULTS)/5_2_route.odb
 	if [ "$(HOLD_ECO)" = 0 ]; then cp $(RESULTS)/5_2_1_droute.odb $(RESULTS)/5_2_route.odb; else \
 	in=$(RESULTS)/5_2_1_droute.odb; \
 	for session in $(ECO_SESSIONS); do \
-	  mode=$${session%:*}; corner=$${session#*:}; out=$(ECO)_$${mode}_$$corner.odb; \
+	  kind=$${session%:*}; corner=$${session#*:}; out=$(ECO)_$${kind}_$$corner.odb; \
+	  mode=func; repair=hold; if [ $$kind = shift ]; then mode=shift; elif [ $$kind = setup ]; then repair=setup; fi; \
 	  derate=; if [ $$corner = FF ]; then derate=1.6; fi; \
 	  skip_ports=0; if [ $$mode = shift ]; then skip_ports=1; fi; \
-	  $(ECO_RUN) ECO_STEP=repair ECO_CORNER=$$corner ECO_SDC=$(CURDIR)/constraints/$$mode.sdc \
-	    ECO_SETUP_DERATE=$$derate ECO_SKIP_PORTS=$$skip_ports ECO_IN=$$in ECO_OUT=$$out \
-	    $(OPENROAD) -exit flow/eco_hold.tcl > $(LOGS)/5_2_eco_$${mode}_$$corner.log 2>&1 || exit 1; \
+	  $(ECO_RUN) ECO_STEP=repair ECO_REPAIR=$$repair ECO_CORNER=$$corner ECO_SDC=$(CURDIR)/constraints/$$mode.sdc \
+	    ECO_SETUP_DERATE=$$derate ECO_SKIP_PORTS=$$skip_ports ECO_OPEN_GATES=$$skip_ports ECO_IN=$$in ECO_OUT=$$out \
+	    $(OPENROAD) -exit flow/eco_hold.tcl > $(LOGS)/5_2_eco_$${kind}_$$corner.log 2>&1 || exit 1; \
 	  test -s $$out || exit 1; in=$$out; \
 	done; \
 	$(ECO_RUN) ECO_STEP=route ECO_SDC=$(CURDIR)/constraints/func.sdc ECO_IN=$$in ECO_OUT=$(RESULTS)/5_2_route.odb \

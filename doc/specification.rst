@@ -353,8 +353,12 @@ Clock trees, scan and cells
 - Insertion delay is at most 350 ps on clk_adc and clk_host and 420 ps on clk_cfg. Skew is at most 80 ps within each domain and
   between clk_adc and clk_cfg flops that exchange data.
 - The SRAM clock pins hang on the register tree about 40 ps ahead of their wrapper registers. The macros need 50 ps of hold on
-  every input, 1,056 inputs in all, and the early clock meets most of it. Each macro takes its clock through a buffer of its
-  own, fed from the tree net two levels above its registers' leaf, so that the wire to the macro loads no net of the tree.
+  every input, 1,056 inputs in all, and the early clock meets most of it. Each macro takes its clock through two buffers of
+  its own, fed from the tree net two levels above its registers' leaf, one beside that net's driver, so that the wire to the
+  macro loads no net of the tree, and one beside the macro's clock pin.
+- The tree builder's delay buffers are removed after it runs. The divider gate takes its clock from the root mux output, and
+  every branch is brought up to its clock's latest register arrival at SS by delay buffers, with clk_adc and clk_cfg sharing
+  one target.
 - The clock trees are routed on M5 to M7. The upper half of each tree and the nets from the clock pins to the root muxes
   use a double-spacing rule.
 - Full scan: every flop becomes an SDFH scan flop through a database script. Eight chains are built per clock tree: chains 0 to 5

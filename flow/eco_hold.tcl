@@ -6,10 +6,11 @@
 # corner, reads one mode's constraints with the tree built, and repairs hold on the routed parasitics.
 #
 # ECO_STEP=repair  ECO_CORNER (SS or FF), ECO_SDC, ECO_IN, ECO_OUT, ECO_SPEF (written and read),
-#                  ECO_NEW (names of inserted cells, appended), ECO_SETUP_DERATE (late data derate, see below),
-#                  ECO_SKIP_PORTS (1 in shift mode, see below)
-# ECO_STEP=route   ECO_IN, ECO_OUT, ECO_NEW: legalizes the inserted cells alone, strips the wires of every
-#                  net they touch and routes those nets again
+#                  ECO_NEW (names of inserted and resized cells, appended), ECO_SETUP_DERATE (late data derate,
+#                  see below), ECO_SKIP_PORTS and ECO_OPEN_GATES (1 in shift mode, see below), ECO_REPAIR
+#                  (hold, or setup)
+# ECO_STEP=route   ECO_IN, ECO_OUT, ECO_NEW: legalizes the inserted and resized cells alone, strips the wires
+#                  of every net they touch and routes those nets again
 
 set step $::env(ECO_STEP)
 set block_db $::env(ECO_IN)
@@ -30,12 +31,12 @@ proc read_corner_libraries { corner } {
   }
 }
 
-proc instance_names { } {
-  set names {}
+proc instance_masters { } {
+  set masters [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
-    lappend names [$inst getName]
+    dict set masters [$inst getName] [[$inst getMaster] getName]
   }
-  return $names
+  return $masters
 }
 
 if { $step == "repair" } {
@@ -64,29 +65,16 @@ if { $step == "repair" } {
     set_timing_derate -late -data -net_delay $::env(ECO_SETUP_DERATE)
   }
 
-  # PORTS IN SHIFT MODE
-  # Shift-mode sessions leave the paths from functional inputs and to functional outputs alone. A hold buffer
-  # there delays a functional port path whose setup at SS has only a few picoseconds (the shift-mode stage
-  # once put 19 buffers ahead of s_axil_bresp[1] and its functional setup fell to -172 ps), and a session that
-  # reads the shift constraints cannot see functional setup. Hold at those ports in shift mode is left to the
-  # sign-off run to report. The scan ports stay in.
+  # SHIFT MODE
+  # Registers behind clock gates are timed, and functional port paths left alone (flow/shift_session.tcl). Hold at
+  # those ports in shift mode is left to the sign-off run to report.
+  source [file join [file dirname [info script]] shift_session.tcl]
+  if { [info exists ::env(ECO_OPEN_GATES)] && $::env(ECO_OPEN_GATES) == 1 } {
+    puts "eco: test enable of [time_through_clock_gates] clock gates set to 0 for timing"
+  }
   if { [info exists ::env(ECO_SKIP_PORTS)] && $::env(ECO_SKIP_PORTS) == 1 } {
-    set functional_inputs {}
-    set functional_outputs {}
-    foreach port [get_ports *] {
-      set name [get_full_name $port]
-      if { [string match scan_* $name] || $name == "VDD" || $name == "VSS" } {
-        continue
-      }
-      if { [get_property $port direction] == "input" } {
-        lappend functional_inputs $port
-      } else {
-        lappend functional_outputs $port
-      }
-    }
-    set_false_path -hold -from $functional_inputs
-    set_false_path -hold -to $functional_outputs
-    puts "eco: hold not repaired from [llength $functional_inputs] inputs or to [llength $functional_outputs] outputs"
+    lassign [leave_functional_ports] inputs outputs
+    puts "eco: hold not repaired from $inputs inputs or to $outputs outputs"
   }
 
   puts "eco: $corner [file tail $::env(ECO_SDC)] before"
@@ -94,28 +82,42 @@ if { $step == "repair" } {
   report_worst_slack -min -digits 1
   report_tns -min -digits 1
 
-  set before [instance_names]
-  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 0 -verbose
+  set before [instance_masters]
+  set repair hold
+  if { [info exists ::env(ECO_REPAIR)] && $::env(ECO_REPAIR) != "" } {
+    set repair $::env(ECO_REPAIR)
+  }
+  if { $repair == "hold" } {
+    repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 0 -verbose
+  } elseif { $repair == "setup" } {
+    source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+    repair_design -verbose
+    repair_timing -setup -setup_margin 0 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose
+  } else {
+    error "eco: unknown repair $repair"
+  }
 
   puts "eco: $corner [file tail $::env(ECO_SDC)] after"
   report_worst_slack -max -digits 1
   report_worst_slack -min -digits 1
   report_tns -min -digits 1
 
-  set known [dict create]
-  foreach name $before {
-    dict set known $name 1
-  }
+  # CHANGED CELLS
+  # A resized cell can overlap its neighbours, so it is legalized and its nets routed again like a new one.
   set added 0
+  set resized 0
   set out [open $::env(ECO_NEW) a]
-  foreach name [instance_names] {
-    if { ![dict exists $known $name] } {
+  dict for {name master} [instance_masters] {
+    if { ![dict exists $before $name] } {
       puts $out $name
       incr added
+    } elseif { [dict get $before $name] != $master } {
+      puts $out $name
+      incr resized
     }
   }
   close $out
-  puts "eco: $added cells inserted at $corner"
+  puts "eco: $added cells inserted and $resized resized at $corner"
   write_db $::env(ECO_OUT)
 } elseif { $step == "route" } {
   # The constraints tell the global router which nets are clocks, so that any clock net it routes keeps to
@@ -134,17 +136,17 @@ if { $step == "repair" } {
   }
   close $file
   set new [dict create]
-  foreach name $new_names {
+  foreach name [lsort -unique $new_names] {
     set inst [$block findInst $name]
     if { $inst == "NULL" } {
       error "eco: inserted cell $name is not in the database"
     }
     dict set new $name $inst
   }
-  puts "eco: [dict size $new] inserted cells to legalize and route"
+  puts "eco: [dict size $new] inserted or resized cells to legalize and route"
 
-  # LEGALIZE THE INSERTED CELLS ALONE
-  # Every other cell is locked, so only the new cells move and the routed wires of the rest stay valid.
+  # LEGALIZE THE CHANGED CELLS ALONE
+  # Every other cell is locked, so only the new and resized cells move and the routed wires of the rest stay valid.
   set locked {}
   foreach inst [$block getInsts] {
     if { ![dict exists $new [$inst getName]] && [$inst getPlacementStatus] == "PLACED" } {
@@ -162,7 +164,8 @@ if { $step == "repair" } {
   global_connect
 
   # NETS TO ROUTE AGAIN
-  # A net whose pins changed keeps wires to a pin it no longer has: every net on an inserted cell loses them.
+  # A net whose pins changed or moved keeps wires to a pin it no longer has, so every net on a changed cell
+  # loses them.
   set stripped [dict create]
   dict for {name inst} $new {
     foreach iterm [$inst getITerms] {
@@ -180,6 +183,19 @@ if { $step == "repair" } {
     }
   }
   puts "eco: wires of [dict size $stripped] nets removed"
+
+  # GUIDES OF THE STRIPPED NETS ONLY
+  # The database keeps the global router's guides of every net, and the detailed router routes every net that has
+  # guides: in full-3 it read 1,161,855 of them and counted 1,164,407 violations against the existing wires.
+  # Only the stripped nets keep guides, which the global router writes again below.
+  set cleared 0
+  foreach net [$block getNets] {
+    if { ![dict exists $stripped [$net getName]] } {
+      $net clearGuides
+      incr cleared
+    }
+  }
+  puts "eco: guides of $cleared routed nets cleared"
 
   set_routing_layers -signal M2-M7 -clock M5-M7
   source $::env(FLOW_DIR)/pre_global_route.tcl

@@ -11,12 +11,40 @@ set_dont_use $::env(DONT_USE_CELLS)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# SCAN ENABLE TREE
-# Both modes hold scan_enable constant, so repair in the earlier stages left its 17,796 pins on the input
-# buffer. With the case lifted here, repair builds its buffer tree to the slew and capacitance limits.
-unset_case_analysis [get_ports scan_enable]
+# SCAN PORT BUFFERS
+# The platform's port buffering passes by inputs under case analysis and outputs that a mode holds constant,
+# so the scan ports would meet logic directly. Each gets a buffer beside its pin.
+set block [ord::get_db_block]
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  set net [$bterm getNet]
+  if { ![string match scan_* $name] || $net == "NULL" } {
+    continue
+  }
+  set iterms [$net getITerms]
+  if { [llength $iterms] == 1 && [string match BUF* [[[[lindex $iterms 0] getInst] getMaster] getName]] } {
+    continue
+  }
+  set box [$bterm getBBox]
+  set x [ord::dbu_to_microns [expr { ([$box xMin] + [$box xMax]) / 2 }]]
+  set y [ord::dbu_to_microns [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+  insert_buffer -net [$net getName] -buffer_cell BUFx4_ASAP7_75t_L -location [list $x $y] \
+    -buffer_name port_buffer_[regsub -all {[][]} $name _]
+}
+
+# CONSTANT NETS
+# Both modes hold scan_mode and scan_enable constant, so repair in the earlier stages passed by their nets:
+# scan_enable's 17,796 pins on the input buffer, and scan_mode's root mux selects, divider gate and scan_out
+# gates. With the case lifted here, repair builds their buffer trees to the slew and capacitance limits.
+unset_case_analysis [get_ports {scan_mode scan_enable}]
 repair_design -verbose
-set_case_analysis 1 [get_ports scan_enable]
+set_case_analysis 1 [get_ports {scan_mode scan_enable}]
+
+# CLOCK GATES AND FUNCTIONAL PORTS
+# Registers behind clock gates are timed, and functional port paths left alone (flow/shift_session.tcl)
+source [file join [file dirname [info script]] shift_session.tcl]
+time_through_clock_gates
+leave_functional_ports
 
 report_worst_slack -min -digits 1
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose

@@ -29,6 +29,15 @@ if { [info exists ::env(SPEF)] && $::env(SPEF) != "" } {
 }
 set_propagated_clock [all_clocks]
 
+# CLOCK GATES IN SHIFT MODE
+# OpenSTA passes no clock edge through an ICG whose test enable is held at 1, as shift mode holds them, so a case
+# value of 0 on each test enable pin lets the clock through to the registers behind the gates
+if { $mode == "shift" } {
+  foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
+    set_case_analysis 0 [get_pins -of_objects $gate -filter "lib_pin_name == SE"]
+  }
+}
+
 proc figure {name value} {
   puts [format "figure %s %.6g" $name $value]
 }

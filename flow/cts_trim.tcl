@@ -1,0 +1,145 @@
+# TRIM SETTINGS
+# One BUFx12 driving one clock pin adds about 23.5 ps at SS
+set block [ord::get_db_block]
+set ::trim_cell BUFx12_ASAP7_75t_L
+set ::trim_step 23.5
+set ::macro_lead 40
+
+set ::divider_gate [$block findInst {u_clock_reset\/u_divider\/u_gate\/u_cell}]
+if { $::divider_gate == "NULL" } {
+  error "cts: divider gate not found"
+}
+
+proc sta_pin {iterm} {
+  return [get_pins "[string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"]
+}
+
+proc is_clock_gate {inst} {
+  return [string match ICG* [[$inst getMaster] getName]]
+}
+
+# TREE WALK
+# Records each net's loads as tree cells or sinks with their clock, from the clock ports down
+proc trim_walk {net clock} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if { [$master isBlock] } {
+      lappend loads [list macro $iterm clk_adc]
+    } elseif { [$master isSequential] && ![is_clock_gate $inst] } {
+      if { [[$iterm getMTerm] getSigType] == "CLOCK" || [[$iterm getMTerm] getName] == "CLK" } {
+        lappend loads [list register $iterm $clock]
+      }
+    } else {
+      set output [$inst getFirstOutput]
+      if { $output == "NULL" || [$output getNet] == "NULL" || [[$output getNet] getSigType] != "CLOCK" } {
+        continue
+      }
+      set child [$output getNet]
+      set child_clock $clock
+      if { $inst == $::divider_gate } {
+        set child_clock clk_cfg
+      }
+      lappend loads [list cell $iterm $child]
+      trim_walk $child $child_clock
+    }
+  }
+  set ::trim_loads([$net getName]) $loads
+  foreach load $loads {
+    lassign $load kind iterm clock
+    if { $kind == "cell" } {
+      continue
+    }
+    set arrival [get_property [sta_pin $iterm] arrival_max_rise]
+    if { $arrival == "" || $arrival < -1e6 || $arrival > 1e6 } {
+      continue
+    }
+    set ::trim_arrival([$iterm getId]) $arrival
+    if { $kind == "register" } {
+      if { ![info exists ::trim_latest($clock)] || $arrival > $::trim_latest($clock) } {
+        set ::trim_latest($clock) $arrival
+        set ::trim_latest_pin($clock) [get_full_name [sta_pin $iterm]]
+      }
+    }
+  }
+}
+
+# Least delay that every sink below the net can take, and each tree cell's own figure in ::trim_need
+proc trim_need {net} {
+  set least inf
+  foreach load $::trim_loads([$net getName]) {
+    lassign $load kind iterm target
+    if { $kind == "cell" } {
+      set need [trim_need $target]
+      set ::trim_need([$iterm getId]) $need
+    } elseif { [info exists ::trim_arrival([$iterm getId])] } {
+      set need [expr { $::trim_target($target) - $::trim_arrival([$iterm getId]) }]
+      if { $kind == "macro" } {
+        set need [expr { $need - $::macro_lead }]
+      }
+    } else {
+      continue
+    }
+    if { $need < $least } {
+      set least $need
+    }
+  }
+  return $least
+}
+
+proc trim_insert {net applied rounding} {
+  set count 0
+  foreach load $::trim_loads([$net getName]) {
+    lassign $load kind iterm child
+    if { $kind != "cell" || $::trim_need([$iterm getId]) == "inf" } {
+      continue
+    }
+    set buffers [expr { int(floor(($::trim_need([$iterm getId]) - $applied) / $::trim_step + $rounding)) }]
+    set buffers [expr { max($buffers, 0) }]
+    for { set index 0 } { $index < $buffers } { incr index } {
+      insert_buffer -buffer_cell $::trim_cell -load_pins [sta_pin $iterm] -buffer_name trimbuf -net_name trimnet
+    }
+    incr count $buffers
+    incr count [trim_insert $child [expr { $applied + $buffers * $::trim_step }] $rounding]
+  }
+  return $count
+}
+
+# TARGETS AND TRIMS
+# The first pass rounds down, so that no chain passes its target. The second adds what is still missing once
+# the first chains' parasitics are in.
+set ports {clk_adc clk_host}
+foreach pass {1 2} {
+  estimate_parasitics -placement
+  array unset ::trim_loads
+  array unset ::trim_arrival
+  array unset ::trim_latest
+  array unset ::trim_need
+  foreach port $ports {
+    trim_walk [[$block findBTerm $port] getNet] $port
+  }
+  # clk_adc and clk_cfg registers exchange data, so both clocks take the later of their latest arrivals
+  if { $pass == 1 } {
+    set ::trim_target(clk_adc) [expr { max($::trim_latest(clk_adc), $::trim_latest(clk_cfg)) }]
+    set ::trim_target(clk_cfg) $::trim_target(clk_adc)
+    set ::trim_target(clk_host) $::trim_latest(clk_host)
+  }
+  foreach port $ports {
+    trim_need [[$block findBTerm $port] getNet]
+  }
+  set added 0
+  foreach port $ports {
+    incr added [trim_insert [[$block findBTerm $port] getNet] 0 [expr { $pass == 1 ? 0.0 : 0.5 }]]
+  }
+  foreach clock {clk_adc clk_cfg clk_host} {
+    puts [format "cts: trim pass %d, latest %s sink %s at %.0f ps" $pass $clock $::trim_latest_pin($clock) \
+            $::trim_latest($clock)]
+  }
+  puts "cts: trim pass $pass, $added buffers added"
+}
+puts [format "cts: trim targets clk_adc %.0f clk_cfg %.0f clk_host %.0f ps" $::trim_target(clk_adc) \
+        $::trim_target(clk_cfg) $::trim_target(clk_host)]
