@@ -17,6 +17,8 @@ module cir_buffer (
   logic [1:0]  read_pipe;
   logic        output_clk;
   logic [255:0] bank_data;
+  logic [3:0][19:0] read_i;
+  logic [3:0][19:0] read_q;
 
   // PORT SELECT
   // A write and a read never meet under the sequencer's rule; if they do, the write is done
@@ -81,8 +83,20 @@ module cir_buffer (
     .gated_clk(output_clk)
   );
 
+  // Only the I and Q fields of each bank word (bits 19:0 and 51:32) are read, so only they are registered
   always_ff @(posedge output_clk) begin
-    cir_read_data <= bank_data;
+    for (int bank = 0; bank < 4; bank++) begin
+      read_i[bank] <= bank_data[64*bank +: 20];
+      read_q[bank] <= bank_data[64*bank + 32 +: 20];
+    end
+  end
+
+  always_comb begin
+    cir_read_data = '0;
+    for (int bank = 0; bank < 4; bank++) begin
+      cir_read_data[64*bank +: 20] = read_i[bank];
+      cir_read_data[64*bank + 32 +: 20] = read_q[bank];
+    end
   end
 
 endmodule

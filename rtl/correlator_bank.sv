@@ -251,6 +251,12 @@ module correlator_bank
       end else begin
         delay_plus <= {delay_plus[1:0], plus_in};
         delay_minus <= {delay_minus[1:0], minus_in};
+
+        // The last group passes no word on, so the oldest sample of its oldest word is never read
+        if (g == GROUPS - 1) begin
+          delay_plus[2][0] <= 1'b0;
+          delay_minus[2][0] <= 1'b0;
+        end
       end
     end
 

@@ -134,7 +134,7 @@ module metric_combiner (
   logic [2:0]  active_count;
   logic [3:0]  entry;
   logic [5:0]  phr_remaining;
-  logic [31:0] phase;
+  logic [31:5] phase;  // turns; bits 4 to 0 of the start phase never reach the angle
   logic [31:0] burst_step;
   logic [15:0] half_term;
   logic [15:0] half_select_term;
@@ -520,12 +520,12 @@ module metric_combiner (
       total_bursts <= {total_symbols, 1'b0};
       active_count <= 3'(active[0]) + 3'(active[1]) + 3'(active[2]) + 3'(active[3]);
       phr_remaining <= phr_symbols;
-      phase <= 32'h0080_0000;
+      phase <= {8'd0, 1'b1, 18'd0};
       metric_valid <= 1'b0;
     end else begin
       metric_valid <= 1'b0;
       if (phase_load) begin
-        phase <= {start_phase[31:23] + 9'd1, start_phase[22:0]};
+        phase <= {start_phase[31:23] + 9'd1, start_phase[22:5]};
       end
       case (state)
         WAIT: begin
@@ -574,7 +574,7 @@ module metric_combiner (
           end
           next_burst <= next_burst + 13'd1;
           if (next_burst[0]) begin
-            phase <= phase + (burst_step << 5);
+            phase <= phase + burst_step[26:0];
             if (phr_remaining != 6'd0) begin
               phr_remaining <= phr_remaining - 6'd1;
             end
