@@ -106,12 +106,51 @@ $(RESULTS)/4_cts.odb: $(STAMPS)/shift_hold.sum
 	cp $(RESULTS)/4_2_shift_hold.odb $@
 
 # ROUTING
-# The platform's repair after global routing is replaced by flow/post_global_route.tcl, which bounds hold
-# repair, and flow/pre_global_route.tcl sets each layer's capacity. The settings stay out of config_layout.mk
+# The platform's repair after global routing is replaced by flow/post_global_route.tcl, which repairs setup
+# only, and flow/pre_global_route.tcl sets each layer's capacity. The settings stay out of config_layout.mk
 # so that the tree is not rebuilt for them.
-$(RESULTS)/5_1_grt.odb: $(STAMPS)/grt.sum
+$(RESULTS)/5_1_0_grt.odb: $(STAMPS)/grt.sum
+	rm -f $(RESULTS)/5_1_grt.odb
 	$(ORFS_LAYOUT) SKIP_INCREMENTAL_REPAIR=1 PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/pre_global_route.tcl \
 	  POST_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/post_global_route.tcl do-5_1_grt
+	mv $(RESULTS)/5_1_grt.odb $@
+
+# HOLD BEFORE DETAILED ROUTING
+# flow/eco_hold.tcl on the global routes, one corner and one mode a session: with the slow and fast corners
+# loaded together, OpenSTA gives the divided clock the other corner's latency up to its divider. The fast
+# corner goes first, then the slow one, in each mode; a last session legalizes the new cells alone and routes
+# the design globally again. HOLD_ROUTE_MARGIN covers the change from the estimate to the extracted result,
+# about 17 ps a sink in the tree trials (runs/cts-balance.rst); full-3's worst SS hold read -29.4 ps on its
+# global routes in a one-corner session and -41.8 ps extracted (runs/full-4.rst). ECO_SETUP_DERATE slows the data paths of a fast-corner session by
+# the slow-to-fast ratio of clock insertion (about 1.55 on full-1), so that no hold buffer costs slow-corner
+# setup.
+HOLD_SOURCES := flow/eco_hold.tcl flow/shift_session.tcl flow/pre_global_route.tcl constraints/func.sdc \
+  constraints/shift.sdc
+HOLD_ROUTE_MARGIN := 20
+HOLD_SESSIONS := func:FF func:SS shift:FF shift:SS
+HOLD := $(RESULTS)/5_1_hold
+
+$(STAMPS)/hold.sum: $(RESULTS)/5_1_0_grt.odb FORCE
+	$(call write_stamp,{ sha256sum $(STAMPS)/grt.sum $(HOLD_SOURCES); echo '$(HOLD_ROUTE_MARGIN) $(HOLD_SESSIONS)'; })
+
+$(RESULTS)/5_1_grt.odb: $(STAMPS)/hold.sum
+	rm -f $(HOLD)* $@
+	in=$(RESULTS)/5_1_0_grt.odb; \
+	for session in $(HOLD_SESSIONS); do \
+	  mode=$${session%:*}; corner=$${session#*:}; out=$(HOLD)_$${mode}_$$corner.odb; \
+	  derate=; if [ $$corner = FF ]; then derate=1.6; fi; \
+	  shift=0; if [ $$mode = shift ]; then shift=1; fi; \
+	  $(ECO_RUN) HOLD_SLACK_MARGIN=$(HOLD_ROUTE_MARGIN) ECO_NEW=$(HOLD)_cells.txt ECO_STEP=repair \
+	    ECO_PARASITICS=global_route ECO_CORNER=$$corner ECO_SDC=$(CURDIR)/constraints/$$mode.sdc \
+	    ECO_SETUP_DERATE=$$derate ECO_SKIP_PORTS=$$shift ECO_OPEN_GATES=$$shift ECO_IN=$$in ECO_OUT=$$out \
+	    $(OPENROAD) -exit flow/eco_hold.tcl > $(LOGS)/5_1_hold_$${mode}_$$corner.log 2>&1 || exit 1; \
+	  test -s $$out || exit 1; in=$$out; \
+	done; \
+	$(ECO_RUN) ECO_NEW=$(HOLD)_cells.txt ECO_STEP=global_route ECO_SDC=$(CURDIR)/constraints/func.sdc \
+	  ECO_IN=$$in ECO_OUT=$@ ECO_CONGESTION=$(REPORTS)/5_1_hold_congestion.rpt \
+	  $(OPENROAD) -exit flow/eco_hold.tcl > $(LOGS)/5_1_hold_global_route.log 2>&1 || exit 1
+	grep -h "^eco:" $(LOGS)/5_1_hold_*.log
+	test -s $@
 
 $(RESULTS)/5_2_1_droute.odb: $(RESULTS)/5_1_grt.odb
 	$(ORFS_LAYOUT) do-5_2_route

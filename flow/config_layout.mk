@@ -10,12 +10,14 @@ export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
 export MIN_CLK_ROUTING_LAYER = M5
 
 # Register groups sit behind 226 clock gates; the builder keeps the levels equal across them. The upper half
-# of each tree is routed at double spacing to keep crosstalk off the long trunks.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels -apply_ndr half \
-  -buf_list "$(CTS_BUF_LIST)"
+# of each tree is routed at double spacing to keep crosstalk off the long trunks. Leaf clusters are held to
+# 30 um across: at the builder's own choice of 50 um, leaf buffers stood up to 30 um from their registers and
+# the clock edge at 35 pins reached 71.5 ps at TT in run full-3, against 60 ps.
+export CTS_ARGS = -sink_clustering_enable -sink_clustering_max_diameter 30 -repair_clock_nets -balance_levels \
+  -apply_ndr half -buf_list "$(CTS_BUF_LIST)"
 
 # The stock repair after the tree runs with ideal port budgets; post_cts.tcl reads the constraints again with the
-# tree built and repairs setup and hold at both corners.
+# tree built and repairs setup at both corners. Hold is repaired after global routing (Makefile).
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export FUNC_SDC_FILE = $(PROJECT_ROOT)/constraints/func.sdc

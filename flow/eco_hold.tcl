@@ -48,14 +48,20 @@ if { $step == "repair" } {
   set_propagated_clock [all_clocks]
   set_dont_use $::env(DONT_USE_CELLS)
 
-  # ROUTED PARASITICS
-  # Extracted by OpenRCX from the router's wires in each session, so that the parasitics match the netlist
-  # that the earlier sessions left. The nets they added have no wires yet; their cells stand beside their
-  # loads, so those wires are short.
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
-  write_spef $::env(ECO_SPEF)
-  read_spef $::env(ECO_SPEF)
+  # PARASITICS
+  # Before detailed routing, from the global routes stored in the database. On the routed database, extracted by
+  # OpenRCX from the router's wires in each session, so that the parasitics match the netlist that the earlier
+  # sessions left. The nets they added have no wires yet; their cells stand beside their loads, so those wires
+  # are short.
+  source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+  if { [info exists ::env(ECO_PARASITICS)] && $::env(ECO_PARASITICS) == "global_route" } {
+    estimate_parasitics -global_routing
+  } else {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+    write_spef $::env(ECO_SPEF)
+    read_spef $::env(ECO_SPEF)
+  }
 
   # SETUP GUARD AT THE FAST CORNER
   # A fast-corner session sees fast setup only. Its data paths are slowed by ECO_SETUP_DERATE (the ratio of
@@ -90,7 +96,6 @@ if { $step == "repair" } {
   if { $repair == "hold" } {
     repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 0 -verbose
   } elseif { $repair == "setup" } {
-    source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
     repair_design -verbose
     repair_timing -setup -setup_margin 0 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose
   } else {
@@ -119,7 +124,7 @@ if { $step == "repair" } {
   close $out
   puts "eco: $added cells inserted and $resized resized at $corner"
   write_db $::env(ECO_OUT)
-} elseif { $step == "route" } {
+} elseif { $step == "route" || $step == "global_route" } {
   # The constraints tell the global router which nets are clocks, so that any clock net it routes keeps to
   # M5 to M7
   read_corner_libraries SS
@@ -162,6 +167,28 @@ if { $step == "repair" } {
   }
   check_placement -verbose
   global_connect
+
+  # GLOBAL ROUTES AGAIN
+  # Before detailed routing the whole design is routed globally again on the legalized cells, with the flow's
+  # layer capacities and antenna repair, and the database keeps the new guides for the detailed router.
+  if { $step == "global_route" } {
+    set_routing_layers -signal M2-M7 -clock M5-M7
+    source $::env(FLOW_DIR)/pre_global_route.tcl
+    global_route -congestion_iterations 30 -congestion_report_iter_step 5 -verbose \
+      -congestion_report_file $::env(ECO_CONGESTION)
+    repair_antennas -iterations 5
+    check_placement -verbose
+    check_antennas
+    set_propagated_clock [all_clocks]
+    source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+    estimate_parasitics -global_routing
+    puts "eco: after global routing at SS"
+    report_worst_slack -max -digits 1
+    report_worst_slack -min -digits 1
+    report_tns -min -digits 1
+    write_db $::env(ECO_OUT)
+    exit
+  }
 
   # NETS TO ROUTE AGAIN
   # A net whose pins changed or moved keeps wires to a pin it no longer has, so every net on a changed cell

@@ -7,15 +7,10 @@ from pathlib import Path
 
 import odb
 
-# TARGETS
-UTILIZATION = 0.56
-ASPECT = 1.5
-CORE_MARGIN = 2.16
-MIN_SIDE_MARGIN = 1.08
+# OUTLINE
+DIE = (239.76, 159.84)
+CORE = (1.458, 2.16, 238.302, 157.68)
 SITE_WIDTH = 0.054
-# Row pairs and the M4 track pitch both divide 2.16 um, so macros flush with the north edge keep their pins on
-# track without place_macro moving them off the core
-CORE_HEIGHT_STEP = 2.16
 
 # KEEP-OUTS
 # The hard halo cuts the rows around each macro. The soft band on the pin edge keeps global placement out
@@ -131,24 +126,12 @@ def main():
     keepout_area = sum(shapes[m.getMaster().getName()]["keepout"] for m in macros)
 
     # CORE SIZE
-    # The core height comes in steps of 2.16 um and its width sets the utilization. The east and west margins
-    # then bring the die to 1.5:1; of the heights near the exact one, the one whose margin is nearest the
-    # north and south margin wins.
-    core_area = macro_area + keepout_area + cell_area / UTILIZATION
-    exact_height = (-CORE_MARGIN + math.sqrt(CORE_MARGIN**2 + 4 * ASPECT * core_area)) / (2 * ASPECT)
-    candidates = []
-    for step in (-1, 0, 1, 2):
-        core_height = (math.floor(exact_height / CORE_HEIGHT_STEP) + step) * CORE_HEIGHT_STEP
-        core_width = snap(core_area / core_height, SITE_WIDTH)
-        margin = snap((ASPECT * (core_height + 2 * CORE_MARGIN) - core_width) / 2, SITE_WIDTH)
-        if margin >= MIN_SIDE_MARGIN:
-            candidates.append((abs(margin - CORE_MARGIN), core_height, core_width, margin))
-    if not candidates:
-        sys.exit("floorplan: no core height gives a 1.5:1 die")
-    _, core_height, core_width, side_margin = min(candidates)
-    die_width = core_width + 2 * side_margin
-    die_height = core_height + 2 * CORE_MARGIN
-    core = (side_margin, CORE_MARGIN, side_margin + core_width, CORE_MARGIN + core_height)
+    # The outline is fixed at RTL freeze: the one that 56% starting utilization gave the frozen RTL in run full-3,
+    # 1.5:1 with the core height a multiple of 2.16 um. The utilization is reported against it.
+    die_width, die_height = DIE
+    core = CORE
+    core_width = core[2] - core[0]
+    core_height = core[3] - core[1]
     placeable = core_width * core_height - macro_area - keepout_area
 
     # MACRO PLACEMENT

@@ -171,9 +171,12 @@ puts "cts: $resized clock buffers one size up"
 # clock pins are aimed 40 ps ahead of the registers.
 source [file join [file dirname [info script]] cts_trim.tcl]
 
-# REPAIR WITH PROPAGATED CLOCKS
+# SETUP REPAIR WITH PROPAGATED CLOCKS
+# Hold is repaired after global routing, one corner a session (Makefile, HOLD BEFORE DETAILED ROUTING). With
+# both corners loaded, as here, OpenSTA gives the divided clock the other corner's latency and the repair chases
+# hold misses that neither corner has alone.
 estimate_parasitics -placement
-repair_timing_helper
+repair_timing_helper -setup
 
 detailed_placement
 check_placement -verbose

@@ -40,14 +40,72 @@ unset_case_analysis [get_ports {scan_mode scan_enable}]
 repair_design -verbose
 set_case_analysis 1 [get_ports {scan_mode scan_enable}]
 
-# CLOCK GATES AND FUNCTIONAL PORTS
-# Registers behind clock gates are timed, and functional port paths left alone (flow/shift_session.tcl)
+# CLK_HOST LANDING IN SHIFT MODE
+# In shift mode scan_clk enters both root muxes, and the port budgets count from its mean arrival over every
+# register, which the clk_adc tree sets. The clk_host tree is about 300 ps shorter at SS, so its registers
+# launch the outputs that much early and fail output hold. A chain of buffers on the clk_host mux's scan clock
+# input lands them at the mean; the functional clk_host tree is unchanged.
 source [file join [file dirname [info script]] shift_session.tcl]
 time_through_clock_gates
-leave_functional_ports
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
 
-report_worst_slack -min -digits 1
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+proc clock_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if { [$master isBlock] } {
+      continue
+    }
+    if { [$master isSequential] && ![string match ICG* [$master getName]] } {
+      if { [[$iterm getMTerm] getName] == "CLK" } {
+        lappend sinks [get_pins "[string map {\\ {}} [$inst getName]]/CLK"]
+      }
+      continue
+    }
+    set output [$inst getFirstOutput]
+    if { $output != "NULL" && [$output getNet] != "NULL" && [[$output getNet] getSigType] == "CLOCK" } {
+      lappend sinks {*}[clock_sinks [$output getNet]]
+    }
+  }
+  return $sinks
+}
+
+proc mean_arrival {pins} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr { $total + [get_property $pin arrival_max_rise] }]
+  }
+  return [expr { $total / [llength $pins] }]
+}
+
+set host_mux [$block findInst {u_clock_reset\/u_host_root\/u_cell}]
+set adc_mux [$block findInst {u_clock_reset\/u_adc_root\/u_cell}]
+if { $host_mux == "NULL" || $adc_mux == "NULL" } {
+  error "shift: root mux not found"
+}
+set host_sinks [clock_sinks [[$host_mux findITerm Y] getNet]]
+set adc_sinks [clock_sinks [[$adc_mux findITerm Y] getNet]]
+set host_mean [mean_arrival $host_sinks]
+set all_mean [expr { ($host_mean * [llength $host_sinks] + [mean_arrival $adc_sinks] * [llength $adc_sinks]) /
+                     ([llength $host_sinks] + [llength $adc_sinks]) }]
+# One BUFx12 driving the next adds about 23.5 ps at SS (flow/cts_trim.tcl)
+set landing_buffers [expr { max(0, int(round(($all_mean - $host_mean) / 23.5))) }]
+set host_scan_pin [get_pins {u_clock_reset/u_host_root/u_cell/B1}]
+for { set index 0 } { $index < $landing_buffers } { incr index } {
+  insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins $host_scan_pin -buffer_name landbuf -net_name landnet
+}
+estimate_parasitics -placement
+puts [format "shift: clk_host mean arrival %.1f ps against %.1f ps over %d registers, %d landing buffers" \
+        $host_mean $all_mean [expr { [llength $host_sinks] + [llength $adc_sinks] }] $landing_buffers]
+puts [format "shift: clk_host mean arrival %.1f ps after" [mean_arrival $host_sinks]]
+
+# Hold in shift mode is repaired after global routing, one corner a session (Makefile, HOLD BEFORE DETAILED
+# ROUTING)
 report_worst_slack -min -digits 1
 
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
