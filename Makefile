@@ -64,7 +64,7 @@ $(STAMPS)/shift_hold.sum: $(RESULTS)/4_1_cts.odb FORCE
 	$(call write_stamp,sha256sum $(STAMPS)/cts.sum $(SHIFT_HOLD_SOURCES))
 
 $(STAMPS)/grt.sum: $(RESULTS)/4_cts.odb FORCE
-	$(call write_stamp,sha256sum $(STAMPS)/shift_hold.sum $(GRT_SOURCES))
+	$(call write_stamp,sha256sum $(STAMPS)/hold.sum $(GRT_SOURCES))
 
 $(STAMPS)/eco.sum: FORCE
 	$(call write_stamp,{ sha256sum $(ECO_SOURCES); echo 'HOLD_ECO=$(HOLD_ECO)'; })
@@ -98,59 +98,56 @@ $(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb
 $(RESULTS)/4_1_cts.odb: $(STAMPS)/cts.sum
 	$(ORFS_LAYOUT) do-4_1_cts
 
-$(RESULTS)/4_cts.odb: $(STAMPS)/shift_hold.sum
-	rm -f $(RESULTS)/4_2_shift_hold.odb
+$(RESULTS)/4_2_shift_hold.odb: $(STAMPS)/shift_hold.sum
+	rm -f $@
 	cp constraints/shift.sdc $(RESULTS)/4_shift.sdc
 	$(ORFS_LAYOUT) run RUN_SCRIPT=$(CURDIR)/flow/shift_hold.tcl RUN_LOG_NAME_STEM=4_2_shift_hold
-	test -s $(RESULTS)/4_2_shift_hold.odb
-	cp $(RESULTS)/4_2_shift_hold.odb $@
+	test -s $@
 
-# ROUTING
-# The platform's repair after global routing is replaced by flow/post_global_route.tcl, which repairs setup
-# only, and flow/pre_global_route.tcl sets each layer's capacity. The settings stay out of config_layout.mk
-# so that the tree is not rebuilt for them.
-$(RESULTS)/5_1_0_grt.odb: $(STAMPS)/grt.sum
-	rm -f $(RESULTS)/5_1_grt.odb
-	$(ORFS_LAYOUT) SKIP_INCREMENTAL_REPAIR=1 PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/pre_global_route.tcl \
-	  POST_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/post_global_route.tcl do-5_1_grt
-	mv $(RESULTS)/5_1_grt.odb $@
-
-# HOLD BEFORE DETAILED ROUTING
-# flow/eco_hold.tcl on the global routes, one corner and one mode a session: with the slow and fast corners
-# loaded together, OpenSTA gives the divided clock the other corner's latency up to its divider. The fast
-# corner goes first, then the slow one, in each mode; a last session legalizes the new cells alone and routes
-# the design globally again. HOLD_ROUTE_MARGIN covers the change from the estimate to the extracted result,
-# about 17 ps a sink in the tree trials (runs/cts-balance.rst); full-3's worst SS hold read -29.4 ps on its
-# global routes in a one-corner session and -41.8 ps extracted (runs/full-4.rst). ECO_SETUP_DERATE slows the data paths of a fast-corner session by
-# the slow-to-fast ratio of clock insertion (about 1.55 on full-1), so that no hold buffer costs slow-corner
-# setup.
-HOLD_SOURCES := flow/eco_hold.tcl flow/shift_session.tcl flow/pre_global_route.tcl constraints/func.sdc \
-  constraints/shift.sdc
+# HOLD
+# flow/eco_hold.tcl, one corner and one mode a session: with the slow and fast corners loaded together,
+# OpenSTA gives the divided clock the other corner's latency up to its divider. The fast corner goes first,
+# then the slow one, in each mode, and a last session legalizes the new cells alone; global routing follows.
+# The sessions use placement parasitics with the clock wires at M5's resistance, as the tree step does, and
+# HOLD_ROUTE_MARGIN covers the change from that estimate to the extracted result, about 17 ps a sink in the tree
+# trials (runs/cts-balance.rst). Sessions on global-route parasitics after global routing were tried first:
+# the FF session on full-3 was still working through 13,867 endpoints after 4,897 buffers, and a session that
+# routed the design globally again, without the platform's pin access step, took full-3's setup at SS from
+# -1.8 to -122.2 ps (runs/full-4.rst). ECO_SETUP_DERATE slows the data paths of a fast-corner session by the
+# slow-to-fast ratio of clock insertion (about 1.55 on full-1), so that no hold buffer costs slow-corner setup.
+HOLD_SOURCES := flow/eco_hold.tcl flow/shift_session.tcl constraints/func.sdc constraints/shift.sdc
 HOLD_ROUTE_MARGIN := 20
 HOLD_SESSIONS := func:FF func:SS shift:FF shift:SS
-HOLD := $(RESULTS)/5_1_hold
+HOLD := $(RESULTS)/4_3_hold
 
-$(STAMPS)/hold.sum: $(RESULTS)/5_1_0_grt.odb FORCE
-	$(call write_stamp,{ sha256sum $(STAMPS)/grt.sum $(HOLD_SOURCES); echo '$(HOLD_ROUTE_MARGIN) $(HOLD_SESSIONS)'; })
+$(STAMPS)/hold.sum: $(RESULTS)/4_2_shift_hold.odb FORCE
+	$(call write_stamp,{ sha256sum $(STAMPS)/shift_hold.sum $(HOLD_SOURCES); echo '$(HOLD_ROUTE_MARGIN) $(HOLD_SESSIONS)'; })
 
-$(RESULTS)/5_1_grt.odb: $(STAMPS)/hold.sum
+$(RESULTS)/4_cts.odb: $(STAMPS)/hold.sum
 	rm -f $(HOLD)* $@
-	in=$(RESULTS)/5_1_0_grt.odb; \
+	in=$(RESULTS)/4_2_shift_hold.odb; \
 	for session in $(HOLD_SESSIONS); do \
 	  mode=$${session%:*}; corner=$${session#*:}; out=$(HOLD)_$${mode}_$$corner.odb; \
 	  derate=; if [ $$corner = FF ]; then derate=1.6; fi; \
 	  shift=0; if [ $$mode = shift ]; then shift=1; fi; \
 	  $(ECO_RUN) HOLD_SLACK_MARGIN=$(HOLD_ROUTE_MARGIN) ECO_NEW=$(HOLD)_cells.txt ECO_STEP=repair \
-	    ECO_PARASITICS=global_route ECO_CORNER=$$corner ECO_SDC=$(CURDIR)/constraints/$$mode.sdc \
+	    ECO_PARASITICS=placement ECO_CORNER=$$corner ECO_SDC=$(CURDIR)/constraints/$$mode.sdc \
 	    ECO_SETUP_DERATE=$$derate ECO_SKIP_PORTS=$$shift ECO_OPEN_GATES=$$shift ECO_IN=$$in ECO_OUT=$$out \
-	    $(OPENROAD) -exit flow/eco_hold.tcl > $(LOGS)/5_1_hold_$${mode}_$$corner.log 2>&1 || exit 1; \
+	    $(OPENROAD) -exit flow/eco_hold.tcl > $(LOGS)/4_3_hold_$${mode}_$$corner.log 2>&1 || exit 1; \
 	  test -s $$out || exit 1; in=$$out; \
 	done; \
-	$(ECO_RUN) ECO_NEW=$(HOLD)_cells.txt ECO_STEP=global_route ECO_SDC=$(CURDIR)/constraints/func.sdc \
-	  ECO_IN=$$in ECO_OUT=$@ ECO_CONGESTION=$(REPORTS)/5_1_hold_congestion.rpt \
-	  $(OPENROAD) -exit flow/eco_hold.tcl > $(LOGS)/5_1_hold_global_route.log 2>&1 || exit 1
-	grep -h "^eco:" $(LOGS)/5_1_hold_*.log
+	$(ECO_RUN) ECO_NEW=$(HOLD)_cells.txt ECO_STEP=legalize ECO_SDC=$(CURDIR)/constraints/func.sdc \
+	  ECO_IN=$$in ECO_OUT=$@ $(OPENROAD) -exit flow/eco_hold.tcl > $(LOGS)/4_3_hold_legalize.log 2>&1 || exit 1
+	grep -h "^eco:" $(LOGS)/4_3_hold_*.log
 	test -s $@
+
+# ROUTING
+# The platform's repair after global routing is replaced by flow/post_global_route.tcl, which repairs setup
+# only, and flow/pre_global_route.tcl sets each layer's capacity. The settings stay out of config_layout.mk
+# so that the tree is not rebuilt for them.
+$(RESULTS)/5_1_grt.odb: $(STAMPS)/grt.sum
+	$(ORFS_LAYOUT) SKIP_INCREMENTAL_REPAIR=1 PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/pre_global_route.tcl \
+	  POST_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/post_global_route.tcl do-5_1_grt
 
 $(RESULTS)/5_2_1_droute.odb: $(RESULTS)/5_1_grt.odb
 	$(ORFS_LAYOUT) do-5_2_route

@@ -1,16 +1,17 @@
-# HOLD REPAIR ON THE ROUTED DATABASE
+# HOLD REPAIR, ONE CORNER A SESSION
 # One corner and one mode in each session. With the slow and fast corners loaded together, OpenSTA gives the
 # divided clock clk_cfg the other corner's latency up to its divider: on the full-1 global-route database the
 # two-corner session showed 258 clk_cfg-to-clk_adc hold misses down to -105.8 ps at the slow corner, where the
 # slow corner alone shows none, and the flow's repair chased them without end. Each session here loads one
-# corner, reads one mode's constraints with the tree built, and repairs hold on the routed parasitics.
+# corner and reads one mode's constraints with the tree built. The flow runs it before global routing, on
+# placement parasitics, and optionally on the routed database (HOLD_ECO).
 #
-# ECO_STEP=repair  ECO_CORNER (SS or FF), ECO_SDC, ECO_IN, ECO_OUT, ECO_SPEF (written and read),
-#                  ECO_NEW (names of inserted and resized cells, appended), ECO_SETUP_DERATE (late data derate,
-#                  see below), ECO_SKIP_PORTS and ECO_OPEN_GATES (1 in shift mode, see below), ECO_REPAIR
-#                  (hold, or setup)
-# ECO_STEP=route   ECO_IN, ECO_OUT, ECO_NEW: legalizes the inserted and resized cells alone, strips the wires
-#                  of every net they touch and routes those nets again
+# ECO_STEP=repair    ECO_CORNER (SS or FF), ECO_SDC, ECO_IN, ECO_OUT, ECO_PARASITICS (placement, or extracted
+#                    from the routed wires into ECO_SPEF), ECO_NEW (names of inserted and resized cells,
+#                    appended), ECO_SETUP_DERATE (late data derate, see below), ECO_SKIP_PORTS and ECO_OPEN_GATES
+#                    (1 in shift mode, see below), ECO_REPAIR (hold, or setup)
+# ECO_STEP=legalize  ECO_IN, ECO_OUT, ECO_NEW: legalizes the inserted and resized cells alone
+# ECO_STEP=route     the same, then strips the wires of every net they touch and routes those nets again
 
 set step $::env(ECO_STEP)
 set block_db $::env(ECO_IN)
@@ -49,13 +50,14 @@ if { $step == "repair" } {
   set_dont_use $::env(DONT_USE_CELLS)
 
   # PARASITICS
-  # Before detailed routing, from the global routes stored in the database. On the routed database, extracted by
-  # OpenRCX from the router's wires in each session, so that the parasitics match the netlist that the earlier
-  # sessions left. The nets they added have no wires yet; their cells stand beside their loads, so those wires
-  # are short.
+  # Before routing, placement parasitics with the clock wires at M5's resistance, as in the tree step. On the
+  # routed database, extracted by OpenRCX from the router's wires in each session, so that the parasitics match
+  # the netlist that the earlier sessions left. The nets they added have no wires yet; their cells stand beside
+  # their loads, so those wires are short.
   source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
-  if { [info exists ::env(ECO_PARASITICS)] && $::env(ECO_PARASITICS) == "global_route" } {
-    estimate_parasitics -global_routing
+  if { [info exists ::env(ECO_PARASITICS)] && $::env(ECO_PARASITICS) == "placement" } {
+    set_wire_rc -clock -layer M5
+    estimate_parasitics -placement
   } else {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
@@ -124,7 +126,7 @@ if { $step == "repair" } {
   close $out
   puts "eco: $added cells inserted and $resized resized at $corner"
   write_db $::env(ECO_OUT)
-} elseif { $step == "route" || $step == "global_route" } {
+} elseif { $step == "route" || $step == "legalize" } {
   # The constraints tell the global router which nets are clocks, so that any clock net it routes keeps to
   # M5 to M7
   read_corner_libraries SS
@@ -168,24 +170,7 @@ if { $step == "repair" } {
   check_placement -verbose
   global_connect
 
-  # GLOBAL ROUTES AGAIN
-  # Before detailed routing the whole design is routed globally again on the legalized cells, with the flow's
-  # layer capacities and antenna repair, and the database keeps the new guides for the detailed router.
-  if { $step == "global_route" } {
-    set_routing_layers -signal M2-M7 -clock M5-M7
-    source $::env(FLOW_DIR)/pre_global_route.tcl
-    global_route -congestion_iterations 30 -congestion_report_iter_step 5 -verbose \
-      -congestion_report_file $::env(ECO_CONGESTION)
-    repair_antennas -iterations 5
-    check_placement -verbose
-    check_antennas
-    set_propagated_clock [all_clocks]
-    source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
-    estimate_parasitics -global_routing
-    puts "eco: after global routing at SS"
-    report_worst_slack -max -digits 1
-    report_worst_slack -min -digits 1
-    report_tns -min -digits 1
+  if { $step == "legalize" } {
     write_db $::env(ECO_OUT)
     exit
   }
