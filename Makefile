@@ -108,29 +108,31 @@ $(RESULTS)/4_2_shift_hold.odb: $(STAMPS)/shift_hold.sum
 # flow/eco_hold.tcl, one corner and one mode a session: with the slow and fast corners loaded together,
 # OpenSTA gives the divided clock the other corner's latency up to its divider. The fast corner goes first,
 # then the slow one, in each mode, and a last session legalizes the new cells alone; global routing follows.
-# The sessions use placement parasitics with the clock wires at M5's resistance, as the tree step does, and
-# HOLD_ROUTE_MARGIN covers the change from that estimate to the extracted result, about 17 ps a sink in the tree
-# trials (runs/cts-balance.rst). Sessions on global-route parasitics after global routing were tried first:
+# The sessions use placement parasitics with the clock wires at M5's resistance, as the tree step does, and the
+# margins cover the change from that estimate to the extracted result: about 17 ps a sink at SS in the tree
+# trials (runs/cts-balance.rst), and at FF that figure scaled by the FF-to-SS ratio of clock insertion (444.7
+# to 735.0 ps in full-3), with a few picoseconds on each. Sessions on global-route parasitics after global routing were tried first:
 # the FF session on full-3 was still working through 13,867 endpoints after 4,897 buffers, and a session that
 # routed the design globally again, without the platform's pin access step, took full-3's setup at SS from
 # -1.8 to -122.2 ps (runs/full-4.rst). ECO_SETUP_DERATE slows the data paths of a fast-corner session by the
 # slow-to-fast ratio of clock insertion (about 1.55 on full-1), so that no hold buffer costs slow-corner setup.
 HOLD_SOURCES := flow/eco_hold.tcl flow/shift_session.tcl constraints/func.sdc constraints/shift.sdc
-HOLD_ROUTE_MARGIN := 20
+HOLD_MARGIN_SS := 20
+HOLD_MARGIN_FF := 12
 HOLD_SESSIONS := func:FF func:SS shift:FF shift:SS
 HOLD := $(RESULTS)/4_3_hold
 
 $(STAMPS)/hold.sum: $(RESULTS)/4_2_shift_hold.odb FORCE
-	$(call write_stamp,{ sha256sum $(STAMPS)/shift_hold.sum $(HOLD_SOURCES); echo '$(HOLD_ROUTE_MARGIN) $(HOLD_SESSIONS)'; })
+	$(call write_stamp,{ sha256sum $(STAMPS)/shift_hold.sum $(HOLD_SOURCES); echo '$(HOLD_MARGIN_SS) $(HOLD_MARGIN_FF) $(HOLD_SESSIONS)'; })
 
 $(RESULTS)/4_cts.odb: $(STAMPS)/hold.sum
 	rm -f $(HOLD)* $@
 	in=$(RESULTS)/4_2_shift_hold.odb; \
 	for session in $(HOLD_SESSIONS); do \
 	  mode=$${session%:*}; corner=$${session#*:}; out=$(HOLD)_$${mode}_$$corner.odb; \
-	  derate=; if [ $$corner = FF ]; then derate=1.6; fi; \
+	  derate=; margin=$(HOLD_MARGIN_SS); if [ $$corner = FF ]; then derate=1.6; margin=$(HOLD_MARGIN_FF); fi; \
 	  shift=0; if [ $$mode = shift ]; then shift=1; fi; \
-	  $(ECO_RUN) HOLD_SLACK_MARGIN=$(HOLD_ROUTE_MARGIN) ECO_NEW=$(HOLD)_cells.txt ECO_STEP=repair \
+	  $(ECO_RUN) HOLD_SLACK_MARGIN=$$margin ECO_NEW=$(HOLD)_cells.txt ECO_STEP=repair \
 	    ECO_PARASITICS=placement ECO_CORNER=$$corner ECO_SDC=$(CURDIR)/constraints/$$mode.sdc \
 	    ECO_SETUP_DERATE=$$derate ECO_SKIP_PORTS=$$shift ECO_OPEN_GATES=$$shift ECO_IN=$$in ECO_OUT=$$out \
 	    $(OPENROAD) -exit flow/eco_hold.tcl > $(LOGS)/4_3_hold_$${mode}_$$corner.log 2>&1 || exit 1; \

@@ -49,6 +49,11 @@ if { $step == "repair" } {
   set_propagated_clock [all_clocks]
   set_dont_use $::env(DONT_USE_CELLS)
 
+  # DELAY CELLS
+  # The platform bars every xp cell, the HB delay cells among them. Hold repair may use them, since a delay cell
+  # gives more delay for its area than a buffer.
+  unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
+
   # PARASITICS
   # Before routing, placement parasitics with the clock wires at M5's resistance, as in the tree step. On the
   # routed database, extracted by OpenRCX from the router's wires in each session, so that the parasitics match
