@@ -4,11 +4,11 @@ module cordic_rotation (
   input  logic               reset,
   input  logic               scan_enable,
   input  logic               start,
-  input  logic signed [24:0] x_in,
-  input  logic signed [24:0] y_in,
+  input  logic signed [36:0] x_in,
+  input  logic signed [36:0] y_in,
   input  logic signed [23:0] angle_in,
-  output logic signed [24:0] x_out,
-  output logic signed [24:0] y_out,
+  output logic signed [36:0] x_out,
+  output logic signed [36:0] y_out,
   output logic               done
 );
 
@@ -19,14 +19,14 @@ module cordic_rotation (
   logic               busy_q;
   logic [1:0]         phase_q;
   logic [3:0]         step_q;
-  logic signed [24:0] x_q;
-  logic signed [24:0] y_q;
+  logic signed [36:0] x_q;
+  logic signed [36:0] y_q;
   logic signed [23:0] angle_q;
-  logic signed [24:0] x_term_q;
-  logic signed [24:0] y_term_q;
+  logic signed [36:0] x_term_q;
+  logic signed [36:0] y_term_q;
   logic signed [23:0] angle_term_q;
   logic               negative_angle_q;
-  logic signed [24:0] shifted;
+  logic signed [36:0] shifted;
   logic signed [23:0] arctangent;
   logic               flip;
   logic               last_step;
@@ -105,8 +105,8 @@ module cordic_rotation (
           y_term_q <= angle_q[23] ? shifted : ~shifted;
         end
         default: begin
-          x_q <= x_q + y_term_q + {24'd0, ~negative_angle_q};
-          y_q <= y_q + x_term_q + {24'd0, negative_angle_q};
+          x_q <= x_q + y_term_q + {36'd0, ~negative_angle_q};
+          y_q <= y_q + x_term_q + {36'd0, negative_angle_q};
           angle_q <= angle_q + angle_term_q + {23'd0, ~negative_angle_q};
         end
       endcase

@@ -6,9 +6,9 @@ module cordic_vectoring #(
   input  logic               reset,
   input  logic               scan_enable,
   input  logic               start,
-  input  logic signed [31:0] x_in,
-  input  logic signed [31:0] y_in,
-  output logic signed [31:0] x_out,
+  input  logic signed [41:0] x_in,
+  input  logic signed [41:0] y_in,
+  output logic signed [41:0] x_out,
   output logic signed [23:0] angle_out,
   output logic               done
 );
@@ -18,14 +18,14 @@ module cordic_vectoring #(
 
   logic               busy_q;
   logic [4:0]         step_q;
-  logic signed [31:0] x_q;
-  logic signed [31:0] y_q;
+  logic signed [41:0] x_q;
+  logic signed [41:0] y_q;
   logic signed [23:0] angle_q;
   logic               gated_clk;
   logic               group_enable;
   logic               last_step;
-  logic signed [31:0] x_shifted;
-  logic signed [31:0] y_shifted;
+  logic signed [41:0] x_shifted;
+  logic signed [41:0] y_shifted;
   logic signed [23:0] arctangent;
   logic               clockwise;
   logic               flip;
@@ -63,11 +63,11 @@ module cordic_vectoring #(
   // MICRO-ROTATION
   assign x_shifted = x_q >>> step_q;
   assign y_shifted = y_q >>> step_q;
-  assign clockwise = ~y_q[31];
+  assign clockwise = ~y_q[41];
   assign last_step = step_q == 5'(ITERATIONS - 1);
 
   // Start in the right half plane, where the iteration converges
-  assign flip = x_in[31];
+  assign flip = x_in[41];
 
   assign group_enable = start | busy_q | reset;
 

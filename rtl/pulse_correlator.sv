@@ -21,8 +21,8 @@ module pulse_correlator (
   input  logic               replay_last,
   output logic               pulse_done,
   output logic               pulse_result_toggle,
-  output logic signed [31:0] pulse_sum_i,
-  output logic signed [31:0] pulse_sum_q,
+  output logic signed [41:0] pulse_sum_i,
+  output logic signed [41:0] pulse_sum_q,
   output logic [23:0]        pulse_signal_sum,
   output logic [22:0]        pulse_reference_sum
 );
@@ -372,12 +372,15 @@ module pulse_correlator (
   // Chip j turns by j times the rate (2^-32 turn units, the negated carrier step over 31) before it joins
   // the sum, and a negative code chip adds half a turn. A rotation takes 35 cycles from the chip sum,
   // inside the 40 cycles between chip sums.
+  // The chip sum enters the rotation with 16 fraction bits. The rotation loses a few of its own LSBs, and
+  // with only 4 fraction bits that moved the correlation of a perfect match with chip sums of 10 by 0.7%.
   logic               rotation_start_q;
-  logic signed [24:0] rotation_x_q;
-  logic signed [24:0] rotation_y_q;
+  logic signed [36:0] rotation_x_q;
+  logic signed [36:0] rotation_y_q;
   logic signed [23:0] rotation_angle_q;
-  logic signed [24:0] rotated_x;
-  logic signed [24:0] rotated_y;
+  logic               rotation_nonzero_q;
+  logic signed [36:0] rotated_x;
+  logic signed [36:0] rotated_y;
   logic               rotation_done;
   logic               rotation_done_q;
   logic               rotation_pending_q;
@@ -402,9 +405,10 @@ module pulse_correlator (
       phase_q <= '0;
       phase_carry_q <= 1'b0;
     end else if (chip_complete) begin
-      rotation_x_q <= complete_nonzero_q ? 25'(cross_i_acc) <<< 4 : 25'd0;
-      rotation_y_q <= complete_nonzero_q ? 25'(cross_q_acc) <<< 4 : 25'd0;
+      rotation_x_q <= complete_nonzero_q ? 37'(cross_i_acc) <<< 16 : 37'd0;
+      rotation_y_q <= complete_nonzero_q ? 37'(cross_q_acc) <<< 16 : 37'd0;
       rotation_angle_q <= {phase_q[31] ^ complete_negative_q, phase_q[30:8]};
+      rotation_nonzero_q <= complete_nonzero_q;
       phase_q[15:0] <= phase_low_sum[15:0];
       phase_carry_q <= phase_low_sum[16];
     end else if (rotation_start_q) begin
@@ -448,21 +452,23 @@ module pulse_correlator (
   // SUM OF ROTATED CHIPS
   // Low halves add with the rotation result and high halves with their carries a cycle later. The sums
   // settle long before the result toggle, which waits for the drain.
+  // A zero chip still turns by the phase and may start with the half-turn flip, whose inversion makes -1 of
+  // its zero input, so its result is dropped here.
   logic        sum_i_carry_q;
   logic        sum_q_carry_q;
-  logic [16:0] sum_i_low;
-  logic [16:0] sum_q_low;
-  logic [15:0] sum_i_high;
-  logic [15:0] sum_q_high;
-  logic [31:0] rotated_x_wide;
-  logic [31:0] rotated_y_wide;
+  logic [21:0] sum_i_low;
+  logic [21:0] sum_q_low;
+  logic [20:0] sum_i_high;
+  logic [20:0] sum_q_high;
+  logic [41:0] rotated_x_wide;
+  logic [41:0] rotated_y_wide;
 
-  assign rotated_x_wide = 32'(rotated_x);
-  assign rotated_y_wide = 32'(rotated_y);
-  assign sum_i_low = {1'b0, pulse_sum_i[15:0]} + {1'b0, rotated_x_wide[15:0]};
-  assign sum_q_low = {1'b0, pulse_sum_q[15:0]} + {1'b0, rotated_y_wide[15:0]};
-  assign sum_i_high = pulse_sum_i[31:16] + rotated_x_wide[31:16] + {15'd0, sum_i_carry_q};
-  assign sum_q_high = pulse_sum_q[31:16] + rotated_y_wide[31:16] + {15'd0, sum_q_carry_q};
+  assign rotated_x_wide = rotation_nonzero_q ? 42'(rotated_x) : 42'd0;
+  assign rotated_y_wide = rotation_nonzero_q ? 42'(rotated_y) : 42'd0;
+  assign sum_i_low = {1'b0, pulse_sum_i[20:0]} + {1'b0, rotated_x_wide[20:0]};
+  assign sum_q_low = {1'b0, pulse_sum_q[20:0]} + {1'b0, rotated_y_wide[20:0]};
+  assign sum_i_high = pulse_sum_i[41:21] + rotated_x_wide[41:21] + {20'd0, sum_i_carry_q};
+  assign sum_q_high = pulse_sum_q[41:21] + rotated_y_wide[41:21] + {20'd0, sum_q_carry_q};
 
   always_ff @(posedge run_clk) begin
     if (state_q == SETUP) begin
@@ -471,13 +477,13 @@ module pulse_correlator (
       sum_i_carry_q <= 1'b0;
       sum_q_carry_q <= 1'b0;
     end else if (rotation_done) begin
-      pulse_sum_i[15:0] <= sum_i_low[15:0];
-      pulse_sum_q[15:0] <= sum_q_low[15:0];
-      sum_i_carry_q <= sum_i_low[16];
-      sum_q_carry_q <= sum_q_low[16];
+      pulse_sum_i[20:0] <= sum_i_low[20:0];
+      pulse_sum_q[20:0] <= sum_q_low[20:0];
+      sum_i_carry_q <= sum_i_low[21];
+      sum_q_carry_q <= sum_q_low[21];
     end else if (rotation_done_q) begin
-      pulse_sum_i[31:16] <= sum_i_high;
-      pulse_sum_q[31:16] <= sum_q_high;
+      pulse_sum_i[41:21] <= sum_i_high;
+      pulse_sum_q[41:21] <= sum_q_high;
     end
   end
 

@@ -15,8 +15,8 @@ module pulse_estimator (
   input  logic [18:0]        track_prompt_magnitude,
   input  logic [18:0]        track_late_magnitude,
   input  logic               pulse_result_toggle,
-  input  logic signed [31:0] pulse_sum_i,
-  input  logic signed [31:0] pulse_sum_q,
+  input  logic signed [41:0] pulse_sum_i,
+  input  logic signed [41:0] pulse_sum_q,
   input  logic [23:0]        pulse_signal_sum,
   input  logic [22:0]        pulse_reference_sum,
   output logic [31:0]        rotation_rate,
@@ -32,8 +32,8 @@ module pulse_estimator (
   output logic               estimate_valid
 );
 
-  // 2^19 / K^2 for the CORDIC gain K of the correlator's rotation and of the magnitude here, with the
-  // 2^4 input scale and the 2^8 root scale taken out.
+  // 2^19 / K^2 for the CORDIC gain K of the correlator's rotation and of the magnitude here. The dividend
+  // drops 11 bits of the product, which takes out the 2^16 input scale against the 2^8 root scale.
   localparam logic [31:0] CORRELATION_SCALE = 32'd193334;
 
   typedef enum logic [3:0] {
@@ -91,8 +91,8 @@ module pulse_estimator (
   logic [18:0]        early_magnitude_q;
   logic [18:0]        prompt_magnitude_q;
   logic [18:0]        late_magnitude_q;
-  logic signed [31:0] sum_i_q;
-  logic signed [31:0] sum_q_q;
+  logic signed [41:0] sum_i_q;
+  logic signed [41:0] sum_q_q;
   logic [23:0]        signal_sum_q;
   logic [22:0]        reference_sum_q;
 
@@ -132,9 +132,9 @@ module pulse_estimator (
 
   // ARITHMETIC UNITS
   logic               cordic_start_q;
-  logic signed [31:0] cordic_x_in;
-  logic signed [31:0] cordic_y_in;
-  logic signed [31:0] cordic_x_out;
+  logic signed [41:0] cordic_x_in;
+  logic signed [41:0] cordic_y_in;
+  logic signed [41:0] cordic_x_out;
   logic signed [23:0] cordic_angle_out;
   logic               cordic_done;
   logic               divider_start_q;
@@ -143,9 +143,9 @@ module pulse_estimator (
   logic [47:0]        quotient;
   logic               divider_done;
   logic               multiplier_start_q;
-  logic [31:0]        multiplier_a;
+  logic [47:0]        multiplier_a;
   logic [31:0]        multiplier_b;
-  logic [63:0]        product;
+  logic [79:0]        product;
   logic               multiplier_done;
   logic               root_start_q;
   logic [31:0]        root;
@@ -299,8 +299,8 @@ module pulse_estimator (
       cordic_x_in = sum_i_q;
       cordic_y_in = sum_q_q;
     end else begin
-      cordic_x_in = 32'(prompt_i_q) <<< 4;
-      cordic_y_in = 32'(prompt_q_q) <<< 4;
+      cordic_x_in = 42'(prompt_i_q) <<< 4;
+      cordic_y_in = 42'(prompt_q_q) <<< 4;
     end
   end
 
@@ -323,7 +323,7 @@ module pulse_estimator (
         divider_divisor = 32'd31;
       end
       default: begin
-        divider_dividend = (product[63:47] != 17'd0) ? '1 : {product[46:0], 1'b0};
+        divider_dividend = (product[79:59] != 21'd0) ? '1 : product[58:11];
         divider_divisor = root;
       end
     endcase
@@ -331,10 +331,10 @@ module pulse_estimator (
 
   always_comb begin
     if (state_q == PULSE_SCALE) begin
-      multiplier_a = cordic_x_out;
+      multiplier_a = 48'(cordic_x_out);
       multiplier_b = CORRELATION_SCALE;
     end else begin
-      multiplier_a = {8'd0, signal_sum_q};
+      multiplier_a = {24'd0, signal_sum_q};
       multiplier_b = {9'd0, reference_sum_q};
     end
   end

@@ -4,18 +4,18 @@ module serial_multiplier (
   input  logic        reset,
   input  logic        scan_enable,
   input  logic        start,
-  input  logic [31:0] multiplicand,
+  input  logic [47:0] multiplicand,
   input  logic [31:0] multiplier,
-  output logic [63:0] product,
+  output logic [79:0] product,
   output logic        done
 );
 
   logic        busy_q;
   logic [4:0]  step_q;
-  logic [31:0] multiplicand_q;
-  logic [32:0] high_q;
+  logic [47:0] multiplicand_q;
+  logic [48:0] high_q;
   logic [31:0] low_q;
-  logic [32:0] partial;
+  logic [48:0] partial;
   logic        last_step;
   logic        group_enable;
   logic        gated_clk;
@@ -54,7 +54,7 @@ module serial_multiplier (
       high_q <= '0;
       low_q <= multiplier;
     end else if (busy_q) begin
-      high_q <= {1'b0, partial[32:1]};
+      high_q <= {1'b0, partial[48:1]};
       low_q <= {partial[0], low_q[31:1]};
     end
   end
@@ -67,6 +67,6 @@ module serial_multiplier (
     end
   end
 
-  assign product = {high_q[31:0], low_q};
+  assign product = {high_q[47:0], low_q};
 
 endmodule

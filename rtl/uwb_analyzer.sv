@@ -201,8 +201,8 @@ module uwb_analyzer (
   logic [18:0]        track_late_magnitude;
   logic [9:0]         pulse_tap;
   logic               pulse_result_toggle;
-  logic signed [31:0] pulse_sum_i;
-  logic signed [31:0] pulse_sum_q;
+  logic signed [41:0] pulse_sum_i;
+  logic signed [41:0] pulse_sum_q;
   logic [23:0]        pulse_signal_sum;
   logic [22:0]        pulse_reference_sum;
   logic [31:0]        rotation_rate;

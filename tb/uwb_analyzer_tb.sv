@@ -3293,7 +3293,8 @@ module uwb_analyzer_tb;
 
   localparam logic [79:0] SHAPE_DOUBLET = {-8'sd3, -8'sd7, -8'sd10, -8'sd7, -8'sd3, 8'sd3, 8'sd7, 8'sd10, 8'sd7, 8'sd3};
 
-  // A rectangular pulse of amplitude 1 gives chip sums of 10, which the design misses by 244 units (pending)
+  // The low-level cases give chip sums of 10 and of 1, with chips whose code bits are both set (zero chips
+  // that still carry the negative flag)
   task automatic test_pulse_match();
     pulse_match(1, 31'h0000_0007, 31'h0000_0000, SHAPE_DOUBLET);
     pulse_match(1, 31'h7FFF_FFFF, 31'h0000_0000, SHAPE_DOUBLET);
@@ -3303,6 +3304,8 @@ module uwb_analyzer_tb;
     pulse_match(5, 31'h1234_5678, 31'h4321_8765, SHAPE_DOUBLET);
     if ($test$plusargs("pulse_low_level")) begin
       pulse_match(1, 31'h5A5A_1234, 31'h3C3C_F0F0, {10{8'sd1}});
+      pulse_match(1, 31'h7FFF_FFFF, 31'h7FFF_FFFE, {72'd0, 8'sd1});
+      pulse_match(1, 31'h5A5A_1234, 31'h3C3C_F0F0, {72'd0, 8'sd1});
     end
   endtask
 
