@@ -94,7 +94,7 @@
       "+test=reset",
       "+test=dump_reset",
       "+test=axil",
-      "+test=dump_cut_host +then=corners",
+      "+test=dump_cut_host +then=corners +pulse_low_level",
       "+test=stream"
     ]
   },
