@@ -43,8 +43,8 @@ tests with ``+pulse_low_level`` in the chained run ``+test=dump_cut_host +then=c
 Results
 -------
 
-``signoff run signoff/uwb_analyzer.toml -j 3 --only lock,design,bench,coverage,mutants`` on the worktree of the
-change (folder ``build/signoff/test1``):
+``signoff run signoff/uwb_analyzer.toml -j 3 --only lock,design,bench,coverage,mutants`` on commit 4ddd10c with the
+design list of the next commit (folder ``build/signoff/test1``) ended SIGNOFF PARTIAL:
 
 .. code-block:: text
 
@@ -52,6 +52,11 @@ change (folder ``build/signoff/test1``):
    PASS  coverage     9 of 9 items passed, 198 s
    PASS  bench        17 of 17 items passed, 199 s
            note: the runs took 57 s in all; over 40 s makes gatesim and mutants slow
+   OPEN  mutants      1 of 2 items passed, 1200 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent, 1 set aside)
+
+The mutant check drew the same survivors as full-3 (the pulse correlator's turn-back survivor now stands one line
+lower), so it stays open under its existing row in ``signoff/pending``. The lock check was N/A.
 
 .. list-table::
    :header-rows: 1
