@@ -42,11 +42,6 @@ close $file
 puts "eco: [dict size $changed] changed cells"
 report_step "loading"
 
-set_routing_layers -signal M2-M7 -clock M5-M7
-source $::env(FLOW_DIR)/pre_global_route.tcl
-global_route -start_incremental
-report_step "global routing start"
-
 # LEGALIZE THE CHANGED CELLS ALONE
 set locked {}
 foreach inst [$block getInsts] {
@@ -66,19 +61,6 @@ global_connect
 report_step "legalization"
 
 # NETS TO ROUTE AGAIN
-# The global router learns of a changed net only from a moved cell or a pin connected to it, and a cell that
-# legalization left in place reports nothing. Each net loses its wires and has one pin reconnected.
-proc strip_net { net iterm } {
-  global stripped
-  set wire [$net getWire]
-  if { $wire != "NULL" } {
-    odb::dbWire_destroy $wire
-  }
-  $iterm disconnect
-  $iterm connect $net
-  dict set stripped [$net getName] $net
-}
-
 set stripped [dict create]
 dict for {name inst} $changed {
   foreach iterm [$inst getITerms] {
@@ -86,9 +68,7 @@ dict for {name inst} $changed {
     if { $net == "NULL" || [$net getSigType] == "POWER" || [$net getSigType] == "GROUND" } {
       continue
     }
-    if { ![dict exists $stripped [$net getName]] } {
-      strip_net $net $iterm
-    }
+    dict set stripped [$net getName] $net
   }
 }
 
@@ -97,39 +77,90 @@ dict for {name inst} $changed {
 if { [info exists ::env(ECO_NETS)] && $::env(ECO_NETS) != "" } {
   set file [open $::env(ECO_NETS)]
   foreach name [split [read $file] "\n"] {
-    if { $name == "" || [dict exists $stripped $name] } {
+    if { $name == "" } {
       continue
     }
     set net [$block findNet $name]
     if { $net == "NULL" } {
       error "eco: net $name is not in the database"
     }
-    strip_net $net [lindex [$net getITerms] 0]
+    dict set stripped $name $net
   }
   close $file
 }
-puts "eco: wires of [dict size $stripped] nets removed"
-set file [open [file rootname $::env(ECO_OUT)]_nets.txt w]
-puts $file [join [dict keys $stripped] "\n"]
-close $file
-report_step "wire removal"
 
-global_route -end_incremental -verbose
-report_step "global routing"
-
-# GUIDES OF THE STRIPPED NETS ONLY
-# The database keeps the guides of every net, and the track assignment lays wires along all of them, also for
-# nets that keep their own wires. Those duplicates then count as one violation each (full-3's routing session
-# read 1,161,855 guides and counted 1,164,407 violations), so only the stripped nets keep guides.
-set cleared 0
-foreach net [$block getNets] {
-  if { ![dict exists $stripped [$net getName]] && [llength [$net getGuides]] > 0 } {
-    $net clearGuides
-    incr cleared
+dict for {name net} $stripped {
+  set wire [$net getWire]
+  if { $wire != "NULL" } {
+    odb::dbWire_destroy $wire
   }
 }
-puts "eco: guides of $cleared nets cleared"
+puts "eco: wires of [dict size $stripped] nets removed"
+report_step "wire removal"
+
+# HELD NETS
+# The detailed router builds every regular net in each of its windows across the die, routed or not. On
+# full-3's database that took 5.4 minutes and 14 GB for the first 10% of its first pass with 732 nets to
+# route. So each other net lends its shapes to a special wire of the same geometry, which the router reads as
+# fixed metal, and its own wire is detached meanwhile. Its guides go too, since the track assignment would
+# lay wires along them.
+set pitr [odb::dbWirePathItr]
+set path [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
+set held [dict create]
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if { $wire == "NULL" || [$net isSpecial] || [dict exists $stripped [$net getName]] } {
+    continue
+  }
+  set swire [odb::dbSWire_create $net ROUTED]
+  $pitr begin $wire
+  while { [$pitr getNextPath $path] } {
+    while { [$pitr getNextShape $path_shape] } {
+      set shape [$path_shape cget -shape]
+      if { [$shape isVia] } {
+        set via [$shape getTechVia]
+        if { $via == "NULL" } {
+          set via [$shape getVia]
+        }
+        lassign [$shape getViaXY] x y
+        odb::dbSBox_create $swire $via $x $y NONE
+      } else {
+        odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+      }
+    }
+  }
+  $wire detach
+  $net setSpecial
+  $net clearGuides
+  dict set held [$net getName] [list $net $wire]
+}
+puts "eco: [dict size $held] nets held"
+report_step "holding"
+
+set_routing_layers -signal M2-M7 -clock M5-M7
+source $::env(FLOW_DIR)/pre_global_route.tcl
+global_route -verbose
+report_step "global routing"
 
 detailed_route -output_drc $::env(ECO_DRC) -verbose 1
 report_step "detailed routing"
+
+# RELEASE THE HELD NETS
+dict for {name item} $held {
+  lassign $item net wire
+  foreach swire [$net getSWires] {
+    odb::dbSWire_destroy $swire
+  }
+  $net clearSpecial
+  $wire attach $net
+}
+set open 0
+dict for {name net} $stripped {
+  if { [$net getWire] == "NULL" && [$net getTermCount] > 1 } {
+    incr open
+  }
+}
+puts "eco: $open of [dict size $stripped] routed again have no wire"
+report_step "release"
 write_db $::env(ECO_OUT)
