@@ -168,6 +168,16 @@ and DRC need routing, which only full-1, full-2 and full-3 have.
      - 106,511
      - 15,250
      - cts-balance.rst
+   * - eco-route
+     - ECO routing trial on full-3's router result, 366 hold buffers (detailed routing stopped)
+     - -13.3
+     - not measured
+     - func +5.0 at SS in its session
+     - 0
+     - 26 (router, pass 5)
+     - 115,711 + 366
+     - not measured
+     - eco-route.rst
 
 Cells and areas of synth-32, synth-24, synth-abc, place-fix and place-abc are synthesized figures from
 ``synth_stat.txt``, with the macros taken off the area. place-first gives the synthesized cells and the
