@@ -264,23 +264,20 @@ module uwb_analyzer_tb;
     end
   end
 
-  initial begin : adc_counter
+  initial begin
     adc_cycle = 0;
-    forever begin
-      @(posedge clk_adc);
-      adc_cycle++;
-    end
+    watchdog_cycles = 200000;
+  end
+
+  always @(posedge clk_adc) begin
+    adc_cycle++;
   end
 
   // WATCHDOG
-  initial begin : watchdog
-    watchdog_cycles = 200000;
-    forever begin
-      @(posedge clk_adc);
-      if (adc_cycle > watchdog_cycles) begin
-        $display("BENCH FAIL watchdog: %0d clk_adc cycles without finishing", adc_cycle);
-        $finish;
-      end
+  always @(posedge clk_adc) begin
+    if (adc_cycle > watchdog_cycles) begin
+      $display("BENCH FAIL watchdog: %0d clk_adc cycles without finishing", adc_cycle);
+      $finish;
     end
   end
 
@@ -382,7 +379,7 @@ module uwb_analyzer_tb;
 
   initial begin : verdict
     int total;
-    wait (run_over);
+    while (!run_over) @(run_over);
     host_cycles(4);
     total = errors + stream_errors + axil_errors;
     if (total == 0) begin
@@ -399,7 +396,7 @@ module uwb_analyzer_tb;
   task automatic stop_run(input string message);
     fail(message);
     run_over = 1'b1;
-    wait (!run_over);
+    while (run_over) @(run_over);
   endtask
 
   function automatic void check_value(input string what, input longint actual, input longint expected);
@@ -409,6 +406,8 @@ module uwb_analyzer_tb;
   endfunction
 
   // WAITS
+  // A process that sits in wait() is resumed at every evaluation of the model, which cost a fifth of the run time with
+  // ten such processes, so long waits are event controls in a loop.
   task automatic host_cycles(input int count);
     repeat (count) @(negedge clk_host);
   endtask
@@ -448,7 +447,7 @@ module uwb_analyzer_tb;
     return 64'h0;
   endfunction
 
-  initial begin : stream_driver
+  initial begin
     adc_data = 64'h0;
     adc_valid = 1'b0;
     adc_trigger = 1'b0;
@@ -456,27 +455,27 @@ module uwb_analyzer_tb;
     stream_running = 1'b0;
     stream_index = 0;
     trigger_cycle = 0;
-    forever begin
-      @(negedge clk_adc);
-      adc_trigger = 1'b0;
-      adc_valid = 1'b1;
-      if (stream_request) begin
-        stream_request = 1'b0;
-        stream_running = 1'b1;
-        stream_index = 0;
-        adc_trigger = 1'b1;
-        trigger_cycle = adc_cycle + 1;
+  end
+
+  always @(negedge clk_adc) begin
+    adc_trigger = 1'b0;
+    adc_valid = 1'b1;
+    if (stream_request) begin
+      stream_request = 1'b0;
+      stream_running = 1'b1;
+      stream_index = 0;
+      adc_trigger = 1'b1;
+      trigger_cycle = adc_cycle + 1;
+    end
+    if (stream_running) begin
+      adc_data = source_word(stream_source, stream_seed, longint'(stream_index));
+      adc_valid = !valid_gaps || gap_valid(longint'(stream_index));
+      stream_index++;
+      if (stream_source == SOURCE_CASE && stream_index >= stream_length) begin
+        stream_running = 1'b0;
       end
-      if (stream_running) begin
-        adc_data = source_word(stream_source, stream_seed, longint'(stream_index));
-        adc_valid = !valid_gaps || gap_valid(longint'(stream_index));
-        stream_index++;
-        if (stream_source == SOURCE_CASE && stream_index >= stream_length) begin
-          stream_running = 1'b0;
-        end
-      end else begin
-        adc_data = 64'h0;
-      end
+    end else begin
+      adc_data = 64'h0;
     end
   end
 
@@ -485,7 +484,7 @@ module uwb_analyzer_tb;
     stream_source = source;
     stream_seed = seed;
     stream_request = 1'b1;
-    wait (stream_request == 1'b0);
+    while (stream_request) @(stream_request);
   endtask
 
   task automatic stop_stream();
@@ -494,38 +493,38 @@ module uwb_analyzer_tb;
   endtask
 
   // STREAM READY
-  initial begin : ready_driver
+  initial begin
     m_axis_tready = 1'b0;
     ready_mode = READY_ALWAYS;
     ready_count = 0;
     stall_left = 0;
-    forever begin
-      @(negedge clk_host);
-      case (ready_mode)
-        READY_ALWAYS: begin
-          m_axis_tready = 1'b1;
-        end
-        READY_LOW: begin
+  end
+
+  always @(negedge clk_host) begin
+    case (ready_mode)
+      READY_ALWAYS: begin
+        m_axis_tready = 1'b1;
+      end
+      READY_LOW: begin
+        m_axis_tready = 1'b0;
+      end
+      READY_COUNT: begin
+        m_axis_tready = (stream_beats.size() < ready_count);
+      end
+      default: begin
+        if (stall_left > 0) begin
+          stall_left--;
           m_axis_tready = 1'b0;
-        end
-        READY_COUNT: begin
-          m_axis_tready = (stream_beats.size() < ready_count);
-        end
-        default: begin
-          if (stall_left > 0) begin
-            stall_left--;
-            m_axis_tready = 1'b0;
-          end else begin
-            int draw;
-            draw = $urandom_range(99, 0);
-            if (draw < 4) begin
-              stall_left = $urandom_range(40, 8);
-            end
-            m_axis_tready = (draw >= 35);
+        end else begin
+          int draw;
+          draw = $urandom_range(99, 0);
+          if (draw < 4) begin
+            stall_left = $urandom_range(40, 8);
           end
+          m_axis_tready = (draw >= 35);
         end
-      endcase
-    end
+      end
+    endcase
   end
 
   // AXI4-LITE MASTER
@@ -689,7 +688,7 @@ module uwb_analyzer_tb;
 
   initial begin : write_master
     forever begin
-      wait (write_pending);
+      while (!write_pending) @(write_pending);
       write_transfer();
       write_pending = 1'b0;
     end
@@ -697,7 +696,7 @@ module uwb_analyzer_tb;
 
   initial begin : read_master
     forever begin
-      wait (read_pending);
+      while (!read_pending) @(read_pending);
       read_transfer();
       read_pending = 1'b0;
     end
@@ -708,14 +707,14 @@ module uwb_analyzer_tb;
     if (write_pending) begin
       fail($sformatf("write to 0x%03h offered while another write runs", address));
     end
-    wait (!write_pending);
+    while (write_pending) @(write_pending);
     write_address = address;
     write_value = value;
     write_strobe = strobe;
     write_lag = data_lag;
     write_stall = response_stall;
     write_pending = 1'b1;
-    wait (!write_pending);
+    while (write_pending) @(write_pending);
     access = write_outcome;
   endtask
 
@@ -723,11 +722,11 @@ module uwb_analyzer_tb;
     if (read_pending) begin
       fail($sformatf("read of 0x%03h offered while another read runs", address));
     end
-    wait (!read_pending);
+    while (read_pending) @(read_pending);
     read_address = address;
     read_stall = response_stall;
     read_pending = 1'b1;
-    wait (!read_pending);
+    while (read_pending) @(read_pending);
     access = read_outcome;
   endtask
 
@@ -1910,10 +1909,10 @@ module uwb_analyzer_tb;
     fork
       write_access(ADDRESS_PULSE_START, cut_value, 4'hF, 0, -1, cut);
       begin
-        wait (s_axil_awvalid && s_axil_awready);
+        while (!(s_axil_awvalid && s_axil_awready)) @(s_axil_awvalid or s_axil_awready);
         host_cycles(1 + delay);
         if (response_known) begin
-          wait (s_axil_bvalid);
+          while (!s_axil_bvalid) @(s_axil_bvalid);
           host_cycles(2);
         end
         response_seen = s_axil_bvalid;
@@ -1942,7 +1941,7 @@ module uwb_analyzer_tb;
     fork
       read_access(ADDRESS_CODE_PLUS, -1, cut);
       begin
-        wait (s_axil_arvalid && s_axil_arready);
+        while (!(s_axil_arvalid && s_axil_arready)) @(s_axil_arvalid or s_axil_arready);
         host_cycles(1 + delay);
         host_reset_pulse(6);
       end
@@ -2727,7 +2726,7 @@ module uwb_analyzer_tb;
   end
 
   initial forever begin : case_test
-    wait (test_selected == TEST_CASE);
+    while (test_selected != TEST_CASE) @(test_selected);
     if (test_name == "stream") begin
       ready_mode = READY_RANDOM;
     end
@@ -2743,7 +2742,7 @@ module uwb_analyzer_tb;
   end
 
   initial forever begin : reset_adc_test
-    wait (test_selected == TEST_RESET_ADC);
+    while (test_selected != TEST_RESET_ADC) @(test_selected);
     test_reset_adc();
 
     // The bench has twelve runs, so the reset run takes each reset in turn
@@ -2755,14 +2754,14 @@ module uwb_analyzer_tb;
   end
 
   initial forever begin : reset_host_test
-    wait (test_selected == TEST_RESET_HOST);
+    while (test_selected != TEST_RESET_HOST) @(test_selected);
     test_reset_host();
     test_selected = 0;
     finish_test();
   end
 
   initial forever begin : dump_reset_test
-    wait (test_selected == TEST_DUMP_RESET);
+    while (test_selected != TEST_DUMP_RESET) @(test_selected);
     test_dump_reset(test_name != "dump_reset_host");
     if (test_name == "dump_reset") begin
       test_dump_reset(1'b0);
@@ -2772,7 +2771,7 @@ module uwb_analyzer_tb;
   end
 
   initial forever begin : axil_test
-    wait (test_selected == TEST_AXIL);
+    while (test_selected != TEST_AXIL) @(test_selected);
     test_axil();
 
     // The bench has twelve runs, so the AXI4-Lite run goes on with both readies held high
@@ -2782,14 +2781,14 @@ module uwb_analyzer_tb;
   end
 
   initial forever begin : axil_ready_test
-    wait (test_selected == TEST_AXIL_READY);
+    while (test_selected != TEST_AXIL_READY) @(test_selected);
     test_axil_ready_high();
     test_selected = 0;
     finish_test();
   end
 
   initial forever begin : dump_cut_test
-    wait (test_selected == TEST_DUMP_CUT);
+    while (test_selected != TEST_DUMP_CUT) @(test_selected);
     test_dump_cut_host();
     test_selected = 0;
     finish_test();
@@ -2958,7 +2957,7 @@ module uwb_analyzer_tb;
 
   // The corner tests share one run, since the bench has at most twelve
   initial forever begin : corners_test
-    wait (test_selected == TEST_CORNERS);
+    while (test_selected != TEST_CORNERS) @(test_selected);
     test_capture_gaps();
     test_cir_corners();
     test_selected = 0;
