@@ -61,7 +61,9 @@ module uwb_analyzer_tb;
   localparam int OPERATION_IDLE = 0;
   localparam int OPERATION_CAPTURE = 1;
   localparam int OPERATION_CIR = 2;
+  localparam int OPERATION_TRACK = 4;
   localparam int OPERATION_PULSE = 5;
+  localparam int OPERATION_DEMODULATE = 6;
   localparam int OPERATION_DUMP = 7;
 
   localparam int SELECT_CIR = 0;
@@ -90,6 +92,8 @@ module uwb_analyzer_tb;
   localparam int PULSE_AFTER_TRACK_CYCLES = 1963;
   localparam int STREAM_WORDS_MAX = 262144;
   localparam int AXIL_TIMEOUT_CYCLES = 4000;
+  localparam int POLL_PAUSE_CYCLES = 256;  // clk_host cycles between STATUS polls where no end is timed
+  localparam int CIR_POLL_GUARD = 256;  // clk_adc cycles of dense polls ahead of the shortest CIR end
 
   localparam int SOURCE_CASE = 1;
   localparam int SOURCE_SYNTHETIC = 2;
@@ -825,7 +829,8 @@ module uwb_analyzer_tb;
     end while (!status[0]);
   endtask
 
-  task automatic wait_idle(input string what, input int limit, output logic [31:0] status);
+  // A pause between polls suits a long operation whose end no check times
+  task automatic wait_idle(input string what, input int limit, output logic [31:0] status, input int pause = 0);
     int reads;
     reads = 0;
     do begin
@@ -833,6 +838,9 @@ module uwb_analyzer_tb;
       reads++;
       if (reads > limit) begin
         stop_run($sformatf("%s: still busy after %0d STATUS reads (0x%08h)", what, reads, status));
+      end
+      if (status[0] && pause > 0) begin
+        host_cycles(pause);
       end
     end while (status[0]);
   endtask
@@ -1240,6 +1248,7 @@ module uwb_analyzer_tb;
     access_t     access;
     int          operation;
     int          reads;
+    int          pause;
     int          position;
     int          demod_symbols;
     int          record_count;
@@ -1420,6 +1429,22 @@ module uwb_analyzer_tb;
       end
       if (reads > 2000000) begin
         stop_run("command never finished");
+      end
+
+      // Polls thin out where no end is timed: tracking, demodulation, and a CIR until shortly before the time of its
+      // passes at 1,240 cycles each, so the reads that bracket both ends of the CIR stay dense.
+      pause = 0;
+      if (operation == OPERATION_TRACK || operation == OPERATION_DEMODULATE) begin
+        pause = POLL_PAUSE_CYCLES;
+      end else if (operation == OPERATION_CIR && cir_seen) begin
+        pause = int'((first_cir_response + real'(PASS_CYCLES * cir_passes - CIR_POLL_GUARD) * adc_period - $realtime) /
+                     host_period);
+        if (pause > POLL_PAUSE_CYCLES) begin
+          pause = POLL_PAUSE_CYCLES;
+        end
+      end
+      if (status[0] && pause > 0) begin
+        host_cycles(pause);
       end
     end while (status[0]);
     if (!capture_over) begin
@@ -2387,7 +2412,7 @@ module uwb_analyzer_tb;
              demod_word - (adc_cycle - trigger_cycle));
     write_register(ADDRESS_COMMAND, 32'(command));
     wait_busy("further frame");
-    wait_idle("further frame", 200000, status);
+    wait_idle("further frame", 200000, status, POLL_PAUSE_CYCLES);
     check_value("STATUS.done flags", status[22:16], command);
     check_value("STATUS.rejected", status[1], 0);
     check_value("STATUS.late_start", status[2], 0);
