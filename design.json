@@ -86,11 +86,11 @@
     "plusargs": [
       "+test=workload +case=workload",
       "+test=drift20",
-      "+test=fullscale",
+      "+test=fullscale +host_period_ns=2.5",
       "+test=phr_rate",
-      "+test=demod_frames",
-      "+test=carrier_phase +then=spread",
-      "+test=settle20 +then=nextframe20",
+      "+test=demod_frames +host_period_ns=2.5",
+      "+test=carrier_phase +then=spread +host_period_ns=2.5",
+      "+test=settle20 +then=nextframe20 +host_period_ns=2.5",
       "+test=reset",
       "+test=dump_reset",
       "+test=axil",

@@ -246,8 +246,13 @@ module uwb_analyzer_tb;
     end
   end
 
+  // A run in which the host only programs the block and reads its results may slow clk_host, since each clk_host edge
+  // costs nearly as much simulation time as a clk_adc edge
   initial begin : host_clock
     host_period = 1.25;
+    if ($value$plusargs("host_period_ns=%f", host_period)) begin
+      $display("BENCH INFO clk_host period %0.3f ns", host_period);
+    end
     clk_host = 1'b0;
     last_host_negedge = 0.0;
     #0.373;
