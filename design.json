@@ -91,8 +91,7 @@
       "+test=demod_frames +host_period_ns=2.5",
       "+test=carrier_phase +then=spread +host_period_ns=2.5",
       "+test=settle20 +then=nextframe20 +host_period_ns=2.5",
-      "+test=reset",
-      "+test=dump_reset",
+      "+test=reset +then=dump_reset",
       "+test=axil",
       "+test=dump_cut_host +then=corners",
       "+test=stream"
