@@ -103,6 +103,14 @@ not in the repository.
 In drift20, at 20 ppm the largest carrier error of the cases, the magnitude of the sum moves by 29 in 18,567,884
 and its phase by 0.014 degrees. Both runs end ``BENCH PASS`` on the mutant.
 
+Correction
+----------
+
+The reading of 11 above is wrong. The mutant holds bit 4 of the multiplexer output, which is the register's next
+value at every load and not only in reset, so a CIR whose ``CIR_START + 620`` has bit 4 clear takes its reference
+16 words late. A simulation of the command's mutated netlist later moved soft record words by one LSB in drift20,
+phr_rate and demod_frames, where the bench compares decisions only (runs/bench-time.rst).
+
 Not run
 -------
 
