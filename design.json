@@ -86,13 +86,12 @@
     "plusargs": [
       "+test=workload +case=workload",
       "+test=drift20",
-      "+test=fullscale",
+      "+test=fullscale +host_period_ns=2.5",
       "+test=phr_rate",
-      "+test=demod_frames",
-      "+test=carrier_phase +then=spread",
-      "+test=settle20 +then=nextframe20",
-      "+test=reset",
-      "+test=dump_reset",
+      "+test=demod_frames +host_period_ns=2.5",
+      "+test=carrier_phase +then=spread +host_period_ns=2.5",
+      "+test=settle20 +then=nextframe20 +host_period_ns=2.5",
+      "+test=reset +then=dump_reset",
       "+test=axil",
       "+test=dump_cut_host +then=corners +pulse_low_level",
       "+test=stream"
