@@ -39,6 +39,14 @@ def read_chain(path, index):
     return flops
 
 
+HOLD_NAME = re.compile(r"hold[0-9]+")
+
+
+def leaf(name):
+    """The last part of a hierarchical name; a divider escaped with a backslash belongs to the name."""
+    return re.findall(r"(?:[^/\\]|\\.)+", name)[-1]
+
+
 def signal_cells(block):
     return [inst for inst in block.getInsts()
             if not inst.getMaster().isBlock() and not re.match(r"(TAPCELL|FILLER|DECAP)", inst.getMaster().getName())]
@@ -139,7 +147,7 @@ def hold_buffers(db, block, args):
         stop(f"no master {args.buffer}")
     cells = signal_cells(block)
     cell_area = sum(area(inst.getMaster()) for inst in cells)
-    hold_area = sum(area(inst.getMaster()) for inst in cells if inst.getName().startswith("hold"))
+    hold_area = sum(area(inst.getMaster()) for inst in cells if HOLD_NAME.fullmatch(leaf(inst.getName())))
     flops = [inst for inst in cells if inst.getMaster().getName().startswith("SDFH")]
     if not flops:
         stop("no scan flops")
@@ -152,7 +160,11 @@ def hold_buffers(db, block, args):
         net = data.getNet()
         if net is None:
             stop(f"{flop.getName()}/D is unconnected")
-        inst = odb.dbInst.create(block, buffer, f"hold_negative_{added}")
+        # Named as hold repair names its cells
+        name = f"hold{9000000 + added}"
+        if block.findInst(name) is not None:
+            stop(f"{name} is taken")
+        inst = odb.dbInst.create(block, buffer, name)
         delayed = odb.dbNet.create(block, f"hold_negative_net_{added}")
         data.disconnect()
         data.connect(delayed)
@@ -166,6 +178,16 @@ def hold_buffers(db, block, args):
         cell_area += area(buffer)
     print(f"mutate: {added} {args.buffer} in front of D pins, hold buffers {100.0 * hold_area / cell_area:.1f}% "
           f"of cell area")
+
+
+def rename_buffer(db, block, args):
+    for inst in sorted(signal_cells(block), key=lambda i: i.getName()):
+        if HOLD_NAME.fullmatch(leaf(inst.getName())):
+            before = inst.getName()
+            inst.rename(args.name)
+            print(f"mutate: hold buffer {plain(before)} renamed {args.name}")
+            return
+    stop("no hold buffer")
 
 
 def late_clock(db, block, args):
@@ -208,6 +230,7 @@ MUTATIONS = {
     "break-chain": break_chain,
     "slvt-share": slvt_share,
     "hold-buffers": hold_buffers,
+    "rename-buffer": rename_buffer,
     "late-clock": late_clock,
     "drop-supply": drop_supply,
 }
@@ -228,6 +251,7 @@ def main():
     parser.add_argument("--share", type=float, default=0.4)
     parser.add_argument("--buffer", default="BUFx2_ASAP7_75t_L")
     parser.add_argument("--flop")
+    parser.add_argument("--name", default="spare_buffer_1")
     parser.add_argument("--stages", type=int, default=20)
     args = parser.parse_args()
 

@@ -108,6 +108,36 @@ class Inputs:
         out.write_text(re.sub(pattern, f"export {key} = {value}", text, flags=re.M))
         return out
 
+    def spef_without_net(self, folder):
+        """Copy of the final parasitics without the section of the first net that has a load."""
+        source = self.result("6_final.spef")
+        out = folder / "6_final.spef"
+        names = {}
+        dropped = None
+        with open(source) as reader, open(out, "w") as writer:
+            section = []
+            for line in reader:
+                if dropped is None and line.startswith("*D_NET"):
+                    section = [line]
+                    continue
+                if section:
+                    section.append(line)
+                    if line.startswith("*END"):
+                        loads = [entry for entry in section if re.match(r"\*[IP] \S+ I\b", entry)]
+                        if loads and dropped is None:
+                            dropped = section[0].split()[1]
+                        else:
+                            writer.writelines(section)
+                        section = []
+                    continue
+                match = re.match(r"(\*\d+) (\S+)$", line.strip())
+                if match:
+                    names[match.group(1)] = match.group(2)
+                writer.write(line)
+        if dropped is None:
+            raise NotRun(f"no net with a load in {source}")
+        return out, [f"6_final.spef copy without the parasitics of net {names.get(dropped, dropped)}"]
+
     # CHECK COMMANDS
     def four_state(self, folder, rtl):
         return ["python3", str(ROOT / "tests" / "four_state" / "run.py"), "--rtl", str(rtl),
@@ -136,6 +166,21 @@ class Inputs:
         return ["python3", str(ROOT / "scripts" / "layout_checks.py"), "--db", str(db),
                 "--constraints", str(ROOT / "constraints"), "--out", str(folder / "layout_checks"),
                 "--threads", str(self.args.threads), "--timeout", str(int(self.args.timeout))]
+
+
+    def hold_share(self, folder, db):
+        return ["python3", str(ROOT / "scripts" / "hold_reports.py"), "share", "--db", str(db), "--run", "negative",
+                "--out", str(folder / "hold-share.txt")]
+
+    def hold_typical(self, folder, spef):
+        return ["python3", str(ROOT / "scripts" / "hold_reports.py"), "typical", "--db",
+                str(self.result("6_final.odb")), "--spef", str(spef), "--run", "negative",
+                "--out", str(folder / "hold-typical.txt"), "--work", str(folder / "work"),
+                "--threads", str(max(1, self.args.threads // 2)), "--timeout", str(int(self.args.timeout))]
+
+    def scan_trace(self, folder, db):
+        return self.openroad + ["-python", "-exit", str(ROOT / "scripts" / "scan_chains.py"), "--db", str(db),
+                                "--out", str(folder / "scan_chains.txt"), "--record", str(self.chains())]
 
 
 # CASES
@@ -232,6 +277,27 @@ def late_host_clock(inputs, folder):
     return inputs.layout_checks(folder, db), notes
 
 
+def final_hold_buffers_added(inputs, folder):
+    db, notes = inputs.mutated_db(folder, inputs.result("6_final.odb"), "hold-buffers", "--share", 0.12)
+    return inputs.hold_share(folder, db), notes
+
+
+def final_hold_buffer_renamed(inputs, folder):
+    db, notes = inputs.mutated_db(folder, inputs.result("6_final.odb"), "rename-buffer", "--name", "spare_buffer_1")
+    return inputs.hold_share(folder, db), notes
+
+
+def final_net_unannotated(inputs, folder):
+    spef, notes = inputs.spef_without_net(folder)
+    return inputs.hold_typical(folder, spef), notes
+
+
+def final_chain_broken(inputs, folder):
+    db, notes = inputs.mutated_db(folder, inputs.result("6_final.odb"), "break-chain",
+                                  "--chains", inputs.chains(), "--chain", 2, "--position", 100)
+    return inputs.scan_trace(folder, db), notes
+
+
 # GOOD INPUTS
 # Each good input is checked once, and a case passes only if its item passes there and fails on its bad input.
 REFERENCES = {
@@ -243,6 +309,9 @@ REFERENCES = {
     "layout_clock_tree": lambda inputs, folder: (inputs.layout_checks(folder, inputs.result("4_cts.odb")), []),
     # The placed database before its clock tree is the bad input of one case and the good input of two
     "layout_no_clock_tree": no_clock_tree,
+    "hold_share": lambda inputs, folder: (inputs.hold_share(folder, inputs.result("6_final.odb")), []),
+    "hold_typical": lambda inputs, folder: (inputs.hold_typical(folder, inputs.result("6_final.spef")), []),
+    "scan_trace": lambda inputs, folder: (inputs.scan_trace(folder, inputs.result("6_final.odb")), []),
 }
 
 
@@ -298,6 +367,14 @@ CASES = [
      ("layout_clock_tree", [r"^PASS insertion_clk_host_SS\s", r"^PASS skew_clk_host_SS\s"]),
      [r"^FAIL insertion_clk_host_SS\s", r"^FAIL skew_clk_host_SS\s",
       r"^layout: \d+ of \d+ pass, failing .*insertion_clk_host_SS"], late_host_clock),
+    ("hold_share_over", "hold_reports share", ("hold_share", r"^PASS hold buffers and delay cells"),
+     [r"^FAIL hold buffers and delay cells .*: \d+\.\d+%, target under 10%"], final_hold_buffers_added),
+    ("hold_share_name", "hold_reports share", ("hold_share", r"^PASS hold buffers and delay cells"),
+     [r"^hold: FAIL 1 buffers of no known origin, prefixes \['spare_buffer'\]"], final_hold_buffer_renamed),
+    ("hold_typical_parasitics", "hold_reports typical", ("hold_typical", r"^Parasitics: every loaded net annotated"),
+     [r"^hold: FAIL .*1 loaded drivers without parasitics"], final_net_unannotated),
+    ("scan_trace_broken", "scan_chains", ("scan_trace", r"^scan: PASS 8 chains"),
+     [r"^scan: FAIL chain 2: after \S+ the chain reaches 2 scan inputs"], final_chain_broken),
 ]
 
 
@@ -305,7 +382,7 @@ def main():
     parser = argparse.ArgumentParser(description="Runs each of the project's own checks on a bad input, where it "
                                                  "must fail for the expected reason.")
     parser.add_argument("--results", type=pathlib.Path, default=ROOT / "build/flow/results/asap7/uwb_analyzer/base",
-                        help="flow results with 1_synth.odb, 3_3_place_gp.odb, 3_place.odb and 4_cts.odb")
+                        help="flow results with 1_synth.odb, 3_3_place_gp.odb, 3_place.odb, 4_cts.odb and 6_final.*")
     parser.add_argument("--work", type=pathlib.Path, default=ROOT / "build/flow",
                         help="flow folder with floorplan/floorplan.json and scan_chains.txt")
     parser.add_argument("--build", type=pathlib.Path, default=ROOT / "build/negative", help="output folder")
