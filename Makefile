@@ -26,7 +26,7 @@ SHIFT_HOLD_SOURCES := flow/shift_hold.tcl constraints/shift.sdc
 GRT_SOURCES := flow/pre_global_route.tcl flow/post_global_route.tcl
 ECO_SOURCES := flow/eco_hold.tcl constraints/func.sdc constraints/shift.sdc
 
-.PHONY: synth floorplan place cts grt route final handoff signoff layout-checks scan-shift ci-flow clean-flow FORCE test function four-state scan-shift lanes-regression early ci own-checks-negative
+.PHONY: synth floorplan place cts grt route final handoff hold-share hold-typical signoff layout-checks scan-shift ci-flow clean-flow FORCE test function four-state scan-shift lanes-regression early ci own-checks-negative
 
 synth: $(RESULTS)/1_synth.odb
 floorplan: $(RESULTS)/2_floorplan.odb
@@ -156,28 +156,36 @@ $(RESULTS)/5_route.odb: $(STAMPS)/eco.sum $(RESULTS)/5_2_1_droute.odb
 $(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb
 	$(ORFS_LAYOUT) do-finish do-gds
 
-# HAND-OFF VIEWS
-# Each corner's timing view is written in a session of its own: with both corners loaded, the fast view takes
-# the slow corner's clock to output and hides hold misses at the top level.
+# HAND-OFF
+# Everything the top-level owner takes, in one folder with a manifest: layout, netlist, parasitics, scan chains,
+# constraints of both modes with nothing sourced from outside, the abstract and the functional timing views at
+# SS, TT and FF, and timing reports by corner and mode. Each timing view and report is written in a session of
+# its own: with two corners loaded, the fast view takes the slow corner's clock to output and hides hold misses
+# at the top level. RUN names the run that made the results.
 HANDOFF := $(BUILD)/handoff
-HANDOFF_CORNERS := slow fast
 
-handoff: $(HANDOFF)/uwb_analyzer.lef
+ifneq ($(filter handoff hold-share hold-typical,$(MAKECMDGOALS)),)
+ifeq ($(RUN),)
+$(error give the name of the run that made the results, as in make handoff RUN=full-4)
+endif
+endif
 
-$(HANDOFF)/uwb_analyzer.lef: $(RESULTS)/6_final.gds
-	@mkdir -p $(HANDOFF)
-	for corner in $(HANDOFF_CORNERS); do \
-	  rm -f $(RESULTS)/uwb_analyzer_$$corner.lib; \
-	  $(ORFS_LAYOUT) CORNERS=$$corner do-generate_abstract || exit 1; \
-	  test -s $(RESULTS)/uwb_analyzer_$$corner.lib || exit 1; \
-	  cp $(RESULTS)/uwb_analyzer_$$corner.lib $(HANDOFF)/; \
-	done
-	cp $(RESULTS)/6_final.gds $(HANDOFF)/uwb_analyzer.gds
-	cp $(RESULTS)/6_final.v $(HANDOFF)/uwb_analyzer.v
-	cp $(RESULTS)/6_final.spef $(HANDOFF)/uwb_analyzer.spef
-	cp constraints/func.sdc constraints/shift.sdc $(HANDOFF)/
-	test -s $(RESULTS)/uwb_analyzer.lef
-	cp $(RESULTS)/uwb_analyzer.lef $@
+handoff: $(RESULTS)/6_final.gds
+	python3 scripts/handoff.py --results $(RESULTS) --run $(RUN) --record $(WORK)/scan_chains.txt --out $(HANDOFF) \
+	  --jobs 4
+
+# HOLD REPORTS
+# Hold-buffer share of standard-cell area and hold at TT in both modes, on the final database of the run named
+# by RUN; each report is written to runs/ and the target fails where the report misses its target. The TT
+# report is compared with the sign-off command's TT sessions where its run folder is there.
+HOLD_SIGNOFF := $(wildcard $(BUILD)/signoff/full/timing)
+
+hold-share: $(RESULTS)/6_final.gds
+	python3 scripts/hold_reports.py share --db $(RESULTS)/6_final.odb --run $(RUN) --out runs/hold-share-$(RUN).txt
+
+hold-typical: $(RESULTS)/6_final.gds
+	python3 scripts/hold_reports.py typical --db $(RESULTS)/6_final.odb --spef $(RESULTS)/6_final.spef --run $(RUN) \
+	  --out runs/hold-typical-$(RUN).txt --work $(BUILD)/hold_typical $(if $(HOLD_SIGNOFF),--signoff $(BUILD)/signoff/full)
 
 $(WORK)/final.png: $(RESULTS)/6_final.gds
 	DB=$(RESULTS)/6_final.odb DEF=$(WORK)/final.def $(OPENROAD) -exit flow/write_def.tcl > $(WORK)/final_def.log
@@ -252,6 +260,7 @@ signoff: $(RESULTS)/6_final.gds
 	$(MAKE) --no-print-directory four-state || status=1; \
 	$(MAKE) --no-print-directory scan-shift || status=1; \
 	$(MAKE) --no-print-directory layout-checks || status=1; \
+	if [ -n "$(RUN)" ]; then $(MAKE) --no-print-directory hold-share hold-typical || status=1; fi; \
 	$(OPENROAD) -python -exit scripts/check_floorplan.py --synth-odb $(RESULTS)/1_synth.odb \
 	  --placed-odb $(RESULTS)/3_3_place_gp.odb --floorplan $(WORK)/floorplan/floorplan.json \
 	  --chains $(WORK)/scan_chains.txt --config flow/config.mk || status=1; \
