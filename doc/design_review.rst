@@ -76,7 +76,8 @@ plusargs. A cover marked open is not in place yet and stands in the pending list
      - Clocking macros 40 ps late adds 40 ps to every macro-input hold check. At FF the 1,056 inputs need 4,200 to 5,300 delay cells.
      - serious
      - Macros are clocked about 40 ps before their wrapper registers. The write path has about 600 ps to spare.
-     - Open: hold-buffer share on the routed database and macro-pin hold at FF in sign-off timing (after routing).
+     - Hold-buffer share on the routed database (``make hold-share``): 9.23% in full-3. Macro-pin hold in the sign-off
+       timing: met at every corner in full-3, worst +2.3 ps at FF. The lead is now at most 25 ps (R24).
    * - R11
      - 56% over the core less macros leaves out about 2,300 µm² of keep-outs, so placement starts at 70% and ends near 79%.
      - serious
@@ -168,3 +169,62 @@ plusargs. A cover marked open is not in place yet and stands in the pending list
      - Bench ``test=carrier_phase`` (134 degrees) and ``test=demod_frames`` frame 1 (-101 degrees), which both failed before the
        fix, every decision equal to the transmitted bit. drift20 and phr_rate run on one carrier phase too, at +43 and +51
        degrees.
+
+Review of the revision after the first full pass
+------------------------------------------------
+
+Run full-3 showed the block at about 92,000 synthesized cells and the clock trees far from their limits, so the plan was
+revised (specification, clock tree budget and hold). The revision was reviewed the same way, against the requirements, with
+the measured figures of full-3 and of the tree trials and the cell delays of the kit's Liberty files at SS, TT and FF. The
+rows below are its findings, each with the state of its cover. Figures name their run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 28 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R23
+     - The segment from the clock pin to the root mux output was budgeted at 70 ps. A BUFx16f at the pin driving 120 µm of
+       M7 trunk (27 ps), the wire (14 ps) and the AO22x2 root mux (38 to 42 ps) give 84 to 88 ps, and 99 to 103 ps with the
+       M5 wire estimate. The clk_adc total then reaches 349 to 368 ps against 350, and 366 to 386 ps with the 5% late derate.
+     - serious
+     - The segment is budgeted at 90 ps from the cells and the clock gate at 35 ps (ICGx4 to ICGx8). Insertion delay and skew
+       are nominal propagated arrivals at each corner, with the derated figures reported beside them.
+     - ``make layout-checks`` and the hand-off timing reports give insertion nominal and derated at SS, TT and FF on the
+       routed database (in place). Full-3, built before the revision: clk_adc 700.0 ps nominal at SS (735.0 derated).
+       Open: the per-segment arrivals after each tree build are not yet measured by a committed script.
+   * - R24
+     - A macro lead of 40 ps, with the spread of the 15,833 clk_adc registers and OCV, leaves under 10 ps of the 80 ps clk_adc
+       skew for the register spread, while the scatter from the placement estimate to the extracted result alone is 17 ps per
+       sink.
+     - serious
+     - The macro clock pins lead their wrapper registers by at most 25 ps. The macros' 50 ps input hold takes a small delay
+       cell on most inputs at FF (about 0.4% of cell area), counted in the hold-buffer share.
+     - clk_adc skew with the macros included (``make layout-checks``), macro-pin hold at FF in the sign-off timing, and the
+       hold-buffer share (``make hold-share``). Open until the next full run: full-3, built before the revision, reads
+       138.0 ps of clk_adc skew at SS nominal, a share of 9.23% and macro-pin hold met at every corner (+2.3 ps at FF).
+   * - R25
+     - With clk_cfg landing 60 ps after clk_adc, the 241 bits that pass from clk_adc registers straight into clk_cfg registers
+       in the pulse estimator, and the lane-code writes, need about 107 ps of hold at SS against about 76 ps of clock to
+       output and wire. They miss by about 31 ps at SS and 27 ps at FF, in both modes, since the divider stays in the clk_cfg
+       path in shift mode.
+     - serious
+     - The clk_cfg tree is built shorter by the divider's delay, so clk_cfg registers land within 20 ps of clk_adc registers.
+       Both directions then close without delay cells (the lane-code copy, with no logic, has +11 ps at FF).
+     - Exchange skew (``make layout-checks``) and func and shift hold at SS, TT and FF in the sign-off run. Open until the
+       next full run: full-3 reads 235.7 ps of exchange skew at SS nominal.
+   * - R26
+     - The plan relied on the hold repair on the routed database, but its routing session walked the whole die in each of
+       three attempts (eco-1, full-3, and a session with the other nets' guides cleared) and was stopped at 21.9 to 41 GB. A
+       5 ps hold margin before routing cannot cover a 17 ps per-sink estimate scatter, which left -41.8, -35.6 and -39.2 ps
+       on 164, 460 and 951 endpoints at SS, TT and FF after routing in full-3.
+     - serious
+     - Hold is repaired before detailed routing at FF and then at SS, to a margin set from the measured scatter at that
+       corner, and its buffers count against the 10% share. The repair on the routed database is relied on only once a run
+       shows it rerouting the changed nets alone.
+     - Hold at SS, TT and FF after routing in the next full run, with the time, memory and rerouted net count of the ECO
+       stage recorded. Open: no run has been made with the revised flow yet.

@@ -311,7 +311,7 @@ Timing budget
 At SS, 0.63 V and 100 °C the clk_adc period is 801 ps. Uncertainty takes 24 ps, clock to output and setup of a scan flop about
 91 ps, and 5% OCV on data and the unshared clock about 55 ps. That leaves about 630 ps of logic and wire, or about 20 LVT gates of
 26 to 40 ps. The accumulator's 20-bit add with its clear mux needs about 12. The capture read path is about 480 ps (240 ps clock
-to output with the typical-only derate, 8:1 mux and wire), less the 40 ps by which the macros are clocked early. Multiplies and
+to output with the typical-only derate, 8:1 mux and wire), less the lead of up to 25 ps by which the macros are clocked. Multiplies and
 squares are split over two stages. clk_cfg paths get 1,603 ps, and paths between clk_adc and clk_cfg one clk_adc period.
 
 Port budgets count from the mean clock arrival at the port registers: 360 ps input delay on the sample bus, 625 ps in and out on
@@ -352,13 +352,78 @@ Clock trees, scan and cells
 
 - Insertion delay is at most 350 ps on clk_adc and clk_host and 420 ps on clk_cfg. Skew is at most 80 ps within each domain and
   between clk_adc and clk_cfg flops that exchange data.
-- The SRAM clock pins hang on the register tree about 40 ps ahead of their wrapper registers. The macros need 50 ps of hold on
-  every input, 1,056 inputs in all, and the early clock meets most of it. Each macro takes its clock through a buffer of its
-  own, fed from the tree net two levels above its registers' leaf, so that the wire to the macro loads no net of the tree.
+- The SRAM clock pins hang on the register tree and lead their wrapper registers by at most 25 ps, so that the lead and the
+  spread of the register arrivals fit in 80 ps together. Each macro takes its clock through a buffer of its own, fed from the
+  tree net two levels above its registers' leaf, so that the wire to the macro loads no net of the tree. The macros need 50 ps
+  of hold on every input at every corner, 1,056 inputs in all. The lead meets part of it, and a small delay cell on most
+  inputs at FF covers the rest, about 0.4% of the cell area.
 - The clock trees are routed on M5 to M7. The upper half of each tree and the nets from the clock pins to the root muxes
   use a double-spacing rule.
 - Full scan: every flop becomes an SDFH scan flop through a database script. Eight chains are built per clock tree: chains 0 to 5
   on clk_adc, 6 on clk_cfg and 7 on clk_host. No chain ends on a synchronizer's first stage.
 - Clock gating uses ``clock_gate`` wrappers on every register group with an enable.
 - LVT first, SLVT only where timing needs it and on at most 35% of cells. Hold buffers and delay cells stay under 10% of the
-  standard-cell area.
+  standard-cell area. Hold buffers are the cells that hold repair inserts, in every stage that runs it, and delay cells are
+  the kit's HB cells. Standard-cell area leaves out the macros and the taps, fill and decap.
+
+Insertion delay and skew
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Insertion delay is the propagated arrival of a clock's rising edge at a register or macro clock pin, from the clock's source
+port. Skew is the spread of those arrivals, latest minus earliest, within a domain, and between the clk_adc and clk_cfg
+registers on either end of a path between the two clocks. We measure both at SS, TT and FF on the routed database with the
+extracted parasitics, one corner a session, macros included. The limits apply to the nominal arrivals, without the timing
+derates, because OCV belongs in the timing checks, where the common part of the tree cancels. The derated figures are reported
+beside the nominal ones.
+
+Clock tree budget
+~~~~~~~~~~~~~~~~~
+
+Each tree is built to a latency budget at SS, segment by segment, and each segment is measured after the tree is built.
+
+.. list-table:: Nominal latency budget at SS (ps)
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - Segment
+     - clk_adc
+     - clk_cfg
+     - clk_host
+   * - Clock pin to root mux output: a BUFx16f-class buffer at the pin, the trunk on the upper signal layers and the AO22x2
+       root mux (about 85 ps from the cells on M7). SLVT is allowed on these few root cells
+     - 90
+     - 90, shared with clk_adc
+     - 60
+   * - Root to the clock pins of the clock gates: one balanced upper tree. For clk_cfg the divider gate and its buffer take
+       the place of the top levels
+     - 125
+     - 125
+     - 125
+   * - Clock gate, ICGx4 to ICGx8 class, sized to its subtree
+     - 35
+     - 35
+     - 35
+   * - Gate to register: leaf clusters small enough for 60 ps clock slew at TT
+     - 90
+     - 90
+     - 90
+   * - Total
+     - 340
+     - 340
+     - 310
+
+- Every register sits exactly one clock gate below its root, the divider aside. A group of ungated registers takes an
+  equal-delay stage in place of a gate, so no branch is padded with a chain of delay buffers.
+- The divider gate takes its clock from the clk_adc root output, beside the root mux, and drives the clk_cfg tree through a
+  strong buffer of its own. The clk_cfg tree is built shorter by the divider's delay, so that clk_cfg registers land within
+  20 ps of the clk_adc registers. The 241 bits that pass from clk_adc registers straight into clk_cfg registers in the pulse
+  estimator, and the register writes into the lane code and threshold flops, have no logic between the registers, so their
+  hold closes only when the two trees land together. With clk_cfg 60 ps late they fail by about 30 ps at SS and FF.
+- clk_host is built to the same latency below its root mux as clk_adc, and scan_clk reaches the three root muxes at equal
+  delay. The divider gate stays in the clk_cfg path in shift mode, so the trees land within the skew budget of one another
+  there too. Port budgets count from the mean arrival of each clock, so the longer clk_host tree costs no port margin.
+
+Hold is repaired before detailed routing, one corner and one mode a session, at FF and then at SS, to a margin that covers
+the spread between the placement estimate and the extracted result at that corner (17 ps per sink in the tree trials). The
+repair on the routed database removes only what is left, and is relied on once a run has shown that it reroutes the nets it
+changed and no others.
