@@ -1,0 +1,434 @@
+Integration notes
+=================
+
+``uwb_analyzer`` is delivered as one hardened block, and the tester ASIC places it four times, once for each RF port. These
+notes give the top-level owner what is needed to place, connect, time, power and test it. Ports, registers and the outcome of
+colliding requests are in the interface note, and the clocking plan is in the specification.
+
+The figures come from run full-3: its sign-off run, and the hand-off scripts of commit 6918619 on its final database
+(``runs/handoff-full-3.rst``). They will be replaced by the next full run's. Timing figures rest on SRAM views that have a
+typical corner only, derated by 10%, so they are estimates. The block is **not signed off**. Every known miss is listed at the end, and the top level
+must not count on a figure that stands there.
+
+Hand-off folder
+---------------
+
+``make handoff RUN=NAME`` writes ``build/handoff`` from the final results of a ``make signoff`` run. ``manifest.tsv`` lists
+every file with the run, the commit and its SHA-256.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 62
+
+   * - File
+     - Content
+   * - ``layout/uwb_analyzer.odb``, ``.def``, ``.gds``
+     - Routed database, its DEF and the merged GDS
+   * - ``layout/uwb_analyzer.lef``
+     - Abstract: outline, pins, and obstructions over the whole block on M1 to M9
+   * - ``netlist/uwb_analyzer.v``
+     - Gate-level netlist with the scan flops, chains and clock trees
+   * - ``netlist/uwb_analyzer_scan_chains.txt``
+     - Scan ports, and each chain in order from ``scan_in`` to ``scan_out``, traced on the database
+   * - ``parasitics/uwb_analyzer.spef``
+     - Extracted parasitics. ASAP7 has one set of extraction rules, so sign-off extracts the same parasitics for SS, TT and
+       FF and this one file serves all three corners
+   * - ``constraints/func.sdc``, ``shift.sdc``
+     - The constraints of both modes, with the sign-off command's helper for the port budgets written in place, so that
+       nothing outside the folder is read. They need OpenSTA or OpenROAD
+   * - ``constraints/MODE_CORNER_as_read.sdc``
+     - The same constraints as the timer holds them at one corner, in plain SDC, with each port budget's reference register
+       written out
+   * - ``liberty/uwb_analyzer_func_SS.lib``, ``_TT``, ``_FF``
+     - Functional timing views, each written in a session with that corner alone, from ``liberty/func_view.sdc``
+   * - ``liberty/func_view.sdc``
+     - ``func.sdc`` without the driving cell and the derates. A driving cell on the clock port would be counted into every
+       arc of the view, and the top level applies its own derates to the view's arcs
+   * - ``reports/summary.txt``
+     - Setup and hold at SS, TT and FF in both modes, clock insertion delay and skew, and the mean clock arrivals
+   * - ``reports/MODE_CORNER/``
+     - Worst paths (``setup.rpt``, ``hold.rpt``), totals, and every failing endpoint with its slack
+
+On full-3's database the folder took 15 minutes with four sessions at a time, one thread each: about 5 minutes for each
+timing view and each corner and mode of the reports, 23 s for the abstract and 10 s for the scan chains
+(``build/handoff_logs/times.txt``). No session passed 2.1 GB.
+
+Outline and pins
+----------------
+
+The block is 239.76 µm by 159.84 µm, with the origin at its lower left corner, and the long side runs east-west. The sample bus
+and ``clk_adc`` are on the west edge, to face the digitizer, and the host interfaces on the east edge.
+
+.. list-table:: Signal pins, full-3 (pin shapes 0.084 × 0.024 µm on M4, 0.024 × 0.084 µm on M5)
+   :header-rows: 1
+   :widths: 34 10 8 48
+
+   * - Ports
+     - Edge
+     - Layer
+     - Position along the edge (µm)
+   * - ``clk_adc``, ``rst_adc_n``
+     - west
+     - M4
+     - y 48.300 and 48.588
+   * - ``adc_data[63:0]``, ``adc_valid``, ``adc_trigger``
+     - west
+     - M4
+     - y 78.156 to 85.740
+   * - ``clk_host``, ``rst_host_n``
+     - east
+     - M4
+     - y 48.396 and 48.588
+   * - AXI4-Lite (``s_axil_*``, 102 pins)
+     - east
+     - M4
+     - y 0.780 to 75.660, the data buses at y 52.3 to 75.7
+   * - AXI4-Stream (``m_axis_*``, 67 pins)
+     - east
+     - M4
+     - y 10.476 to 46.572
+   * - ``scan_clk``, ``scan_mode``, ``scan_enable``, ``scan_in[7:0]``, ``scan_out[7:0]``
+     - south
+     - M5
+     - x 2.220 to 208.428, each chain's pins in the scan chain file
+
+The supply pins are vertical straps on M9, 1.6 µm wide and 155.5 µm long (y 2.151 to 157.689), eleven for each rail at a
+21.6 µm pitch: ``VSS`` at x 3.358 + 21.6 k µm and ``VDD`` at x 6.558 + 21.6 k µm (left edges, k = 0 to 10).
+
+Keep-outs
+~~~~~~~~~
+
+- Signals route on M1 to M7 inside the block, and M8 and M9 carry its grid. The abstract obstructs every layer from M1 to M9
+  over the whole outline, so the top level routes no signal over the block and reaches the pins at the edges.
+- The top level connects its grid to the M9 straps from above. Nothing of the top level may be placed inside the outline.
+- Inside, each SRAM has a 1.08 µm halo in which no row is cut, and a soft band on its pin edge. These are internal and need no
+  action at the top level.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 14 60
+
+   * - Clock
+     - Source
+     - Period
+     - Use at the top level
+   * - clk_adc
+     - port, west
+     - 801.282 ps
+     - From the port's digitizer. Setup uncertainty 24 ps and hold uncertainty 8 ps are assumed for jitter and the top's skew
+   * - clk_cfg
+     - inside
+     - 1,602.564 ps
+     - clk_adc divided by two inside the block. It has no port and reaches no port register
+   * - clk_host
+     - port, east
+     - 1,250 ps
+     - From the host fabric, asynchronous to clk_adc. Setup uncertainty 25 ps, hold 8 ps
+   * - scan_clk
+     - port, south
+     - 10 ns
+     - Shift mode only. In functional mode the port must be held low
+
+Insertion delay is the propagated arrival at the register and macro clock pins from the clock port, and skew is the spread
+of those arrivals. The figures are nominal, with the constraints' 5% derates in brackets.
+
+.. list-table:: Insertion delay and skew in ps, full-3, functional mode
+   :header-rows: 1
+
+   * - Clock
+     - Insertion SS
+     - TT
+     - FF
+     - Skew SS
+     - TT
+     - FF
+     - Limit
+   * - clk_adc
+     - 700.0 (735.0)
+     - 523.0 (549.1)
+     - 423.5 (444.7)
+     - 138.0 (201.1)
+     - 104.6 (151.6)
+     - 86.0 (124.1)
+     - 350, 80
+   * - clk_cfg
+     - 640.1 (672.1)
+     - 472.0 (495.6)
+     - 379.3 (398.3)
+     - 115.7 (173.9)
+     - 83.4 (126.4)
+     - 67.1 (101.7)
+     - 420, 80
+   * - clk_host
+     - 223.7 (234.9)
+     - 164.5 (172.7)
+     - 131.5 (138.1)
+     - 30.5 (51.3)
+     - 22.4 (37.8)
+     - 18.4 (30.6)
+     - 350, 80
+   * - clk_adc to clk_cfg
+     -
+     -
+     -
+     - 235.7 (247.5)
+     - 173.7 (182.4)
+     - 138.7 (145.6)
+     - 80
+
+The timing views give the insertion delay of each clock port as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, so
+the top level can balance its clock to each instance against the view.
+
+Port budgets
+------------
+
+Each budget counts from the mean clock arrival at the block's registers, which the constraints measure at each corner (the
+sign-off command's ``at_mean_arrival``, with the constraints' derates). An input with 360 ps of input delay must settle at the
+pin no later than 360 ps after the clock edge has reached that mean register, and must not change before the same edge
+reaches it (minimum delay 0). An output is valid at the pin from the edge at the mean register on, and settles by its output
+delay before the next edge there. The top level therefore sees the mean insertion below added to every budget.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 14 18 18 22
+
+   * - Ports
+     - Clock
+     - Input delay max / min (ps)
+     - Output delay max / min (ps)
+     - Driver and load
+   * - ``adc_data``, ``adc_valid``, ``adc_trigger``
+     - clk_adc
+     - 360 / 0
+     -
+     - ``BUFx4_ASAP7_75t_L``, 10 fF
+   * - ``m_axis_tready``; ``m_axis_tdata``, ``m_axis_tvalid``, ``m_axis_tlast``
+     - clk_host
+     - 625 / 0
+     - 625 / 0
+     - as above
+   * - ``s_axil_*``
+     - clk_host
+     - 880 / 0
+     - 880 / 0
+     - as above
+   * - ``rst_adc_n``, ``rst_host_n``
+     - none
+     - 800 ps of delay to the synchronizer, no hold check
+     -
+     -
+   * - every port, shift mode
+     - scan_clk
+     - 5,000 / 0
+     - 5,000 / 0
+     - as above
+
+.. list-table:: Mean clock arrival at the registers in ps (derated), full-3
+   :header-rows: 1
+
+   * - Clock
+     - SS
+     - TT
+     - FF
+   * - clk_adc
+     - 641.7
+     - 475.1
+     - 381.5
+   * - clk_cfg
+     - 569.2
+     - 420.2
+     - 336.5
+   * - clk_host
+     - 209.7
+     - 154.3
+     - 123.2
+   * - scan_clk, shift mode
+     - 624.0
+     - 461.3
+     - 369.3
+
+Every input but ``m_axis_tready``, ``s_axil_bready`` and ``s_axil_rready`` goes straight into a register, and every output
+leaves one. Those three pass some logic ahead of their register (interface note, Ports).
+
+Resets
+------
+
+Both resets are active low and asynchronous to their clocks at the port. Each enters a two-flop synchronizer on its own clock,
+so the top level may drive them from any domain, and a low level is seen only where it covers a rising edge of that clock.
+Both clocks must run during a reset and for 16 cycles after it. The testbench holds both resets low for 24 cycles of each
+clock, releases ``rst_adc_n``, then ``rst_host_n`` one clk_host cycle later, and waits 20 cycles before the first access.
+``scan_mode`` must be 0 for the resets to act, since shift mode holds the synchronizers inactive.
+
+What each reset alone does at the ports (the interface note, Resets, gives every case):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Reset
+     - At the ports
+   * - ``rst_adc_n``
+     - Two to three clk_host cycles after the synchronized reset, ``s_axil_awready`` and ``s_axil_arready`` stay low, so new
+       requests wait. An access already accepted ends with SLVERR. The sample bus is ignored. A record cut on the stream is
+       ended by an abort word with ``m_axis_tlast``. After release every register reads its reset value and waiting
+       requests are served
+   * - ``rst_host_n``
+     - The AXI4-Lite slave and the stream master reset, and ``m_axis_tvalid``, ``s_axil_bvalid`` and ``s_axil_rvalid`` go
+       low. A request the register file has already seen completes and its response is dropped. The dump in progress ends
+       without an abort word, and the next word on the stream is a header. A request in the first clk_host cycle after the
+       reset ends is served normally
+
+Time stamps count clk_adc cycles from the first cycle after ``rst_adc_n`` ends.
+
+Scan
+----
+
+The block has full scan in eight chains, built per clock tree, with no lockup latch. Every scan flop is an SDFH, which has only
+an inverted output, so each flop inverts what it passes on. ``scan_out[i]`` is ``scan_mode`` AND the last stage, so it is low
+in functional mode.
+
+.. list-table:: Chains, full-3
+   :header-rows: 1
+
+   * - Chain
+     - Tree
+     - Flops
+     - ``scan_in`` x (µm)
+     - ``scan_out`` x (µm)
+   * - 0
+     - clk_adc
+     - 2,638
+     - 32.460
+     - 35.244
+   * - 1
+     - clk_adc
+     - 2,639
+     - 57.708
+     - 89.580
+   * - 2
+     - clk_adc
+     - 2,639
+     - 110.796
+     - 108.396
+   * - 3
+     - clk_adc
+     - 2,639
+     - 148.716
+     - 148.812
+   * - 4
+     - clk_adc
+     - 2,639
+     - 173.580
+     - 195.372
+   * - 5
+     - clk_adc
+     - 2,639
+     - 208.428
+     - 207.564
+   * - 6
+     - clk_cfg
+     - 1,677
+     - 16.332
+     - 86.124
+   * - 7
+     - clk_host
+     - 259
+     - 127.020
+     - 196.332
+
+Shift sequence:
+
+#. Set ``scan_mode`` to 1. It stays 1 for the whole test. Every flop is then clocked from ``scan_clk`` through the root clock
+   muxes, the divider is bypassed and the reset synchronizers are held inactive.
+#. Set ``scan_enable`` to 1 and give 2,639 ``scan_clk`` cycles at up to 100 MHz to fill the longest chain, with
+   ``scan_in[i]`` driving chain i and ``scan_out[i]`` reading it.
+#. Only shift is constrained. A capture cycle with ``scan_enable`` at 0 uses the same clocks, but no capture mode is timed.
+#. Set ``scan_mode`` to 0 and reset both domains before functional use.
+
+In functional mode the top level must hold ``scan_mode``, ``scan_enable``, ``scan_in`` and ``scan_clk`` at 0. The functional
+constraints assume it by case analysis, so a toggling scan input is not timed. The four instances can share ``scan_clk``,
+``scan_mode`` and ``scan_enable``. Their chains can be brought out side by side (32 chains of up to 2,639 flops). A chain
+that continues into another instance needs a lockup latch at the top level, since the two instances' ``scan_clk`` arrivals
+differ.
+
+Power
+-----
+
+The block has one supply, ``VDD``, and ground, ``VSS``, both on the M9 straps above. Inside, M1 and M2 rails follow the rows,
+and straps run on M5 to M9.
+
+.. list-table:: Grid
+   :header-rows: 1
+
+   * - Layer
+     - Width (µm)
+     - Pitch (µm)
+   * - M1, M2
+     - 0.018 rails
+     - 0.54
+   * - M5
+     - 0.12
+     - 5.4
+   * - M6
+     - 0.288
+     - 5.4
+   * - M7
+     - 0.544
+     - 10.8
+   * - M8, M9
+     - 1.6
+     - 21.6
+
+The SRAMs have typical views only, with no power figures, so their power is the requirements' estimate: 1.2 mW for each of the
+twelve 256x64 macros and 0.7 mW for each of the four 256x32 macros. The sign-off run of full-3 gives 98.3 mW in the workload
+at TT, 73.0 mW of it counted to the macros by the sign-off command's power analysis; how that figure splits between the
+estimates and the macros' internal power was not examined.
+
+The static drop inside the block, with each rail held ideal at its eleven M9 straps, is 1.38% on ``VDD`` (9.66 mV) and 1.28%
+on ``VSS`` (8.93 mV) in full-3's sign-off run. Of the 3% allowed on each rail, 1.62% (``VDD``) and 1.72% (``VSS``) are left for
+the levels above: the chip grid to the straps, the bumps and the package. The drops add, so the top level must hold each
+instance's straps within that share at the block's full current.
+
+Four instances on one chip
+--------------------------
+
+They share:
+
+- ``clk_host`` and ``rst_host_n``, from the host fabric, with each instance on its own balanced branch.
+- ``scan_clk``, ``scan_mode`` and ``scan_enable``.
+- ``clk_adc`` only where the four digitizers run from one clock. Each instance still gets its own branch, balanced against its
+  view.
+
+They must not share:
+
+- The AXI4-Lite address space. Each instance decodes only 12 address bits, so it needs a 4 KB window of its own. ``ID`` reads
+  the same constant in every instance, so only the window tells them apart.
+- The AXI4-Stream outputs, the sample buses and the scan chain pins.
+- ``rst_adc_n``, where time stamps are compared between ports. The time stamp counts from the release of ``rst_adc_n``, so
+  instances on one clk_adc whose resets are released in the same cycle count alike, and a separate release puts an offset
+  between them.
+- Supply margin. Each instance draws its own current through the chip grid, and its 1.38% is measured with its straps ideal.
+
+Known misses
+------------
+
+Each stands in ``signoff/pending`` with its figure, from full-3 unless named.
+
+- Setup in func at SS: -13.3 ps on 7 of 36,819 endpoints (``u_finger_search/finger_q``). TT and FF, and shift mode, are met.
+- Hold in func: -41.8, -35.6 and -39.2 ps at SS, TT and FF (164, 460 and 951 endpoints). The hold repair on the routed
+  database was stopped and is off.
+- Hold in shift mode: -325.0, -244.5 and -199.9 ps at SS, TT and FF on 235, 531 and 1,037 register endpoints, and output
+  hold -257.5 ps at SS on 105 of 113 outputs. Shift at the top level is not expected to work on this database.
+- Clock insertion delay and skew on clk_adc and clk_cfg, and the clk_adc to clk_cfg skew, are far above their limits (table
+  above). clk_host meets its limits.
+- Clock slew at TT: 71.5 ps against 60 ps on 35 of 17,769 clock pins. Slew over 0.32 ns on 25 pins at SS, on nets both modes
+  hold constant, and 16 ports that meet logic without a buffer.
+- The RTL comparison proves outputs, clocks, resets and macro inputs equal, but 421 of 17,856 register next states are not
+  proved.
+- Mutants: 25 of 30 caught against 26.
+- The block has about 116,000 placed cells against the planned 50,000 (about 92,000 at synthesis), at the smallest lane count
+  allowed.
+- The hold-buffer share is 9.23%, under the 10% limit, with the hold repair of the routed database still to come.
