@@ -205,7 +205,7 @@ delay before the next edge there. The top level therefore sees the mean insertio
      - 360 / 0
      -
      - ``BUFx4_ASAP7_75t_L``, 10 fF
-   * - ``m_axis_tready``; ``m_axis_tdata``, ``m_axis_tvalid``, ``m_axis_tlast``
+   * - ``m_axis_tready``, ``m_axis_tdata``, ``m_axis_tvalid``, ``m_axis_tlast``
      - clk_host
      - 625 / 0
      - 625 / 0
@@ -384,7 +384,7 @@ and straps run on M5 to M9.
 
 The SRAMs have typical views only, with no power figures, so their power is the requirements' estimate: 1.2 mW for each of the
 twelve 256x64 macros and 0.7 mW for each of the four 256x32 macros. The sign-off run of full-3 gives 98.3 mW in the workload
-at TT, 73.0 mW of it counted to the macros by the sign-off command's power analysis; how that figure splits between the
+at TT, 73.0 mW of it counted to the macros by the sign-off command's power analysis. How that figure splits between the
 estimates and the macros' internal power was not examined.
 
 The static drop inside the block, with each rail held ideal at its eleven M9 straps, is 1.38% on ``VDD`` (9.66 mV) and 1.28%

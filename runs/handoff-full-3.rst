@@ -18,7 +18,7 @@ Hold-buffer share
 -----------------
 
 ``runs/hold-share-full-3.txt``: 20,327 hold buffers, 1,482.4 µm² of 16,055.8 µm² of standard cells, 9.23%, under the 10%
-limit. Taps, fill and decap are left out (9,142.2 µm²); with them in, the share would read 5.88%. Every hold buffer is a
+limit. Taps, fill and decap are left out (9,142.2 µm²). With them in, the share would read 5.88%. Every hold buffer is a
 BUFx2 to BUFx6f named ``hold`` and a number by the hold repair, and the kit's HB delay cells are not used, since the flow's
 list of cells not to use bars every ``*xp*`` cell.
 
