@@ -130,7 +130,10 @@ def trace(block, index):
     buffers = 0
     inversions = 0
     while True:
-        kind, iterm, passed, inverted = next_stage(net, start)
+        try:
+            kind, iterm, passed, inverted = next_stage(net, start)
+        except Broken as reason:
+            raise Broken(f"chain {index}: {reason}")
         buffers += passed
         inversions += inverted
         inst = iterm.getInst()
