@@ -79,6 +79,36 @@ Cases
      - ``FAIL insertion_clk_host_SS 592.74 ps``, ``FAIL skew_clk_host_SS 408.22 ps`` (238.8 and 54.3 ps on the good
        input)
 
+Cases on the final database
+---------------------------
+
+Four cases were added with the hold reports and the hand-off scripts. They ran on copies of full-3's final results
+(``6_final.odb``, ``6_final.spef`` and the flow's chain record) with the scripts of commit 6918619, and the scan chain case
+again after the trace was made to name its chain (``tests/negative/run.py --only ...``, at most 4 threads). Each failed as
+expected, and its item passed on the good input.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 50
+
+   * - Case
+     - Bad input
+     - What the check printed
+   * - hold_share_over
+     - ``6_final.odb`` with 6,927 BUFx2 named as hold repair names them ahead of flop D pins
+     - ``FAIL hold buffers and delay cells 1,987.3 um2 (27,254 cells) over 16,560.8 um2 ...: 12.00%, target under 10%``
+       (9.23% on the good input), 8 s
+   * - hold_share_name
+     - ``6_final.odb`` with one hold buffer renamed ``spare_buffer_1``
+     - ``hold: FAIL 1 buffers of no known origin, prefixes ['spare_buffer']``, 6 s
+   * - hold_typical_parasitics
+     - ``6_final.spef`` without the section of its first loaded net (``_000000_``)
+     - ``timing: 1 loaded drivers without parasitics, _106770_/Y``, with ``Parasitics: every loaded net annotated`` on the
+       good input, 238 s
+   * - scan_trace_broken
+     - ``6_final.odb`` with SI of flop 100 of chain 2 moved to the SI net of flop 99
+     - SCANLINE
+
 Weaknesses
 ----------
 
@@ -93,9 +123,12 @@ Weaknesses
   them passing on a good input. The same holds for insertion and skew on clk_adc and clk_cfg and for the clk_adc to
   clk_cfg skew, which fail on both databases. Only the clk_host figures and the two shares have a good input that
   passes.
-- The hold-buffer share counts cells by the repair's instance prefix (``hold``) or by an HB or DLY master. The bad input
-  uses that prefix, as the flow's hold repair does (22,736 ``hold`` BUFx2 in ``4_cts.odb``). A hold buffer inserted
-  under another name would not be counted.
+- The hold-buffer share counted cells whose name begins with ``hold`` or whose master is an HB or DLY cell. It missed the
+  3,503 hold buffers that the repair put under the SRAM wrappers' hierarchy in full-3 (``u_capture_buffer/u_bank0/hold9178``),
+  and read 7.64% where the share is 9.23% (runs/handoff-full-3.rst). It now matches the last part of the name, and a buffer
+  whose name is of no known origin fails the check (case hold_share_name).
+- The TT hold report fails on its real input too, since full-3 misses hold at TT in both modes. The case for it therefore
+  judges the parasitics check, which passes on full-3, and not the hold figure.
 
 Not run
 -------

@@ -202,7 +202,8 @@ def late_clock(db, block, args):
     x, y = flop.getLocation()
     clock.disconnect()
     for stage in range(args.stages):
-        inst = odb.dbInst.create(block, buffer, f"late_clock_negative_{stage}")
+        # Named as the tree builder names its buffers, since they stand in the clock tree
+        inst = odb.dbInst.create(block, buffer, f"clkbuf_negative_{stage}")
         inst.findITerm("A").connect(net)
         net = odb.dbNet.create(block, f"late_clock_negative_net_{stage}")
         net.setSigType("CLOCK")
