@@ -107,7 +107,31 @@ expected, and its item passed on the good input.
        good input, 238 s
    * - scan_trace_broken
      - ``6_final.odb`` with SI of flop 100 of chain 2 moved to the SI net of flop 99
-     - SCANLINE
+     - ``scan: FAIL chain 2: after u_result_fifo/g_entry[1].data_q[22]$_DFF_P_ the chain reaches 2 scan inputs``, with
+       ``scan: PASS 8 chains, 17769 scan flip-flops, 0 lockup latches`` on the good input, 4 s
+
+The layout check's own cases were run again after its procedures were shared with the reports (commit 30d1c44), on full-3's
+``3_place.odb`` and ``4_cts.odb``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Case
+     - What the check printed
+   * - layout_no_clock_tree
+     - ``FAIL insertion_clk_adc_SS 12051.50 ps``, clk_cfg 11,963.2 ps, clk_host 663.2 ps, skew 6,006.5, 3,259.8 and 466.7 ps,
+       exchange skew 3,279.7 ps, ``FAIL hold_typical_func -3157.04 ps``, ``FAIL hold_typical_shift -6739.43 ps``. On
+       ``4_cts.odb``: ``PASS insertion_clk_host_SS 232.87 ps``, ``PASS skew_clk_host_SS 30.55 ps``. 231 s
+   * - layout_slvt_share
+     - 29,106 cells swapped to SLVT: ``FAIL slvt_share 40.00 %`` (7.83% on the good input). 277 s
+   * - layout_hold_buffers
+     - 25,321 BUFx2 named as hold repair names them: ``FAIL hold_buffer_share 12.00 %`` (0.00% on the good input). 285 s
+   * - layout_late_clock
+     - 20 BUFx2 ahead of the clock pin of ``u_host_reset_sync/stage2_q``, named as the tree builder names its buffers:
+       ``FAIL insertion_clk_host_SS 587.19 ps``, ``FAIL skew_clk_host_SS 384.87 ps`` (232.9 and 30.6 ps on the good input).
+       207 s. Its first run at 30d1c44 stopped with ``layout: buffer late_clock_negative_0 has no known origin``, since the
+       check now fails on such a buffer, and the mutation was renamed (commit e9b356e)
 
 Weaknesses
 ----------
