@@ -165,6 +165,5 @@ Not run
   constraints are read (a name that matches nothing) is not run.
 - The four-state cases remove the reset of a register that drives a port. A register without reset deeper in the
   design was not tried.
-- Routed databases with parasitics (``6_final.odb`` and ``6_final.spef``, as ``make layout-checks`` and
-  ``make scan-shift`` use them) were not available. The layout checks ran with placement parasitics, and the scan
-  shift simulation on the global placement.
+- The layout check's cases ran with placement parasitics, and the scan shift simulation on the global placement. Only
+  the cases of the hold reports and the chain trace ran on a routed database with its parasitics (full-3's).
