@@ -431,4 +431,8 @@ Each stands in ``signoff/pending`` with its figure, from full-3 unless named.
 - Mutants: 25 of 30 caught against 26.
 - The block has about 116,000 placed cells against the planned 50,000 (about 92,000 at synthesis), at the smallest lane count
   allowed.
-- The hold-buffer share is 9.23%, under the 10% limit, with the hold repair of the routed database still to come.
+- The clock trunks from the pins to the root muxes are routed on M5 to M7 with the rest of the tree, not held to M6 and M7.
+- A perfect pulse match at a very low signal level reads ``PULSE_CORRELATION`` 32,524 against 32,768.
+- The testbench runs take 48.9 s of simulation against 40 s.
+
+The hold-buffer share, 9.23% against the 10% limit, is met with little room, and the hold repairs still to come add to it.
