@@ -177,15 +177,16 @@ handoff: $(RESULTS)/6_final.gds
 # HOLD REPORTS
 # Hold-buffer share of standard-cell area and hold at TT in both modes, on the final database of the run named
 # by RUN; each report is written to runs/ and the target fails where the report misses its target. The TT
-# report is compared with the sign-off command's TT sessions where its run folder is there.
-HOLD_SIGNOFF := $(wildcard $(BUILD)/signoff/full/timing)
+# report is compared with the sign-off command's TT sessions where its run folder is there (HOLD_SIGNOFF).
+HOLD_SIGNOFF ?= $(BUILD)/signoff/full
 
 hold-share: $(RESULTS)/6_final.gds
 	python3 scripts/hold_reports.py share --db $(RESULTS)/6_final.odb --run $(RUN) --out runs/hold-share-$(RUN).txt
 
 hold-typical: $(RESULTS)/6_final.gds
 	python3 scripts/hold_reports.py typical --db $(RESULTS)/6_final.odb --spef $(RESULTS)/6_final.spef --run $(RUN) \
-	  --out runs/hold-typical-$(RUN).txt --work $(BUILD)/hold_typical $(if $(HOLD_SIGNOFF),--signoff $(BUILD)/signoff/full)
+	  --out runs/hold-typical-$(RUN).txt --work $(BUILD)/hold_typical \
+	  $(if $(wildcard $(HOLD_SIGNOFF)/timing),--signoff $(HOLD_SIGNOFF))
 
 $(WORK)/final.png: $(RESULTS)/6_final.gds
 	DB=$(RESULTS)/6_final.odb DEF=$(WORK)/final.def $(OPENROAD) -exit flow/write_def.tcl > $(WORK)/final_def.log
