@@ -123,8 +123,11 @@ The derates widen the skew by half, since they push the late arrival up and the 
 Not run or not checked
 ----------------------
 
-- ``make handoff``, ``make hold-share`` and ``make hold-typical`` themselves did not run: they need a build folder holding a
-  run's results, and full-3's may not be made in. The scripts ran with the same arguments.
+- ``make handoff``, ``make hold-share`` and ``make hold-typical`` ran once each afterwards, in a build folder of their own that
+  held links to the copies of full-3's final results, with ``make -o $(RESULTS)/6_final.gds`` so that no flow stage was
+  started. ``make handoff RUN=full-3`` wrote the same 50 files in 780 s, ``make hold-share`` passed, and ``make hold-typical``
+  (with ``HOLD_SIGNOFF`` set to full-3's sign-off run folder) wrote the same report and failed, as full-3 misses hold at TT.
+  The two reports in ``runs/`` are from those makes. A build that ``make signoff`` made itself was not used.
 - The timing views were not read back into a top-level session, and no flat timing of four instances was run.
 - The GDS, DEF and netlist are copies of full-3's and were not checked again. The flattened constraints were read by the
   report sessions, which gave sign-off's figures, but not by any other tool.
