@@ -34,8 +34,8 @@ every file with the run, the commit and its SHA-256.
      - Extracted parasitics. ASAP7 has one set of extraction rules, so sign-off extracts the same parasitics for SS, TT and
        FF and this one file serves all three corners
    * - ``constraints/func.sdc``, ``shift.sdc``
-     - The constraints of both modes, with the sign-off command's helper for the port budgets written in place, so that
-       nothing outside the folder is read. They need OpenSTA or OpenROAD
+     - The constraints of both modes. The sign-off command's ``sdc.tcl``, which picks the port budgets' reference
+       registers, is written in place, so that nothing outside the folder is read. They need OpenSTA or OpenROAD
    * - ``constraints/MODE_CORNER_as_read.sdc``
      - The same constraints as the timer holds them at one corner, in plain SDC, with each port budget's reference register
        written out

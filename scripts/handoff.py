@@ -75,7 +75,7 @@ def figures(text):
 
 
 # CONSTRAINTS
-# The constraints source the sign-off command's helper for the port budgets' reference registers. The folder
+# The constraints source the sign-off command's sdc.tcl for the port budgets' reference registers. The folder
 # gets them with every sourced file written in place, so that nothing outside it is read.
 SOURCED = re.compile(r"^\s*(source|read_sdc|include)\s+(\S+)\s*$")
 
