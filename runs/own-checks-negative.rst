@@ -79,6 +79,60 @@ Cases
      - ``FAIL insertion_clk_host_SS 592.74 ps``, ``FAIL skew_clk_host_SS 408.22 ps`` (238.8 and 54.3 ps on the good
        input)
 
+Cases on the final database
+---------------------------
+
+Four cases were added with the hold reports and the hand-off scripts. They ran on copies of full-3's final results
+(``6_final.odb``, ``6_final.spef`` and the flow's chain record) with the scripts of commit 6918619, and the scan chain case
+again after the trace was made to name its chain (``tests/negative/run.py --only ...``, at most 4 threads). Each failed as
+expected, and its item passed on the good input.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 50
+
+   * - Case
+     - Bad input
+     - What the check printed
+   * - hold_share_over
+     - ``6_final.odb`` with 6,927 BUFx2 named as hold repair names them ahead of flop D pins
+     - ``FAIL hold buffers and delay cells 1,987.3 um2 (27,254 cells) over 16,560.8 um2 ...: 12.00%, target under 10%``
+       (9.23% on the good input), 8 s
+   * - hold_share_name
+     - ``6_final.odb`` with one hold buffer renamed ``spare_buffer_1``
+     - ``hold: FAIL 1 buffers of no known origin, prefixes ['spare_buffer']``, 6 s
+   * - hold_typical_parasitics
+     - ``6_final.spef`` without the section of its first loaded net (``_000000_``)
+     - ``timing: 1 loaded drivers without parasitics, _106770_/Y``, with ``Parasitics: every loaded net annotated`` on the
+       good input, 238 s
+   * - scan_trace_broken
+     - ``6_final.odb`` with SI of flop 100 of chain 2 moved to the SI net of flop 99
+     - ``scan: FAIL chain 2: after u_result_fifo/g_entry[1].data_q[22]$_DFF_P_ the chain reaches 2 scan inputs``, with
+       ``scan: PASS 8 chains, 17769 scan flip-flops, 0 lockup latches`` on the good input, 4 s
+
+The layout check's own cases were run again after its procedures were shared with the reports (commit 30d1c44), on full-3's
+``3_place.odb`` and ``4_cts.odb``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Case
+     - What the check printed
+   * - layout_no_clock_tree
+     - ``FAIL insertion_clk_adc_SS 12051.50 ps``, clk_cfg 11,963.2 ps, clk_host 663.2 ps, skew 6,006.5, 3,259.8 and 466.7 ps,
+       exchange skew 3,279.7 ps, ``FAIL hold_typical_func -3157.04 ps``, ``FAIL hold_typical_shift -6739.43 ps``. On
+       ``4_cts.odb``: ``PASS insertion_clk_host_SS 232.87 ps``, ``PASS skew_clk_host_SS 30.55 ps``. 231 s
+   * - layout_slvt_share
+     - 29,106 cells swapped to SLVT: ``FAIL slvt_share 40.00 %`` (7.83% on the good input). 277 s
+   * - layout_hold_buffers
+     - 25,321 BUFx2 named as hold repair names them: ``FAIL hold_buffer_share 12.00 %`` (0.00% on the good input). 285 s
+   * - layout_late_clock
+     - 20 BUFx2 ahead of the clock pin of ``u_host_reset_sync/stage2_q``, named as the tree builder names its buffers:
+       ``FAIL insertion_clk_host_SS 587.19 ps``, ``FAIL skew_clk_host_SS 384.87 ps`` (232.9 and 30.6 ps on the good input).
+       207 s. Its first run at 30d1c44 stopped with ``layout: buffer late_clock_negative_0 has no known origin``, since the
+       check now fails on such a buffer, and the mutation was renamed (commit e9b356e)
+
 Weaknesses
 ----------
 
@@ -93,9 +147,12 @@ Weaknesses
   them passing on a good input. The same holds for insertion and skew on clk_adc and clk_cfg and for the clk_adc to
   clk_cfg skew, which fail on both databases. Only the clk_host figures and the two shares have a good input that
   passes.
-- The hold-buffer share counts cells by the repair's instance prefix (``hold``) or by an HB or DLY master. The bad input
-  uses that prefix, as the flow's hold repair does (22,736 ``hold`` BUFx2 in ``4_cts.odb``). A hold buffer inserted
-  under another name would not be counted.
+- The hold-buffer share counted cells whose name begins with ``hold`` or whose master is an HB or DLY cell. It missed the
+  3,503 hold buffers that the repair put under the SRAM wrappers' hierarchy in full-3 (``u_capture_buffer/u_bank0/hold9178``),
+  and read 7.64% where the share is 9.23% (runs/handoff-full-3.rst). It now matches the last part of the name, and a buffer
+  whose name is of no known origin fails the check (case hold_share_name).
+- The TT hold report fails on its real input too, since full-3 misses hold at TT in both modes. The case for it therefore
+  judges the parasitics check, which passes on full-3, and not the hold figure.
 
 Not run
 -------
@@ -108,6 +165,5 @@ Not run
   constraints are read (a name that matches nothing) is not run.
 - The four-state cases remove the reset of a register that drives a port. A register without reset deeper in the
   design was not tried.
-- Routed databases with parasitics (``6_final.odb`` and ``6_final.spef``, as ``make layout-checks`` and
-  ``make scan-shift`` use them) were not available. The layout checks ran with placement parasitics, and the scan
-  shift simulation on the global placement.
+- The layout check's cases ran with placement parasitics, and the scan shift simulation on the global placement. Only
+  the cases of the hold reports and the chain trace ran on a routed database with its parasitics (full-3's).
