@@ -267,10 +267,13 @@ proc clock_figures_nominal_and_derated { } {
 # wrapper it lands in where there is one (u_capture_buffer/u_bank0/hold9178). Delay cells are the kit's HB cells
 # wherever they stand. Every other buffer must carry the name of a known origin, so that a hold buffer under
 # another name is never counted as something else. Clock tree names are matched on the whole name, since they
-# end in the name of the net they drive (clkbuf_0_u_finger/hold_clk); the others on the last part.
-set ::clock_tree_names {^(clkbuf|clkload|delaybuf)}
+# end in the name of the net they drive (clkbuf_0_u_finger/hold_clk); the others on the last part. The branch
+# trims (trimbuf) and the clk_host landing chain in shift mode (landbuf) are clock tree buffers, and the scan
+# ports' buffers (port_buffer_ and the port's name) count with the repair buffers.
+set ::clock_tree_names {^(clkbuf|clkload|delaybuf|trimbuf|landbuf)}
 set ::buffer_origins {
   {^(place|wire|load_slew|rebuffer|split|clone|input|output)[0-9]+$}  repair
+  {^port_buffer_}                                                     repair
   {^_[0-9]+_$}                                                        synthesis
 }
 
