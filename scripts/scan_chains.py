@@ -139,7 +139,14 @@ def trace(block, index):
         inst = iterm.getInst()
         name = plain(inst.getName())
         if kind == "out":
+            # The scan_out port may have a buffer of its own after the gate
             gate_out = output_net(inst)
+            while gate_out is not None and gate_out.getId() != scan_out.getNet().getId():
+                loads = [load for load in gate_out.getITerms() if load.isInputSignal()]
+                if len(loads) != 1 or not BUFFER.match(loads[0].getInst().getMaster().getName()):
+                    break
+                gate_out = output_net(loads[0].getInst())
+                buffers += 1
             if gate_out is None or gate_out.getId() != scan_out.getNet().getId():
                 raise Broken(f"chain {index}: {name} does not drive scan_out[{index}]")
             return stages, buffers, inversions
