@@ -5,10 +5,10 @@ Integration notes
 notes give the top-level owner what is needed to place, connect, time, power and test it. Ports, registers and the outcome of
 colliding requests are in the interface note, and the clocking plan is in the specification.
 
-The figures come from run full-3: its sign-off run, and the hand-off scripts of commit 6918619 on its final database
-(``runs/handoff-full-3.rst``). They will be replaced by the next full run's. Timing figures rest on SRAM views that have a
-typical corner only, derated by 10%, so they are estimates. The block is **not signed off**. Every known miss is listed at the end, and the top level
-must not count on a figure that stands there.
+The figures come from run full-4: its sign-off run, and the hand-off scripts of commit 76c140a on its final database,
+which is the layout of commit 00aaa9a (``runs/full-4.rst``). Timing figures rest on SRAM views that have a typical corner
+only, derated by 10%, so they are estimates. The block is **not signed off**. Every known miss is listed at the end, and
+the top level must not count on a figure that stands there.
 
 Hand-off folder
 ---------------
@@ -49,9 +49,9 @@ every file with the run, the commit and its SHA-256.
    * - ``reports/MODE_CORNER/``
      - Worst paths (``setup.rpt``, ``hold.rpt``), totals, and every failing endpoint with its slack
 
-On full-3's database the folder took 15 minutes with four sessions at a time, one thread each: about 5 minutes for each
-timing view and each corner and mode of the reports, 23 s for the abstract and 10 s for the scan chains
-(``build/handoff_logs/times.txt``). No session passed 2.1 GB.
+On full-4's database the folder took 655 s with four sessions at a time, one thread each: 207 to 246 s for each timing
+view and each corner and mode of the reports, 12 s for the abstract and 6 s for the scan chains
+(``build/handoff_logs/times.txt``). Memory use was not measured.
 
 Outline and pins
 ----------------
@@ -59,7 +59,11 @@ Outline and pins
 The block is 239.76 µm by 159.84 µm, with the origin at its lower left corner, and the long side runs east-west. The sample bus
 and ``clk_adc`` are on the west edge, to face the digitizer, and the host interfaces on the east edge.
 
-.. list-table:: Signal pins, full-3 (pin shapes 0.084 × 0.024 µm on M4, 0.024 × 0.084 µm on M5)
+Every pin has the edge, layer and shape it had in full-3, and the supply pins have not moved. The positions along the edges
+have changed, though: 254 of the 262 signal pins of full-4's final database are not where full-3 placed them, so a top level
+laid out against full-3 must be checked again.
+
+.. list-table:: Signal pins, full-4 (pin shapes 0.084 × 0.024 µm on M4, 0.024 × 0.084 µm on M5)
    :header-rows: 1
    :widths: 34 10 8 48
 
@@ -70,27 +74,27 @@ and ``clk_adc`` are on the west edge, to face the digitizer, and the host interf
    * - ``clk_adc``, ``rst_adc_n``
      - west
      - M4
-     - y 48.300 and 48.588
+     - y 49.740 and 45.804
    * - ``adc_data[63:0]``, ``adc_valid``, ``adc_trigger``
      - west
      - M4
-     - y 78.156 to 85.740
+     - y 76.812 to 87.564
    * - ``clk_host``, ``rst_host_n``
      - east
      - M4
-     - y 48.396 and 48.588
-   * - AXI4-Lite (``s_axil_*``, 102 pins)
+     - y 49.836 and 45.804
+   * - AXI4-Lite (``s_axil_*``, 106 pins)
      - east
      - M4
-     - y 0.780 to 75.660, the data buses at y 52.3 to 75.7
+     - y 0.780 to 69.900, the data buses at y 50.7 to 69.9
    * - AXI4-Stream (``m_axis_*``, 67 pins)
      - east
      - M4
-     - y 10.476 to 46.572
+     - y 6.540 to 46.380
    * - ``scan_clk``, ``scan_mode``, ``scan_enable``, ``scan_in[7:0]``, ``scan_out[7:0]``
      - south
      - M5
-     - x 2.220 to 208.428, each chain's pins in the scan chain file
+     - x 2.220 to 208.044, each chain's pins in the scan chain file
 
 The supply pins are vertical straps on M9, 1.6 µm wide and 155.5 µm long (y 2.151 to 157.689), eleven for each rail at a
 21.6 µm pitch: ``VSS`` at x 3.358 + 21.6 k µm and ``VDD`` at x 6.558 + 21.6 k µm (left edges, k = 0 to 10).
@@ -99,7 +103,9 @@ Keep-outs
 ~~~~~~~~~
 
 - Signals route on M1 to M7 inside the block, and M8 and M9 carry its grid. The abstract obstructs every layer from M1 to M9
-  over the whole outline, so the top level routes no signal over the block and reaches the pins at the edges.
+  across the full width from y 0 to 158.723 µm, so the top level routes no signal over the block and reaches the pins at
+  the edges. Note that the obstruction stops 1.117 µm short of the north edge, and the top level should treat that strip
+  as blocked too.
 - The top level connects its grid to the M9 straps from above. Nothing of the top level may be placed inside the outline.
 - Inside, each SRAM has a 1.08 µm halo in which no row is cut, and a soft band on its pin edge. These are internal and need no
   action at the top level.
@@ -135,7 +141,7 @@ Clocks
 Insertion delay is the propagated arrival at the register and macro clock pins from the clock port, and skew is the spread
 of those arrivals. The figures are nominal, with the constraints' 5% derates in brackets.
 
-.. list-table:: Insertion delay and skew in ps, full-3, functional mode
+.. list-table:: Insertion delay and skew in ps, full-4, functional mode
    :header-rows: 1
 
    * - Clock
@@ -147,36 +153,36 @@ of those arrivals. The figures are nominal, with the constraints' 5% derates in 
      - FF
      - Limit
    * - clk_adc
-     - 700.0 (735.0)
-     - 523.0 (549.1)
-     - 423.5 (444.7)
-     - 138.0 (201.1)
-     - 104.6 (151.6)
-     - 86.0 (124.1)
+     - 481.4 (505.5)
+     - 358.4 (376.3)
+     - 292.0 (306.6)
+     - 108.7 (151.4)
+     - 81.3 (113.1)
+     - 69.0 (94.8)
      - 350, 80
    * - clk_cfg
-     - 640.1 (672.1)
-     - 472.0 (495.6)
-     - 379.3 (398.3)
-     - 115.7 (173.9)
-     - 83.4 (126.4)
-     - 67.1 (101.7)
+     - 467.5 (490.9)
+     - 350.6 (368.1)
+     - 285.3 (299.5)
+     - 63.9 (107.5)
+     - 50.7 (83.2)
+     - 43.7 (70.0)
      - 420, 80
    * - clk_host
-     - 223.7 (234.9)
-     - 164.5 (172.7)
-     - 131.5 (138.1)
-     - 30.5 (51.3)
-     - 22.4 (37.8)
-     - 18.4 (30.6)
+     - 240.1 (252.1)
+     - 176.2 (185.0)
+     - 140.7 (147.7)
+     - 35.1 (57.3)
+     - 26.5 (42.8)
+     - 21.9 (34.9)
      - 350, 80
    * - clk_adc to clk_cfg
      -
      -
      -
-     - 235.7 (247.5)
-     - 173.7 (182.4)
-     - 138.7 (145.6)
+     - 173.4 (182.0)
+     - 128.0 (134.4)
+     - 102.0 (107.1)
      - 80
 
 The timing views give the insertion delay of each clock port as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, so
@@ -226,7 +232,7 @@ delay before the next edge there. The top level therefore sees the mean insertio
      - 5,000 / 0
      - as above
 
-.. list-table:: Mean clock arrival at the registers in ps (derated), full-3
+.. list-table:: Mean clock arrival at the registers in ps (derated), full-4
    :header-rows: 1
 
    * - Clock
@@ -234,21 +240,21 @@ delay before the next edge there. The top level therefore sees the mean insertio
      - TT
      - FF
    * - clk_adc
-     - 641.7
-     - 475.1
-     - 381.5
+     - 437.6
+     - 324.0
+     - 260.5
    * - clk_cfg
-     - 569.2
-     - 420.2
-     - 336.5
+     - 433.9
+     - 323.0
+     - 261.0
    * - clk_host
-     - 209.7
-     - 154.3
-     - 123.2
+     - 223.9
+     - 163.6
+     - 129.7
    * - scan_clk, shift mode
-     - 624.0
-     - 461.3
-     - 369.3
+     - 466.9
+     - 348.9
+     - 281.8
 
 Every input but ``m_axis_tready``, ``s_axil_bready`` and ``s_axil_rready`` goes straight into a register, and every output
 leaves one. Those three pass some logic ahead of their register (interface note, Ports).
@@ -288,9 +294,10 @@ Scan
 
 The block has full scan in eight chains, built per clock tree, with no lockup latch. Every scan flop is an SDFH, which has only
 an inverted output, so each flop inverts what it passes on. ``scan_out[i]`` is ``scan_mode`` AND the last stage, so it is low
-in functional mode.
+in functional mode. Every scan port has a buffer of its own beside its pin, and on ``scan_out`` it follows the AND gate
+(``port_buffer_scan_out_*``).
 
-.. list-table:: Chains, full-3
+.. list-table:: Chains, full-4
    :header-rows: 1
 
    * - Chain
@@ -300,57 +307,60 @@ in functional mode.
      - ``scan_out`` x (µm)
    * - 0
      - clk_adc
-     - 2,638
+     - 2,650
      - 32.460
-     - 35.244
+     - 31.500
    * - 1
      - clk_adc
-     - 2,639
-     - 57.708
-     - 89.580
+     - 2,650
+     - 58.380
+     - 89.484
    * - 2
      - clk_adc
-     - 2,639
-     - 110.796
-     - 108.396
+     - 2,651
+     - 112.716
+     - 127.500
    * - 3
      - clk_adc
-     - 2,639
-     - 148.716
-     - 148.812
+     - 2,650
+     - 148.620
+     - 148.524
    * - 4
      - clk_adc
-     - 2,639
-     - 173.580
-     - 195.372
+     - 2,650
+     - 173.868
+     - 204.012
    * - 5
      - clk_adc
-     - 2,639
-     - 208.428
-     - 207.564
+     - 2,651
+     - 208.044
+     - 207.756
    * - 6
      - clk_cfg
-     - 1,677
-     - 16.332
-     - 86.124
+     - 1,743
+     - 87.276
+     - 113.196
    * - 7
      - clk_host
      - 259
-     - 127.020
-     - 196.332
+     - 112.140
+     - 146.700
 
 Shift sequence:
 
 #. Set ``scan_mode`` to 1. It stays 1 for the whole test. Every flop is then clocked from ``scan_clk`` through the root clock
-   muxes, the divider is bypassed and the reset synchronizers are held inactive.
-#. Set ``scan_enable`` to 1 and give 2,639 ``scan_clk`` cycles at up to 100 MHz to fill the longest chain, with
+   muxes, the divider is bypassed and the reset synchronizers are held inactive. The clk_host tree is shorter than the
+   others, so a chain of nine buffers on its root mux's ``scan_clk`` input delays it in shift mode only. The clk_host
+   registers are then clocked at about the mean ``scan_clk`` arrival, from which the shift-mode port budgets count. The
+   functional clk_host tree does not pass these buffers.
+#. Set ``scan_enable`` to 1 and give 2,651 ``scan_clk`` cycles at up to 100 MHz to fill the longest chain, with
    ``scan_in[i]`` driving chain i and ``scan_out[i]`` reading it.
 #. Only shift is constrained. A capture cycle with ``scan_enable`` at 0 uses the same clocks, but no capture mode is timed.
 #. Set ``scan_mode`` to 0 and reset both domains before functional use.
 
 In functional mode the top level must hold ``scan_mode``, ``scan_enable``, ``scan_in`` and ``scan_clk`` at 0. The functional
 constraints assume it by case analysis, so a toggling scan input is not timed. The four instances can share ``scan_clk``,
-``scan_mode`` and ``scan_enable``. Their chains can be brought out side by side (32 chains of up to 2,639 flops). A chain
+``scan_mode`` and ``scan_enable``. Their chains can be brought out side by side (32 chains of up to 2,651 flops). A chain
 that continues into another instance needs a lockup latch at the top level, since the two instances' ``scan_clk`` arrivals
 differ.
 
@@ -383,12 +393,12 @@ and straps run on M5 to M9.
      - 21.6
 
 The SRAMs have typical views only, with no power figures, so their power is the requirements' estimate: 1.2 mW for each of the
-twelve 256x64 macros and 0.7 mW for each of the four 256x32 macros. The sign-off run of full-3 gives 98.3 mW in the workload
+twelve 256x64 macros and 0.7 mW for each of the four 256x32 macros. The sign-off run of full-4 gives 97.9 mW in the workload
 at TT, 73.0 mW of it counted to the macros by the sign-off command's power analysis. How that figure splits between the
 estimates and the macros' internal power was not examined.
 
-The static drop inside the block, with each rail held ideal at its eleven M9 straps, is 1.38% on ``VDD`` (9.66 mV) and 1.28%
-on ``VSS`` (8.93 mV) in full-3's sign-off run. Of the 3% allowed on each rail, 1.62% (``VDD``) and 1.72% (``VSS``) are left for
+The static drop inside the block, with each rail held ideal at its eleven M9 straps, is 1.79% on ``VDD`` (12.5 mV) and 1.64%
+on ``VSS`` (11.5 mV) in full-4's sign-off run. Of the 3% allowed on each rail, 1.21% (``VDD``) and 1.36% (``VSS``) are left for
 the levels above: the chip grid to the straps, the bumps and the package. The drops add, so the top level must hold each
 instance's straps within that share at the block's full current.
 
@@ -410,29 +420,25 @@ They must not share:
 - ``rst_adc_n``, where time stamps are compared between ports. The time stamp counts from the release of ``rst_adc_n``, so
   instances on one clk_adc whose resets are released in the same cycle count alike, and a separate release puts an offset
   between them.
-- Supply margin. Each instance draws its own current through the chip grid, and its 1.38% is measured with its straps ideal.
+- Supply margin. Each instance draws its own current through the chip grid, and its 1.79% on ``VDD`` is measured with its
+  straps ideal.
 
 Known misses
 ------------
 
-Each stands in ``signoff/pending`` with its figure, from full-3 unless named.
+Each stands in ``signoff/pending`` with its figure from full-4.
 
-- Setup in func at SS: -13.3 ps on 7 of 36,819 endpoints (``u_finger_search/finger_q``). TT and FF, and shift mode, are met.
-- Hold in func: -41.8, -35.6 and -39.2 ps at SS, TT and FF (164, 460 and 951 endpoints). The hold repair on the routed
-  database was stopped and is off.
-- Hold in shift mode: -325.0, -244.5 and -199.9 ps at SS, TT and FF on 235, 531 and 1,037 register endpoints, and output
-  hold -257.5 ps at SS on 105 of 113 outputs. Shift at the top level is not expected to work on this database.
-- Clock insertion delay and skew on clk_adc and clk_cfg, and the clk_adc to clk_cfg skew, are far above their limits (table
-  above). clk_host meets its limits.
-- Clock slew at TT: 71.5 ps against 60 ps on 35 of 17,769 clock pins. Slew over 0.32 ns on 25 pins at SS, on nets both modes
-  hold constant, and 16 ports that meet logic without a buffer.
-- The RTL comparison proves outputs, clocks, resets and macro inputs equal, but 421 of 17,856 register next states are not
-  proved.
-- Mutants: 25 of 30 caught against 26.
-- The block has about 116,000 placed cells against the planned 50,000 (about 92,000 at synthesis), at the smallest lane count
-  allowed.
+- Hold in func: -9.2, -12.4 and -13.0 ps at SS, TT and FF on 1, 12 and 41 of 37,025 endpoints, the worst at the scan input
+  of ``u_cir_buffer/cir_read_data[41]``. The project's own TT report gives the same -12.37 ps on 12 endpoints. Setup is met
+  in both modes at every corner (+18.0 ps at SS).
+- Hold in shift mode: -95.0, -75.6 and -62.6 ps at SS, TT and FF on 64, 76 and 106 endpoints, from ``rst_host_n`` into the
+  clk_host reset synchronizer and from the AXI4-Lite inputs into clk_host registers. The own TT report gives the same
+  -75.58 ps on 76 endpoints. No output misses hold in shift mode.
+- Clock insertion delay and skew, nominal (table above). The clk_adc insertion at SS and TT, the clk_cfg insertion at SS,
+  the clk_adc skew at SS and TT and the clk_adc to clk_cfg skew at all three corners are over their limits. The other
+  nominal figures of the table meet theirs.
+- Clock slew at TT: 78.2 ps against 60 ps on 18 of 17,904 clock pins in both modes. The worst is at
+  ``u_pulse_correlator/pulse_sum_i[41]``, on a leaf net behind the pulse correlator's run clock gate that drives 30
+  registers spread over 100 µm.
+- Slew at SS: one pin over the 0.32 ns limit in both modes (``_155789_/A1``, 0.3211 ns).
 - The clock trunks from the pins to the root muxes are routed on M5 to M7 with the rest of the tree, not held to M6 and M7.
-- A perfect pulse match at a very low signal level reads ``PULSE_CORRELATION`` 32,524 against 32,768.
-- The testbench runs take 48.9 s of simulation against 40 s.
-
-The hold-buffer share, 9.23% against the 10% limit, is met with little room, and the hold repairs still to come add to it.

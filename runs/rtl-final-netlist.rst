@@ -159,3 +159,18 @@ No RTL change was made or compared. The flow trial was not taken past synthesis 
 was not run on 5_1_grt.odb or on the final database again. The sign-off run's figure for the final database
 stands, and 3_place and 4_cts give the same list. How the command pairs registers was not examined. The
 co-simulation of rtl-keep was not repeated on the final netlist.
+
+Full-4 and a trial of a fix
+---------------------------
+
+Run full-4, with the 103 unread registers removed from the RTL and the pulse path widened, passed the ``rtl`` check
+on its final netlist with the chains stitched: 107 of 107 outputs and 19,018 of 19,018 register next states proved
+equal (runs/full-4.rst). We did not find which change brought the pairing back.
+
+Before that result was in, an RTL change that keeps the names of the registers listed above was tried: packed
+``request_finger`` and ``request_address`` pipelines, the combiner's magnitudes at 8 bits with the cosine table read
+once, each sign-extended or replicated value held once, and the finger search's state register kept out of FSM
+recoding. On a synthesized netlist with the chains stitched in a scratch session it passed the ``rtl`` check (17,921 of
+17,922 next states proved, one on the random runs, 609 s), with 93,738 cells and 17,809 flip-flops against full-4's
+94,393 and 17,904. Its bench, coverage, four-state and lane runs passed, but its mutant run scored 25 of 30, one short,
+since the draw follows the RTL. It is not in the RTL; it was not placed or timed.

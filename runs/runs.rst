@@ -3,7 +3,7 @@ Runs
 
 Each row is a flow run whose figures decided something. WNS and TNS are setup at SS for clk_adc (clk_cfg
 and clk_host met in every row but the first and cts-hold, see the records). Hold needs a clock tree, and overflow
-and DRC need routing, which only full-1, full-2 and full-3 have.
+and DRC need routing, which only full-1 to full-4 have.
 
 .. list-table::
    :header-rows: 1
@@ -158,6 +158,16 @@ and DRC need routing, which only full-1, full-2 and full-3 have.
      - 115,711
      - 16,056
      - full-3.rst
+   * - full-4
+     - make signoff from a clean checkout in one go, GDS and the whole sign-off run
+     - +18.0
+     - 0
+     - func -13.0 at FF; shift -95.0 at SS
+     - 0
+     - 0 (router and deck)
+     - 105,090
+     - 15,507
+     - full-4.rst
    * - cts-19
      - clock tree with the tree step's repair, on full-3's placement (branch ctsbal)
      - +6.0
@@ -188,3 +198,5 @@ corners), and its area is that of the standard cells, as are full-3's. cts-hold'
 placement parasitics, and its area is that of the standard cells with taps. Its clk_host outputs miss setup at SS by
 172 ps after the shift stage (cts-hold.rst). cts-19's figures are from ``scripts/layout_figures.tcl`` at SS on
 placement parasitics (worst over all clocks), and its area is that of the standard cells.
+full-4's figures are the sign-off command's on the final database, and its cells are the standard cells without taps,
+fill and decap (runs/hold-share-full-4.txt).
