@@ -178,3 +178,35 @@ repair buffers (commit f9cdc25). ``make handoff RUN=full-4`` first stopped in th
 the new scan_out port buffers, which the trace now passes; it then wrote 50 files and the manifest in 655 s, with 8
 chains of 17,904 flops and no lockup latch. The manifest names commit 76c140a, the scripts' commit; the layout is that of
 00aaa9a.
+
+Second whole run
+----------------
+
+With the pending list rewritten from the first run, ``signoff run signoff/uwb_analyzer.toml -j 8 --record`` ran again on
+full-4's build from the repository, where the lock is compared: it ended SIGNOFF OPEN with 25 checks passing
+in 45 min, with the same figures.
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  rtl          6 of 6 items passed, 2651 s
+   PASS  mutants      2 of 2 items passed, 2704 s
+   SIGNOFF OPEN uwb_analyzer (not signed off): 25 passed; open: slack, clocks, electrical; not applicable: frozen,
+   antenna, rebuilt, levels, faults, record
+
+Every item that fails is on the pending list. The slew miss is the net ``_043366_``, an INVx1 driving 22.7 fF of wire to
+three loads, which the repair after global routing passed by.
+
+Not run or not judged
+---------------------
+
+- The hold sessions' margins were set from the tree trials' spread, not measured on this run's placement; the spread
+  from placement parasitics to the extracted result at FF was not measured per endpoint.
+- The routed-database ECO stage was not run (``HOLD_ECO=0``); its routing part is judged in runs/eco-route.rst only.
+- The shift-mode sessions leave hold at functional ports alone, so the misses at the clk_host inputs were expected
+  from the tree-stage check (-62.8 ps at TT on placement parasitics) and not repaired.
+- The per-segment clock arrivals (pin to root, root to gates, gate, gate to register) are not measured by a committed
+  script.
+- The hold reports and the layout checks ran at later commits of the scripts than the flow (f9cdc25 and 76c140a against
+  00aaa9a); the flow's files are the same at all three.
+- The first start of this flow at 06:21 was stopped in placement and not used.
