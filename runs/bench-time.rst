@@ -112,7 +112,7 @@ The command's own lines after the change:
    figures: bench_cir_cycles=53339 ... rtl_simulation_s=35.933
 
 The load moves these figures. Run one at a time, back to back at 07:48 to 07:50, the bench of 992e16c took
-51.9 s and 51.1 s and the new one 38.1 s, 26% less. The low-level pulse fix (branch s9-pulse at 28f8cf8) adds
+51.9 s and 51.1 s and the new one 38.1 s, 26% less. The low-level pulse fix (commit 4ddd10c) adds
 ``+pulse_low_level`` to the dump_cut_host run; the tree that merges it with this one, which git merges without a
 conflict, passed the bench check in 37.5 s (``-j 2``, same load). Had it been a run of its own, a corners run with
 ``+pulse_low_level`` took 3.2 s alone, which fits in the twelfth run at this load with little to spare.
@@ -211,7 +211,6 @@ lock,design,bench,coverage,mutants --out build/so-test``, 07:53 to 08:06:
 
 .. code-block:: text
 
-   N/A   lock         there is no ../shared/lock, so nothing was compared
    PASS  design       14 of 14 items passed, 6 s
    PASS  bench        16 of 16 items passed, 122 s
    PASS  coverage     9 of 9 items passed, 128 s
@@ -222,7 +221,7 @@ lock,design,bench,coverage,mutants --out build/so-test``, 07:53 to 08:06:
 
 The bench figure is higher than the 35.9 s above because coverage ran beside it. Coverage is as in full-3 (98.8%
 of lines, 98.0% of branches), and the mutant check took 806 s against 949 s with the bench of 41155aa. The lock
-check had nothing to compare from this worktree.
+check was not applicable in that checkout, which has no lock beside it, and is left out of the excerpt.
 
 Not run or not checked
 ----------------------

@@ -92,7 +92,7 @@ where the rounded inputs are no longer a perfect match and the turn-back angle e
 Not checked
 -----------
 
-- The lock check was N/A in this worktree, which has no lock folder beside it.
+- The lock check was not applicable in that checkout, which has no lock folder beside it.
 - The wider rotation adds 37-bit adds in one clk_adc cycle where it had 25-bit adds. Synthesis, timing, equivalence
   and the flow have not run on this RTL. The next full run is the first to do so.
 - The bench runs took 57 s in all, against 48.9 s in full-3, with the machine shared with other jobs. The limit is
