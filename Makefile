@@ -21,7 +21,8 @@ FLOW_SETTINGS := flow/config.mk flow/synth_canonicalize.tcl
 FLOORPLAN_SOURCES := constraints/func.sdc flow/floorplan.py flow/post_floorplan.tcl flow/scan_insert.tcl flow/pdn.tcl
 PLACE_SOURCES := flow/post_global_place_skip_io.tcl flow/scan_insert.tcl flow/post_global_place.tcl flow/post_detail_place.tcl
 REPORT_SOURCES := flow/report_timing.tcl flow/write_def.tcl flow/save_image.py
-CTS_SOURCES := flow/config_layout.mk flow/pre_cts.tcl flow/post_cts.tcl flow/cts_trim.tcl constraints/func.sdc
+CTS_SOURCES := flow/config_layout.mk flow/pre_cts.tcl flow/post_cts.tcl flow/leaf_split.tcl flow/cts_trim.tcl \
+  constraints/func.sdc
 SHIFT_HOLD_SOURCES := flow/shift_hold.tcl flow/shift_session.tcl constraints/shift.sdc
 GRT_SOURCES := flow/pre_global_route.tcl flow/post_global_route.tcl
 ECO_SOURCES := flow/eco_hold.tcl flow/shift_session.tcl constraints/func.sdc constraints/shift.sdc
@@ -116,14 +117,31 @@ $(RESULTS)/4_2_shift_hold.odb: $(STAMPS)/shift_hold.sum
 # routed the design globally again, without the platform's pin access step, took full-3's setup at SS from
 # -1.8 to -122.2 ps (runs/full-4.rst). ECO_SETUP_DERATE slows the data paths of a fast-corner session by the
 # slow-to-fast ratio of clock insertion (about 1.55 on full-1), so that no hold buffer costs slow-corner setup.
+# Run full-4 repaired to 20 ps at SS and 12 ps at FF and ended at -9.2 ps at SS and -13.0 ps at FF once extracted
+# (runs/full-4.rst). Of its 41 FF misses, 29 started at clk_cfg registers of the register file, the worst of them
+# into clk_adc registers of u_finger_search, which lost up to 24 ps from the placement estimate: the two trees are
+# estimated apart. The clk_adc-to-clk_cfg
+# and clk_cfg-to-clk_adc paths are therefore repaired with a hold uncertainty of HOLD_EXCHANGE in the functional
+# sessions (the constraints' 8 ps and 14 more), the rest to HOLD_MARGIN_FF at FF, which covers full-4's other
+# losses at FF (up to 17 ps) but for one scan-stitch path that lost 25 ps, and to HOLD_MARGIN_SS at SS, full-4's
+# worst loss at SS (29.2 ps) and 3 ps. A uniform 28 ps at FF took 18,145 cells on full-4's database (+7.5% of
+# cell area, about 11% hold share) and 20 ps with the exchange uncertainty 14,362 (+5.9%); 18 ps keeps the share
+# under the 10% target with room for the macros' delay cells.
+# In shift mode hold is repaired from the functional inputs too, except into the endpoints whose functional setup
+# slack at SS, in the functional SS session, is below HOLD_ENDPOINT_ROOM. Run full-4 missed shift hold by 95.0 ps
+# from rst_host_n and by up to 21.6 ps at FF from the AXI4-Lite inputs; with the FF margin that takes about 40 ps
+# at FF there, about 65 ps at SS by the FF-to-SS ratio of 1.6, and those endpoints had 150 to 190 ps of functional
+# setup slack at SS in full-4's SS session. Endpoints with less keep their shift-mode hold misses.
 HOLD_SOURCES := flow/eco_hold.tcl flow/shift_session.tcl constraints/func.sdc constraints/shift.sdc
-HOLD_MARGIN_SS := 20
-HOLD_MARGIN_FF := 12
+HOLD_MARGIN_SS := 32
+HOLD_MARGIN_FF := 18
+HOLD_EXCHANGE := 22
+HOLD_ENDPOINT_ROOM := 100
 HOLD_SESSIONS := func:FF func:SS shift:FF shift:SS
 HOLD := $(RESULTS)/4_3_hold
 
 $(STAMPS)/hold.sum: $(RESULTS)/4_2_shift_hold.odb FORCE
-	$(call write_stamp,{ sha256sum $(STAMPS)/shift_hold.sum $(HOLD_SOURCES); echo '$(HOLD_MARGIN_SS) $(HOLD_MARGIN_FF) $(HOLD_SESSIONS)'; })
+	$(call write_stamp,{ sha256sum $(STAMPS)/shift_hold.sum $(HOLD_SOURCES); echo '$(HOLD_MARGIN_SS) $(HOLD_MARGIN_FF) $(HOLD_EXCHANGE) $(HOLD_ENDPOINT_ROOM) $(HOLD_SESSIONS)'; })
 
 $(RESULTS)/4_cts.odb: $(STAMPS)/hold.sum
 	rm -f $(HOLD)* $@
@@ -132,7 +150,10 @@ $(RESULTS)/4_cts.odb: $(STAMPS)/hold.sum
 	  mode=$${session%:*}; corner=$${session#*:}; out=$(HOLD)_$${mode}_$$corner.odb; \
 	  derate=; margin=$(HOLD_MARGIN_SS); if [ $$corner = FF ]; then derate=1.6; margin=$(HOLD_MARGIN_FF); fi; \
 	  shift=0; if [ $$mode = shift ]; then shift=1; fi; \
-	  $(ECO_RUN) HOLD_SLACK_MARGIN=$$margin ECO_NEW=$(HOLD)_cells.txt ECO_STEP=repair \
+	  write=0; if [ $$session = func:SS ]; then write=1; fi; \
+	  exchange=; if [ $$mode = func ]; then exchange=$(HOLD_EXCHANGE); fi; \
+	  $(ECO_RUN) HOLD_SLACK_MARGIN=$$margin ECO_NEW=$(HOLD)_cells.txt ECO_STEP=repair ECO_EXCHANGE_HOLD=$$exchange \
+	    ECO_ENDPOINTS=$(HOLD)_endpoints.txt ECO_WRITE_ENDPOINTS=$$write ECO_ENDPOINT_ROOM=$(HOLD_ENDPOINT_ROOM) \
 	    ECO_PARASITICS=placement ECO_CORNER=$$corner ECO_SDC=$(CURDIR)/constraints/$$mode.sdc \
 	    ECO_SETUP_DERATE=$$derate ECO_SKIP_PORTS=$$shift ECO_OPEN_GATES=$$shift ECO_IN=$$in ECO_OUT=$$out \
 	    $(OPENROAD) -exit flow/eco_hold.tcl > $(LOGS)/4_3_hold_$${mode}_$$corner.log 2>&1 || exit 1; \

@@ -3,7 +3,9 @@
 set block [ord::get_db_block]
 set ::trim_cell BUFx12_ASAP7_75t_L
 set ::trim_step 23.5
-set ::macro_lead 40
+# The SRAM clock pins lead their wrapper registers by at most 25 ps (specification, clock structure): the trims aim
+# them that far ahead, and the macros' 50 ps input hold is met by delay cells
+set ::macro_lead 25
 
 set ::divider_gate [$block findInst {u_clock_reset\/u_divider\/u_gate\/u_cell}]
 if { $::divider_gate == "NULL" } {

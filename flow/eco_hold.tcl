@@ -9,7 +9,11 @@
 # ECO_STEP=repair    ECO_CORNER (SS or FF), ECO_SDC, ECO_IN, ECO_OUT, ECO_PARASITICS (placement, or extracted
 #                    from the routed wires into ECO_SPEF), ECO_NEW (names of inserted and resized cells,
 #                    appended), ECO_SETUP_DERATE (late data derate, see below), ECO_SKIP_PORTS and ECO_OPEN_GATES
-#                    (1 in shift mode, see below), ECO_REPAIR (hold, or setup)
+#                    (1 in shift mode, see below), ECO_REPAIR (hold, or setup), ECO_ENDPOINTS (file of the
+#                    functional inputs' endpoints and their functional setup slack), ECO_WRITE_ENDPOINTS (1 in the
+#                    functional SS session, which writes it), ECO_ENDPOINT_ROOM (ps of functional setup slack an
+#                    endpoint needs for shift-mode hold repair from an input), ECO_EXCHANGE_HOLD (ps of hold
+#                    uncertainty between clk_adc and clk_cfg in functional sessions, see below)
 # ECO_STEP=legalize  ECO_IN, ECO_OUT, ECO_NEW: legalizes the inserted and resized cells alone
 # ECO_STEP=route     the same, then strips the wires of every net they touch and routes those nets again
 
@@ -38,6 +42,63 @@ proc instance_masters { } {
     dict set masters [$inst getName] [[$inst getMaster] getName]
   }
   return $masters
+}
+
+# ENDPOINTS OF FUNCTIONAL INPUTS
+# The functional session at SS writes each endpoint that a functional input reaches, with its functional setup
+# slack at SS, one "name slack_ps" a line. The shift-mode sessions, which cannot see functional setup, leave hold
+# from the inputs alone into the endpoints with less than ECO_ENDPOINT_ROOM ps of it (the Makefile says why that
+# much) and repair it everywhere else.
+proc write_input_endpoints { file } {
+  set inputs {}
+  foreach port [get_ports * -filter "direction == input"] {
+    set name [get_full_name $port]
+    if { ![string match scan_* $name] && [lsearch -exact {clk_adc clk_host} $name] < 0 } {
+      lappend inputs $port
+    }
+  }
+  set out [open $file w]
+  set count 0
+  foreach pin [input_endpoints $inputs max] {
+    set slack [get_property $pin slack_max]
+    if { $slack == "INF" || $slack == "" } {
+      continue
+    }
+    puts $out [format "%s %.1f" [get_full_name $pin] $slack]
+    incr count
+  }
+  close $out
+  if { $count == 0 } {
+    error "eco: no timed endpoint of a functional input"
+  }
+  puts "eco: $count endpoints of functional inputs with their setup slack written to [file tail $file]"
+}
+
+proc input_endpoints_without_room { file room } {
+  if { ![file exists $file] } {
+    error "eco: $file missing; the functional session at SS writes it before the shift-mode sessions"
+  }
+  set blocked {}
+  set total 0
+  set in [open $file]
+  foreach line [split [read $in] "\n"] {
+    if { $line == "" } {
+      continue
+    }
+    if { [llength $line] != 2 || ![string is double -strict [lindex $line 1]] } {
+      error "eco: unparsed line in $file: $line"
+    }
+    incr total
+    if { [lindex $line 1] < $room } {
+      lappend blocked [lindex $line 0]
+    }
+  }
+  close $in
+  if { $total == 0 } {
+    error "eco: $file lists no endpoint"
+  }
+  puts "eco: [llength $blocked] of $total endpoints of functional inputs have less than $room ps of functional setup slack"
+  return $blocked
 }
 
 if { $step == "repair" } {
@@ -78,6 +139,21 @@ if { $step == "repair" } {
     set_timing_derate -late -data -net_delay $::env(ECO_SETUP_DERATE)
   }
 
+  # EXCHANGE PATHS
+  # The paths between clk_adc and clk_cfg registers lose most between the placement estimate and the extracted
+  # result, since the two trees are estimated apart: in run full-4 the clk_cfg-to-clk_adc paths from the
+  # register file into u_finger_search lost 24 ps at FF against 12 ps of margin. ECO_EXCHANGE_HOLD (ps), where
+  # set, is the hold uncertainty between the two clocks in this session alone, so that those paths are repaired
+  # to that much more margin; the sign-off constraints keep their own figure.
+  if { [info exists ::env(ECO_EXCHANGE_HOLD)] && $::env(ECO_EXCHANGE_HOLD) != "" } {
+    if { [llength [get_clocks -quiet {clk_adc clk_cfg}]] != 2 } {
+      error "eco: ECO_EXCHANGE_HOLD set in a session without clk_adc and clk_cfg"
+    }
+    set_clock_uncertainty -hold $::env(ECO_EXCHANGE_HOLD) -from [get_clocks clk_adc] -to [get_clocks clk_cfg]
+    set_clock_uncertainty -hold $::env(ECO_EXCHANGE_HOLD) -from [get_clocks clk_cfg] -to [get_clocks clk_adc]
+    puts "eco: hold uncertainty between clk_adc and clk_cfg $::env(ECO_EXCHANGE_HOLD) ps in this session"
+  }
+
   # SHIFT MODE
   # Registers behind clock gates are timed, and functional port paths left alone (flow/shift_session.tcl). Hold at
   # those ports in shift mode is left to the sign-off run to report.
@@ -86,8 +162,12 @@ if { $step == "repair" } {
     puts "eco: test enable of [time_through_clock_gates] clock gates set to 0 for timing"
   }
   if { [info exists ::env(ECO_SKIP_PORTS)] && $::env(ECO_SKIP_PORTS) == 1 } {
-    lassign [leave_functional_ports] inputs outputs
-    puts "eco: hold not repaired from $inputs inputs or to $outputs outputs"
+    set blocked all
+    if { [info exists ::env(ECO_ENDPOINTS)] && $::env(ECO_ENDPOINTS) != "" } {
+      set blocked [input_endpoints_without_room $::env(ECO_ENDPOINTS) $::env(ECO_ENDPOINT_ROOM)]
+    }
+    lassign [leave_functional_ports $blocked] inputs left outputs
+    puts "eco: hold from $inputs functional inputs not repaired into $left endpoints, nor to $outputs outputs"
   }
 
   puts "eco: $corner [file tail $::env(ECO_SDC)] before"
@@ -113,6 +193,10 @@ if { $step == "repair" } {
   report_worst_slack -max -digits 1
   report_worst_slack -min -digits 1
   report_tns -min -digits 1
+
+  if { [info exists ::env(ECO_WRITE_ENDPOINTS)] && $::env(ECO_WRITE_ENDPOINTS) == 1 } {
+    write_input_endpoints $::env(ECO_ENDPOINTS)
+  }
 
   # CHANGED CELLS
   # A resized cell can overlap its neighbours, so it is legalized and its nets routed again like a new one.

@@ -81,8 +81,8 @@ insert_buffer -buffer_cell BUFx16f_ASAP7_75t_L -net [$divider_output getName] \
 
 # SRAM CLOCK PINS ON THE REGISTER TREE
 # Each macro joins the tree two buffer levels above the leaf net of the registers that feed it, so it is clocked
-# about 40 ps before them: the macro's 50 ps hold on every input is then met mostly by the tree, not by delay
-# cells. The climb stops at the macro's own clock net from the netlist, so a macro never leaves its clock.
+# about 40 ps before them; the branch trims below bring that lead to 25 ps, and delay cells meet the rest of the
+# macro's 50 ps hold on every input. The climb stops at the macro's own clock net from the netlist, so a macro never leaves its clock.
 set lead_levels 2
 set macro_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 set macro_count 0
@@ -145,6 +145,10 @@ dict for {name root_name} $::sram_clock_nets {
   puts "cts: $name clocked through [$buffer getName] from [$net getName], $climbed levels above $leaf_name"
 }
 
+# LONG LEAF NETS
+# Cut in two where their registers spread wider than a cluster should (flow/leaf_split.tcl)
+source [file join [file dirname [info script]] leaf_split.tcl]
+
 # CLOCK BUFFER SIZES
 # The builder leaves some tree buffers driving edges of 40 to 90 ps at the slow corner (a BUFx8 on nine gate
 # branches and 50 fF), and these lie on the latest branches that the trims below are measured against. Each
@@ -168,7 +172,7 @@ puts "cts: $resized clock buffers one size up"
 # BRANCH TRIMS
 # Every sink's late arrival at the slow corner is raised to its clock's target by delay buffers in front of the
 # highest tree cell whose whole fanout is early, so that one chain serves a gated branch or a subtree. The SRAM
-# clock pins are aimed 40 ps ahead of the registers.
+# clock pins are aimed 25 ps ahead of the registers (flow/cts_trim.tcl).
 source [file join [file dirname [info script]] cts_trim.tcl]
 
 # SETUP REPAIR WITH PROPAGATED CLOCKS

@@ -3,8 +3,10 @@
 # to -139 ps in about 1,000 iterations and then held there for more than 1,000 while buffers came and went, with
 # -max_passes and -max_iterations both passed by. Hold follows in sessions of one corner each (Makefile).
 # Setup is repaired to 15 ps: full-3 went from -1.8 ps at SS on its global routes to -13.3 ps once extracted.
+# Slew and capacitance are repaired to 10% inside their limits: run full-4's repair here left an INVx1 driving
+# 22.7 fF of wire, whose load pin read 0.3211 ns against 0.32 ns once extracted (runs/full-4.rst).
 global_route -start_incremental
-repair_design -verbose
+repair_design -slew_margin 10 -cap_margin 10 -verbose
 detailed_placement
 global_route -end_incremental
 
