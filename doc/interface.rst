@@ -394,9 +394,12 @@ writes, with OKAY. Fields not listed read 0.
 A CIR of P passes writes lags 0 to P × lanes - 1 and leaves the taps above them as they were, so a CIR record after it carries
 older taps there. The search that follows reads only the lags of the last CIR's passes.
 
-Search takes a fixed 296 cycles, and a pulse operation that follows tracking takes a fixed 1,963 cycles. The pulse operation
+Search takes a fixed 296 cycles, and a pulse operation that follows tracking takes 1,962 or 1,963 cycles. The pulse operation
 ends only once the estimator has written ``CARRIER_STEP`` to ``PULSE_ENERGY_REFERENCE``, so the registers and a dump after it
-carry the new figures.
+carry the new figures. The estimator runs on clk_cfg and takes the last tracked symbol at the next clk_cfg edge, so the
+operation ends on a clk_cfg edge. It takes 1,962 cycles when it starts in a clk_adc cycle that ends on a clk_cfg edge,
+and 1,963 when it starts in the other phase. Which phase that is depends on ``TRACK_TIME`` and the tracked tap, so the host
+should expect either figure.
 
 The rejected and late-start flags are sticky and clear at the next accepted command. Late start is set when a start time stamp
 (capture, tracking or demodulation) had already passed when the operation started. That operation then starts at once, and its

@@ -87,9 +87,12 @@ module uwb_analyzer_tb;
   localparam int PASS_CYCLES_LIMIT = 1245;
   localparam int PASS_CYCLES = 1240;
   // The search takes the same cycles for any CIR (256 reads, the pipeline drain, 20 merge cycles and four read-backs).
-  // 296 and 1,963 are this design's figures (interface note, operation times), held so that a change in the sequence shows.
+  // 296, and 1,962 or 1,963, are this design's figures (interface note, operation times), held so that a change in the
+  // sequence shows. The pulse operation ends on a clk_cfg edge, so it is a cycle shorter when it starts in the phase that
+  // ends on one, and the bench can't see that phase.
   localparam int SEARCH_CYCLES = 296;
-  localparam int PULSE_AFTER_TRACK_CYCLES = 1963;
+  localparam int PULSE_AFTER_TRACK_CYCLES_MIN = 1962;
+  localparam int PULSE_AFTER_TRACK_CYCLES_MAX = 1963;
   localparam int STREAM_WORDS_MAX = 262144;
   localparam int AXIL_TIMEOUT_CYCLES = 4000;
   localparam int POLL_PAUSE_CYCLES = 256;  // clk_host cycles between STATUS polls where no end is timed
@@ -1471,7 +1474,10 @@ module uwb_analyzer_tb;
         check_value("CYCLES_2 (search)", value, SEARCH_CYCLES);
       end
       if (operation_index == COMMAND_PULSE && command[COMMAND_PULSE] && command[COMMAND_TRACK]) begin
-        check_value("CYCLES_4 (pulse after tracking)", value, PULSE_AFTER_TRACK_CYCLES);
+        if (value < PULSE_AFTER_TRACK_CYCLES_MIN || value > PULSE_AFTER_TRACK_CYCLES_MAX) begin
+          fail($sformatf("CYCLES_4 (pulse after tracking) is %0d, expected %0d or %0d", value, PULSE_AFTER_TRACK_CYCLES_MIN,
+                         PULSE_AFTER_TRACK_CYCLES_MAX));
+        end
       end
     end
     if (command[COMMAND_CIR]) begin
