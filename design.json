@@ -87,7 +87,7 @@
       "+test=workload +case=workload",
       "+test=drift20",
       "+test=fullscale +host_period_ns=2.5",
-      "+test=phr_rate",
+      "+test=phr_rate +host_period_ns=2.5",
       "+test=demod_frames +host_period_ns=2.5",
       "+test=carrier_phase +then=spread +host_period_ns=2.5",
       "+test=settle20 +then=nextframe20 +host_period_ns=2.5",
