@@ -19,8 +19,8 @@ LANES_MIN = 24
 LANE_COUNTS = range(24, 49, 4)
 CIR_CYCLES = 1245 * math.ceil(model.CIR_TAPS / LANES_MIN)
 SEARCH_CYCLES = 300
-TRACK_END_CYCLES = 30
-PULSE_CYCLES = 1300
+TRACK_END_CYCLES = 30  # after the last tracked symbol and a quarter of the tap
+PULSE_CYCLES = 1963  # pulse operation after tracking, the longer of its two lengths
 START_MARGIN = 100
 TRACK_ALLOWANCE = 54000 + 400  # cycles from the end of the capture to the earliest tracking start
 MOVE_OFFSET = 0.6  # peak offset in samples at which the early-late difference reaches the threshold
@@ -652,7 +652,7 @@ def build(case):
     demod_sample = demod_start % 4
     if case.track_symbols:
         assert track_word >= track_limit
-        track_end = track_word + model.SYMBOL_SAMPLES // 4 * case.track_symbols + TRACK_END_CYCLES
+        track_end = track_word + model.SYMBOL_SAMPLES // 4 * case.track_symbols + pulse_tap // 4 + TRACK_END_CYCLES
         assert demod_word >= track_end + PULSE_CYCLES + START_MARGIN, (demod_word, track_end)
     assert demod_word >= earliest
     wrapped_lag = first_wrapped_lag(case.cir_start, code)
