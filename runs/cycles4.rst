@@ -22,7 +22,7 @@ estimator sets ``estimate_valid`` again. The operation's last cycle therefore al
 first cycle can fall in either phase. The wait for the first clk_cfg edge is one cycle longer when the start cycle does
 not end on one.
 
-We ran both cases alone on the bench with a scratch probe (bound to the bench, not in the repository) that prints the
+Both cases ran alone on the bench with a scratch probe (bound to the bench, not in the repository) that prints the
 pulse path's events by the bench's clk_adc cycle, with ``cfg_phase`` in the cycle of each event. drift20 at clk_host
 1.25 ns and 2.5 ns, offsets from ``pulse_start``:
 
@@ -143,11 +143,11 @@ phr_rate at 2.5 ns with ``BENCH FAIL CYCLES_4 (pulse after tracking) is 1962, ex
 
 The README's test command, ``signoff run signoff/uwb_analyzer.toml -j 3 --only lock,design,bench,coverage,mutants``
 (three jobs, not the six of ``make test``), on the tree of commit defe569 (folder ``build/signoff/test``, 16.5
-minutes, load average 5 to 7) ended SIGNOFF PARTIAL:
+minutes, load average 5 to 7) ended SIGNOFF PARTIAL. Its lock row read N/A, since that checkout had no copy of the
+locked limits beside it; the other rows:
 
 .. code-block:: text
 
-   N/A   lock         there is no ../shared/lock, so nothing was compared
    PASS  design       14 of 14 items passed, 7 s
    PASS  bench        16 of 16 items passed, 174 s
            note: the runs took 45 s in all; over 40 s makes gatesim and mutants slow
