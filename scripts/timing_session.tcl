@@ -96,7 +96,11 @@ proc require_annotation { } {
     set pin [get_pins -quiet $name]
     if { $pin != "" } {
       set net [get_nets -quiet -of_objects $pin]
-      set loads [expr { $net == "" ? 0 : [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] }]
+      # An unconnected pin gives the net NULL, and looking that name up costs a warning and a search of the design
+      set loads 0
+      if { $net != "" && $net != "NULL" } {
+        set loads [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+      }
     } else {
       set port [[ord::get_db_block] findBTerm $name]
       if { $port == "NULL" } {
