@@ -26,7 +26,7 @@ SHIFT_HOLD_SOURCES := flow/shift_hold.tcl flow/shift_session.tcl constraints/shi
 GRT_SOURCES := flow/pre_global_route.tcl flow/post_global_route.tcl
 ECO_SOURCES := flow/eco_hold.tcl flow/shift_session.tcl constraints/func.sdc constraints/shift.sdc
 
-.PHONY: synth floorplan place cts grt route final handoff hold-share hold-typical signoff layout-checks scan-shift ci-flow clean-flow FORCE test function four-state scan-shift lanes-regression early ci own-checks-negative
+.PHONY: synth floorplan place cts grt route final handoff hold-share hold-typical clock-segments signoff layout-checks scan-shift ci-flow clean-flow FORCE test function four-state scan-shift lanes-regression early ci own-checks-negative
 
 synth: $(RESULTS)/1_synth.odb
 floorplan: $(RESULTS)/2_floorplan.odb
@@ -203,7 +203,7 @@ $(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb
 # at the top level. RUN names the run that made the results.
 HANDOFF := $(BUILD)/handoff
 
-ifneq ($(filter handoff hold-share hold-typical,$(MAKECMDGOALS)),)
+ifneq ($(filter handoff hold-share hold-typical clock-segments,$(MAKECMDGOALS)),)
 ifeq ($(RUN),)
 $(error give the name of the run that made the results, as in make handoff RUN=full-4)
 endif
@@ -226,6 +226,18 @@ hold-typical: $(RESULTS)/6_final.gds
 	python3 scripts/hold_reports.py typical --db $(RESULTS)/6_final.odb --spef $(RESULTS)/6_final.spef --run $(RUN) \
 	  --out runs/hold-typical-$(RUN).txt --work $(BUILD)/hold_typical \
 	  $(if $(wildcard $(HOLD_SIGNOFF)/timing),--signoff $(HOLD_SIGNOFF))
+
+# CLOCK TREE SEGMENTS
+# Arrivals per segment of the specification's tree budget at SS, TT and FF on the final database of the run named
+# by RUN, written to runs/clock-segments-RUN.txt; the target fails where a segment is over its budget or can't be
+# measured. SEGMENTS_BUILD names the build folder whose results are read, this one by default. The target starts
+# no flow stage, so a missing database fails it.
+SEGMENTS_BUILD ?= $(BUILD)
+SEGMENTS_RESULTS = $(abspath $(SEGMENTS_BUILD))/flow/results/asap7/uwb_analyzer/base
+
+clock-segments:
+	python3 scripts/clock_segments.py --db $(SEGMENTS_RESULTS)/6_final.odb --spef $(SEGMENTS_RESULTS)/6_final.spef \
+	  --run $(RUN) --out runs/clock-segments-$(RUN).txt --work $(BUILD)/clock_segments
 
 $(WORK)/final.png: $(RESULTS)/6_final.gds
 	DB=$(RESULTS)/6_final.odb DEF=$(WORK)/final.def $(OPENROAD) -exit flow/write_def.tcl > $(WORK)/final_def.log
