@@ -209,7 +209,7 @@ def main():
         rows = {corner: rows_of(corner, found) for corner, found in results.items()}
         lines = [f"Clock tree segments against the specification's budget, run {args.run}",
                  f"Written by scripts/clock_segments.py at commit {commit()} from:"]
-        lines += [f"  {pathlib.Path(path).resolve()}  sha256 {sha256(path)}" for path in (args.db, args.spef)]
+        lines += [f"  {pathlib.Path(path).name}  sha256 {sha256(path)}" for path in (args.db, args.spef)]
         lines += [f"Corners: {', '.join(args.corners)}, mode func", "", METHOD, ""]
         for corner in args.corners:
             lines += corner_lines(corner, results[corner], rows[corner]) + [""]
