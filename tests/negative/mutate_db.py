@@ -224,6 +224,18 @@ def drop_supply(db, block, args):
     stop(f"no cell with a connected {args.pin} pin")
 
 
+def swap_cell(db, block, args):
+    master = db.findMaster(args.master)
+    if master is None:
+        stop(f"no master {args.master}")
+    inst = find_inst(block, args.inst)
+    before = inst.getMaster().getName()
+    inst.swapMaster(master)
+    if inst.getMaster().getName() != args.master:
+        stop(f"{args.inst} kept {before}")
+    print(f"mutate: {args.inst} {before} swapped for {args.master}")
+
+
 MUTATIONS = {
     "narrow-core": narrow_core,
     "move-pin": move_pin,
@@ -234,6 +246,7 @@ MUTATIONS = {
     "rename-buffer": rename_buffer,
     "late-clock": late_clock,
     "drop-supply": drop_supply,
+    "swap-cell": swap_cell,
 }
 
 
@@ -252,6 +265,8 @@ def main():
     parser.add_argument("--share", type=float, default=0.4)
     parser.add_argument("--buffer", default="BUFx2_ASAP7_75t_L")
     parser.add_argument("--flop")
+    parser.add_argument("--inst")
+    parser.add_argument("--master")
     parser.add_argument("--name", default="spare_buffer_1")
     parser.add_argument("--stages", type=int, default=20)
     args = parser.parse_args()

@@ -178,6 +178,13 @@ class Inputs:
                 "--out", str(folder / "hold-typical.txt"), "--work", str(folder / "work"),
                 "--threads", str(max(1, self.args.threads // 2)), "--timeout", str(int(self.args.timeout))]
 
+    def clock_segments(self, folder, db):
+        """The slow corner only, since each corner takes a session of its own."""
+        return ["python3", str(ROOT / "scripts" / "clock_segments.py"), "--db", str(db),
+                "--spef", str(self.result("6_final.spef")), "--run", "negative", "--corners", "SS",
+                "--out", str(folder / "clock-segments.txt"), "--work", str(folder / "work"),
+                "--threads", str(min(3, self.args.threads)), "--timeout", str(int(self.args.timeout))]
+
     def scan_trace(self, folder, db):
         return self.openroad + ["-python", "-exit", str(ROOT / "scripts" / "scan_chains.py"), "--db", str(db),
                                 "--out", str(folder / "scan_chains.txt"), "--record", str(self.chains())]
@@ -298,6 +305,22 @@ def final_chain_broken(inputs, folder):
     return inputs.scan_trace(folder, db), notes
 
 
+def final_root_mux_weakened(inputs, folder):
+    db, notes = inputs.mutated_db(folder, inputs.result("6_final.odb"), "swap-cell",
+                                  "--inst", "u_clock_reset/u_host_root/u_cell", "--master", "AO22x1_ASAP7_75t_L")
+    return inputs.clock_segments(folder, db), notes
+
+
+def final_host_tree_inverted(inputs, folder):
+    db, notes = inputs.mutated_db(folder, inputs.result("6_final.odb"), "swap-cell",
+                                  "--inst", "clkbuf_0_clk_host_root", "--master", "INVx11_ASAP7_75t_L")
+    return inputs.clock_segments(folder, db), notes
+
+
+def final_database_missing(inputs, folder):
+    return inputs.clock_segments(folder, folder / "6_final.odb"), ["no 6_final.odb in the case folder"]
+
+
 # GOOD INPUTS
 # Each good input is checked once, and a case passes only if its item passes there and fails on its bad input.
 REFERENCES = {
@@ -312,6 +335,7 @@ REFERENCES = {
     "hold_share": lambda inputs, folder: (inputs.hold_share(folder, inputs.result("6_final.odb")), []),
     "hold_typical": lambda inputs, folder: (inputs.hold_typical(folder, inputs.result("6_final.spef")), []),
     "scan_trace": lambda inputs, folder: (inputs.scan_trace(folder, inputs.result("6_final.odb")), []),
+    "clock_segments": lambda inputs, folder: (inputs.clock_segments(folder, inputs.result("6_final.odb")), []),
 }
 
 
@@ -375,6 +399,17 @@ CASES = [
      [r"^hold: FAIL .*1 loaded drivers without parasitics"], final_net_unannotated),
     ("scan_trace_broken", "scan_chains", ("scan_trace", r"^scan: PASS 8 chains"),
      [r"^scan: FAIL chain 2: after \S+ the chain reaches 2 scan inputs"], final_chain_broken),
+    ("clock_segments_root", "clock_segments",
+     ("clock_segments", r"^\s+clk_host\s+clock pin to root mux output\s.*\sPASS$"),
+     [r"^\s+clk_host\s+clock pin to root mux output\s.*\sFAIL$", r"^FAIL \d+ of \d+ rows over budget",
+      r"^\s+SS clk_host clock pin to root mux output$"], final_root_mux_weakened),
+    ("clock_segments_inverted", "clock_segments",
+     ("clock_segments", r"^\s+clk_host\s+gate output to register clock pins\s+\d+\s.*\sPASS$"),
+     [r"^segments: FAIL clock_segments\.tcl failed: Error: .* on the clk_host tree "
+      r"(sees the falling edge|is no rising)"],
+     final_host_tree_inverted),
+    ("clock_segments_missing", "clock_segments", ("clock_segments", r"^Written by scripts/clock_segments\.py"),
+     [r"^segments: FAIL \S*6_final\.odb does not exist$"], final_database_missing),
 ]
 
 
