@@ -133,6 +133,41 @@ The layout check's own cases were run again after its procedures were shared wit
        207 s. Its first run at 30d1c44 stopped with ``layout: buffer late_clock_negative_0 has no known origin``, since the
        check now fails on such a buffer, and the mutation was renamed (commit e9b356e)
 
+Clock segment cases
+-------------------
+
+``make clock-segments`` (``scripts/clock_segments.py``) has three cases, run on full-4's final database and parasitics
+with the scripts and cases of commit e8fd297 (``tests/negative/run.py --only clock_segments_root
+clock_segments_inverted clock_segments_missing --threads 3``, with ``--results`` and ``--work`` on full-4's flow
+folder, which was only read). The mutated copies were written to the build folder. Each case runs the slow corner
+alone (``--corners SS``), since every corner takes a session of its own. The run ended ``NEGATIVE PASS: 3 of 3 cases
+fail as expected`` in 306 s.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 50
+
+   * - Case
+     - Bad input
+     - What the check printed
+   * - clock_segments_root
+     - ``6_final.odb`` with the clk_host root mux ``u_clock_reset/u_host_root/u_cell`` swapped from AO22x2 to AO22x1
+     - ``clk_host clock pin to root mux output 1 74.67 74.67 74.67 60 FAIL`` and ``FAIL 13 of 24 rows over budget``
+       (58.98 ps and ``PASS`` on the good input), 107 s
+   * - clock_segments_inverted
+     - ``6_final.odb`` with the first clk_host tree buffer ``clkbuf_0_clk_host_root`` swapped for an INVx11
+     - ``segments: FAIL clock_segments.tcl failed: ... u_result_fifo/u_output_gate/u_cell/CLK (ICGx1_ASAP7_75t_L) on
+       the clk_host tree is no rising gate clock pin``, 86 s
+   * - clock_segments_missing
+     - No database at the given path
+     - ``segments: FAIL .../clock_segments_missing/6_final.odb does not exist``
+
+A swapped cell keeps its pins and nets, so the extracted parasitics still annotate every net and only the cell's
+drive changes. The good input fails the check as a whole, since full-4 misses 12 of the 24 rows at SS. The root
+case therefore judges one row that passes on full-4. The rows that fail there (clk_adc's pin to root mux, root to
+gates, gate to register, ungated registers and insertion on clk_adc and clk_cfg, and the macro lead) have no good
+input that passes them.
+
 Weaknesses
 ----------
 
@@ -165,5 +200,8 @@ Not run
   constraints are read (a name that matches nothing) is not run.
 - The four-state cases remove the reset of a register that drives a port. A register without reset deeper in the
   design was not tried.
+- The clock segment cases ran at SS only. No case removes a clock net from the parasitics or a pin that the
+  segment check names (a root mux, the divider gate or its buffer). The session stops on each of these with an
+  error, but that was seen only by reading the script.
 - The layout check's cases ran with placement parasitics, and the scan shift simulation on the global placement. Only
   the cases of the hold reports and the chain trace ran on a routed database with its parasitics (full-3's).
