@@ -333,7 +333,7 @@ signoff: $(RESULTS)/6_final.gds
 	$(MAKE) --no-print-directory four-state || status=1; \
 	$(MAKE) --no-print-directory scan-shift || status=1; \
 	$(MAKE) --no-print-directory layout-checks || status=1; \
-	if [ -n "$(RUN)" ]; then $(MAKE) --no-print-directory hold-share hold-typical || status=1; fi; \
+	if [ -n "$(RUN)" ]; then $(MAKE) --no-print-directory hold-share hold-typical clock-segments || status=1; fi; \
 	$(OPENROAD) -python -exit scripts/check_floorplan.py --synth-odb $(RESULTS)/1_synth.odb \
 	  --placed-odb $(RESULTS)/3_3_place_gp.odb --floorplan $(WORK)/floorplan/floorplan.json \
 	  --chains $(WORK)/scan_chains.txt --config flow/config.mk || status=1; \
