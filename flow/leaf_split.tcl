@@ -8,8 +8,8 @@
 # net, so both halves stay one buffer below the same net. A half that is still too wide is cut again.
 # Sourced by post_cts.tcl before the buffer sizes and the branch trims, which then measure the new arrivals.
 
-set leaf_span_limit 60.0
-set leaf_min_sinks 8
+set ::leaf_span_limit 60.0
+set ::leaf_min_sinks 8
 
 # Sink location in microns: the pin's shapes, or the instance origin where the pin has none placed
 proc leaf_sink_xy {iterm} {
@@ -56,18 +56,17 @@ proc leaf_span {sinks} {
 }
 
 proc leaf_split {net index} {
-  global leaf_span_limit leaf_min_sinks
   set block [ord::get_db_block]
   set leaf [leaf_of $net]
   if { $leaf == "" } {
     return $index
   }
   lassign $leaf driver sinks
-  if { [llength $sinks] < $leaf_min_sinks } {
+  if { [llength $sinks] < $::leaf_min_sinks } {
     return $index
   }
   lassign [leaf_span $sinks] width height
-  if { $width + $height <= $leaf_span_limit } {
+  if { $width + $height <= $::leaf_span_limit } {
     return $index
   }
   set axis [expr { $width >= $height ? 0 : 1 }]
@@ -126,4 +125,4 @@ set leaf_index 0
 foreach net $leaf_nets {
   set leaf_index [leaf_split $net $leaf_index]
 }
-puts "cts: $leaf_index leaf nets cut at a span of $leaf_span_limit um"
+puts "cts: $leaf_index leaf nets cut at a span of $::leaf_span_limit um"
