@@ -357,10 +357,13 @@ Clock trees, scan and cells
   inputs in all. The lead meets part of it, and a small delay cell on most inputs at FF covers the rest, about 0.4% of the
   cell area. Each macro takes its clock through two buffers of its own, fed from the tree net two levels above its
   registers' leaf, one beside that net's driver, so that the wire to the macro loads no net of the tree, and one beside the
-  macro's clock pin. The branch trims still aim the macro pins 40 ps ahead of the registers, more than the 25 ps allowed.
+  macro's clock pin. The branch trims aim the macro pins 25 ps ahead of the registers.
 - The tree builder's delay buffers are removed after it runs. The divider gate takes its clock from the root mux output, and
   every branch is brought up to its clock's latest register arrival at SS by delay buffers, with clk_adc and clk_cfg sharing
   one target.
+- A leaf net of at least eight registers that spread over more than 60 µm (half perimeter of their box) is cut in two
+  after the tree is built, the half away from its driver on a copy of the driver at that half's centre, so that the leaf
+  slew stays under 60 ps at TT.
 - The clock trees are routed on M5 to M7. The upper half of each tree and the nets from the clock pins to the root muxes
   use a double-spacing rule.
 - Full scan: every flop becomes an SDFH scan flop through a database script. Eight chains are built per clock tree: chains 0 to 5
@@ -428,6 +431,10 @@ Each tree is built to a latency budget at SS, segment by segment, and each segme
   there too. Port budgets count from the mean arrival of each clock, so the longer clk_host tree costs no port margin.
 
 Hold is repaired before detailed routing, one corner and one mode a session, at FF and then at SS, to a margin that covers
-the spread between the placement estimate and the extracted result at that corner (17 ps per sink in the tree trials). The
-repair on the routed database removes only what is left, and is relied on once a run has shown that it reroutes the nets it
+the spread between the placement estimate and the extracted result at that corner: 32 ps at SS and 18 ps at FF, and 14 ps
+more on the paths between clk_adc and clk_cfg, whose two trees are estimated apart. The margins come from the losses
+measured in run full-4 (29.2 ps at SS, 24 ps at FF between the two clocks and up to 17 ps at FF on other paths, one
+scan-stitch path aside at 25 ps), held down at FF by the 10% limit on hold cells. In shift mode, hold from the functional inputs is repaired too, except into registers
+with less than 100 ps of functional setup slack at SS, where a delay would cost functional setup at the port. The repair
+on the routed database removes only what is left, and is relied on once a run has shown that it reroutes the nets it
 changed and no others.
