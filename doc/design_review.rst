@@ -195,9 +195,10 @@ rows below are its findings, each with the state of its cover. Figures name thei
      - The segment is budgeted at 90 ps from the cells and the clock gate at 35 ps (ICGx4 to ICGx8). Insertion delay and skew
        are nominal propagated arrivals at each corner, with the derated figures reported beside them.
      - ``make layout-checks`` and the hand-off timing reports give insertion nominal and derated at SS, TT and FF on the
-       routed database (in place). Full-4: clk_adc 481.4 ps nominal at SS (full-3: 700.0). Open: the trees are balanced by
-       measured arrival, not built to the segment budget, and the per-segment arrivals after each tree build are not yet
-       measured by a committed script.
+       routed database (in place), and ``make clock-segments`` each segment of the budget (``scripts/clock_segments.tcl``,
+       in place). Full-4: clk_adc 481.4 ps nominal at SS (full-3: 700.0); pin to root mux 96.1 ps against 90, root to
+       the gates up to 306.8 ps against 125, gate to register up to 169.3 ps against 90 (runs/clock-segments-full-4.txt).
+       Open: the trees are balanced by measured arrival, not built to the segment budget.
    * - R24
      - A macro lead of 40 ps, with the spread of the 15,833 clk_adc registers and OCV, leaves under 10 ps of the 80 ps clk_adc
        skew for the register spread, while the scatter from the placement estimate to the extracted result alone is 17 ps per
