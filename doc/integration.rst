@@ -6,7 +6,9 @@ notes give the top-level owner what is needed to place, connect, time, power and
 colliding requests are in the interface note, and the clocking plan is in the specification.
 
 The figures come from run full-4: its sign-off run, and the hand-off scripts of commit 76c140a on its final database,
-which is the layout of commit 00aaa9a (``runs/full-4.rst``). Timing figures rest on SRAM views that have a typical corner
+which is the layout of commit 00aaa9a (``runs/full-4.rst``). Run full-5 (``runs/full-5.rst``) has the same RTL, pins and
+outline, with its clock trees and hold cells built again; its hand-off folder was not written, so the figures of the body
+stay full-4's, and the known misses at the end are full-5's. Timing figures rest on SRAM views that have a typical corner
 only, derated by 10%, so they are estimates. The block is **not signed off**. Every known miss is listed at the end, and
 the top level must not count on a figure that stands there.
 
@@ -426,19 +428,14 @@ They must not share:
 Known misses
 ------------
 
-Each stands in ``signoff/pending`` with its figure from full-4.
+Each stands in ``signoff/pending`` with its figure from full-5 (``runs/full-5.rst``). Setup is met in both modes at every
+corner (+26.7 ps at SS), hold at SS and TT, and the slew and capacitance limits everywhere.
 
-- Hold in func: -9.2, -12.4 and -13.0 ps at SS, TT and FF on 1, 12 and 41 of 37,025 endpoints, the worst at the scan input
-  of ``u_cir_buffer/cir_read_data[41]``. The project's own TT report gives the same -12.37 ps on 12 endpoints. Setup is met
-  in both modes at every corner (+18.0 ps at SS).
-- Hold in shift mode: -95.0, -75.6 and -62.6 ps at SS, TT and FF on 64, 76 and 106 endpoints, from ``rst_host_n`` into the
-  clk_host reset synchronizer and from the AXI4-Lite inputs into clk_host registers. The own TT report gives the same
-  -75.58 ps on 76 endpoints. No output misses hold in shift mode.
-- Clock insertion delay and skew, nominal (table above). The clk_adc insertion at SS and TT, the clk_cfg insertion at SS,
-  the clk_adc skew at SS and TT and the clk_adc to clk_cfg skew at all three corners are over their limits. The other
-  nominal figures of the table meet theirs.
-- Clock slew at TT: 78.2 ps against 60 ps on 18 of 17,904 clock pins in both modes. The worst is at
-  ``u_pulse_correlator/pulse_sum_i[41]``, on a leaf net behind the pulse correlator's run clock gate that drives 30
-  registers spread over 100 µm.
-- Slew at SS: one pin over the 0.32 ns limit in both modes (``_155789_/A1``, 0.3211 ns).
+- Hold at FF: -0.4 ps on one endpoint in each mode, the scan input of ``u_result_fifo/g_entry[2].data_q[54]`` from
+  ``u_correlator_bank/cir_write_data[191]``. The capture clock lands about 70 ps after the launch clock at FF there.
+- Clock slew at TT: 80.3 ps against 60 ps on the 14 registers of one leaf net of the result FIFO's entry 0
+  (``u_result_fifo/g_entry[0].data_q[23]`` worst), whose driver stands 21 to 40 µm from them.
+- Clock insertion delay and skew, nominal, in full-5: clk_adc 466.8 ps and clk_cfg 454.6 ps at SS (350 and 420 allowed),
+  clk_adc skew 89.3 ps at SS, and the clk_adc to clk_cfg skew 146.6, 107.4 and 84.7 ps at SS, TT and FF (80 allowed).
+  The other nominal figures meet their limits (``make layout-checks``); the table above is full-4's.
 - The clock trunks from the pins to the root muxes are routed on M5 to M7 with the rest of the tree, not held to M6 and M7.
