@@ -319,3 +319,18 @@ Remaining causes and what follows
   the span of the net with its driver, or to move a leaf driver to its registers.
 - The trees stay over the specification's insertion and skew limits at SS and over the segment budget: the remedy is a
   tree built to the budget, not a further trim.
+
+From the repository, and CI
+---------------------------
+
+A second whole sign-off run from the repository (``signoff run signoff/uwb_analyzer.toml -j 6`` in the working copy of
+commit 50c67c7, with ``build`` on full-5's build folder, so that the lock is compared) started at 16:41 beside the CI run
+of the same commit. Before it was stopped at 16:57 to give the machine to CI, it had lock PASS (2 of 2), slack OPEN and
+placement, size, structure, grid, design, equiv, crossings, LVS, parasitics, electrical, corners, bench and coverage
+PASS; the other checks had not ended. It gave no verdict.
+
+The CI run of commit 50c67c7 beside it failed on the mutant score: 25 of 30 (83.3%, at least 85), where full-5's run read
+26 of 30. Mutant 30 (``busy_q`` stuck at 1 in the multiplier's clock-gate enable) was proved equivalent in full-5's run and
+counted as a survivor in CI's (``mutants.csv`` of each), and the bench's runs took 51 s there against 32.9 s: with the
+machine loaded (load average 18 on 15 cores) the command did not decide that mutant's equivalence. The score so depends on
+the load of the machine it runs on. CI was run again alone on the next commit (README).
