@@ -39,10 +39,11 @@ final: $(RESULTS)/6_final.gds $(WORK)/final.png
 
 # CONTENT STAMPS
 # A stage's stamp is rewritten only when the content of its inputs changes, so dates of the sources never
-# start a stage.
+# start a stage. Paths inside the build folder are written from the folder down, so that a build folder read
+# from another place or clone keeps its stamps.
 define write_stamp
 	@mkdir -p $(STAMPS)
-	@$(1) > $@.new
+	@{ $(1); } | sed 's|$(WORK)/||g' > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
@@ -66,6 +67,9 @@ $(STAMPS)/shift_hold.sum: $(RESULTS)/4_1_cts.odb FORCE
 
 $(STAMPS)/grt.sum: $(RESULTS)/4_cts.odb FORCE
 	$(call write_stamp,sha256sum $(STAMPS)/hold.sum $(GRT_SOURCES))
+
+$(STAMPS)/grt_hold.sum: $(RESULTS)/5_1_1_grt.odb FORCE
+	$(call write_stamp,{ sha256sum $(STAMPS)/grt.sum $(HOLD_SOURCES); echo '$(HOLD_GRT_MARGIN) $(HOLD_GRT_ROOM) $(HOLD_GRT_SESSIONS)'; })
 
 $(STAMPS)/eco.sum: FORCE
 	$(call write_stamp,{ sha256sum $(ECO_SOURCES); echo 'HOLD_ECO=$(HOLD_ECO)'; })
@@ -168,9 +172,44 @@ $(RESULTS)/4_cts.odb: $(STAMPS)/hold.sum
 # The platform's repair after global routing is replaced by flow/post_global_route.tcl, which repairs setup
 # only, and flow/pre_global_route.tcl sets each layer's capacity. The settings stay out of config_layout.mk
 # so that the tree is not rebuilt for them.
-$(RESULTS)/5_1_grt.odb: $(STAMPS)/grt.sum
+$(RESULTS)/5_1_1_grt.odb: $(STAMPS)/grt.sum
+	rm -f $@ $(RESULTS)/5_1_grt.odb
 	$(ORFS_LAYOUT) SKIP_INCREMENTAL_REPAIR=1 PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/pre_global_route.tcl \
 	  POST_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/post_global_route.tcl do-5_1_grt
+	mv $(RESULTS)/5_1_grt.odb $@
+
+# HOLD ON THE GLOBAL ROUTES
+# flow/eco_hold.tcl once more, one corner and one mode a session, on parasitics estimated from the global routes,
+# which read closer to the extracted result than the placement estimate: in run full-5 the last FF hold miss,
+# u_result_fifo/g_entry[2].data_q[54] SI, read 18 ps on placement parasitics, 0.5 ps on the global routes and
+# -0.4 ps once extracted, and no FF endpoint among the 15 worst of each mode lost more than 5.6 ps from the
+# global routes to the extracted result (runs/full-5.rst). Each session repairs hold to HOLD_GRT_MARGIN at FF
+# and at TT, legalizes the new cells with every other cell locked and routes their nets globally again in the
+# same session, so the next session and the detailed router read those routes. The fast sessions slow their
+# data paths by the slow-to-fast ratio as in the hold stage (1.6 at FF, 1.3 at TT), and shift-mode sessions
+# leave the functional inputs alone into endpoints with less than HOLD_GRT_ROOM ps of functional setup slack at
+# SS, from the hold stage's list: a repair to 8 ps at FF costs about 13 ps at SS.
+HOLD_GRT_MARGIN := 8
+HOLD_GRT_ROOM := 30
+HOLD_GRT_SESSIONS := func:FF shift:FF func:TT shift:TT
+GRT_HOLD := $(RESULTS)/5_1_2_hold
+
+$(RESULTS)/5_1_grt.odb: $(STAMPS)/grt_hold.sum
+	rm -f $(GRT_HOLD)* $@
+	in=$(RESULTS)/5_1_1_grt.odb; \
+	for session in $(HOLD_GRT_SESSIONS); do \
+	  mode=$${session%:*}; corner=$${session#*:}; out=$(GRT_HOLD)_$${mode}_$$corner.odb; \
+	  derate=1.6; if [ $$corner = TT ]; then derate=1.3; fi; \
+	  shift=0; if [ $$mode = shift ]; then shift=1; fi; \
+	  $(ECO_RUN) HOLD_SLACK_MARGIN=$(HOLD_GRT_MARGIN) ECO_NEW=$(GRT_HOLD)_cells.txt ECO_STEP=repair \
+	    ECO_ENDPOINTS=$(HOLD)_endpoints.txt ECO_ENDPOINT_ROOM=$(HOLD_GRT_ROOM) \
+	    ECO_PARASITICS=global ECO_CORNER=$$corner ECO_SDC=$(CURDIR)/constraints/$$mode.sdc \
+	    ECO_SETUP_DERATE=$$derate ECO_SKIP_PORTS=$$shift ECO_OPEN_GATES=$$shift ECO_IN=$$in ECO_OUT=$$out \
+	    $(OPENROAD) -exit flow/eco_hold.tcl > $(LOGS)/5_1_2_hold_$${mode}_$$corner.log 2>&1 || exit 1; \
+	  test -s $$out || exit 1; in=$$out; \
+	done; \
+	cp $$in $@
+	grep -h "^eco:" $(LOGS)/5_1_2_hold_*.log
 
 $(RESULTS)/5_2_1_droute.odb: $(RESULTS)/5_1_grt.odb
 	$(ORFS_LAYOUT) do-5_2_route

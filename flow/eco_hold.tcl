@@ -4,9 +4,11 @@
 # two-corner session showed 258 clk_cfg-to-clk_adc hold misses down to -105.8 ps at the slow corner, where the
 # slow corner alone shows none, and the flow's repair chased them without end. Each session here loads one
 # corner and reads one mode's constraints with the tree built. The flow runs it before global routing, on
-# placement parasitics, and optionally on the routed database (HOLD_ECO).
+# placement parasitics, once more after global routing, on the global routes, and optionally on the routed
+# database (HOLD_ECO).
 #
-# ECO_STEP=repair    ECO_CORNER (SS or FF), ECO_SDC, ECO_IN, ECO_OUT, ECO_PARASITICS (placement, or extracted
+# ECO_STEP=repair    ECO_CORNER (SS, TT or FF), ECO_SDC, ECO_IN, ECO_OUT, ECO_PARASITICS (placement, global
+#                    for the global routes that the database keeps, or extracted
 #                    from the routed wires into ECO_SPEF), ECO_NEW (names of inserted and resized cells,
 #                    appended), ECO_SETUP_DERATE (late data derate, see below), ECO_SKIP_PORTS and ECO_OPEN_GATES
 #                    (1 in shift mode, see below), ECO_REPAIR (hold, or setup), ECO_ENDPOINTS (file of the
@@ -42,6 +44,39 @@ proc instance_masters { } {
     dict set masters [$inst getName] [[$inst getMaster] getName]
   }
   return $masters
+}
+
+# Instances added or given another master since the masters in before were taken, as {name inst}
+proc changed_cells { before } {
+  set changed [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if { ![dict exists $before $name] || [dict get $before $name] != [[$inst getMaster] getName] } {
+      dict set changed $name $inst
+    }
+  }
+  return $changed
+}
+
+# Legalizes the cells of the dict changed ({name inst}) with every other placed cell locked, so that only they
+# move and the wires and routes of the rest stay valid
+proc legalize_alone { changed } {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { ![dict exists $changed [$inst getName]] && [$inst getPlacementStatus] == "PLACED" } {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  global_connect
+  puts "eco: [dict size $changed] changed cells legalized alone"
 }
 
 # ENDPOINTS OF FUNCTIONAL INPUTS
@@ -116,19 +151,32 @@ if { $step == "repair" } {
   unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 
   # PARASITICS
-  # Before routing, placement parasitics with the clock wires at M5's resistance, as in the tree step. On the
+  # Before routing, placement parasitics with the clock wires at M5's resistance, as in the tree step. After
+  # global routing, estimated from the global routes with the layer settings of the global routing step. On the
   # routed database, extracted by OpenRCX from the router's wires in each session, so that the parasitics match
   # the netlist that the earlier sessions left. The nets they added have no wires yet; their cells stand beside
   # their loads, so those wires are short.
   source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
-  if { [info exists ::env(ECO_PARASITICS)] && $::env(ECO_PARASITICS) == "placement" } {
+  set parasitics extracted
+  if { [info exists ::env(ECO_PARASITICS)] && $::env(ECO_PARASITICS) != "" } {
+    set parasitics $::env(ECO_PARASITICS)
+  }
+  if { $parasitics == "placement" } {
     set_wire_rc -clock -layer M5
     estimate_parasitics -placement
-  } else {
+  } elseif { $parasitics == "global" } {
+    # On the global routes that the database keeps, after global routing: the routes of the nets that a repair
+    # adds or changes are made again in this session (below), so the next session reads them too
+    set_routing_layers -signal M2-M7 -clock M5-M7
+    source $::env(FLOW_DIR)/pre_global_route.tcl
+    estimate_parasitics -global_routing
+  } elseif { $parasitics == "extracted" } {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
     write_spef $::env(ECO_SPEF)
     read_spef $::env(ECO_SPEF)
+  } else {
+    error "eco: unknown parasitics $parasitics"
   }
 
   # SETUP GUARD AT THE FAST CORNER
@@ -180,6 +228,9 @@ if { $step == "repair" } {
   if { [info exists ::env(ECO_REPAIR)] && $::env(ECO_REPAIR) != "" } {
     set repair $::env(ECO_REPAIR)
   }
+  if { $parasitics == "global" } {
+    global_route -start_incremental
+  }
   if { $repair == "hold" } {
     repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 0 -verbose
   } elseif { $repair == "setup" } {
@@ -187,6 +238,13 @@ if { $step == "repair" } {
     repair_timing -setup -setup_margin 0 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose
   } else {
     error "eco: unknown repair $repair"
+  }
+
+  if { $parasitics == "global" } {
+    # The changed cells are legalized with every other cell locked, and their nets routed globally again
+    legalize_alone [changed_cells $before]
+    global_route -end_incremental
+    estimate_parasitics -global_routing
   }
 
   puts "eco: $corner [file tail $::env(ECO_SDC)] after"
@@ -243,21 +301,7 @@ if { $step == "repair" } {
 
   # LEGALIZE THE CHANGED CELLS ALONE
   # Every other cell is locked, so only the new and resized cells move and the routed wires of the rest stay valid.
-  set locked {}
-  foreach inst [$block getInsts] {
-    if { ![dict exists $new [$inst getName]] && [$inst getPlacementStatus] == "PLACED" } {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
-    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  check_placement -verbose
-  global_connect
+  legalize_alone $new
 
   if { $step == "legalize" } {
     write_db $::env(ECO_OUT)

@@ -126,3 +126,57 @@ foreach net $leaf_nets {
   set leaf_index [leaf_split $net $leaf_index]
 }
 puts "cts: $leaf_index leaf nets cut at a span of $::leaf_span_limit um"
+
+# FAR LEAF DRIVERS
+# Below a clock gate the builder leaves some leaf buffers beside the gate's first buffer, away from their
+# registers. In run full-5 the BUFx8 of clknet_3_5_0_u_result_fifo/g_entry[0].entry_clk stood 23.7 um from the
+# box of its 14 registers, and they saw 80.3 ps of clock slew at TT against the specification's 60 ps; 17 leaf
+# drivers of full-5's tree stood more than 10 um from their registers' box, up to 45.0 um. Each leaf driver
+# farther than leaf_driver_reach (um, Manhattan, from the box of its register clock pins) moves to their centre,
+# so that its long wire is on the net above, which a larger buffer drives. The buffer sizes and the branch trims
+# that follow measure the new arrivals, and the detailed placement at the end of the step legalizes the move.
+set ::leaf_driver_reach 10.0
+
+proc leaf_driver_distance {driver sinks} {
+  set xs {}
+  set ys {}
+  foreach iterm $sinks {
+    lassign [leaf_sink_xy $iterm] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set x0 [tcl::mathfunc::min {*}$xs]
+  set x1 [tcl::mathfunc::max {*}$xs]
+  set y0 [tcl::mathfunc::min {*}$ys]
+  set y1 [tcl::mathfunc::max {*}$ys]
+  lassign [$driver getLocation] dx dy
+  set dx [ord::dbu_to_microns $dx]
+  set dy [ord::dbu_to_microns $dy]
+  set out_x [expr { $dx < $x0 ? $x0 - $dx : ($dx > $x1 ? $dx - $x1 : 0.0) }]
+  set out_y [expr { $dy < $y0 ? $y0 - $dy : ($dy > $y1 ? $dy - $y1 : 0.0) }]
+  set centre_x [expr { [tcl::mathop::+ {*}$xs] / [llength $xs] }]
+  set centre_y [expr { [tcl::mathop::+ {*}$ys] / [llength $ys] }]
+  return [list [expr { $out_x + $out_y }] $centre_x $centre_y]
+}
+
+set moved_drivers 0
+foreach net [[ord::get_db_block] getNets] {
+  if { [$net getSigType] != "CLOCK" } {
+    continue
+  }
+  set leaf [leaf_of $net]
+  if { $leaf == "" } {
+    continue
+  }
+  lassign $leaf driver sinks
+  lassign [leaf_driver_distance $driver $sinks] distance centre_x centre_y
+  if { $distance <= $::leaf_driver_reach } {
+    continue
+  }
+  $driver setLocation [ord::microns_to_dbu $centre_x] [ord::microns_to_dbu $centre_y]
+  $driver setPlacementStatus PLACED
+  puts [format "cts: leaf driver %s moved %.1f um to the centre of its %d registers" \
+          [$driver getName] $distance [llength $sinks]]
+  incr moved_drivers
+}
+puts "cts: $moved_drivers leaf drivers farther than $::leaf_driver_reach um from their registers moved"
