@@ -363,7 +363,9 @@ Clock trees, scan and cells
   one target.
 - A leaf net of at least eight registers that spread over more than 60 µm (half perimeter of their box) is cut in two
   after the tree is built, the half away from its driver on a copy of the driver at that half's centre, so that the leaf
-  slew stays under 60 ps at TT.
+  slew stays under 60 ps at TT. A leaf buffer that stands more than 10 µm from the box of its registers' clock pins moves
+  to their centre, with the tree builder's dummy loads on its net, so that the long wire is on the net above it, which a
+  larger buffer drives; the builder leaves some leaf buffers of a gated branch beside the branch's first buffer.
 - The clock trees are routed on M5 to M7. The upper half of each tree and the nets from the clock pins to the root muxes
   use a double-spacing rule.
 - Full scan: every flop becomes an SDFH scan flop through a database script. Eight chains are built per clock tree: chains 0 to 5
@@ -440,6 +442,10 @@ the spread between the placement estimate and the extracted result at that corne
 more on the paths between clk_adc and clk_cfg, whose two trees are estimated apart. The margins come from the losses
 measured in run full-4 (29.2 ps at SS, 24 ps at FF between the two clocks and up to 17 ps at FF on other paths, one
 scan-stitch path aside at 25 ps), held down at FF by the 10% limit on hold cells. In shift mode, hold from the functional inputs is repaired too, except into registers
-with less than 100 ps of functional setup slack at SS, where a delay would cost functional setup at the port. The repair
+with less than 100 ps of functional setup slack at SS, where a delay would cost functional setup at the port. After global
+routing, hold is repaired once more to 8 ps at FF and at TT in both modes, on parasitics estimated from the global routes:
+in run full-5 the 15 worst FF endpoints of each mode lost at most 5.6 ps from that estimate to the extracted result,
+where its last miss had lost 18 ps from the placement estimate. The new cells are legalized alone and their nets routed
+globally again before detailed routing. The repair
 on the routed database removes only what is left, and is relied on once a run has shown that it reroutes the nets it
 changed and no others.

@@ -20,14 +20,33 @@ proc leaf_sink_xy {iterm} {
   return [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
 }
 
-# {driver sinks}, or an empty list where the net is no leaf net of registers behind a buffer
+# A dummy load of the tree builder: an inverter named clkload with nothing on its output, which the builder puts
+# beside a driver to balance the loads of its branches
+proc is_dummy_load {inst} {
+  if { ![string match clkload* [$inst getName]] } {
+    return 0
+  }
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isOutputSignal] && [$iterm getNet] != "NULL" } {
+      return 0
+    }
+  }
+  return 1
+}
+
+# {driver sinks dummy_loads}, or an empty list where the net is no leaf net of registers behind a buffer
 proc leaf_of {net} {
   set driver ""
   set sinks {}
+  set loads {}
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
     if { [$iterm isOutputSignal] } {
       set driver $inst
+      continue
+    }
+    if { [is_dummy_load $inst] } {
+      lappend loads $inst
       continue
     }
     set master [$inst getMaster]
@@ -36,10 +55,10 @@ proc leaf_of {net} {
     }
     lappend sinks $iterm
   }
-  if { $driver == "" || ![string match BUF* [[$driver getMaster] getName]] } {
+  if { $driver == "" || ![string match BUF* [[$driver getMaster] getName]] || [llength $sinks] == 0 } {
     return {}
   }
-  return [list $driver $sinks]
+  return [list $driver $sinks $loads]
 }
 
 proc leaf_span {sinks} {
@@ -89,6 +108,9 @@ proc leaf_split {net index} {
   }
   set copy [odb::dbInst_create $block [$driver getMaster] clkbuf_split_$index]
   set copy_net [odb::dbNet_create $block clknet_split_$index]
+  if { $copy == "NULL" || $copy_net == "NULL" } {
+    error "cts: clkbuf_split_$index or clknet_split_$index exists already"
+  }
   $copy_net setSigType CLOCK
   if { [$net getNonDefaultRule] != "NULL" } {
     $copy_net setNonDefaultRule [$net getNonDefaultRule]
@@ -133,8 +155,11 @@ puts "cts: $leaf_index leaf nets cut at a span of $::leaf_span_limit um"
 # box of its 14 registers, and they saw 80.3 ps of clock slew at TT against the specification's 60 ps; 17 leaf
 # drivers of full-5's tree stood more than 10 um from their registers' box, up to 45.0 um. Each leaf driver
 # farther than leaf_driver_reach (um, Manhattan, from the box of its register clock pins) moves to their centre,
-# so that its long wire is on the net above, which a larger buffer drives. The buffer sizes and the branch trims
-# that follow measure the new arrivals, and the detailed placement at the end of the step legalizes the move.
+# so that its long wire is on the net above, which a larger buffer drives. The builder's dummy loads on the leaf
+# net move with it: in run full-6's first start the leaf clknet_3_3_0_u_pulse_tracker/config_clk kept its BUFx12
+# and a dummy load 50 um from its nine registers, since a net with a dummy load was not taken for a leaf, and read
+# 81.2 ps of clock slew at TT on the global routes. The buffer sizes and the branch trims that follow measure the
+# new arrivals, and the detailed placement at the end of the step legalizes the move.
 set ::leaf_driver_reach 10.0
 
 proc leaf_driver_distance {driver sinks} {
@@ -168,15 +193,17 @@ foreach net [[ord::get_db_block] getNets] {
   if { $leaf == "" } {
     continue
   }
-  lassign $leaf driver sinks
+  lassign $leaf driver sinks loads
   lassign [leaf_driver_distance $driver $sinks] distance centre_x centre_y
   if { $distance <= $::leaf_driver_reach } {
     continue
   }
-  $driver setLocation [ord::microns_to_dbu $centre_x] [ord::microns_to_dbu $centre_y]
-  $driver setPlacementStatus PLACED
-  puts [format "cts: leaf driver %s moved %.1f um to the centre of its %d registers" \
-          [$driver getName] $distance [llength $sinks]]
+  foreach inst [concat [list $driver] $loads] {
+    $inst setLocation [ord::microns_to_dbu $centre_x] [ord::microns_to_dbu $centre_y]
+    $inst setPlacementStatus PLACED
+  }
+  puts [format "cts: leaf driver %s and %d dummy loads moved %.1f um to the centre of its %d registers" \
+          [$driver getName] [llength $loads] $distance [llength $sinks]]
   incr moved_drivers
 }
 puts "cts: $moved_drivers leaf drivers farther than $::leaf_driver_reach um from their registers moved"
