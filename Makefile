@@ -25,7 +25,8 @@ CTS_SOURCES := flow/config_layout.mk flow/pre_cts.tcl flow/post_cts.tcl flow/lea
   constraints/func.sdc
 SHIFT_HOLD_SOURCES := flow/shift_hold.tcl flow/shift_session.tcl constraints/shift.sdc
 GRT_SOURCES := flow/pre_global_route.tcl flow/post_global_route.tcl
-ECO_SOURCES := flow/eco_hold.tcl flow/shift_session.tcl constraints/func.sdc constraints/shift.sdc
+ECO_SOURCES := flow/eco_hold.tcl flow/shift_session.tcl flow/eco_vt.tcl scripts/timing_session.tcl constraints/func.sdc \
+  constraints/shift.sdc
 
 .PHONY: synth floorplan place cts grt route final handoff hold-share hold-typical clock-segments signoff layout-checks scan-shift ci-flow clean-flow FORCE test function four-state scan-shift lanes-regression early ci own-checks-negative
 
@@ -72,7 +73,7 @@ $(STAMPS)/grt_hold.sum: $(RESULTS)/5_1_1_grt.odb FORCE
 	$(call write_stamp,{ sha256sum $(STAMPS)/grt.sum $(HOLD_SOURCES); echo '$(HOLD_GRT_MARGIN) $(HOLD_GRT_ROOM) $(HOLD_GRT_SESSIONS)'; })
 
 $(STAMPS)/eco.sum: FORCE
-	$(call write_stamp,{ sha256sum $(ECO_SOURCES); echo 'HOLD_ECO=$(HOLD_ECO)'; })
+	$(call write_stamp,{ sha256sum $(ECO_SOURCES); echo 'HOLD_ECO=$(HOLD_ECO) VT_ECO=$(VT_ECO) $(VT_SETUP_MARGIN) $(VT_SESSIONS)'; })
 
 # SYNTHESIS
 $(RESULTS)/1_synth.odb: $(STAMPS)/synth.sum
@@ -230,8 +231,19 @@ ECO_RUN = FLOW_DIR=$(CURDIR)/flow DONT_USE_CELLS='$(DONT_USE_CELLS)' HOLD_SLACK_
   CELL_PAD_IN_SITES_DETAIL_PLACEMENT=0 ECO_SPEF=$(ECO).spef ECO_NEW=$(ECO)_cells.txt
 ECO_SESSIONS := setup:SS hold:SS hold:FF shift:SS shift:FF
 
+# FLAVOUR SWAP ON THE ROUTED DATABASE
+# flow/eco_vt.tcl, on by default: LVT cells on the data paths of endpoints with less than VT_SETUP_MARGIN ps of
+# setup slack at SS take their SLVT twins, which share footprint and pins, so no wire changes; then each fast and
+# typical session in both modes puts a swapped cell back to LVT where it lies on a path that misses hold. Its
+# result takes the place of the router's (or the hold ECO's) for the platform's fill step. The margin covers the
+# difference between the flow's extraction before fill and sign-off's, which read the same TT hold in full-5.
+VT_ECO ?= 1
+VT_SETUP_MARGIN := 10
+VT := $(RESULTS)/5_2_vt
+VT_SESSIONS := setup:SS:func hold:FF:func hold:FF:shift hold:TT:func hold:TT:shift
+
 $(RESULTS)/5_route.odb: $(STAMPS)/eco.sum $(RESULTS)/5_2_1_droute.odb
-	rm -f $(ECO)* $(RESULTS)/5_2_route.odb
+	rm -f $(ECO)* $(VT)* $(RESULTS)/5_2_route.odb
 	if [ "$(HOLD_ECO)" = 0 ]; then cp $(RESULTS)/5_2_1_droute.odb $(RESULTS)/5_2_route.odb; else \
 	in=$(RESULTS)/5_2_1_droute.odb; \
 	for session in $(ECO_SESSIONS); do \
@@ -249,6 +261,19 @@ $(RESULTS)/5_route.odb: $(STAMPS)/eco.sum $(RESULTS)/5_2_1_droute.odb
 	  $(OPENROAD) -exit flow/eco_hold.tcl > $(LOGS)/5_2_eco_route.log 2>&1 || exit 1; \
 	grep -h "^eco:" $(LOGS)/5_2_eco_*.log; fi
 	test -s $(RESULTS)/5_2_route.odb
+	if [ "$(VT_ECO)" = 1 ]; then \
+	in=$(RESULTS)/5_2_route.odb; \
+	for session in $(VT_SESSIONS); do \
+	  step=$${session%%:*}; rest=$${session#*:}; corner=$${rest%%:*}; mode=$${rest#*:}; \
+	  out=$(VT)_$${step}_$${mode}_$$corner.odb; open=0; if [ $$mode = shift ]; then open=1; fi; \
+	  FLOW_DIR=$(CURDIR)/flow ECO_STEP=$$step ECO_CORNER=$$corner ECO_SDC=$(CURDIR)/constraints/$$mode.sdc \
+	    ECO_OPEN_GATES=$$open ECO_SPEF=$(VT).spef ECO_NEW=$(VT)_cells.txt ECO_SETUP_MARGIN=$(VT_SETUP_MARGIN) \
+	    ECO_IN=$$in ECO_OUT=$$out $(OPENROAD) -exit flow/eco_vt.tcl > $(LOGS)/5_2_vt_$${step}_$${mode}_$$corner.log 2>&1 \
+	    || exit 1; \
+	  test -s $$out || exit 1; in=$$out; \
+	done; \
+	cp $$in $(RESULTS)/5_2_route.odb; \
+	grep -h "^eco:" $(LOGS)/5_2_vt_*.log; fi
 	$(ORFS_LAYOUT) do-5_3_fillcell do-5_route do-5_route.sdc
 
 # FINISHING
