@@ -70,7 +70,7 @@ $(STAMPS)/grt.sum: $(RESULTS)/4_cts.odb FORCE
 	$(call write_stamp,sha256sum $(STAMPS)/hold.sum $(GRT_SOURCES))
 
 $(STAMPS)/grt_hold.sum: $(RESULTS)/5_1_1_grt.odb FORCE
-	$(call write_stamp,{ sha256sum $(STAMPS)/grt.sum $(HOLD_SOURCES); echo '$(HOLD_GRT_MARGIN) $(HOLD_GRT_ROOM) $(HOLD_GRT_SESSIONS)'; })
+	$(call write_stamp,{ sha256sum $(STAMPS)/grt.sum $(HOLD_SOURCES); echo '$(HOLD_GRT_MARGIN) $(HOLD_GRT_ROOM) $(HOLD_GRT_GUARD) $(HOLD_GRT_SESSIONS)'; })
 
 $(STAMPS)/eco.sum: FORCE
 	$(call write_stamp,{ sha256sum $(ECO_SOURCES); echo 'HOLD_ECO=$(HOLD_ECO) VT_ECO=$(VT_ECO) $(VT_SETUP_MARGIN) $(VT_SESSIONS)'; })
@@ -190,9 +190,20 @@ $(RESULTS)/5_1_1_grt.odb: $(STAMPS)/grt.sum
 # data paths by the slow-to-fast ratio as in the hold stage (1.6 at FF, 1.3 at TT), and shift-mode sessions
 # leave the functional inputs alone into endpoints with less than HOLD_GRT_ROOM ps of functional setup slack at
 # SS, from the hold stage's list: a repair to 8 ps at FF costs about 13 ps at SS.
+#
+# The first session, guard:SS, repairs nothing: it lists the nets whose drivers have less than HOLD_GRT_GUARD ps
+# of functional setup slack at SS, and the hold sessions leave those nets alone, since the fast sessions' derate
+# does not scale the clock skew into the clock gates (flow/eco_hold.tcl). 100 ps covers the largest delay that
+# one repair cell added at SS in run full-6 (58.5 ps) with the SS session's 16.7 ps of slack to spare. On run
+# full-6's global routes the guard listed 4,670 of 107,654 nets, and the FF session still repaired functional
+# hold from -6.0 to +4.7 ps with 25 cells while SS setup stayed at +16.7 ps.
+# The last session, design:SS, repairs slew and capacitance with the margins of the global routing step: the
+# hold sessions insert cells after that step's own repair, and run full-6's sign-off run read 17 pins over the
+# slew limit at SS.
 HOLD_GRT_MARGIN := 8
 HOLD_GRT_ROOM := 30
-HOLD_GRT_SESSIONS := func:FF shift:FF func:TT shift:TT
+HOLD_GRT_GUARD := 100
+HOLD_GRT_SESSIONS := guard:SS func:FF shift:FF func:TT shift:TT design:SS
 GRT_HOLD := $(RESULTS)/5_1_2_hold
 
 $(RESULTS)/5_1_grt.odb: $(STAMPS)/grt_hold.sum
@@ -200,11 +211,15 @@ $(RESULTS)/5_1_grt.odb: $(STAMPS)/grt_hold.sum
 	in=$(RESULTS)/5_1_1_grt.odb; \
 	for session in $(HOLD_GRT_SESSIONS); do \
 	  mode=$${session%:*}; corner=$${session#*:}; out=$(GRT_HOLD)_$${mode}_$$corner.odb; \
-	  derate=1.6; if [ $$corner = TT ]; then derate=1.3; fi; \
+	  derate=1.6; if [ $$corner = TT ]; then derate=1.3; fi; if [ $$corner = SS ]; then derate=; fi; \
 	  shift=0; if [ $$mode = shift ]; then shift=1; fi; \
+	  sdc=$$mode; repair=hold; \
+	  if [ $$mode = guard ]; then sdc=func; repair=none; fi; \
+	  if [ $$mode = design ]; then sdc=func; repair=design; fi; \
 	  $(ECO_RUN) HOLD_SLACK_MARGIN=$(HOLD_GRT_MARGIN) ECO_NEW=$(GRT_HOLD)_cells.txt ECO_STEP=repair \
-	    ECO_ENDPOINTS=$(HOLD)_endpoints.txt ECO_ENDPOINT_ROOM=$(HOLD_GRT_ROOM) \
-	    ECO_PARASITICS=global ECO_CORNER=$$corner ECO_SDC=$(CURDIR)/constraints/$$mode.sdc \
+	    ECO_ENDPOINTS=$(HOLD)_endpoints.txt ECO_ENDPOINT_ROOM=$(HOLD_GRT_ROOM) ECO_REPAIR=$$repair \
+	    ECO_GUARD=$(GRT_HOLD)_guard.txt ECO_GUARD_ROOM=$(HOLD_GRT_GUARD) \
+	    ECO_PARASITICS=global ECO_CORNER=$$corner ECO_SDC=$(CURDIR)/constraints/$$sdc.sdc \
 	    ECO_SETUP_DERATE=$$derate ECO_SKIP_PORTS=$$shift ECO_OPEN_GATES=$$shift ECO_IN=$$in ECO_OUT=$$out \
 	    $(OPENROAD) -exit flow/eco_hold.tcl > $(LOGS)/5_1_2_hold_$${mode}_$$corner.log 2>&1 || exit 1; \
 	  test -s $$out || exit 1; in=$$out; \

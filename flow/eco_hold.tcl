@@ -11,7 +11,8 @@
 #                    for the global routes that the database keeps, or extracted
 #                    from the routed wires into ECO_SPEF), ECO_NEW (names of inserted and resized cells,
 #                    appended), ECO_SETUP_DERATE (late data derate, see below), ECO_SKIP_PORTS and ECO_OPEN_GATES
-#                    (1 in shift mode, see below), ECO_REPAIR (hold, or setup), ECO_ENDPOINTS (file of the
+#                    (1 in shift mode, see below), ECO_REPAIR (hold, setup, design for slew and capacitance, or
+#                    none), ECO_GUARD and ECO_GUARD_ROOM (setup guard, see below), ECO_ENDPOINTS (file of the
 #                    functional inputs' endpoints and their functional setup slack), ECO_WRITE_ENDPOINTS (1 in the
 #                    functional SS session, which writes it), ECO_ENDPOINT_ROOM (ps of functional setup slack an
 #                    endpoint needs for shift-mode hold repair from an input), ECO_EXCHANGE_HOLD (ps of hold
@@ -107,6 +108,63 @@ proc write_input_endpoints { file } {
     error "eco: no timed endpoint of a functional input"
   }
   puts "eco: $count endpoints of functional inputs with their setup slack written to [file tail $file]"
+}
+
+# SETUP GUARD FROM THE SLOW CORNER
+# The fast sessions on the global routes scale their data paths by ECO_SETUP_DERATE, but not the clock skew between
+# a launch register and a clock gate, which grows from about 80 ps at FF to about 200 ps at SS. In run full-6 a
+# delay cell that the FF session put on u_clock_reset/delay_q[7], ahead of the combiner's gate enables, read
+# +119.8 ps of setup in the scaled FF view and cost 58.5 ps at SS (+16.7 to -41.8 ps). A functional session at SS
+# writes every net whose driver has less than ECO_GUARD_ROOM ps of setup slack, and the later sessions keep their
+# hold repair off those nets.
+proc write_guard_nets { file room } {
+  set names {}
+  set total 0
+  foreach driver [concat [get_pins -hierarchical * -filter "direction == output"] \
+                    [get_ports * -filter "direction == input"]] {
+    incr total
+    set slack [get_property $driver slack_max]
+    if { $slack == "INF" || $slack == "" || $slack >= $room } {
+      continue
+    }
+    if { [get_ports -quiet [get_full_name $driver]] != "" } {
+      set net [get_nets -quiet [get_full_name $driver]]
+    } else {
+      set net [get_nets -quiet -of_objects $driver]
+    }
+    if { $net != "" } {
+      lappend names [get_full_name $net]
+    }
+  }
+  if { $total == 0 } {
+    error "eco: no driver timed for the setup guard"
+  }
+  set out [open $file w]
+  foreach name [lsort -unique $names] {
+    puts $out $name
+  }
+  close $out
+  puts "eco: [llength [lsort -unique $names]] nets of $total drivers with less than $room ps of setup slack written to [file tail $file]"
+}
+
+proc read_guard_nets { file } {
+  if { ![file exists $file] } {
+    error "eco: $file missing; the guard session at SS writes it first"
+  }
+  set nets {}
+  set in [open $file]
+  foreach name [split [read $in] "\n"] {
+    if { $name == "" } {
+      continue
+    }
+    set net [get_nets -quiet $name]
+    if { $net == "" } {
+      error "eco: guard net $name not found"
+    }
+    lappend nets $net
+  }
+  close $in
+  return $nets
 }
 
 proc input_endpoints_without_room { file room } {
@@ -218,21 +276,37 @@ if { $step == "repair" } {
     puts "eco: hold from $inputs functional inputs not repaired into $left endpoints, nor to $outputs outputs"
   }
 
+  set repair hold
+  if { [info exists ::env(ECO_REPAIR)] && $::env(ECO_REPAIR) != "" } {
+    set repair $::env(ECO_REPAIR)
+  }
+  set guarded {}
+  if { [info exists ::env(ECO_GUARD)] && $::env(ECO_GUARD) != "" } {
+    if { $repair == "none" } {
+      write_guard_nets $::env(ECO_GUARD) $::env(ECO_GUARD_ROOM)
+    } elseif { $repair == "hold" } {
+      set guarded [read_guard_nets $::env(ECO_GUARD)]
+      if { [llength $guarded] > 0 } {
+        set_dont_touch $guarded
+      }
+      puts "eco: hold repair kept off [llength $guarded] nets short of setup at SS"
+    }
+  }
+
   puts "eco: $corner [file tail $::env(ECO_SDC)] before"
   report_worst_slack -max -digits 1
   report_worst_slack -min -digits 1
   report_tns -min -digits 1
 
   set before [instance_masters]
-  set repair hold
-  if { [info exists ::env(ECO_REPAIR)] && $::env(ECO_REPAIR) != "" } {
-    set repair $::env(ECO_REPAIR)
-  }
   if { $parasitics == "global" } {
     global_route -start_incremental
   }
   if { $repair == "hold" } {
     repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 0 -verbose
+  } elseif { $repair == "design" } {
+    repair_design -slew_margin 10 -cap_margin 10 -verbose
+  } elseif { $repair == "none" } {
   } elseif { $repair == "setup" } {
     repair_design -verbose
     repair_timing -setup -setup_margin 0 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose
@@ -251,6 +325,12 @@ if { $step == "repair" } {
   report_worst_slack -max -digits 1
   report_worst_slack -min -digits 1
   report_tns -min -digits 1
+  puts "eco: [sta::max_slew_violation_count] max-slew and [sta::max_capacitance_violation_count] max-capacitance\
+    violators at $corner"
+
+  if { [llength $guarded] > 0 } {
+    unset_dont_touch $guarded
+  }
 
   if { [info exists ::env(ECO_WRITE_ENDPOINTS)] && $::env(ECO_WRITE_ENDPOINTS) == 1 } {
     write_input_endpoints $::env(ECO_ENDPOINTS)

@@ -42,7 +42,6 @@ if { $step == "setup" } {
 } elseif { ![file exists $::env(ECO_SPEF)] } {
   error "eco: $::env(ECO_SPEF) missing; the setup session writes it"
 }
-read_spef $::env(ECO_SPEF)
 read_sdc $::env(ECO_SDC)
 read_spef $::env(ECO_SPEF)
 set_propagated_clock [all_clocks]
@@ -92,6 +91,12 @@ proc report_slack { label } {
 
 report_slack "$corner $mode before"
 
+proc report_electrical { corner when } {
+  puts "eco: [sta::max_slew_violation_count] max-slew and [sta::max_capacitance_violation_count] max-capacitance\
+    violators at $corner $when"
+}
+
+report_electrical $corner before
 if { $step == "setup" } {
   set margin $::env(ECO_SETUP_MARGIN)
   set swapped {}
@@ -164,4 +169,5 @@ if { $step == "setup" } {
 }
 
 report_slack "$corner $mode after"
+report_electrical $corner after
 write_db $::env(ECO_OUT)
