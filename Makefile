@@ -255,7 +255,7 @@ ECO_SESSIONS := setup:SS hold:SS hold:FF shift:SS shift:FF
 VT_ECO ?= 1
 VT_SETUP_MARGIN := 10
 VT := $(RESULTS)/5_2_vt
-VT_SESSIONS := setup:SS:func hold:FF:func hold:FF:shift hold:TT:func hold:TT:shift
+VT_SESSIONS := extract:SS:func setup:SS:func hold:FF:func hold:FF:shift hold:TT:func hold:TT:shift
 
 $(RESULTS)/5_route.odb: $(STAMPS)/eco.sum $(RESULTS)/5_2_1_droute.odb
 	rm -f $(ECO)* $(VT)* $(RESULTS)/5_2_route.odb
@@ -285,7 +285,7 @@ $(RESULTS)/5_route.odb: $(STAMPS)/eco.sum $(RESULTS)/5_2_1_droute.odb
 	    ECO_OPEN_GATES=$$open ECO_SPEF=$(VT).spef ECO_NEW=$(VT)_cells.txt ECO_SETUP_MARGIN=$(VT_SETUP_MARGIN) \
 	    ECO_IN=$$in ECO_OUT=$$out $(OPENROAD) -exit flow/eco_vt.tcl > $(LOGS)/5_2_vt_$${step}_$${mode}_$$corner.log 2>&1 \
 	    || exit 1; \
-	  test -s $$out || exit 1; in=$$out; \
+	  if [ $$step != extract ]; then test -s $$out || exit 1; in=$$out; fi; \
 	done; \
 	cp $$in $(RESULTS)/5_2_route.odb; \
 	grep -h "^eco:" $(LOGS)/5_2_vt_*.log; fi

@@ -229,6 +229,8 @@ if { $step == "repair" } {
     source $::env(FLOW_DIR)/pre_global_route.tcl
     estimate_parasitics -global_routing
   } elseif { $parasitics == "extracted" } {
+    # OpenRCX encodes the wires again and drops the router's patch shapes, and this session writes its database
+    # (flow/eco_vt.tcl). The routed-database hold ECO is off by default for this reason among others.
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
     write_spef $::env(ECO_SPEF)

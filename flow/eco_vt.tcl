@@ -6,10 +6,12 @@
 # ECO_STEP=setup  at SS in func: every LVT cell on the data path of an endpoint with less than ECO_SETUP_MARGIN
 #                 ps of setup slack takes its SLVT twin, in rounds, until no endpoint is under the margin or no
 #                 cell is left to swap. Registers, clock cells, hold buffers and delay cells keep their flavour.
-#                 Writes the extracted parasitics to ECO_SPEF and the swapped cells to ECO_NEW.
+#                 Reads ECO_SPEF and writes the swapped cells to ECO_NEW.
 # ECO_STEP=hold   at ECO_CORNER (FF or TT) in the mode of ECO_SDC: a swapped cell on the path of an endpoint
 #                 with negative hold slack goes back to LVT. Reads ECO_SPEF, and rewrites ECO_NEW without the
 #                 cells it swapped back.
+#
+# ECO_STEP=extract writes the parasitics of the router's wires to ECO_SPEF and no database.
 #
 # ECO_IN, ECO_OUT, ECO_SDC, ECO_OPEN_GATES (1 in shift mode) as in flow/eco_hold.tcl.
 #
@@ -34,13 +36,17 @@ if { [info exists ::env(ECO_OPEN_GATES)] && $::env(ECO_OPEN_GATES) == 1 } {
 }
 
 # PARASITICS
-# Extracted once, in the setup session, from the router's wires; a flavour swap changes no wire
-if { $step == "setup" } {
+# Extracted once, from the router's wires, in a session that writes no database: OpenRCX encodes every wire
+# again in path order and leaves out the router's patch shapes (617 of them went to 59 on a small test block).
+# Run full-6 extracted in the setup session and wrote that database, and its sign-off run found 17 wires of the
+# database missing from the GDS and 17 pins over the slew limit at SS. A flavour swap changes no wire.
+if { $step == "extract" } {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
   write_spef $::env(ECO_SPEF)
+  exit
 } elseif { ![file exists $::env(ECO_SPEF)] } {
-  error "eco: $::env(ECO_SPEF) missing; the setup session writes it"
+  error "eco: $::env(ECO_SPEF) missing; the extract session writes it"
 }
 read_sdc $::env(ECO_SDC)
 read_spef $::env(ECO_SPEF)
