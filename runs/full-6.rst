@@ -125,12 +125,15 @@ The project's own sessions on the final database with its extracted parasitics (
 +26.0 ps at SS, hold +22.5 / +8.0 / +1.6 ps at SS / TT / FF in both modes, worst register clock slew 42.4 ps at TT
 (49.4 ps at SS), and 17 max-slew violators at SS, which the command then confirmed.
 
-What was not found
-------------------
+Causes found after the run
+--------------------------
 
-- The cause of the 17 wires missing from the GDS. The flavour swap changes only the masters, and the LVT and SLVT
-  abstracts of the kit differ only in their threshold layers; no other stage of full-6 writes the routed database
-  after detailed routing. Full-7 checks lvs on its final database before the whole sign-off run.
-- The cause of the slew violators. They sit on synthesized cells' inputs, not on tree or swap cells; the hold cells
-  that the global-route sessions added after the global routing step's own slew repair are the likely source, so
-  full-7 repairs slew and capacitance after those sessions and logs the violator count after every session.
+- The 17 wires missing from the GDS. The flavour swap's setup session extracted parasitics with OpenRCX and then
+  wrote its database. OpenRCX encodes every wire it extracts again in path order and leaves out the router's patch
+  shapes: on the platform's small test block, routed by the stock flow, a DEF written before extraction held 617
+  patch rectangles and one written after it 59. Full-5 wrote no database after an extraction, and its lvs passed.
+  From commit 8e75e7c an extract session writes the SPEF alone and the swap sessions read it.
+- The slew violators sit on synthesized cells' inputs, not on tree or swap cells. The hold cells that the
+  global-route sessions add after the global routing step's own slew repair are one likely source, and the
+  re-encoded wires another; the full-6 database is lost, so neither was confirmed. From commit ac3f73a slew and
+  capacitance are repaired after those sessions, and every session logs its violator count.
