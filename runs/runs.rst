@@ -3,7 +3,7 @@ Runs
 
 Each row is a flow run whose figures decided something. WNS and TNS are setup at SS for clk_adc (clk_cfg
 and clk_host met in every row but the first and cts-hold, see the records). Hold needs a clock tree, and overflow
-and DRC need routing, which only full-1 to full-4 have.
+and DRC need routing, which only the full runs have.
 
 .. list-table::
    :header-rows: 1
@@ -188,6 +188,27 @@ and DRC need routing, which only full-1 to full-4 have.
      - 115,711 + 366
      - not measured
      - eco-route.rst
+   * - full-5
+     - make signoff from a clean checkout, GDS and the whole sign-off run (stopped at the tree step and before the
+       command, no stage redone)
+     - +26.7
+     - 0
+     - func -0.4 at FF; shift -0.4 at FF
+     - 0
+     - 0 (router and deck)
+     - 111,154
+     - 16,145
+     - full-5.rst
+   * - full-6
+     - make signoff from a clean checkout in three starts, GDS; the sign-off run lost with the machine
+     - +26.0
+     - 0
+     - met at every corner in both modes (worst +1.6 at FF)
+     - 0
+     - 0 (router); deck not reported
+     - not measured
+     - not measured
+     - full-6.rst
 
 Cells and areas of synth-32, synth-24, synth-abc, place-fix and place-abc are synthesized figures from
 ``synth_stat.txt``, with the macros taken off the area. place-first gives the synthesized cells and the
@@ -200,3 +221,6 @@ placement parasitics, and its area is that of the standard cells with taps. Its 
 placement parasitics (worst over all clocks), and its area is that of the standard cells.
 full-4's figures are the sign-off command's on the final database, and its cells are the standard cells without taps,
 fill and decap (runs/hold-share-full-4.txt).
+full-5's figures are the sign-off command's, its cells and area those of runs/hold-share-full-5.txt. full-6's setup
+and hold are the sign-off command's slack check (36 of 36 items passed), with the worst figures from the project's own
+sessions on the final database (runs/full-6.rst).
