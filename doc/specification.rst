@@ -446,8 +446,13 @@ with less than 100 ps of functional setup slack at SS, where a delay would cost 
 routing, hold is repaired once more to 8 ps at FF and at TT in both modes, on parasitics estimated from the global routes:
 in run full-5 the 15 worst FF endpoints of each mode lost at most 5.6 ps from that estimate to the extracted result,
 where its last miss had lost 18 ps from the placement estimate. The new cells are legalized alone and their nets routed
-globally again before detailed routing. On the routed database, LVT cells on the data paths of endpoints with less than
+globally again before detailed routing. Those sessions leave alone every net whose driver has less than 100 ps of
+functional setup slack at SS, because their derate does not scale the clock skew into the clock gates (in run full-6
+one delay cell cost 58.5 ps of setup at SS there), and slew and capacitance are repaired after them with 10% margins.
+On the routed database, LVT cells on the data paths of endpoints with less than
 10 ps of setup slack at SS take their SLVT twins, which share footprint and pins, so that no wire changes; a swapped cell
-goes back to LVT where it lies on a path that misses hold at FF or TT in either mode. The repair
+goes back to LVT where it lies on a path that misses hold at FF or TT in either mode. The parasitics for those
+sessions come from an extraction whose database is not kept, since the extractor encodes the wires again without the
+router's patch shapes. The repair
 on the routed database removes only what is left, and is relied on once a run has shown that it reroutes the nets it
 changed and no others.
