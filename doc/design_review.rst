@@ -167,8 +167,8 @@ plusargs. A cover marked open is not in place yet and stands in the pending list
        start, modulo one turn (about 60 cycles, in 12-bit and 8-bit parts). The CIR's capture time stamp and start word are kept when
        the CIR starts.
      - Bench ``test=carrier_phase`` (134 degrees) and ``test=demod_frames`` frame 1 (-101 degrees), which both failed before the
-       fix, every decision equal to the transmitted bit. drift20 and phr_rate run on one carrier phase too, at +43 and +51
-       degrees.
+       fix, every decision equal to the transmitted bit and every soft value equal to the specification's metric. drift20 and
+       phr_rate run on one carrier phase too, at +43 and +51 degrees.
 
 Review of the revision after the first full pass
 ------------------------------------------------

@@ -62,17 +62,32 @@ Drift removal
 
    ``n0 = floor((4 ((DEMOD_TIME - R) mod 2^24) + DEMOD_SAMPLE) / 10)``
 
-   Every burst is turned back by the phase of its middle chip, separately in each half:
+   Every burst is turned back by the phase of its middle chip, separately in each half. Nominally that phase is
 
    ``phi = CARRIER_STEP / 496 × (n0 + c_k + (16 b + h_k) Ncpb + Ncpb / 2)`` in units of 2π/65,536
 
-   where ``c_k`` is the first chip of symbol k counted from the start and ``h_k`` its hop. The start phase is the chip step
-   ``D`` (``CARRIER_STEP × 2^12 / 31`` in 2^-32 turn, as the demodulator forms it) times ``n0``, modulo one turn. It holds for a
-   start up to 2^24 words (13.4 ms) after ``R``, which covers the longest preamble and SFD, and a start before ``R`` is always a
-   late start. Over a longer span one unit of ``CARRIER_STEP`` error alone would turn the phase by more than 70 degrees.
-   ``phi`` is rounded to 1/256 turn, and cosine and sine are rounded to 1/128, so the metric is
-   ``floor((Re(Y) C + Im(Y) S) / 2^(7 + DEMOD_SHIFT))`` before saturation, with ``C`` and ``S`` in units of 1/128. With no carrier
-   step ``C`` is 128 and ``S`` is 0, so the metric is exact.
+   where ``c_k`` is the first chip of symbol k counted from the start and ``h_k`` its hop. It holds for a start up to 2^24
+   words (13.4 ms) after ``R``, which covers the longest preamble and SFD, and a start before ``R`` is always a late start.
+   Over a longer span one unit of ``CARRIER_STEP`` error alone would turn the phase by more than 70 degrees.
+
+   The demodulator forms the phase in integers, and the metric follows these steps exactly, with every floor taken on a
+   signed value:
+
+   - The chip step ``D`` in 2^-32 turn, nominally ``CARRIER_STEP × 2^12 / 31``, is the sum of five scaled copies of
+     ``c = CARRIER_STEP``, each floored: ``D = 128 c + 4 c + floor(c / 8) + floor(c / 256) + floor(c / 8192)``. It is 132 for
+     ``c = 1`` and -135 for ``c = -1``, and within 3 units of the nominal step.
+   - The phase of symbol k is ``P_k = (D × (n0 + c_k) + 2^23) mod 2^32`` in 2^-32 turn. The added 2^23 is half an angle
+     step, so the angle below is rounded to the nearest step.
+   - With the burst step ``B = D × Ncpb`` and the hop bits ``h_k = h0 + 2 h1 + 4 h2``, the phase of the burst's middle
+     chip in 2^-16 turn is
+     ``u = (floor(P_k / 2^16) + floor(B / 2^17) + b floor(B / 2^12) + h0 floor(B / 2^16) + h1 floor(B / 2^15) + h2 floor(B / 2^14)) mod 2^16``.
+     Each term is cut to 2^-16 turn on its own.
+   - The angle is ``a = floor(u / 256)`` in 1/256 turn. ``C = round(128 cos(2π a / 256))`` and
+     ``S = round(128 sin(2π a / 256))``, and no angle falls on a tie.
+   - The metric before saturation is ``floor((Re(Y) C + Im(Y) S) / 2^(7 + DEMOD_SHIFT))``.
+
+   With no carrier step ``a`` is 0, ``C`` is 128 and ``S`` is 0, so the metric is ``floor(Re(Y) / 2^DEMOD_SHIFT)``.
+
    At 20 ppm on channel 5 (129.8 kHz) the carrier turns 48 degrees in an 850 kb/s symbol, 384 degrees in a 110 kb/s symbol and
    12 degrees across its 128-chip burst, so the middle chip's phase leaves at most 6 degrees at a burst's ends. Weights turned
    once a symbol or every eight symbols decide wrongly. In the model's demod_frames case a turn every eight symbols gives 15
@@ -86,7 +101,17 @@ Drift removal
 
    Chip clock error moves the chip grid by ``CLOCK_DRIFT`` samples in each preamble symbol, and the demodulator moves its sample
    points by one sample each time the summed drift passes half a sample. ``DEMOD_CORRECTION`` chooses between the measured
-   values and the override registers.
+   values and the override registers. The slips follow clk_adc cycles, counted from the cycle of the start word (cycle 0):
+
+   - The sum starts at 0 in cycle 0 and adds ``4 × CLOCK_DRIFT`` in every cycle, in units of 2^-16 / 4,960 sample.
+   - When the sum of a cycle is above half a sample (4,960 × 2^15), one sample (4,960 × 2^16) is taken off as the next
+     cycle's sum is formed, and a slip forward is flagged in that next cycle. Below minus half a sample one sample is added
+     and a slip back is flagged.
+   - Finger f takes chip j at sample ``4 DEMOD_TIME + DEMOD_SAMPLE + tap_f + 10 j + m_j`` in the cycle whose word holds it,
+     where ``m_j`` is the finger's net count of slips. A slip flagged in cycle u counts from the second chip that the finger
+     takes in a cycle after u.
+
+   The slips therefore fall at the same time for every finger, not at the same chip.
 Tracking
    From ``T = 4 × TRACK_TIME``, early, prompt and late correlations are summed over each of N preamble symbols at taps
    ``tau_k - 1``, ``tau_k`` and ``tau_k + 1``. ``tau_0`` is finger 0. When the early magnitude exceeds the late one by more than

@@ -159,8 +159,8 @@ CASE_LIST = [
                 "Frames 0 and 1 carry 20 ppm carrier "
                 "and chip clock error (129.8 kHz at 6489.6 MHz), given through the override registers: an 850 kb/s "
                 "frame, where the carrier turns 48 degrees a symbol, and a 110 kb/s frame, where it turns 384 "
-                "degrees a symbol and 12 degrees within one 128-chip burst. Frames 2 and 3 have no frequency error "
-                "and exact soft metrics: a 6.81 Mb/s payload (640-sample symbols, 160 samples of guard after a "
+                "degrees a symbol and 12 degrees within one 128-chip burst. Frames 2 and 3 have no frequency error: "
+                "a 6.81 Mb/s payload (640-sample symbols, 160 samples of guard after a "
                 "burst) and a 27.24 Mb/s payload (Ncpb 1, 320-sample symbols), each behind an 850 kb/s PHR, so the "
                 "late fingers take symbol n while the early ones are in the next half or symbol.",
         seed=53, channel=5, code=3, clock_ppm=20.0, noise=1.0,
@@ -375,6 +375,16 @@ def further_frame(case, data, data_word, code, channel, path_offset, tap, carrie
                 carrier=int(round(true_carrier)), drift=int(round(true_drift)))
 
 
+def exact_soft_values(stream, start, layout, fingers, weights, carrier, drift, shift, start_chip, soft, saturations):
+    """Soft values by the demodulator's rule. Without carrier and drift they are the floating-point model's."""
+    exact, exact_saturations, largest = model.exact_soft_symbols(stream, start, layout, fingers, weights, carrier,
+                                                                 drift, shift, start_chip)
+    assert largest < (1 << 25), "26-bit burst sum overflow"
+    if carrier == 0 and drift == 0:
+        assert np.array_equal(exact, soft) and exact_saturations == saturations, "exact soft values"
+    return exact, exact_saturations
+
+
 # BUILD
 
 def build(case):
@@ -559,9 +569,14 @@ def build(case):
     _, demod_start, metrics = best
     start_chip = model.start_chips(demod_start, reference_word)
     soft, saturations = model.soft_symbols(metrics, case.demod_shift)
-    exact_soft = demod_carrier == 0 and demod_drift == 0 and not case.correction
     half, pol = model.decisions(soft)
     assert np.array_equal(half, sent_half) and np.array_equal(pol, sent_polarity), "nominal decisions"
+    exact_soft = not case.correction
+    if exact_soft:
+        soft, saturations = exact_soft_values(stream, demod_start, layout, fingers, weights, demod_carrier,
+                                              demod_drift, case.demod_shift, start_chip, soft, saturations)
+        half, pol = model.decisions(soft)
+        assert np.array_equal(half, sent_half) and np.array_equal(pol, sent_polarity), "exact decisions"
     burst_metrics = model.demodulation_metrics(stream, demod_start, layout, fingers, weights, demod_carrier,
                                                demod_drift, burst_phase=True, start_chip=start_chip)
     half, pol = model.decisions(model.soft_symbols(burst_metrics, case.demod_shift)[0])
@@ -624,6 +639,12 @@ def build(case):
         extra_soft, extra_saturations = model.soft_symbols(extra_metrics, data.demod_shift)
         extra_half, extra_pol = model.decisions(extra_soft)
         assert np.array_equal(extra_half, position) and np.array_equal(extra_pol, polarity), "further frame decisions"
+        if not case.correction:
+            extra_soft, extra_saturations = exact_soft_values(
+                stream, extra["demod_start"], extra["layout"], fingers, weights, extra["carrier"], extra["drift"],
+                data.demod_shift, extra_chip, extra_soft, extra_saturations)
+            extra_half, extra_pol = model.decisions(extra_soft)
+            assert np.array_equal(extra_half, position) and np.array_equal(extra_pol, polarity), "exact decisions"
         burst_metrics = model.demodulation_metrics(stream, extra["demod_start"], extra["layout"], fingers, weights,
                                                    extra["carrier"], extra["drift"], burst_phase=True,
                                                    start_chip=extra_chip)
@@ -635,7 +656,7 @@ def build(case):
         other = extra_metrics[np.arange(extra["layout"].symbols), 1 - position]
         extra.update(
             half=position, polarity=polarity, soft=extra_soft, saturations=extra_saturations,
-            exact_soft=extra["carrier"] == 0 and extra["drift"] == 0 and not case.correction,
+            exact_soft=not case.correction,
             largest=int(np.max(np.abs(extra_metrics))),
             position_margin=float(np.min((np.abs(chosen) - np.abs(other)) / sigma)),
             polarity_margin=float(np.min(np.abs(chosen) / sigma)),
@@ -1211,7 +1232,7 @@ Files
     ("cir.hex", "1,024 expected CIR record payload words, bit exact"),
     ("fingers.txt", "``valid tap i q magnitude`` for fingers 0 to 3, bit exact"),
     ("soft.txt", "``symbols N``, then ``half polarity`` of every symbol (polarity 1 is negative)"),
-    ("", "with zero corrections ``saturations N`` follows, and each symbol line adds its two soft values"),
+    ("", "with override corrections ``saturations N`` follows, and each symbol line adds its two soft values"),
     ("pulse.txt", "``key expected tolerance`` for the tracking and pulse registers, absent without tracking"),
 ])}
 
@@ -1276,11 +1297,16 @@ model's own metrics on the quantized stream, and again for every combination of 
 
 Every variant gives the transmitted decisions from the 8-bit soft values. The margins are the smallest, over all
 symbols, of the metric gap between the halves and of the chosen half's metric, each over the metric's noise
-deviation. The saturation count follows from the same metrics.
+deviation.
 
-With zero carrier and drift corrections (workload and fullscale) no rotation or grid slip enters, so a metric is an
-exact integer sum of weight and sample products. There soft.txt gives both soft values of every symbol and the
-saturation count, and the testbench compares them exactly.
+Where the corrections come from the override registers, which is every case but drift20, soft.txt gives both soft
+values of every symbol and the saturation count as the demodulator forms them, by the integer rules of the
+specification's drift removal for the chip grid slips and for each burst's angle and its rounded cosine and sine.
+The generator checks that they give the transmitted decisions, and that without carrier and drift (workload,
+fullscale, spread and frames 2 and 3 of demod_frames) they equal the floating-point metrics. The testbench compares
+them exactly. drift20 demodulates with its measured CARRIER_STEP and CLOCK_DRIFT, which the model knows only within
+their tolerances, so its soft.txt gives the decisions alone and its saturation count above follows from the
+floating-point metrics.
 
 Tolerances
 ----------

@@ -192,7 +192,8 @@ def demodulation_metrics(stream, start, layout, fingers, weights, carrier_step, 
     The weights carry the carrier phase of the CIR, so the phase at the start is the carrier turn over start_chip
     chips (start_chips above), and from there the weights turn with every chip. With burst_phase every chip of a
     burst takes the phase of the burst's middle, Ncpb / 2 chips after its first, as the specification's drift
-    removal does (without its rounding to 1/256 turn). With phase_hold (in samples) they keep the phase of the
+    removal does (without its integer steps, see exact_soft_symbols). The chip grid slips where the drift, counted
+    in each finger's own chips, rounds to the next sample. With phase_hold (in samples) they keep the phase of the
     start of each interval of that length instead, which shows what a demodulator that turns them more rarely
     decides.
     """
@@ -231,6 +232,101 @@ def demodulation_metrics(stream, start, layout, fingers, weights, carrier_step, 
     metrics = np.zeros((layout.symbols, 2))
     np.add.at(metrics, (symbol, half), total)
     return metrics
+
+
+# EXACT DEMODULATION
+# The soft values as the demodulator forms them: its chip grid, its integer burst sums and its rounded rotation.
+
+DRIFT_PERIOD = SYMBOL_SAMPLES * DRIFT_UNITS
+ANGLE_STEPS = 256
+ROTATION_UNITS = 128
+ROTATION_COSINE = np.rint(ROTATION_UNITS * np.cos(2 * np.pi * np.arange(ANGLE_STEPS) / ANGLE_STEPS)).astype(np.int64)
+ROTATION_SINE = np.rint(ROTATION_UNITS * np.sin(2 * np.pi * np.arange(ANGLE_STEPS) / ANGLE_STEPS)).astype(np.int64)
+
+
+def chip_step(carrier_step):
+    """D in 2^-32 turn a chip, CARRIER_STEP x 2^12 / 31 as the sum of 2^7, 2^2, 2^-3, 2^-8 and 2^-13 times it,
+    each term floored."""
+    c = int(carrier_step)
+    return (c << 7) + (c << 2) + (c >> 3) + (c >> 8) + (c >> 13)
+
+
+def slip_cycles(clock_drift, cycles):
+    """Cycles after the start word at which a grid slip is flagged, with its sign.
+
+    The sum starts at 0 in the start word's cycle and adds 4 x CLOCK_DRIFT each cycle, in 2^-16 / 4960 sample. A sum
+    above half a sample flags a slip in the next cycle, whose sum loses a whole sample, and one below minus half a
+    sample flags a slip back.
+    """
+    step = 4 * int(clock_drift)
+    flags = []
+    if step == 0:
+        return flags
+    sign = 1 if step > 0 else -1
+    k = 0
+    while True:
+        t = (k * DRIFT_PERIOD + DRIFT_PERIOD // 2) // abs(step) + 1
+        if t + 1 > cycles:
+            return flags
+        flags.append((t + 1, sign))
+        k += 1
+
+
+def finger_offsets(delay, chips, flags):
+    """Sample offset of every chip of one finger from the start word's first sample.
+
+    Chip c is taken in cycle floor(offset / 4). A slip flagged in cycle u reaches the chips after the first chip
+    taken after cycle u.
+    """
+    offsets = delay + CHIP_SAMPLES * np.arange(chips, dtype=np.int64)
+    for cycle, sign in flags:
+        first = int(np.searchsorted(offsets // 4, cycle, side="right"))
+        offsets[first + 1:] += sign
+    return offsets
+
+
+def burst_angles(layout, carrier_step, start_chip):
+    """Rotation angle of every burst in 1/256 turn."""
+    step = chip_step(carrier_step)
+    angles = np.zeros((layout.symbols, 2), dtype=np.int64)
+    for k in range(layout.symbols):
+        burst_step = step * int(layout.burst_chips[k])
+        phase = (step * (start_chip + int(layout.first_chip[k])) + (1 << 23)) % (1 << 32)
+        hop = int(layout.hop[k])
+        for b in (0, 1):
+            units = ((phase >> 16) + (burst_step >> 17) + b * (burst_step >> 12) + (hop & 1) * (burst_step >> 16)
+                     + (hop >> 1 & 1) * (burst_step >> 15) + (hop >> 2 & 1) * (burst_step >> 14))
+            angles[k, b] = (units % (1 << 16)) >> 8
+    return angles
+
+
+def exact_soft_symbols(stream, start, layout, fingers, weights, carrier_step, clock_drift, shift, start_chip):
+    """Soft values and saturation count bit for bit, with stream indices from the start word's first sample.
+
+    Returns the soft values, the saturation count and the largest burst sum component.
+    """
+    word_start = start - start % 4
+    chips = layout.total_chips
+    taps = [finger.tap for finger in fingers if finger.valid]
+    last_cycle = (start % 4 + max(taps, default=0) + CHIP_SAMPLES * chips + chips) // 4 + 2
+    flags = slip_cycles(clock_drift, last_cycle)
+    sums = np.zeros((layout.symbols, 2), dtype=complex)
+    for tap, weight in zip(taps, weights):
+        offsets = finger_offsets(start % 4 + tap, chips, flags)
+        for k in range(layout.symbols):
+            for b in (0, 1):
+                burst, signs = layout.burst(k, b)
+                total = complex(np.sum(signs * stream[word_start + offsets[burst]]))
+                sums[k, b] += np.conj(weight) * total
+    real = np.rint(sums.real).astype(np.int64)
+    imag = np.rint(sums.imag).astype(np.int64)
+    angles = burst_angles(layout, carrier_step, start_chip)
+    rotated = real * ROTATION_COSINE[angles] + imag * ROTATION_SINE[angles]
+    floor = rotated >> (7 + shift)
+    soft = np.clip(floor, -128, 127)
+    saturations = int(np.count_nonzero(floor != soft))
+    largest = int(max(np.max(np.abs(real)), np.max(np.abs(imag))))
+    return soft, saturations, largest
 
 
 def soft_symbols(metrics, shift):

@@ -1571,7 +1571,7 @@ module uwb_analyzer_tb;
       if (soft_saturations >= 0) begin
         check_value("DEMOD_SATURATIONS", value, soft_saturations);
       end else if (select[SELECT_SOFT] && command[COMMAND_DUMP]) begin
-        $display("BENCH INFO soft values and DEMOD_SATURATIONS not compared (corrections applied)");
+        $display("BENCH INFO soft values and DEMOD_SATURATIONS not compared (measured corrections)");
       end
     end
     if (test_name == "fullscale") begin
