@@ -70,6 +70,13 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [dict size $::sram_clock_nets] macro clock pins taken off the tree"
 
+# REGISTER GROUPS
+# One clock gate or stage buffer at the centre of each group of registers (flow/tree_groups.tcl). Off by default:
+# its trial gained 34 ps of clk_adc insertion at SS but cost setup and clk_cfg skew (runs/tree-structure.rst).
+if { $::env(TREE_GROUPS) == 1 } {
+  source [file join [file dirname [info script]] tree_groups.tcl]
+}
+
 # DIVIDED CLOCK DURING THE BUILD
 # The builder balances clock gates by clk_adc's arrival at their registers. With clk_cfg defined on the divider
 # gate it finds no clk_adc arrival below that gate, takes the branch for empty and pads it with delay buffers

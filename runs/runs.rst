@@ -209,6 +209,16 @@ and DRC need routing, which only the full runs have.
      - not measured
      - not measured
      - full-6.rst
+   * - tree-5
+     - clock tree step alone on full-7's placement (branch tree-trial)
+     - -22.9
+     - -22.9
+     - -79.7 at FF before the hold stage
+     - not run
+     - not run
+     - 97,869
+     - not measured
+     - tree-structure.rst
 
 Cells and areas of synth-32, synth-24, synth-abc, place-fix and place-abc are synthesized figures from
 ``synth_stat.txt``, with the macros taken off the area. place-first gives the synthesized cells and the
@@ -224,3 +234,5 @@ fill and decap (runs/hold-share-full-4.txt).
 full-5's figures are the sign-off command's, its cells and area those of runs/hold-share-full-5.txt. full-6's setup
 and hold are the sign-off command's slack check (36 of 36 items passed), with the worst figures from the project's own
 sessions on the final database (runs/full-6.rst).
+tree-5's figures are from ``scripts/layout_figures.tcl`` at SS (hold at FF) on placement parasitics, worst over all
+clocks, and its cells are the standard cells without taps.
