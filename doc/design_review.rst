@@ -198,8 +198,10 @@ rows below are its findings, each with the state of its cover. Figures name thei
        routed database (in place), and ``make clock-segments`` each segment of the budget (``scripts/clock_segments.tcl``,
        in place). Full-4: clk_adc 481.4 ps nominal at SS (full-3: 700.0); pin to root mux 96.1 ps against 90, root to
        the gates up to 306.8 ps against 125, gate to register up to 169.3 ps against 90 (runs/clock-segments-full-4.txt);
-       full-5: 466.8 ps, 98.6, 284.4 and 156.9 ps, 23 of 72 rows over budget (runs/clock-segments-full-5.txt). Open: the
-       trees are balanced by measured arrival, not built to the segment budget.
+       full-5: 466.8 ps, 98.6, 284.4 and 156.9 ps, 23 of 72 rows over budget (runs/clock-segments-full-5.txt); full-7:
+       490.9 ps, 99.2, 310.2 and 178.2 ps, 26 of 72 rows (runs/clock-segments-full-7.txt). Open: the trees are balanced
+       by measured arrival, not built to the segment budget; the register-group trial on full-7's placement took 34 ps
+       off at the tree step but cost setup (runs/tree-structure.rst).
    * - R24
      - A macro lead of 40 ps, with the spread of the 15,833 clk_adc registers and OCV, leaves under 10 ps of the 80 ps clk_adc
        skew for the register spread, while the scatter from the placement estimate to the extracted result alone is 17 ps per
@@ -208,9 +210,10 @@ rows below are its findings, each with the state of its cover. Figures name thei
      - The macro clock pins lead their wrapper registers by at most 25 ps. The macros' 50 ps input hold takes a small delay
        cell on most inputs at FF (about 0.4% of cell area), counted in the hold-buffer share.
      - clk_adc skew with the macros included (``make layout-checks``), macro-pin hold at FF in the sign-off timing, and the
-       hold-buffer share (``make hold-share``), and the macro lead in ``make clock-segments``. Open: full-5's trims aim the
-       macro pins 25 ps ahead; they lead by 4.7 to 34.0 ps at SS and within 25 ps at TT and FF
-       (runs/clock-segments-full-5.txt), with 89.3 ps of clk_adc skew at SS nominal and a share of 8.97%.
+       hold-buffer share (``make hold-share``), and the macro lead in ``make clock-segments``. Open: the trims aim the
+       macro pins 25 ps ahead; in full-7 they lead by 7.0 to 33.2 ps at SS and up to 25.3 ps at TT
+       (runs/clock-segments-full-7.txt), with 91.1 ps of clk_adc skew at SS nominal and a share of 9.00%. Macro-pin hold
+       is met at every corner in full-7's sign-off run.
    * - R25
      - With clk_cfg landing 60 ps after clk_adc, the 241 bits that pass from clk_adc registers straight into clk_cfg registers
        in the pulse estimator, and the lane-code writes, need about 107 ps of hold at SS against about 76 ps of clock to
@@ -219,10 +222,10 @@ rows below are its findings, each with the state of its cover. Figures name thei
      - serious
      - The clk_cfg tree is built shorter by the divider's delay, so clk_cfg registers land within 20 ps of clk_adc registers.
        Both directions then close without delay cells (the lane-code copy, with no logic, has +11 ps at FF).
-     - Exchange skew (``make layout-checks``) and func and shift hold at SS, TT and FF in the sign-off run. Open until the
-       next full run: full-5 reads 146.6 ps of exchange skew at SS nominal (full-4: 173.4, full-3: 235.7 ps); the
-       exchanging paths meet hold in full-5 through the hold sessions' delay cells, repaired with 14 ps more margin
-       between the two clocks, not through the trees landing together.
+     - Exchange skew (``make layout-checks``) and func and shift hold at SS, TT and FF in the sign-off run. Open: full-7
+       reads 172.6 ps of exchange skew at SS nominal (full-5: 146.6, full-4: 173.4, full-3: 235.7 ps); the exchanging
+       paths meet hold in full-7 through the hold sessions' delay cells, repaired with 14 ps more margin between the two
+       clocks, not through the trees landing together.
    * - R26
      - The plan relied on the hold repair on the routed database, but its routing session walked the whole die in each of
        three attempts (eco-1, full-3, and a session with the other nets' guides cleared) and was stopped at 21.9 to 41 GB. A
@@ -233,8 +236,9 @@ rows below are its findings, each with the state of its cover. Figures name thei
        corner, and its buffers count against the 10% share. The repair on the routed database is relied on only once a run
        shows it rerouting the changed nets alone.
      - Hold at SS, TT and FF after routing in the next full run, with the time, memory and rerouted net count of the ECO
-       stage recorded. Open: full-5 repaired hold before routing to 32 ps at SS and 18 ps at FF, with 14 ps more between
-       clk_adc and clk_cfg (margins from full-4's measured losses), and meets hold at SS and TT in both modes; at FF one
-       endpoint in each mode misses by 0.4 ps (full-4: 9.2, 12.4 and 13.0 ps on 1, 12 and 41 endpoints at SS, TT and FF).
-       The ECO routing trial with the other nets held reached 26 router violations at 20 GB (runs/eco-route.rst), so the
-       ECO stays off.
+       stage recorded. Hold closed: full-7 repairs hold before routing to 32 ps at SS and 18 ps at FF, with 14 ps more
+       between clk_adc and clk_cfg, and once more on the global routes to 8 ps at FF and TT with nets short of setup at
+       SS left alone, and meets hold at SS, TT and FF in both modes (+23.6, +9.0 and +2.7 ps) with a share of 9.00%
+       (full-5: -0.4 ps at FF). Open: the ECO routing trial with the other nets held reached 26 router violations at
+       20 GB (runs/eco-route.rst), so the routed-database ECO stays off; the flavour swap on the routed database needs
+       no new wire.

@@ -446,10 +446,10 @@ Each tree is built to a latency budget at SS, segment by segment, and each segme
      - 340
      - 310
 
-- Measured in run full-5 at SS, nominal (``make clock-segments``, runs/clock-segments-full-5.txt), the trees do not yet
-  keep this budget: clk_adc pin to root mux 98.6 ps, root to the gates 171.8 to 284.4 ps, the gates 18.9 to 28.6 ps, gate
-  to register 50.2 to 156.9 ps, ungated registers 302.2 to 359.2 ps from the root, insertion 466.8 ps; clk_cfg root to
-  the gates up to 325.9 ps, insertion 454.6 ps; clk_host within every row, insertion 240.4 ps. The trees are balanced by
+- Measured in run full-7 at SS, nominal (``make clock-segments``, runs/clock-segments-full-7.txt), the trees do not yet
+  keep this budget: clk_adc pin to root mux 99.2 ps, root to the gates 173.3 to 310.2 ps, the gates 18.8 to 28.4 ps, gate
+  to register 50.2 to 178.2 ps, ungated registers 325.1 to 376.9 ps from the root, insertion 490.9 ps; clk_cfg root to
+  the gates up to 354.2 ps, insertion 480.7 ps; clk_host within every row, insertion 248.4 ps. The trees are balanced by
   measured arrival to each clock's latest register, with branch trims, rather than built segment by segment.
 - Every register sits exactly one clock gate below its root, the divider aside. A group of ungated registers takes an
   equal-delay stage in place of a gate, so no branch is padded with a chain of delay buffers.
