@@ -145,6 +145,20 @@ The leaf moves of full-6 brought clock slew at TT under 60 ps, but they raised t
 insertion and exchange skew are worse than full-5's (clk_adc 466.8 ps at SS and 345.9 ps at TT, exchange 146.6 ps at
 SS): clk_adc insertion at TT now misses too.
 
+Hand-off
+--------
+
+``make handoff RUN=full-7`` on the same build wrote the 50 files of the hand-off folder in 312 s with four sessions at a
+time (``handoff: PASS``). Its timing summary agrees with the sign-off run::
+
+    mode   corner  setup WNS        TNS  failing   hold WNS        TNS  failing  outputs
+    func   SS           28.9        0.0        0       23.6        0.0        0        0
+    func   TT          133.7        0.0        0        9.0        0.0        0        0
+    func   FF          186.6        0.0        0        2.7        0.0        0        0
+    shift  SS         4412.4        0.0        0       23.6        0.0        0        0
+
+The folder went with the build folder's machine; ``make handoff`` rebuilds it from the final database.
+
 The slew miss
 -------------
 
