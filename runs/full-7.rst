@@ -157,7 +157,7 @@ time (``handoff: PASS``). Its timing summary agrees with the sign-off run::
     func   FF          186.6        0.0        0        2.7        0.0        0        0
     shift  SS         4412.4        0.0        0       23.6        0.0        0        0
 
-The folder went with the build folder's machine; ``make handoff`` rebuilds it from the final database.
+The folder is not committed; ``make handoff`` rebuilds it from the final database.
 
 The slew miss
 -------------
