@@ -5,18 +5,18 @@ Integration notes
 notes give the top-level owner what is needed to place, connect, time, power and test it. Ports, registers and the outcome of
 colliding requests are in the interface note, and the clocking plan is in the specification.
 
-The figures come from run full-4: its sign-off run, and the hand-off scripts of commit 76c140a on its final database,
-which is the layout of commit 00aaa9a (``runs/full-4.rst``). Run full-5 (``runs/full-5.rst``) has the same RTL, pins and
-outline, with its clock trees and hold cells built again; its hand-off folder was not written, so the figures of the body
-stay full-4's, and the known misses at the end are full-5's. Timing figures rest on SRAM views that have a typical corner
-only, derated by 10%, so they are estimates. The block is **not signed off**. Every known miss is listed at the end, and
-the top level must not count on a figure that stands there.
+The figures come from run full-7, which is ``make signoff`` on a clean checkout of commit ebca1bd, and from
+``make handoff RUN=full-7`` on the same build (``runs/full-7.rst``). Full-7 has the RTL, constraints and outline of run
+full-4, whose figures these notes gave until now, with its clock trees, hold cells and routing built again. Timing figures
+rest on SRAM views that have a typical corner only, derated by 10%, so they are estimates. The block is **not signed off**.
+Every known miss is listed at the end, and the top level must not count on a figure that stands there.
 
 Hand-off folder
 ---------------
 
 ``make handoff RUN=NAME`` writes ``build/handoff`` from the final results of a ``make signoff`` run. ``manifest.tsv`` lists
-every file with the run, the commit and its SHA-256.
+every file with the run, the commit and its SHA-256. Full-7's folder holds 50 files besides the manifest, each of run
+full-7 and commit ebca1bd.
 
 .. list-table::
    :header-rows: 1
@@ -49,11 +49,12 @@ every file with the run, the commit and its SHA-256.
    * - ``reports/summary.txt``
      - Setup and hold at SS, TT and FF in both modes, clock insertion delay and skew, and the mean clock arrivals
    * - ``reports/MODE_CORNER/``
-     - Worst paths (``setup.rpt``, ``hold.rpt``), totals, and every failing endpoint with its slack
+     - Worst paths (``setup.rpt``, ``hold.rpt``), totals (``summary.rpt``), and every failing endpoint with its slack
+       (``setup_failing.txt``, ``hold_failing.txt``, all empty in full-7)
 
-On full-4's database the folder took 655 s with four sessions at a time, one thread each: 207 to 246 s for each timing
-view and each corner and mode of the reports, 12 s for the abstract and 6 s for the scan chains
-(``build/handoff_logs/times.txt``). Memory use was not measured.
+On full-7's database the folder took 312 s with four sessions at a time, one thread each. Each timing view took 108 to
+125 s, each corner and mode of the reports 94 to 133 s, the abstract 8 s and the scan chains 4 s
+(``build/handoff_logs/times.txt``). The same script took 655 s on full-4's database. Memory use was not measured.
 
 Outline and pins
 ----------------
@@ -61,11 +62,13 @@ Outline and pins
 The block is 239.76 µm by 159.84 µm, with the origin at its lower left corner, and the long side runs east-west. The sample bus
 and ``clk_adc`` are on the west edge, to face the digitizer, and the host interfaces on the east edge.
 
-Every pin has the edge, layer and shape it had in full-3, and the supply pins have not moved. The positions along the edges
-have changed, though: 254 of the 262 signal pins of full-4's final database are not where full-3 placed them, so a top level
-laid out against full-3 must be checked again.
+We read the pins of full-7's final database (``6_final.odb`` with OpenROAD, and its DEF) and compared them with the full-4
+table that this one replaces. Nothing has moved. All 262 signal pins have the edge, layer and shape of full-4, every
+position that the full-4 table gives is the same to the nanometre (clocks, resets and each chain's ``scan_in`` and
+``scan_out``), and each group spans the same range as in full-4. The 22 supply straps have not moved either. Full-4's
+database was not kept, so the pins inside each range were compared by their range and count, not one by one.
 
-.. list-table:: Signal pins, full-4 (pin shapes 0.084 × 0.024 µm on M4, 0.024 × 0.084 µm on M5)
+.. list-table:: Signal pins, full-7 (pin shapes 0.084 × 0.024 µm on M4, 0.024 × 0.084 µm on M5)
    :header-rows: 1
    :widths: 34 10 8 48
 
@@ -96,7 +99,8 @@ laid out against full-3 must be checked again.
    * - ``scan_clk``, ``scan_mode``, ``scan_enable``, ``scan_in[7:0]``, ``scan_out[7:0]``
      - south
      - M5
-     - x 2.220 to 208.044, each chain's pins in the scan chain file
+     - x 2.220 to 208.044, with ``scan_enable`` at 2.220, ``scan_mode`` at 39.180 and ``scan_clk`` at 160.620, each
+       chain's pins in the scan chain file
 
 The supply pins are vertical straps on M9, 1.6 µm wide and 155.5 µm long (y 2.151 to 157.689), eleven for each rail at a
 21.6 µm pitch: ``VSS`` at x 3.358 + 21.6 k µm and ``VDD`` at x 6.558 + 21.6 k µm (left edges, k = 0 to 10).
@@ -104,10 +108,10 @@ The supply pins are vertical straps on M9, 1.6 µm wide and 155.5 µm long (y 2.
 Keep-outs
 ~~~~~~~~~
 
-- Signals route on M1 to M7 inside the block, and M8 and M9 carry its grid. The abstract obstructs every layer from M1 to M9
-  across the full width from y 0 to 158.723 µm, so the top level routes no signal over the block and reaches the pins at
-  the edges. Note that the obstruction stops 1.117 µm short of the north edge, and the top level should treat that strip
-  as blocked too.
+- Signals route on M1 to M7 inside the block, and M8 and M9 carry its grid. Full-7's abstract obstructs every layer from
+  M1 to M9, and the four threshold-voltage layers, across the full width from y 0 to 158.675 µm, so the top level routes
+  no signal over the block and reaches the pins at the edges. Note that the obstruction stops 1.165 µm short of the north
+  edge (1.117 µm in full-4), and the top level should treat that strip as blocked too.
 - The top level connects its grid to the M9 straps from above. Nothing of the top level may be placed inside the outline.
 - Inside, each SRAM has a 1.08 µm halo in which no row is cut, and a soft band on its pin edge. These are internal and need no
   action at the top level.
@@ -143,7 +147,7 @@ Clocks
 Insertion delay is the propagated arrival at the register and macro clock pins from the clock port, and skew is the spread
 of those arrivals. The figures are nominal, with the constraints' 5% derates in brackets.
 
-.. list-table:: Insertion delay and skew in ps, full-4, functional mode
+.. list-table:: Insertion delay and skew in ps, full-7, functional mode
    :header-rows: 1
 
    * - Clock
@@ -155,37 +159,41 @@ of those arrivals. The figures are nominal, with the constraints' 5% derates in 
      - FF
      - Limit
    * - clk_adc
-     - 481.4 (505.5)
-     - 358.4 (376.3)
-     - 292.0 (306.6)
-     - 108.7 (151.4)
-     - 81.3 (113.1)
-     - 69.0 (94.8)
+     - 490.9 (515.4)
+     - 366.1 (384.4)
+     - 296.7 (311.5)
+     - 91.1 (135.6)
+     - 67.7 (100.9)
+     - 55.9 (82.7)
      - 350, 80
    * - clk_cfg
-     - 467.5 (490.9)
-     - 350.6 (368.1)
-     - 285.3 (299.5)
-     - 63.9 (107.5)
-     - 50.7 (83.2)
-     - 43.7 (70.0)
+     - 480.7 (504.8)
+     - 359.0 (376.9)
+     - 293.0 (307.7)
+     - 69.4 (114.0)
+     - 51.1 (84.5)
+     - 43.6 (70.7)
      - 420, 80
    * - clk_host
-     - 240.1 (252.1)
-     - 176.2 (185.0)
-     - 140.7 (147.7)
-     - 35.1 (57.3)
-     - 26.5 (42.8)
-     - 21.9 (34.9)
+     - 248.4 (260.8)
+     - 181.4 (190.4)
+     - 143.7 (150.8)
+     - 38.1 (61.0)
+     - 28.1 (44.8)
+     - 22.7 (35.9)
      - 350, 80
    * - clk_adc to clk_cfg
      -
      -
      -
-     - 173.4 (182.0)
-     - 128.0 (134.4)
-     - 102.0 (107.1)
+     - 172.6 (181.2)
+     - 127.1 (133.5)
+     - 100.8 (105.8)
      - 80
+
+The table is the timing summary of full-7's hand-off folder (``reports/summary.txt``). It counts 15,934 clock pins on
+clk_adc, 1,743 on clk_cfg and 259 on clk_host, and the clk_adc to clk_cfg skew is taken over the 4,260 paths between the
+two. Seven of its figures are over their limits and stand among the known misses at the end.
 
 The timing views give the insertion delay of each clock port as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, so
 the top level can balance its clock to each instance against the view.
@@ -234,7 +242,7 @@ delay before the next edge there. The top level therefore sees the mean insertio
      - 5,000 / 0
      - as above
 
-.. list-table:: Mean clock arrival at the registers in ps (derated), full-4
+.. list-table:: Mean clock arrival at the registers in ps (derated), full-7
    :header-rows: 1
 
    * - Clock
@@ -242,21 +250,25 @@ delay before the next edge there. The top level therefore sees the mean insertio
      - TT
      - FF
    * - clk_adc
-     - 437.6
-     - 324.0
-     - 260.5
+     - 446.4
+     - 331.1
+     - 266.8
    * - clk_cfg
-     - 433.9
-     - 323.0
-     - 261.0
+     - 446.5
+     - 333.6
+     - 270.4
    * - clk_host
-     - 223.9
-     - 163.6
-     - 129.7
+     - 232.8
+     - 170.0
+     - 135.0
    * - scan_clk, shift mode
-     - 466.9
-     - 348.9
-     - 281.8
+     - 466.4
+     - 347.1
+     - 279.4
+
+The port registers lie close to that mean. In full-7's sign-off run the widest gap at SS is 12.3 ps over the 66 clk_adc port
+registers, 16.8 ps over the 194 clk_host port registers and 26.4 ps over the 275 port registers of shift mode, against 40.1,
+62.5 and 500 ps allowed by the sign-off command.
 
 Every input but ``m_axis_tready``, ``s_axil_bready`` and ``s_axil_rready`` goes straight into a register, and every output
 leaves one. Those three pass some logic ahead of their register (interface note, Ports).
@@ -299,7 +311,7 @@ an inverted output, so each flop inverts what it passes on. ``scan_out[i]`` is `
 in functional mode. Every scan port has a buffer of its own beside its pin, and on ``scan_out`` it follows the AND gate
 (``port_buffer_scan_out_*``).
 
-.. list-table:: Chains, full-4
+.. list-table:: Chains, full-7
    :header-rows: 1
 
    * - Chain
@@ -350,11 +362,11 @@ in functional mode. Every scan port has a buffer of its own beside its pin, and 
 
 Shift sequence:
 
-#. Set ``scan_mode`` to 1. It stays 1 for the whole test. Every flop is then clocked from ``scan_clk`` through the root clock
-   muxes, the divider is bypassed and the reset synchronizers are held inactive. The clk_host tree is shorter than the
-   others, so a chain of nine buffers on its root mux's ``scan_clk`` input delays it in shift mode only. The clk_host
-   registers are then clocked at about the mean ``scan_clk`` arrival, from which the shift-mode port budgets count. The
-   functional clk_host tree does not pass these buffers.
+#. Set ``scan_mode`` to 1. It stays 1 for the whole test. Every flop is then clocked from ``scan_clk`` through the root
+   clock muxes, the divider is bypassed and the reset synchronizers are held inactive. The clk_host tree is shorter than the
+   others, so a chain of buffers on its root mux's ``scan_clk`` input (eight in full-7) delays it in shift mode only. The
+   clk_host registers are then clocked at about the mean ``scan_clk`` arrival, from which the shift-mode port budgets count.
+   The functional clk_host tree does not pass these buffers.
 #. Set ``scan_enable`` to 1 and give 2,651 ``scan_clk`` cycles at up to 100 MHz to fill the longest chain, with
    ``scan_in[i]`` driving chain i and ``scan_out[i]`` reading it.
 #. Only shift is constrained. A capture cycle with ``scan_enable`` at 0 uses the same clocks, but no capture mode is timed.
@@ -395,14 +407,15 @@ and straps run on M5 to M9.
      - 21.6
 
 The SRAMs have typical views only, with no power figures, so their power is the requirements' estimate: 1.2 mW for each of the
-twelve 256x64 macros and 0.7 mW for each of the four 256x32 macros. The sign-off run of full-4 gives 97.9 mW in the workload
+twelve 256x64 macros and 0.7 mW for each of the four 256x32 macros. The sign-off run of full-7 gives 98.3 mW in the workload
 at TT, 73.0 mW of it counted to the macros by the sign-off command's power analysis. How that figure splits between the
 estimates and the macros' internal power was not examined.
 
-The static drop inside the block, with each rail held ideal at its eleven M9 straps, is 1.79% on ``VDD`` (12.5 mV) and 1.64%
-on ``VSS`` (11.5 mV) in full-4's sign-off run. Of the 3% allowed on each rail, 1.21% (``VDD``) and 1.36% (``VSS``) are left for
-the levels above: the chip grid to the straps, the bumps and the package. The drops add, so the top level must hold each
-instance's straps within that share at the block's full current.
+The static drop inside the block, with each rail held ideal at its eleven M9 straps, is 1.80% on ``VDD`` (12.6 mV) and 1.66%
+on ``VSS`` (11.6 mV) in full-7's sign-off run. Both worst points lie near the north edge (y 157.4 and 157.1 µm), at the
+clock buffers ``clkbuf_macro_pin_6`` (``VDD``) and ``clkbuf_macro_pin_0`` (``VSS``). Of the 3% allowed on each rail, 1.20%
+(``VDD``) and 1.34% (``VSS``) are left for the levels above: the chip grid to the straps, the bumps and the package. The
+drops add, so the top level must hold each instance's straps within that share at the block's full current.
 
 Four instances on one chip
 --------------------------
@@ -422,20 +435,26 @@ They must not share:
 - ``rst_adc_n``, where time stamps are compared between ports. The time stamp counts from the release of ``rst_adc_n``, so
   instances on one clk_adc whose resets are released in the same cycle count alike, and a separate release puts an offset
   between them.
-- Supply margin. Each instance draws its own current through the chip grid, and its 1.79% on ``VDD`` is measured with its
-  straps ideal.
+- Supply margin. Each instance draws its own current through the chip grid, and its 1.80% on ``VDD`` is measured with its
+  straps ideal (full-7).
 
 Known misses
 ------------
 
-Each stands in ``signoff/pending`` with its figure from full-5 (``runs/full-5.rst``). Setup is met in both modes at every
-corner (+26.7 ps at SS), hold at SS and TT, and the slew and capacitance limits everywhere.
+Each stands in ``signoff/pending`` with its figure from full-7 (``runs/full-7.rst``). Setup is met in both modes at every
+corner (+28.9 ps at SS), and so is hold (+2.7 ps at FF, +9.0 ps at TT). The capacitance limits and the 60 ps clock slew
+limit are met everywhere (43.9 ps at TT). The hold miss at FF and the clock slew miss at TT of full-5 are closed.
 
-- Hold at FF: -0.4 ps on one endpoint in each mode, the scan input of ``u_result_fifo/g_entry[2].data_q[54]`` from
-  ``u_correlator_bank/cir_write_data[191]``. The capture clock lands about 70 ps after the launch clock at FF there.
-- Clock slew at TT: 80.3 ps against 60 ps on the 14 registers of one leaf net of the result FIFO's entry 0
-  (``u_result_fifo/g_entry[0].data_q[23]`` worst), whose driver stands 21 to 40 µm from them.
-- Clock insertion delay and skew, nominal, in full-5: clk_adc 466.8 ps and clk_cfg 454.6 ps at SS (350 and 420 allowed),
-  clk_adc skew 89.3 ps at SS, and the clk_adc to clk_cfg skew 146.6, 107.4 and 84.7 ps at SS, TT and FF (80 allowed).
-  The other nominal figures meet their limits (``make layout-checks``); the table above is full-4's.
+- Slew at FF: 0.3235 ns against 0.32 ns on 8 pins in both modes (``_110844_/B`` worst), every one a load of ``net3945``.
+  Its driver, the repair buffer ``place3946`` (BUFx6f), drives 86 loads that lie within 4.6 × 2.3 µm. The same pin
+  meets the limit at SS (0.3159 ns) and TT (0.3105 ns). The net lies inside the block and reaches no port.
+- Clock insertion delay and skew, nominal, on full-7's final database with its extracted parasitics
+  (``make layout-checks``): clk_adc 490.9 ps at SS and 366.1 ps at TT (350 allowed), clk_cfg 480.7 ps at SS (420 allowed),
+  clk_adc skew 91.1 ps at SS, and the clk_adc to clk_cfg skew 172.6, 127.1 and 100.8 ps at SS, TT and FF (80 allowed).
+  The other figures of the clock table meet their limits.
+- Clock tree segments: 26 of 72 rows over the specification's segment budget at SS, TT and FF (``make clock-segments``,
+  ``runs/clock-segments-full-7.txt``). In the clk_adc tree at SS, the pin to the root mux takes 99.2 ps against 90, root to
+  the gates up to 310.2 ps against 125, gate to register up to 178.2 ps against 90, the ungated registers up to 376.9 ps
+  against 250, and a macro's lead up to 33.2 ps against 25. Root to the gates of clk_cfg takes up to 354.2 ps at SS. The
+  trees are balanced by measured arrival to each clock's latest register, not built to the budget.
 - The clock trunks from the pins to the root muxes are routed on M5 to M7 with the rest of the tree, not held to M6 and M7.
