@@ -23,7 +23,7 @@ FLOW_SETTINGS := flow/config.mk flow/synth_canonicalize.tcl
 FLOORPLAN_SOURCES := constraints/func.sdc flow/floorplan.py flow/post_floorplan.tcl flow/scan_insert.tcl flow/pdn.tcl
 PLACE_SOURCES := flow/post_global_place_skip_io.tcl flow/scan_insert.tcl flow/post_global_place.tcl flow/post_detail_place.tcl
 REPORT_SOURCES := flow/report_timing.tcl flow/write_def.tcl flow/save_image.py
-CTS_SOURCES := flow/config_layout.mk flow/pre_cts.tcl flow/tree_groups.tcl flow/post_cts.tcl flow/leaf_split.tcl \
+CTS_SOURCES := flow/config_layout.mk flow/pre_cts.tcl flow/clock_sinks.tcl flow/tree_groups.tcl flow/post_cts.tcl flow/leaf_split.tcl \
   flow/cts_trim.tcl constraints/func.sdc
 SHIFT_HOLD_SOURCES := flow/shift_hold.tcl flow/shift_session.tcl constraints/shift.sdc
 GRT_SOURCES := flow/pre_global_route.tcl flow/post_global_route.tcl

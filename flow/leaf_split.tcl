@@ -12,13 +12,7 @@ set ::leaf_span_limit 60.0
 set ::leaf_min_sinks 8
 
 # Sink location in microns: the pin's shapes, or the instance origin where the pin has none placed
-proc leaf_sink_xy {iterm} {
-  lassign [$iterm getAvgXY] found x y
-  if { !$found } {
-    lassign [[$iterm getInst] getLocation] x y
-  }
-  return [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
-}
+source [file join [file dirname [info script]] clock_sinks.tcl]
 
 # A dummy load of the tree builder: an inverter named clkload with nothing on its output, which the builder puts
 # beside a driver to balance the loads of its branches
@@ -65,7 +59,7 @@ proc leaf_span {sinks} {
   set xs {}
   set ys {}
   foreach iterm $sinks {
-    lassign [leaf_sink_xy $iterm] x y
+    lassign [sink_xy $iterm] x y
     lappend xs $x
     lappend ys $y
   }
@@ -91,7 +85,7 @@ proc leaf_split {net index} {
   set axis [expr { $width >= $height ? 0 : 1 }]
   set ranked {}
   foreach iterm $sinks {
-    lappend ranked [list [lindex [leaf_sink_xy $iterm] $axis] $iterm]
+    lappend ranked [list [lindex [sink_xy $iterm] $axis] $iterm]
   }
   set ranked [lsort -real -index 0 $ranked]
   set half [expr { [llength $ranked] / 2 }]
@@ -119,7 +113,7 @@ proc leaf_split {net index} {
   set sum_y 0.0
   foreach item $moved {
     set iterm [lindex $item 1]
-    lassign [leaf_sink_xy $iterm] x y
+    lassign [sink_xy $iterm] x y
     set sum_x [expr { $sum_x + $x }]
     set sum_y [expr { $sum_y + $y }]
     $iterm disconnect
@@ -166,7 +160,7 @@ proc leaf_driver_distance {driver sinks} {
   set xs {}
   set ys {}
   foreach iterm $sinks {
-    lassign [leaf_sink_xy $iterm] x y
+    lassign [sink_xy $iterm] x y
     lappend xs $x
     lappend ys $y
   }

@@ -12,13 +12,7 @@ set ::group_span 60.0 ;# um, half perimeter
 set ::group_small 32
 set ::stage_cell BUFx4_ASAP7_75t_L
 
-proc group_sink_xy {iterm} {
-  lassign [$iterm getAvgXY] found x y
-  if { !$found } {
-    lassign [[$iterm getInst] getLocation] x y
-  }
-  return [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
-}
+source [file join [file dirname [info script]] clock_sinks.tcl]
 
 # Halves a list of {x y iterm} along the longer side of its box until each part fits one group
 proc group_split {items} {
@@ -54,7 +48,7 @@ proc group_registers {net} {
     if { [$master isBlock] || ![$master isSequential] || [string match ICG* [$master getName]] } {
       return {}
     }
-    lappend items [concat [group_sink_xy $iterm] [list $iterm]]
+    lappend items [concat [sink_xy $iterm] [list $iterm]]
   }
   return $items
 }
@@ -126,7 +120,7 @@ foreach root_net $root_nets {
   foreach iterm [$root_net getITerms] {
     set master [[$iterm getInst] getMaster]
     if { [$iterm isInputSignal] && [$master isSequential] && ![string match ICG* [$master getName]] } {
-      lappend items [concat [group_sink_xy $iterm] [list $iterm]]
+      lappend items [concat [sink_xy $iterm] [list $iterm]]
     }
   }
   if { $items == "" } {
