@@ -5,6 +5,10 @@
 # Setup is repaired to 15 ps: full-3 went from -1.8 ps at SS on its global routes to -13.3 ps once extracted.
 # Slew and capacitance are repaired to 10% inside their limits: run full-4's repair here left an INVx1 driving
 # 22.7 fF of wire, whose load pin read 0.3211 ns against 0.32 ns once extracted (runs/full-4.rst).
+# Nets of more than 64 loads are split as well. In run full-7 net3945, a BUFx6f driving 86 loads within 4.6 x 2.3
+# um over 20 um of M2 to M4 and 268 vias, read 139 ps of slew at FF on the global routes and 323.5 ps extracted,
+# against 320 ps. With the limit, trial fanout-64 met slew at every corner once extracted (runs/fanout-64.rst).
+set_max_fanout 64 [current_design]
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10 -verbose
 detailed_placement
