@@ -473,7 +473,9 @@ in run full-5 the 15 worst FF endpoints of each mode lost at most 5.6 ps from th
 where its last miss had lost 18 ps from the placement estimate. The new cells are legalized alone and their nets routed
 globally again before detailed routing. Those sessions leave alone every net whose driver has less than 100 ps of
 functional setup slack at SS, because their derate does not scale the clock skew into the clock gates (in run full-6
-one delay cell cost 58.5 ps of setup at SS there), and slew and capacitance are repaired after them with 10% margins.
+one delay cell cost 58.5 ps of setup at SS there), and slew and capacitance are repaired after them with 10% margins. The repair after global routing also splits
+nets of more than 64 loads, since a dense net of 86 loads read 139 ps of slew on the global routes and 323.5 ps once
+extracted in run full-7.
 On the routed database, LVT cells on the data paths of endpoints with less than
 10 ps of setup slack at SS take their SLVT twins, which share footprint and pins, so that no wire changes; a swapped cell
 goes back to LVT where it lies on a path that misses hold at FF or TT in either mode. The parasitics for those

@@ -168,8 +168,9 @@ A session of the project on the global routes (``5_1_grt.odb``, the flow's layer
 179.4 ps at SS at ``_110844_/B``, so the repair after global routing, with its 10% margin, had no reason to touch the net.
 Extracted, the pin reads 323.5 ps at FF, and the driver's own output 62.2 ps. Swapping the four SLVT loads of the net
 to LVT took only 1.0 ps off, and the driver has no stronger cell of its footprint, so no repair without new wires was
-found. 688 signal nets have more than 32 loads, 187 more than 64 and 20 more than 80. A fanout limit of 64 in the
-repair after global routing is on trial from full-7's tree-stage database (runs/fanout-64.rst).
+found. 688 signal nets have more than 32 loads, 187 more than 64 and 20 more than 80. With a fanout limit of 64 in the
+repair after global routing, trial fanout-64 from full-7's tree-stage database met every slew and capacitance limit
+(runs/fanout-64.rst).
 
 Not checked
 -----------

@@ -219,6 +219,27 @@ and DRC need routing, which only the full runs have.
      - 97,869
      - not measured
      - tree-structure.rst
+   * - full-7
+     - make signoff from a clean checkout in one go, GDS and the whole sign-off run
+     - +28.9
+     - 0
+     - met at every corner in both modes (worst +2.7 at FF)
+     - 0
+     - 0 (router and deck)
+     - 111,134
+     - 16,135
+     - full-7.rst
+   * - fanout-64
+     - full-7's tree-stage database through global and detailed routing with a fanout limit of 64, electrical and slack
+       checks of the command
+     - +28.6
+     - 0
+     - met at every corner in both modes (worst +2.3 at FF)
+     - 0
+     - 0 (router); deck not run
+     - not measured
+     - not measured
+     - fanout-64.rst
 
 Cells and areas of synth-32, synth-24, synth-abc, place-fix and place-abc are synthesized figures from
 ``synth_stat.txt``, with the macros taken off the area. place-first gives the synthesized cells and the
@@ -236,3 +257,5 @@ and hold are the sign-off command's slack check (36 of 36 items passed), with th
 sessions on the final database (runs/full-6.rst).
 tree-5's figures are from ``scripts/layout_figures.tcl`` at SS (hold at FF) on placement parasitics, worst over all
 clocks, and its cells are the standard cells without taps.
+full-7's figures are the sign-off command's, its cells and area those of runs/hold-share-full-7.txt. fanout-64's are the
+command's slack check on its final database.
