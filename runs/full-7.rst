@@ -79,7 +79,7 @@ Sign-off run
 ------------
 
 The command ran in full in both modes at SS, TT and FF. Lock is N/A in a clone that has no lock to compare. The
-pending list of ebca1bd had no electrical row, so the verdict is FAIL rather than OPEN::
+pending list of ebca1bd had no electrical row, so the verdict is FAIL::
 
     PASS  lvs          7 of 7 items passed, 250 s
     FAIL  electrical   11 of 13 items passed, 324 s
