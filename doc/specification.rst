@@ -405,7 +405,10 @@ Insertion delay and skew
 
 Insertion delay is the propagated arrival of a clock's rising edge at a register or macro clock pin, from the clock's source
 port. Skew is the spread of those arrivals, latest minus earliest, within a domain, and between the clk_adc and clk_cfg
-registers on either end of a path between the two clocks. We measure both at SS, TT and FF on the routed database with the
+registers on either end of a path between the two clocks, which are the flops that exchange data. A path from one clock
+into the enable of the other clock's gate is a clock gating check, captured at the gate's clock pin, which stands a gate and
+its subtree above that gate's registers by design: those paths are counted and their widest skew is reported beside the
+limit, not held to it, and the sign-off command times them as setup and hold checks. We measure both at SS, TT and FF on the routed database with the
 extracted parasitics, one corner a session, macros included. The limits apply to the nominal arrivals, without the timing
 derates, because OCV belongs in the timing checks, where the common part of the tree cancels. The derated figures are reported
 beside the nominal ones.

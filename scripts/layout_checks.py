@@ -54,6 +54,7 @@ def main():
             raise SystemExit(f"layout: {path} does not exist")
 
     checks = []
+    notes = []
 
     def judge(key, value, limit, passed, unit):
         checks.append((key, value, limit, passed, unit))
@@ -72,6 +73,14 @@ def main():
             raise SystemExit(f"layout: no skew between clk_adc and clk_cfg at {corner}")
         skew = found["exchange_skew_ps"]
         judge(f"skew_exchange_{corner}", skew, SKEW_PS, skew <= SKEW_PS, "ps")
+        # Clock gating checks between the two clocks are reported beside it, not judged: the specification's limit
+        # is on registers that exchange data, and the sign-off command times these paths as setup and hold checks
+        for name in ("exchange_paths", "exchange_gating_paths", "exchange_gating_skew_ps"):
+            if name not in found:
+                raise SystemExit(f"layout: no {name} figure at {corner}")
+        notes.append(f"INFO {corner}: {found['exchange_paths']:.0f} register paths between clk_adc and clk_cfg; "
+                     f"{found['exchange_gating_paths']:.0f} clock gating paths, widest skew "
+                     f"{found['exchange_gating_skew_ps']:.2f} ps (not judged)")
 
         # CELL SHARES
         if corner == "TT":
@@ -94,7 +103,7 @@ def main():
     lines = []
     for key, value, limit, passed, unit in checks:
         lines.append(f"{'PASS' if passed else 'FAIL'} {key:28s} {value:10.2f} {unit:3s} limit {limit:g}")
-    report = "\n".join(lines) + "\n"
+    report = "\n".join(lines + notes) + "\n"
     (pathlib.Path(args.out) / "layout_checks.txt").write_text(report)
     sys.stdout.write(report)
     failed = [key for key, _, _, passed, _ in checks if not passed]

@@ -186,8 +186,12 @@ proc clock_arrival { vertex clock side } {
 
 # Insertion delay is the latest rising arrival at a register or macro clock pin, from the clock's source port;
 # skew is the spread of those arrivals within a clock, late against early. The exchange skew is taken on the
-# paths between clk_adc and clk_cfg, both ways, from the late arrival at each end's clock pin. Each figure name
-# takes the suffix given, so that the nominal and the derated figures can stand side by side.
+# paths between clk_adc and clk_cfg, both ways, from the late arrival at each end's clock pin, on the registers that
+# exchange data as the specification defines it. A path that ends on a clock gate's enable is a clock gating check,
+# captured at the gate's clock pin, which stands a gate and its subtree above the registers by design: those paths
+# are counted and their widest skew reported apart (exchange_gating), and the sign-off command times them as setup
+# and hold checks. Each figure name takes the suffix given, so that the nominal and the derated figures can stand
+# side by side.
 proc clock_figures { suffix } {
   foreach clock {clk_adc clk_cfg clk_host} {
     set early ""
@@ -224,6 +228,8 @@ proc clock_figures { suffix } {
 
   set worst 0.0
   set count 0
+  set gating_worst 0.0
+  set gating_count 0
   foreach {from to} {clk_adc clk_cfg clk_cfg clk_adc} {
     foreach delay {max min} {
       foreach path [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay $delay \
@@ -240,6 +246,13 @@ proc clock_figures { suffix } {
           error "timing: no clock arrival on the path to [get_full_name [get_property $path endpoint]]"
         }
         set skew [expr { abs($capture - $launch) * 1e12 }]
+        if { [string match ICG* [get_property [get_cells -of_objects $end_pin] ref_name]] } {
+          if { $skew > $gating_worst } {
+            set gating_worst $skew
+          }
+          incr gating_count
+          continue
+        }
         if { $skew > $worst } {
           set worst $skew
         }
@@ -252,6 +265,8 @@ proc clock_figures { suffix } {
   }
   figure exchange_paths $count
   figure exchange_skew${suffix}_ps $worst
+  figure exchange_gating_paths $gating_count
+  figure exchange_gating_skew${suffix}_ps $gating_worst
 }
 
 # Derated arrivals first, as the constraints give them, then nominal ones with the derates taken off. The
