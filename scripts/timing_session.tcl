@@ -288,10 +288,11 @@ proc clock_figures_nominal_and_derated { } {
 # another name is never counted as something else. Clock tree names are matched on the whole name, since they
 # end in the name of the net they drive (clkbuf_0_u_finger/hold_clk); the others on the last part. The branch
 # trims (trimbuf) and the clk_host landing chain in shift mode (landbuf) are clock tree buffers, and the scan
-# ports' buffers (port_buffer_ and the port's name) count with the repair buffers.
+# ports' buffers (port_buffer_ and the port's name) count with the repair buffers, as do the buffers of the fanout
+# limit in the repair after global routing (fanout).
 set ::clock_tree_names {^(clkbuf|clkload|delaybuf|trimbuf|landbuf)}
 set ::buffer_origins {
-  {^(place|wire|load_slew|rebuffer|split|clone|input|output)[0-9]+$}  repair
+  {^(place|wire|load_slew|rebuffer|split|clone|fanout|input|output)[0-9]+$}  repair
   {^port_buffer_}                                                     repair
   {^_[0-9]+_$}                                                        synthesis
 }
