@@ -9,6 +9,8 @@ RTL_FILES ?= rtl/uwb_pkg.sv $(filter-out rtl/uwb_pkg.sv,$(sort $(wildcard rtl/*.
 NUM_CORES := 8
 TREE_GROUPS ?= 0
 export TREE_GROUPS
+TREE_SPINE ?= 0
+export TREE_SPINE
 
 # The platform sets its own list, so it is given here on make's command line. DFFHQx4 has no scan twin.
 DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
@@ -23,7 +25,7 @@ FLOW_SETTINGS := flow/config.mk flow/synth_canonicalize.tcl
 FLOORPLAN_SOURCES := constraints/func.sdc flow/floorplan.py flow/post_floorplan.tcl flow/scan_insert.tcl flow/pdn.tcl
 PLACE_SOURCES := flow/post_global_place_skip_io.tcl flow/scan_insert.tcl flow/post_global_place.tcl flow/post_detail_place.tcl
 REPORT_SOURCES := flow/report_timing.tcl flow/write_def.tcl flow/save_image.py
-CTS_SOURCES := flow/config_layout.mk flow/pre_cts.tcl flow/clock_sinks.tcl flow/tree_groups.tcl flow/post_cts.tcl flow/leaf_split.tcl \
+CTS_SOURCES := flow/config_layout.mk flow/pre_cts.tcl flow/clock_sinks.tcl flow/tree_groups.tcl flow/tree_spine.tcl flow/post_cts.tcl flow/leaf_split.tcl \
   flow/cts_trim.tcl constraints/func.sdc
 SHIFT_HOLD_SOURCES := flow/shift_hold.tcl flow/shift_session.tcl constraints/shift.sdc
 GRT_SOURCES := flow/pre_global_route.tcl flow/post_global_route.tcl
@@ -63,7 +65,7 @@ $(STAMPS)/place_report.sum: $(RESULTS)/3_place.odb FORCE
 	$(call write_stamp,sha256sum $(STAMPS)/place.sum $(REPORT_SOURCES))
 
 $(STAMPS)/cts.sum: $(RESULTS)/3_place.odb FORCE
-	$(call write_stamp,{ sha256sum $(STAMPS)/place.sum $(CTS_SOURCES); echo 'TREE_GROUPS=$(TREE_GROUPS)'; })
+	$(call write_stamp,{ sha256sum $(STAMPS)/place.sum $(CTS_SOURCES); echo 'TREE_GROUPS=$(TREE_GROUPS)'; echo 'TREE_SPINE=$(TREE_SPINE)'; })
 
 $(STAMPS)/shift_hold.sum: $(RESULTS)/4_1_cts.odb FORCE
 	$(call write_stamp,sha256sum $(STAMPS)/cts.sum $(SHIFT_HOLD_SOURCES))

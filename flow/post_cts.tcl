@@ -79,6 +79,14 @@ set divider_output [[$divider_gate findITerm GCLK] getNet]
 insert_buffer -buffer_cell BUFx16f_ASAP7_75t_L -net [$divider_output getName] \
   -location [list [expr { ($mux_x + 4000) / 1000.0 }] [expr { $mux_y / 1000.0 }]] -buffer_name clkbuf_divider
 
+# UPPER TREE
+# Rebuilt from the gates up with fewer, stronger levels, gates sized to their subtrees, branch drivers on the long
+# upper wires and a strong buffer at the clk_adc pin (flow/tree_spine.tcl)
+if { $::env(TREE_SPINE) == 1 } {
+  source [file join [file dirname [info script]] tree_spine.tcl]
+  detailed_placement
+}
+
 # SRAM CLOCK PINS ON THE REGISTER TREE
 # Each macro joins the tree two buffer levels above the leaf net of the registers that feed it, so it is clocked
 # about 40 ps before them; the branch trims below bring that lead to 25 ps, and delay cells meet the rest of the

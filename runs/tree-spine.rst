@@ -1,0 +1,194 @@
+Clock tree structure: the upper tree rebuilt from the gates up
+===============================================================
+
+Third attempt at the specification's clock tree budget, after the builder's tree balanced by measured arrival
+(runs/cts-balance.rst, runs/full-7.rst) and the register groups at their own gate or stage buffer
+(runs/tree-structure.rst). Every trial took run full-7's placed database (``3_place.odb``, bit for bit the same as run
+full-8's) through the tree step alone (``make .../4_1_cts.odb``, two or three threads) with ``TREE_SPINE=1``; trial
+spine-e was then taken through the hold stage and global routing (``make grt``, three threads). The step is
+``flow/tree_spine.tcl``, sourced by ``flow/post_cts.tcl`` after the builder when ``TREE_SPINE`` is 1.
+
+Each database was measured by ``measure_m5.tcl`` (scratch, outside the repository: ``scripts/timing_session.tcl``'s
+clock figures at SS with the clock wires estimated at M5's resistance, as the tree step's trims balance them and as
+runs/cts-balance.rst found nearest the routed result), and by ``scripts/layout_figures.tcl`` and
+``scripts/clock_segments.tcl`` at SS, TT and FF on placement parasitics with the platform's clock wire RC, whose
+resistance is 2.7 times M5's. All clock figures are nominal arrivals, and the exchange skew is the register
+figure of commit c5afe60 (paths into clock gate enables apart).
+
+Cause
+-----
+
+In tree-5, the best structure so far, the latest branch ran through the builder's upper levels: four buffer
+levels from the root mux to the gates, the last one driving 9 to 14 leaf buffers over up to 167 µm, 172 to 310 ps
+from the root mux output to the gate clock pins at SS against 125 ps in the budget (runs/tree-structure.rst).
+Below the gates the builder starts each tree with a buffer of its own behind an ICGx1, so that every gated
+register sits at least two buffer levels below its gate.
+
+Change
+------
+
+``flow/tree_spine.tcl`` makes four changes after the builder (with ``TREE_GROUPS=1``, register groups of at most 136
+within 60 µm at their own gate or stage buffer, before the builder):
+
+- Upper tree. The builder's buffers between the root and the first cells that drive registers (gates, stage
+  buffers, leaf buffers) come out, and those cells are clustered bottom-up: groups of at most 16 loads within
+  60 µm (half perimeter) at the lowest level, the span doubled at each level above, one BUFx16f at the centre of
+  each group, and one BUFx24 beside the root mux driving the top level. For clk_adc in spine-e: 48 builder
+  buffers and 39 dummy loads out, 284 sinks, 43 buffers at the lowest level and 8 above it. The clk_cfg tree below
+  the divider's buffer is rebuilt the same way (94 sinks, 12 buffers).
+- Gate drive. Each clock gate becomes an ICGx5 and each stage buffer a BUFx16f, and the builder's first buffer
+  below it goes where that buffer drove at most 12 cells (303 of 330 gates, 32 of 54 stage buffers in spine-e).
+- Branch drivers. Each load farther than 50 µm from the driver of an upper net gets a BUFx16f of its own beside
+  that driver (19 on 10 nets in spine-e).
+- Trunk. A BUFx16f SLVT beside the clk_adc pin; the trunk buffer that placement left halfway becomes a BUFx16f
+  SLVT and the root mux an AO22x2 SLVT, as the specification's budget allows on these root cells.
+
+Trials
+------
+
+At SS with the clock wires at M5's resistance (ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Change
+     - clk_adc insertion / skew
+     - clk_cfg insertion / skew
+     - Exchange skew (gating paths)
+   * - tree-0
+     - full-7's tree step as committed
+     - 489.9 / 66.0
+     - 488.3 / 51.9
+     - 25.9 (159.8)
+   * - tree-5
+     - register groups (runs/tree-structure.rst)
+     - 459.4 / 70.2
+     - 461.0 / 55.6
+     - 24.4 (119.8)
+   * - spine-a
+     - upper tree rebuilt, no groups
+     - 476.8 / 64.5
+     - 474.0 / 52.6
+     - 28.4 (149.3)
+   * - spine-b
+     - upper tree rebuilt with groups
+     - 425.7 / 67.3
+     - 424.2 / 58.0
+     - 27.6 (127.0)
+   * - spine-c
+     - spine-b, gate drive with every first buffer out, and one BUFx24 at the pin driving the whole trunk
+     - 413.5 / 66.8
+     - 409.1 / 53.7
+     - 22.4 (86.1)
+   * - spine-d
+     - spine-c with at most 4 loads a net above the lowest level
+     - 412.2 / 67.3
+     - 410.1 / 53.3
+     - 26.2 (96.5)
+   * - spine-e
+     - spine-c with branch drivers, the trunk kept halfway and SLVT, first buffers out only up to 12 cells
+     - 406.8 / 68.0
+     - 405.3 / 56.1
+     - 23.2 (97.1)
+
+What each step showed, from the clock paths of the latest registers at SS on the same estimate:
+
+- spine-a: without the groups, the latest registers are behind the large gates (u_pulse_tracker's run gate,
+  195.9 ps below it); the upper tree alone gains 13 ps.
+- spine-c: the BUFx24 at the pin drove 150 µm of trunk alone, and its far end reached the root mux with a 199 ps
+  edge on the platform's RC: the root mux output went from 121.5 to 146.8 ps there. An ICGx5 on 16 loads took 51
+  ps, about what the ICGx1 and the builder's buffer took together.
+- spine-b and spine-c: on the platform's RC the BUFx24 at the root reached its eight level-1 buffers 57 to 88 ps
+  after its own output in spine-b (84 ps on spine-c's latest path), since the first wires of that net carry the
+  load of every branch behind them. Splitting the upper levels into
+  nets of four loads (spine-d) added a level and gained 1.3 ps. spine-e's branch drivers gave each long wire its
+  own driver.
+- spine-e, latest path of its trim pass, at SS on M5's resistance: root mux output 98.6 ps, root buffer 38.2 ps,
+  branch driver 26.6 ps and 27.1 ps of wire, level-1 buffer 41.1 ps, lowest level 33.1 ps, gate at 277.9 ps, that is
+  179.3 ps from the root mux output to the gate against 125. Below the gate: ICGx5 26.7 ps, the builder's
+  buffer (16 cells, kept) 34.4 ps, the leaf buffer 37.1 ps, register at 382.3 ps.
+
+spine-e, ``layout_figures.tcl`` and ``clock_segments.tcl`` on placement parasitics with the platform's clock wire RC,
+against tree-5 (before the hold stage):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - SS tree-5 / spine-e
+     - TT tree-5 / spine-e
+     - FF tree-5 / spine-e
+   * - clk_adc insertion (ps)
+     - 503.1 / 475.0
+     - 396.9 / 383.2
+     - 337.9 / 333.1
+   * - clk_adc skew (ps)
+     - 93.2 / 98.7
+     - 86.3 / 86.0
+     - 82.6 / 81.5
+   * - clk_cfg insertion (ps)
+     - 517.4 / 453.7
+     - 408.8 / 357.5
+     - 349.5 / 304.7
+   * - clk_cfg skew (ps)
+     - 89.3 / 79.2
+     - 82.1 / 67.3
+     - 79.5 / 60.9
+   * - setup WNS (ps)
+     - -22.9 / -2.2 (1 endpoint)
+     - +205.9 / +216.4
+     - +262.3 / +248.3
+
+spine-e's segments at SS on that estimate: pin to root mux output 121.6 ps (90 allowed), root mux output to the gates
+168.5 to 281.1 ps (125), gate 21.0 to 44.3 ps (35), gate to register 24.9 to 106.1 ps (90), ungated registers
+289.7 to 341.2 ps (250), macro lead 1.8 to 31.1 ps (25); clk_cfg root to gates 194.3 to 268.2 ps, gate to register
+at most 97.9 ps. On the platform's resistance the long upper wires weigh 2.7 times as much as on M5's, so the skew
+the trims left at 68.0 ps on M5's estimate reads 98.7 ps here.
+
+Hold stage and global routing
+-----------------------------
+
+spine-e went on through the flow's hold stage and global routing of commit 801898e, with this record's tree step,
+beside run full-8 (the same flow on the builder's tree, full-7's tree-stage database):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - full-8
+     - spine-e
+   * - hold cells of the hold stage
+     - 14,200
+     - 13,319
+   * - setup WNS at SS before the repair after global routing (ps)
+     - -167.5 (560 endpoints)
+     - -115.3 (517 endpoints)
+   * - after the global-route sessions, setup at SS / hold at FF / hold at TT, func (ps)
+     - +7.3 / +4.7 / +16.0
+     - +13.6 / +8.4 / +23.8
+   * - hold cells of the global-route sessions
+     - 108
+     - 84
+   * - global-route overflow
+     - 0
+     - 0
+
+On ``5_1_grt.odb`` with placement parasitics and the platform's RC (``layout_figures.tcl``): hold-buffer share
+8.36%, SLVT share 6.98%, 3,367 tree cells, clk_adc 470.7 / 380.1 ps at SS / TT, clk_cfg 449.4 / 354.5 ps, exchange
+skew 51.6 ps at SS.
+
+What failed and what was not checked
+------------------------------------
+
+- The limits stay out of reach on these estimates: clk_adc 406.8 ps at SS on M5's resistance (350 allowed), and
+  root to gate at 179 ps against 125. The path from the root mux at the die centre to the farthest gates is about
+  170 µm through five cells (root buffer, branch driver, two cluster levels and the gate's cluster), 25 to 40 ps each
+  at SS; the budget has room for about three. Inverter stages (an INVx13 takes 16 to 20 ps on 20 fF at SS against 31
+  to 34 ps for a BUFx16f, from the kit's tables) are the next structure to try; not tried.
+- The trunk change gained nothing visible on the platform's RC (root mux output 121.6 against 121.5 ps in
+  spine-b); on M5's resistance the root mux output is at 98.6 ps.
+- The gate segment exceeds 35 ps where an ICGx5 drives up to 12 cells (44.3 ps at SS).
+- Nothing was routed in detail or extracted here; the routed trial and the sign-off command's checks on this tree
+  are open. The gate copies and the ICGx5 swap were not checked by the equivalence check or the scan simulation.
+- ``-balance_levels`` is obsolete in this OpenROAD version (CTS-0132 in every trial's log); the flow still passes it.
