@@ -7,9 +7,9 @@ STAMPS := $(WORK)/stamps
 
 RTL_FILES ?= rtl/uwb_pkg.sv $(filter-out rtl/uwb_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 NUM_CORES := 8
-TREE_GROUPS ?= 0
+TREE_GROUPS ?= 1
 export TREE_GROUPS
-TREE_SPINE ?= 0
+TREE_SPINE ?= 1
 export TREE_SPINE
 
 # The platform sets its own list, so it is given here on make's command line. DFFHQx4 has no scan twin.

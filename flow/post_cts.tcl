@@ -81,7 +81,7 @@ insert_buffer -buffer_cell BUFx16f_ASAP7_75t_L -net [$divider_output getName] \
 
 # UPPER TREE
 # Rebuilt from the gates up with fewer, stronger levels, gates sized to their subtrees, branch drivers on the long
-# upper wires and a strong buffer at the clk_adc pin (flow/tree_spine.tcl)
+# upper wires and a strong buffer at the clk_adc pin (flow/tree_spine.tcl); TREE_SPINE=0 turns it off
 if { $::env(TREE_SPINE) == 1 } {
   source [file join [file dirname [info script]] tree_spine.tcl]
   detailed_placement

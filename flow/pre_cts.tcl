@@ -71,8 +71,10 @@ foreach inst [$block getInsts] {
 puts "cts: [dict size $::sram_clock_nets] macro clock pins taken off the tree"
 
 # REGISTER GROUPS
-# One clock gate or stage buffer at the centre of each group of registers (flow/tree_groups.tcl). Off by default:
-# its trial gained 34 ps of clk_adc insertion at SS but cost setup and clk_cfg skew (runs/tree-structure.rst).
+# One clock gate or stage buffer at the centre of each group of registers (flow/tree_groups.tcl). Alone, its trial
+# gained 34 ps of clk_adc insertion at SS but cost setup and clk_cfg skew (runs/tree-structure.rst); with the upper
+# tree rebuilt after the builder (flow/tree_spine.tcl) both came back (runs/tree-spine.rst). TREE_GROUPS=0 turns
+# it off.
 if { $::env(TREE_GROUPS) == 1 } {
   source [file join [file dirname [info script]] tree_groups.tcl]
 }

@@ -6,7 +6,8 @@ Third attempt at the specification's clock tree budget, after the builder's tree
 (runs/tree-structure.rst). Every trial took run full-7's placed database (``3_place.odb``, bit for bit the same as run
 full-8's) through the tree step alone (``make .../4_1_cts.odb``, two or three threads) with ``TREE_SPINE=1``; trial
 spine-e was then taken through the hold stage and global routing (``make grt``, three threads). The step is
-``flow/tree_spine.tcl``, sourced by ``flow/post_cts.tcl`` after the builder when ``TREE_SPINE`` is 1.
+``flow/tree_spine.tcl``, sourced by ``flow/post_cts.tcl`` after the builder when ``TREE_SPINE`` is 1. Both
+``TREE_SPINE`` and ``TREE_GROUPS`` are 1 by default from the commit that run full-9 builds (runs/full-9.rst).
 
 Each database was measured by ``measure_m5.tcl`` (scratch, outside the repository: ``scripts/timing_session.tcl``'s
 clock figures at SS with the clock wires estimated at M5's resistance, as the tree step's trims balance them and as
