@@ -242,3 +242,74 @@ rows below are its findings, each with the state of its cover. Figures name thei
        (full-5: -0.4 ps at FF). Open: the ECO routing trial with the other nets held reached 26 router violations at
        20 GB (runs/eco-route.rst), so the routed-database ECO stays off; the flavour swap on the routed database needs
        no new wire.
+   * - R27
+     - The tree step of runs/tree-spine.rst (register groups, the upper tree rebuilt from the gates up) still misses the
+       budget on its own estimates: clk_adc 406.8 ps at SS on M5's resistance, root mux output to the gates 168.5 to
+       281.1 ps against 125, pin to root mux 121.6 ps against 90 and clk_adc skew 98.7 ps at SS on the platform's RC. The
+       trims still pad early branches with chains of BUFx12 (23.5 ps each), where the plan allows one buffer a branch.
+     - serious
+     - Not presented as the budgeted tree: the insertion, skew and segment rows stay in the pending list. The trim count
+       and longest chain are recorded with the next full run; inverter stages in the upper levels are the next structure
+       (runs/tree-spine.rst).
+     - ``make layout-checks`` and ``make clock-segments`` on run full-9's routed database with its extracted parasitics.
+       Open.
+   * - R28
+     - Every clock gate takes the same ICGx5, clk_host's included, and the builder's first buffer below it goes where it
+       drove at most 12 cells, a cut-off set from one figure (51 ps on 16 loads). The gate segment reaches 44.3 ps against
+       35 at SS (spine-e). From the kit's tables an ICGx8DC takes about 28 to 32 ps on 23 fF at SS against 45 to 49 ps for
+       an ICGx5. The clock power of the larger and more numerous gates is not measured apart.
+     - risk
+     - The specification states the uniform ICGx5 as built; sizing each gate from its measured load (ICGx4 to ICGx8DC) is
+       the next change, and the stage buffer's delay is to be reported beside the gate segment.
+     - The gate row and gate cells of ``make clock-segments``; the sign-off command's power and IR drop on full-9. Open.
+   * - R29
+     - One RTL ``clock_gate`` becomes up to several ICG cells (96 copies of 62 gates), named ``clkgate_group_N`` with no link
+       to the RTL wrapper, and the RTL comparison has not yet run on a netlist with copies or with the ICGx5 and SLVT
+       swaps. The rule of one gate stage per register holds, since copies stand side by side.
+     - risk
+     - The copies are to carry their gate's name so that netlist, reports and hand-off trace back to the RTL; until then
+       the specification names the copies and their origin.
+     - The sign-off command's rtl and equiv checks on full-9; nested gates 0 in ``make clock-segments``. Open.
+   * - R30
+     - A gate copy took only the input pins whose net exists, so a gate with an unconnected enable or test enable would give
+       a copy with a floating pin and nothing would fail. Every RTL gate's test enable is scan_enable and the divider is left
+       alone, so no such gate exists today; no scan simulation has run on a netlist with copies.
+     - risk
+     - ``flow/tree_groups.tcl`` stops with an error when a gate it copies has CLK, ENA or SE unconnected.
+     - The tree step itself; ``make scan-shift`` and shift-mode hold at SS, TT and FF on full-9. Open until full-9.
+   * - R31
+     - Each gate copy is a clock gating check of its own, captured at its clock pin, while one enable net now spans all of a
+       gate's groups (u_pulse_tracker's run gate covers 576 registers over 171.8 µm); the gating paths between clk_adc and
+       clk_cfg read 97.1 ps of skew in spine-e against 86.1 in spine-c.
+     - risk
+     - The gating checks are timed by the sign-off command as setup and hold; their skew is reported beside the register
+       exchange figure (``make layout-checks``). Where setup fails at a copy, the copy moves toward its enable driver or the
+       enable register is duplicated per group.
+     - Setup at SS and hold at FF in both modes in the sign-off run of full-9. Open.
+   * - R32
+     - The clk_cfg tree is rebuilt by the same clustering as clk_adc's, not built shorter by the divider's delay, so the
+       landing within 20 ps rests on the shared trim target: 23.2 ps of register exchange skew at SS on M5's resistance
+       and 51.6 ps on the platform's RC (spine-e); the macro lead reaches 31.1 ps against 25.
+     - risk
+     - R25 stays open until the exchanging registers meet hold without delay cells; building clk_cfg's upper tree one level
+       shorter, or trimming the exchanging pairs to each other, is the fix to try.
+     - Exchange skew of ``make layout-checks``, func and shift hold on those paths, and the macro lead of ``make
+       clock-segments`` on full-9. Open.
+   * - R33
+     - Only the clk_adc root mux takes its SLVT twin; the clk_host root mux stays LVT, so scan_clk reaches the two root muxes
+       about 6 ps apart (AO22x2 B1 to Y at SS from the kit's tables), where the plan asks for equal delay in shift mode. The
+       gate swap reaches clk_host's gates, and trial spine-e reports clk_host only on placement parasitics (259.8 ps at
+       SS on the global-route database).
+     - risk
+     - Both root muxes are to take the same threshold voltage if the routed run shows the SLVT mux gains nothing; clk_host
+       insertion and skew and the shift-mode landing are reported with full-9.
+     - clk_host rows of ``make layout-checks`` and ``make clock-segments``; shift-mode hold and scan_out timing in the
+       sign-off run of full-9. Open.
+   * - R34
+     - The register groups and the rebuilt upper tree were made the default (commit 6542d58) and run full-9 started on
+       it before rows R27 to R33 were written and before any run had routed the change in detail.
+     - serious
+     - Run full-9 decides: the change stays the default only if full-9's sign-off run shows setup, hold, rtl, equiv, lvs,
+       drc and the scan simulation passing; otherwise TREE_SPINE and TREE_GROUPS go back to 0. The specification states the
+       structure as built.
+     - Run full-9 (runs/full-9.rst). Open.

@@ -386,6 +386,18 @@ Clock trees, scan and cells
 - The tree builder's delay buffers are removed after it runs. The divider gate takes its clock from the root mux output, and
   every branch is brought up to its clock's latest register arrival at SS by delay buffers, with clk_adc and clk_cfg sharing
   one target.
+- Before the tree builder runs, the registers of each clock gate are cut into groups of at most 136 within 60 µm (half
+  perimeter); the first group keeps the gate and each further group gets a copy of it (``clkgate_group_N``) on the same
+  clock, enable and test enable, at the group's centre. Ungated clk_adc and clk_cfg registers are grouped the same way,
+  each group behind a stage buffer. Every register is so one gate or one stage below the upper tree.
+- After the builder, its buffers between the root and the cells that drive registers come out, and the upper tree is
+  rebuilt from those cells up: groups of at most 16 loads within 60 µm under one BUFx16f each, the span doubled at each
+  level above, one BUFx24 beside the root mux, and a BUFx16f branch driver beside the driver of an upper net for each
+  load more than 50 µm from it; the clk_cfg tree below the divider's buffer is rebuilt the same way. Every clock gate is
+  an ICGx5 and every stage buffer a BUFx16f, and the builder's first buffer below a gate or stage goes where it drove at
+  most 12 cells. A BUFx16f SLVT stands beside the clk_adc pin, and the trunk buffer and the clk_adc root mux are SLVT.
+  This structure is on from commit 6542d58 (runs/tree-spine.rst); ``TREE_GROUPS=0`` and ``TREE_SPINE=0`` build the
+  earlier one.
 - A leaf net of at least eight registers that spread over more than 60 µm (half perimeter of their box) is cut in two
   after the tree is built, the half away from its driver on a copy of the driver at that half's centre, so that the leaf
   slew stays under 60 ps at TT. A leaf buffer that stands more than 10 µm from the box of its registers' clock pins moves

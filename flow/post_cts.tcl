@@ -80,7 +80,7 @@ insert_buffer -buffer_cell BUFx16f_ASAP7_75t_L -net [$divider_output getName] \
   -location [list [expr { ($mux_x + 4000) / 1000.0 }] [expr { $mux_y / 1000.0 }]] -buffer_name clkbuf_divider
 
 # UPPER TREE
-# Rebuilt from the gates up with fewer, stronger levels, gates sized to their subtrees, branch drivers on the long
+# Rebuilt from the gates up with fewer, stronger levels, every clock gate an ICGx5, branch drivers on the long
 # upper wires and a strong buffer at the clk_adc pin (flow/tree_spine.tcl); TREE_SPINE=0 turns it off
 if { $::env(TREE_SPINE) == 1 } {
   source [file join [file dirname [info script]] tree_spine.tcl]

@@ -98,6 +98,11 @@ foreach gate $gates {
     set copy [odb::dbInst_create $block [$gate getMaster] "clkgate_group_$group_copies"]
     set copy_net [odb::dbNet_create $block "clknet_group_$group_copies"]
     $copy_net setSigType CLOCK
+    foreach pin {CLK ENA SE} {
+      if { [[$gate findITerm $pin] getNet] == "NULL" } {
+        error "cts: [$gate getName] has no net on $pin, so a copy of it would float"
+      }
+    }
     foreach iterm [$gate getITerms] {
       if { [$iterm isInputSignal] && [$iterm getNet] != "NULL" } {
         [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
