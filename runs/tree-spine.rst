@@ -193,3 +193,11 @@ What failed and what was not checked
 - Nothing was routed in detail or extracted here; the routed trial and the sign-off command's checks on this tree
   are open. The gate copies and the ICGx5 swap were not checked by the equivalence check or the scan simulation.
 - ``-balance_levels`` is obsolete in this OpenROAD version (CTS-0132 in every trial's log); the flow still passes it.
+
+Guard on gate copies
+--------------------
+
+Since commit 1e9657d ``flow/tree_groups.tcl`` stops when a gate it copies has CLK, ENA or SE unconnected (design
+review R30). A scratch session that read full-7's ``3_place.odb``, took the SE pin of ``u_pulse_tracker/u_run_gate``
+off its net and sourced the script stopped with ``cts: u_pulse_tracker\/u_run_gate\/u_cell has no net on SE, so a copy
+of it would float``; on the same database unchanged it split 62 gates into 96 copies and stopped on nothing.
