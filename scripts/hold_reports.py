@@ -146,7 +146,7 @@ def share(args):
         "A hold buffer is an instance whose name, below any wrapper's hierarchy, is hold followed by a number:",
         "hold repair names every cell it inserts so, in the hold stage before global routing and the ECO on the",
         "routed database alike, so the name does not tell the stages apart. Repair buffers carry the names place,",
-        "wire, load_slew, rebuffer, split, clone, input and output, the scan ports' buffers port_buffer_, and",
+        "wire, load_slew, rebuffer, split, clone, fanout, input and output, the scan ports' buffers port_buffer_, and",
         "clock tree buffers clkbuf, clkload, delaybuf, trimbuf (branch trims) and landbuf (the clk_host landing",
         "chain in shift mode). A delay cell is a cell of the kit's HB family, whatever its name. A buffer under any other",
         "name fails the report.",
