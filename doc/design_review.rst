@@ -199,7 +199,8 @@ rows below are its findings, each with the state of its cover. Figures name thei
        in place). Full-4: clk_adc 481.4 ps nominal at SS (full-3: 700.0); pin to root mux 96.1 ps against 90, root to
        the gates up to 306.8 ps against 125, gate to register up to 169.3 ps against 90 (runs/clock-segments-full-4.txt);
        full-5: 466.8 ps, 98.6, 284.4 and 156.9 ps, 23 of 72 rows over budget (runs/clock-segments-full-5.txt); full-7:
-       490.9 ps, 99.2, 310.2 and 178.2 ps, 26 of 72 rows (runs/clock-segments-full-7.txt). Open: the trees are balanced
+       490.9 ps, 99.2, 310.2 and 178.2 ps, 26 of 72 rows (runs/clock-segments-full-7.txt); full-8, on full-7's trees:
+       491.8 ps, 99.3, 311.3 and 177.7 ps, 25 of 72 rows (runs/clock-segments-full-8.txt). Open: the trees are balanced
        by measured arrival, not built to the segment budget; the register-group trial on full-7's placement took 34 ps
        off at the tree step but cost setup (runs/tree-structure.rst).
    * - R24
@@ -212,8 +213,9 @@ rows below are its findings, each with the state of its cover. Figures name thei
      - clk_adc skew with the macros included (``make layout-checks``), macro-pin hold at FF in the sign-off timing, and the
        hold-buffer share (``make hold-share``), and the macro lead in ``make clock-segments``. Open: the trims aim the
        macro pins 25 ps ahead; in full-7 they lead by 7.0 to 33.2 ps at SS and up to 25.3 ps at TT
-       (runs/clock-segments-full-7.txt), with 91.1 ps of clk_adc skew at SS nominal and a share of 9.00%. Macro-pin hold
-       is met at every corner in full-7's sign-off run.
+       (runs/clock-segments-full-7.txt), with 91.1 ps of clk_adc skew at SS nominal and a share of 9.00%; full-8: 7.0 to
+       30.8 ps at SS, 91.9 ps of skew, 8.99%. Macro-pin hold is met at every corner in full-7's and full-8's sign-off
+       runs.
    * - R25
      - With clk_cfg landing 60 ps after clk_adc, the 241 bits that pass from clk_adc registers straight into clk_cfg registers
        in the pulse estimator, and the lane-code writes, need about 107 ps of hold at SS against about 76 ps of clock to
@@ -225,7 +227,10 @@ rows below are its findings, each with the state of its cover. Figures name thei
      - Exchange skew (``make layout-checks``) and func and shift hold at SS, TT and FF in the sign-off run. Open: full-7
        reads 172.6 ps of exchange skew at SS nominal (full-5: 146.6, full-4: 173.4, full-3: 235.7 ps); the exchanging
        paths meet hold in full-7 through the hold sessions' delay cells, repaired with 14 ps more margin between the two
-       clocks, not through the trees landing together.
+       clocks, not through the trees landing together. Since commit c5afe60 the figure is taken on the registers that
+       exchange data, as the specification defines it, and the clock gating paths are reported apart: full-8 reads 42.7
+       / 32.8 / 27.8 ps at SS / TT / FF on 4,102 register paths (172.8 / 127.2 / 100.7 ps on the 158 gating paths), so
+       the 80 ps limit is met, but the landing within 20 ps is not shown.
    * - R26
      - The plan relied on the hold repair on the routed database, but its routing session walked the whole die in each of
        three attempts (eco-1, full-3, and a session with the other nets' guides cleared) and was stopped at 21.9 to 41 GB. A
@@ -238,7 +243,8 @@ rows below are its findings, each with the state of its cover. Figures name thei
      - Hold at SS, TT and FF after routing in the next full run, with the time, memory and rerouted net count of the ECO
        stage recorded. Hold closed: full-7 repairs hold before routing to 32 ps at SS and 18 ps at FF, with 14 ps more
        between clk_adc and clk_cfg, and once more on the global routes to 8 ps at FF and TT with nets short of setup at
-       SS left alone, and meets hold at SS, TT and FF in both modes (+23.6, +9.0 and +2.7 ps) with a share of 9.00%
+       SS left alone, and meets hold at SS, TT and FF in both modes (+23.6, +9.0 and +2.7 ps) with a share of 9.00%;
+       full-8 meets it with +22.9, +8.7 and +2.3 ps and a share of 8.99%
        (full-5: -0.4 ps at FF). Open: the ECO routing trial with the other nets held reached 26 router violations at
        20 GB (runs/eco-route.rst), so the routed-database ECO stays off; the flavour swap on the routed database needs
        no new wire.

@@ -240,6 +240,36 @@ and DRC need routing, which only the full runs have.
      - not measured
      - not measured
      - fanout-64.rst
+   * - full-8
+     - make signoff from a clean checkout in one go, GDS and the whole sign-off run
+     - +28.6
+     - 0
+     - met at every corner in both modes (worst +2.3 at FF)
+     - 0
+     - 0 (router and deck)
+     - 111,236
+     - 16,147
+     - full-8.rst
+   * - spine-e
+     - full-7's placement through the tree step with the upper tree rebuilt, the hold stage and global routing
+     - +13.6
+     - 0
+     - +8.4 at FF on the global routes
+     - 0
+     - not run
+     - not measured
+     - not measured
+     - tree-spine.rst
+   * - full-9
+     - make signoff from a clean checkout with the rebuilt upper tree, stopped in detailed routing for want of memory
+     - +13.6
+     - 0
+     - +8.4 at FF on the global routes
+     - 0
+     - not run
+     - not measured
+     - not measured
+     - full-9.rst
 
 Cells and areas of synth-32, synth-24, synth-abc, place-fix and place-abc are synthesized figures from
 ``synth_stat.txt``, with the macros taken off the area. place-first gives the synthesized cells and the
@@ -259,3 +289,6 @@ tree-5's figures are from ``scripts/layout_figures.tcl`` at SS (hold at FF) on p
 clocks, and its cells are the standard cells without taps.
 full-7's figures are the sign-off command's, its cells and area those of runs/hold-share-full-7.txt. fanout-64's are the
 command's slack check on its final database.
+full-8's figures are the sign-off command's, its cells and area those of runs/hold-share-full-8.txt. spine-e's and
+full-9's are those of the single-corner sessions on the global routes (setup at SS after the sessions, hold at FF in
+func).
