@@ -461,11 +461,13 @@ Each tree is built to a latency budget at SS, segment by segment, and each segme
      - 340
      - 310
 
-- Measured in run full-7 at SS, nominal (``make clock-segments``, runs/clock-segments-full-7.txt), the trees do not yet
-  keep this budget: clk_adc pin to root mux 99.2 ps, root to the gates 173.3 to 310.2 ps, the gates 18.8 to 28.4 ps, gate
-  to register 50.2 to 178.2 ps, ungated registers 325.1 to 376.9 ps from the root, insertion 490.9 ps; clk_cfg root to
-  the gates up to 354.2 ps, insertion 480.7 ps; clk_host within every row, insertion 248.4 ps. The trees are balanced by
-  measured arrival to each clock's latest register, with branch trims, rather than built segment by segment.
+- Measured in run full-8 at SS, nominal (``make clock-segments``, runs/clock-segments-full-8.txt), the trees of the
+  builder do not keep this budget: clk_adc pin to root mux 99.3 ps, root to the gates 173.1 to 311.3 ps, the gates 18.8
+  to 28.7 ps, gate to register 50.2 to 177.7 ps, ungated registers 325.5 to 378.4 ps from the root, insertion 491.8 ps;
+  clk_cfg root to the gates up to 353.1 ps, insertion 480.6 ps; clk_host within every row, insertion 249.4 ps. Those
+  trees are balanced by measured arrival to each clock's latest register, with branch trims, rather than built segment
+  by segment. The rebuilt upper tree of commit 6542d58 reads 406.8 ps for clk_adc at the tree step on M5's resistance,
+  with 179 ps from the root mux to the farthest gates (runs/tree-spine.rst); no routed figure of it exists yet.
 - Every register sits exactly one clock gate below its root, the divider aside. A group of ungated registers takes an
   equal-delay stage in place of a gate, so no branch is padded with a chain of delay buffers.
 - The divider gate takes its clock from the clk_adc root output, beside the root mux, and drives the clk_cfg tree through a
