@@ -5,18 +5,23 @@ Integration notes
 notes give the top-level owner what is needed to place, connect, time, power and test it. Ports, registers and the outcome of
 colliding requests are in the interface note, and the clocking plan is in the specification.
 
-The figures come from run full-7, which is ``make signoff`` on a clean checkout of commit ebca1bd, and from
-``make handoff RUN=full-7`` on the same build (``runs/full-7.rst``). Full-7 has the RTL, constraints and outline of run
-full-4, whose figures these notes gave until now, with its clock trees, hold cells and routing built again. Timing figures
-rest on SRAM views that have a typical corner only, derated by 10%, so they are estimates. The block is **not signed off**.
-Every known miss is listed at the end, and the top level must not count on a figure that stands there.
+The figures come from run full-8, which is ``make signoff`` on a clean clone of commit 801898e, and from the hand-off
+script of commit 228f978 run on its final results (``runs/full-8.rst``). Full-8 changes the flow of run full-7, whose
+figures these notes gave until now, at one step. The repair after global routing now splits nets of more than 64 loads.
+The RTL, constraints and outline are those of full-7, and the placed and clock tree databases are full-7's bit for bit.
+The routing and everything after it were built again. The flow after commit 6542d58 builds a different clock tree
+(register groups and a rebuilt upper tree, ``runs/tree-spine.rst``), and its full run, full-9, has not completed, so
+these notes describe full-8's block. Timing figures rest on SRAM views that have a typical corner only, derated by 10%,
+so they are estimates. The block is **not signed off**. Every known miss is listed at the end, and the top level must not
+count on a figure that stands there.
 
 Hand-off folder
 ---------------
 
 ``make handoff RUN=NAME`` writes ``build/handoff`` from the final results of a ``make signoff`` run. ``manifest.tsv`` lists
-every file with the run, the commit and its SHA-256. Full-7's folder holds 50 files besides the manifest, each of run
-full-7 and commit ebca1bd.
+every file with the run, the commit and its SHA-256. Full-8's folder holds 50 files besides the manifest, each of run
+full-8. The manifest names commit 228f978, the checkout that ran the hand-off script, while the database itself was built
+from commit 801898e.
 
 .. list-table::
    :header-rows: 1
@@ -47,14 +52,15 @@ full-7 and commit ebca1bd.
      - ``func.sdc`` without the driving cell and the derates. A driving cell on the clock port would be counted into every
        arc of the view, and the top level applies its own derates to the view's arcs
    * - ``reports/summary.txt``
-     - Setup and hold at SS, TT and FF in both modes, clock insertion delay and skew, and the mean clock arrivals
+     - Setup and hold at SS, TT and FF in both modes, clock insertion delay and skew, the mean clock arrivals, and the
+       skew between the clk_adc and clk_cfg registers that exchange data
    * - ``reports/MODE_CORNER/``
      - Worst paths (``setup.rpt``, ``hold.rpt``), totals (``summary.rpt``), and every failing endpoint with its slack
-       (``setup_failing.txt``, ``hold_failing.txt``, all empty in full-7)
+       (``setup_failing.txt``, ``hold_failing.txt``, all empty in full-8)
 
-On full-7's database the folder took 312 s with four sessions at a time, one thread each. Each timing view took 108 to
-125 s, each corner and mode of the reports 94 to 133 s, the abstract 8 s and the scan chains 4 s
-(``build/handoff_logs/times.txt``). The same script took 655 s on full-4's database. Memory use was not measured.
+On full-8's database the folder took 290 s with four sessions at a time, one thread each. Each timing view took 102 to
+112 s, each corner and mode of the reports 87 to 122 s, the abstract 9 s and the scan chains 7 s (``times.txt`` in the
+hand-off logs). On full-7's database it took 312 s. Memory use was not measured.
 
 Outline and pins
 ----------------
@@ -62,13 +68,13 @@ Outline and pins
 The block is 239.76 µm by 159.84 µm, with the origin at its lower left corner, and the long side runs east-west. The sample bus
 and ``clk_adc`` are on the west edge, to face the digitizer, and the host interfaces on the east edge.
 
-We read the pins of full-7's final database (``6_final.odb`` with OpenROAD, and its DEF) and compared them with the full-4
-table that this one replaces. Nothing has moved. All 262 signal pins have the edge, layer and shape of full-4, every
-position that the full-4 table gives is the same to the nanometre (clocks, resets and each chain's ``scan_in`` and
-``scan_out``), and each group spans the same range as in full-4. The 22 supply straps have not moved either. Full-4's
-database was not kept, so the pins inside each range were compared by their range and count, not one by one.
+We read the pins of full-8's final database (``6_final.odb`` with OpenROAD, and its DEF) and compared them with the
+table that these notes gave for full-7. Nothing has moved, and the table below is unchanged. All 262 signal pins have the
+edge, layer and shape that it gives, every position it gives is the same to the nanometre (clocks, resets and each
+chain's ``scan_in`` and ``scan_out``), and each group spans the same range with the same count. The 22 supply straps
+have not moved either. Full-7's final DEF was also compared pin by pin, and its pin section is identical to full-8's.
 
-.. list-table:: Signal pins, full-7 (pin shapes 0.084 × 0.024 µm on M4, 0.024 × 0.084 µm on M5)
+.. list-table:: Signal pins, full-8 (pin shapes 0.084 × 0.024 µm on M4, 0.024 × 0.084 µm on M5)
    :header-rows: 1
    :widths: 34 10 8 48
 
@@ -108,10 +114,10 @@ The supply pins are vertical straps on M9, 1.6 µm wide and 155.5 µm long (y 2.
 Keep-outs
 ~~~~~~~~~
 
-- Signals route on M1 to M7 inside the block, and M8 and M9 carry its grid. Full-7's abstract obstructs every layer from
-  M1 to M9, and the four threshold-voltage layers, across the full width from y 0 to 158.675 µm, so the top level routes
-  no signal over the block and reaches the pins at the edges. Note that the obstruction stops 1.165 µm short of the north
-  edge (1.117 µm in full-4), and the top level should treat that strip as blocked too.
+- Signals route on M1 to M7 inside the block, and M8 and M9 carry its grid. Full-8's abstract obstructs every layer from
+  M1 to M9, and the four threshold-voltage layers, across the full width from y 0 to 158.675 µm (as in full-7), so the
+  top level routes no signal over the block and reaches the pins at the edges. Note that the obstruction stops
+  1.165 µm short of the north edge, and the top level should treat that strip as blocked too.
 - The top level connects its grid to the M9 straps from above. Nothing of the top level may be placed inside the outline.
 - Inside, each SRAM has a 1.08 µm halo in which no row is cut, and a soft band on its pin edge. These are internal and need no
   action at the top level.
@@ -145,9 +151,10 @@ Clocks
      - Shift mode only. In functional mode the port must be held low
 
 Insertion delay is the propagated arrival at the register and macro clock pins from the clock port, and skew is the spread
-of those arrivals. The figures are nominal, with the constraints' 5% derates in brackets.
+of those arrivals. The clk_adc to clk_cfg skew is taken between the registers that exchange data across the two clocks.
+The figures are nominal, with the constraints' 5% derates in brackets.
 
-.. list-table:: Insertion delay and skew in ps, full-7, functional mode
+.. list-table:: Insertion delay and skew in ps, full-8, functional mode
    :header-rows: 1
 
    * - Clock
@@ -159,41 +166,45 @@ of those arrivals. The figures are nominal, with the constraints' 5% derates in 
      - FF
      - Limit
    * - clk_adc
-     - 490.9 (515.4)
-     - 366.1 (384.4)
-     - 296.7 (311.5)
-     - 91.1 (135.6)
-     - 67.7 (100.9)
-     - 55.9 (82.7)
+     - 491.8 (516.4)
+     - 366.9 (385.2)
+     - 297.3 (312.2)
+     - 91.9 (136.5)
+     - 68.4 (101.7)
+     - 56.4 (83.3)
      - 350, 80
    * - clk_cfg
-     - 480.7 (504.8)
-     - 359.0 (376.9)
-     - 293.0 (307.7)
-     - 69.4 (114.0)
-     - 51.1 (84.5)
-     - 43.6 (70.7)
+     - 480.6 (504.6)
+     - 357.3 (375.2)
+     - 291.5 (306.1)
+     - 69.3 (113.9)
+     - 49.4 (82.6)
+     - 41.7 (68.8)
      - 420, 80
    * - clk_host
-     - 248.4 (260.8)
-     - 181.4 (190.4)
-     - 143.7 (150.8)
-     - 38.1 (61.0)
-     - 28.1 (44.8)
-     - 22.7 (35.9)
+     - 249.4 (261.9)
+     - 182.2 (191.3)
+     - 144.4 (151.6)
+     - 38.5 (61.5)
+     - 28.4 (45.2)
+     - 23.0 (36.3)
      - 350, 80
    * - clk_adc to clk_cfg
      -
      -
      -
-     - 172.6 (181.2)
-     - 127.1 (133.5)
-     - 100.8 (105.8)
+     - 42.7 (44.8)
+     - 32.8 (34.5)
+     - 27.7 (29.1)
      - 80
 
-The table is the timing summary of full-7's hand-off folder (``reports/summary.txt``). It counts 15,934 clock pins on
-clk_adc, 1,743 on clk_cfg and 259 on clk_host, and the clk_adc to clk_cfg skew is taken over the 4,260 paths between the
-two. Seven of its figures are over their limits and stand among the known misses at the end.
+The table is the timing summary of full-8's hand-off folder (``reports/summary.txt``). The clock checks of
+``make layout-checks`` give the same figures on the same database. The summary counts 15,934 clock pins on clk_adc,
+1,743 on clk_cfg and 259 on clk_host, and takes the clk_adc to clk_cfg skew over the 4,102 register paths between the
+two. The 158 paths from one clock's registers into the other clock's clock gate enables are clock gating checks. They are
+reported apart and not held to the skew limit, and read 172.8, 127.2 and 100.7 ps at SS, TT and FF. The clk_adc to
+clk_cfg skew that full-7's notes gave (172.6 ps at SS) was that of the gating paths, since the check then took all
+4,260 paths together. Four of the nominal figures are over their limits and stand among the known misses at the end.
 
 The timing views give the insertion delay of each clock port as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, so
 the top level can balance its clock to each instance against the view.
@@ -242,7 +253,7 @@ delay before the next edge there. The top level therefore sees the mean insertio
      - 5,000 / 0
      - as above
 
-.. list-table:: Mean clock arrival at the registers in ps (derated), full-7
+.. list-table:: Mean clock arrival at the registers in ps (derated), full-8
    :header-rows: 1
 
    * - Clock
@@ -250,24 +261,24 @@ delay before the next edge there. The top level therefore sees the mean insertio
      - TT
      - FF
    * - clk_adc
-     - 446.4
-     - 331.1
-     - 266.8
+     - 446.9
+     - 331.5
+     - 267.1
    * - clk_cfg
-     - 446.5
-     - 333.6
-     - 270.4
+     - 446.2
+     - 333.4
+     - 270.3
    * - clk_host
-     - 232.8
-     - 170.0
-     - 135.0
+     - 233.7
+     - 170.8
+     - 135.5
    * - scan_clk, shift mode
-     - 466.4
-     - 347.1
-     - 279.4
+     - 466.6
+     - 347.3
+     - 279.6
 
-The port registers lie close to that mean. In full-7's sign-off run the widest gap at SS is 12.3 ps over the 66 clk_adc port
-registers, 16.8 ps over the 194 clk_host port registers and 26.4 ps over the 275 port registers of shift mode, against 40.1,
+The port registers lie close to that mean. In full-8's sign-off run the widest gap at SS is 13.7 ps over the 66 clk_adc port
+registers, 17.1 ps over the 194 clk_host port registers and 26.1 ps over the 275 port registers of shift mode, against 40.1,
 62.5 and 500 ps allowed by the sign-off command.
 
 Every input but ``m_axis_tready``, ``s_axil_bready`` and ``s_axil_rready`` goes straight into a register, and every output
@@ -311,7 +322,7 @@ an inverted output, so each flop inverts what it passes on. ``scan_out[i]`` is `
 in functional mode. Every scan port has a buffer of its own beside its pin, and on ``scan_out`` it follows the AND gate
 (``port_buffer_scan_out_*``).
 
-.. list-table:: Chains, full-7
+.. list-table:: Chains, full-8 (the same as full-7)
    :header-rows: 1
 
    * - Chain
@@ -363,10 +374,10 @@ in functional mode. Every scan port has a buffer of its own beside its pin, and 
 Shift sequence:
 
 #. Set ``scan_mode`` to 1. It stays 1 for the whole test. Every flop is then clocked from ``scan_clk`` through the root
-   clock muxes, the divider is bypassed and the reset synchronizers are held inactive. The clk_host tree is shorter than the
-   others, so a chain of buffers on its root mux's ``scan_clk`` input (eight in full-7) delays it in shift mode only. The
-   clk_host registers are then clocked at about the mean ``scan_clk`` arrival, from which the shift-mode port budgets count.
-   The functional clk_host tree does not pass these buffers.
+   clock muxes, the divider is bypassed and the reset synchronizers are held inactive. The clk_host tree is shorter than
+   the others, so a chain of buffers on its root mux's ``scan_clk`` input (eight in full-8, as in full-7) delays it in
+   shift mode only. The clk_host registers are then clocked at about the mean ``scan_clk`` arrival, from which the
+   shift-mode port budgets count. The functional clk_host tree does not pass these buffers.
 #. Set ``scan_enable`` to 1 and give 2,651 ``scan_clk`` cycles at up to 100 MHz to fill the longest chain, with
    ``scan_in[i]`` driving chain i and ``scan_out[i]`` reading it.
 #. Only shift is constrained. A capture cycle with ``scan_enable`` at 0 uses the same clocks, but no capture mode is timed.
@@ -407,15 +418,16 @@ and straps run on M5 to M9.
      - 21.6
 
 The SRAMs have typical views only, with no power figures, so their power is the requirements' estimate: 1.2 mW for each of the
-twelve 256x64 macros and 0.7 mW for each of the four 256x32 macros. The sign-off run of full-7 gives 98.3 mW in the workload
+twelve 256x64 macros and 0.7 mW for each of the four 256x32 macros. The sign-off run of full-8 gives 98.35 mW in the workload
 at TT, 73.0 mW of it counted to the macros by the sign-off command's power analysis. How that figure splits between the
 estimates and the macros' internal power was not examined.
 
 The static drop inside the block, with each rail held ideal at its eleven M9 straps, is 1.80% on ``VDD`` (12.6 mV) and 1.66%
-on ``VSS`` (11.6 mV) in full-7's sign-off run. Both worst points lie near the north edge (y 157.4 and 157.1 µm), at the
-clock buffers ``clkbuf_macro_pin_6`` (``VDD``) and ``clkbuf_macro_pin_0`` (``VSS``). Of the 3% allowed on each rail, 1.20%
-(``VDD``) and 1.34% (``VSS``) are left for the levels above: the chip grid to the straps, the bumps and the package. The
-drops add, so the top level must hold each instance's straps within that share at the block's full current.
+on ``VSS`` (11.6 mV) in full-8's sign-off run, the same as in full-7. Both worst points lie near the north edge (y 157.4
+and 157.1 µm), at the clock buffers ``clkbuf_macro_pin_6`` (``VDD``) and ``clkbuf_macro_pin_0`` (``VSS``). Of the 3%
+allowed on each rail, 1.20% (``VDD``) and 1.34% (``VSS``) are left for the levels above: the chip grid to the straps, the
+bumps and the package. The drops add, so the top level must hold each instance's straps within that share at the
+block's full current.
 
 Four instances on one chip
 --------------------------
@@ -436,25 +448,26 @@ They must not share:
   instances on one clk_adc whose resets are released in the same cycle count alike, and a separate release puts an offset
   between them.
 - Supply margin. Each instance draws its own current through the chip grid, and its 1.80% on ``VDD`` is measured with its
-  straps ideal (full-7).
+  straps ideal (full-8).
 
 Known misses
 ------------
 
-Each stands in ``signoff/pending`` with its figure from full-7 (``runs/full-7.rst``). Setup is met in both modes at every
-corner (+28.9 ps at SS), and so is hold (+2.7 ps at FF, +9.0 ps at TT). The capacitance limits and the 60 ps clock slew
-limit are met everywhere (43.9 ps at TT). The hold miss at FF and the clock slew miss at TT of full-5 are closed.
+Each stands in ``signoff/pending`` with its figure from full-8 (``runs/full-8.rst``). Setup is met in both modes at every
+corner (+28.6 ps at SS), and so is hold (+2.3 ps at FF, +8.7 ps at TT). Every slew and capacitance item is met at every
+corner, with the worst slew 0.298 ns at SS and 0.2754 ns at FF against 0.32 ns, and the 60 ps clock slew limit is met
+everywhere (43.2 ps at TT). Full-7's slew miss at FF, on the 86 loads of one repair buffer, is closed by the 64-load
+limit. The skew between the clk_adc and clk_cfg registers that exchange data is met at every corner (42.7 ps at SS). The
+sign-off command's run on full-8 failed on one item alone, the pending row of full-7's slew miss, under which nothing
+failed any more. That row has since been taken out, and no sign-off run with the new list is reported here.
 
-- Slew at FF: 0.3235 ns against 0.32 ns on 8 pins in both modes (``_110844_/B`` worst), every one a load of ``net3945``.
-  Its driver, the repair buffer ``place3946`` (BUFx6f), drives 86 loads that lie within 4.6 × 2.3 µm. The same pin
-  meets the limit at SS (0.3159 ns) and TT (0.3105 ns). The net lies inside the block and reaches no port.
-- Clock insertion delay and skew, nominal, on full-7's final database with its extracted parasitics
-  (``make layout-checks``): clk_adc 490.9 ps at SS and 366.1 ps at TT (350 allowed), clk_cfg 480.7 ps at SS (420 allowed),
-  clk_adc skew 91.1 ps at SS, and the clk_adc to clk_cfg skew 172.6, 127.1 and 100.8 ps at SS, TT and FF (80 allowed).
-  The other figures of the clock table meet their limits.
-- Clock tree segments: 26 of 72 rows over the specification's segment budget at SS, TT and FF (``make clock-segments``,
-  ``runs/clock-segments-full-7.txt``). In the clk_adc tree at SS, the pin to the root mux takes 99.2 ps against 90, root to
-  the gates up to 310.2 ps against 125, gate to register up to 178.2 ps against 90, the ungated registers up to 376.9 ps
-  against 250, and a macro's lead up to 33.2 ps against 25. Root to the gates of clk_cfg takes up to 354.2 ps at SS. The
-  trees are balanced by measured arrival to each clock's latest register, not built to the budget.
+- Clock insertion delay and skew, nominal, on full-8's final database with its extracted parasitics
+  (``make layout-checks``): clk_adc 491.8 ps at SS and 366.9 ps at TT (350 allowed), clk_cfg 480.6 ps at SS (420
+  allowed), and clk_adc skew 91.9 ps at SS (80 allowed). The other figures of the clock table meet their limits.
+  Full-8 has full-7's trees, so these figures differ from full-7's by the routing alone.
+- Clock tree segments: 25 of 72 rows over the specification's segment budget at SS, TT and FF (``make clock-segments``,
+  ``runs/clock-segments-full-8.txt``). In the clk_adc tree at SS, the pin to the root mux takes 99.25 ps against 90, root
+  to the gates up to 311.3 ps against 125, gate to register up to 177.7 ps against 90, the ungated registers up to
+  378.4 ps against 250, and a macro's lead up to 30.8 ps against 25. Root to the gates of clk_cfg takes up to 353.1 ps
+  at SS. The trees are balanced by measured arrival to each clock's latest register, not built to the budget.
 - The clock trunks from the pins to the root muxes are routed on M5 to M7 with the rest of the tree, not held to M6 and M7.
