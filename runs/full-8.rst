@@ -104,7 +104,7 @@ outputs and 19,018 of 19,018 register next states. Mutants read 27 of 30 (surviv
 The figures match trial fanout-64, which redid full-7 from global routing with the same limit (runs/fanout-64.rst).
 
 The command's whole run on full-8's build folder again, with the electrical row taken out of the pending list (commit
-228f978), is in section Sign-off with the pending list of 228f978.
+228f978), is in section Sign-off with the pending list of 228f978: it gave no verdict.
 
 Own checks
 ----------
@@ -142,6 +142,15 @@ the two clocks are reported beside it.
 
 The clock trees are full-7's, so their figures differ from full-7's by the routing alone (clk_adc 490.9 ps at SS in
 full-7).
+
+Sign-off with the pending list of 228f978
+-----------------------------------------
+
+``signoff run signoff/uwb_analyzer.toml -j 8 --record`` ran from a clean clone of commit 228f978 on full-8's build
+folder, started at 07:04. By 07:35 its log showed the ir and routing checks passed. The machine was shut down before
+the run ended, so it gave no verdict, and full-8's build folder went with the machine. Nothing in this record rests on
+that run. Run full-10 (``runs/full-10.rst``) runs the command with this pending list on a full build of the current
+flow.
 
 Hand-off
 --------
