@@ -6,6 +6,8 @@ export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
 export TREE_GROUPS ?= 1
 export TREE_SPINE ?= 1
+export TREE_INVERT ?= 0
+export TREE_GATE_SIZE ?= 0
 
 # The tree is estimated on M5 (pre_cts.tcl) and routed on M5 to M7, so that the routed delays stay near the
 # ones the builder balanced, not those of the lower layers' resistance

@@ -120,6 +120,43 @@ proc spine_buffer {master name x y ndr} {
   return $inst
 }
 
+# INVERTER LEVELS
+# With TREE_INVERT=1 the cluster levels take an INVx13, which takes 16 to 20 ps on 20 fF at SS against 31 to 34 ps
+# for a BUFx16f, but loads its driver with 7.2 fF against 2.3. Every sink of a rebuilt tree passes one cell of
+# each level, so the sinks keep the rising edge if the inverting levels are even in number: with an odd number of
+# levels the root buffer becomes an INVx13 as well, or, on a tree without one, the top level stays BUFx16f.
+# Branch drivers stay buffers.
+set ::spine_inverter_cell INVx13_ASAP7_75t_L
+proc spine_invert {levels root tag} {
+  set inverter [[ord::get_db] findMaster $::spine_inverter_cell]
+  set kept_level -1
+  set inverting [llength $levels]
+  if { [llength $levels] % 2 == 1 } {
+    if { $root != "NULL" } {
+      $root swapMaster $inverter
+      incr inverting
+    } else {
+      set kept_level [expr { [llength $levels] - 1 }]
+      incr inverting -1
+    }
+  }
+  set count 0
+  set level 0
+  foreach insts $levels {
+    if { $level != $kept_level } {
+      foreach inst $insts {
+        $inst swapMaster $inverter
+        incr count
+      }
+    }
+    incr level
+  }
+  if { $inverting % 2 != 0 } {
+    error "cts: $tag upper tree has $inverting inverting levels"
+  }
+  puts "cts: $tag upper tree, $count cluster cells to $::spine_inverter_cell, $inverting inverting levels from the root"
+}
+
 # Rebuilds the tree below root_net; with root_cell set, one buffer of that cell beside the net's driver drives the
 # top level, else the net drives it directly
 proc spine_rebuild {root_net skip root_cell tag} {
@@ -153,8 +190,10 @@ proc spine_rebuild {root_net skip root_cell tag} {
   set level 0
   set counts {}
   set fanout $::spine_fanout
+  set levels {}
   while { [llength $items] > $fanout } {
     set next {}
+    set level_insts {}
     set index 0
     foreach group [spine_split $items $fanout $span] {
       lassign [spine_centre $group] x y
@@ -164,14 +203,17 @@ proc spine_rebuild {root_net skip root_cell tag} {
         [lindex $item 2] connect $net
       }
       lappend next [list $x $y [$inst findITerm A]]
+      lappend level_insts $inst
       incr index
     }
+    lappend levels $level_insts
     lappend counts $index
     set items $next
     set span [expr { $span * 2 }]
     incr level
   }
   set top $root_net
+  set root NULL
   if { $root_cell != "" } {
     set driver [[net_driver $root_net] getInst]
     lassign [$driver getLocation] x y
@@ -179,9 +221,13 @@ proc spine_rebuild {root_net skip root_cell tag} {
       [ord::dbu_to_microns [expr { $x + 6000 }]] [ord::dbu_to_microns $y] $ndr]
     [$inst findITerm A] connect $root_net
     set top [[$inst findITerm Y] getNet]
+    set root $inst
   }
   foreach item $items {
     [lindex $item 2] connect $top
+  }
+  if { $::env(TREE_INVERT) == 1 } {
+    spine_invert $levels $root $tag
   }
   puts "cts: $tag upper tree rebuilt, [llength $::spine_removed] builder buffers and\
     [llength $::spine_dummies] dummy loads out, $sink_count sinks, buffers per level from the bottom $counts,\
@@ -235,22 +281,46 @@ proc spine_drive {inst output_pin master} {
   }
   return 1
 }
+# With TREE_GATE_SIZE=1 a gate that drives more than spine_large_gate_loads cells once the buffer is out takes
+# an ICGx8DC: about 28 to 32 ps on 23 fF at SS against 45 to 49 ps for an ICGx5 (kit tables), for 5.7 fF on its
+# clock pin against 2.1.
+set ::spine_large_gate_cell ICGx8DC_ASAP7_75t_L
+set ::spine_large_gate_loads 4
+proc spine_load_count {net} {
+  set count 0
+  if { $net != "NULL" } {
+    foreach iterm [$net getITerms] {
+      if { [$iterm isInputSignal] } {
+        incr count
+      }
+    }
+  }
+  return $count
+}
 set spine_gates 0
 set spine_gate_buffers 0
+set spine_large_gates 0
 set spine_stages 0
 set spine_gate_master [[ord::get_db] findMaster $::spine_gate_cell]
+set spine_large_gate_master [[ord::get_db] findMaster $::spine_large_gate_cell]
 set spine_stage_master [[ord::get_db] findMaster $::spine_stage_cell]
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if { [string match ICG* $master] && $inst != $divider_gate } {
     incr spine_gates
     incr spine_gate_buffers [spine_drive $inst GCLK $spine_gate_master]
+    set loads [spine_load_count [[$inst findITerm GCLK] getNet]]
+    if { $::env(TREE_GATE_SIZE) == 1 && $loads > $::spine_large_gate_loads } {
+      $inst swapMaster $spine_large_gate_master
+      incr spine_large_gates
+    }
   } elseif { [string match clkbuf_stage_* [$inst getName]] } {
     incr spine_stages [spine_drive $inst Y $spine_stage_master]
   }
 }
 puts "cts: $spine_gates clock gates to $::spine_gate_cell, the first buffer below $spine_gate_buffers of them out;\
-  $spine_stages stage buffers to $::spine_stage_cell with the buffer below them out"
+  $spine_stages stage buffers to $::spine_stage_cell with the buffer below them out;\
+  $spine_large_gates gates to $::spine_large_gate_cell"
 
 set spine_root_net [[$root_mux findITerm Y] getNet]
 spine_rebuild $spine_root_net [list $divider_gate] $::spine_root_cell clk_adc
