@@ -201,3 +201,79 @@ Since commit 1e9657d ``flow/tree_groups.tcl`` stops when a gate it copies has CL
 review R30). A scratch session that read full-7's ``3_place.odb``, took the SE pin of ``u_pulse_tracker/u_run_gate``
 off its net and sourced the script stopped with ``cts: u_pulse_tracker\/u_run_gate\/u_cell has no net on SE, so a copy
 of it would float``; on the same database unchanged it split 62 gates into 96 copies and stopped on nothing.
+
+Inverter levels and gate sizing (spine-f)
+-----------------------------------------
+
+Fourth attempt at the budget, two changes to the tree step tried one at a time on spine-e (commit 80d71bc, both off
+by default):
+
+- ``TREE_INVERT=1``: the cluster levels of the rebuilt upper tree take an INVx13 in place of the BUFx16f. Every sink
+  passes one cell of each level, so the levels keep an even count of inversions (clk_adc: two levels, the BUFx24 at
+  the root stays; clk_cfg: one level, left as buffers). Branch drivers stay buffers. The step stops if a tree would
+  end with an odd count.
+- ``TREE_GATE_SIZE=1``: a clock gate that drives more than four cells once the builder's buffer is out takes an
+  ICGx8DC in place of the ICGx5 (64 of 330 gates).
+
+Each trial took the placed database of run full-10 through the tree step alone (``make .../4_1_cts.odb``, two
+threads each, 14 to 15 min, 2.3 GB). That database gives spine-e's figures to the tenth of a picosecond (its tree
+step, the flow's default, measured here as the baseline). Figures at SS, nominal arrivals, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - spine-e
+     - spine-f1 (inverter levels)
+     - spine-f2 (gate sizing)
+   * - clk_adc insertion / skew, M5's resistance
+     - 406.8 / 68.0
+     - 422.4 / 88.8
+     - 421.6 / 70.8
+   * - clk_cfg insertion / skew, M5's resistance
+     - 405.3 / 56.1
+     - 419.5 / 57.1
+     - 415.9 / 53.9
+   * - exchange skew (gating paths), M5's resistance
+     - 23.2 (97.1)
+     - not read
+     - 24.7 (125.4)
+   * - clk_adc insertion / skew, platform RC
+     - 475.0 / 98.7
+     - 495.9 / 106.5
+     - 479.1 / 94.3
+   * - clk_cfg insertion / skew, platform RC
+     - 453.7 / 79.2
+     - 467.1 / 78.4
+     - 465.5 / 79.0
+   * - exchange skew (gating paths), platform RC
+     - 51.6 (117.9)
+     - 64.4 (134.0)
+     - 44.8 (144.2)
+   * - setup WNS at SS, platform RC
+     - -2.2
+     - -14.1
+     - +1.2
+   * - cells in the design
+     - 97,646
+     - 97,529
+     - 97,704
+
+Neither change gains. Both make clk_adc later by 15 ps on M5's resistance.
+
+- spine-f1: the INVx13 input is 7.2 fF against 2.3 fF for a BUFx16f (kit tables), so every driver of a cluster
+  level carries about three times the pin load. The root BUFx24 drives eight INVx13s and each level-1 inverter up to
+  16. The faster stage does not pay for its heavier input; the skew grows by 20.8 ps. The kit's 16 to 20 ps figure
+  holds only on a light load. An inverter level would need a fanout of four or less at the upper levels, which adds
+  levels again.
+- spine-f2: the ICGx8DC clock pin is 5.7 fF against 2.1 fF, so the lowest cluster level slows for every gate that
+  grew, and that level sits on the latest branch. The exchange skew of the registers improves at the platform's RC
+  (44.8 against 51.6 ps), but the gating paths worsen (144.2 against 117.9 ps).
+
+Not measured for the two trials, for want of time: the figures at TT and FF, ``clock_segments.tcl`` (root to gate
+and gate segments, macro lead), the tree cell count apart from the design's cell count, hold, and the exchange skew
+of spine-f1 on M5's resistance. spine-e's segments on this database repeat the figures above (root mux output
+121.6 ps, root to gate 168.5 to 281.1 ps, gate 21.0 to 44.3 ps). Neither trial went through the hold stage or
+global routing. The count of four loads for the ICGx8DC is a single setting that was not varied.
+
+Neither change merits a routed run. spine-e stays the tree step, and ``TREE_INVERT`` and ``TREE_GATE_SIZE`` stay at 0.
