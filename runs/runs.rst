@@ -270,6 +270,17 @@ and DRC need routing, which only the full runs have.
      - not measured
      - not measured
      - full-9.rst
+   * - full-10
+     - make signoff from a clean checkout with the rebuilt upper tree; routed with 0 violations, sign-off command
+       still running when recorded, electrical failed on 21 pins over 0.32 ns slew at SS and FF
+     - slack check passed
+     - 0
+     - no hold endpoint under 0 ps at FF and TT after routing
+     - 0
+     - electrical FAIL, verdict not reported
+     - not measured
+     - not measured
+     - full-10.rst
 
 Cells and areas of synth-32, synth-24, synth-abc, place-fix and place-abc are synthesized figures from
 ``synth_stat.txt``, with the macros taken off the area. place-first gives the synthesized cells and the
