@@ -79,7 +79,7 @@ $(STAMPS)/grt.sum: $(RESULTS)/4_cts.odb FORCE
 	$(call write_stamp,sha256sum $(STAMPS)/hold.sum $(GRT_SOURCES))
 
 $(STAMPS)/grt_hold.sum: $(RESULTS)/5_1_1_grt.odb FORCE
-	$(call write_stamp,{ sha256sum $(STAMPS)/grt.sum $(HOLD_SOURCES); echo '$(HOLD_GRT_MARGIN) $(HOLD_GRT_ROOM) $(HOLD_GRT_GUARD) $(HOLD_GRT_SESSIONS)'; })
+	$(call write_stamp,{ sha256sum $(STAMPS)/grt.sum $(HOLD_SOURCES); echo '$(HOLD_GRT_MARGIN) $(HOLD_GRT_ROOM) $(HOLD_GRT_GUARD) $(HOLD_GRT_SLEW_MARGIN) $(HOLD_GRT_SESSIONS)'; })
 
 $(STAMPS)/eco.sum: FORCE
 	$(call write_stamp,{ sha256sum $(ECO_SOURCES); echo 'HOLD_ECO=$(HOLD_ECO) VT_ECO=$(VT_ECO) $(VT_SETUP_MARGIN) $(VT_SESSIONS)'; })
@@ -206,13 +206,17 @@ $(RESULTS)/5_1_1_grt.odb: $(STAMPS)/grt.sum
 # one repair cell added at SS in run full-6 (58.5 ps) with the SS session's 16.7 ps of slack to spare. On run
 # full-6's global routes the guard listed 4,670 of 107,654 nets, and the FF session still repaired functional
 # hold from -6.0 to +4.7 ps with 25 cells while SS setup stayed at +16.7 ps.
-# The last session, design:SS, repairs slew and capacitance with the margins of the global routing step: the
-# hold sessions insert cells after that step's own repair, and run full-6's sign-off run read 17 pins over the
-# slew limit at SS.
+# The last sessions, design:SS and design:FF, repair slew and capacitance: the hold sessions insert cells after
+# the global routing step's own repair, and run full-6's sign-off run read 17 pins over the slew limit at SS.
+# Slew is repaired to HOLD_GRT_SLEW_MARGIN percent inside the limit. With 10%, in one session at SS, run full-10
+# still read 21 pins of two u_result_reader select nets at 0.3263 ns at SS and 0.3292 ns at FF once extracted,
+# against 0.32 ns: those pins read at most 0.288 ns on the global routes at SS, so the estimate fell at least 13%
+# short of the extracted slew, and FF, which reads worse there, was not repaired at all.
 HOLD_GRT_MARGIN := 8
 HOLD_GRT_ROOM := 30
 HOLD_GRT_GUARD := 100
-HOLD_GRT_SESSIONS := guard:SS func:FF shift:FF func:TT shift:TT design:SS
+HOLD_GRT_SLEW_MARGIN := 20
+HOLD_GRT_SESSIONS := guard:SS func:FF shift:FF func:TT shift:TT design:SS design:FF
 GRT_HOLD := $(RESULTS)/5_1_2_hold
 
 $(RESULTS)/5_1_grt.odb: $(STAMPS)/grt_hold.sum
@@ -224,9 +228,10 @@ $(RESULTS)/5_1_grt.odb: $(STAMPS)/grt_hold.sum
 	  shift=0; if [ $$mode = shift ]; then shift=1; fi; \
 	  sdc=$$mode; repair=hold; \
 	  if [ $$mode = guard ]; then sdc=func; repair=none; fi; \
-	  if [ $$mode = design ]; then sdc=func; repair=design; fi; \
+	  if [ $$mode = design ]; then sdc=func; repair=design; derate=; fi; \
 	  $(ECO_RUN) HOLD_SLACK_MARGIN=$(HOLD_GRT_MARGIN) ECO_NEW=$(GRT_HOLD)_cells.txt ECO_STEP=repair \
 	    ECO_ENDPOINTS=$(HOLD)_endpoints.txt ECO_ENDPOINT_ROOM=$(HOLD_GRT_ROOM) ECO_REPAIR=$$repair \
+	    ECO_SLEW_MARGIN=$(HOLD_GRT_SLEW_MARGIN) \
 	    ECO_GUARD=$(GRT_HOLD)_guard.txt ECO_GUARD_ROOM=$(HOLD_GRT_GUARD) \
 	    ECO_PARASITICS=global ECO_CORNER=$$corner ECO_SDC=$(CURDIR)/constraints/$$sdc.sdc \
 	    ECO_SETUP_DERATE=$$derate ECO_SKIP_PORTS=$$shift ECO_OPEN_GATES=$$shift ECO_IN=$$in ECO_OUT=$$out \

@@ -12,7 +12,8 @@
 #                    from the routed wires into ECO_SPEF), ECO_NEW (names of inserted and resized cells,
 #                    appended), ECO_SETUP_DERATE (late data derate, see below), ECO_SKIP_PORTS and ECO_OPEN_GATES
 #                    (1 in shift mode, see below), ECO_REPAIR (hold, setup, design for slew and capacitance, or
-#                    none), ECO_GUARD and ECO_GUARD_ROOM (setup guard, see below), ECO_ENDPOINTS (file of the
+#                    none), ECO_SLEW_MARGIN (percent inside the slew limit for design), ECO_GUARD and
+#                    ECO_GUARD_ROOM (setup guard, see below), ECO_ENDPOINTS (file of the
 #                    functional inputs' endpoints and their functional setup slack), ECO_WRITE_ENDPOINTS (1 in the
 #                    functional SS session, which writes it), ECO_ENDPOINT_ROOM (ps of functional setup slack an
 #                    endpoint needs for shift-mode hold repair from an input), ECO_EXCHANGE_HOLD (ps of hold
@@ -307,7 +308,7 @@ if { $step == "repair" } {
   if { $repair == "hold" } {
     repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 0 -verbose
   } elseif { $repair == "design" } {
-    repair_design -slew_margin 10 -cap_margin 10 -verbose
+    repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin 10 -verbose
   } elseif { $repair == "none" } {
   } elseif { $repair == "setup" } {
     repair_design -verbose
