@@ -263,13 +263,14 @@ ECO_SESSIONS := setup:SS hold:SS hold:FF shift:SS shift:FF
 # FLAVOUR SWAP ON THE ROUTED DATABASE
 # flow/eco_vt.tcl, on by default: LVT cells on the data paths of endpoints with less than VT_SETUP_MARGIN ps of
 # setup slack at SS take their SLVT twins, which share footprint and pins, so no wire changes; then each fast and
-# typical session in both modes puts a swapped cell back to LVT where it lies on a path that misses hold. Its
+# typical session in both modes puts a swapped cell back to LVT where it lies on a path that misses hold. Between
+# them, the slew sessions at SS and FF give the LVT driver of each net over the slew limit its SLVT twin. Its
 # result takes the place of the router's (or the hold ECO's) for the platform's fill step. The margin covers the
 # difference between the flow's extraction before fill and sign-off's, which read the same TT hold in full-5.
 VT_ECO ?= 1
 VT_SETUP_MARGIN := 10
 VT := $(RESULTS)/5_2_vt
-VT_SESSIONS := extract:SS:func setup:SS:func hold:FF:func hold:FF:shift hold:TT:func hold:TT:shift
+VT_SESSIONS := extract:SS:func setup:SS:func slew:SS:func slew:FF:func hold:FF:func hold:FF:shift hold:TT:func hold:TT:shift
 
 $(RESULTS)/5_route.odb: $(STAMPS)/eco.sum $(RESULTS)/5_2_1_droute.odb
 	rm -f $(ECO)* $(VT)* $(RESULTS)/5_2_route.odb

@@ -11,6 +11,9 @@
 #                 with negative hold slack goes back to LVT. Reads ECO_SPEF, and rewrites ECO_NEW without the
 #                 cells it swapped back.
 #
+# ECO_STEP=slew   at ECO_CORNER in the mode of ECO_SDC: the LVT driver of every net with a pin over its slew
+#                 limit takes its SLVT twin. These cells stay out of ECO_NEW, so no hold session puts them back.
+#
 # ECO_STEP=extract writes the parasitics of the router's wires to ECO_SPEF and no database.
 #
 # ECO_IN, ECO_OUT, ECO_SDC, ECO_OPEN_GATES (1 in shift mode) as in flow/eco_hold.tcl.
@@ -170,6 +173,57 @@ if { $step == "setup" } {
   }
   close $out
   puts "eco: [llength $back] cells back to LVT at $corner in $mode, [dict size $swapped] stay SLVT"
+} elseif { $step == "slew" } {
+  # Run full-10 read 21 pins at up to 0.3292 ns against 0.32 ns here, after the slew repair on the global routes
+  set swapped {}
+  set kept {}
+  for { set round 1 } { $round <= 3 } { incr round } {
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators
+    set report [sta::redirect_string_end]
+    set drivers [dict create]
+    foreach line [split $report "\n"] {
+      if { ![string match "*VIOLATED*" $line] } {
+        continue
+      }
+      set pin [get_pins -quiet [lindex $line 0]]
+      if { $pin == "" } {
+        continue
+      }
+      foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+        set db_inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+        dict set drivers [$db_inst getName] $db_inst
+      }
+    }
+    if { [dict size $drivers] == 0 } {
+      break
+    }
+    set count 0
+    dict for {name db_inst} $drivers {
+      set master [$db_inst getMaster]
+      set twin NULL
+      if { ![$master isBlock] && ![string match ICG* [$master getName]] } {
+        set twin [flavour_twin $db_inst L SL]
+      }
+      if { $twin == "NULL" } {
+        if { [lsearch -exact $kept $name] < 0 } {
+          lappend kept $name
+        }
+        continue
+      }
+      $db_inst swapMaster $twin
+      lappend swapped $name
+      incr count
+    }
+    puts "eco: slew round $round: [dict size $drivers] drivers of nets over the slew limit, $count to SLVT"
+    if { $count == 0 } {
+      break
+    }
+  }
+  puts "eco: [llength $swapped] drivers swapped to SLVT at $corner for slew: $swapped"
+  if { [llength $kept] > 0 } {
+    puts "eco: [llength $kept] drivers with no faster twin: $kept"
+  }
 } else {
   error "eco: unknown step $step"
 }
