@@ -61,6 +61,10 @@ electrical at least, and its clocks, routing, drc, rtl, gatesim and mutants chec
 and the hold check at TT had not reported. None of full-10's figures enters the README's target table or
 ``signoff/pending``, which stay those of full-8.
 
+The machine was replaced before the command ended, and full-10's build folder went with it, so it gave no verdict and none
+of the checks listed below ever ran. Run full-11 (``runs/full-11.rst``) repeats the run with the slew repair of commits
+8a1af0f and 5149b34.
+
 Not checked
 -----------
 

@@ -271,8 +271,8 @@ and DRC need routing, which only the full runs have.
      - not measured
      - full-9.rst
    * - full-10
-     - make signoff from a clean checkout with the rebuilt upper tree; routed with 0 violations, sign-off command
-       still running when recorded, electrical failed on 21 pins over 0.32 ns slew at SS and FF
+     - make signoff from a clean checkout with the rebuilt upper tree; routed with 0 violations, electrical failed
+       on 21 pins over 0.32 ns slew at SS and FF, no verdict (its machine was replaced during the sign-off run)
      - slack check passed
      - 0
      - no hold endpoint under 0 ps at FF and TT after routing
@@ -281,6 +281,17 @@ and DRC need routing, which only the full runs have.
      - not measured
      - not measured
      - full-10.rst
+   * - full-11
+     - make signoff from a clean checkout with the rebuilt upper tree and the slew repair at SS and FF, GDS and the
+       whole sign-off run: SIGNOFF PASS
+     - +10.9
+     - 0
+     - met at every corner in both modes (worst +7.7 at FF in shift)
+     - 0
+     - 0 (router and deck)
+     - 111,423
+     - 16,261
+     - full-11.rst
 
 Cells and areas of synth-32, synth-24, synth-abc, place-fix and place-abc are synthesized figures from
 ``synth_stat.txt``, with the macros taken off the area. place-first gives the synthesized cells and the
@@ -303,3 +314,4 @@ command's slack check on its final database.
 full-8's figures are the sign-off command's, its cells and area those of runs/hold-share-full-8.txt. spine-e's and
 full-9's are those of the single-corner sessions on the global routes (setup at SS after the sessions, hold at FF in
 func).
+full-11's figures are the sign-off command's, its cells and area those of runs/hold-share-full-11.txt.
