@@ -200,9 +200,9 @@ rows below are its findings, each with the state of its cover. Figures name thei
        the gates up to 306.8 ps against 125, gate to register up to 169.3 ps against 90 (runs/clock-segments-full-4.txt);
        full-5: 466.8 ps, 98.6, 284.4 and 156.9 ps, 23 of 72 rows over budget (runs/clock-segments-full-5.txt); full-7:
        490.9 ps, 99.2, 310.2 and 178.2 ps, 26 of 72 rows (runs/clock-segments-full-7.txt); full-8, on full-7's trees:
-       491.8 ps, 99.3, 311.3 and 177.7 ps, 25 of 72 rows (runs/clock-segments-full-8.txt). Open: the trees are balanced
-       by measured arrival, not built to the segment budget; the register-group trial on full-7's placement took 34 ps
-       off at the tree step but cost setup (runs/tree-structure.rst).
+       491.8 ps, 99.3, 311.3 and 177.7 ps, 25 of 72 rows (runs/clock-segments-full-8.txt); full-11, with the upper
+       tree rebuilt from the gates up: 384.4 ps, 91.5, 232.7 and 105.3 ps, 18 of 72 rows
+       (runs/clock-segments-full-11.txt). Open: the root mux to the gates still takes up to 232.7 ps at SS against 125.
    * - R24
      - A macro lead of 40 ps, with the spread of the 15,833 clk_adc registers and OCV, leaves under 10 ps of the 80 ps clk_adc
        skew for the register spread, while the scatter from the placement estimate to the extracted result alone is 17 ps per
@@ -214,8 +214,8 @@ rows below are its findings, each with the state of its cover. Figures name thei
        hold-buffer share (``make hold-share``), and the macro lead in ``make clock-segments``. Open: the trims aim the
        macro pins 25 ps ahead; in full-7 they lead by 7.0 to 33.2 ps at SS and up to 25.3 ps at TT
        (runs/clock-segments-full-7.txt), with 91.1 ps of clk_adc skew at SS nominal and a share of 9.00%; full-8: 7.0 to
-       30.8 ps at SS, 91.9 ps of skew, 8.99%. Macro-pin hold is met at every corner in full-7's and full-8's sign-off
-       runs.
+       30.8 ps at SS, 91.9 ps of skew, 8.99%; full-11: 8.6 to 32.7 ps at SS, 67.0 ps of skew, 8.36%. Macro-pin hold is
+       met at every corner in the sign-off runs of full-7, full-8 and full-11. Open: the lead exceeds 25 ps.
    * - R25
      - With clk_cfg landing 60 ps after clk_adc, the 241 bits that pass from clk_adc registers straight into clk_cfg registers
        in the pulse estimator, and the lane-code writes, need about 107 ps of hold at SS against about 76 ps of clock to
@@ -229,8 +229,9 @@ rows below are its findings, each with the state of its cover. Figures name thei
        paths meet hold in full-7 through the hold sessions' delay cells, repaired with 14 ps more margin between the two
        clocks, not through the trees landing together. Since commit c5afe60 the figure is taken on the registers that
        exchange data, as the specification defines it, and the clock gating paths are reported apart: full-8 reads 42.7
-       / 32.8 / 27.8 ps at SS / TT / FF on 4,102 register paths (172.8 / 127.2 / 100.7 ps on the 158 gating paths), so
-       the 80 ps limit is met, but the landing within 20 ps is not shown.
+       / 32.8 / 27.8 ps at SS / TT / FF on 4,102 register paths (172.8 / 127.2 / 100.7 ps on the 158 gating paths), and
+       full-11 38.3 / 25.4 / 21.6 ps (96.0 / 77.8 / 67.8 ps on 168 gating paths), so the 80 ps limit is met, but the
+       landing within 20 ps is not shown.
    * - R26
      - The plan relied on the hold repair on the routed database, but its routing session walked the whole die in each of
        three attempts (eco-1, full-3, and a session with the other nets' guides cleared) and was stopped at 21.9 to 41 GB. A
@@ -244,7 +245,8 @@ rows below are its findings, each with the state of its cover. Figures name thei
        stage recorded. Hold closed: full-7 repairs hold before routing to 32 ps at SS and 18 ps at FF, with 14 ps more
        between clk_adc and clk_cfg, and once more on the global routes to 8 ps at FF and TT with nets short of setup at
        SS left alone, and meets hold at SS, TT and FF in both modes (+23.6, +9.0 and +2.7 ps) with a share of 9.00%;
-       full-8 meets it with +22.9, +8.7 and +2.3 ps and a share of 8.99%
+       full-8 meets it with +22.9, +8.7 and +2.3 ps and a share of 8.99%, and full-11 with +30.8, +22.8 and +9.3 ps in
+       func and +16.3, +13.2 and +7.7 ps in shift and a share of 8.36%
        (full-5: -0.4 ps at FF). Open: the ECO routing trial with the other nets held reached 26 router violations at
        20 GB (runs/eco-route.rst), so the routed-database ECO stays off; the flavour swap on the routed database needs
        no new wire.
@@ -257,8 +259,10 @@ rows below are its findings, each with the state of its cover. Figures name thei
      - Not presented as the budgeted tree: the insertion, skew and segment rows stay in the pending list. The trim count
        and longest chain are recorded with the next full run; inverter stages in the upper levels are the next structure
        (runs/tree-spine.rst).
-     - ``make layout-checks`` and ``make clock-segments`` on run full-9's routed database with its extracted parasitics.
-       Open.
+     - ``make layout-checks`` and ``make clock-segments`` on a routed database with its extracted parasitics. Full-11,
+       routed: clk_adc 384.4 ps at SS, root mux output to the gates 151.8 to 232.7 ps, pin to root mux 91.5 ps, clk_adc
+       skew 67.0 ps at SS; 899 trim buffers (runs/hold-share-full-11.txt), longest chain not recorded. Inverter stages
+       lost at the tree step (spine-f, runs/tree-spine.rst). Open.
    * - R28
      - Every clock gate takes the same ICGx5, clk_host's included, and the builder's first buffer below it goes where it
        drove at most 12 cells, a cut-off set from one figure (51 ps on 16 loads). The gate segment reaches 44.3 ps against
@@ -267,7 +271,9 @@ rows below are its findings, each with the state of its cover. Figures name thei
      - risk
      - The specification states the uniform ICGx5 as built; sizing each gate from its measured load (ICGx4 to ICGx8DC) is
        the next change, and the stage buffer's delay is to be reported beside the gate segment.
-     - The gate row and gate cells of ``make clock-segments``; the sign-off command's power and IR drop on full-9. Open.
+     - The gate row and gate cells of ``make clock-segments``; the sign-off command's power and IR drop. Full-11: gates
+       up to 41.5 ps at SS against 35, clock power 18.4 mW of 104.1 mW, static drop 1.83%; ICGx8DC on the larger gates
+       lost at the tree step (spine-f, runs/tree-spine.rst). Open.
    * - R29
      - One RTL ``clock_gate`` becomes up to several ICG cells (96 copies of 62 gates), named ``clkgate_group_N`` with no link
        to the RTL wrapper, and the RTL comparison has not yet run on a netlist with copies or with the ICGx5 and SLVT
@@ -275,14 +281,17 @@ rows below are its findings, each with the state of its cover. Figures name thei
      - risk
      - The copies are to carry their gate's name so that netlist, reports and hand-off trace back to the RTL; until then
        the specification names the copies and their origin.
-     - The sign-off command's rtl and equiv checks on full-9; nested gates 0 in ``make clock-segments``. Open.
+     - The sign-off command's rtl and equiv checks; nested gates 0 in ``make clock-segments``. Full-11, with copies,
+       ICGx5 and SLVT swaps: rtl proves 19,018 of 19,018 register next states, equiv passes, no nested gate. Open: the
+       copies do not yet carry their gate's name.
    * - R30
      - A gate copy took only the input pins whose net exists, so a gate with an unconnected enable or test enable would give
        a copy with a floating pin and nothing would fail. Every RTL gate's test enable is scan_enable and the divider is left
        alone, so no such gate exists today; no scan simulation has run on a netlist with copies.
      - risk
      - ``flow/tree_groups.tcl`` stops with an error when a gate it copies has CLK, ENA or SE unconnected.
-     - The tree step itself; ``make scan-shift`` and shift-mode hold at SS, TT and FF on full-9. Open until full-9.
+     - The tree step itself; ``make scan-shift`` and shift-mode hold at SS, TT and FF. Closed in full-11: scan shift
+       passes through all eight chains on its final netlist, and shift hold is met at SS, TT and FF.
    * - R31
      - Each gate copy is a clock gating check of its own, captured at its clock pin, while one enable net now spans all of a
        gate's groups (u_pulse_tracker's run gate covers 576 registers over 171.8 µm); the gating paths between clk_adc and
@@ -291,7 +300,8 @@ rows below are its findings, each with the state of its cover. Figures name thei
      - The gating checks are timed by the sign-off command as setup and hold; their skew is reported beside the register
        exchange figure (``make layout-checks``). Where setup fails at a copy, the copy moves toward its enable driver or the
        enable register is duplicated per group.
-     - Setup at SS and hold at FF in both modes in the sign-off run of full-9. Open.
+     - Setup at SS and hold at FF in both modes in the sign-off run. Closed in full-11: the slack check passes at every
+       corner in both modes; its worst setup path at SS (+10.9 ps) ends at the enable of ``clkgate_group_43``.
    * - R32
      - The clk_cfg tree is rebuilt by the same clustering as clk_adc's, not built shorter by the divider's delay, so the
        landing within 20 ps rests on the shared trim target: 23.2 ps of register exchange skew at SS on M5's resistance
@@ -300,7 +310,7 @@ rows below are its findings, each with the state of its cover. Figures name thei
      - R25 stays open until the exchanging registers meet hold without delay cells; building clk_cfg's upper tree one level
        shorter, or trimming the exchanging pairs to each other, is the fix to try.
      - Exchange skew of ``make layout-checks``, func and shift hold on those paths, and the macro lead of ``make
-       clock-segments`` on full-9. Open.
+       clock-segments``. Full-11: 38.3 ps of exchange skew at SS, hold met, macro lead up to 32.7 ps against 25. Open.
    * - R33
      - Only the clk_adc root mux takes its SLVT twin; the clk_host root mux stays LVT, so scan_clk reaches the two root muxes
        about 6 ps apart (AO22x2 B1 to Y at SS from the kit's tables), where the plan asks for equal delay in shift mode. The
@@ -310,7 +320,8 @@ rows below are its findings, each with the state of its cover. Figures name thei
      - Both root muxes are to take the same threshold voltage if the routed run shows the SLVT mux gains nothing; clk_host
        insertion and skew and the shift-mode landing are reported with full-9.
      - clk_host rows of ``make layout-checks`` and ``make clock-segments``; shift-mode hold and scan_out timing in the
-       sign-off run of full-9. Open.
+       sign-off run. Full-11: clk_host 237.8 ps at SS and 30.1 ps of skew, shift hold and output timing met. Open: both
+       root muxes are not yet of one threshold voltage.
    * - R34
      - The register groups and the rebuilt upper tree were made the default (commit 6542d58) and run full-9 started on
        it before rows R27 to R33 were written and before any run had routed the change in detail.
@@ -318,4 +329,6 @@ rows below are its findings, each with the state of its cover. Figures name thei
      - Run full-9 decides: the change stays the default only if full-9's sign-off run shows setup, hold, rtl, equiv, lvs,
        drc and the scan simulation passing; otherwise TREE_SPINE and TREE_GROUPS go back to 0. The specification states the
        structure as built.
-     - Run full-9 (runs/full-9.rst). Open.
+     - Run full-9 stopped in detailed routing (runs/full-9.rst). Closed by run full-11 (runs/full-11.rst): setup, hold,
+       rtl, equiv, lvs, drc and the scan simulation pass and the sign-off command gives SIGNOFF PASS, so the change
+       stays the default.

@@ -5,23 +5,21 @@ Integration notes
 notes give the top-level owner what is needed to place, connect, time, power and test it. Ports, registers and the outcome of
 colliding requests are in the interface note, and the clocking plan is in the specification.
 
-The figures come from run full-8, which is ``make signoff`` on a clean clone of commit 801898e, and from the hand-off
-script of commit 228f978 run on its final results (``runs/full-8.rst``). Full-8 changes the flow of run full-7, whose
-figures these notes gave until now, at one step. The repair after global routing now splits nets of more than 64 loads.
-The RTL, constraints and outline are those of full-7, and the placed and clock tree databases are full-7's bit for bit.
-The routing and everything after it were built again. The flow after commit 6542d58 builds a different clock tree
-(register groups and a rebuilt upper tree, ``runs/tree-spine.rst``), and its full run, full-9, has not completed, so
-these notes describe full-8's block. Timing figures rest on SRAM views that have a typical corner only, derated by 10%,
-so they are estimates. The block is **not signed off**. Every known miss is listed at the end, and the top level must not
-count on a figure that stands there.
+The figures come from run full-11, which is ``make signoff`` on a clean clone of commit 5149b34, and from the hand-off
+script of the same commit run on its final results (``runs/full-11.rst``). Full-11 has the RTL, constraints, outline
+and placement flow of run full-8, which these notes described until now. Its clock trees are rebuilt from the gates up
+(``runs/tree-spine.rst``), and slew is repaired at SS and FF on the global routes. The sign-off command gave SIGNOFF
+PASS on full-11. Timing figures rest on SRAM views that have a typical corner only, derated by 10%, so they are
+estimates. The block misses one of the specification's clock-tree targets (clk_adc insertion delay at SS) and the
+tree's segment budget, listed at the end with every other known miss. The top level must not count on a figure that
+stands there.
 
 Hand-off folder
 ---------------
 
 ``make handoff RUN=NAME`` writes ``build/handoff`` from the final results of a ``make signoff`` run. ``manifest.tsv`` lists
-every file with the run, the commit and its SHA-256. Full-8's folder holds 50 files besides the manifest, each of run
-full-8. The manifest names commit 228f978, the checkout that ran the hand-off script, while the database itself was built
-from commit 801898e.
+every file with the run, the commit and its SHA-256. Full-11's folder holds 50 files besides the manifest, each of run
+full-11 and commit 5149b34.
 
 .. list-table::
    :header-rows: 1
@@ -56,11 +54,11 @@ from commit 801898e.
        skew between the clk_adc and clk_cfg registers that exchange data
    * - ``reports/MODE_CORNER/``
      - Worst paths (``setup.rpt``, ``hold.rpt``), totals (``summary.rpt``), and every failing endpoint with its slack
-       (``setup_failing.txt``, ``hold_failing.txt``, all empty in full-8)
+       (``setup_failing.txt``, ``hold_failing.txt``, all empty in full-11)
 
-On full-8's database the folder took 290 s with four sessions at a time, one thread each. Each timing view took 102 to
-112 s, each corner and mode of the reports 87 to 122 s, the abstract 9 s and the scan chains 7 s (``times.txt`` in the
-hand-off logs). On full-7's database it took 312 s. Memory use was not measured.
+On full-11's database the folder took 300 s with four sessions at a time, one thread each. Each timing view took 108 to
+112 s, each corner and mode of the reports 89 to 117 s, the abstract 10 s and the scan chains 5 s (``times.txt`` in the
+hand-off logs). Memory use was not measured.
 
 Outline and pins
 ----------------
@@ -68,13 +66,12 @@ Outline and pins
 The block is 239.76 µm by 159.84 µm, with the origin at its lower left corner, and the long side runs east-west. The sample bus
 and ``clk_adc`` are on the west edge, to face the digitizer, and the host interfaces on the east edge.
 
-We read the pins of full-8's final database (``6_final.odb`` with OpenROAD, and its DEF) and compared them with the
-table that these notes gave for full-7. Nothing has moved, and the table below is unchanged. All 262 signal pins have the
-edge, layer and shape that it gives, every position it gives is the same to the nanometre (clocks, resets and each
-chain's ``scan_in`` and ``scan_out``), and each group spans the same range with the same count. The 22 supply straps
-have not moved either. Full-7's final DEF was also compared pin by pin, and its pin section is identical to full-8's.
+The table below was read on full-8's final database and compared pin by pin with full-7's. We read the pin section of
+full-11's DEF in its hand-off folder against it: all 262 signal pins have the edge and layer that it gives, every
+position it gives is the same to the nanometre (clocks, resets and each chain's ``scan_in`` and ``scan_out``), and each
+group spans the same range with the same count. Pin shapes and the 22 supply straps were not compared in full-11.
 
-.. list-table:: Signal pins, full-8 (pin shapes 0.084 × 0.024 µm on M4, 0.024 × 0.084 µm on M5)
+.. list-table:: Signal pins, full-8 and full-11 (pin shapes 0.084 × 0.024 µm on M4, 0.024 × 0.084 µm on M5)
    :header-rows: 1
    :widths: 34 10 8 48
 
@@ -114,8 +111,8 @@ The supply pins are vertical straps on M9, 1.6 µm wide and 155.5 µm long (y 2.
 Keep-outs
 ~~~~~~~~~
 
-- Signals route on M1 to M7 inside the block, and M8 and M9 carry its grid. Full-8's abstract obstructs every layer from
-  M1 to M9, and the four threshold-voltage layers, across the full width from y 0 to 158.675 µm (as in full-7), so the
+- Signals route on M1 to M7 inside the block, and M8 and M9 carry its grid. Full-11's abstract obstructs every layer from
+  M1 to M9, and the four threshold-voltage layers, across the full width from y 0 to 158.675 µm (as in full-8), so the
   top level routes no signal over the block and reaches the pins at the edges. Note that the obstruction stops
   1.165 µm short of the north edge, and the top level should treat that strip as blocked too.
 - The top level connects its grid to the M9 straps from above. Nothing of the top level may be placed inside the outline.
@@ -154,7 +151,7 @@ Insertion delay is the propagated arrival at the register and macro clock pins f
 of those arrivals. The clk_adc to clk_cfg skew is taken between the registers that exchange data across the two clocks.
 The figures are nominal, with the constraints' 5% derates in brackets.
 
-.. list-table:: Insertion delay and skew in ps, full-8, functional mode
+.. list-table:: Insertion delay and skew in ps, full-11, functional mode
    :header-rows: 1
 
    * - Clock
@@ -166,45 +163,44 @@ The figures are nominal, with the constraints' 5% derates in brackets.
      - FF
      - Limit
    * - clk_adc
-     - 491.8 (516.4)
-     - 366.9 (385.2)
-     - 297.3 (312.2)
-     - 91.9 (136.5)
-     - 68.4 (101.7)
-     - 56.4 (83.3)
+     - 384.4 (403.7)
+     - 295.9 (310.7)
+     - 248.6 (261.0)
+     - 67.0 (102.1)
+     - 47.4 (74.7)
+     - 40.9 (63.7)
      - 350, 80
    * - clk_cfg
-     - 480.6 (504.6)
-     - 357.3 (375.2)
-     - 291.5 (306.1)
-     - 69.3 (113.9)
-     - 49.4 (82.6)
-     - 41.7 (68.8)
+     - 400.7 (420.7)
+     - 303.3 (318.4)
+     - 250.2 (262.7)
+     - 66.3 (103.0)
+     - 46.7 (74.7)
+     - 38.9 (61.9)
      - 420, 80
    * - clk_host
-     - 249.4 (261.9)
-     - 182.2 (191.3)
-     - 144.4 (151.6)
-     - 38.5 (61.5)
-     - 28.4 (45.2)
-     - 23.0 (36.3)
+     - 237.8 (249.7)
+     - 174.6 (183.3)
+     - 139.4 (146.4)
+     - 30.1 (52.4)
+     - 23.9 (40.1)
+     - 20.8 (33.7)
      - 350, 80
    * - clk_adc to clk_cfg
      -
      -
      -
-     - 42.7 (44.8)
-     - 32.8 (34.5)
-     - 27.7 (29.1)
+     - 38.3 (40.3)
+     - 25.4 (26.7)
+     - 21.6 (22.7)
      - 80
 
-The table is the timing summary of full-8's hand-off folder (``reports/summary.txt``). The clock checks of
+The table is the timing summary of full-11's hand-off folder (``reports/summary.txt``). The clock checks of
 ``make layout-checks`` give the same figures on the same database. The summary counts 15,934 clock pins on clk_adc,
 1,743 on clk_cfg and 259 on clk_host, and takes the clk_adc to clk_cfg skew over the 4,102 register paths between the
-two. The 158 paths from one clock's registers into the other clock's clock gate enables are clock gating checks. They are
-reported apart and not held to the skew limit, and read 172.8, 127.2 and 100.7 ps at SS, TT and FF. The clk_adc to
-clk_cfg skew that full-7's notes gave (172.6 ps at SS) was that of the gating paths, since the check then took all
-4,260 paths together. Four of the nominal figures are over their limits and stand among the known misses at the end.
+two. The 168 paths from one clock's registers into the other clock's clock gate enables are clock gating checks. They are
+reported apart and not held to the skew limit, and read 96.0, 77.8 and 67.8 ps at SS, TT and FF. One nominal figure,
+clk_adc insertion at SS, is over its limit and stands among the known misses at the end.
 
 The timing views give the insertion delay of each clock port as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, so
 the top level can balance its clock to each instance against the view.
@@ -253,7 +249,7 @@ delay before the next edge there. The top level therefore sees the mean insertio
      - 5,000 / 0
      - as above
 
-.. list-table:: Mean clock arrival at the registers in ps (derated), full-8
+.. list-table:: Mean clock arrival at the registers in ps (derated), full-11
    :header-rows: 1
 
    * - Clock
@@ -261,24 +257,24 @@ delay before the next edge there. The top level therefore sees the mean insertio
      - TT
      - FF
    * - clk_adc
-     - 446.9
-     - 331.5
-     - 267.1
+     - 357.1
+     - 275.2
+     - 229.6
    * - clk_cfg
-     - 446.2
-     - 333.4
-     - 270.3
+     - 362.9
+     - 275.9
+     - 228.0
    * - clk_host
-     - 233.7
-     - 170.8
-     - 135.5
+     - 224.6
+     - 164.3
+     - 130.4
    * - scan_clk, shift mode
-     - 466.6
-     - 347.3
-     - 279.6
+     - 368.3
+     - 280.0
+     - 230.8
 
-The port registers lie close to that mean. In full-8's sign-off run the widest gap at SS is 13.7 ps over the 66 clk_adc port
-registers, 17.1 ps over the 194 clk_host port registers and 26.1 ps over the 275 port registers of shift mode, against 40.1,
+The port registers lie close to that mean. In full-11's sign-off run the widest gap at SS is 9.9 ps over the 66 clk_adc port
+registers, 12.0 ps over the 194 clk_host port registers and 41.2 ps over the 275 port registers of shift mode, against 40.1,
 62.5 and 500 ps allowed by the sign-off command.
 
 Every input but ``m_axis_tready``, ``s_axil_bready`` and ``s_axil_rready`` goes straight into a register, and every output
@@ -322,7 +318,7 @@ an inverted output, so each flop inverts what it passes on. ``scan_out[i]`` is `
 in functional mode. Every scan port has a buffer of its own beside its pin, and on ``scan_out`` it follows the AND gate
 (``port_buffer_scan_out_*``).
 
-.. list-table:: Chains, full-8 (the same as full-7)
+.. list-table:: Chains, full-8 and full-11 (the same as full-7)
    :header-rows: 1
 
    * - Chain
@@ -375,7 +371,7 @@ Shift sequence:
 
 #. Set ``scan_mode`` to 1. It stays 1 for the whole test. Every flop is then clocked from ``scan_clk`` through the root
    clock muxes, the divider is bypassed and the reset synchronizers are held inactive. The clk_host tree is shorter than
-   the others, so a chain of buffers on its root mux's ``scan_clk`` input (eight in full-8, as in full-7) delays it in
+   the others, so a chain of buffers on its root mux's ``scan_clk`` input (five in full-11, eight in full-8) delays it in
    shift mode only. The clk_host registers are then clocked at about the mean ``scan_clk`` arrival, from which the
    shift-mode port budgets count. The functional clk_host tree does not pass these buffers.
 #. Set ``scan_enable`` to 1 and give 2,651 ``scan_clk`` cycles at up to 100 MHz to fill the longest chain, with
@@ -418,14 +414,14 @@ and straps run on M5 to M9.
      - 21.6
 
 The SRAMs have typical views only, with no power figures, so their power is the requirements' estimate: 1.2 mW for each of the
-twelve 256x64 macros and 0.7 mW for each of the four 256x32 macros. The sign-off run of full-8 gives 98.35 mW in the workload
+twelve 256x64 macros and 0.7 mW for each of the four 256x32 macros. The sign-off run of full-11 gives 104.09 mW in the workload
 at TT, 73.0 mW of it counted to the macros by the sign-off command's power analysis. How that figure splits between the
 estimates and the macros' internal power was not examined.
 
-The static drop inside the block, with each rail held ideal at its eleven M9 straps, is 1.80% on ``VDD`` (12.6 mV) and 1.66%
-on ``VSS`` (11.6 mV) in full-8's sign-off run, the same as in full-7. Both worst points lie near the north edge (y 157.4
+The static drop inside the block, with each rail held ideal at its eleven M9 straps, is 1.83% on ``VDD`` (12.8 mV) and 1.69%
+on ``VSS`` (11.8 mV) in full-11's sign-off run. Both worst points lie near the north edge (y 157.4
 and 157.1 µm), at the clock buffers ``clkbuf_macro_pin_6`` (``VDD``) and ``clkbuf_macro_pin_0`` (``VSS``). Of the 3%
-allowed on each rail, 1.20% (``VDD``) and 1.34% (``VSS``) are left for the levels above: the chip grid to the straps, the
+allowed on each rail, 1.17% (``VDD``) and 1.31% (``VSS``) are left for the levels above: the chip grid to the straps, the
 bumps and the package. The drops add, so the top level must hold each instance's straps within that share at the
 block's full current.
 
@@ -447,27 +443,23 @@ They must not share:
 - ``rst_adc_n``, where time stamps are compared between ports. The time stamp counts from the release of ``rst_adc_n``, so
   instances on one clk_adc whose resets are released in the same cycle count alike, and a separate release puts an offset
   between them.
-- Supply margin. Each instance draws its own current through the chip grid, and its 1.80% on ``VDD`` is measured with its
-  straps ideal (full-8).
+- Supply margin. Each instance draws its own current through the chip grid, and its 1.83% on ``VDD`` is measured with its
+  straps ideal (full-11).
 
 Known misses
 ------------
 
-Each stands in ``signoff/pending`` with its figure from full-8 (``runs/full-8.rst``). Setup is met in both modes at every
-corner (+28.6 ps at SS), and so is hold (+2.3 ps at FF, +8.7 ps at TT). Every slew and capacitance item is met at every
-corner, with the worst slew 0.298 ns at SS and 0.2754 ns at FF against 0.32 ns, and the 60 ps clock slew limit is met
-everywhere (43.2 ps at TT). Full-7's slew miss at FF, on the 86 loads of one repair buffer, is closed by the 64-load
-limit. The skew between the clk_adc and clk_cfg registers that exchange data is met at every corner (42.7 ps at SS). The
-sign-off command's run on full-8 failed on one item alone, the pending row of full-7's slew miss, under which nothing
-failed any more. That row has since been taken out, and no sign-off run with the new list is reported here.
+Each stands in ``signoff/pending`` with its figure from full-11 (``runs/full-11.rst``). Setup is met in both modes at
+every corner (+10.9 ps at SS), and so is hold (+7.7 ps at FF in shift, +13.2 ps at TT). Every slew and capacitance item is
+met at every corner, with the worst slew 0.2964 ns at SS and 0.2934 ns at FF against 0.32 ns, and the 60 ps clock slew
+limit is met everywhere (50.5 ps at TT). The skew between the clk_adc and clk_cfg registers that exchange data is met at
+every corner (38.3 ps at SS). The sign-off command's run on full-11 gave SIGNOFF PASS.
 
-- Clock insertion delay and skew, nominal, on full-8's final database with its extracted parasitics
-  (``make layout-checks``): clk_adc 491.8 ps at SS and 366.9 ps at TT (350 allowed), clk_cfg 480.6 ps at SS (420
-  allowed), and clk_adc skew 91.9 ps at SS (80 allowed). The other figures of the clock table meet their limits.
-  Full-8 has full-7's trees, so these figures differ from full-7's by the routing alone.
-- Clock tree segments: 25 of 72 rows over the specification's segment budget at SS, TT and FF (``make clock-segments``,
-  ``runs/clock-segments-full-8.txt``). In the clk_adc tree at SS, the pin to the root mux takes 99.25 ps against 90, root
-  to the gates up to 311.3 ps against 125, gate to register up to 177.7 ps against 90, the ungated registers up to
-  378.4 ps against 250, and a macro's lead up to 30.8 ps against 25. Root to the gates of clk_cfg takes up to 353.1 ps
-  at SS. The trees are balanced by measured arrival to each clock's latest register, not built to the budget.
+- Clock insertion delay, nominal, on full-11's final database with its extracted parasitics (``make layout-checks``):
+  clk_adc 384.4 ps at SS (350 allowed). The other figures of the clock table meet their limits.
+- Clock tree segments: 18 of 72 rows over the specification's segment budget at SS, TT and FF (``make clock-segments``,
+  ``runs/clock-segments-full-11.txt``). In the clk_adc tree at SS, the pin to the root mux takes 91.5 ps against 90, root
+  to the gates up to 232.7 ps against 125, a gate up to 41.5 ps against 35, gate to register up to 105.3 ps against 90,
+  the ungated registers up to 291.4 ps against 250, and a macro's lead up to 32.7 ps against 25. Root to the gates of
+  clk_cfg takes up to 254.4 ps at SS.
 - The clock trunks from the pins to the root muxes are routed on M5 to M7 with the rest of the tree, not held to M6 and M7.

@@ -461,13 +461,13 @@ Each tree is built to a latency budget at SS, segment by segment, and each segme
      - 340
      - 310
 
-- Measured in run full-8 at SS, nominal (``make clock-segments``, runs/clock-segments-full-8.txt), the trees of the
-  builder do not keep this budget: clk_adc pin to root mux 99.3 ps, root to the gates 173.1 to 311.3 ps, the gates 18.8
-  to 28.7 ps, gate to register 50.2 to 177.7 ps, ungated registers 325.5 to 378.4 ps from the root, insertion 491.8 ps;
-  clk_cfg root to the gates up to 353.1 ps, insertion 480.6 ps; clk_host within every row, insertion 249.4 ps. Those
-  trees are balanced by measured arrival to each clock's latest register, with branch trims, rather than built segment
-  by segment. The rebuilt upper tree of commit 6542d58 reads 406.8 ps for clk_adc at the tree step on M5's resistance,
-  with 179 ps from the root mux to the farthest gates (runs/tree-spine.rst); no routed figure of it exists yet.
+- Measured in run full-11 at SS, nominal (``make clock-segments``, runs/clock-segments-full-11.txt), with the upper
+  trees rebuilt from the gates up, the trees do not yet keep this budget: clk_adc pin to root mux 91.5 ps, root to the
+  gates 151.8 to 232.7 ps through five cells, the gates 20.9 to 41.5 ps, gate to register 25.0 to 105.3 ps,
+  ungated registers 257.6 to 291.4 ps from the root, macro lead 8.6 to 32.7 ps, insertion 384.4 ps; clk_cfg root to the
+  gates 171.6 to 254.4 ps with the divider gate (25.7 ps) and its buffer (31.2 ps), insertion 400.7 ps; clk_host within
+  every row but its gates (up to 38.2 ps), insertion 237.8 ps. Run full-8's trees, balanced by measured arrival to each
+  clock's latest register, read 491.8 ps for clk_adc (runs/clock-segments-full-8.txt).
 - Every register sits exactly one clock gate below its root, the divider aside. A group of ungated registers takes an
   equal-delay stage in place of a gate, so no branch is padded with a chain of delay buffers.
 - The divider gate takes its clock from the clk_adc root output, beside the root mux, and drives the clk_cfg tree through a

@@ -177,7 +177,16 @@ Hand-off
 --------
 
 ``scripts/handoff.py`` of commit 5149b34 ran on full-11's final results outside make, so that no flow stage could
-start. Its result is given in section Hand-off result.
+start. It wrote the 50 files of the hand-off folder in 300 s with four sessions at a time (``handoff: PASS``). Its
+mean clock arrivals at the registers, from which the port budgets count, read (derated, ps)::
+
+    clock           SS       TT       FF
+    clk_adc      357.1    275.2    229.6
+    clk_cfg      362.9    275.9    228.0
+    clk_host     224.6    164.3    130.4
+    scan_clk     368.3    280.0    230.8
+
+The folder is not committed; the hand-off target rebuilds it from a final database.
 
 Not checked
 -----------
