@@ -15,6 +15,8 @@ TREE_INVERT ?= 0
 export TREE_INVERT
 TREE_GATE_SIZE ?= 0
 export TREE_GATE_SIZE
+TREE_SLVT ?= 0
+export TREE_SLVT
 
 # The platform sets its own list, so it is given here on make's command line. DFFHQx4 has no scan twin.
 DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
@@ -70,7 +72,7 @@ $(STAMPS)/place_report.sum: $(RESULTS)/3_place.odb FORCE
 
 $(STAMPS)/cts.sum: $(RESULTS)/3_place.odb FORCE
 	$(call write_stamp,{ sha256sum $(STAMPS)/place.sum $(CTS_SOURCES); echo 'TREE_GROUPS=$(TREE_GROUPS)'; echo 'TREE_SPINE=$(TREE_SPINE)'; \
-	  echo 'TREE_INVERT=$(TREE_INVERT) TREE_GATE_SIZE=$(TREE_GATE_SIZE)'; })
+	  echo 'TREE_INVERT=$(TREE_INVERT) TREE_GATE_SIZE=$(TREE_GATE_SIZE) TREE_SLVT=$(TREE_SLVT)'; })
 
 $(STAMPS)/shift_hold.sum: $(RESULTS)/4_1_cts.odb FORCE
 	$(call write_stamp,sha256sum $(STAMPS)/cts.sum $(SHIFT_HOLD_SOURCES))

@@ -384,6 +384,24 @@ foreach net $spine_nets {
 }
 puts "cts: $spine_branches branch drivers on [llength $spine_nets] nets of the rebuilt trees"
 
+# With TREE_SLVT=1 the buffers of the rebuilt upper trees and their branch drivers take their SLVT twins, which have
+# the same footprint and input pin load, so no level carries more load than with LVT
+if { $::env(TREE_SLVT) == 1 } {
+  set spine_fast 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if { ![string match clkbuf_spine_* $name] && ![string match clkbuf_branch_* $name] } {
+      continue
+    }
+    set twin [[ord::get_db] findMaster [regsub {_ASAP7_75t_L$} [[$inst getMaster] getName] _ASAP7_75t_SL]]
+    if { $twin != "NULL" } {
+      $inst swapMaster $twin
+      incr spine_fast
+    }
+  }
+  puts "cts: $spine_fast cells of the rebuilt upper trees to SLVT"
+}
+
 # CLOCK PIN AND ROOT MUX
 # From the clk_adc pin the port drives 64 um of trunk to the BUFx6f that placement left halfway, and reaches it
 # with an 87 ps edge; the AO22x2 root mux then takes 41 ps. The specification puts a BUFx16f-class buffer at the

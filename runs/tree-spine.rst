@@ -277,3 +277,56 @@ of spine-f1 on M5's resistance. spine-e's segments on this database repeat the f
 global routing. The count of four loads for the ICGx8DC is a single setting that was not varied.
 
 Neither change merits a routed run. spine-e stays the tree step, and ``TREE_INVERT`` and ``TREE_GATE_SIZE`` stay at 0.
+
+SLVT upper tree (spine-g)
+-------------------------
+
+Fifth attempt, after run full-11 routed spine-e at 384.4 ps for clk_adc at SS (runs/full-11.rst), where the root mux
+output to the gates took up to 232.7 ps against 125. ``TREE_SLVT=1`` (commit of this section, off by default) gives
+the 83 buffers of the rebuilt upper trees and their branch drivers their SLVT twins. Unlike spine-f's cells, the
+twin has the same footprint and input pin load as the LVT cell, so no level carries more load.
+
+The trial took full-11's placed database (its stamps and results copied into a build folder of its own) through the
+tree step alone (``make .../4_1_cts.odb TREE_SLVT=1``, four threads, 5 min 52 s, 2.3 GB). The tree step's trims,
+which balance on M5's resistance, aim at 382 ps for clk_adc and clk_cfg against 411 ps in full-11. Both databases
+were then measured by ``scripts/layout_figures.tcl`` at SS, TT and FF on placement parasitics with the platform's
+clock wire RC (two threads each). Nominal arrivals in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - full-11 tree step (spine-e)
+     - spine-g
+   * - clk_adc insertion, SS / TT / FF
+     - 475.0 / 383.2 / 333.1
+     - 440.0 / 359.1 / 317.1
+   * - clk_adc skew, SS / TT / FF
+     - 98.7 / 86.0 / 81.5
+     - 97.6 / 85.5 / 80.6
+   * - clk_cfg insertion, SS / TT / FF
+     - 453.7 / 357.5 / 304.7
+     - 424.2 / 339.1 / 293.7
+   * - clk_cfg skew, SS
+     - 79.2
+     - 71.1
+   * - exchange skew (gating paths), SS
+     - 51.6 (117.9)
+     - 47.0 (105.7)
+   * - setup WNS at SS
+     - -2.2
+     - -13.3
+   * - SLVT share of cells
+     - 7.94%
+     - 8.03%
+
+The SLVT upper tree takes 35.0 ps off clk_adc at SS on this estimate and 29 ps off the trims' target, while skew
+stays where it was. Full-11's routed figure was 90.6 ps below its tree-step estimate at SS (384.4 against 475.0).
+If the saving carries over, a routed spine-g would read about 350 ps, at the limit, so it needs a full run to
+show. Setup at SS worsens by 11.1 ps on this estimate. The setup repair after global routing met 13.6 ps in
+full-11, but whether it meets this estimate's loss was not shown.
+
+The specification allows SLVT on the root cells alone, and LVT elsewhere first. Making ``TREE_SLVT=1`` the default
+extends that allowance to the upper tree and so changes the specification's clock structure, which needs a
+review of its own before the change. Not measured: ``clock_segments.tcl``, hold, the trial's global routing,
+and clock power.
