@@ -292,6 +292,16 @@ and DRC need routing, which only the full runs have.
      - 111,423
      - 16,261
      - full-11.rst
+   * - spine-g
+     - full-11's placement through the tree step with SLVT upper-tree buffers
+     - -13.3
+     - -14.0
+     - not measured
+     - not run
+     - not run
+     - 97,654
+     - not measured
+     - tree-spine.rst
 
 Cells and areas of synth-32, synth-24, synth-abc, place-fix and place-abc are synthesized figures from
 ``synth_stat.txt``, with the macros taken off the area. place-first gives the synthesized cells and the
@@ -314,4 +324,5 @@ command's slack check on its final database.
 full-8's figures are the sign-off command's, its cells and area those of runs/hold-share-full-8.txt. spine-e's and
 full-9's are those of the single-corner sessions on the global routes (setup at SS after the sessions, hold at FF in
 func).
-full-11's figures are the sign-off command's, its cells and area those of runs/hold-share-full-11.txt.
+full-11's figures are the sign-off command's, its cells and area those of runs/hold-share-full-11.txt. spine-g's setup and cells are those of
+``scripts/layout_figures.tcl`` at SS on placement parasitics with the platform's clock wire RC.
