@@ -5,11 +5,11 @@ Integration notes
 notes give the top-level owner what is needed to place, connect, time, power and test it. Ports, registers and the outcome of
 colliding requests are in the interface note, and the clocking plan is in the specification.
 
-The figures come from run full-11, which is ``make signoff`` on a clean clone of commit 5149b34, and from the hand-off
-script of the same commit run on its final results (``runs/full-11.rst``). Full-11 has the RTL, constraints, outline
-and placement flow of run full-8, which these notes described until now. Its clock trees are rebuilt from the gates up
+The figures come from run release-1.0, the build of release 1.0: ``make -k signoff handoff final`` on a clean clone of
+commit abc69c5 with an empty build folder, in one go (``runs/release-1.0.rst``). Its final database is byte for byte
+that of run full-11, from which these notes were first written. The clock trees are rebuilt from the gates up
 (``runs/tree-spine.rst``), and slew is repaired at SS and FF on the global routes. The sign-off command gave SIGNOFF
-PASS on full-11. Timing figures rest on SRAM views that have a typical corner only, derated by 10%, so they are
+PASS on release-1.0. Timing figures rest on SRAM views that have a typical corner only, derated by 10%, so they are
 estimates. The block misses one of the specification's clock-tree targets (clk_adc insertion delay at SS) and the
 tree's segment budget, listed at the end with every other known miss. The top level must not count on a figure that
 stands there.
@@ -18,8 +18,8 @@ Hand-off folder
 ---------------
 
 ``make handoff RUN=NAME`` writes ``build/handoff`` from the final results of a ``make signoff`` run. ``manifest.tsv`` lists
-every file with the run, the commit and its SHA-256. Full-11's folder holds 50 files besides the manifest, each of run
-full-11 and commit 5149b34.
+every file with the run, the commit and its SHA-256. Release 1.0's folder holds 50 files besides the manifest, each of run
+release-1.0 and commit abc69c5.
 
 .. list-table::
    :header-rows: 1
@@ -54,10 +54,10 @@ full-11 and commit 5149b34.
        skew between the clk_adc and clk_cfg registers that exchange data
    * - ``reports/MODE_CORNER/``
      - Worst paths (``setup.rpt``, ``hold.rpt``), totals (``summary.rpt``), and every failing endpoint with its slack
-       (``setup_failing.txt``, ``hold_failing.txt``, all empty in full-11)
+       (``setup_failing.txt``, ``hold_failing.txt``, all empty in release-1.0)
 
-On full-11's database the folder took 300 s with four sessions at a time, one thread each. Each timing view took 108 to
-112 s, each corner and mode of the reports 89 to 117 s, the abstract 10 s and the scan chains 5 s (``times.txt`` in the
+On release-1.0's database the folder took 265 s with four sessions at a time, one thread each. Each timing view took 93 to
+100 s, each corner and mode of the reports 82 to 108 s, the abstract 10 s and the scan chains 5 s (``times.txt`` in the
 hand-off logs). Memory use was not measured.
 
 Outline and pins
@@ -67,11 +67,11 @@ The block is 239.76 µm by 159.84 µm, with the origin at its lower left corner,
 and ``clk_adc`` are on the west edge, to face the digitizer, and the host interfaces on the east edge.
 
 The table below was read on full-8's final database and compared pin by pin with full-7's. We read the pin section of
-full-11's DEF in its hand-off folder against it: all 262 signal pins have the edge and layer that it gives, every
+release-1.0's DEF in its hand-off folder against it: all 262 signal pins have the edge and layer that it gives, every
 position it gives is the same to the nanometre (clocks, resets and each chain's ``scan_in`` and ``scan_out``), and each
-group spans the same range with the same count. Pin shapes and the 22 supply straps were not compared in full-11.
+group spans the same range with the same count. Pin shapes and the 22 supply straps were not compared.
 
-.. list-table:: Signal pins, full-8 and full-11 (pin shapes 0.084 × 0.024 µm on M4, 0.024 × 0.084 µm on M5)
+.. list-table:: Signal pins, full-8 and release-1.0 (pin shapes 0.084 × 0.024 µm on M4, 0.024 × 0.084 µm on M5)
    :header-rows: 1
    :widths: 34 10 8 48
 
@@ -151,7 +151,7 @@ Insertion delay is the propagated arrival at the register and macro clock pins f
 of those arrivals. The clk_adc to clk_cfg skew is taken between the registers that exchange data across the two clocks.
 The figures are nominal, with the constraints' 5% derates in brackets.
 
-.. list-table:: Insertion delay and skew in ps, full-11, functional mode
+.. list-table:: Insertion delay and skew in ps, release-1.0, functional mode
    :header-rows: 1
 
    * - Clock
@@ -195,7 +195,7 @@ The figures are nominal, with the constraints' 5% derates in brackets.
      - 21.6 (22.7)
      - 80
 
-The table is the timing summary of full-11's hand-off folder (``reports/summary.txt``). The clock checks of
+The table is the timing summary of release-1.0's hand-off folder (``reports/summary.txt``). The clock checks of
 ``make layout-checks`` give the same figures on the same database. The summary counts 15,934 clock pins on clk_adc,
 1,743 on clk_cfg and 259 on clk_host, and takes the clk_adc to clk_cfg skew over the 4,102 register paths between the
 two. The 168 paths from one clock's registers into the other clock's clock gate enables are clock gating checks. They are
@@ -249,7 +249,7 @@ delay before the next edge there. The top level therefore sees the mean insertio
      - 5,000 / 0
      - as above
 
-.. list-table:: Mean clock arrival at the registers in ps (derated), full-11
+.. list-table:: Mean clock arrival at the registers in ps (derated), release-1.0
    :header-rows: 1
 
    * - Clock
@@ -273,7 +273,7 @@ delay before the next edge there. The top level therefore sees the mean insertio
      - 280.0
      - 230.8
 
-The port registers lie close to that mean. In full-11's sign-off run the widest gap at SS is 9.9 ps over the 66 clk_adc port
+The port registers lie close to that mean. In release-1.0's sign-off run the widest gap at SS is 9.9 ps over the 66 clk_adc port
 registers, 12.0 ps over the 194 clk_host port registers and 41.2 ps over the 275 port registers of shift mode, against 40.1,
 62.5 and 500 ps allowed by the sign-off command.
 
@@ -318,7 +318,7 @@ an inverted output, so each flop inverts what it passes on. ``scan_out[i]`` is `
 in functional mode. Every scan port has a buffer of its own beside its pin, and on ``scan_out`` it follows the AND gate
 (``port_buffer_scan_out_*``).
 
-.. list-table:: Chains, full-8 and full-11 (the same as full-7)
+.. list-table:: Chains, release-1.0 (the same in full-7, full-8 and full-11)
    :header-rows: 1
 
    * - Chain
@@ -371,7 +371,7 @@ Shift sequence:
 
 #. Set ``scan_mode`` to 1. It stays 1 for the whole test. Every flop is then clocked from ``scan_clk`` through the root
    clock muxes, the divider is bypassed and the reset synchronizers are held inactive. The clk_host tree is shorter than
-   the others, so a chain of buffers on its root mux's ``scan_clk`` input (five in full-11, eight in full-8) delays it in
+   the others, so a chain of buffers on its root mux's ``scan_clk`` input (five in release-1.0, eight in full-8) delays it in
    shift mode only. The clk_host registers are then clocked at about the mean ``scan_clk`` arrival, from which the
    shift-mode port budgets count. The functional clk_host tree does not pass these buffers.
 #. Set ``scan_enable`` to 1 and give 2,651 ``scan_clk`` cycles at up to 100 MHz to fill the longest chain, with
@@ -414,12 +414,12 @@ and straps run on M5 to M9.
      - 21.6
 
 The SRAMs have typical views only, with no power figures, so their power is the requirements' estimate: 1.2 mW for each of the
-twelve 256x64 macros and 0.7 mW for each of the four 256x32 macros. The sign-off run of full-11 gives 104.09 mW in the workload
+twelve 256x64 macros and 0.7 mW for each of the four 256x32 macros. The sign-off run of release-1.0 gives 104.09 mW in the workload
 at TT, 73.0 mW of it counted to the macros by the sign-off command's power analysis. How that figure splits between the
 estimates and the macros' internal power was not examined.
 
 The static drop inside the block, with each rail held ideal at its eleven M9 straps, is 1.83% on ``VDD`` (12.8 mV) and 1.69%
-on ``VSS`` (11.8 mV) in full-11's sign-off run. Both worst points lie near the north edge (y 157.4
+on ``VSS`` (11.8 mV) in release-1.0's sign-off run. Both worst points lie near the north edge (y 157.4
 and 157.1 µm), at the clock buffers ``clkbuf_macro_pin_6`` (``VDD``) and ``clkbuf_macro_pin_0`` (``VSS``). Of the 3%
 allowed on each rail, 1.17% (``VDD``) and 1.31% (``VSS``) are left for the levels above: the chip grid to the straps, the
 bumps and the package. The drops add, so the top level must hold each instance's straps within that share at the
@@ -444,21 +444,21 @@ They must not share:
   instances on one clk_adc whose resets are released in the same cycle count alike, and a separate release puts an offset
   between them.
 - Supply margin. Each instance draws its own current through the chip grid, and its 1.83% on ``VDD`` is measured with its
-  straps ideal (full-11).
+  straps ideal (release-1.0).
 
 Known misses
 ------------
 
-Each stands in ``signoff/pending`` with its figure from full-11 (``runs/full-11.rst``). Setup is met in both modes at
+Each stands in ``signoff/pending`` with its figure from release-1.0 (``runs/release-1.0.rst``). Setup is met in both modes at
 every corner (+10.9 ps at SS), and so is hold (+7.7 ps at FF in shift, +13.2 ps at TT). Every slew and capacitance item is
 met at every corner, with the worst slew 0.2964 ns at SS and 0.2934 ns at FF against 0.32 ns, and the 60 ps clock slew
 limit is met everywhere (50.5 ps at TT). The skew between the clk_adc and clk_cfg registers that exchange data is met at
-every corner (38.3 ps at SS). The sign-off command's run on full-11 gave SIGNOFF PASS.
+every corner (38.3 ps at SS). The sign-off command's run on release-1.0 gave SIGNOFF PASS.
 
-- Clock insertion delay, nominal, on full-11's final database with its extracted parasitics (``make layout-checks``):
+- Clock insertion delay, nominal, on release-1.0's final database with its extracted parasitics (``make layout-checks``):
   clk_adc 384.4 ps at SS (350 allowed). The other figures of the clock table meet their limits.
 - Clock tree segments: 18 of 72 rows over the specification's segment budget at SS, TT and FF (``make clock-segments``,
-  ``runs/clock-segments-full-11.txt``). In the clk_adc tree at SS, the pin to the root mux takes 91.5 ps against 90, root
+  ``runs/clock-segments-release-1.0.txt``). In the clk_adc tree at SS, the pin to the root mux takes 91.5 ps against 90, root
   to the gates up to 232.7 ps against 125, a gate up to 41.5 ps against 35, gate to register up to 105.3 ps against 90,
   the ungated registers up to 291.4 ps against 250, and a macro's lead up to 32.7 ps against 25. Root to the gates of
   clk_cfg takes up to 254.4 ps at SS.

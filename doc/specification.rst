@@ -372,6 +372,42 @@ floorplan script derives the core from the synthesized area and the keep-outs it
   M9. The static IR budget is 3% of the supply on each rail, with each 256x64 macro counted at 1.2 mW and each 256x32 at 0.7 mW,
   17.2 mW of macros in all.
 
+As built, the die is 239.76 µm by 159.84 µm and the core runs from (1.458, 2.160) to (238.302, 157.680) µm. The outline
+was fixed at RTL freeze from 56% starting utilization of the frozen RTL, and the floorplan script keeps it. The macros
+stand as below in run release-1.0 (lower left corners; ``MY`` is mirrored about the y axis, so its pins face east).
+
+.. list-table:: Macro placement (µm)
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Banks
+     - x, north row at y 115.68
+     - x, south row at y 2.16
+     - Orientation
+   * - Capture 0 to 3 (north), 4 to 7 (south)
+     - 12.528, 38.428, 66.204, 92.104
+     - 12.528, 38.428, 66.204, 92.104
+     - ``MY``, ``R0``, ``MY``, ``R0``
+   * - CIR 0 and 1 (north), 2 and 3 (south)
+     - 129.384, 155.284
+     - 129.384, 155.284
+     - ``MY``, ``R0``
+   * - Soft symbols 0 and 1 (north), 2 and 3 (south)
+     - 197.532, 213.884
+     - 197.532, 213.884
+     - ``MY``, ``R0``
+
+Planned size
+~~~~~~~~~~~~
+
+The plan put the block at about 45,000 synthesized and 50,000 placed cells at 32 lanes. At 24 lanes, the smallest count
+the requirements accept, synthesis gives 94,393 cells and the final database holds 111,423 standard cells, taps, fill and
+decap apart (run release-1.0). The planned size is therefore about 94,000 synthesized cells. The correlator bank is near its
+estimate, and the units after it are two to four times theirs: the burst demodulator needs its 16-entry burst table and
+a multiplier, the finger search five sorted lists, and the pulse units three complex accumulators a lag with the CORDIC,
+divider and square root (runs/synth-lanes.rst). The block is neither padded nor cut to reach the estimate, and the die
+does not grow during closure.
+
 Clock trees, scan and cells
 ---------------------------
 
@@ -406,7 +442,9 @@ Clock trees, scan and cells
 - The clock trees are routed on M5 to M7. The upper half of each tree and the nets from the clock pins to the root muxes
   use a double-spacing rule.
 - Full scan: every flop becomes an SDFH scan flop through a database script. Eight chains are built per clock tree: chains 0 to 5
-  on clk_adc, 6 on clk_cfg and 7 on clk_host. No chain ends on a synchronizer's first stage.
+  on clk_adc, 6 on clk_cfg and 7 on clk_host. No chain ends on a synchronizer's first stage. In run release-1.0 chains 0 to 5
+  hold 2,650 or 2,651 flops each, chain 6 holds 1,743 and chain 7 holds 259, 17,904 in all, with no lockup latch, since
+  no chain changes tree. The integration notes give each chain's ports.
 - Clock gating uses ``clock_gate`` wrappers on every register group with an enable.
 - LVT first, SLVT only where timing needs it and on at most 35% of cells. Hold buffers and delay cells stay under 10% of the
   standard-cell area. Hold buffers are the cells that hold repair inserts, in every stage that runs it, and delay cells are
@@ -461,7 +499,7 @@ Each tree is built to a latency budget at SS, segment by segment, and each segme
      - 340
      - 310
 
-- Measured in run full-11 at SS, nominal (``make clock-segments``, runs/clock-segments-full-11.txt), with the upper
+- Measured in run release-1.0 at SS, nominal (``make clock-segments``, runs/clock-segments-release-1.0.txt), with the upper
   trees rebuilt from the gates up, the trees do not yet keep this budget: clk_adc pin to root mux 91.5 ps, root to the
   gates 151.8 to 232.7 ps through five cells, the gates 20.9 to 41.5 ps, gate to register 25.0 to 105.3 ps,
   ungated registers 257.6 to 291.4 ps from the root, macro lead 8.6 to 32.7 ps, insertion 384.4 ps; clk_cfg root to the
@@ -490,13 +528,15 @@ in run full-5 the 15 worst FF endpoints of each mode lost at most 5.6 ps from th
 where its last miss had lost 18 ps from the placement estimate. The new cells are legalized alone and their nets routed
 globally again before detailed routing. Those sessions leave alone every net whose driver has less than 100 ps of
 functional setup slack at SS, because their derate does not scale the clock skew into the clock gates (in run full-6
-one delay cell cost 58.5 ps of setup at SS there), and slew and capacitance are repaired after them with 10% margins. The repair after global routing also splits
+one delay cell cost 58.5 ps of setup at SS there). Slew and capacitance are repaired after them at SS and at FF, 20% inside
+the limits, because the extracted slew of a net came out at least 13% above its global-route estimate in run full-10. The
+repair after global routing also splits
 nets of more than 64 loads, since a dense net of 86 loads read 139 ps of slew on the global routes and 323.5 ps once
 extracted in run full-7.
 On the routed database, LVT cells on the data paths of endpoints with less than
 10 ps of setup slack at SS take their SLVT twins, which share footprint and pins, so that no wire changes; a swapped cell
-goes back to LVT where it lies on a path that misses hold at FF or TT in either mode. The parasitics for those
-sessions come from an extraction whose database is not kept, since the extractor encodes the wires again without the
-router's patch shapes. The repair
-on the routed database removes only what is left, and is relied on once a run has shown that it reroutes the nets it
-changed and no others.
+goes back to LVT where it lies on a path that misses hold at FF or TT in either mode. The LVT driver of a net over the slew
+limit at SS or FF takes its SLVT twin in the same way. The parasitics for those sessions come from an extraction whose
+database is not kept, since the extractor encodes the wires again without the router's patch shapes. The hold repair on
+the routed database, which needs new wire, is off (``HOLD_ECO=0``), since no trial has rerouted the nets it changed and no
+others (runs/eco-route.rst).

@@ -302,6 +302,17 @@ and DRC need routing, which only the full runs have.
      - 97,654
      - not measured
      - tree-spine.rst
+   * - release-1.0
+     - make signoff, hand-off and picture from a clean checkout of commit abc69c5 in one go, the final database byte for
+       byte that of full-11: SIGNOFF PASS
+     - +10.9
+     - 0
+     - met at every corner in both modes (worst +7.7 at FF in shift)
+     - 0
+     - 0 (router and deck)
+     - 111,423
+     - 16,261
+     - release-1.0.rst
 
 Cells and areas of synth-32, synth-24, synth-abc, place-fix and place-abc are synthesized figures from
 ``synth_stat.txt``, with the macros taken off the area. place-first gives the synthesized cells and the
@@ -326,3 +337,4 @@ full-9's are those of the single-corner sessions on the global routes (setup at 
 func).
 full-11's figures are the sign-off command's, its cells and area those of runs/hold-share-full-11.txt. spine-g's setup and cells are those of
 ``scripts/layout_figures.tcl`` at SS on placement parasitics with the platform's clock wire RC.
+release-1.0's figures are the sign-off command's, its cells and area those of runs/hold-share-release-1.0.txt.
