@@ -402,8 +402,8 @@ Planned size
 
 The plan put the block at about 45,000 synthesized and 50,000 placed cells at 32 lanes. At 24 lanes, the smallest count
 the requirements accept, synthesis gives 94,393 cells and the final database holds 111,423 standard cells, taps, fill and
-decap apart (run release-1.0). The planned size is therefore about 94,000 synthesized cells. The correlator bank is near its
-estimate, and the units after it are two to four times theirs: the burst demodulator needs its 16-entry burst table and
+decap apart (run release-1.0). The planned size is therefore about 94,000 synthesized cells. The correlator bank is about a
+third over its estimate, and the units after it are two to four times theirs: the burst demodulator needs its 16-entry burst table and
 a multiplier, the finger search five sorted lists, and the pulse units three complex accumulators a lag with the CORDIC,
 divider and square root (runs/synth-lanes.rst). The block is neither padded nor cut to reach the estimate, and the die
 does not grow during closure.

@@ -2,8 +2,8 @@ Release run 1.0
 ===============
 
 Run release-1.0 builds release 1.0. It is ``make -k signoff handoff final NUM_CORES=12 RUN=release-1.0`` on a clean
-clone of commit abc69c5 with an empty build folder, started at 23:33:53 and ended at 03:19:45 UTC (3 h 45 min 52 s), in one go with no
-restart. ``-k`` lets the hand-off and the layout picture follow ``make signoff``, which exits 1 while a layout check or
+clone of commit abc69c5 with an empty build folder, started at 2026-12-22 23:33:53 and ended at 2026-12-23 03:19:45
+UTC (3 h 45 min 52 s), in one go with no restart. Stage times below are UTC. ``-k`` lets the hand-off and the layout picture follow ``make signoff``, which exits 1 while a layout check or
 the segment report misses. The clone stood beside the project's own checkout, so the sign-off command found the locked
 limits and compared them. No other run shared the machine.
 
@@ -18,7 +18,7 @@ database, netlist and DEF are byte for byte those of full-11::
     e658f5874996b50623e45699df36f269cf22e8982e18c9fd9da8a29108a13ce3  6_final.v
     6c4340bfee68c0fcbe49e60199c12a6b4343389950c9563e4ebbe34498505de2  6_final.def
 
-The flow therefore repeats exactly at a fixed thread count, here 12, from a clean checkout.
+Two builds at 12 threads, full-11 and this one, gave the same database.
 
 Stages
 ------
