@@ -32,9 +32,9 @@ FLOORPLAN_SOURCES := constraints/func.sdc flow/floorplan.py flow/post_floorplan.
 PLACE_SOURCES := flow/post_global_place_skip_io.tcl flow/scan_insert.tcl flow/post_global_place.tcl flow/post_detail_place.tcl
 REPORT_SOURCES := flow/report_timing.tcl flow/write_def.tcl flow/save_image.py
 CTS_SOURCES := flow/config_layout.mk flow/pre_cts.tcl flow/clock_sinks.tcl flow/tree_groups.tcl flow/tree_spine.tcl flow/post_cts.tcl flow/leaf_split.tcl \
-  flow/cts_trim.tcl constraints/func.sdc
+  flow/tree_vt.tcl flow/cts_trim.tcl flow/gate_enable_report.tcl constraints/func.sdc
 SHIFT_HOLD_SOURCES := flow/shift_hold.tcl flow/shift_session.tcl constraints/shift.sdc
-GRT_SOURCES := flow/pre_global_route.tcl flow/post_global_route.tcl
+GRT_SOURCES := flow/pre_global_route.tcl flow/post_global_route.tcl flow/gate_enable_report.tcl
 ECO_SOURCES := flow/eco_hold.tcl flow/shift_session.tcl flow/eco_vt.tcl scripts/timing_session.tcl constraints/func.sdc \
   constraints/shift.sdc
 
@@ -346,9 +346,10 @@ hold-typical: $(RESULTS)/6_final.gds
 
 # CLOCK TREE SEGMENTS
 # Arrivals per segment of the specification's tree budget at SS, TT and FF on the final database of the run named
-# by RUN, written to runs/clock-segments-RUN.txt; the target fails where a segment is over its budget or can't be
-# measured. SEGMENTS_BUILD names the build folder whose results are read, this one by default. The target starts
-# no flow stage, so a missing database fails it.
+# by RUN, with each clock's insertion delay and skew, written to runs/clock-segments-RUN.txt. The target fails where
+# an insertion delay or skew misses its limit or a figure can't be measured. A segment over its budget is listed as
+# a miss and fails the target only through the insertion or skew it feeds. SEGMENTS_BUILD names the build folder
+# whose results are read, this one by default. The target starts no flow stage, so a missing database fails it.
 SEGMENTS_BUILD ?= $(BUILD)
 SEGMENTS_RESULTS = $(abspath $(SEGMENTS_BUILD))/flow/results/asap7/uwb_analyzer/base
 

@@ -120,7 +120,8 @@ specification it also stands in the pending list.
      - Root mux and divider at the die centre, fed by a trunk on M6 and M7.
      - Insertion delay at SS on the routed database (``make layout-checks``). Open: clk_adc reads 384.4 ps at SS in
        release-1.0. The pin to the root mux output takes 91.5 ps of it, and most of the rest is the upper tree below the
-       root (R27), not the trunk.
+       root (R27), not the trunk. Since the revision after release 1.0 the trunk is held to its segment figure, not to a
+       layer (R36).
    * - R16
      - Weights turned every eight symbols fall behind normal carrier error. At 20 ppm on channel 5 (130 kHz) the carrier turns
        48 degrees in an 850 kb/s symbol and 384 degrees in a 110 kb/s symbol, so metrics fade and change sign between updates,
@@ -218,7 +219,8 @@ Figures name their run.
        clock-segments`` (each segment of the budget). Open: in release-1.0 clk_adc reads 384.4 ps at SS, the pin to the
        root mux 91.5 ps against 90, the root mux to the gates up to 232.7 ps against 125 and a gate to its registers up
        to 105.3 ps against 90, with 18 of 72 rows over (runs/clock-segments-release-1.0.txt). The builder's tree gave
-       466.8 ps at best (full-5).
+       466.8 ps at best (full-5). The revision after release 1.0 restates the budget as built with SLVT (92, 155, 35 and
+       60 ps) and keeps every gate an ICGx5 (R36).
    * - R24
      - A macro lead of 40 ps, with the spread of the 15,833 clk_adc registers and OCV, leaves under 10 ps of the 80 ps clk_adc
        skew for the register spread, while the scatter from the placement estimate to the extracted result alone is 17 ps per
@@ -269,7 +271,8 @@ Figures name their run.
        mux 91.5 ps and clk_adc skew 67.0 ps at SS, with 899 trim buffers (runs/hold-share-release-1.0.txt); the longest
        chain is not recorded. Inverter stages lost at the tree step (spine-f). SLVT twins for the upper tree's buffers
        took 35.0 ps off at the tree step (spine-g, runs/tree-spine.rst) and are not in the release, since the
-       specification allows SLVT on the root cells only.
+       specification allows SLVT on the root cells only. The revision after release 1.0 puts every tree cell on its
+       SLVT twin (R36).
    * - R28
      - Every clock gate takes the same ICGx5, clk_host's included, and the builder's first buffer below it goes where it
        drove at most 12 cells, a cut-off set from one figure (51 ps on 16 loads). The gate segment reaches 44.3 ps against
@@ -280,7 +283,9 @@ Figures name their run.
        the next change, and the stage buffer's delay is to be reported beside the gate segment.
      - The gate row and gate cells of ``make clock-segments``, and the sign-off command's power and IR drop. Open: in
        release-1.0 a gate takes up to 41.5 ps at SS against 35, the clocks draw 18.4 mW of 104.1 mW and the static drop
-       is 1.83% on VDD. ICGx8DC on the larger gates lost at the tree step (spine-f, runs/tree-spine.rst).
+       is 1.83% on VDD. ICGx8DC on the larger gates lost at the tree step (spine-f, runs/tree-spine.rst). The revision
+       after release 1.0 drops the sizing. Gates stay ICGx5, and a gate over 35 ps has its loads split across copies
+       (R36).
    * - R29
      - One RTL ``clock_gate`` becomes up to several ICG cells (96 copies of 62 gates), named ``clkgate_group_N`` with no link
        to the RTL wrapper, and the RTL comparison has not yet run on a netlist with copies or with the ICGx5 and SLVT
@@ -309,6 +314,7 @@ Figures name their run.
        enable register is duplicated per group.
      - Setup at SS and hold at FF in both modes in the sign-off run. Closed: in release-1.0 the slack check passes at
        every corner in both modes, and the worst setup path at SS (+10.9 ps) ends at the enable of ``clkgate_group_43``.
+       Since the revision after release 1.0 no copy moves, and a failing enable path is fixed at its driver (R37).
    * - R32
      - The clk_cfg tree is rebuilt by the same clustering as clk_adc's, not built shorter by the divider's delay, so the
        landing within 20 ps rests on the shared trim target: 23.2 ps of register exchange skew at SS on M5's resistance
@@ -328,7 +334,8 @@ Figures name their run.
        insertion and skew and the shift-mode landing are reported with full-9.
      - clk_host rows of ``make layout-checks`` and ``make clock-segments``, and shift-mode hold and scan_out timing in
        the sign-off run. Open: in release-1.0 clk_host reads 237.8 ps at SS with 30.1 ps of skew, and shift hold and
-       output timing are met, but the two root muxes are not of one threshold voltage.
+       output timing are met, but the two root muxes are not of one threshold voltage. The revision after release 1.0
+       gives every tree cell of the three domains its SLVT twin, both root muxes included (R36).
    * - R34
      - The register groups and the rebuilt upper tree were made the default (commit 6542d58) and run full-9 started on
        it before rows R27 to R33 were written and before any run had routed the change in detail.
@@ -339,3 +346,64 @@ Figures name their run.
      - Run full-9 stopped in detailed routing (runs/full-9.rst). Closed by full-11 (runs/full-11.rst) and release-1.0:
        setup, hold, rtl, equiv, lvs, drc and the scan simulation pass and the command gives SIGNOFF PASS, so the change
        stays the default.
+
+Review of the revision after release 1.0
+----------------------------------------
+
+Release 1.0 met every target but clk_adc insertion delay at SS, 384.4 ps against 350 (run release-1.0), so the clock
+trees were revised: every clock-tree cell takes its SLVT twin, the upper tree keeps its structure, and the segment budget
+is restated as built (specification, clock trees and their budget). The revision was reviewed the same way, with the
+cell delays of the kit's Liberty files at SS, TT and FF, the kit's M5 and M7 wire resistance, and the figures of runs
+release-1.0, spine-e, spine-f and spine-g. The rows are covered by the tree-step trial spine-h, to be recorded in
+runs/tree-spine.rst, and the routed run full-12 (runs/full-12.rst). Neither has run yet, so every row is open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 28 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by, and state
+   * - R35
+     - A draft of the revision rebuilt the upper tree as three levels at a fanout of four to eight. From the root mux at
+       the die centre a BUFx24 then drives one net of about 370 µm to eight buffers up to 105 µm away. That net adds 22 to
+       38 ps of wire delay and gives a clock edge of 65 to 97 ps at TT against 60, and the root mux output reaches the
+       gates in 140 to 157 ps at SS with SLVT, over the 125 ps budgeted then. Without branch drivers the tree gains at
+       most 14 ps over the five-cell tree with SLVT (about 154 ps).
+     - serious
+     - The rebuilt upper tree keeps its structure, with a branch driver for every load more than about 50 µm from its
+       driver. The root mux output to the gate clock pins is budgeted at 155 ps at SS with SLVT.
+     - Clock slew at TT in full-12's sign-off run, the root-to-gate rows of ``make clock-segments``, and insertion delay
+       at SS, TT and FF (``make layout-checks``), estimated in spine-h and routed in full-12. Open: neither run has
+       been made.
+   * - R36
+     - The draft aimed at 340 ps with SLVT, gates sized up to ICGx8DC and the trunk held to a layer. The pin to the root
+       mux output already takes 91.5 ps with its SLVT root cells (release-1.0). On release 1.0's latest path the LVT
+       cells below the root mux take about 237 ps, and their SLVT twins save about 42 ps, which gives about 342 ps.
+       Larger gates add latency through their 5.7 fF clock pin (421.6 against 406.8 ps at the tree step in spine-f), and
+       with them clk_adc reaches about 357 ps at SS, 7 ps over the limit.
+     - serious
+     - Every tree cell takes its SLVT twin. Gates stay ICGx5, and a gate slower than 35 ps has its loads split across
+       copies of it. The aim is 345 ps at SS on the routed database, and the segment budget is restated as built
+       (92, 155, 35 and 60 ps).
+     - Insertion delay at SS, TT and FF (``make layout-checks``) and the segment rows (``make clock-segments``) of the
+       whole SLVT tree, estimated at the tree step in spine-h and routed in full-12, with the SLVT share. Open: neither
+       run has been made.
+   * - R37
+     - In release-1.0 the worst setup path at SS ends at the enable of ``clkgate_group_43`` with +10.9 ps, and the SLVT
+       upper tree cost 11.1 ps of setup at SS at the tree step (spine-g), which leaves about -0.2 ps. One enable net
+       feeds every copy of a gate, each copy at the centre of up to 136 registers, so moving a copy toward its enable
+       logic lengthens leaf wires whose segment already reads up to 105.3 ps against 90 (release-1.0).
+     - risk
+     - At the tree step the gate enables keep at least 15 ps of clock-gating setup slack at SS. An enable path that
+       fails is repaired at its driver (its SLVT twin, a stronger cell, or a copy of the enable register beside each
+       gate copy, which the RTL comparison must prove), and the tree is never slowed for it.
+     - The gate-enable slack that the tree step reports apart from the register paths (``cts: setup at SS, gate
+       enables ...``) in spine-h and full-12, and setup at SS in full-12's sign-off run. Open: neither run has been
+       made. The enable paths are not yet reported apart after global routing.
+
+The review found no failure in the SLVT share (about 10% with the 3,367 tree cells of spine-e), the static drop (about
+1.86% on VDD), the headroom of the hold-buffer share, the landing of clk_cfg against clk_adc across corners (8.7 ps of
+drift from SS to FF in release-1.0) or hold in shift mode, which the shorter clk_adc tree improves.

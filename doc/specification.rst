@@ -423,32 +423,49 @@ Clock trees, scan and cells
   every branch is brought up to its clock's latest register arrival at SS by delay buffers, with clk_adc and clk_cfg sharing
   one target.
 - Before the tree builder runs, the registers of each clock gate are cut into groups of at most 136 within 60 µm (half
-  perimeter); the first group keeps the gate and each further group gets a copy of it (``clkgate_group_N``) on the same
-  clock, enable and test enable, at the group's centre. Ungated clk_adc and clk_cfg registers are grouped the same way,
-  each group behind a stage buffer. Every register is so one gate or one stage below the upper tree.
+  perimeter); the first group keeps the gate and each further group gets a copy of it on the same clock, enable and test
+  enable, at the group's centre. A copy is named after its gate with the suffix ``_copy_N`` (``clkgate_group_N`` up to
+  release 1.0). Ungated clk_adc and clk_cfg registers are grouped the same way, each group behind a stage buffer. Every
+  register is so one gate or one stage below the upper tree.
 - After the builder, its buffers between the root and the cells that drive registers come out, and the upper tree is
   rebuilt from those cells up: groups of at most 16 loads within 60 µm under one BUFx16f each, the span doubled at each
   level above, one BUFx24 beside the root mux, and a BUFx16f branch driver beside the driver of an upper net for each
-  load more than 50 µm from it; the clk_cfg tree below the divider's buffer is rebuilt the same way. Every clock gate is
+  load more than about 50 µm from it; the clk_cfg tree below the divider's buffer is rebuilt the same way. The branch
+  drivers stay because one long net behind a single strong buffer misses the 60 ps clock slew at TT. Every clock gate is
   an ICGx5 and every stage buffer a BUFx16f, and the builder's first buffer below a gate or stage goes where it drove at
-  most 12 cells. A BUFx16f SLVT stands beside the clk_adc pin, and the trunk buffer and the clk_adc root mux are SLVT.
-  This structure is on from commit 6542d58 (runs/tree-spine.rst); ``TREE_GROUPS=0`` and ``TREE_SPINE=0`` build the
-  earlier one.
+  most 12 cells, and with the SLVT tree below every gate and stage buffer, since a gate over its segment is then split
+  (below). In trial spine-h the latest clk_adc registers sat behind such a kept buffer. Larger gates load the lowest
+  upper level with a 5.7 fF clock pin and made clk_adc later at the tree step (421.6 against 406.8 ps at SS in trial spine-f). A BUFx16f stands beside the clk_adc pin. This structure is on
+  from commit 6542d58 (runs/tree-spine.rst); ``TREE_GROUPS=0`` and ``TREE_SPINE=0`` build the earlier one.
 - A leaf net of at least eight registers that spread over more than 60 µm (half perimeter of their box) is cut in two
   after the tree is built, the half away from its driver on a copy of the driver at that half's centre, so that the leaf
   slew stays under 60 ps at TT. A leaf buffer that stands more than 10 µm from the box of its registers' clock pins moves
   to their centre, with the tree builder's dummy loads on its net, so that the long wire is on the net above it, which a
   larger buffer drives; the builder leaves some leaf buffers of a gated branch beside the branch's first buffer.
-- The clock trees are routed on M5 to M7. The upper half of each tree and the nets from the clock pins to the root muxes
-  use a double-spacing rule.
+- Once the tree is complete, a clock gate whose CLK to GCLK delay exceeds 35 ps at SS has the loads of its output split
+  in two along the longer side of their box, the second half on a copy of the gate at its centre, named as above. A half
+  that is still too slow is split again. The divider's gate is left alone.
+- The clock trees are routed on M5 to M7, the upper half of each tree at double spacing. The trunk from each clock pin
+  to its root mux is held to its segment of the budget, not to a layer, and is routed at double spacing on M5 to M7
+  with the rest of the tree.
 - Full scan: every flop becomes an SDFH scan flop through a database script. Eight chains are built per clock tree: chains 0 to 5
   on clk_adc, 6 on clk_cfg and 7 on clk_host. No chain ends on a synchronizer's first stage. In run release-1.0 chains 0 to 5
   hold 2,650 or 2,651 flops each, chain 6 holds 1,743 and chain 7 holds 259, 17,904 in all, with no lockup latch, since
   no chain changes tree. The integration notes give each chain's ports.
 - Clock gating uses ``clock_gate`` wrappers on every register group with an enable.
-- LVT first, SLVT only where timing needs it and on at most 35% of cells. Hold buffers and delay cells stay under 10% of the
-  standard-cell area. Hold buffers are the cells that hold repair inserts, in every stage that runs it, and delay cells are
-  the kit's HB cells. Standard-cell area leaves out the macros and the taps, fill and decap.
+- Every clock-tree cell uses its SLVT twin: the root cells (the buffer at the clk_adc pin, the trunk buffers and the
+  root muxes), the upper-tree buffers and branch drivers, the clock gates and their copies, the divider's gate and
+  buffer, the stage and macro buffers, the branch trims, the clk_host landing chain (buffers on scan_clk ahead of the
+  clk_host root mux, which land that tree with the others in shift mode) and the leaf buffers. The trees then have one
+  threshold voltage at every level in all three domains, and they track one another across corners and in shift mode,
+  where scan_clk passes through all three. A twin has the footprint and pin loads of its LVT cell, so no wire changes.
+  Data cells are LVT first, with SLVT only where timing needs it. At most 35% of cells are SLVT. The trees hold about
+  3,400 cells (3,367 in trial spine-e), which puts the share near 10%, against 6.98% in run release-1.0.
+- The flow builds the SLVT tree with ``TREE_SLVT=1``. It becomes the default once a routed run reads clk_adc under 350 ps
+  at SS, and until then the default build keeps LVT below the clk_adc root cells, as release 1.0 does.
+- Hold buffers and delay cells stay under 10% of the standard-cell area. Hold buffers are the cells that hold repair
+  inserts, in every stage that runs it, and delay cells are the kit's HB cells. Standard-cell area leaves out the macros
+  and the taps, fill and decap.
 
 Insertion delay and skew
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -466,7 +483,15 @@ beside the nominal ones.
 Clock tree budget
 ~~~~~~~~~~~~~~~~~
 
-Each tree is built to a latency budget at SS, segment by segment, and each segment is measured after the tree is built.
+Each tree is built to a latency budget at SS, segment by segment, and each segment is reported after each run. The
+targets are the insertion delay and skew limits above. The rows guide the build, and a row over its figure is listed
+as a miss where the insertion delay or skew that it feeds misses its limit. We aim clk_adc at 345 ps at SS on the routed
+database, so that the scatter between the tree step's estimate and the extracted result does not decide the verdict
+against 350 ps.
+
+The clk_adc and clk_cfg rows follow the structure as built, with every tree cell SLVT. On release 1.0's latest clk_adc
+path the LVT cells below the root mux take about 237 ps, and their SLVT twins are 16 to 18% faster at SS in the kit's
+tables. That takes about 42 ps off the 384.4 ps of run release-1.0, which gives the 342 ps below.
 
 .. list-table:: Nominal latency budget at SS (ps)
    :header-rows: 1
@@ -476,36 +501,36 @@ Each tree is built to a latency budget at SS, segment by segment, and each segme
      - clk_adc
      - clk_cfg
      - clk_host
-   * - Clock pin to root mux output: a BUFx16f-class buffer at the pin, the trunk on the upper signal layers and the AO22x2
-       root mux (about 85 ps from the cells on M7). SLVT is allowed on these few root cells
-     - 90
-     - 90, shared with clk_adc
+   * - Clock pin to root mux output: a BUFx16f at the pin, the trunk and its buffers, and the AO22x2 root mux
+     - 92
+     - 92, shared with clk_adc
      - 60
-   * - Root to the clock pins of the clock gates: one balanced upper tree. For clk_cfg the divider gate and its buffer take
-       the place of the top levels
+   * - Root mux output to the clock pins of the clock gates: one balanced upper tree. For clk_cfg the divider gate and its
+       buffer take the place of the top levels
+     - 155
+     - 155
      - 125
-     - 125
-     - 125
-   * - Clock gate, ICGx4 to ICGx8 class, sized to its subtree
+   * - Clock gate, ICGx5, CLK to GCLK
      - 35
      - 35
      - 35
    * - Gate to register: leaf clusters small enough for 60 ps clock slew at TT
-     - 90
-     - 90
+     - 60
+     - 60
      - 90
    * - Total
-     - 340
-     - 340
+     - 342
+     - 342
      - 310
 
-- Measured in run release-1.0 at SS, nominal (``make clock-segments``, runs/clock-segments-release-1.0.txt), with the upper
-  trees rebuilt from the gates up, the trees do not yet keep this budget: clk_adc pin to root mux 91.5 ps, root to the
-  gates 151.8 to 232.7 ps through five cells, the gates 20.9 to 41.5 ps, gate to register 25.0 to 105.3 ps,
-  ungated registers 257.6 to 291.4 ps from the root, macro lead 8.6 to 32.7 ps, insertion 384.4 ps; clk_cfg root to the
-  gates 171.6 to 254.4 ps with the divider gate (25.7 ps) and its buffer (31.2 ps), insertion 400.7 ps; clk_host within
-  every row but its gates (up to 38.2 ps), insertion 237.8 ps. Run full-8's trees, balanced by measured arrival to each
-  clock's latest register, read 491.8 ps for clk_adc (runs/clock-segments-full-8.txt).
+- Measured in run release-1.0 at SS, nominal (``make clock-segments``, runs/clock-segments-release-1.0.txt), with the
+  upper trees rebuilt from the gates up and LVT below the clk_adc root cells, the trees do not keep this budget: clk_adc
+  pin to root mux 91.5 ps, root to the gates 151.8 to 232.7 ps through five cells, the gates 20.9 to 41.5 ps, gate to
+  register 25.0 to 105.3 ps, ungated registers 257.6 to 291.4 ps from the root, macro lead 8.6 to 32.7 ps, insertion
+  384.4 ps; clk_cfg root to the gates 171.6 to 254.4 ps with the divider gate (25.7 ps) and its buffer (31.2 ps),
+  insertion 400.7 ps; clk_host within every row but its gates (up to 38.2 ps), insertion 237.8 ps. Run full-8's trees,
+  balanced by measured arrival to each clock's latest register, read 491.8 ps for clk_adc
+  (runs/clock-segments-full-8.txt).
 - Every register sits exactly one clock gate below its root, the divider aside. A group of ungated registers takes an
   equal-delay stage in place of a gate, so no branch is padded with a chain of delay buffers.
 - The divider gate takes its clock from the clk_adc root output, beside the root mux, and drives the clk_cfg tree through a
@@ -516,6 +541,14 @@ Each tree is built to a latency budget at SS, segment by segment, and each segme
 - clk_host is built to the same latency below its root mux as clk_adc, and scan_clk reaches the three root muxes at equal
   delay. The divider gate stays in the clk_cfg path in shift mode, so the trees land within the skew budget of one another
   there too. Port budgets count from the mean arrival of each clock, so the longer clk_host tree costs no port margin.
+
+The SLVT tree brings the gate clocks earlier, which leaves the clock gating checks at the gate enables less time. The
+tree step keeps at least 15 ps of setup slack at SS on those checks and reports them apart from the register paths
+(its log line ``cts: setup at SS, gate enables ...``). One enable net feeds every copy of a gate, and each copy stays at
+the centre of its registers. A failing enable path is fixed at its driver, by its SLVT twin, a stronger cell or a copy
+of the enable register beside each gate copy (which the RTL comparison must then prove), never by slowing the tree.
+The tree step does the first two. Where a gate enable keeps less than 20 ps of setup slack after its setup repair, the
+driver of the enable net takes its SLVT twin and then the next size of its function, in up to three rounds.
 
 Hold is repaired before detailed routing, one corner and one mode a session, at FF and then at SS, to a margin that covers
 the spread between the placement estimate and the extracted result at that corner: 32 ps at SS and 18 ps at FF, and 14 ps

@@ -6,3 +6,14 @@ proc sink_xy {iterm} {
   }
   return [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
 }
+
+# Name of a new copy of a clock gate: the gate's own name with the suffix _copy_N, the first N free, so that each
+# copy traces back to the gate of the RTL
+proc gate_copy_name {gate} {
+  set block [ord::get_db_block]
+  set index 1
+  while { [$block findInst "[$gate getName]_copy_$index"] != "NULL" } {
+    incr index
+  }
+  return "[$gate getName]_copy_$index"
+}

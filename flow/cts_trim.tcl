@@ -1,8 +1,15 @@
 # TRIM SETTINGS
-# One BUFx12 driving one clock pin adds about 23.5 ps at SS
+# One BUFx12 driving one clock pin adds about 23.5 ps at SS. With TREE_SLVT=1 the trims are SLVT like the rest of
+# the tree: the kit's SS tables give the SLVT BUFx12 about 0.855 of the LVT cell's delay at 20 ps input slew and a
+# load of about 1.2 fF, about 20 ps, and the second pass adds what the first left.
 set block [ord::get_db_block]
-set ::trim_cell BUFx12_ASAP7_75t_L
-set ::trim_step 23.5
+if { $::env(TREE_SLVT) == 1 } {
+  set ::trim_cell BUFx12_ASAP7_75t_SL
+  set ::trim_step 20.0
+} else {
+  set ::trim_cell BUFx12_ASAP7_75t_L
+  set ::trim_step 23.5
+}
 # The SRAM clock pins lead their wrapper registers by at most 25 ps (specification, clock structure): the trims aim
 # them that far ahead, and the macros' 50 ps input hold is met by delay cells
 set ::macro_lead 25

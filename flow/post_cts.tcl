@@ -157,21 +157,32 @@ dict for {name root_name} $::sram_clock_nets {
 # Cut in two where their registers spread wider than a cluster should (flow/leaf_split.tcl)
 source [file join [file dirname [info script]] leaf_split.tcl]
 
+# SLVT TREE AND GATE LOADS
+# With TREE_SLVT=1 every clock-tree cell takes its SLVT twin, and a gate slower than the gate segment at SS has its
+# loads split across copies of it (flow/tree_vt.tcl)
+if { $::env(TREE_SLVT) == 1 } {
+  source [file join [file dirname [info script]] tree_vt.tcl]
+}
+
 # CLOCK BUFFER SIZES
 # The builder leaves some tree buffers driving edges of 40 to 90 ps at the slow corner (a BUFx8 on nine gate
 # branches and 50 fF), and these lie on the latest branches that the trims below are measured against. Each
 # takes the next size up.
 estimate_parasitics -placement
-set buffer_sizes {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+# A buffer keeps its threshold voltage.
+set buffer_sizes {BUFx4 BUFx8 BUFx12 BUFx16f BUFx24}
 set resized 0
 foreach inst [$block getInsts] {
-  set size [lsearch -exact $buffer_sizes [[$inst getMaster] getName]]
+  if { ![regexp {^(.*)_ASAP7_75t_(S?L)$} [[$inst getMaster] getName] -> size_name flavour] } {
+    continue
+  }
+  set size [lsearch -exact $buffer_sizes $size_name]
   if { ![string match clkbuf_* [$inst getName]] || $size < 0 || $size == [llength $buffer_sizes] - 1 } {
     continue
   }
   set output [get_pins "[string map {\\ {}} [$inst getName]]/Y"]
   if { [get_property $output slew_max] > 40 } {
-    $inst swapMaster [[ord::get_db] findMaster [lindex $buffer_sizes [expr { $size + 1 }]]]
+    $inst swapMaster [[ord::get_db] findMaster "[lindex $buffer_sizes [expr { $size + 1 }]]_ASAP7_75t_$flavour"]
     incr resized
   }
 }
@@ -190,7 +201,92 @@ source [file join [file dirname [info script]] cts_trim.tcl]
 estimate_parasitics -placement
 repair_timing_helper -setup
 
+# GATE ENABLE DRIVERS
+# Every copy of a gate hangs on its gate's enable net, so the net's driver can carry five gate pins with a slow
+# edge. Where a gate enable keeps less than enable_margin of setup slack, the driver of its net takes its SLVT twin,
+# then the next size of its function, for at most three rounds. The tree itself is never slowed for an enable.
+set ::enable_margin 20.0
+set gate_enables [get_pins -of_objects [get_cells -filter "ref_name =~ ICG*"] -filter "name == ENA"]
+set dont_use_patterns [split $::env(DONT_USE_CELLS)]
+
+proc size_value {master_name} {
+  if { ![regexp {x(\d+)(?:p(\d+))?[A-Za-z]*_ASAP7_75t_S?L$} $master_name -> whole fraction] } {
+    return -1
+  }
+  return [expr { $whole + ($fraction == "" ? 0.0 : "0.$fraction") }]
+}
+
+proc stronger_master {master_name dont_use_patterns} {
+  if { [regsub {_ASAP7_75t_L$} $master_name _ASAP7_75t_SL twin] } {
+    return $twin
+  }
+  if { ![regexp {^(.*?)x\d} $master_name -> function] } {
+    return ""
+  }
+  set current [size_value $master_name]
+  set best ""
+  set best_size inf
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      set name [$master getName]
+      if { ![regexp "^${function}x\\d.*_ASAP7_75t_SL\$" $name] } {
+        continue
+      }
+      set banned 0
+      foreach pattern $dont_use_patterns {
+        if { [string match $pattern $name] } {
+          set banned 1
+        }
+      }
+      set size [size_value $name]
+      if { !$banned && $size > $current && $size < $best_size } {
+        set best $name
+        set best_size $size
+      }
+    }
+  }
+  return $best
+}
+
+set enable_changes 0
+for { set round 1 } { $round <= 3 } { incr round } {
+  estimate_parasitics -placement
+  set drivers [dict create]
+  foreach path [find_timing_paths -to $gate_enables -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+                  -slack_max $::enable_margin] {
+    set net [get_nets -of_objects [get_property $path endpoint]]
+    foreach pin [get_pins -of_objects $net -filter "direction == output"] {
+      dict set drivers [get_full_name [get_cells -of_objects $pin]] 1
+    }
+  }
+  set changed 0
+  foreach name [dict keys $drivers] {
+    set inst [$block findInst [string map {/ \\/} $name]]
+    if { $inst == "NULL" } {
+      set inst [$block findInst $name]
+    }
+    set stronger [stronger_master [[$inst getMaster] getName] $dont_use_patterns]
+    if { $stronger == "" || [[ord::get_db] findMaster $stronger] == "NULL" } {
+      puts "cts: enable driver $name ([[$inst getMaster] getName]) has no stronger cell"
+      continue
+    }
+    puts "cts: enable driver $name [[$inst getMaster] getName] to $stronger"
+    $inst swapMaster [[ord::get_db] findMaster $stronger]
+    incr changed
+  }
+  incr enable_changes $changed
+  if { $changed == 0 } {
+    break
+  }
+}
+puts "cts: $enable_changes changes to gate enable drivers"
+
 detailed_placement
 check_placement -verbose
 global_connect
 estimate_parasitics -placement
+
+# GATE ENABLES
+# Reported apart from the register paths: the specification keeps at least 15 ps of clock-gating setup slack at SS
+# at this step
+source [file join [file dirname [info script]] gate_enable_report.tcl]

@@ -25,3 +25,7 @@ estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -min -digits 1
+
+# GATE ENABLES
+set ::enable_report_prefix grt
+source [file join [file dirname [info script]] gate_enable_report.tcl]

@@ -93,11 +93,19 @@ set adc_sinks [clock_sinks [[$adc_mux findITerm Y] getNet]]
 set host_mean [mean_arrival $host_sinks]
 set all_mean [expr { ($host_mean * [llength $host_sinks] + [mean_arrival $adc_sinks] * [llength $adc_sinks]) /
                      ([llength $host_sinks] + [llength $adc_sinks]) }]
-# One BUFx12 driving the next adds about 23.5 ps at SS (flow/cts_trim.tcl)
-set landing_buffers [expr { max(0, int(round(($all_mean - $host_mean) / 23.5))) }]
+# One BUFx12 driving the next adds about 23.5 ps at SS, and its SLVT twin, used with TREE_SLVT=1 like the rest of
+# the tree, about 20 ps (flow/cts_trim.tcl)
+if { $::env(TREE_SLVT) == 1 } {
+  set landing_cell BUFx12_ASAP7_75t_SL
+  set landing_step 20.0
+} else {
+  set landing_cell BUFx12_ASAP7_75t_L
+  set landing_step 23.5
+}
+set landing_buffers [expr { max(0, int(round(($all_mean - $host_mean) / $landing_step))) }]
 set host_scan_pin [get_pins {u_clock_reset/u_host_root/u_cell/B1}]
 for { set index 0 } { $index < $landing_buffers } { incr index } {
-  insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins $host_scan_pin -buffer_name landbuf -net_name landnet
+  insert_buffer -buffer_cell $landing_cell -load_pins $host_scan_pin -buffer_name landbuf -net_name landnet
 }
 estimate_parasitics -placement
 puts [format "shift: clk_host mean arrival %.1f ps against %.1f ps over %d registers, %d landing buffers" \

@@ -95,7 +95,7 @@ foreach gate $gates {
   $gate setPlacementStatus PLACED
   incr group_gates
   foreach group [lrange $groups 1 end] {
-    set copy [odb::dbInst_create $block [$gate getMaster] "clkgate_group_$group_copies"]
+    set copy [odb::dbInst_create $block [$gate getMaster] [gate_copy_name $gate]]
     set copy_net [odb::dbNet_create $block "clknet_group_$group_copies"]
     $copy_net setSigType CLOCK
     foreach pin {CLK ENA SE} {

@@ -240,8 +240,13 @@ proc spine_rebuild {root_net skip root_cell tag} {
 # the stage buffer a BUFx16f, and the buffer goes, so every register is one buffer level nearer its gate.
 set ::spine_gate_cell ICGx5_ASAP7_75t_L
 set ::spine_stage_cell BUFx16f_ASAP7_75t_L
-# An ICGx5 took 51 ps on 16 loads in trial spine-c, about what the gate and the buffer took before
+# An ICGx5 took 51 ps on 16 loads in trial spine-c, about what the gate and the buffer took before. With
+# TREE_SLVT=1 the buffer goes below every gate and stage buffer, and a gate over the gate segment is split across
+# copies afterwards (flow/tree_vt.tcl): in trial spine-h the latest clk_adc registers sat behind a kept buffer.
 set ::spine_drive_loads 12
+if { $::env(TREE_SLVT) == 1 } {
+  set ::spine_drive_loads inf
+}
 proc spine_drive {inst output_pin master} {
   set net [[$inst findITerm $output_pin] getNet]
   if { $net == "NULL" } {
@@ -384,23 +389,8 @@ foreach net $spine_nets {
 }
 puts "cts: $spine_branches branch drivers on [llength $spine_nets] nets of the rebuilt trees"
 
-# With TREE_SLVT=1 the buffers of the rebuilt upper trees and their branch drivers take their SLVT twins, which have
-# the same footprint and input pin load, so no level carries more load than with LVT
-if { $::env(TREE_SLVT) == 1 } {
-  set spine_fast 0
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if { ![string match clkbuf_spine_* $name] && ![string match clkbuf_branch_* $name] } {
-      continue
-    }
-    set twin [[ord::get_db] findMaster [regsub {_ASAP7_75t_L$} [[$inst getMaster] getName] _ASAP7_75t_SL]]
-    if { $twin != "NULL" } {
-      $inst swapMaster $twin
-      incr spine_fast
-    }
-  }
-  puts "cts: $spine_fast cells of the rebuilt upper trees to SLVT"
-}
+# With TREE_SLVT=1 every tree cell takes its SLVT twin once the tree is complete (flow/tree_vt.tcl, sourced by
+# flow/post_cts.tcl)
 
 # CLOCK PIN AND ROOT MUX
 # From the clk_adc pin the port drives 64 um of trunk to the BUFx6f that placement left halfway, and reaches it

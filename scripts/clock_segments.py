@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import concurrent.futures
+import dataclasses
 import pathlib
 import re
 import sys
@@ -11,36 +12,37 @@ ROOT = pathlib.Path(__file__).resolve().parents[1]
 SCRIPT = ROOT / "scripts" / "clock_segments.tcl"
 
 # BUDGET
-# The specification's nominal latency budget at SS in ps. An ungated register group takes an equal-delay stage in
-# place of a gate, so root to register is held to the root-to-gate, gate and gate-to-register figures together.
-ROOT_PS = {"clk_adc": 90.0, "clk_cfg": 90.0, "clk_host": 60.0}
-ROOT_TO_GATE_PS = 125.0
-GATE_PS = 35.0
-GATE_TO_REGISTER_PS = 90.0
-UNGATED_PS = ROOT_TO_GATE_PS + GATE_PS + GATE_TO_REGISTER_PS
-TOTAL_PS = {"clk_adc": 340.0, "clk_cfg": 340.0, "clk_host": 310.0}
-INSERTION_PS = {"clk_adc": 350.0, "clk_cfg": 420.0, "clk_host": 350.0}
+# The specification's nominal latency budget at SS in ps, as built with SLVT in the trees. An ungated register
+# group takes an equal-delay stage in place of a gate, so root to register is held to the root-to-gate, gate and
+# gate-to-register figures together.
+CLOCKS = ("clk_adc", "clk_cfg", "clk_host")
+ROOT_PS = {"clk_adc": 92.0, "clk_cfg": 92.0, "clk_host": 60.0}
+ROOT_TO_GATE_PS = {"clk_adc": 155.0, "clk_cfg": 155.0, "clk_host": 125.0}
+GATE_PS = {"clk_adc": 35.0, "clk_cfg": 35.0, "clk_host": 35.0}
+GATE_TO_REGISTER_PS = {"clk_adc": 60.0, "clk_cfg": 60.0, "clk_host": 90.0}
+UNGATED_PS = {clock: ROOT_TO_GATE_PS[clock] + GATE_PS[clock] + GATE_TO_REGISTER_PS[clock] for clock in CLOCKS}
+TOTAL_PS = {clock: ROOT_PS[clock] + UNGATED_PS[clock] for clock in CLOCKS}
 MACRO_LEAD_PS = 25.0
 MACROS = 16
 
-CLOCKS = ("clk_adc", "clk_cfg", "clk_host")
+# TARGETS
+INSERTION_PS = {"clk_adc": 350.0, "clk_cfg": 420.0, "clk_host": 350.0}
+SKEW_PS = 80.0
+
 NUMBER = r"-?\d+(?:\.\d+)?"
 SEGMENT = re.compile(rf"segment (\w+) (\w+) (?:(0) - - - -|(\d+) ({NUMBER}) ({NUMBER}) ({NUMBER}) (\S+))")
+EARLIEST = re.compile(rf"earliest (\w+) ({NUMBER}) (\S+)")
 COUNT = re.compile(r"count (\w+) (\w+) (\d+)")
 GATE_CELL = re.compile(r"gate_cell (\w+) (\S+) (\d+)")
 MACRO = re.compile(rf"macro (\S+) (\w+) ({NUMBER}) (\d+) ({NUMBER})")
 
 
 # SESSION
-def session(args, corner, work):
-    environment = {"CORNER": corner, "DB": str(pathlib.Path(args.db).resolve()),
-                   "SPEF": str(pathlib.Path(args.spef).resolve()),
-                   "SDC": str((pathlib.Path(args.constraints) / "func.sdc").resolve())}
-    log = work / f"{corner}.log"
-    text = openroad(SCRIPT, environment, log, args.threads, args.timeout)
+def parse_session(text, corner, source):
+    """Figures of one corner's session output; source names the log in messages."""
     if "timing: parasitics on every loaded net" not in text or not re.search(r"^segments: done", text, re.M):
-        raise Failed(f"{corner}: the session did not finish (log {log})")
-    found = {"segment": {}, "count": {}, "gate_cell": {}, "macro": {}}
+        raise Failed(f"{corner}: the session did not finish ({source})")
+    found = {"segment": {}, "earliest": {}, "count": {}, "gate_cell": {}, "macro": {}}
     for line in text.splitlines():
         keyword = line.split(" ", 1)[0]
         if keyword not in found:
@@ -55,6 +57,10 @@ def session(args, corner, work):
                     value = {"count": int(match.group(4)), "min": float(match.group(5)),
                              "mean": float(match.group(6)), "max": float(match.group(7)), "pin": match.group(8)}
                 found["segment"][(clock, key)] = value
+        elif keyword == "earliest":
+            match = EARLIEST.fullmatch(line.strip())
+            if match:
+                found["earliest"][match.group(1)] = {"time": float(match.group(2)), "pin": match.group(3)}
         elif keyword == "count":
             match = COUNT.fullmatch(line.strip())
             if match:
@@ -69,8 +75,17 @@ def session(args, corner, work):
                 found["macro"][match.group(1)] = {"clock": match.group(2), "arrival": float(match.group(3)),
                                                   "registers": int(match.group(4)), "mean": float(match.group(5))}
         if not match:
-            raise Failed(f"{corner}: unparsed line in {log}: {line}")
+            raise Failed(f"{corner}: unparsed line in {source}: {line}")
     return found
+
+
+def session(args, corner, work):
+    environment = {"CORNER": corner, "DB": str(pathlib.Path(args.db).resolve()),
+                   "SPEF": str(pathlib.Path(args.spef).resolve()),
+                   "SDC": str((pathlib.Path(args.constraints) / "func.sdc").resolve())}
+    log = work / f"{corner}.log"
+    text = openroad(SCRIPT, environment, log, args.threads, args.timeout)
+    return parse_session(text, corner, f"log {log}")
 
 
 def measured(found, corner, clock, key, empty_allowed=False):
@@ -83,20 +98,45 @@ def measured(found, corner, clock, key, empty_allowed=False):
 
 
 # ROWS
-# Each row: clock, segment text, figures, budget or None, verdict ("PASS", "FAIL" or a note), latest pin
+# A row's result is "within", "over", "none" (no sinks) or a note. It feeds the targets named by (clock, kind)
+# pairs of the same corner, which is where a row over its budget is given as the cause of a miss.
+@dataclasses.dataclass
+class Row:
+    clock: str
+    text: str
+    value: dict
+    budget: float = None
+    result: str = ""
+    feeds: tuple = ()
+
+
+@dataclasses.dataclass
+class Target:
+    clock: str
+    kind: str
+    figure: float
+    limit: float
+    pin: str
+
+    @property
+    def met(self):
+        return self.figure <= self.limit
+
+
 def rows_of(corner, found):
     rows = []
 
-    def row(clock, text, value, budget, side="max", note=None):
+    def row(clock, text, value, budget, feeds=(), note=None, side="max"):
         if note is not None:
-            verdict = note
+            result = note
         elif value["count"] == 0:
-            verdict = "none"
+            result = "none"
         else:
-            verdict = "PASS" if value[side] <= budget else "FAIL"
-        rows.append((clock, text, value, budget, verdict))
+            result = "within" if value[side] <= budget else "over"
+        rows.append(Row(clock, text, value, budget, result, feeds))
 
     for clock in CLOCKS:
+        both = ((clock, "insertion"), (clock, "skew"))
         nominal = measured(found, corner, clock, "insertion")
         derated = measured(found, corner, clock, "insertion_derated")
         if not nominal["max"] < derated["max"]:
@@ -109,19 +149,22 @@ def rows_of(corner, found):
                 note="in root-to-gate")
             row(clock, "divider buffer", measured(found, corner, clock, "divider_buffer"), None, note="in root-to-gate")
         else:
-            row(clock, "clock pin to root mux output", measured(found, corner, clock, "root"), ROOT_PS[clock])
+            # The clk_adc root is the clk_cfg root as well
+            fed = [(clock, "insertion")] + [("clk_cfg", "insertion")] * (clock == "clk_adc")
+            row(clock, "clock pin to root mux output", measured(found, corner, clock, "root"), ROOT_PS[clock],
+                tuple(fed))
         row(clock, "root mux output to gate clock pins", measured(found, corner, clock, "root_to_gate"),
-            ROOT_TO_GATE_PS)
-        row(clock, "clock gate, CLK to GCLK", measured(found, corner, clock, "gate"), GATE_PS)
+            ROOT_TO_GATE_PS[clock], both)
+        row(clock, "clock gate, CLK to GCLK", measured(found, corner, clock, "gate"), GATE_PS[clock], both)
         nested = found["count"].get((clock, "nested_gates"))
         if nested is None:
             raise Failed(f"{corner}: no count of gates below gates on {clock}")
-        rows.append((clock, "gates below another gate", {"count": nested}, 0.0,
-                     "PASS" if nested == 0 else "FAIL"))
+        rows.append(Row(clock, "gates below another gate", {"count": nested}, 0.0,
+                        "within" if nested == 0 else "over", both))
         row(clock, "gate output to register clock pins", measured(found, corner, clock, "gate_to_register"),
-            GATE_TO_REGISTER_PS)
+            GATE_TO_REGISTER_PS[clock], both)
         row(clock, "ungated registers, root to register", measured(found, corner, clock, "ungated", True),
-            UNGATED_PS)
+            UNGATED_PS[clock], both)
         if clock == "clk_adc":
             lead = measured(found, corner, clock, "macro_lead")
             if lead["count"] != MACROS or len(found["macro"]) != MACROS:
@@ -129,30 +172,62 @@ def rows_of(corner, found):
             others = [name for name, macro in found["macro"].items() if macro["clock"] != "clk_adc"]
             if others:
                 raise Failed(f"{corner}: macros off the clk_adc tree, {others[0]}")
-            row(clock, "macro clock pin lead over its registers", lead, MACRO_LEAD_PS)
+            row(clock, "macro clock pin lead over its registers", lead, MACRO_LEAD_PS, ((clock, "skew"),))
         row(clock, "insertion, against the budget total", nominal, TOTAL_PS[clock])
-        row(clock, "insertion, against the limit", nominal, INSERTION_PS[clock])
-        rows.append((clock, "insertion with the derates", derated, None, "derated"))
+        row(clock, "insertion with the derates", derated, None, note="derated")
     return rows
 
 
+def targets_of(corner, found):
+    targets = []
+    for clock in CLOCKS:
+        nominal = measured(found, corner, clock, "insertion")
+        earliest = found["earliest"].get(clock)
+        if earliest is None:
+            raise Failed(f"{corner}: no earliest arrival for {clock}")
+        # The early arrival can never lie after the late one at the same pin
+        if earliest["time"] > nominal["min"] + 0.01:
+            raise Failed(f"{corner}: {clock} earliest arrival {earliest['time']:.2f} ps is later than the earliest "
+                         f"late arrival {nominal['min']:.2f} ps")
+        targets.append(Target(clock, "insertion", nominal["max"], INSERTION_PS[clock], nominal["pin"]))
+        targets.append(Target(clock, "skew", nominal["max"] - earliest["time"], SKEW_PS, earliest["pin"]))
+    return targets
+
+
 # REPORT
+TARGET_TEXT = {"insertion": "insertion, latest clock pin", "skew": "skew, latest less earliest clock pin"}
+
+
 def number(value, key):
     return f"{value[key]:8.2f}" if key in value else f"{'':8s}"
 
 
-def corner_lines(corner, found, rows):
+def figure(row):
+    if "max" in row.value:
+        return f"{row.value['max']:.2f} ps"
+    return f"{row.value['count']}"
+
+
+def corner_lines(corner, found, rows, targets):
     lines = [f"{corner}, nominal arrivals in ps", "",
              f"  {'clock':9s} {'segment':41s} {'sinks':>6s} {'min':>8s} {'mean':>8s} {'max':>8s} "
              f"{'budget':>7s}  result"]
-    for clock, text, value, budget, verdict in rows:
-        limit = f"{budget:7g}" if budget is not None else f"{'':7s}"
-        lines.append(f"  {clock:9s} {text:41s} {value['count']:6d} {number(value, 'min')} {number(value, 'mean')} "
-                     f"{number(value, 'max')} {limit}  {verdict}")
+    for row in rows:
+        limit = f"{row.budget:7g}" if row.budget is not None else f"{'':7s}"
+        lines.append(f"  {row.clock:9s} {row.text:41s} {row.value['count']:6d} {number(row.value, 'min')} "
+                     f"{number(row.value, 'mean')} {number(row.value, 'max')} {limit}  {row.result}")
+    lines += ["", f"  {'clock':9s} {'target':41s} {'figure':>8s} {'limit':>7s}  result"]
+    for target in targets:
+        lines.append(f"  {target.clock:9s} {TARGET_TEXT[target.kind]:41s} {target.figure:8.2f} "
+                     f"{target.limit:7g}  {'PASS' if target.met else 'FAIL'}")
     lines += ["", "  Latest sink of each row:"]
-    for clock, text, value, _, _ in rows:
-        if "pin" in value and (value["count"] > 1 or "insertion" in text):
-            lines.append(f"  {clock:9s} {text:41s} {value['pin']}")
+    for row in rows:
+        if "pin" in row.value and (row.value["count"] > 1 or "insertion" in row.text):
+            lines.append(f"  {row.clock:9s} {row.text:41s} {row.value['pin']}")
+    lines += ["", "  Earliest sink of each clock, for the skew:"]
+    for target in targets:
+        if target.kind == "skew":
+            lines.append(f"  {target.clock:9s} {found['earliest'][target.clock]['time']:8.2f}  {target.pin}")
     lines += ["", "  Gate cells:"]
     for clock in CLOCKS:
         cells = ", ".join(f"{count} {master}" for master, count in found["gate_cell"].get(clock, []))
@@ -162,6 +237,34 @@ def corner_lines(corner, found, rows):
         lines.append(f"  {name:58s} {macro['arrival']:9.2f} {macro['registers']:9d} {macro['mean']:8.2f} "
                      f"{macro['mean'] - macro['arrival']:7.2f}")
     return lines
+
+
+def judge(corners, results):
+    """Report lines below the header from each corner's parsed session, and whether a target missed."""
+    rows = {corner: rows_of(corner, results[corner]) for corner in corners}
+    targets = {corner: targets_of(corner, results[corner]) for corner in corners}
+    lines = []
+    for corner in corners:
+        lines += corner_lines(corner, results[corner], rows[corner], targets[corner]) + [""]
+
+    judged = [(corner, row) for corner in corners for row in rows[corner] if row.result in ("within", "over")]
+    over = [(corner, row) for corner, row in judged if row.result == "over"]
+    lines.append(f"Segment rows over budget, listed as misses: {len(over)} of {len(judged)}")
+    lines += [f"  {corner} {row.clock} {row.text} {figure(row)}, budget {row.budget:g}" for corner, row in over]
+
+    missed = [(corner, target) for corner in corners for target in targets[corner] if not target.met]
+    count = sum(len(targets[corner]) for corner in corners)
+    if not missed:
+        lines.append(f"PASS {count} of {count} targets met")
+        return lines, False
+    lines.append(f"FAIL {len(missed)} of {count} targets missed")
+    for corner, target in missed:
+        lines.append(f"  {corner} {target.clock} {target.kind} {target.figure:.2f} ps, limit {target.limit:g}")
+        causes = [row for row in rows[corner] if row.result == "over" and (target.clock, target.kind) in row.feeds]
+        lines += [f"    cause: {row.clock} {row.text} {figure(row)}, budget {row.budget:g}" for row in causes]
+        if not causes:
+            lines.append("    no row that feeds it is over its budget")
+    return lines, True
 
 
 METHOD = """\
@@ -178,13 +281,32 @@ is the last clock gate above it; the divider gate starts clk_cfg and counts as n
 from the root mux output, so for clk_cfg it contains the divider gate and its buffer, as the budget allows. The
 macro lead is the mean arrival at the registers that drive the macro's inputs (through buffers and the inverter
 after a scan flop's output) less the arrival at its clock pin. Rows with a spread are judged on their maximum,
-and the macro lead on its largest value. Ungated registers are held to the root-to-gate, gate and
-gate-to-register figures together. The budget is stated at SS; the TT and FF rows are held to the same figures."""
+and the macro lead on its largest value.
+
+The segment budget of clk_adc and clk_cfg is the one built with SLVT in the trees: 92 ps from the clock pin to the
+root mux output, 155 ps from there to the gate clock pins, 35 ps in the gate and 60 ps from the gate to its
+registers, 342 ps in all. clk_host is held to 60, 125, 35 and 90 ps, 310 ps in all. Ungated registers are held to
+the root-to-gate, gate and gate-to-register figures together. Every row is reported and marked over or within its
+budget. The rows guide the build, so a row over its budget is listed as a miss and does not fail the report by
+itself.
+
+The report is judged on the specification's targets, with nominal arrivals: the insertion delay of each clock
+(350 ps on clk_adc and clk_host, 420 ps on clk_cfg) and the skew within each domain (80 ps). Insertion is the
+latest arrival at a register or macro clock pin of the clock. Skew is the insertion less the earliest early
+arrival at those pins, as the layout checks take it. The budget and the limits are stated at SS, and TT and FF
+are held to the same figures. A missed target fails the report and names as its cause each row of that clock and
+corner that is over its budget and feeds it. Every segment row feeds the insertion (the clk_adc root feeds the
+clk_cfg insertion too), the rows below the root mux output feed the skew, and the macro lead feeds the clk_adc
+skew. The macro lead is held to the specification's 25 ps, but it is no part of the insertion, so a lead over it
+is listed as a miss and does not fail the report by itself. The skew between clk_adc and clk_cfg registers that
+exchange data is not measured here, since the layout checks judge it. A session that does not finish, a
+missing figure and a line that is not understood fail the report."""
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Clock arrivals per segment of the specification's tree budget "
-                                                 "on a routed database, one corner a session.")
+    parser = argparse.ArgumentParser(description="Clock arrivals per segment of the specification's tree budget, "
+                                                 "with insertion and skew against their targets, on a routed "
+                                                 "database, one corner a session.")
     parser.add_argument("--db", required=True)
     parser.add_argument("--spef", required=True)
     parser.add_argument("--run", required=True, help="name of the run that made the database")
@@ -206,21 +328,11 @@ def main():
         with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
             futures = {corner: pool.submit(session, args, corner, work) for corner in args.corners}
             results = {corner: future.result() for corner, future in futures.items()}
-        rows = {corner: rows_of(corner, found) for corner, found in results.items()}
+        body, failed = judge(args.corners, results)
         lines = [f"Clock tree segments against the specification's budget, run {args.run}",
                  f"Written by scripts/clock_segments.py at commit {commit()} from:"]
         lines += [f"  {pathlib.Path(path).name}  sha256 {sha256(path)}" for path in (args.db, args.spef)]
-        lines += [f"Corners: {', '.join(args.corners)}, mode func", "", METHOD, ""]
-        for corner in args.corners:
-            lines += corner_lines(corner, results[corner], rows[corner]) + [""]
-        failed = [(corner, clock, text) for corner in args.corners for clock, text, _, _, verdict in rows[corner]
-                  if verdict == "FAIL"]
-        judged = sum(verdict in ("PASS", "FAIL") for corner in args.corners for *_, verdict in rows[corner])
-        if failed:
-            lines.append(f"FAIL {len(failed)} of {judged} rows over budget")
-            lines += [f"  {corner} {clock} {text}" for corner, clock, text in failed]
-        else:
-            lines.append(f"PASS {judged} of {judged} rows within budget")
+        lines += [f"Corners: {', '.join(args.corners)}, mode func", "", METHOD, ""] + body
     except Failed as reason:
         print(f"segments: FAIL {reason}")
         return 2

@@ -247,6 +247,26 @@ sta::worst_slack_cmd max
 sta::worst_slack_cmd min
 insertion ""
 
+# Earliest sink of each clock, for the skew. Its early arrival is taken, as the layout checks take it, because
+# the early arrival at a pin can read below the late one even with the derates off.
+foreach clock {clk_adc clk_cfg clk_host} {
+  set earliest ""
+  foreach pin [sinks_of $clock] {
+    set time [clock_arrival [lindex [$pin vertices] 0] $clock min]
+    if { $time == "" } {
+      error "segments: no early $clock arrival at [get_full_name $pin]"
+    }
+    if { $earliest == "" || $time < [lindex $earliest 0] } {
+      set earliest [list $time $pin]
+    }
+  }
+  if { $earliest == "" } {
+    error "segments: no sinks on $clock"
+  }
+  puts [format "earliest %s %.3f %s" $clock [expr { [lindex $earliest 0] * 1e12 }] \
+          [get_full_name [lindex $earliest 1]]]
+}
+
 # Clock pin to root mux output; clk_cfg shares the clk_adc root
 set root_arrival {}
 foreach {clock root_name} $root_pins {

@@ -236,6 +236,35 @@ def swap_cell(db, block, args):
     print(f"mutate: {args.inst} {before} swapped for {args.master}")
 
 
+def swap_tree(db, block, args):
+    """Every buffer below the output of one cell, down to the next cells that are no buffers, takes the master."""
+    master = db.findMaster(args.master)
+    if master is None:
+        stop(f"no master {args.master}")
+    start = find_inst(block, args.inst)
+    nets = [iterm.getNet() for iterm in start.getITerms() if iterm.isOutputSignal() and iterm.getNet() is not None]
+    if len(nets) != 1:
+        stop(f"{args.inst} drives {len(nets)} nets, not one")
+    swapped = []
+    while nets:
+        net = nets.pop()
+        for iterm in net.getITerms():
+            inst = iterm.getInst()
+            if not iterm.isInputSignal() or not inst.getMaster().getName().startswith("BUF"):
+                continue
+            before = inst.getMaster().getName()
+            inst.swapMaster(master)
+            if inst.getMaster().getName() != args.master:
+                stop(f"{plain(inst.getName())} kept {before}")
+            swapped.append(plain(inst.getName()))
+            output = inst.findITerm("Y").getNet()
+            if output is not None:
+                nets.append(output)
+    if not swapped:
+        stop(f"no buffer below {args.inst}")
+    print(f"mutate: {len(swapped)} buffers below {args.inst} swapped for {args.master}, first {swapped[0]}")
+
+
 MUTATIONS = {
     "narrow-core": narrow_core,
     "move-pin": move_pin,
@@ -247,6 +276,7 @@ MUTATIONS = {
     "late-clock": late_clock,
     "drop-supply": drop_supply,
     "swap-cell": swap_cell,
+    "swap-tree": swap_tree,
 }
 
 

@@ -185,6 +185,11 @@ class Inputs:
                 "--out", str(folder / "clock-segments.txt"), "--work", str(folder / "work"),
                 "--threads", str(min(3, self.args.threads)), "--timeout", str(int(self.args.timeout))]
 
+    def segment_sessions(self, folder, corners, change):
+        """The segment report's verdict on sessions rebuilt from the release 1.0 record, without OpenROAD."""
+        return ["python3", str(ROOT / "tests" / "negative" / "segment_sessions.py"), "--corners", *corners,
+                "--change", change, "--out", str(folder / "clock-segments.txt")]
+
     def scan_trace(self, folder, db):
         return self.openroad + ["-python", "-exit", str(ROOT / "scripts" / "scan_chains.py"), "--db", str(db),
                                 "--out", str(folder / "scan_chains.txt"), "--record", str(self.chains())]
@@ -305,9 +310,11 @@ def final_chain_broken(inputs, folder):
     return inputs.scan_trace(folder, db), notes
 
 
-def final_root_mux_weakened(inputs, folder):
-    db, notes = inputs.mutated_db(folder, inputs.result("6_final.odb"), "swap-cell",
-                                  "--inst", "u_clock_reset/u_host_root/u_cell", "--master", "AO22x1_ASAP7_75t_L")
+# Every buffer of the clk_host tree above its gates takes the weakest delay cell. Swapped cells keep their nets,
+# so the extracted parasitics still apply.
+def final_host_tree_slowed(inputs, folder):
+    db, notes = inputs.mutated_db(folder, inputs.result("6_final.odb"), "swap-tree",
+                                  "--inst", "u_clock_reset/u_host_root/u_cell", "--master", "HB1xp67_ASAP7_75t_L")
     return inputs.clock_segments(folder, db), notes
 
 
@@ -319,6 +326,26 @@ def final_host_tree_inverted(inputs, folder):
 
 def final_database_missing(inputs, folder):
     return inputs.clock_segments(folder, folder / "6_final.odb"), ["no 6_final.odb in the case folder"]
+
+
+# The release 1.0 record's SS corner misses clk_adc insertion, which its TT and FF corners meet
+def record_slow_corner(inputs, folder):
+    return inputs.segment_sessions(folder, ["SS"], "none"), ["release 1.0 record, SS corner as recorded"]
+
+
+def record_early_register(inputs, folder):
+    return inputs.segment_sessions(folder, ["TT", "FF"], "early-register"), \
+        ["release 1.0 record, TT and FF, the earliest clk_cfg arrival at TT 100 ps earlier"]
+
+
+def record_unfinished(inputs, folder):
+    return inputs.segment_sessions(folder, ["TT", "FF"], "unfinished"), \
+        ["release 1.0 record, TT and FF, the TT session without its last line"]
+
+
+def record_unparsed(inputs, folder):
+    return inputs.segment_sessions(folder, ["TT", "FF"], "unparsed"), \
+        ["release 1.0 record, TT and FF, the clk_adc gate line at TT without its pin"]
 
 
 # GOOD INPUTS
@@ -336,6 +363,8 @@ REFERENCES = {
     "hold_typical": lambda inputs, folder: (inputs.hold_typical(folder, inputs.result("6_final.spef")), []),
     "scan_trace": lambda inputs, folder: (inputs.scan_trace(folder, inputs.result("6_final.odb")), []),
     "clock_segments": lambda inputs, folder: (inputs.clock_segments(folder, inputs.result("6_final.odb")), []),
+    # Rows over budget with every target met, so the report passes and lists them
+    "segment_record": lambda inputs, folder: (inputs.segment_sessions(folder, ["TT", "FF"], "none"), []),
 }
 
 
@@ -399,17 +428,35 @@ CASES = [
      [r"^hold: FAIL .*1 loaded drivers without parasitics"], final_net_unannotated),
     ("scan_trace_broken", "scan_chains", ("scan_trace", r"^scan: PASS 8 chains"),
      [r"^scan: FAIL chain 2: after \S+ the chain reaches 2 scan inputs"], final_chain_broken),
-    ("clock_segments_root", "clock_segments",
-     ("clock_segments", r"^\s+clk_host\s+clock pin to root mux output\s.*\sPASS$"),
-     [r"^\s+clk_host\s+clock pin to root mux output\s.*\sFAIL$", r"^FAIL \d+ of \d+ rows over budget",
-      r"^\s+SS clk_host clock pin to root mux output$"], final_root_mux_weakened),
+    ("clock_segments_insertion", "clock_segments",
+     ("clock_segments", r"^\s+clk_host\s+insertion, latest clock pin\s+\d+\.\d+\s+350\s+PASS$"),
+     [r"^\s+clk_host\s+insertion, latest clock pin\s+\d+\.\d+\s+350\s+FAIL$", r"^FAIL \d+ of \d+ targets missed$",
+      r"^\s+SS clk_host insertion \d+\.\d+ ps, limit 350$",
+      r"^\s+cause: clk_host root mux output to gate clock pins \d+\.\d+ ps, budget 125$"], final_host_tree_slowed),
     ("clock_segments_inverted", "clock_segments",
-     ("clock_segments", r"^\s+clk_host\s+gate output to register clock pins\s+\d+\s.*\sPASS$"),
+     ("clock_segments", r"^\s+clk_host\s+gate output to register clock pins\s+\d+\s.*\swithin$"),
      [r"^segments: FAIL clock_segments\.tcl failed: Error: .* on the clk_host tree "
       r"(sees the falling edge|is no rising)"],
      final_host_tree_inverted),
     ("clock_segments_missing", "clock_segments", ("clock_segments", r"^Written by scripts/clock_segments\.py"),
      [r"^segments: FAIL \S*6_final\.odb does not exist$"], final_database_missing),
+    # The verdict on recorded figures, without OpenROAD. The good input passes with its rows over budget listed.
+    ("segments_record_insertion", "clock_segments verdict",
+     ("segment_record", [r"^\s+clk_adc\s+insertion, latest clock pin\s+295\.89\s+350\s+PASS$",
+                         r"^\s+TT clk_adc root mux output to gate clock pins 176\.68 ps, budget 155$",
+                         r"^PASS 12 of 12 targets met$"]),
+     [r"^\s+clk_adc\s+insertion, latest clock pin\s+384\.44\s+350\s+FAIL$", r"^FAIL 1 of 6 targets missed$",
+      r"^\s+SS clk_adc insertion 384\.44 ps, limit 350$",
+      r"^\s+cause: clk_adc root mux output to gate clock pins 232\.65 ps, budget 155$"], record_slow_corner),
+    ("segments_record_skew", "clock_segments verdict",
+     ("segment_record", r"^\s+clk_cfg\s+skew, latest less earliest clock pin\s+31\.89\s+80\s+PASS$"),
+     [r"^\s+clk_cfg\s+skew, latest less earliest clock pin\s+131\.89\s+80\s+FAIL$",
+      r"^FAIL 1 of 12 targets missed$", r"^\s+TT clk_cfg skew 131\.89 ps, limit 80$",
+      r"^\s+cause: clk_cfg root mux output to gate clock pins 189\.43 ps, budget 155$"], record_early_register),
+    ("segments_record_unfinished", "clock_segments verdict", ("segment_record", r"^PASS 12 of 12 targets met$"),
+     [r"^segments: FAIL TT: the session did not finish"], record_unfinished),
+    ("segments_record_unparsed", "clock_segments verdict", ("segment_record", r"^PASS 12 of 12 targets met$"),
+     [r"^segments: FAIL TT: unparsed line in rebuilt TT session: segment clk_adc gate "], record_unparsed),
 ]
 
 
