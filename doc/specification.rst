@@ -444,7 +444,9 @@ Clock trees, scan and cells
   larger buffer drives; the builder leaves some leaf buffers of a gated branch beside the branch's first buffer.
 - Once the tree is complete, a clock gate whose CLK to GCLK delay exceeds 35 ps at SS has the loads of its output split
   in two along the longer side of their box, the second half on a copy of the gate at its centre, named as above. A half
-  that is still too slow is split again. The divider's gate is left alone.
+  that is still too slow is split again. The divider's gate is left alone. An upper-tree net that the copies bring
+  over 16 loads is then cut in two the same way, the second half on a copy of its buffer fed from the buffer's input,
+  to keep the gate clock pins within the clock slew limit.
 - The clock trees are routed on M5 to M7, the upper half of each tree at double spacing. The trunk from each clock pin
   to its root mux is held to its segment of the budget, not to a layer, and is routed at double spacing on M5 to M7
   with the rest of the tree.

@@ -11,9 +11,10 @@ proc sink_xy {iterm} {
 # copy traces back to the gate of the RTL
 proc gate_copy_name {gate} {
   set block [ord::get_db_block]
+  regsub {(_copy_\d+)+$} [$gate getName] {} base
   set index 1
-  while { [$block findInst "[$gate getName]_copy_$index"] != "NULL" } {
+  while { [$block findInst "${base}_copy_$index"] != "NULL" } {
     incr index
   }
-  return "[$gate getName]_copy_$index"
+  return "${base}_copy_$index"
 }

@@ -168,3 +168,52 @@ for { set round 1 } { $round <= $::gate_split_rounds } { incr round } {
   }
 }
 puts "cts: $gate_copies gate copies for gate delay over $::gate_delay_limit ps"
+
+# CROWDED UPPER NETS
+# The copies join the lowest level of the upper tree, which was clustered at up to spine_fanout loads before them. In
+# trial spine-h3 one BUFx24 came to drive 21 gates and gave three gate clock pins 69 to 75 ps of clock slew at TT on
+# placement parasitics, against 60 ps. Such a net is cut in two along the longer side of its loads' box, the second
+# half on a copy of its driver at that half's centre, fed from the driver's input.
+set crowded 0
+if { ![info exists ::spine_fanout] } {
+  set ::spine_fanout 16
+}
+foreach inst [dict values [vt_tree_cells]] {
+  if { ![string match BUF* [[$inst getMaster] getName]] } {
+    continue
+  }
+  set output [[$inst findITerm Y] getNet]
+  if { $output == "NULL" } {
+    continue
+  }
+  set loads {}
+  set gated 0
+  foreach iterm [$output getITerms] {
+    if { [$iterm isInputSignal] } {
+      lappend loads $iterm
+      if { [string match ICG* [[[$iterm getInst] getMaster] getName]] } {
+        set gated 1
+      }
+    }
+  }
+  if { !$gated || [llength $loads] <= $::spine_fanout } {
+    continue
+  }
+  lassign [gate_halves $loads] first second
+  set sibling [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_half"]
+  set sibling_net [odb::dbNet_create $block "[$output getName]_half"]
+  $sibling_net setSigType CLOCK
+  [$sibling findITerm A] connect [[$inst findITerm A] getNet]
+  [$sibling findITerm Y] connect $sibling_net
+  foreach item $second {
+    set iterm [lindex $item 2]
+    $iterm disconnect
+    $iterm connect $sibling_net
+  }
+  $inst setLocation {*}[gate_centre $first]
+  $sibling setLocation {*}[gate_centre $second]
+  $sibling setPlacementStatus PLACED
+  puts "cts: [$output getName] of [llength $loads] loads cut, [llength $second] to [$sibling getName]"
+  incr crowded
+}
+puts "cts: $crowded upper nets over $::spine_fanout loads cut in two"
