@@ -330,3 +330,134 @@ The specification allows SLVT on the root cells alone, and LVT elsewhere first. 
 extends that allowance to the upper tree and so changes the specification's clock structure, which needs a
 review of its own before the change. Not measured: ``clock_segments.tcl``, hold, the trial's global routing,
 and clock power.
+
+Whole SLVT tree (spine-h)
+-------------------------
+
+Sixth attempt, for release 1.1, on the plan's revision after release 1.0: every clock-tree cell takes its SLVT twin.
+``TREE_SLVT=1`` now covers the whole tree (``flow/tree_vt.tcl``, sourced by ``flow/post_cts.tcl`` once the leaf nets are
+split): the cells below clk_adc, clk_host and scan_clk down to the register and macro clock pins, both root muxes
+included, and the trims and the clk_host landing chain, which are SLVT BUFx12 at about 20 ps a step. spine-g's
+upper-tree-only variant is rebuilt by ``TREE_SLVT=1`` at its own commit (739b8b2).
+
+Placement was rebuilt on this machine from commit 3196381 (``make place``, 12 threads), and each trial took that
+``3_place.odb`` through the tree step alone in a build folder of its own. h0 is the default tree step (``TREE_SLVT=0``)
+and gives spine-e's and run release-1.0's tree-step figures to the tenth of a picosecond, so the placement is
+release-1.0's. The trials were measured with ``scripts/layout_figures.tcl`` and ``scripts/clock_segments.tcl`` at SS, TT
+and FF on placement parasitics with the platform's clock wire RC (2.7 times M5's resistance), as spine-e and spine-g
+were, and by a scratch script for the trim count, the longest trim chain and the worst clock pin slew at TT.
+
+- h1: every tree cell SLVT. A gate slower than 35 ps from CLK to GCLK at SS gets its loads split across copies (47
+  copies in two rounds, the slowest gate 39.9 ps before and 34.9 ps after).
+- h2: h1, and a gate enable with less than 20 ps of setup slack at the tree step gets its driver's SLVT twin, then a
+  larger size. In h1 the worst enable read 6.8 ps: ``u_pulse_estimator/u_cordic/u_gate`` and its four copies hang on
+  one NAND2x1 with a 355 ps edge. Its SLVT twin gave 33.3 ps. The tree is the same as h1's.
+- h3: h2, and the builder's first buffer comes out below every gate and stage buffer, not only where it drove at most
+  12 cells. In h1 the latest clk_adc registers (``u_correlator_bank/g_lane[0].u_lane``) sat behind such a buffer on 16
+  leaf buffers, 25.8 ps below the gate. The gate split then makes 86 copies in three rounds (12 gates still 35.0 to
+  35.8 ps).
+- h4: h3, and an upper-tree net that the copies bring over 16 loads is cut in two on a copy of its buffer. In h3 one
+  BUFx24 drove 21 gates, and three gate clock pins read 69 to 75 ps of clock slew at TT. h4 cut three nets (21, 18 and
+  18 loads). It ran at 12 threads, as the full runs do; h0 to h3 ran at 4.
+
+Nominal arrivals in ps, placement parasitics with the platform's clock wire RC:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - h0 (release 1.0)
+     - h1
+     - h3
+     - h4
+   * - clk_adc insertion, SS / TT / FF
+     - 475.0 / 383.2 / 333.1
+     - 431.6 / 357.7 / 320.5
+     - 416.4 / 348.5 / 314.7
+     - 408.3 / 340.9 / 306.7
+   * - clk_adc skew, SS / TT / FF
+     - 98.7 / 86.0 / 81.5
+     - 87.8 / 80.0 / 78.0
+     - 91.1 / 85.0 / 83.9
+     - 88.0 / 79.8 / 76.7
+   * - clk_cfg insertion, SS / TT / FF
+     - 453.7 / 357.5 / 304.7
+     - 415.9 / 338.7 / 298.5
+     - 401.3 / 327.6 / 289.1
+     - 394.8 / 322.3 / 284.8
+   * - clk_cfg skew, SS
+     - 79.2
+     - 71.6
+     - 68.8
+     - 67.5
+   * - clk_host insertion / skew, SS
+     - 262.6 / 36.9
+     - 229.0 / 35.3
+     - 229.0 / 35.3
+     - 229.0 / 35.3
+   * - exchange skew (gating paths), SS / TT / FF
+     - 51.6 (117.9) / 52.0 / 51.6
+     - 40.3 (110.7) / 40.3 / 41.9
+     - 43.3 (81.5) / 46.2 / 48.6
+     - 37.0 (99.0) / 34.6 / 37.3
+   * - trim target of the tree step (M5's resistance)
+     - 411
+     - 372
+     - 358
+     - 351
+   * - gate enables / other endpoints, setup at SS in the tree step's log
+     - 32.7 / 12.8
+     - 6.8 / 15.6
+     - 27.2 / 0.4
+     - 32.4 / 22.5
+   * - setup WNS at SS
+     - -2.2
+     - +2.3
+     - -7.9
+     - +14.8
+   * - worst clock pin slew at TT
+     - 41.4
+     - 66.2
+     - 74.6
+     - 66.1
+   * - clock gates (copies)
+     - 331 (96)
+     - 378 (143)
+     - 417 (182)
+     - 417 (182)
+   * - trims, longest chain
+     - 899, 4
+     - 1,038, 4
+     - 966, 3
+     - 885, 4
+   * - SLVT share, cells
+     - 7.94%, 97,646
+     - 12.92%, 97,832
+     - 12.85%, 97,751
+     - 12.8%, 97,673
+
+h4's segments at SS on this estimate: clk_adc pin to root mux output 121.8 ps, root mux output to the gates up to 237.2
+ps, gate up to 33.3 ps, gate to register up to 70.6 ps, ungated registers up to 277.1 ps, macro lead up to 41.3 ps (34.2
+at TT, 31.0 at FF); clk_cfg root to the gates up to 228.2 ps, gate to register up to 58.0 ps; clk_host root mux 58.5
+ps, root to the gates up to 109.9 ps. The tree step's log for h4: 4,462 tree cells before the trims, 3,751 of them
+swapped to SLVT and 711 SLVT already, 86 gate copies, 3 upper nets cut, 7 buffers one size up, 885 trims, and one
+enable driver (the NAND2x1 above) to its SLVT twin.
+
+h4 takes 66.7 ps off clk_adc at SS against h0 on this estimate. In full-11 the routed, extracted insertion was 90.6 ps
+below the tree step's estimate at SS (384.4 against 475.0). If that offset holds, h4 routes at about 318 ps, against
+the aim of 345 and the limit of 350. h4 is the tree of run full-12 (runs/full-12.rst), which takes the same placement
+and tree step at 12 threads.
+
+What failed or was not checked:
+
+- The worst clock pin slew at TT reads 66.1 ps on this estimate against the 60 ps limit, at
+  ``u_result_fifo/g_entry[11].u_gate/u_cell`` CLK, 47 µm from its BUFx24, whose net also carries 13 trims. h1 read 66.2
+  ps at the same pin. h0 read 41.4 ps here, and release-1.0 read 50.5 ps routed and extracted, so this estimate does
+  not bound the routed figure from either side. The routed figure is full-12's.
+- The macro lead grows from 31.1 ps (h0) to 41.3 ps at SS on this estimate, against 25 ps: with the builder's buffer
+  gone below the gates, the registers sit one level nearer the root, while each macro keeps its tap two levels above
+  its registers' leaf net.
+- 12 gates stay 35.0 to 35.8 ps from CLK to GCLK on the tree step's estimate after three rounds; on the platform's RC
+  the gate row reads at most 33.3 ps.
+- No trial went through the hold stage or global routing on its own. h2's enable fix and h3's change were each judged
+  on one trial.
