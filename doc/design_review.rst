@@ -232,6 +232,8 @@ Figures name their run.
        hold-buffer share and the macro lead of ``make clock-segments``. Open: in release-1.0 the macro pins lead by 8.6
        to 32.7 ps at SS against 25. clk_adc skew is 67.0 ps at SS, macro-pin hold is met at every corner and the share
        is 8.36%.
+       With the SLVT tree (full-12, ``TREE_SLVT=1``) the lead reads up to 35.8 / 28.6 / 25.4 ps at SS / TT / FF, clk_adc
+       skew 62.1 ps at SS, and the share 7.88%.
    * - R25
      - With clk_cfg landing 60 ps after clk_adc, the 241 bits that pass from clk_adc registers straight into clk_cfg registers
        in the pulse estimator, and the lane-code writes, need about 107 ps of hold at SS against about 76 ps of clock to
@@ -352,10 +354,11 @@ Review of the revision after release 1.0
 
 Release 1.0 met every target but clk_adc insertion delay at SS, 384.4 ps against 350 (run release-1.0), so the clock
 trees were revised: every clock-tree cell takes its SLVT twin, the upper tree keeps its structure, and the segment budget
-is restated as built (specification, clock trees and their budget). The revision was reviewed the same way, with the
-cell delays of the kit's Liberty files at SS, TT and FF, the kit's M5 and M7 wire resistance, and the figures of runs
-release-1.0, spine-e, spine-f and spine-g. The rows are covered by the tree-step trial spine-h, to be recorded in
-runs/tree-spine.rst, and the routed run full-12 (runs/full-12.rst). Neither has run yet, so every row is open.
+is restated as built (specification, clock trees and their budget). The rows below restate the faults found in the
+plan's revision, which rest on the cell delays of the kit's Liberty files at SS, TT and FF, the kit's M5 and M7 wire
+resistance, and the figures of runs release-1.0, spine-e, spine-f and spine-g. They are covered by the tree-step trials
+spine-h0 to spine-h4 (runs/tree-spine.rst) and the routed run full-12 (runs/full-12.rst), which builds the SLVT tree
+with ``TREE_SLVT=1``. The release run on that tree as the default is still to come.
 
 .. list-table::
    :header-rows: 1
@@ -376,8 +379,9 @@ runs/tree-spine.rst, and the routed run full-12 (runs/full-12.rst). Neither has 
      - The rebuilt upper tree keeps its structure, with a branch driver for every load more than about 50 µm from its
        driver. The root mux output to the gate clock pins is budgeted at 155 ps at SS with SLVT.
      - Clock slew at TT in full-12's sign-off run, the root-to-gate rows of ``make clock-segments``, and insertion delay
-       at SS, TT and FF (``make layout-checks``), estimated in spine-h and routed in full-12. Open: neither run has
-       been made.
+       at SS, TT and FF (``make layout-checks``), estimated in spine-h and routed in full-12. Met in full-12: clock
+       slew at TT 52.4 ps against 60, clk_adc insertion at SS 331.2 ps. The root mux output to the gates reads over
+       155 ps (runs/clock-segments-full-12.txt), which the insertion limit does not feel. Open until the release run.
    * - R36
      - The draft aimed at 340 ps with SLVT, gates sized up to ICGx8DC and the trunk held to a layer. The pin to the root
        mux output already takes 91.5 ps with its SLVT root cells (release-1.0). On release 1.0's latest path the LVT
@@ -389,8 +393,9 @@ runs/tree-spine.rst, and the routed run full-12 (runs/full-12.rst). Neither has 
        copies of it. The aim is 345 ps at SS on the routed database, and the segment budget is restated as built
        (92, 155, 35 and 60 ps).
      - Insertion delay at SS, TT and FF (``make layout-checks``) and the segment rows (``make clock-segments``) of the
-       whole SLVT tree, estimated at the tree step in spine-h and routed in full-12, with the SLVT share. Open: neither
-       run has been made.
+       whole SLVT tree, estimated at the tree step in spine-h and routed in full-12, with the SLVT share. Met in
+       full-12: clk_adc 331.2 ps at SS, under the 345 ps aim, with 408.3 ps on the tree step's estimate (spine-h4),
+       SLVT share 11.30%. Open until the release run.
    * - R37
      - In release-1.0 the worst setup path at SS ends at the enable of ``clkgate_group_43`` with +10.9 ps, and the SLVT
        upper tree cost 11.1 ps of setup at SS at the tree step (spine-g), which leaves about -0.2 ps. One enable net
@@ -401,8 +406,10 @@ runs/tree-spine.rst, and the routed run full-12 (runs/full-12.rst). Neither has 
        fails is repaired at its driver (its SLVT twin, a stronger cell, or a copy of the enable register beside each
        gate copy, which the RTL comparison must prove), and the tree is never slowed for it.
      - The gate-enable slack that the tree step reports apart from the register paths (``cts: setup at SS, gate
-       enables ...``) in spine-h and full-12, and setup at SS in full-12's sign-off run. Open: neither run has been
-       made. The enable paths are not yet reported apart after global routing.
+       enables ...``) in spine-h and full-12, and setup at SS in full-12's sign-off run. Met in full-12: gate enables
+       +32.4 ps at the tree step after one NAND2x1 driver took its SLVT twin (6.8 ps without it in spine-h1), +38.1 ps
+       after global routing (``grt: setup at SS, gate enables ...``), and the worst setup path at SS (+18.8 ps) ends at
+       a register. Open until the release run.
 
 The review found no failure in the SLVT share (about 10% with the 3,367 tree cells of spine-e), the static drop (about
 1.86% on VDD), the headroom of the hold-buffer share, the landing of clk_cfg against clk_adc across corners (8.7 ps of

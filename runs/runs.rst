@@ -313,6 +313,28 @@ and DRC need routing, which only the full runs have.
      - 111,423
      - 16,261
      - release-1.0.rst
+   * - spine-h4
+     - release-1.0's placement through the tree step with every clock-tree cell SLVT, the builder's buffer out below
+       every gate, slow gates split and crowded upper nets cut (``TREE_SLVT=1``)
+     - +14.8
+     - not measured
+     - not measured
+     - not run
+     - not run
+     - 97,673
+     - not measured
+     - tree-spine.rst
+   * - full-12
+     - make signoff, hand-off and picture with ``TREE_SLVT=1`` from a clean checkout of commit 36c1cb4 in one go:
+       SIGNOFF PASS, clk_adc insertion at SS 331.2 ps
+     - +18.8
+     - 0
+     - met at every corner in both modes (worst +2.6 at FF in shift)
+     - 0
+     - 0 (router and deck)
+     - 110,644
+     - 16,195
+     - full-12.rst
 
 Cells and areas of synth-32, synth-24, synth-abc, place-fix and place-abc are synthesized figures from
 ``synth_stat.txt``, with the macros taken off the area. place-first gives the synthesized cells and the
@@ -338,3 +360,5 @@ func).
 full-11's figures are the sign-off command's, its cells and area those of runs/hold-share-full-11.txt. spine-g's setup and cells are those of
 ``scripts/layout_figures.tcl`` at SS on placement parasitics with the platform's clock wire RC.
 release-1.0's figures are the sign-off command's, its cells and area those of runs/hold-share-release-1.0.txt.
+spine-h4's setup and cells are those of ``scripts/layout_figures.tcl`` at SS on placement parasitics with the platform's
+clock wire RC. full-12's figures are the sign-off command's, its cells and area those of runs/hold-share-full-12.txt.
