@@ -88,7 +88,7 @@
       "+test=drift20",
       "+test=fullscale +host_period_ns=2.5",
       "+test=phr_rate +host_period_ns=2.5",
-      "+test=demod_frames +host_period_ns=2.5",
+      "+test=demod_frames +then=later_cir +host_period_ns=2.5",
       "+test=carrier_phase +then=spread +host_period_ns=2.5",
       "+test=settle20 +then=nextframe20 +host_period_ns=2.5",
       "+test=reset +then=dump_reset",

@@ -406,9 +406,9 @@ The rejected and late-start flags are sticky and clear at the next accepted comm
 results have no meaning.
 
 The demodulator arms for about 60 cycles after its operation starts, to form the finger weights and the carrier phase at its
-start, so ``DEMOD_TIME`` must lie at least 70 cycles after the operation starts. It carries the carrier phase from the CIR that its fingers came from,
-using ``CAPTURE_FIRST`` and ``CIR_START`` as they stood when that CIR started. A later capture or a write of ``CIR_START`` without a
-new CIR changes neither.
+start, so ``DEMOD_TIME`` must lie at least 70 cycles after the operation starts. It carries the carrier phase from the CIR that its fingers came from
+(the CIR that the last search read), using ``CAPTURE_FIRST`` and ``CIR_START`` as they stood when that CIR started. A later
+capture or a write of ``CIR_START`` without a new CIR changes neither.
 
 Result records
 --------------

@@ -979,6 +979,257 @@ def build_tracking(case):
         drift_tolerance=drift_tolerance, terms=terms, pulse_lines=pulse_lines)
 
 
+# LATER CIR CASE
+# A second capture and CIR with no search after them leave the fingers of the first CIR, and the demodulation keeps
+# that CIR's phase reference.
+
+@dataclass
+class LaterCirCase:
+    name: str
+    purpose: str
+    seed: int
+    channel: int
+    code: int
+    noise: float
+    lag: float
+    gain: tuple  # (magnitude in LSB at the pulse peak, phase in degrees)
+    capture_delay: int
+    cir_start: int
+    cir_passes: int
+    later_cir_offset: int  # words added to CIR_START for the second CIR
+    carrier_step: int  # CARRIER_OVERRIDE, the carrier error in 2^-16 turn a preamble symbol
+    payload_rate: int
+    payload_symbols: int
+    demod_seed: int
+    second_capture_margin: int  # cycles from the end of the search to the earliest second capture
+
+
+LATER_CIR_CASE = LaterCirCase(
+    name="later_cir",
+    purpose="Capture, 2-pass CIR and search on the preamble, then a second capture at a time stamp (in the SFD) and a "
+            "2-pass CIR with CIR_START 700 words later and no search, then 120 symbols at 27.24 Mb/s without PHR "
+            "demodulated with CARRIER_OVERRIDE 12,000 and DRIFT_OVERRIDE 0. The fingers come from the first CIR, so the "
+            "soft values follow its reference word. The second CIR's reference lies half a carrier turn away from it. "
+            "The carrier and chip clock error (the ppm that gives 12,000 units) run on through the frame, and the chip "
+            "grid is not corrected, so the fingers drift by under one sample over the payload.",
+    seed=71, channel=9, code=4, noise=1.5, lag=20.0, gain=(64, -40),
+    capture_delay=64, cir_start=100, cir_passes=2, later_cir_offset=700, carrier_step=12000,
+    payload_rate=3, payload_symbols=120, demod_seed=0x4C2B, second_capture_margin=3000)
+
+
+def build_later_cir(case):
+    rng = np.random.default_rng(case.seed)
+    code = model.code_values(case.code)
+    carrier = case.carrier_step / model.PHASE_UNITS * SAMPLE_RATE / model.SYMBOL_SAMPLES
+    error = carrier / CARRIER_FREQUENCIES[case.channel]
+    gain = case.gain[0] * np.exp(1j * np.radians(case.gain[1]))
+    channel = Channel((0.0,), (gain,))
+    period = model.SYMBOL_SAMPLES / (1 + error)
+    cir_cycles = 1245 * case.cir_passes
+
+    # SECOND CAPTURE
+    # Placed after the search with room for the host's writes, where the second CIR's reference word is nearest half a
+    # carrier turn from the first one's
+    reference_word = case.capture_delay + case.cir_start
+    earliest = case.capture_delay + model.WINDOW_WORDS + cir_cycles + SEARCH_CYCLES + case.second_capture_margin
+    turn_per_word = 4 * case.carrier_step / model.SYMBOL_SAMPLES / model.PHASE_UNITS
+
+    def reference_turn(delay):
+        return ((delay + case.cir_start + case.later_cir_offset - reference_word) * turn_per_word + 0.5) % 1.0 - 0.5
+
+    second_delay = min(range(earliest, earliest + int(math.ceil(1 / turn_per_word))),
+                       key=lambda delay: abs(abs(reference_turn(delay)) - 0.5))
+    later_reference_word = second_delay + case.cir_start + case.later_cir_offset
+
+    # FRAME
+    # One frame holds both captures, the first in its preamble and the second in its SFD, and its payload starts after
+    # the second CIR
+    capture_sample = 4 * case.capture_delay
+    reference = capture_sample + 4 * case.cir_start + case.lag
+    lead = math.ceil((reference + 400) / model.SYMBOL_SAMPLES)
+    start = reference - lead * period
+    data_word_min = second_delay + model.WINDOW_WORDS + cir_cycles + 2 * START_MARGIN
+    preamble = lead + 1
+    while (start + (model.CHIP_SAMPLES * (preamble + len(SHORT_SFD)) * SYMBOL_CHIPS + 4.5) / (1 + error)
+           < 4 * data_word_min + case.lag):
+        preamble += 1
+    bits = np.concatenate((rng.integers(0, 2, case.payload_symbols - 2), [0, 0])).astype(np.int64)
+    frame = Frame(code=code, start=start, preamble_symbols=preamble, channel=channel, clock_error=error,
+                  carrier_offset=carrier, carrier_phase=float(rng.uniform(0, 2 * np.pi)), with_data=True,
+                  phr_rate=case.payload_rate, payload_rate=case.payload_rate, phr_symbols=0,
+                  payload_symbols=case.payload_symbols, seed=case.demod_seed, bits=bits)
+    layout = frame.layout()
+    sent_half, sent_polarity = frame.symbols_sent()
+
+    # CIR AND FINGERS
+    # Only the lags of the two passes are searched, so the fingers must be the same at every lane count
+    stream_words = STREAM_LIMIT
+    mask = np.zeros(stream_words, dtype=bool)
+    interval_mask(mask, 0, case.capture_delay + model.WINDOW_WORDS + 64)
+    interval_mask(mask, second_delay - 64, second_delay + model.WINDOW_WORDS + 64)
+    signal = synthesize(frame, 4 * stream_words)
+    stream = quantize(signal, case.noise, mask, rng)
+    first_capture = stream[capture_sample:capture_sample + model.WINDOW_SAMPLES]
+    fingers = None
+    threshold = None
+    for lanes in LANE_COUNTS:
+        cir_i, cir_q = model.circular_cir(first_capture, case.cir_start, code, lanes, taps=case.cir_passes * lanes)
+        if threshold is None:
+            threshold = int(np.max(np.abs(cir_i) + np.abs(cir_q)) // 4)
+        found = model.find_fingers(cir_i, cir_q, threshold)
+        assert fingers is None or found == fingers, lanes
+        fingers = found
+    assert all(f.valid for f in fingers) and abs(fingers[0].tap - case.lag) <= 0.5, fingers
+    largest = max(max(abs(f.i), abs(f.q)) for f in fingers)
+    weight_shift = max(0, math.ceil(math.log2((largest + 1) / 128)))
+    weights = model.finger_weights(fingers, weight_shift)
+    taps = [f.tap for f in fingers]
+    tap = fingers[0].tap
+
+    # PAYLOAD
+    demod_real = float(frame.chip_time(frame.data_chip)) - tap
+    data_mask = np.zeros(STREAM_LIMIT, dtype=bool)
+    for k in range(layout.symbols):
+        for b in (0, 1):
+            chips, _ = layout.burst(k, b)
+            first = demod_real + model.CHIP_SAMPLES * chips[0] / (1 + error) + min(taps) - BURST_MARGIN
+            last = demod_real + model.CHIP_SAMPLES * (chips[-1] + 1) / (1 + error) + max(taps) + BURST_MARGIN
+            interval_mask(data_mask, first / 4, last / 4 + 1)
+    end_sample = demod_real + model.CHIP_SAMPLES * layout.total_chips / (1 + error) + max(taps) + BURST_MARGIN
+    stream_words = int(math.ceil(end_sample / 4.0)) + 64
+    assert not np.any(mask & data_mask)
+    stream = stream + quantize(signal, case.noise, data_mask, rng)
+    mask = (mask | data_mask)[:stream_words]
+    stream = stream[:4 * stream_words]
+
+    # SOFT VALUES
+    # Exact values with the first CIR's reference, and what the second CIR's reference would give
+    best = None
+    for demod_start in (int(math.floor(demod_real)), int(math.ceil(demod_real))):
+        metrics = model.demodulation_metrics(stream, demod_start, layout, fingers, weights, case.carrier_step, 0,
+                                             start_chip=model.start_chips(demod_start, reference_word))
+        chosen = metrics[np.arange(layout.symbols), sent_half]
+        other = metrics[np.arange(layout.symbols), 1 - sent_half]
+        score = float(np.min((np.abs(chosen) - np.abs(other)) / np.abs(chosen)))
+        if best is None or score > best[0]:
+            best = (score, demod_start, metrics)
+    _, demod_start, metrics = best
+    assert demod_start // 4 >= data_word_min
+    demod_shift = max(0, math.ceil(math.log2(np.max(np.abs(metrics)) / 120)))
+    start_chip = model.start_chips(demod_start, reference_word)
+    soft, saturations = model.soft_symbols(metrics, demod_shift)
+    half, polarity = model.decisions(soft)
+    assert np.array_equal(half, sent_half) and np.array_equal(polarity, sent_polarity), "nominal decisions"
+    soft, saturations, largest_sum = model.exact_soft_symbols(stream, demod_start, layout, fingers, weights,
+                                                              case.carrier_step, 0, demod_shift, start_chip)
+    assert largest_sum < (1 << 25), "26-bit burst sum overflow"
+    half, polarity = model.decisions(soft)
+    assert np.array_equal(half, sent_half) and np.array_equal(polarity, sent_polarity), "exact decisions"
+    burst_metrics = model.demodulation_metrics(stream, demod_start, layout, fingers, weights, case.carrier_step, 0,
+                                               burst_phase=True, start_chip=start_chip)
+    half, polarity = model.decisions(model.soft_symbols(burst_metrics, demod_shift)[0])
+    assert np.array_equal(half, sent_half) and np.array_equal(polarity, sent_polarity), "decisions with burst phase"
+    later_chip = model.start_chips(demod_start, later_reference_word)
+    later_soft, _, _ = model.exact_soft_symbols(stream, demod_start, layout, fingers, weights, case.carrier_step, 0,
+                                                demod_shift, later_chip)
+    later_half, later_polarity = model.decisions(later_soft)
+    later_values = int(np.count_nonzero(np.any(later_soft != soft, axis=1)))
+    later_wrong = int(np.count_nonzero((later_half != sent_half) | (later_polarity != sent_polarity)))
+    assert later_wrong > layout.symbols // 2, later_wrong
+
+    weight_power = weight_power_of(weights)
+    sigma = case.noise * np.sqrt(layout.burst_chips * weight_power)
+    chosen = metrics[np.arange(layout.symbols), sent_half]
+    other = metrics[np.arange(layout.symbols), 1 - sent_half]
+
+    plus, minus = model.code_registers(code)
+    params = {
+        "lanes_min": LANES_MIN,
+        "stream_words": stream_words,
+        "capture_delay": case.capture_delay,
+        "code_plus": plus,
+        "code_minus": minus,
+        "cir_start": case.cir_start,
+        "cir_passes": case.cir_passes,
+        "search_threshold": threshold,
+        "weight_shift": weight_shift,
+        "second_capture_delay": second_delay,
+        "second_cir_start": case.cir_start + case.later_cir_offset,
+        "demod_word": demod_start // 4,
+        "demod_sample": demod_start % 4,
+        "demod_frame": case.payload_rate | (case.payload_rate << 2) | (case.payload_symbols << 16),
+        "demod_seed": case.demod_seed,
+        "demod_shift": demod_shift,
+        "demod_correction": 0,
+        "carrier_override": case.carrier_step & 0xFFFF,
+        "drift_override": 0,
+        "dump_select": 1 << 1,
+        "command": COMMAND_CAPTURE | COMMAND_CIR | COMMAND_DEMODULATE | COMMAND_DUMP,
+    }
+    return dict(
+        case=case, stream=stream, mask=mask, stream_words=stream_words, params=params, fingers=fingers,
+        threshold=threshold, weight_shift=weight_shift, error=error, half=sent_half, polarity=sent_polarity,
+        soft=soft, exact_soft=True, saturations=saturations, largest=int(np.max(np.abs(metrics))),
+        position_margin=float(np.min((np.abs(chosen) - np.abs(other)) / sigma)),
+        polarity_margin=float(np.min(np.abs(chosen) / sigma)),
+        reference_word=reference_word, later_reference_word=later_reference_word,
+        start_turn=360 * ((case.carrier_step * start_chip / model.SYMBOL_CHIPS / model.PHASE_UNITS + 0.5) % 1.0 - 0.5),
+        reference_turn=360 * reference_turn(second_delay), later_values=later_values, later_wrong=later_wrong,
+        preamble=preamble)
+
+
+def write_later_cir_case(result):
+    folder = CASES / result["case"].name
+    folder.mkdir(parents=True, exist_ok=True)
+    stream_path = folder / "stream.hex"
+    write_stream(stream_path, result["stream"], result["mask"])
+    assert np.array_equal(read_stream(stream_path, result["stream_words"]), result["stream"]), "stream read-back"
+    (folder / "params.txt").write_text("".join(f"{key} {value}\n" for key, value in result["params"].items()))
+    (folder / "fingers.txt").write_text("".join(
+        f"{f.valid} {f.tap} {f.i} {f.q} {f.magnitude}\n" for f in result["fingers"]))
+    (folder / "soft.txt").write_text(soft_lines(result))
+    return {path.name: path.stat().st_size for path in sorted(folder.iterdir())}
+
+
+def later_cir_section(result):
+    case = result["case"]
+    params = result["params"]
+    symbols = len(result["half"])
+    rows = [
+        ("channel, code index", f"{case.channel}, {case.code}"),
+        ("frequency error", f"{result['error'] * 1e6:+.2f} ppm carrier and chip clock"),
+        ("noise per component", f"{case.noise:g} LSB"),
+        ("path: lag (peak LSB, phase)", f"{case.lag:g} ({case.gain[0]}, {case.gain[1]} deg)"),
+        ("preamble symbols", str(result["preamble"])),
+        ("capture_delay, cir_start, CIR passes", f"{case.capture_delay}, {case.cir_start}, {case.cir_passes}"),
+        ("search_threshold, valid fingers", f"{result['threshold']}, " + ", ".join(str(f.tap) for f in result["fingers"])),
+        ("weight_shift", str(result["weight_shift"])),
+        ("second capture_delay, cir_start", f"{params['second_capture_delay']}, {params['second_cir_start']}"),
+        ("payload", f"{case.payload_symbols} symbols at {RATE_NAMES[case.payload_rate]}, no PHR"),
+        ("demod_word, demod_sample", f"{params['demod_word']}, {params['demod_sample']}"),
+        ("demod_shift", str(params["demod_shift"])),
+        ("demodulator corrections", f"overrides {case.carrier_step} and 0"),
+        ("stream_words", str(result["stream_words"])),
+    ]
+    figures = [
+        ("DEMOD_SYMBOLS", str(symbols)),
+        ("DEMOD_SATURATIONS", str(result["saturations"])),
+        ("largest metric", str(result["largest"])),
+        ("position margin", f"{result['position_margin']:.1f} sigma"),
+        ("polarity margin", f"{result['polarity_margin']:.1f} sigma"),
+        ("reference words of the first and second CIR", f"{result['reference_word']} and "
+                                                        f"{result['later_reference_word']} (+ 620)"),
+        ("carrier turn from the first CIR reference to the start", f"{result['start_turn']:+.0f} degrees"),
+        ("carrier turn between the two references", f"{result['reference_turn']:+.0f} degrees"),
+        ("soft values that differ with the second CIR's reference", f"{result['later_values']} of {symbols}"),
+        ("wrong decisions with the second CIR's reference", f"{result['later_wrong']} of {symbols}"),
+    ]
+    title = case.name
+    text = [title, "-" * len(title), "", textwrap.fill(case.purpose, 112), "", table(("item", "value"), rows), "",
+            table(("expected figure", "value"), figures), ""]
+    return "\n".join(text)
+
+
 # FILES
 
 def read_stream(path, words):
@@ -1205,7 +1456,7 @@ def track_case_section(result):
     return "\n".join(text)
 
 
-def readme(results, track_results):
+def readme(results, track_results, later_results):
     drift = next(r for r in results if r["case"].name == "drift20")
     over_read = 100 * (drift["clock_drift"] / drift["true_drift"] - 1)
     flatness = 100 * (1 - window_sum(1.0) / window_sum(0.0))
@@ -1214,7 +1465,7 @@ def readme(results, track_results):
     settle = next(r for r in track_results if r["case"].name == "settle20")
     settle_change = abs(settle["tracking"].position - settle["fingers"][0].tap)
     case_rows = [(r["case"].name, r["stream_words"], int(r["mask"].sum()), f"{r['params']['command']:#04x}",
-                  f"{r['params']['dump_select']:#04x}") for r in results + track_results]
+                  f"{r['params']['dump_select']:#04x}") for r in results + track_results + later_results]
     gap = FRAME_GAP
     text = f"""Test cases
 ==========
@@ -1283,6 +1534,7 @@ Cases
 
 {chr(10).join(case_section(r) for r in results)}
 {chr(10).join(track_case_section(r) for r in track_results)}
+{chr(10).join(later_cir_section(r) for r in later_results)}
 Decisions and margins
 ---------------------
 
@@ -1379,7 +1631,11 @@ def main():
         track_results.append(result)
         print(f"{case.name}: {result['stream_words']} words, {int(result['mask'].sum())} in file, "
               + ", ".join(f"{name} {size}" for name, size in sizes.items()))
-    (CASES / "README.rst").write_text(readme(results, track_results))
+    later_result = build_later_cir(LATER_CIR_CASE)
+    sizes = write_later_cir_case(later_result)
+    print(f"{LATER_CIR_CASE.name}: {later_result['stream_words']} words, {int(later_result['mask'].sum())} in file, "
+          + ", ".join(f"{name} {size}" for name, size in sizes.items()))
+    (CASES / "README.rst").write_text(readme(results, track_results, [later_result]))
 
 
 if __name__ == "__main__":

@@ -2660,6 +2660,99 @@ module uwb_analyzer_tb;
     expect_register(ADDRESS_CUT_RECORDS, 32'h0, "CUT_RECORDS after a clk_adc reset with no record open");
   endtask
 
+  // LATER CIR WITHOUT A SEARCH
+  // Capture, CIR and search on the case's frame, then a second capture at a time stamp and a CIR from a later start word,
+  // with no search. The demodulation after them has the first CIR's fingers and must take that CIR's phase reference,
+  // so its soft values are compared exactly with the model's.
+  task automatic test_later_cir();
+    logic [6:0]  command;
+    logic [31:0] status;
+    logic [31:0] value;
+    logic [47:0] trigger_time;
+    logic [47:0] second_time;
+    logic [47:0] demod_time;
+    int          records_before;
+    int          demod_symbols;
+    int          position;
+
+    load_parameters();
+    load_stream();
+    load_fingers();
+    load_soft("soft.txt");
+    watchdog_cycles = adc_cycle + longint'(stream_length) + 40000;
+
+    // CONFIGURATION
+    capture_delay = int'(parameter_value("capture_delay"));
+    write_register(ADDRESS_CAPTURE_MODE, 32'h1);
+    write_register(ADDRESS_CAPTURE_DELAY, 32'(capture_delay));
+    write_register(ADDRESS_CODE_PLUS, 32'(parameter_value("code_plus")));
+    write_register(ADDRESS_CODE_MINUS, 32'(parameter_value("code_minus")));
+    write_register(ADDRESS_CIR_START, {10'd0, 6'(parameter_value("cir_passes")), 5'd0, 11'(parameter_value("cir_start"))});
+    write_register(ADDRESS_SEARCH_THRESHOLD, 32'(parameter_value("search_threshold")));
+    write_register(ADDRESS_WEIGHT_SHIFT, 32'(parameter_value("weight_shift")));
+    write_register(ADDRESS_DEMOD_FRAME, 32'(parameter_value("demod_frame")));
+    write_register(ADDRESS_DEMOD_SEED, 32'(parameter_value("demod_seed")));
+    write_register(ADDRESS_DEMOD_SHIFT, 32'(parameter_value("demod_shift")));
+    write_register(ADDRESS_DEMOD_CORRECTION, 32'(parameter_value("demod_correction")));
+    write_register(ADDRESS_CARRIER_OVERRIDE, 32'(parameter_value("carrier_override")));
+    write_register(ADDRESS_DRIFT_OVERRIDE, 32'(parameter_value("drift_override")));
+    write_register(ADDRESS_DUMP_SELECT, 32'h1 << SELECT_SOFT);
+    if (errors != 0) begin
+      stop_run("case files or configuration incomplete");
+    end
+
+    // FIRST CAPTURE, CIR AND SEARCH
+    command = 7'((1 << COMMAND_CAPTURE) | (1 << COMMAND_CIR) | (1 << COMMAND_SEARCH));
+    write_register(ADDRESS_COMMAND, 32'(command));
+    wait_busy("first capture");
+    start_stream(SOURCE_CASE, 0);
+    wait_idle("first capture, CIR and search", 4000, status, 16);
+    check_value("STATUS.done flags of the first capture, CIR and search", status[22:16], command);
+    check_value("STATUS.late_start of the first capture, CIR and search", status[2], 0);
+    read_time(ADDRESS_CAPTURE_FIRST_LO, capture_first);
+    for (int finger = 0; finger < 4; finger++) begin
+      expect_register(ADDRESS_FINGER_BASE + 12'(16 * finger), {1'b1, 21'h0, 10'(finger_tap[finger])},
+                      $sformatf("FINGER%0d_TAP", finger));
+      expect_register(ADDRESS_FINGER_BASE + 12'(16 * finger + 4), 32'(signed'(20'(finger_i[finger]))),
+                      $sformatf("FINGER%0d_I", finger));
+      expect_register(ADDRESS_FINGER_BASE + 12'(16 * finger + 8), 32'(signed'(20'(finger_q[finger]))),
+                      $sformatf("FINGER%0d_Q", finger));
+    end
+
+    // SECOND CAPTURE AND CIR, DEMODULATION
+    trigger_time = capture_first - 48'(capture_delay);
+    second_time = trigger_time + 48'(parameter_value("second_capture_delay"));
+    demod_time = trigger_time + 48'(parameter_value("demod_word"));
+    write_register(ADDRESS_CAPTURE_MODE, 32'h0);
+    write_time(ADDRESS_CAPTURE_TIME_LO, second_time, 2'b00);
+    write_register(ADDRESS_CIR_START, {10'd0, 6'(parameter_value("cir_passes")), 5'd0,
+                                       11'(parameter_value("second_cir_start"))});
+    write_time(ADDRESS_DEMOD_TIME_LO, demod_time, 2'(parameter_value("demod_sample")));
+    stream_beats.delete();
+    records_before = stream_records + stream_aborts;
+    command = 7'((1 << COMMAND_CAPTURE) | (1 << COMMAND_CIR) | (1 << COMMAND_DEMODULATE) | (1 << COMMAND_DUMP));
+    write_register(ADDRESS_COMMAND, 32'(command));
+    $display("BENCH INFO second capture %0d clk_adc cycles ahead of its time stamp",
+             parameter_value("second_capture_delay") - (adc_cycle - trigger_cycle));
+    wait_idle("second capture and CIR, demodulation", 4000, status, 64);
+    check_value("STATUS.done flags of the second capture and CIR, demodulation", status[22:16], command);
+    check_value("STATUS.late_start of the second capture and CIR, demodulation", status[2], 0);
+    read_time(ADDRESS_CAPTURE_FIRST_LO, capture_first);
+    check_value("CAPTURE_FIRST of the second capture", longint'(capture_first), longint'(second_time));
+
+    // SOFT SYMBOLS
+    read_register(ADDRESS_DEMOD_SYMBOLS, value);
+    demod_symbols = int'(value);
+    check_value("DEMOD_SYMBOLS", demod_symbols, soft_symbols);
+    read_register(ADDRESS_DEMOD_SATURATIONS, value);
+    check_value("DEMOD_SATURATIONS", value, soft_saturations);
+    wait_records(records_before + 1, "soft-symbol dump");
+    host_cycles(64);
+    position = check_soft_record(0, demod_time, demod_symbols, 1'b1);
+    check_value("words in the soft-symbol dump", stream_beats.size(), position);
+    check_value("abort words in the soft-symbol dump", stream_aborts, 0);
+  endtask
+
   // RUNS
   // Each test runs in its own process, so that no process holds the timed code of all of them. The body of each is a
   // single loop statement: Verilator 5.046 splits a long process at its top level statements only, and a split between a
@@ -2672,6 +2765,7 @@ module uwb_analyzer_tb;
   localparam int TEST_AXIL_READY = 6;
   localparam int TEST_DUMP_CUT = 7;
   localparam int TEST_CORNERS = 8;
+  localparam int TEST_LATER_CIR = 9;
 
   function automatic int test_code(input string name);
     case (name)
@@ -2699,6 +2793,9 @@ module uwb_analyzer_tb;
       end
       "corners": begin
         return TEST_CORNERS;
+      end
+      "later_cir": begin
+        return TEST_LATER_CIR;
       end
       default: begin
         return 0;
@@ -2826,6 +2923,13 @@ module uwb_analyzer_tb;
   initial forever begin : dump_cut_test
     while (test_selected != TEST_DUMP_CUT) @(test_selected);
     test_dump_cut_host();
+    test_selected = 0;
+    finish_test();
+  end
+
+  initial forever begin : later_cir_test
+    while (test_selected != TEST_LATER_CIR) @(test_selected);
+    test_later_cir();
     test_selected = 0;
     finish_test();
   end
