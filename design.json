@@ -94,7 +94,7 @@
       "+test=reset +then=dump_reset",
       "+test=axil",
       "+test=dump_cut_host +then=corners +pulse_low_level",
-      "+test=stream"
+      "+test=stream +then=record_stamps"
     ]
   },
   "spec": "doc/specification.rst",

@@ -429,6 +429,10 @@ capture.
    * - [63:16]
      - Time stamp
 
+Each record carries the time stamp of the operation that produced its data: the pulse record the tracking's start, the
+soft-symbol record the demodulation's start, and the CIR and fingers records word 0 of the capture that the CIR read. For the
+fingers record that is the CIR that the search read.
+
 .. list-table:: Records
    :header-rows: 1
    :widths: 6 14 12 16 52
@@ -441,7 +445,7 @@ capture.
    * - 1
      - CIR
      - 1,024
-     - Capture word 0
+     - Word 0 of the capture that the CIR read
      - Tap t: [31:0] I, [63:32] Q, both sign-extended from 20 bits
    * - 2
      - Soft symbols
@@ -457,7 +461,7 @@ capture.
    * - 4
      - Fingers
      - 4
-     - Capture word 0
+     - Word 0 of the capture that the searched CIR read
      - Finger f: [19:0] I, [39:20] Q, [49:40] tap, [63] valid
    * - 5
      - Pulse

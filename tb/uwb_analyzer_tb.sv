@@ -2753,6 +2753,120 @@ module uwb_analyzer_tb;
     check_value("abort words in the soft-symbol dump", stream_aborts, 0);
   endtask
 
+  // RECORD TIME STAMPS
+  // Start times written for the next frame, and a later capture or CIR, must leave the time stamps of records that
+  // earlier operations made
+  localparam logic [47:0] TRACK_STAMP = 48'h2DAC;
+  localparam logic [47:0] DEMOD_STAMP = 48'h7B2D;
+  localparam logic [47:0] NEXT_TRACK_STAMP = 48'h1B44C;
+  localparam logic [47:0] NEXT_DEMOD_STAMP = 48'h3886D;
+
+  task automatic dump_fingers_and_cir(input logic [47:0] fingers_stamp, input logic [47:0] cir_stamp,
+                                      input logic [31:0] finger_words [12], input string what);
+    logic [31:0] status;
+    logic [64:0] beat;
+    int          records_before;
+    stream_beats.delete();
+    records_before = stream_records + stream_aborts;
+    write_register(ADDRESS_DUMP_SELECT, (32'h1 << SELECT_FINGERS) | (32'h1 << SELECT_CIR));
+    write_register(ADDRESS_COMMAND, 32'h1 << COMMAND_DUMP);
+    wait_idle({what, ": dump"}, 4000, status);
+    wait_records(records_before + 2, {what, ": dump"});
+    host_cycles(64);
+    check_header(0, TYPE_FINGERS, 4, fingers_stamp);
+    for (int finger = 0; finger < 4; finger++) begin
+      beat = payload_beat(0, finger, 4);
+      if (beat[63:0] !== {finger_words[3 * finger][31], 13'h0, finger_words[3 * finger][9:0],
+                          finger_words[3 * finger + 2][19:0], finger_words[3 * finger + 1][19:0]}) begin
+        fail($sformatf("%s: fingers record word %0d is %016h, FINGER%0d_TAP 0x%08h", what, finger, beat[63:0], finger,
+                       finger_words[3 * finger]));
+      end
+    end
+    check_header(5, TYPE_CIR, CIR_TAPS, cir_stamp);
+    for (int tap = 0; tap < CIR_TAPS; tap++) begin
+      void'(payload_beat(5, tap, CIR_TAPS));
+    end
+    check_value({what, ": words in the dump"}, stream_beats.size(), 5 + 1 + CIR_TAPS);
+  endtask
+
+  task automatic test_record_stamps();
+    logic [31:0] status;
+    logic [31:0] value;
+    logic [31:0] registers [6];
+    logic [31:0] finger_words [12];
+    logic [47:0] searched_first;
+    int          records_before;
+    int          demod_symbols;
+    int          position;
+    watchdog_cycles = adc_cycle + 80000;
+    start_stream(SOURCE_SYNTHETIC, 51);
+
+    // TRACKING
+    // The threshold keeps the tracked tap where it starts
+    write_register(ADDRESS_TRACK_CONTROL, {16'hFFFF, 16'd2});
+    write_time(ADDRESS_TRACK_TIME_LO, TRACK_STAMP, 2'b00);
+    write_register(ADDRESS_COMMAND, 32'h1 << COMMAND_TRACK);
+    wait_idle("tracking", 2000, status, 64);
+    check_value("STATUS.done after the tracking", status[22:16], 7'h08);
+    check_value("STATUS.late_start after the tracking", status[2], 0);
+
+    // CAPTURE AFTER A CIR AND SEARCH
+    // These run while the demodulation's start time is still ahead
+    synthetic_capture(52, 3);
+    searched_first = capture_first;
+    write_register(ADDRESS_CODE_PLUS, 32'h5A5A_1234);
+    write_register(ADDRESS_CODE_MINUS, 32'h3C3C_F0F0);
+    write_register(ADDRESS_CIR_START, {10'd0, 6'd1, 5'd0, 11'd40});
+    write_register(ADDRESS_SEARCH_THRESHOLD, 32'h0);
+    write_register(ADDRESS_COMMAND, (32'h1 << COMMAND_CIR) | (32'h1 << COMMAND_SEARCH));
+    wait_idle("CIR and search", 2000, status, 16);
+    check_value("STATUS.done after the CIR and search", status[22:16], 7'h06);
+    for (int index = 0; index < 12; index++) begin
+      read_register(ADDRESS_FINGER_BASE + 12'(16 * (index / 3) + 4 * (index % 3)), finger_words[index]);
+    end
+    synthetic_capture(53, 5);
+    if (capture_first == searched_first) begin
+      fail("the second capture has the first one's time stamp");
+    end
+    dump_fingers_and_cir(searched_first, searched_first, finger_words, "capture after the CIR and search");
+
+    // CIR AFTER THE SEARCH
+    write_register(ADDRESS_COMMAND, 32'h1 << COMMAND_CIR);
+    wait_idle("CIR without a search", 2000, status, 16);
+    check_value("STATUS.done after the CIR without a search", status[22:16], 7'h02);
+    dump_fingers_and_cir(searched_first, capture_first, finger_words, "CIR after the search");
+
+    // DEMODULATION
+    write_register(ADDRESS_DEMOD_FRAME, {5'd0, 11'd6, 6'd0, 6'd2, 2'd3, 2'd3});
+    write_register(ADDRESS_DEMOD_SHIFT, 32'd12);
+    write_time(ADDRESS_DEMOD_TIME_LO, DEMOD_STAMP, 2'b00);
+    write_register(ADDRESS_COMMAND, 32'h1 << COMMAND_DEMODULATE);
+    wait_idle("demodulation", 2000, status, 64);
+    check_value("STATUS.done after the demodulation", status[22:16], 7'h20);
+    check_value("STATUS.late_start after the demodulation", status[2], 0);
+    read_register(ADDRESS_DEMOD_SYMBOLS, value);
+    demod_symbols = int'(value);
+    check_value("DEMOD_SYMBOLS after two PHR and six payload symbols", demod_symbols, 8);
+
+    // NEXT START TIMES AND DUMP
+    write_time(ADDRESS_TRACK_TIME_LO, NEXT_TRACK_STAMP, 2'b00);
+    write_time(ADDRESS_DEMOD_TIME_LO, NEXT_DEMOD_STAMP, 2'b00);
+    for (int index = 0; index < 6; index++) begin
+      read_register(ADDRESS_CARRIER_STEP + 12'(4 * index), registers[index]);
+    end
+    stream_beats.delete();
+    records_before = stream_records + stream_aborts;
+    write_register(ADDRESS_DUMP_SELECT, (32'h1 << SELECT_PULSE) | (32'h1 << SELECT_SOFT));
+    write_register(ADDRESS_COMMAND, 32'h1 << COMMAND_DUMP);
+    wait_idle("dump of pulse and soft-symbol records", 4000, status);
+    wait_records(records_before + 2, "dump of pulse and soft-symbol records");
+    host_cycles(64);
+    position = check_pulse_record(0, TRACK_STAMP, registers);
+    position = check_soft_record(position, DEMOD_STAMP, demod_symbols, 1'b0);
+    check_value("words in the dump of pulse and soft-symbol records", stream_beats.size(), position);
+    check_value("abort words", stream_aborts, 0);
+  endtask
+
   // RUNS
   // Each test runs in its own process, so that no process holds the timed code of all of them. The body of each is a
   // single loop statement: Verilator 5.046 splits a long process at its top level statements only, and a split between a
@@ -2766,6 +2880,7 @@ module uwb_analyzer_tb;
   localparam int TEST_DUMP_CUT = 7;
   localparam int TEST_CORNERS = 8;
   localparam int TEST_LATER_CIR = 9;
+  localparam int TEST_RECORD_STAMPS = 10;
 
   function automatic int test_code(input string name);
     case (name)
@@ -2796,6 +2911,9 @@ module uwb_analyzer_tb;
       end
       "later_cir": begin
         return TEST_LATER_CIR;
+      end
+      "record_stamps": begin
+        return TEST_RECORD_STAMPS;
       end
       default: begin
         return 0;
@@ -2930,6 +3048,13 @@ module uwb_analyzer_tb;
   initial forever begin : later_cir_test
     while (test_selected != TEST_LATER_CIR) @(test_selected);
     test_later_cir();
+    test_selected = 0;
+    finish_test();
+  end
+
+  initial forever begin : record_stamps_test
+    while (test_selected != TEST_RECORD_STAMPS) @(test_selected);
+    test_record_stamps();
     test_selected = 0;
     finish_test();
   end
