@@ -6,6 +6,7 @@ module carrier_start_phase (
   input  logic        cir_start,
   input  logic [23:0] capture_first_time,
   input  logic [10:0] cir_start_word,
+  input  logic        search_done,
   input  logic        start,
   input  logic [23:0] start_time,
   input  logic [1:0]  start_sample,
@@ -20,8 +21,10 @@ module carrier_start_phase (
   localparam int MULTIPLY_STEPS = 23;
   localparam int CARRY_STEPS = 4;
 
-  // Reference of the last CIR
+  // Reference of the last CIR, and of the CIR that the last search read
   logic        reference_clk;
+  logic        fingers_reference_clk;
+  logic [23:0] fingers_reference;
   logic [1:0]  adjust;
   logic [23:0] reference_time;
   logic [11:0] reference_offset;
@@ -110,6 +113,23 @@ module carrier_start_phase (
     end
   end
 
+  // The fingers' weights hold the phase of the CIR that the search read, so the demodulator starts from that
+  // CIR's reference. A later CIR without a search must not move it.
+  clock_gate u_fingers_reference_gate (
+    .clk(clk),
+    .enable(reset | search_done),
+    .test_enable(scan_enable),
+    .gated_clk(fingers_reference_clk)
+  );
+
+  always_ff @(posedge fingers_reference_clk) begin
+    if (reset) begin
+      fingers_reference <= '0;
+    end else begin
+      fingers_reference <= reference_time;
+    end
+  end
+
   // CONTROL
   always_ff @(posedge clk) begin
     if (reset || start) begin
@@ -160,10 +180,10 @@ module carrier_start_phase (
   // Each part's operands are selected into registers a step ahead of the subtract.
   always_comb begin
     start_part = start_time[11:0];
-    reference_part = reference_time[11:0];
+    reference_part = fingers_reference[11:0];
     if (subtract[1]) begin
       start_part = start_time[23:12];
-      reference_part = reference_time[23:12];
+      reference_part = fingers_reference[23:12];
     end
   end
 

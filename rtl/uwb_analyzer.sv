@@ -518,6 +518,7 @@ module uwb_analyzer (
     .cir_start(cir_start),
     .cir_start_word(cir_start_word),
     .capture_first_time(capture_first_time),
+    .search_done(search_done),
     .demod_start(demod_start),
     .demod_time(demod_time),
     .demod_sample(demod_sample),
