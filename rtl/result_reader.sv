@@ -7,6 +7,10 @@ module result_reader
   input  logic         scan_enable,
   input  logic         dump_start,
   input  logic [4:0]   dump_select,
+  input  logic         cir_start,
+  input  logic         search_done,
+  input  logic         track_start,
+  input  logic         demod_start,
   output logic         dump_done,
   output logic         fifo_write_valid,
   output logic [63:0]  fifo_write_data,
@@ -104,6 +108,14 @@ module result_reader
   logic [63:0] finger_word;
   logic [63:0] pulse_word;
   logic [47:0] header_time;
+  logic [47:0] cir_time_q;
+  logic [47:0] fingers_time_q;
+  logic [47:0] pulse_time_q;
+  logic [47:0] soft_time_q;
+  logic        cir_time_clk;
+  logic        fingers_time_clk;
+  logic        pulse_time_clk;
+  logic        soft_time_clk;
   logic [11:0] header_length;
   // Only the 20-bit I and Q fields of a bank word are used, so the record does not depend on its upper bits
   /* verilator lint_off UNUSEDSIGNAL */
@@ -342,6 +354,69 @@ module result_reader
     end
   end
 
+  // TIME STAMPS
+  // Each record carries the time of the operation that produced its data, copied when that operation starts, since
+  // the host may write the next frame's times before it dumps.
+  clock_gate u_cir_time_gate (
+    .clk(clk),
+    .enable(reset | cir_start),
+    .test_enable(scan_enable),
+    .gated_clk(cir_time_clk)
+  );
+
+  clock_gate u_fingers_time_gate (
+    .clk(clk),
+    .enable(reset | search_done),
+    .test_enable(scan_enable),
+    .gated_clk(fingers_time_clk)
+  );
+
+  clock_gate u_pulse_time_gate (
+    .clk(clk),
+    .enable(reset | track_start),
+    .test_enable(scan_enable),
+    .gated_clk(pulse_time_clk)
+  );
+
+  clock_gate u_soft_time_gate (
+    .clk(clk),
+    .enable(reset | demod_start),
+    .test_enable(scan_enable),
+    .gated_clk(soft_time_clk)
+  );
+
+  always_ff @(posedge cir_time_clk) begin
+    if (reset) begin
+      cir_time_q <= '0;
+    end else begin
+      cir_time_q <= capture_first_time;
+    end
+  end
+
+  always_ff @(posedge fingers_time_clk) begin
+    if (reset) begin
+      fingers_time_q <= '0;
+    end else begin
+      fingers_time_q <= cir_time_q;
+    end
+  end
+
+  always_ff @(posedge pulse_time_clk) begin
+    if (reset) begin
+      pulse_time_q <= '0;
+    end else begin
+      pulse_time_q <= track_time;
+    end
+  end
+
+  always_ff @(posedge soft_time_clk) begin
+    if (reset) begin
+      soft_time_q <= '0;
+    end else begin
+      soft_time_q <= demod_time;
+    end
+  end
+
   // OUTPUT WORD
   assign out_slot_valid = slot_valid_q[DEPTH-1];
   assign out_slot_source = slot_source_q[DEPTH-1];
@@ -351,8 +426,10 @@ module result_reader
 
   always_comb begin
     case (out_slot_record)
-      RECORD_PULSE: header_time = track_time;
-      RECORD_SOFT: header_time = demod_time;
+      RECORD_CIR: header_time = cir_time_q;
+      RECORD_FINGERS: header_time = fingers_time_q;
+      RECORD_PULSE: header_time = pulse_time_q;
+      RECORD_SOFT: header_time = soft_time_q;
       default: header_time = capture_first_time;
     endcase
     case (out_slot_record)
