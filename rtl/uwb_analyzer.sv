@@ -97,8 +97,10 @@ module uwb_analyzer (
   logic         pulse_start;
   logic         pulse_done;
   logic         correlator_done;
-  logic         pulse_waiting_q;
+  logic         tracker_done;
+  logic         estimate_waiting_q;
   logic         estimate_cleared_q;
+  logic         waiting_track_q;
   logic         demod_start;
   logic         demod_done;
   logic         dump_start;
@@ -562,7 +564,7 @@ module uwb_analyzer (
     .stream_data(stream_data),
     .stream_valid(stream_valid),
     .stream_time(stream_time),
-    .track_done(track_done),
+    .track_done(tracker_done),
     .late_start(track_late_start),
     .track_symbol_toggle(track_symbol_toggle),
     .track_symbol_index(track_symbol_index),
@@ -608,25 +610,30 @@ module uwb_analyzer (
     .pulse_reference_sum(pulse_reference_sum)
   );
 
-  // PULSE COMPLETION
-  // The pulse operation ends once the estimator on clk_cfg has cleared and then set its valid flag, so a
-  // dump or a host read after it sees the new figures and not those of the previous operation.
+  // TRACKING AND PULSE COMPLETION
+  // Tracking and the pulse operation end once the estimator on clk_cfg has cleared and then set its valid flag,
+  // so the next operation, a dump or a host read sees the new figures and not those of the previous operation.
   always_ff @(posedge clk_adc_root) begin
     if (adc_reset) begin
-      pulse_waiting_q <= 1'b0;
+      estimate_waiting_q <= 1'b0;
       estimate_cleared_q <= 1'b0;
+      waiting_track_q <= 1'b0;
+      track_done <= 1'b0;
       pulse_done <= 1'b0;
     end else begin
+      track_done <= 1'b0;
       pulse_done <= 1'b0;
-      if (correlator_done) begin
-        pulse_waiting_q <= 1'b1;
+      if (tracker_done || correlator_done) begin
+        estimate_waiting_q <= 1'b1;
         estimate_cleared_q <= 1'b0;
-      end else if (pulse_waiting_q) begin
+        waiting_track_q <= tracker_done;
+      end else if (estimate_waiting_q) begin
         if (!estimate_valid) begin
           estimate_cleared_q <= 1'b1;
         end else if (estimate_cleared_q) begin
-          pulse_waiting_q <= 1'b0;
-          pulse_done <= 1'b1;
+          estimate_waiting_q <= 1'b0;
+          track_done <= waiting_track_q;
+          pulse_done <= !waiting_track_q;
         end
       end
     end
