@@ -201,7 +201,6 @@ module uwb_analyzer (
   logic [18:0]        track_early_magnitude;
   logic [18:0]        track_prompt_magnitude;
   logic [18:0]        track_late_magnitude;
-  logic [9:0]         pulse_tap;
   logic               pulse_result_toggle;
   logic signed [41:0] pulse_sum_i;
   logic signed [41:0] pulse_sum_q;
@@ -579,9 +578,6 @@ module uwb_analyzer (
     .track_late_magnitude(track_late_magnitude)
   );
 
-  // The pulse window sits at the tracked tap when this command tracked, else at finger 0
-  assign pulse_tap = status_done[3] ? track_symbol_next_tap : finger_tap[9:0];
-
   pulse_correlator u_pulse_correlator (
     .clk(clk_adc_root),
     .reset(adc_reset),
@@ -591,7 +587,7 @@ module uwb_analyzer (
     .pulse_shape(pulse_shape),
     .code_plus(code_plus),
     .code_minus(code_minus),
-    .pulse_tap(pulse_tap),
+    .pulse_tap(track_position),
     .rotation_rate(rotation_rate),
     .rotation_ready(rotation_ready),
     .replay_request(pulse_replay_request),
