@@ -204,7 +204,9 @@ module pulse_estimator (
   logic [5:0]         last_index_q;
   logic               settled_seen_q;
   logic signed [23:0] previous_angle_q;
+  logic [9:0]         previous_tap_q;
   logic signed [29:0] phase_sum_q;
+  logic [5:0]         product_count_q;
   logic signed [16:0] first_fraction_q;
   logic signed [16:0] last_fraction_q;
   logic               negative_q;
@@ -312,7 +314,7 @@ module pulse_estimator (
       end
       TRACK_CARRIER: begin
         divider_dividend = {17'd0, phase_sum_magnitude, 1'b0};
-        divider_divisor = {18'd0, index_q, 8'd0};
+        divider_divisor = {18'd0, product_count_q, 8'd0};
       end
       TRACK_DRIFT: begin
         divider_dividend = {20'd0, drift_magnitude, 1'b0};
@@ -359,13 +361,18 @@ module pulse_estimator (
       denominator_magnitude_q <= denominator_q[19] ? 20'(-denominator_q) : 20'(denominator_q);
       negative_q <= numerator_q[19] ^ denominator_q[19];
     end
+    // A product across a move compares two taps, which differ in phase on a multipath channel, so only
+    // products of symbols at the same tap enter the carrier.
     if (state_q == TRACK_ANGLE && cordic_done) begin
       previous_angle_q <= cordic_angle_out;
+      previous_tap_q <= tap_q;
       if (index_q == 6'd0) begin
         phase_sum_q <= '0;
+        product_count_q <= '0;
         settled_seen_q <= 1'b0;
-      end else begin
+      end else if (tap_q == previous_tap_q) begin
         phase_sum_q <= phase_sum_q + 30'(angle_step);
+        product_count_q <= product_count_q + 6'd1;
       end
     end
     if (state_q == TRACK_FRACTION && divider_done) begin
@@ -532,7 +539,7 @@ module pulse_estimator (
         rotation_ready <= 1'b1;
       end
       if (carrier_update) begin
-        carrier_step <= carrier_value;
+        carrier_step <= (product_count_q == 6'd0) ? 16'd0 : carrier_value;
       end
       if (drift_update) begin
         clock_drift <= (settled_seen_q && span != 6'd0) ? drift_value : 24'd0;
