@@ -15,7 +15,7 @@ TREE_INVERT ?= 0
 export TREE_INVERT
 TREE_GATE_SIZE ?= 0
 export TREE_GATE_SIZE
-TREE_SLVT ?= 0
+TREE_SLVT ?= 1
 export TREE_SLVT
 
 # The platform sets its own list, so it is given here on make's command line. DFFHQx4 has no scan twin.
