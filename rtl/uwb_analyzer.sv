@@ -97,8 +97,10 @@ module uwb_analyzer (
   logic         pulse_start;
   logic         pulse_done;
   logic         correlator_done;
-  logic         pulse_waiting_q;
+  logic         tracker_done;
+  logic         estimate_waiting_q;
   logic         estimate_cleared_q;
+  logic         waiting_track_q;
   logic         demod_start;
   logic         demod_done;
   logic         dump_start;
@@ -199,7 +201,6 @@ module uwb_analyzer (
   logic [18:0]        track_early_magnitude;
   logic [18:0]        track_prompt_magnitude;
   logic [18:0]        track_late_magnitude;
-  logic [9:0]         pulse_tap;
   logic               pulse_result_toggle;
   logic signed [41:0] pulse_sum_i;
   logic signed [41:0] pulse_sum_q;
@@ -518,6 +519,7 @@ module uwb_analyzer (
     .cir_start(cir_start),
     .cir_start_word(cir_start_word),
     .capture_first_time(capture_first_time),
+    .search_done(search_done),
     .demod_start(demod_start),
     .demod_time(demod_time),
     .demod_sample(demod_sample),
@@ -561,7 +563,7 @@ module uwb_analyzer (
     .stream_data(stream_data),
     .stream_valid(stream_valid),
     .stream_time(stream_time),
-    .track_done(track_done),
+    .track_done(tracker_done),
     .late_start(track_late_start),
     .track_symbol_toggle(track_symbol_toggle),
     .track_symbol_index(track_symbol_index),
@@ -576,9 +578,6 @@ module uwb_analyzer (
     .track_late_magnitude(track_late_magnitude)
   );
 
-  // The pulse window sits at the tracked tap when this command tracked, else at finger 0
-  assign pulse_tap = status_done[3] ? track_symbol_next_tap : finger_tap[9:0];
-
   pulse_correlator u_pulse_correlator (
     .clk(clk_adc_root),
     .reset(adc_reset),
@@ -588,7 +587,7 @@ module uwb_analyzer (
     .pulse_shape(pulse_shape),
     .code_plus(code_plus),
     .code_minus(code_minus),
-    .pulse_tap(pulse_tap),
+    .pulse_tap(track_position),
     .rotation_rate(rotation_rate),
     .rotation_ready(rotation_ready),
     .replay_request(pulse_replay_request),
@@ -607,25 +606,30 @@ module uwb_analyzer (
     .pulse_reference_sum(pulse_reference_sum)
   );
 
-  // PULSE COMPLETION
-  // The pulse operation ends once the estimator on clk_cfg has cleared and then set its valid flag, so a
-  // dump or a host read after it sees the new figures and not those of the previous operation.
+  // TRACKING AND PULSE COMPLETION
+  // Tracking and the pulse operation end once the estimator on clk_cfg has cleared and then set its valid flag,
+  // so the next operation, a dump or a host read sees the new figures and not those of the previous operation.
   always_ff @(posedge clk_adc_root) begin
     if (adc_reset) begin
-      pulse_waiting_q <= 1'b0;
+      estimate_waiting_q <= 1'b0;
       estimate_cleared_q <= 1'b0;
+      waiting_track_q <= 1'b0;
+      track_done <= 1'b0;
       pulse_done <= 1'b0;
     end else begin
+      track_done <= 1'b0;
       pulse_done <= 1'b0;
-      if (correlator_done) begin
-        pulse_waiting_q <= 1'b1;
+      if (tracker_done || correlator_done) begin
+        estimate_waiting_q <= 1'b1;
         estimate_cleared_q <= 1'b0;
-      end else if (pulse_waiting_q) begin
+        waiting_track_q <= tracker_done;
+      end else if (estimate_waiting_q) begin
         if (!estimate_valid) begin
           estimate_cleared_q <= 1'b1;
         end else if (estimate_cleared_q) begin
-          pulse_waiting_q <= 1'b0;
-          pulse_done <= 1'b1;
+          estimate_waiting_q <= 1'b0;
+          track_done <= waiting_track_q;
+          pulse_done <= !waiting_track_q;
         end
       end
     end
@@ -671,6 +675,10 @@ module uwb_analyzer (
     .scan_enable(scan_enable),
     .dump_start(dump_start),
     .dump_select(dump_select),
+    .cir_start(cir_start),
+    .search_done(search_done),
+    .track_start(track_start),
+    .demod_start(demod_start),
     .dump_done(dump_done),
     .fifo_write_valid(fifo_write_valid),
     .fifo_write_data(fifo_write_data),
