@@ -431,7 +431,8 @@ capture.
 
 Each record carries the time stamp of the operation that produced its data: the pulse record the tracking's start, the
 soft-symbol record the demodulation's start, and the CIR and fingers records word 0 of the capture that the CIR read. For the
-fingers record that is the CIR that the search read.
+fingers record that is the CIR that the search read. A record whose operation has not run since the clk_adc reset carries
+time stamp 0.
 
 .. list-table:: Records
    :header-rows: 1

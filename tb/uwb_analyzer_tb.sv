@@ -2588,7 +2588,7 @@ module uwb_analyzer_tb;
   // nothing.
   localparam int CUT_AFTER_WORDS = 300;
 
-  task automatic host_cut_dump(input int select, input logic [3:0] kind, input int length);
+  task automatic host_cut_dump(input int select, input logic [3:0] kind, input int length, input logic [47:0] stamp);
     logic [31:0] status;
     int          start_beat;
     start_beat = stream_beats.size();
@@ -2606,7 +2606,7 @@ module uwb_analyzer_tb;
     wait_idle("dump cut by the host reset", 400, status);
     host_cycles(300);
     check_value("words accepted before the host reset", stream_beats.size() - start_beat, CUT_AFTER_WORDS);
-    check_header(start_beat, kind, length, capture_first);
+    check_header(start_beat, kind, length, stamp);
     for (int word = 1; word < stream_beats.size() - start_beat; word++) begin
       if (stream_beats[start_beat + word][64]) begin
         fail($sformatf("tlast on word %0d of a record of %0d words", word - 1, length));
@@ -2624,9 +2624,10 @@ module uwb_analyzer_tb;
     synthetic_capture(4, 2);
 
     // CUTS
-    host_cut_dump(SELECT_CIR, TYPE_CIR, CIR_TAPS);
+    // No CIR has run since the clk_adc reset, so the CIR record carries time stamp 0
+    host_cut_dump(SELECT_CIR, TYPE_CIR, CIR_TAPS, 48'h0);
     expect_register(ADDRESS_CUT_RECORDS, 32'h0000_0100, "CUT_RECORDS after a host reset cut a CIR record");
-    host_cut_dump(SELECT_CAPTURE, TYPE_CAPTURE, WINDOW_WORDS);
+    host_cut_dump(SELECT_CAPTURE, TYPE_CAPTURE, WINDOW_WORDS, capture_first);
     expect_register(ADDRESS_CUT_RECORDS, 32'h0000_0200, "CUT_RECORDS after a host reset cut a capture record");
     host_reset_pulse(8);
     rst_host_n = 1'b1;
@@ -2641,7 +2642,7 @@ module uwb_analyzer_tb;
     wait_idle("dump after the host resets", 4000, status);
     wait_records(2, "dump after the host resets");
     host_cycles(64);
-    check_header(position, TYPE_CIR, CIR_TAPS, capture_first);
+    check_header(position, TYPE_CIR, CIR_TAPS, 48'h0);
     for (int tap = 0; tap < CIR_TAPS; tap++) begin
       void'(payload_beat(position, tap, CIR_TAPS));
     end
