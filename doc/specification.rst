@@ -133,7 +133,10 @@ Tracking
    A 16-symbol preamble leaves 3 symbols to track. That is enough for CARRIER_STEP and the position, but CLOCK_DRIFT
    spans at most two symbols there and has no useful accuracy.
 Estimation
-   ``CARRIER_STEP`` is the mean phase of ``P[k+1] conj(P[k])`` over the tracked symbols. ``CLOCK_DRIFT`` is the change in position
+   ``CARRIER_STEP`` is the mean of the angles of ``P[k] conj(P[k-1])`` over the symbols k that were taken at the same tap
+   as symbol k-1. A product across a move is left out, as ``CLOCK_DRIFT`` leaves out the symbols that moved, because
+   with more than one path the channel phase differs between neighbouring taps and the mean would take in that step.
+   When no product is left, ``CARRIER_STEP`` reads 0. ``CLOCK_DRIFT`` is the change in position
    from the first to the last settled symbol, divided by the symbols between them (``DRIFT_SPAN``). Position is ``tau_k``
    plus an early-late fraction ``(|L| - |E|) / (2 (|P| - min(|E|, |L|)))`` clipped to half a sample. With fewer than two
    settled symbols both are 0. Symbols that move are left out because the catch-up steps after the capture are not

@@ -268,6 +268,12 @@ def choose_track_threshold(stream, start, code, tap, symbols, nominal, moves):
     return best[1], best[2]
 
 
+def every_product_step(tracking):
+    """Carrier step as the mean angle of every product, across moves too, for comparison with the estimator."""
+    steps = np.angle(tracking.prompt[1:] * np.conj(tracking.prompt[:-1]))
+    return float(np.mean(steps)) * model.PHASE_UNITS / (2 * np.pi)
+
+
 def fixed_fraction(early, prompt, late):
     """Early-late fraction in 2^-16 sample as the estimator divides it: truncated, clipped to half a sample."""
     numerator = model.l1(late) - model.l1(early)
@@ -1066,6 +1072,10 @@ def table(header, rows):
     return "\n".join(lines)
 
 
+def products(tracking):
+    return f"{len(model.carrier_products(tracking))} of {len(tracking.prompt) - 1}"
+
+
 def case_section(result):
     case = result["case"]
     params = result["params"]
@@ -1101,6 +1111,7 @@ def case_section(result):
             ("tracked taps", f"{tracking.taps[0]} to {tracking.position} in {tracking.moves} "
                              + ("move" if tracking.moves == 1 else "moves")),
             ("smallest early-late distance from the threshold", str(int(np.min(tracking.margins)))),
+            ("products in CARRIER_STEP", products(tracking)),
         ]
     text = [title, "-" * len(title), "", textwrap.fill(case.purpose, 112), "", table(("item", "value"), rows), ""]
 
@@ -1127,6 +1138,7 @@ def case_section(result):
         figures += [
             ("CARRIER_STEP", f"{result['carrier_step']:.1f} "
                              f"(frequency error alone {result['true_carrier'] + 0.0:.1f})"),
+            ("CARRIER_STEP over every product", f"{every_product_step(result['tracking']):.1f}"),
             ("CLOCK_DRIFT", f"{result['clock_drift']:.1f} (clock error alone {result['true_drift'] + 0.0:.1f})"),
             ("PULSE_CORRELATION", f"{pulse_result.correlation:.0f} at tap {result['pulse_tap']} "
                                   f"({pulse_result.uncorrected:.0f} without the carrier turn)"),
@@ -1183,6 +1195,7 @@ def track_case_section(result):
         ("peak offset from finger 0 at tracking symbol 0", f"{result['truth_offset']:+.2f} samples"),
         ("track_threshold", str(result["track_threshold"])),
         ("tracked taps", moves),
+        ("products in CARRIER_STEP", products(tracking)),
         ("stream_words", str(result["stream_words"])),
     ]
     if case.frame_symbols:
@@ -1196,6 +1209,7 @@ def track_case_section(result):
         figures.append(("CLOCK_DRIFT from symbol 0 to the last symbol", f"{result['old_drift']:.1f}"))
     figures += [
         ("CARRIER_STEP (frequency error alone)", f"{result['carrier_step']:.1f} ({result['true_carrier']:.1f})"),
+        ("CARRIER_STEP over every product", f"{every_product_step(tracking):.1f}"),
         ("TRACK_POSITION, DRIFT_SPAN", f"{tracking.position}, {result['drift_span']}"),
         ("settled offset reach, fraction bias range", f"{terms['limit']:.2f}, {terms['bias']:.3f} samples"),
         ("fraction noise deviation", f"{terms['fraction_noise']:.3f} samples"),

@@ -397,11 +397,21 @@ def settled_symbols(tracking):
     return [k for k in range(len(tracking.prompt)) if tracking.taps[k + 1] == tracking.taps[k]]
 
 
+def carrier_products(tracking):
+    """Symbols k whose product P[k] conj(P[k - 1]) enters the carrier step. Both prompts must come from the same tap,
+    because with more than one path the channel phase differs between neighbouring taps and a move would add it."""
+    return [k for k in range(1, len(tracking.prompt)) if tracking.taps[k] == tracking.taps[k - 1]]
+
+
 def estimate(tracking):
-    """Carrier step over every tracked symbol, and clock drift from the first to the last settled symbol.
-    Returns the carrier step, the drift and the number of symbols that the drift spans (0 when not measured)."""
-    steps = np.angle(tracking.prompt[1:] * np.conj(tracking.prompt[:-1]))
-    carrier_step = float(np.mean(steps)) * PHASE_UNITS / (2 * np.pi)
+    """Carrier step as the mean angle of the products at one tap (0 with none), and clock drift from the first to the
+    last settled symbol. Returns the carrier step, the drift and the number of symbols that the drift spans (0 when not
+    measured)."""
+    kept = carrier_products(tracking)
+    carrier_step = 0.0
+    if kept:
+        steps = np.angle(tracking.prompt[kept] * np.conj(tracking.prompt[[k - 1 for k in kept]]))
+        carrier_step = float(np.mean(steps)) * PHASE_UNITS / (2 * np.pi)
     settled = settled_symbols(tracking)
     if len(settled) < 2:
         return carrier_step, 0.0, 0
