@@ -85,7 +85,7 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload +case=workload",
-      "+test=drift20",
+      "+test=drift20 +then=twopath30",
       "+test=fullscale +host_period_ns=2.5",
       "+test=phr_rate +host_period_ns=2.5",
       "+test=demod_frames +host_period_ns=2.5",

@@ -136,7 +136,9 @@ Estimation
    ``CARRIER_STEP`` is the mean of the angles of ``P[k] conj(P[k-1])`` over the symbols k that were taken at the same tap
    as symbol k-1. A product across a move is left out, as ``CLOCK_DRIFT`` leaves out the symbols that moved, because
    with more than one path the channel phase differs between neighbouring taps and the mean would take in that step.
-   When no product is left, ``CARRIER_STEP`` reads 0. ``CLOCK_DRIFT`` is the change in position
+   When no product is left, ``CARRIER_STEP`` reads 0. Between moves the peak still drifts past the tap, so with paths
+   that overlap the channel's phase slope times the drift is added too (157 units a symbol at 30 ppm in the reference
+   model's test case twopath30). ``CLOCK_DRIFT`` is the change in position
    from the first to the last settled symbol, divided by the symbols between them (``DRIFT_SPAN``). Position is ``tau_k``
    plus an early-late fraction ``(|L| - |E|) / (2 (|P| - min(|E|, |L|)))`` clipped to half a sample. With fewer than two
    settled symbols both are 0. Symbols that move are left out because the catch-up steps after the capture are not

@@ -100,6 +100,9 @@ class Case:
     small_negative_drift: bool = False
     more_frames: tuple = ()
     cir_passes: int = 0  # CIR_START pass count, 0 for the whole CIR
+    captured_frame: bool = False  # tracking and data in the captured frame, from the first symbol after the search
+    measured_decodes: bool = True  # False where the measured carrier gives wrong decisions in the model
+    phase_margin: float = 0.0  # weight phase margin in degrees, 0 for the carrier turn over 5,120 samples
 
 
 CASE_LIST = [
@@ -207,6 +210,22 @@ CASE_LIST = [
         correction=0, dump_select=0x0B,
         command=COMMAND_CAPTURE | COMMAND_CIR | COMMAND_SEARCH | COMMAND_DEMODULATE | COMMAND_DUMP,
         sparse_data=False),
+    Case(
+        name="twopath30",
+        purpose="Two paths, the second 5.5 samples after the first at 0.7 of its amplitude and turned by 90 degrees, "
+                "with 30 ppm carrier and chip clock error on channel 9. One long preamble is tracked in the captured "
+                "frame from the first symbol boundary after the 24-lane CIR and search, so the tracker catches up "
+                "with the peak by one tap a symbol. Neighbouring taps differ in phase by the channel, so a product "
+                "across a move would add that step to CARRIER_STEP. The payload behind the 19-symbol 850 kb/s PHR is "
+                "demodulated with the measured carrier and the drift from the override register. The second path "
+                "reaches into the next chip of a 6.81 Mb/s burst, which leaves about 50 degrees of weight phase "
+                "margin, so the variants take 45 degrees instead of the carrier turn over 5,120 samples.",
+        seed=71, channel=9, code=4, clock_ppm=30.0, noise=1.5,
+        lags=(203.0, 208.5), gains=((60, -40), (42, 50)),
+        capture_delay=64, cir_start=120, pulse_start=120, track_symbols=10,
+        phr_rate=1, payload_rate=2, phr_symbols=19, payload_symbols=200, demod_seed=0x4C3D, demod_shift=10,
+        correction=1, dump_select=0x1A, command=COMMAND_ALL, sparse_data=True,
+        cir_passes=43, captured_frame=True, measured_decodes=False, phase_margin=45.0),
 ]
 
 
@@ -453,7 +472,17 @@ def build(case):
     drift_per_symbol = -model.SYMBOL_SAMPLES * error / (1 + error)
     earliest = model.WINDOW_WORDS + case.capture_delay + CIR_CYCLES + SEARCH_CYCLES + START_MARGIN
     track_limit = model.WINDOW_WORDS + case.capture_delay + TRACK_ALLOWANCE
-    if case.track_symbols:
+    if case.captured_frame:
+        # The second frame carries on the first one's symbols and carrier, so the two make one long preamble. Tracking
+        # starts at the first symbol boundary of the CIR's timing after the earliest start.
+        symbol_words = model.SYMBOL_SAMPLES // 4
+        elapsed = math.ceil((track_limit + START_MARGIN - case.capture_delay - case.cir_start) / symbol_words)
+        track_word = case.capture_delay + case.cir_start + elapsed * symbol_words
+        track_offset = lags[strongest] - tap + elapsed * drift_per_symbol
+        planned_moves = None
+        preamble = PREAMBLE_BEFORE_TRACK + case.track_symbols + PREAMBLE_AFTER_TRACK
+        second_start = first_frame.start + (lead + elapsed - PREAMBLE_BEFORE_TRACK) * model.SYMBOL_SAMPLES / (1 + error)
+    elif case.track_symbols:
         track_word = int(math.ceil((track_limit + START_MARGIN) / 100.0) * 100)
         track_offset, planned_moves = plan_track_offset(drift_per_symbol, case.track_symbols, MOVE_OFFSET)
         preamble = PREAMBLE_BEFORE_TRACK + case.track_symbols + PREAMBLE_AFTER_TRACK
@@ -525,7 +554,12 @@ def build(case):
     clock_drift = 0.0
     drift_span = 0
     pulse_tap = tap
-    if case.track_symbols:
+    if case.captured_frame:
+        # Threshold for the move offset on finger 0's pulse, as the host sets it from the CIR alone
+        scale = fingers[0].magnitude / window_sum(lags[strongest] - tap)
+        track_threshold = int(round(scale * (window_sum(MOVE_OFFSET - 1) - window_sum(MOVE_OFFSET + 1))))
+        tracking = model.track(stream, 4 * track_word, code, tap, case.track_symbols, track_threshold)
+    elif case.track_symbols:
         probe = model.track(stream, 4 * track_word, code, tap, 1, 1 << 30)
         scale = model.l1(probe.prompt[0]) / window_sum(track_offset)
         nominal = scale * (window_sum(MOVE_OFFSET - 1) - window_sum(MOVE_OFFSET + 1))
@@ -537,6 +571,7 @@ def build(case):
                 stream, 4 * track_word, code, tap, case.track_symbols, track_threshold, rng)
             tracking = model.track(stream, 4 * track_word, code, tap, case.track_symbols, track_threshold)
             assert tracking.moves == 0 and 2 * abs(drift_units) < case.track_symbols - 1
+    if tracking is not None:
         carrier_step, clock_drift, drift_span = model.estimate(tracking)
         pulse_tap = tracking.position
     pulse_result = model.pulse_correlation(capture, case.pulse_start, pulse_tap, code, shape, carrier_step)
@@ -544,8 +579,13 @@ def build(case):
     # DEMODULATOR SETTINGS
     true_carrier = phase_step(carrier)
     true_drift = drift_per_symbol * model.DRIFT_UNITS
-    if case.correction & 1:
-        demod_carrier = int(round(carrier_step))
+    measured_carrier = int(round(carrier_step))
+    if case.correction & 1 and case.measured_decodes:
+        demod_carrier = measured_carrier
+        carrier_override = 0
+    elif case.correction & 1:
+        # Margins and variants are taken at the frequency error, and the measured carrier's errors are counted below
+        demod_carrier = int(round(true_carrier))
         carrier_override = 0
     else:
         demod_carrier = int(round(true_carrier))
@@ -574,6 +614,16 @@ def build(case):
             best = (score, start, metrics)
     _, demod_start, metrics = best
     start_chip = model.start_chips(demod_start, reference_word)
+    measured_errors = {}
+    if not case.measured_decodes:
+        steps = every_product_step(tracking)
+        for name, step in (("the measured CARRIER_STEP", measured_carrier),
+                           ("CARRIER_STEP over every product", int(round(steps)))):
+            trial = model.demodulation_metrics(stream, demod_start, layout, fingers, weights, step, demod_drift,
+                                               start_chip=start_chip)
+            trial_half, trial_pol = model.decisions(model.soft_symbols(trial, case.demod_shift)[0])
+            measured_errors[name] = int(np.count_nonzero((trial_half != sent_half) | (trial_pol != sent_polarity)))
+        assert measured_errors["the measured CARRIER_STEP"] > 0, "the measured carrier decodes"
     soft, saturations = model.soft_symbols(metrics, case.demod_shift)
     half, pol = model.decisions(soft)
     assert np.array_equal(half, sent_half) and np.array_equal(pol, sent_polarity), "nominal decisions"
@@ -593,6 +643,8 @@ def build(case):
     variants = 0
     phase_bound = max(PHASE_ERROR_MIN, abs(demod_carrier) * 2 * np.pi / model.PHASE_UNITS
                       * PHASE_MARGIN_SAMPLES / model.SYMBOL_SAMPLES)
+    if case.phase_margin:
+        phase_bound = np.radians(case.phase_margin)
     for phase_error in (-phase_bound, 0.0, phase_bound):
         for slip in SLIPS:
             for carrier_delta in carrier_spread:
@@ -758,6 +810,7 @@ def build(case):
         true_carrier=true_carrier, true_drift=true_drift, pulse=pulse_result, pulse_tap=pulse_tap,
         pulse_lines=pulse_lines, drift_tolerance=drift_tolerance, peaks=peaks, overwrite=overwrite,
         held=held, start_turn=start_turn, unturned=unturned, reference_word=reference_word, further=further,
+        measured_errors=measured_errors,
         layout=layout, demod_carrier=demod_carrier, demod_drift=demod_drift, demod_start=demod_start,
         wrapped_lag=wrapped_lag, track_word=track_word, track_threshold=track_threshold)
 
@@ -1072,6 +1125,15 @@ def table(header, rows):
     return "\n".join(lines)
 
 
+def corrections(result):
+    correction = result["case"].correction
+    if correction == 3:
+        return "measured"
+    if correction == 1:
+        return f"measured carrier, drift override {result['demod_drift']}"
+    return f"overrides {result['demod_carrier']} and {result['demod_drift']}"
+
+
 def products(tracking):
     return f"{len(model.carrier_products(tracking))} of {len(tracking.prompt) - 1}"
 
@@ -1098,10 +1160,11 @@ def case_section(result):
         ("payload", f"{case.payload_symbols} symbols at {RATE_NAMES[case.payload_rate]}"),
         ("demod_word, demod_sample", f"{params['demod_word']}, {params['demod_sample']}"),
         ("demod_shift", str(case.demod_shift)),
-        ("demodulator corrections", "measured" if case.correction == 3 else
-         f"overrides {result['demod_carrier']} and {result['demod_drift']}"),
+        ("demodulator corrections", corrections(result)),
         ("stream_words", str(result["stream_words"])),
     ]
+    if case.phase_margin:
+        rows.insert(-1, ("weight phase margin of the variants", f"{case.phase_margin:g} degrees"))
     if result["tracking"] is not None:
         tracking = result["tracking"]
         rows[10:10] = [
@@ -1133,6 +1196,8 @@ def case_section(result):
             ("carrier turn from the CIR reference to the start", f"{result['start_turn']:+.0f} degrees"),
             ("wrong decisions with the CIR's phase taken at the start", f"{result['unturned']} of {layout.symbols}"),
         ]
+    for name, errors in result["measured_errors"].items():
+        figures.append((f"wrong decisions with {name}", f"{errors} of {layout.symbols}"))
     pulse_result = result["pulse"]
     if result["tracking"] is not None:
         figures += [
@@ -1227,6 +1292,15 @@ def readme(results, track_results):
     tap_change = abs(drift["pulse_tap"] - drift["fingers"][0].tap)
     settle = next(r for r in track_results if r["case"].name == "settle20")
     settle_change = abs(settle["tracking"].position - settle["fingers"][0].tap)
+    two = next(r for r in results if r["case"].name == "twopath30")
+    two_excess = two["carrier_step"] - two["true_carrier"]
+    two_drift = abs(two["true_drift"]) / model.DRIFT_UNITS
+    two_slope = abs(two_excess) * 360 / model.PHASE_UNITS / two_drift
+    two_errors = two["measured_errors"]["the measured CARRIER_STEP"]
+    two_symbols = two["layout"].symbols
+    two_end = two["demod_start"] + model.CHIP_SAMPLES * two["layout"].total_chips
+    two_span = (two_end - 4 * (two["reference_word"] + model.REFERENCE_WORDS)) / model.SYMBOL_SAMPLES
+    two_turn = abs(two_excess) * two_span * 360 / model.PHASE_UNITS
     case_rows = [(r["case"].name, r["stream_words"], int(r["mask"].sum()), f"{r['params']['command']:#04x}",
                   f"{r['params']['dump_select']:#04x}") for r in results + track_results]
     gap = FRAME_GAP
@@ -1272,7 +1346,8 @@ Signal model
   saturated to 8 bits.
 - Every run has two frames. The first holds the preamble around the capture window. The second starts after the
   24-lane CIR and search and carries the tracked preamble symbols, the SFD, PHR and payload. demod_frames adds
-  further frames, each {gap:,} words after the end of the one before.
+  further frames, each {gap:,} words after the end of the one before. In twopath30 the second frame carries on the
+  first one's symbols, so the two make one long preamble.
 - The carrier runs on with one phase through every frame of a case, as from one transmitter, so a data frame
   reaches its ``demod_word`` with the phase that the carrier error has added since the capture. The demodulator
   carries the CIR's phase to its start, from the middle of the correlated symbol (``cir_start`` + 620 words
@@ -1304,7 +1379,7 @@ Expected decisions are the transmitted ones (data bit to half, parity bit to pol
 model's own metrics on the quantized stream, and again for every combination of these variants:
 
 - a weight phase error of plus or minus the carrier turn over 5,120 samples (at least 10 degrees), as a margin
-  on the weights' phase
+  on the weights' phase, or the case's own margin where its table lists one
 - the weights turned by the phase of each burst's middle chip instead of each chip's own phase
 - chip grid slip rounded down, to nearest and up
 - with measured corrections, CARRIER_STEP and CLOCK_DRIFT at the edges of their tolerances.
@@ -1313,14 +1388,16 @@ Every variant gives the transmitted decisions from the 8-bit soft values. The ma
 symbols, of the metric gap between the halves and of the chosen half's metric, each over the metric's noise
 deviation.
 
-Where the corrections come from the override registers, which is every case but drift20, soft.txt gives both soft
-values of every symbol and the saturation count as the demodulator forms them, by the integer rules of the
-specification's drift removal for the chip grid slips and for each burst's angle and its rounded cosine and sine.
-The generator checks that they give the transmitted decisions, and that without carrier and drift (workload,
+Where the corrections come from the override registers, which is every case but drift20 and twopath30, soft.txt
+gives both soft values of every symbol and the saturation count as the demodulator forms them, by the integer rules
+of the specification's drift removal for the chip grid slips and for each burst's angle and its rounded cosine and
+sine. The generator checks that they give the transmitted decisions, and that without carrier and drift (workload,
 fullscale, spread and frames 2 and 3 of demod_frames) they equal the floating-point metrics. The testbench compares
 them exactly. drift20 demodulates with its measured CARRIER_STEP and CLOCK_DRIFT, which the model knows only within
 their tolerances, so its soft.txt gives the decisions alone and its saturation count above follows from the
-floating-point metrics.
+floating-point metrics. twopath30 takes its carrier from CARRIER_STEP and its drift from the override register,
+and its soft.txt likewise gives the decisions alone. Its decisions and variants are checked at the frequency error,
+because the model makes {two_errors} of {two_symbols} decisions wrong with the measured carrier (see Limits).
 
 Tolerances
 ----------
@@ -1366,6 +1443,12 @@ Limits
 - The variants hold the weight phase error constant over a run. At 850 kb/s (drift20, 20 ppm) one symbol already
   turns the carrier by {turn:.0f} degrees, so the weights must turn within each symbol. demod_frames lists how
   many decisions go wrong when they turn every eight symbols, once a symbol or never.
+- CARRIER_STEP is measured at a fixed prompt tap between moves, so with paths that overlap it also takes in the
+  change of the channel's phase at that tap as the peak drifts. In twopath30 it reads {two_excess:+.0f} units a
+  symbol off the frequency error, which is {two_slope:.1f} degrees a sample of channel phase at a drift of
+  {two_drift:.3f} sample a symbol. From the CIR's reference to the end of the payload the weights then turn
+  {two_turn:.0f} degrees too far, and the demodulator makes {two_errors} of {two_symbols} decisions wrong in the model.
+  The run fails on them.
 - Finger search takes the four largest taps with no spacing rule, so the fingers sit on neighbouring lags of one
   or two paths.
 - fullscale carries three 110 kb/s symbols and 1,040 payload symbols (not a full 127-octet payload of about
@@ -1380,7 +1463,11 @@ def main():
     for case in CASE_LIST:
         result = build(case)
         assert result["stream_words"] <= STREAM_TARGET, (case.name, result["stream_words"])
+        lags = [lag for lag, _ in result["peaks"]]
         for lag, found in result["peaks"]:
+            # Paths within a chip of each other merge into one peak
+            if any(0 < abs(other - lag) < model.CHIP_SAMPLES for other in lags):
+                continue
             assert abs(found - lag) <= 0.5 or (lag != round(lag) and abs(found - lag) <= 1), (case.name, lag, found)
         sizes = write_case(result)
         results.append(result)
