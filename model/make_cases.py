@@ -50,6 +50,7 @@ DUMP_ALL = 0x1F
 FRACTION_ERROR = 2.0 ** -7  # sample, allowed per early-late fraction
 CARRIER_TOLERANCE = 2  # 2*pi/65536 units
 CORRELATION_TOLERANCE = 4  # of 32768
+ROUNDING_MARGIN = 0.1  # unit, kept between a measured carrier step and a rounding edge where soft values are exact
 PHASE_MARGIN_SAMPLES = 8 * 32 * 2 * 10  # carrier turn over this many samples is the weight phase margin
 PHASE_ERROR_MIN = np.radians(10.0)
 SLIPS = (np.rint, np.floor, np.ceil)
@@ -217,9 +218,10 @@ CASE_LIST = [
                 "frame from the first symbol boundary after the 24-lane CIR and search, so the tracker catches up "
                 "with the peak by one tap a symbol. Neighbouring taps differ in phase by the channel, so a product "
                 "across a move would add that step to CARRIER_STEP. The payload behind the 19-symbol 850 kb/s PHR is "
-                "demodulated with the measured carrier and the drift from the override register. The second path "
-                "reaches into the next chip of a 6.81 Mb/s burst, which leaves about 50 degrees of weight phase "
-                "margin, so the variants take 45 degrees instead of the carrier turn over 5,120 samples.",
+                "demodulated with the measured carrier and the drift from the override register, and soft.txt "
+                "holds the exact soft values for that carrier. The second path reaches into the next chip of a "
+                "6.81 Mb/s burst, which leaves about 50 degrees of weight phase margin, so the variants take 45 "
+                "degrees instead of the carrier turn over 5,120 samples.",
         seed=71, channel=9, code=4, clock_ppm=30.0, noise=1.5,
         lags=(203.0, 208.5), gains=((60, -40), (42, 50)),
         capture_delay=64, cir_start=120, pulse_start=120, track_symbols=10,
@@ -596,6 +598,7 @@ def build(case):
     else:
         demod_drift = int(round(true_drift))
         drift_override = demod_drift
+    design_carrier = measured_carrier if case.correction & 1 else demod_carrier
 
     drift_tolerance = int(math.ceil(2 * FRACTION_ERROR * model.DRIFT_UNITS / max(1, drift_span)))
     carrier_spread = (-CARRIER_TOLERANCE, 0, CARRIER_TOLERANCE) if case.correction & 1 else (0,)
@@ -617,22 +620,40 @@ def build(case):
     measured_errors = {}
     if not case.measured_decodes:
         steps = every_product_step(tracking)
-        for name, step in (("the measured CARRIER_STEP", measured_carrier),
-                           ("CARRIER_STEP over every product", int(round(steps)))):
+        for name, step in (("the measured CARRIER_STEP (floating-point metrics)", measured_carrier),
+                           ("CARRIER_STEP over every product (floating-point metrics)", int(round(steps)))):
             trial = model.demodulation_metrics(stream, demod_start, layout, fingers, weights, step, demod_drift,
                                                start_chip=start_chip)
             trial_half, trial_pol = model.decisions(model.soft_symbols(trial, case.demod_shift)[0])
             measured_errors[name] = int(np.count_nonzero((trial_half != sent_half) | (trial_pol != sent_polarity)))
-        assert measured_errors["the measured CARRIER_STEP"] > 0, "the measured carrier decodes"
+        assert measured_errors["the measured CARRIER_STEP (floating-point metrics)"] > 0, (
+            "the measured carrier decodes")
     soft, saturations = model.soft_symbols(metrics, case.demod_shift)
     half, pol = model.decisions(soft)
     assert np.array_equal(half, sent_half) and np.array_equal(pol, sent_polarity), "nominal decisions"
-    exact_soft = not case.correction
+    decided_half = sent_half
+    decided_polarity = sent_polarity
+    design_metrics = metrics
+
+    # EXACT SOFT VALUES
+    # A measured CLOCK_DRIFT is known only within its tolerance, but the overrides and a measured CARRIER_STEP are
+    # integers that the model gives exactly, so soft.txt then holds what the demodulator must produce with them.
+    exact_soft = not (case.correction & 2)
     if exact_soft:
-        soft, saturations = exact_soft_values(stream, demod_start, layout, fingers, weights, demod_carrier,
+        if case.correction & 1:
+            assert abs(carrier_step - design_carrier) <= 0.5 - ROUNDING_MARGIN, "CARRIER_STEP near a rounding edge"
+        if design_carrier != demod_carrier:
+            design_metrics = model.demodulation_metrics(stream, demod_start, layout, fingers, weights, design_carrier,
+                                                        demod_drift, start_chip=start_chip)
+            soft, saturations = model.soft_symbols(design_metrics, case.demod_shift)
+        soft, saturations = exact_soft_values(stream, demod_start, layout, fingers, weights, design_carrier,
                                               demod_drift, case.demod_shift, start_chip, soft, saturations)
-        half, pol = model.decisions(soft)
-        assert np.array_equal(half, sent_half) and np.array_equal(pol, sent_polarity), "exact decisions"
+        decided_half, decided_polarity = model.decisions(soft)
+        wrong = int(np.count_nonzero((decided_half != sent_half) | (decided_polarity != sent_polarity)))
+        if case.measured_decodes:
+            assert wrong == 0, "exact decisions"
+        else:
+            measured_errors = {"the measured CARRIER_STEP (soft.txt)": wrong, **measured_errors}
     burst_metrics = model.demodulation_metrics(stream, demod_start, layout, fingers, weights, demod_carrier,
                                                demod_drift, burst_phase=True, start_chip=start_chip)
     half, pol = model.decisions(model.soft_symbols(burst_metrics, case.demod_shift)[0])
@@ -668,7 +689,7 @@ def build(case):
     other = metrics[np.arange(layout.symbols), 1 - sent_half]
     position_margin = float(np.min((np.abs(chosen) - np.abs(other)) / sigma))
     polarity_margin = float(np.min(np.abs(chosen) / sigma))
-    near_limit = int(np.count_nonzero(np.abs(np.abs(metrics) / (1 << case.demod_shift) - 128) < 12.8))
+    near_limit = int(np.count_nonzero(np.abs(np.abs(design_metrics) / (1 << case.demod_shift) - 128) < 12.8))
 
     single_rate = {}
     if case.phr_rate != case.payload_rate:
@@ -802,9 +823,9 @@ def build(case):
     return dict(
         case=case, stream=stream, mask=mask, stream_words=stream_words, params=params,
         cir=(cir_i, cir_q), fingers=fingers, weights=weights, weight_shift=weight_shift, threshold=threshold,
-        half=sent_half, polarity=sent_polarity, soft=soft, exact_soft=exact_soft, saturations=saturations,
-        near_limit=near_limit,
-        metrics=metrics, position_margin=position_margin, polarity_margin=polarity_margin,
+        half=decided_half, polarity=decided_polarity, soft=soft, exact_soft=exact_soft, saturations=saturations,
+        near_limit=near_limit, metrics=metrics, design_metrics=design_metrics,
+        position_margin=position_margin, polarity_margin=polarity_margin,
         worst_soft=worst_soft, variants=variants, phase_bound=phase_bound, single_rate=single_rate, tracking=tracking,
         track_offset=track_offset, carrier_step=carrier_step, clock_drift=clock_drift,
         true_carrier=true_carrier, true_drift=true_drift, pulse=pulse_result, pulse_tap=pulse_tap,
@@ -1181,7 +1202,7 @@ def case_section(result):
     figures = [
         ("DEMOD_SYMBOLS", str(layout.symbols)),
         ("DEMOD_SATURATIONS", f"{result['saturations']} ({result['near_limit']} metrics within 10% of the limit)"),
-        ("largest metric", f"{int(np.max(np.abs(result['metrics'])))}"),
+        ("largest metric", f"{int(np.max(np.abs(result['design_metrics'])))}"),
         ("largest change of taps 0 to 31 if lags 1,024 to 1,055 were written", str(result["overwrite"])),
         ("position margin", f"{result['position_margin']:.1f} sigma"),
         ("polarity margin", f"{result['polarity_margin']:.1f} sigma"),
@@ -1296,7 +1317,10 @@ def readme(results, track_results):
     two_excess = two["carrier_step"] - two["true_carrier"]
     two_drift = abs(two["true_drift"]) / model.DRIFT_UNITS
     two_slope = abs(two_excess) * 360 / model.PHASE_UNITS / two_drift
-    two_errors = two["measured_errors"]["the measured CARRIER_STEP"]
+    two_errors = two["measured_errors"]["the measured CARRIER_STEP (soft.txt)"]
+    two_float_errors = two["measured_errors"]["the measured CARRIER_STEP (floating-point metrics)"]
+    two_carrier = int(round(two["carrier_step"]))
+    two_edge = 0.5 - abs(two["carrier_step"] - two_carrier)
     two_symbols = two["layout"].symbols
     two_end = two["demod_start"] + model.CHIP_SAMPLES * two["layout"].total_chips
     two_span = (two_end - 4 * (two["reference_word"] + model.REFERENCE_WORDS)) / model.SYMBOL_SAMPLES
@@ -1320,7 +1344,7 @@ Files
     ("cir.hex", "1,024 expected CIR record payload words, bit exact"),
     ("fingers.txt", "``valid tap i q magnitude`` for fingers 0 to 3, bit exact"),
     ("soft.txt", "``symbols N``, then ``half polarity`` of every symbol (polarity 1 is negative)"),
-    ("", "with override corrections ``saturations N`` follows, and each symbol line adds its two soft values"),
+    ("", "with exact corrections ``saturations N`` follows, and each symbol line adds its two soft values"),
     ("pulse.txt", "``key expected tolerance`` for the tracking and pulse registers, absent without tracking"),
 ])}
 
@@ -1388,16 +1412,18 @@ Every variant gives the transmitted decisions from the 8-bit soft values. The ma
 symbols, of the metric gap between the halves and of the chosen half's metric, each over the metric's noise
 deviation.
 
-Where the corrections come from the override registers, which is every case but drift20 and twopath30, soft.txt
-gives both soft values of every symbol and the saturation count as the demodulator forms them, by the integer rules
-of the specification's drift removal for the chip grid slips and for each burst's angle and its rounded cosine and
-sine. The generator checks that they give the transmitted decisions, and that without carrier and drift (workload,
-fullscale, spread and frames 2 and 3 of demod_frames) they equal the floating-point metrics. The testbench compares
-them exactly. drift20 demodulates with its measured CARRIER_STEP and CLOCK_DRIFT, which the model knows only within
-their tolerances, so its soft.txt gives the decisions alone and its saturation count above follows from the
-floating-point metrics. twopath30 takes its carrier from CARRIER_STEP and its drift from the override register,
-and its soft.txt likewise gives the decisions alone. Its decisions and variants are checked at the frequency error,
-because the model makes {two_errors} of {two_symbols} decisions wrong with the measured carrier (see Limits).
+Where the demodulator's corrections are integers that the model gives exactly, soft.txt gives both soft values of
+every symbol and the saturation count as the demodulator forms them, by the integer rules of the specification's
+drift removal for the chip grid slips and for each burst's angle and its rounded cosine and sine. The testbench
+compares them exactly. Every case but drift20 and twopath30 takes both corrections from the override registers,
+and the generator checks that they give the transmitted decisions, and that without carrier and drift (workload,
+fullscale, spread and frames 2 and 3 of demod_frames) they equal the floating-point metrics. twopath30 takes its
+carrier from CARRIER_STEP, whose expected value {two_carrier} the model gives exactly, and its drift from the
+override register. Its soft.txt holds the soft values and decisions for that carrier, and {two_errors} of those
+{two_symbols} decisions differ from the transmitted bits (see Limits). Its transmitted decisions and variants are
+checked in the model at the frequency error. drift20 demodulates with its measured CARRIER_STEP and CLOCK_DRIFT,
+and the model knows CLOCK_DRIFT only within its tolerance, so its soft.txt gives the decisions alone and its
+saturation count above follows from the floating-point metrics.
 
 Tolerances
 ----------
@@ -1417,7 +1443,9 @@ Tolerances
   the change these cases check.
 - ``carrier_step``: 2 units (0.011 degrees). The 20-step CORDIC resolves angles to 2^-24 turn, well below
   one unit of 2^-16 turn, so the rounding of the mean to a whole unit is the main error. In drift20 the
-  payload still decodes at this error together with the update phase error above.
+  payload still decodes at this error together with the update phase error above. twopath30's soft values hold
+  for CARRIER_STEP {two_carrier} alone, so that run needs the exact reading. The model's mean is
+  {two["carrier_step"]:.2f}, {two_edge:.2f} unit from a rounding edge.
 - ``pulse_correlation``: 4 units, for the CORDIC magnitude, the truncated square root and the rounded
   division, each below one unit. In drift20 the figure without the carrier turn is more than twice this away
   from the expected one.
@@ -1447,8 +1475,9 @@ Limits
   change of the channel's phase at that tap as the peak drifts. In twopath30 it reads {two_excess:+.0f} units a
   symbol off the frequency error, which is {two_slope:.1f} degrees a sample of channel phase at a drift of
   {two_drift:.3f} sample a symbol. From the CIR's reference to the end of the payload the weights then turn
-  {two_turn:.0f} degrees too far, and the demodulator makes {two_errors} of {two_symbols} decisions wrong in the model.
-  The run fails on them.
+  {two_turn:.0f} degrees too far, and {two_errors} of {two_symbols} decisions differ from the transmitted bits
+  ({two_float_errors} with the floating-point metrics). twopath30's soft.txt expects those decisions, so its run
+  checks the demodulator against the specified CARRIER_STEP, not the transmitted bits.
 - Finger search takes the four largest taps with no spacing rule, so the fingers sit on neighbouring lags of one
   or two paths.
 - fullscale carries three 110 kb/s symbols and 1,040 payload symbols (not a full 127-octet payload of about
