@@ -284,7 +284,9 @@ Resets
 ------
 
 Both resets are active low and asynchronous to their clocks at the port. Each enters a two-flop synchronizer on its own clock,
-so the top level may drive them from any domain, and a low level is seen only where it covers a rising edge of that clock.
+so the top level may drive them from any domain. ``rst_host_n`` must be low at four or more rising edges of clk_host and
+``rst_adc_n`` at two or more of clk_adc (interface note, Resets). Held low for fewer edges, ``rst_host_n`` can reset the
+slave and the stream master after its release, so a fabric released with it can take an old word or read response.
 Both clocks must run during a reset and for 16 cycles after it. The testbench holds both resets low for 24 cycles of each
 clock, releases ``rst_adc_n``, then ``rst_host_n`` one clk_host cycle later, and waits 20 cycles before the first access.
 ``scan_mode`` must be 0 for the resets to act, since shift mode holds the synchronizers inactive.
@@ -298,17 +300,18 @@ What each reset alone does at the ports (the interface note, Resets, gives every
    * - Reset
      - At the ports
    * - ``rst_adc_n``
-     - Two to three clk_host cycles after the synchronized reset, ``s_axil_awready`` and ``s_axil_arready`` stay low, so new
-       requests wait. An access already accepted ends with SLVERR. The sample bus is ignored. A record cut on the stream is
-       ended by an abort word with ``m_axis_tlast``. After release every register reads its reset value and waiting
-       requests are served
+     - Two to three clk_host cycles after the synchronized reset, ``s_axil_awready``, ``s_axil_wready`` and
+       ``s_axil_arready`` stay low, so new requests wait. An access already accepted ends with SLVERR. The sample bus is
+       ignored. A record cut on the stream is ended by an abort word with ``m_axis_tlast``. After release every register
+       reads its reset value and waiting requests are served
    * - ``rst_host_n``
      - The AXI4-Lite slave and the stream master reset, and ``m_axis_tvalid``, ``s_axil_bvalid`` and ``s_axil_rvalid`` go
        low. A request the register file has already seen completes and its response is dropped. The dump in progress ends
        without an abort word, and the next word on the stream is a header. A request in the first clk_host cycle after the
        reset ends is served normally
 
-Time stamps count clk_adc cycles from the first cycle after ``rst_adc_n`` ends.
+Time stamps count clk_adc cycles from the release of ``rst_adc_n``. Time stamp 0 is the cycle that begins 12 rising edges
+after the first edge that samples the port high, or 13 where the synchronizer's first stage resolves late at that edge.
 
 Scan
 ----
@@ -441,8 +444,9 @@ They must not share:
   the same constant in every instance, so only the window tells them apart.
 - The AXI4-Stream outputs, the sample buses and the scan chain pins.
 - ``rst_adc_n``, where time stamps are compared between ports. The time stamp counts from the release of ``rst_adc_n``, so
-  instances on one clk_adc whose resets are released in the same cycle count alike, and a separate release puts an offset
-  between them.
+  instances on one clk_adc whose resets are released in the same cycle count alike, or one apart where a synchronizer's
+  first stage resolves late, and a separate release puts an offset between them. A capture waiting for a trigger or a start
+  time, and any operation waiting for its start time, ends only with ``rst_adc_n``, which also restarts the time stamp.
 - Supply margin. Each instance draws its own current through the chip grid, and its 1.83% on ``VDD`` is measured with its
   straps ideal (release-1.0).
 

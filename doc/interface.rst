@@ -132,17 +132,20 @@ others on their interface.
 Samples and time stamps
 -----------------------
 
-We count clk_adc cycles from the first cycle after the clk_adc reset ends in a 48-bit time stamp. A word's time stamp is the
-count in the cycle the word sits in the port register, that is one cycle after the digitizer drove it. Sample ``k`` of the word
-with time stamp ``T`` has sample index ``4T + k``. Words with ``adc_valid`` low are neither captured nor counted by the capture,
-but they still advance the time stamp.
+We count clk_adc cycles from the first cycle after the clk_adc reset ends in a 48-bit time stamp. Time stamp 0 is the cycle
+that begins 12 clk_adc rising edges after the first edge that samples ``rst_adc_n`` high, or 13 where the synchronizer's first
+stage resolves late at that edge. A word's time stamp is the count in the cycle the word sits in the port register, that is one
+cycle after the digitizer drove it. Sample ``k`` of the word with time stamp ``T`` has sample index ``4T + k``. Words with
+``adc_valid`` low are neither captured nor counted by the capture, but they still advance the time stamp. Tracking and
+demodulation take their samples as zero.
 
 Registers
 ---------
 
-The registers are 32 bits wide at word-aligned byte addresses. Byte lanes of a read-write register are written only where
-``wstrb`` is 1. An address that is not listed reads 0 and ignores writes, with an OKAY response. Read-only registers ignore
-writes, with OKAY. Fields not listed read 0.
+The registers are 32 bits wide at word-aligned byte addresses. Address bits [1:0] are ignored, so an unaligned address
+reaches the word that holds it. Byte lanes of a read-write register are written only where ``wstrb`` is 1. An address that is
+not listed reads 0 and ignores writes, with an OKAY response. Read-only registers ignore writes, with OKAY. Fields not listed
+read 0.
 
 .. list-table::
    :header-rows: 1
@@ -168,13 +171,15 @@ writes, with OKAY. Fields not listed read 0.
      - WO
      -
      - [0] capture, [1] CIR, [2] search, [3] track, [4] pulse, [5] demodulate, [6] dump. Any set of bits may be written. The
-       selected operations run in this order. Acts only when ``wstrb[0]`` is 1
+       selected operations run in this order. Acts only when ``wstrb[0]`` is 1. Reads 0
    * - 0x014
      - ``STATUS``
      - RO
      - 0
      - [0] busy, [1] rejected, [2] late start, [10:8] current operation (0 idle, 1 capture, 2 CIR, 3 search, 4 track,
-       5 pulse, 6 demodulate, 7 dump), [22:16] done flags of the last command, bit 16 for capture to bit 22 for dump
+       5 pulse, 6 demodulate, 7 dump), [22:16] done flags of the last command, bit 16 for capture to bit 22 for dump. A done
+       flag is set one clk_adc cycle before busy and the current operation change, so a read can show it with busy still
+       set. The host must wait for busy low before the next ``COMMAND``, which is rejected while busy is set
    * - 0x018
      - ``DUMP_SELECT``
      - RW
@@ -199,7 +204,8 @@ writes, with OKAY. Fields not listed read 0.
      - ``CAPTURE_DELAY``
      - RW
      - 0
-     - [23:0] cycles from the trigger word to capture word 0
+     - [23:0] cycles from the trigger word to capture word 0. A trigger counts whatever ``adc_valid`` is, and triggers
+       during the delay and the capture are ignored
    * - 0x030
      - ``CAPTURE_FIRST_LO``
      - RO
@@ -240,7 +246,8 @@ writes, with OKAY. Fields not listed read 0.
      - ``FINGERf_TAP``
      - RO
      - 0
-     - [9:0] tap index, [31] valid. Finger 0 is the strongest
+     - [9:0] tap index, [31] valid. Finger 0 is the strongest. A finger with valid 0 reads 0 in every field, here and in
+       the fingers record
    * - 0x064 + 16f
      - ``FINGERf_I``
      - RO
@@ -269,8 +276,8 @@ writes, with OKAY. Fields not listed read 0.
    * - 0x0A8
      - ``TRACK_CONTROL``
      - RW
-     - 0
-     - [5:0] symbols tracked N (0 and 1 act as 2), [31:16] early-late threshold
+     - 0x0000_0002
+     - [5:0] symbols tracked N (0 and 1 read back and act as 2), [31:16] early-late threshold
    * - 0x0B0
      - ``PULSE_SHAPE0``
      - RW
@@ -295,18 +302,23 @@ writes, with OKAY. Fields not listed read 0.
      - ``CARRIER_STEP``
      - RO
      - 0
-     - Signed 16 bits, carrier phase step per preamble symbol, 2π/65,536 a step
+     - [15:0] signed carrier phase step per preamble symbol, 2π/65,536 a step, [31:16] read 0. Within 2 units of the
+       definition where every tracked symbol has \|P\| of at least 7,035 (specification, Tracking), for steps more than 2
+       units from half a turn. Below that the angle of the prompt sum is coarser, and with two tracked symbols the error
+       can reach about 8 units at \|P\| of 1,000 and about 120 at 30
    * - 0x0C4
      - ``CLOCK_DRIFT``
      - RO
      - 0
      - Signed 24 bits sign-extended, drift of the chip grid per preamble symbol, 2^-16 sample a step, 0 when
-       ``DRIFT_SPAN`` is 0
+       ``DRIFT_SPAN`` is 0. The demodulator supports -479,909 to 479,909 (specification, Drift removal)
    * - 0x0C8
      - ``PULSE_CORRELATION``
      - RO
      - 0
-     - [15:0] normalized pulse correlation, 32,768 for 1.0
+     - [15:0] normalized pulse correlation, 32,768 for 1.0, 0 when either energy is 0. Within 34 units of the definition
+       where ``Es × Er`` is at least 10^6, and within 1 unit where the turned-back chip sums add in phase. Each chip is
+       turned back to within 0.001 rad, and where the chip sums cancel (a poorly matched shape) those errors add
    * - 0x0CC
      - ``TRACK_POSITION``
      - RO
@@ -338,7 +350,8 @@ writes, with OKAY. Fields not listed read 0.
      - RW
      - 0
      - [1:0] PHR rate, [3:2] payload rate, [9:4] PHR symbols, [26:16] payload symbols. Rate codes: 0 for 128 chips a burst
-       (110 kb/s), 1 for 16 (850 kb/s), 2 for 2 (6.81 Mb/s), 3 for 1 (27.24 Mb/s)
+       (110 kb/s), 1 for 16 (850 kb/s), 2 for 2 (6.81 Mb/s), 3 for 1 (27.24 Mb/s). A frame of more than 2,048 symbols is
+       demodulated for its first 2,048, where the operation ends and ``DEMOD_SYMBOLS`` reads 2,048
    * - 0x10C
      - ``DEMOD_SEED``
      - RW
@@ -359,12 +372,12 @@ writes, with OKAY. Fields not listed read 0.
      - ``CARRIER_OVERRIDE``
      - RW
      - 0
-     - As ``CARRIER_STEP``
+     - [15:0] signed, as ``CARRIER_STEP``, [31:16] read 0
    * - 0x11C
      - ``DRIFT_OVERRIDE``
      - RW
      - 0
-     - As ``CLOCK_DRIFT``
+     - As ``CLOCK_DRIFT``, with the same supported range
    * - 0x120
      - ``DEMOD_SATURATIONS``
      - RO
@@ -386,7 +399,7 @@ writes, with OKAY. Fields not listed read 0.
      - RO
      - 0
      - clk_adc cycles taken by operation n of the last command: 0 capture, 1 CIR, 2 search, 3 track, 4 pulse,
-       5 demodulate, 6 dump
+       5 demodulate, 6 dump. 0 for an operation that the last command did not run
 
 ``CYCLES_1`` counts from the cycle after the CIR is started to the cycle its last tap is written, both included. It is at most
 1,245 cycles for each pass of the lanes, that is 1,245 × ceil(1,024 / lanes) for the whole CIR.
@@ -475,24 +488,32 @@ Resets
 ------
 
 Both clocks must run during a reset and for 16 cycles after it. Each reset port enters a two-flop synchronizer.
+``rst_host_n`` must be low at four or more rising edges of clk_host: two for the synchronizer, one at which the slave and the
+stream master enter reset, and one more in case the first stage resolves late. Held low for one or two edges, they enter reset
+after the port is released, and a fabric released with it can take the word that was offered at the fall and a read response
+that was waiting. ``rst_adc_n`` must be low at two or more rising edges of clk_adc, one for the synchronizer and one more in case
+its first stage resolves late. Once the synchronizer has seen it, the block completes the clk_adc reset by itself, with a
+warning of at least three cycles and the logic in reset for at least three.
 
 ``rst_adc_n`` alone
    The synchronized reset first warns the clk_host side. The AXI4-Lite slave sees the warning two to three clk_host cycles
-   later and stops accepting requests (``awready`` and ``arready`` stay low, so new requests wait). A request already passed to
-   the register file and not yet answered ends with SLVERR, and so does an access whose address (and data, for a write) the slave
-   had accepted before it saw the warning. A write with only one of its address and data accepted by then waits over the reset
-   and is done once its other half arrives. The clk_adc and clk_cfg logic enters reset eight clk_adc cycles after
-   the warning. While it is in reset, the clock divider passes every clk_adc edge, so the clk_cfg registers take their reset
-   too, and the sample bus is ignored. After release every register reads its reset value, and waiting requests are served.
+   later and stops accepting requests (``awready``, ``wready`` and ``arready`` stay low, so new requests wait). A request
+   already passed to the register file and not yet answered ends with SLVERR, and so does an access whose address (and data,
+   for a write) the slave had accepted before it saw the warning. A write with only one of its address and data accepted by
+   then waits over the reset, and its other half is taken after the release. The clk_adc and clk_cfg logic enters reset eight
+   clk_adc cycles after the warning. While it is in reset, the clock divider passes every clk_adc edge, so the clk_cfg
+   registers take their reset too, and the sample bus is ignored. After release every register reads its reset value, and
+   waiting requests are served.
 ``rst_host_n`` alone
    The AXI4-Lite slave and the stream master reset. The slave raises no new request towards the register file until it sees
    the acknowledge of the previous one low. A request that the register file has already seen completes, with its held address
-   and data, and its response is dropped. A request in the first clk_host cycle after the reset ends is served normally.
+   and data, and its response is dropped. A request in the first clk_host cycle after the reset ends is served normally. A
+   dump that the reset ends sets its done flag in ``STATUS``.
 Result FIFO on either reset
    The side in reset holds its pointer until the other side has stopped writing or reading and acknowledged. Both pointers then
-   clear before the reset ends. The stream master keeps an offered word valid until it is accepted. After ``rst_adc_n``, when
-   the last accepted word of a record had no ``m_axis_tlast``, the next word is an abort record with ``m_axis_tlast``, and
-   ``CUT_RECORDS`` [7:0] counts it.
+   clear, and no word is written or read until they have. The stream master keeps an offered word valid until it is accepted.
+   After ``rst_adc_n``, when the last accepted word of a record had no ``m_axis_tlast``, the next word is an abort record with
+   ``m_axis_tlast``, and ``CUT_RECORDS`` [7:0] counts it.
    After ``rst_host_n`` the result reader ends the dump. It drops the rest of the record it was writing and the records not yet
    begun, no abort word is sent, and the next word on the stream is the header of the next dump. The cut record is counted in
    ``CUT_RECORDS`` [15:8] when the port had accepted some of its words, and not its last one, by the time the stream master
@@ -511,7 +532,8 @@ Colliding requests
      - Outcome
    * - AXI4-Lite write and read offered in the same cycle
      - The slave serves one transaction at a time. When both are waiting, they alternate with the kind served last, and the
-       write goes first after a reset. A read of the address being written returns the value from before the write
+       write goes first after a reset. Every access sees the writes served before it, so a read served after a write of
+       its address returns the new value
    * - Write address and write data in different cycles
      - Either order is accepted. The write is done once both have arrived
    * - ``COMMAND`` while an operation runs

@@ -111,10 +111,16 @@ Drift removal
      where ``m_j`` is the finger's net count of slips. A slip flagged in cycle u counts from the second chip that the finger
      takes in a cycle after u.
 
-   The slips therefore fall at the same time for every finger, not at the same chip.
+   The slips therefore fall at the same time for every finger, not at the same chip. A finger keeps one pending slip until
+   its next chip, so the rule holds only while no finger sees two slips before its first chip. That is the case for every
+   finger up to tap 1,023 when the drift in use is within -479,909 to 479,909 (7.3 samples a preamble symbol, where 20 ppm is
+   about 6,500), and larger values of ``CLOCK_DRIFT`` or ``DRIFT_OVERRIDE`` are not supported.
 Tracking
    From ``T = 4 × TRACK_TIME``, early, prompt and late correlations are summed over each of N preamble symbols at taps
-   ``tau_k - 1``, ``tau_k`` and ``tau_k + 1``. ``tau_0`` is finger 0. When the early magnitude exceeds the late one by more than
+   ``tau_k - 1``, ``tau_k`` and ``tau_k + 1``. At tap ``tau`` the correlation of symbol k is
+   ``sum over n of x[T + 4,960 k + tau + n] t[n]``, so the window moves with the tap, and its magnitude is ``|I| + |Q|``
+   (``|P|`` for the prompt). A tap below 0 reads samples before ``T``, and taps are reported modulo 1,024. ``tau_0`` is
+   finger 0. When the early magnitude exceeds the late one by more than
    the threshold, the next symbol uses ``tau_k - 1``, and ``tau_k + 1`` in the opposite case. A symbol whose decision keeps the
    tap is settled.
 
