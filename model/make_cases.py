@@ -50,6 +50,7 @@ DUMP_ALL = 0x1F
 FRACTION_ERROR = 2.0 ** -7  # sample, allowed per early-late fraction
 CARRIER_TOLERANCE = 2  # 2*pi/65536 units
 CORRELATION_TOLERANCE = 4  # of 32768
+ROUNDING_MARGIN = 0.1  # unit, kept between a measured carrier step and a rounding edge where soft values are exact
 PHASE_MARGIN_SAMPLES = 8 * 32 * 2 * 10  # carrier turn over this many samples is the weight phase margin
 PHASE_ERROR_MIN = np.radians(10.0)
 SLIPS = (np.rint, np.floor, np.ceil)
@@ -100,6 +101,9 @@ class Case:
     small_negative_drift: bool = False
     more_frames: tuple = ()
     cir_passes: int = 0  # CIR_START pass count, 0 for the whole CIR
+    captured_frame: bool = False  # tracking and data in the captured frame, from the first symbol after the search
+    measured_decodes: bool = True  # False where the measured carrier gives wrong decisions in the model
+    phase_margin: float = 0.0  # weight phase margin in degrees, 0 for the carrier turn over 5,120 samples
 
 
 CASE_LIST = [
@@ -207,6 +211,23 @@ CASE_LIST = [
         correction=0, dump_select=0x0B,
         command=COMMAND_CAPTURE | COMMAND_CIR | COMMAND_SEARCH | COMMAND_DEMODULATE | COMMAND_DUMP,
         sparse_data=False),
+    Case(
+        name="twopath30",
+        purpose="Two paths, the second 5.5 samples after the first at 0.7 of its amplitude and turned by 90 degrees, "
+                "with 30 ppm carrier and chip clock error on channel 9. One long preamble is tracked in the captured "
+                "frame from the first symbol boundary after the 24-lane CIR and search, so the tracker catches up "
+                "with the peak by one tap a symbol. Neighbouring taps differ in phase by the channel, so a product "
+                "across a move would add that step to CARRIER_STEP. The payload behind the 19-symbol 850 kb/s PHR is "
+                "demodulated with the measured carrier and the drift from the override register, and soft.txt "
+                "holds the exact soft values for that carrier. The second path reaches into the next chip of a "
+                "6.81 Mb/s burst, which leaves about 50 degrees of weight phase margin, so the variants take 45 "
+                "degrees instead of the carrier turn over 5,120 samples.",
+        seed=71, channel=9, code=4, clock_ppm=30.0, noise=1.5,
+        lags=(203.0, 208.5), gains=((60, -40), (42, 50)),
+        capture_delay=64, cir_start=120, pulse_start=120, track_symbols=10,
+        phr_rate=1, payload_rate=2, phr_symbols=19, payload_symbols=200, demod_seed=0x4C3D, demod_shift=10,
+        correction=1, dump_select=0x1A, command=COMMAND_ALL, sparse_data=True,
+        cir_passes=43, captured_frame=True, measured_decodes=False, phase_margin=45.0),
 ]
 
 
@@ -266,6 +287,12 @@ def choose_track_threshold(stream, start, code, tap, symbols, nominal, moves):
             best = (score, threshold, trial)
     assert best is not None, "no tracking threshold gives the planned moves"
     return best[1], best[2]
+
+
+def every_product_step(tracking):
+    """Carrier step as the mean angle of every product, across moves too, for comparison with the estimator."""
+    steps = np.angle(tracking.prompt[1:] * np.conj(tracking.prompt[:-1]))
+    return float(np.mean(steps)) * model.PHASE_UNITS / (2 * np.pi)
 
 
 def fixed_fraction(early, prompt, late):
@@ -447,7 +474,17 @@ def build(case):
     drift_per_symbol = -model.SYMBOL_SAMPLES * error / (1 + error)
     earliest = model.WINDOW_WORDS + case.capture_delay + CIR_CYCLES + SEARCH_CYCLES + START_MARGIN
     track_limit = model.WINDOW_WORDS + case.capture_delay + TRACK_ALLOWANCE
-    if case.track_symbols:
+    if case.captured_frame:
+        # The second frame carries on the first one's symbols and carrier, so the two make one long preamble. Tracking
+        # starts at the first symbol boundary of the CIR's timing after the earliest start.
+        symbol_words = model.SYMBOL_SAMPLES // 4
+        elapsed = math.ceil((track_limit + START_MARGIN - case.capture_delay - case.cir_start) / symbol_words)
+        track_word = case.capture_delay + case.cir_start + elapsed * symbol_words
+        track_offset = lags[strongest] - tap + elapsed * drift_per_symbol
+        planned_moves = None
+        preamble = PREAMBLE_BEFORE_TRACK + case.track_symbols + PREAMBLE_AFTER_TRACK
+        second_start = first_frame.start + (lead + elapsed - PREAMBLE_BEFORE_TRACK) * model.SYMBOL_SAMPLES / (1 + error)
+    elif case.track_symbols:
         track_word = int(math.ceil((track_limit + START_MARGIN) / 100.0) * 100)
         track_offset, planned_moves = plan_track_offset(drift_per_symbol, case.track_symbols, MOVE_OFFSET)
         preamble = PREAMBLE_BEFORE_TRACK + case.track_symbols + PREAMBLE_AFTER_TRACK
@@ -519,7 +556,12 @@ def build(case):
     clock_drift = 0.0
     drift_span = 0
     pulse_tap = tap
-    if case.track_symbols:
+    if case.captured_frame:
+        # Threshold for the move offset on finger 0's pulse, as the host sets it from the CIR alone
+        scale = fingers[0].magnitude / window_sum(lags[strongest] - tap)
+        track_threshold = int(round(scale * (window_sum(MOVE_OFFSET - 1) - window_sum(MOVE_OFFSET + 1))))
+        tracking = model.track(stream, 4 * track_word, code, tap, case.track_symbols, track_threshold)
+    elif case.track_symbols:
         probe = model.track(stream, 4 * track_word, code, tap, 1, 1 << 30)
         scale = model.l1(probe.prompt[0]) / window_sum(track_offset)
         nominal = scale * (window_sum(MOVE_OFFSET - 1) - window_sum(MOVE_OFFSET + 1))
@@ -531,6 +573,7 @@ def build(case):
                 stream, 4 * track_word, code, tap, case.track_symbols, track_threshold, rng)
             tracking = model.track(stream, 4 * track_word, code, tap, case.track_symbols, track_threshold)
             assert tracking.moves == 0 and 2 * abs(drift_units) < case.track_symbols - 1
+    if tracking is not None:
         carrier_step, clock_drift, drift_span = model.estimate(tracking)
         pulse_tap = tracking.position
     pulse_result = model.pulse_correlation(capture, case.pulse_start, pulse_tap, code, shape, carrier_step)
@@ -538,8 +581,13 @@ def build(case):
     # DEMODULATOR SETTINGS
     true_carrier = phase_step(carrier)
     true_drift = drift_per_symbol * model.DRIFT_UNITS
-    if case.correction & 1:
-        demod_carrier = int(round(carrier_step))
+    measured_carrier = int(round(carrier_step))
+    if case.correction & 1 and case.measured_decodes:
+        demod_carrier = measured_carrier
+        carrier_override = 0
+    elif case.correction & 1:
+        # Margins and variants are taken at the frequency error, and the measured carrier's errors are counted below
+        demod_carrier = int(round(true_carrier))
         carrier_override = 0
     else:
         demod_carrier = int(round(true_carrier))
@@ -550,6 +598,7 @@ def build(case):
     else:
         demod_drift = int(round(true_drift))
         drift_override = demod_drift
+    design_carrier = measured_carrier if case.correction & 1 else demod_carrier
 
     drift_tolerance = int(math.ceil(2 * FRACTION_ERROR * model.DRIFT_UNITS / max(1, drift_span)))
     carrier_spread = (-CARRIER_TOLERANCE, 0, CARRIER_TOLERANCE) if case.correction & 1 else (0,)
@@ -568,15 +617,43 @@ def build(case):
             best = (score, start, metrics)
     _, demod_start, metrics = best
     start_chip = model.start_chips(demod_start, reference_word)
+    measured_errors = {}
+    if not case.measured_decodes:
+        steps = every_product_step(tracking)
+        for name, step in (("the measured CARRIER_STEP (floating-point metrics)", measured_carrier),
+                           ("CARRIER_STEP over every product (floating-point metrics)", int(round(steps)))):
+            trial = model.demodulation_metrics(stream, demod_start, layout, fingers, weights, step, demod_drift,
+                                               start_chip=start_chip)
+            trial_half, trial_pol = model.decisions(model.soft_symbols(trial, case.demod_shift)[0])
+            measured_errors[name] = int(np.count_nonzero((trial_half != sent_half) | (trial_pol != sent_polarity)))
+        assert measured_errors["the measured CARRIER_STEP (floating-point metrics)"] > 0, (
+            "the measured carrier decodes")
     soft, saturations = model.soft_symbols(metrics, case.demod_shift)
     half, pol = model.decisions(soft)
     assert np.array_equal(half, sent_half) and np.array_equal(pol, sent_polarity), "nominal decisions"
-    exact_soft = not case.correction
+    decided_half = sent_half
+    decided_polarity = sent_polarity
+    design_metrics = metrics
+
+    # EXACT SOFT VALUES
+    # A measured CLOCK_DRIFT is known only within its tolerance, but the overrides and a measured CARRIER_STEP are
+    # integers that the model gives exactly, so soft.txt then holds what the demodulator must produce with them.
+    exact_soft = not (case.correction & 2)
     if exact_soft:
-        soft, saturations = exact_soft_values(stream, demod_start, layout, fingers, weights, demod_carrier,
+        if case.correction & 1:
+            assert abs(carrier_step - design_carrier) <= 0.5 - ROUNDING_MARGIN, "CARRIER_STEP near a rounding edge"
+        if design_carrier != demod_carrier:
+            design_metrics = model.demodulation_metrics(stream, demod_start, layout, fingers, weights, design_carrier,
+                                                        demod_drift, start_chip=start_chip)
+            soft, saturations = model.soft_symbols(design_metrics, case.demod_shift)
+        soft, saturations = exact_soft_values(stream, demod_start, layout, fingers, weights, design_carrier,
                                               demod_drift, case.demod_shift, start_chip, soft, saturations)
-        half, pol = model.decisions(soft)
-        assert np.array_equal(half, sent_half) and np.array_equal(pol, sent_polarity), "exact decisions"
+        decided_half, decided_polarity = model.decisions(soft)
+        wrong = int(np.count_nonzero((decided_half != sent_half) | (decided_polarity != sent_polarity)))
+        if case.measured_decodes:
+            assert wrong == 0, "exact decisions"
+        else:
+            measured_errors = {"the measured CARRIER_STEP (soft.txt)": wrong, **measured_errors}
     burst_metrics = model.demodulation_metrics(stream, demod_start, layout, fingers, weights, demod_carrier,
                                                demod_drift, burst_phase=True, start_chip=start_chip)
     half, pol = model.decisions(model.soft_symbols(burst_metrics, case.demod_shift)[0])
@@ -587,6 +664,8 @@ def build(case):
     variants = 0
     phase_bound = max(PHASE_ERROR_MIN, abs(demod_carrier) * 2 * np.pi / model.PHASE_UNITS
                       * PHASE_MARGIN_SAMPLES / model.SYMBOL_SAMPLES)
+    if case.phase_margin:
+        phase_bound = np.radians(case.phase_margin)
     for phase_error in (-phase_bound, 0.0, phase_bound):
         for slip in SLIPS:
             for carrier_delta in carrier_spread:
@@ -610,7 +689,7 @@ def build(case):
     other = metrics[np.arange(layout.symbols), 1 - sent_half]
     position_margin = float(np.min((np.abs(chosen) - np.abs(other)) / sigma))
     polarity_margin = float(np.min(np.abs(chosen) / sigma))
-    near_limit = int(np.count_nonzero(np.abs(np.abs(metrics) / (1 << case.demod_shift) - 128) < 12.8))
+    near_limit = int(np.count_nonzero(np.abs(np.abs(design_metrics) / (1 << case.demod_shift) - 128) < 12.8))
 
     single_rate = {}
     if case.phr_rate != case.payload_rate:
@@ -744,14 +823,15 @@ def build(case):
     return dict(
         case=case, stream=stream, mask=mask, stream_words=stream_words, params=params,
         cir=(cir_i, cir_q), fingers=fingers, weights=weights, weight_shift=weight_shift, threshold=threshold,
-        half=sent_half, polarity=sent_polarity, soft=soft, exact_soft=exact_soft, saturations=saturations,
-        near_limit=near_limit,
-        metrics=metrics, position_margin=position_margin, polarity_margin=polarity_margin,
+        half=decided_half, polarity=decided_polarity, soft=soft, exact_soft=exact_soft, saturations=saturations,
+        near_limit=near_limit, metrics=metrics, design_metrics=design_metrics,
+        position_margin=position_margin, polarity_margin=polarity_margin,
         worst_soft=worst_soft, variants=variants, phase_bound=phase_bound, single_rate=single_rate, tracking=tracking,
         track_offset=track_offset, carrier_step=carrier_step, clock_drift=clock_drift,
         true_carrier=true_carrier, true_drift=true_drift, pulse=pulse_result, pulse_tap=pulse_tap,
         pulse_lines=pulse_lines, drift_tolerance=drift_tolerance, peaks=peaks, overwrite=overwrite,
         held=held, start_turn=start_turn, unturned=unturned, reference_word=reference_word, further=further,
+        measured_errors=measured_errors,
         layout=layout, demod_carrier=demod_carrier, demod_drift=demod_drift, demod_start=demod_start,
         wrapped_lag=wrapped_lag, track_word=track_word, track_threshold=track_threshold)
 
@@ -1317,6 +1397,19 @@ def table(header, rows):
     return "\n".join(lines)
 
 
+def corrections(result):
+    correction = result["case"].correction
+    if correction == 3:
+        return "measured"
+    if correction == 1:
+        return f"measured carrier, drift override {result['demod_drift']}"
+    return f"overrides {result['demod_carrier']} and {result['demod_drift']}"
+
+
+def products(tracking):
+    return f"{len(model.carrier_products(tracking))} of {len(tracking.prompt) - 1}"
+
+
 def case_section(result):
     case = result["case"]
     params = result["params"]
@@ -1339,10 +1432,11 @@ def case_section(result):
         ("payload", f"{case.payload_symbols} symbols at {RATE_NAMES[case.payload_rate]}"),
         ("demod_word, demod_sample", f"{params['demod_word']}, {params['demod_sample']}"),
         ("demod_shift", str(case.demod_shift)),
-        ("demodulator corrections", "measured" if case.correction == 3 else
-         f"overrides {result['demod_carrier']} and {result['demod_drift']}"),
+        ("demodulator corrections", corrections(result)),
         ("stream_words", str(result["stream_words"])),
     ]
+    if case.phase_margin:
+        rows.insert(-1, ("weight phase margin of the variants", f"{case.phase_margin:g} degrees"))
     if result["tracking"] is not None:
         tracking = result["tracking"]
         rows[10:10] = [
@@ -1352,13 +1446,14 @@ def case_section(result):
             ("tracked taps", f"{tracking.taps[0]} to {tracking.position} in {tracking.moves} "
                              + ("move" if tracking.moves == 1 else "moves")),
             ("smallest early-late distance from the threshold", str(int(np.min(tracking.margins)))),
+            ("products in CARRIER_STEP", products(tracking)),
         ]
     text = [title, "-" * len(title), "", textwrap.fill(case.purpose, 112), "", table(("item", "value"), rows), ""]
 
     figures = [
         ("DEMOD_SYMBOLS", str(layout.symbols)),
         ("DEMOD_SATURATIONS", f"{result['saturations']} ({result['near_limit']} metrics within 10% of the limit)"),
-        ("largest metric", f"{int(np.max(np.abs(result['metrics'])))}"),
+        ("largest metric", f"{int(np.max(np.abs(result['design_metrics'])))}"),
         ("largest change of taps 0 to 31 if lags 1,024 to 1,055 were written", str(result["overwrite"])),
         ("position margin", f"{result['position_margin']:.1f} sigma"),
         ("polarity margin", f"{result['polarity_margin']:.1f} sigma"),
@@ -1373,11 +1468,14 @@ def case_section(result):
             ("carrier turn from the CIR reference to the start", f"{result['start_turn']:+.0f} degrees"),
             ("wrong decisions with the CIR's phase taken at the start", f"{result['unturned']} of {layout.symbols}"),
         ]
+    for name, errors in result["measured_errors"].items():
+        figures.append((f"wrong decisions with {name}", f"{errors} of {layout.symbols}"))
     pulse_result = result["pulse"]
     if result["tracking"] is not None:
         figures += [
             ("CARRIER_STEP", f"{result['carrier_step']:.1f} "
                              f"(frequency error alone {result['true_carrier'] + 0.0:.1f})"),
+            ("CARRIER_STEP over every product", f"{every_product_step(result['tracking']):.1f}"),
             ("CLOCK_DRIFT", f"{result['clock_drift']:.1f} (clock error alone {result['true_drift'] + 0.0:.1f})"),
             ("PULSE_CORRELATION", f"{pulse_result.correlation:.0f} at tap {result['pulse_tap']} "
                                   f"({pulse_result.uncorrected:.0f} without the carrier turn)"),
@@ -1434,6 +1532,7 @@ def track_case_section(result):
         ("peak offset from finger 0 at tracking symbol 0", f"{result['truth_offset']:+.2f} samples"),
         ("track_threshold", str(result["track_threshold"])),
         ("tracked taps", moves),
+        ("products in CARRIER_STEP", products(tracking)),
         ("stream_words", str(result["stream_words"])),
     ]
     if case.frame_symbols:
@@ -1447,6 +1546,7 @@ def track_case_section(result):
         figures.append(("CLOCK_DRIFT from symbol 0 to the last symbol", f"{result['old_drift']:.1f}"))
     figures += [
         ("CARRIER_STEP (frequency error alone)", f"{result['carrier_step']:.1f} ({result['true_carrier']:.1f})"),
+        ("CARRIER_STEP over every product", f"{every_product_step(tracking):.1f}"),
         ("TRACK_POSITION, DRIFT_SPAN", f"{tracking.position}, {result['drift_span']}"),
         ("settled offset reach, fraction bias range", f"{terms['limit']:.2f}, {terms['bias']:.3f} samples"),
         ("fraction noise deviation", f"{terms['fraction_noise']:.3f} samples"),
@@ -1464,6 +1564,18 @@ def readme(results, track_results, later_results):
     tap_change = abs(drift["pulse_tap"] - drift["fingers"][0].tap)
     settle = next(r for r in track_results if r["case"].name == "settle20")
     settle_change = abs(settle["tracking"].position - settle["fingers"][0].tap)
+    two = next(r for r in results if r["case"].name == "twopath30")
+    two_excess = two["carrier_step"] - two["true_carrier"]
+    two_drift = abs(two["true_drift"]) / model.DRIFT_UNITS
+    two_slope = abs(two_excess) * 360 / model.PHASE_UNITS / two_drift
+    two_errors = two["measured_errors"]["the measured CARRIER_STEP (soft.txt)"]
+    two_float_errors = two["measured_errors"]["the measured CARRIER_STEP (floating-point metrics)"]
+    two_carrier = int(round(two["carrier_step"]))
+    two_edge = 0.5 - abs(two["carrier_step"] - two_carrier)
+    two_symbols = two["layout"].symbols
+    two_end = two["demod_start"] + model.CHIP_SAMPLES * two["layout"].total_chips
+    two_span = (two_end - 4 * (two["reference_word"] + model.REFERENCE_WORDS)) / model.SYMBOL_SAMPLES
+    two_turn = abs(two_excess) * two_span * 360 / model.PHASE_UNITS
     case_rows = [(r["case"].name, r["stream_words"], int(r["mask"].sum()), f"{r['params']['command']:#04x}",
                   f"{r['params']['dump_select']:#04x}") for r in results + track_results + later_results]
     gap = FRAME_GAP
@@ -1483,7 +1595,7 @@ Files
     ("cir.hex", "1,024 expected CIR record payload words, bit exact"),
     ("fingers.txt", "``valid tap i q magnitude`` for fingers 0 to 3, bit exact"),
     ("soft.txt", "``symbols N``, then ``half polarity`` of every symbol (polarity 1 is negative)"),
-    ("", "with override corrections ``saturations N`` follows, and each symbol line adds its two soft values"),
+    ("", "with exact corrections ``saturations N`` follows, and each symbol line adds its two soft values"),
     ("pulse.txt", "``key expected tolerance`` for the tracking and pulse registers, absent without tracking"),
 ])}
 
@@ -1509,7 +1621,8 @@ Signal model
   saturated to 8 bits.
 - Every run has two frames. The first holds the preamble around the capture window. The second starts after the
   24-lane CIR and search and carries the tracked preamble symbols, the SFD, PHR and payload. demod_frames adds
-  further frames, each {gap:,} words after the end of the one before.
+  further frames, each {gap:,} words after the end of the one before. In twopath30 the second frame carries on the
+  first one's symbols, so the two make one long preamble.
 - The carrier runs on with one phase through every frame of a case, as from one transmitter, so a data frame
   reaches its ``demod_word`` with the phase that the carrier error has added since the capture. The demodulator
   carries the CIR's phase to its start, from the middle of the correlated symbol (``cir_start`` + 620 words
@@ -1542,7 +1655,7 @@ Expected decisions are the transmitted ones (data bit to half, parity bit to pol
 model's own metrics on the quantized stream, and again for every combination of these variants:
 
 - a weight phase error of plus or minus the carrier turn over 5,120 samples (at least 10 degrees), as a margin
-  on the weights' phase
+  on the weights' phase, or the case's own margin where its table lists one
 - the weights turned by the phase of each burst's middle chip instead of each chip's own phase
 - chip grid slip rounded down, to nearest and up
 - with measured corrections, CARRIER_STEP and CLOCK_DRIFT at the edges of their tolerances.
@@ -1551,14 +1664,18 @@ Every variant gives the transmitted decisions from the 8-bit soft values. The ma
 symbols, of the metric gap between the halves and of the chosen half's metric, each over the metric's noise
 deviation.
 
-Where the corrections come from the override registers, which is every case but drift20, soft.txt gives both soft
-values of every symbol and the saturation count as the demodulator forms them, by the integer rules of the
-specification's drift removal for the chip grid slips and for each burst's angle and its rounded cosine and sine.
-The generator checks that they give the transmitted decisions, and that without carrier and drift (workload,
-fullscale, spread and frames 2 and 3 of demod_frames) they equal the floating-point metrics. The testbench compares
-them exactly. drift20 demodulates with its measured CARRIER_STEP and CLOCK_DRIFT, which the model knows only within
-their tolerances, so its soft.txt gives the decisions alone and its saturation count above follows from the
-floating-point metrics.
+Where the demodulator's corrections are integers that the model gives exactly, soft.txt gives both soft values of
+every symbol and the saturation count as the demodulator forms them, by the integer rules of the specification's
+drift removal for the chip grid slips and for each burst's angle and its rounded cosine and sine. The testbench
+compares them exactly. Every case but drift20 and twopath30 takes both corrections from the override registers,
+and the generator checks that they give the transmitted decisions, and that without carrier and drift (workload,
+fullscale, spread and frames 2 and 3 of demod_frames) they equal the floating-point metrics. twopath30 takes its
+carrier from CARRIER_STEP, whose expected value {two_carrier} the model gives exactly, and its drift from the
+override register. Its soft.txt holds the soft values and decisions for that carrier, and {two_errors} of those
+{two_symbols} decisions differ from the transmitted bits (see Limits). Its transmitted decisions and variants are
+checked in the model at the frequency error. drift20 demodulates with its measured CARRIER_STEP and CLOCK_DRIFT,
+and the model knows CLOCK_DRIFT only within its tolerance, so its soft.txt gives the decisions alone and its
+saturation count above follows from the floating-point metrics.
 
 Tolerances
 ----------
@@ -1578,7 +1695,9 @@ Tolerances
   the change these cases check.
 - ``carrier_step``: 2 units (0.011 degrees). The 20-step CORDIC resolves angles to 2^-24 turn, well below
   one unit of 2^-16 turn, so the rounding of the mean to a whole unit is the main error. In drift20 the
-  payload still decodes at this error together with the update phase error above.
+  payload still decodes at this error together with the update phase error above. twopath30's soft values hold
+  for CARRIER_STEP {two_carrier} alone, so that run needs the exact reading. The model's mean is
+  {two["carrier_step"]:.2f}, {two_edge:.2f} unit from a rounding edge.
 - ``pulse_correlation``: 4 units, for the CORDIC magnitude, the truncated square root and the rounded
   division, each below one unit. In drift20 the figure without the carrier turn is more than twice this away
   from the expected one.
@@ -1604,6 +1723,13 @@ Limits
 - The variants hold the weight phase error constant over a run. At 850 kb/s (drift20, 20 ppm) one symbol already
   turns the carrier by {turn:.0f} degrees, so the weights must turn within each symbol. demod_frames lists how
   many decisions go wrong when they turn every eight symbols, once a symbol or never.
+- CARRIER_STEP is measured at a fixed prompt tap between moves, so with paths that overlap it also takes in the
+  change of the channel's phase at that tap as the peak drifts. In twopath30 it reads {two_excess:+.0f} units a
+  symbol off the frequency error, which is {two_slope:.1f} degrees a sample of channel phase at a drift of
+  {two_drift:.3f} sample a symbol. From the CIR's reference to the end of the payload the weights then turn
+  {two_turn:.0f} degrees too far, and {two_errors} of {two_symbols} decisions differ from the transmitted bits
+  ({two_float_errors} with the floating-point metrics). twopath30's soft.txt expects those decisions, so its run
+  checks the demodulator against the specified CARRIER_STEP, not the transmitted bits.
 - Finger search takes the four largest taps with no spacing rule, so the fingers sit on neighbouring lags of one
   or two paths.
 - fullscale carries three 110 kb/s symbols and 1,040 payload symbols (not a full 127-octet payload of about
@@ -1618,7 +1744,11 @@ def main():
     for case in CASE_LIST:
         result = build(case)
         assert result["stream_words"] <= STREAM_TARGET, (case.name, result["stream_words"])
+        lags = [lag for lag, _ in result["peaks"]]
         for lag, found in result["peaks"]:
+            # Paths within a chip of each other merge into one peak
+            if any(0 < abs(other - lag) < model.CHIP_SAMPLES for other in lags):
+                continue
             assert abs(found - lag) <= 0.5 or (lag != round(lag) and abs(found - lag) <= 1), (case.name, lag, found)
         sizes = write_case(result)
         results.append(result)
