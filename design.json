@@ -87,12 +87,12 @@
       "+test=workload +case=workload",
       "+test=drift20",
       "+test=fullscale +host_period_ns=2.5",
-      "+test=phr_rate +host_period_ns=2.5",
+      "+test=phr_rate +then=track_results +host_period_ns=2.5",
       "+test=demod_frames +host_period_ns=2.5",
       "+test=carrier_phase +then=spread +host_period_ns=2.5",
       "+test=settle20 +then=nextframe20 +host_period_ns=2.5",
       "+test=reset +then=dump_reset",
-      "+test=axil",
+      "+test=axil +then=pulse_window",
       "+test=dump_cut_host +then=corners +pulse_low_level",
       "+test=stream"
     ]

@@ -1205,7 +1205,7 @@ def track_case_section(result):
     return "\n".join(text)
 
 
-def readme(results, track_results):
+def readme(results, track_results, short_results):
     drift = next(r for r in results if r["case"].name == "drift20")
     over_read = 100 * (drift["clock_drift"] / drift["true_drift"] - 1)
     flatness = 100 * (1 - window_sum(1.0) / window_sum(0.0))
@@ -1214,7 +1214,7 @@ def readme(results, track_results):
     settle = next(r for r in track_results if r["case"].name == "settle20")
     settle_change = abs(settle["tracking"].position - settle["fingers"][0].tap)
     case_rows = [(r["case"].name, r["stream_words"], int(r["mask"].sum()), f"{r['params']['command']:#04x}",
-                  f"{r['params']['dump_select']:#04x}") for r in results + track_results]
+                  f"{r['params']['dump_select']:#04x}") for r in results + track_results + short_results]
     gap = FRAME_GAP
     text = f"""Test cases
 ==========
@@ -1283,6 +1283,7 @@ Cases
 
 {chr(10).join(case_section(r) for r in results)}
 {chr(10).join(track_case_section(r) for r in track_results)}
+{chr(10).join(short_case_section(r) for r in short_results)}
 Decisions and margins
 ---------------------
 
@@ -1299,14 +1300,14 @@ Every variant gives the transmitted decisions from the 8-bit soft values. The ma
 symbols, of the metric gap between the halves and of the chosen half's metric, each over the metric's noise
 deviation.
 
-Where the corrections come from the override registers, which is every case but drift20, soft.txt gives both soft
-values of every symbol and the saturation count as the demodulator forms them, by the integer rules of the
+Where the corrections come from the override registers, which is every case but drift20 and track_results, soft.txt
+gives both soft values of every symbol and the saturation count as the demodulator forms them, by the integer rules of the
 specification's drift removal for the chip grid slips and for each burst's angle and its rounded cosine and sine.
 The generator checks that they give the transmitted decisions, and that without carrier and drift (workload,
 fullscale, spread and frames 2 and 3 of demod_frames) they equal the floating-point metrics. The testbench compares
-them exactly. drift20 demodulates with its measured CARRIER_STEP and CLOCK_DRIFT, which the model knows only within
-their tolerances, so its soft.txt gives the decisions alone and its saturation count above follows from the
-floating-point metrics.
+them exactly. drift20 and track_results demodulate with their measured CARRIER_STEP and CLOCK_DRIFT, which the model
+knows only within their tolerances, so their soft.txt gives the decisions alone and their saturation counts above
+follow from the floating-point metrics.
 
 Tolerances
 ----------
@@ -1361,6 +1362,387 @@ Limits
     return text
 
 
+# SHORT-CIR CASES
+# One clean path in one frame, found by a 3-pass CIR and a search. track_results demodulates the frame with the
+# corrections that the same command's tracking measured, then runs the frame again to track it alone, to track it
+# with a dump and to demodulate it with those corrections as overrides. pulse_window runs a pulse operation alone
+# before any tracking, and after a command that tracked a drifting peak away from finger 0.
+
+SHORT_CIR_PASSES = 3
+SHORT_TRACK_MARGIN = 600  # cycles from the end of the search to the first tracked symbol
+SHORT_TRACK_SYMBOLS = 2  # tracking alone and tracking with a dump
+DUMP_TRACK_SYMBOL = 5  # tracked symbol at which the tracking with a dump starts
+DEMOD_SPARE_CYCLES = 3000  # from the last tracked symbol to the demodulation, for the estimator, a dump and the host
+PEAK_REACH = 1.35  # samples from finger 0 that the peak passes in the second symbol, for two moves at threshold 0
+
+
+@dataclass
+class ShortCase:
+    name: str
+    purpose: str
+    seed: int
+    channel: int
+    code: int
+    clock_ppm: float
+    carrier_ppm: float
+    noise: float
+    lag: float  # peak lag at the CIR's symbol
+    gain: tuple  # (magnitude in LSB at the pulse peak, phase in degrees)
+    cir_start: int
+    track_symbols: int
+    track_threshold: int = None  # None for the threshold of a 0.6-sample offset
+    phr_symbols: int = 0
+    payload_symbols: int = 0
+    demod_seed: int = 1
+    capture_delay: int = 64
+
+
+SHORT_CASE_LIST = [
+    ShortCase(
+        name="track_results",
+        purpose="One command of capture, 3-pass CIR, search, tracking of 5 symbols and demodulation with the "
+                "measured CARRIER_STEP and CLOCK_DRIFT (DEMOD_CORRECTION 3), then a dump of the soft symbols. The "
+                "frame runs a second time for a capture, CIR and search, a tracking of symbols 0 and 1 alone, a "
+                "tracking of symbols 5 and 6 with a dump of the pulse record, and a demodulation with the first "
+                "command's CARRIER_STEP and CLOCK_DRIFT as overrides, whose soft symbols must equal the first ones. "
+                "The peak stays within the move threshold, so no tracking moves. Carrier and chip clock error are "
+                "15 ppm.",
+        seed=71, channel=5, code=3, clock_ppm=15.0, carrier_ppm=15.0, noise=1.5, lag=60.4, gain=(70, 25),
+        cir_start=100, track_symbols=5, phr_symbols=10, payload_symbols=100, demod_seed=0x1C35),
+    ShortCase(
+        name="pulse_window",
+        purpose="A pulse operation alone after a capture, 3-pass CIR and search reads the window at tap 0, and one "
+                "after a command of capture, 3-pass CIR, search and tracking reads it at TRACK_POSITION. The chip "
+                "clock is 20 ppm slow and the carrier has no error, so PULSE_CORRELATION does not depend on "
+                "CARRIER_STEP. Tracking starts once the peak has drifted past finger 0, and at threshold 0 it moves "
+                "twice.",
+        seed=73, channel=9, code=4, clock_ppm=-20.0, carrier_ppm=0.0, noise=1.5, lag=40.3, gain=(64, -40),
+        cir_start=120, track_symbols=2, track_threshold=0),
+]
+
+
+def build_short(case):
+    rng = np.random.default_rng(case.seed)
+    code = model.code_values(case.code)
+    error = case.clock_ppm * 1e-6
+    carrier = case.carrier_ppm * 1e-6 * CARRIER_FREQUENCIES[case.channel]
+    gain = case.gain[0] * np.exp(1j * np.radians(case.gain[1]))
+    period = model.SYMBOL_SAMPLES / (1 + error)
+    drift_per_symbol = -model.SYMBOL_SAMPLES * error / (1 + error)
+    symbol_words = model.SYMBOL_SAMPLES // 4
+    capture_sample = 4 * case.capture_delay
+    with_data = case.payload_symbols > 0
+
+    # TIMING
+    # Tracking starts at a symbol boundary of the CIR's timing, the first after the search, or for two moves at
+    # threshold 0 the first at which the peak has drifted far enough
+    earliest = model.WINDOW_WORDS + case.capture_delay + 1245 * SHORT_CIR_PASSES + SEARCH_CYCLES + SHORT_TRACK_MARGIN
+    elapsed = math.ceil((earliest - case.capture_delay - case.cir_start) / symbol_words)
+    nearest = int(round(case.lag))
+    if case.track_threshold == 0:
+        while abs(case.lag + (elapsed + 1) * drift_per_symbol - nearest) < PEAK_REACH:
+            elapsed += 1
+    track_word = case.capture_delay + case.cir_start + elapsed * symbol_words
+    dump_track_word = track_word + DUMP_TRACK_SYMBOL * symbol_words
+    tracked = DUMP_TRACK_SYMBOL + SHORT_TRACK_SYMBOLS if with_data else case.track_symbols
+
+    # FRAME
+    reference = capture_sample + 4 * case.cir_start + case.lag  # peak of the symbol that starts the CIR
+    lead = math.ceil((reference + 400) / model.SYMBOL_SAMPLES)
+    total_symbols = case.phr_symbols + case.payload_symbols
+    bits = None
+    if with_data:
+        bits = np.concatenate((rng.integers(0, 2, total_symbols - 2), [0, 0])).astype(np.int64)
+    frame = Frame(
+        code=code, start=reference - lead * period, preamble_symbols=lead + elapsed + tracked + 1,
+        channel=Channel((0.0,), (gain,)), clock_error=error, carrier_offset=carrier,
+        carrier_phase=float(rng.uniform(0, 2 * np.pi)), with_data=with_data, phr_rate=1, payload_rate=2,
+        phr_symbols=case.phr_symbols, payload_symbols=case.payload_symbols, seed=case.demod_seed, bits=bits)
+    signal = synthesize(frame, 4 * STREAM_LIMIT)
+    capture_mask = np.zeros(STREAM_LIMIT, dtype=bool)
+    interval_mask(capture_mask, case.capture_delay - 64, case.capture_delay + model.WINDOW_WORDS + 64)
+    stream = quantize(signal, case.noise, capture_mask, rng)
+    capture = stream[capture_sample:capture_sample + model.WINDOW_SAMPLES]
+
+    # CIR AND FINGERS
+    # Only the 24-lane lags of the passes are searched. The same fingers lead at 48 lanes.
+    cir_i, cir_q = model.circular_cir(capture, case.cir_start, code, LANES_MIN, taps=LANES_MIN * SHORT_CIR_PASSES)
+    threshold = int(np.max(np.abs(cir_i) + np.abs(cir_q)) // 4)
+    fingers = model.find_fingers(cir_i, cir_q, threshold)
+    wide_i, wide_q = model.circular_cir(capture, case.cir_start, code, 48, taps=48 * SHORT_CIR_PASSES)
+    assert model.find_fingers(wide_i, wide_q, threshold) == fingers, "fingers depend on the lane count"
+    tap = fingers[0].tap
+    assert tap == nearest, (tap, case.lag)
+    taps = [f.tap for f in fingers if f.valid]
+    largest = max(max(abs(f.i), abs(f.q)) for f in fingers if f.valid)
+    weight_shift = max(0, math.ceil(math.log2((largest + 1) / 128)))
+    weights = model.finger_weights(fingers, weight_shift)
+    track_threshold = case.track_threshold
+    if track_threshold is None:
+        scale = fingers[0].magnitude / window_sum(case.lag - tap)
+        track_threshold = int(round(scale * (window_sum(MOVE_OFFSET - 1) - window_sum(MOVE_OFFSET + 1))))
+
+    # LATER REGIONS
+    later_mask = np.zeros(STREAM_LIMIT, dtype=bool)
+    interval_mask(later_mask, track_word - 64, track_word + tracked * symbol_words + 64)
+    stream_words = track_word + (tracked + 1) * symbol_words + 64
+    layout = None
+    demod_real = 0.0
+    if with_data:
+        layout = frame.layout()
+        demod_real = frame.start + (model.CHIP_SAMPLES * frame.data_chip + 4.5) / (1 + error) - tap
+        for k in range(layout.symbols):
+            for b in (0, 1):
+                chips, _ = layout.burst(k, b)
+                first = demod_real + model.CHIP_SAMPLES * chips[0] / (1 + error) + min(taps) - BURST_MARGIN
+                last = demod_real + model.CHIP_SAMPLES * (chips[-1] + 1) / (1 + error) + max(taps) + BURST_MARGIN
+                interval_mask(later_mask, first / 4, last / 4 + 1)
+        end_sample = demod_real + model.CHIP_SAMPLES * layout.total_chips / (1 + error) + max(taps) + BURST_MARGIN
+        stream_words = int(math.ceil(end_sample / 4.0)) + 64
+    assert stream_words <= STREAM_LIMIT, stream_words
+    later_mask[stream_words:] = False
+    assert not np.any(capture_mask & later_mask)
+    stream = stream + quantize(signal, case.noise, later_mask, rng)
+    mask = (capture_mask | later_mask)[:stream_words]
+    stream = stream[:4 * stream_words]
+
+    # TRACKING
+    tracking = model.track(stream, 4 * track_word, code, tap, case.track_symbols, track_threshold)
+    carrier_step, clock_drift, drift_span = model.estimate(tracking)
+    true_carrier = phase_step(carrier)
+    true_drift = drift_per_symbol * model.DRIFT_UNITS
+    drift_tolerance = int(math.ceil(2 * FRACTION_ERROR * model.DRIFT_UNITS / max(1, drift_span)))
+    result = dict(
+        case=case, stream=stream, mask=mask, stream_words=stream_words, fingers=fingers, threshold=threshold,
+        tracking=tracking, track_word=track_word, track_threshold=track_threshold, elapsed=elapsed,
+        offset=case.lag + elapsed * drift_per_symbol - tap, carrier_step=carrier_step, clock_drift=clock_drift,
+        drift_span=drift_span, true_carrier=true_carrier, true_drift=true_drift, layout=layout)
+    shape, shape_words = pulse_shape_registers()
+    plus, minus = model.code_registers(code)
+    params = {
+        "lanes_min": LANES_MIN,
+        "stream_words": stream_words,
+        "capture_delay": case.capture_delay,
+        "code_plus": plus,
+        "code_minus": minus,
+        "cir_start": case.cir_start,
+        "cir_passes": SHORT_CIR_PASSES,
+        "search_threshold": threshold,
+        "weight_shift": weight_shift,
+        "track_word": track_word,
+        "track_symbols": case.track_symbols,
+        "track_threshold": track_threshold,
+        "pulse_shape0": shape_words[0],
+        "pulse_shape1": shape_words[1],
+        "pulse_shape2": shape_words[2],
+        "pulse_start": case.cir_start,
+    }
+
+    if not with_data:
+        # PULSE WINDOWS
+        # Tap 0 before any tracking, with CARRIER_STEP at its reset value
+        step = 1 if drift_per_symbol > 0 else -1
+        assert tracking.taps == [tap, tap + step, tap + 2 * step], tracking.taps
+        at_start = model.pulse_correlation(capture, case.cir_start, 0, code, shape, 0.0)
+        at_finger = model.pulse_correlation(capture, case.cir_start, tap, code, shape, carrier_step)
+        at_track = model.pulse_correlation(capture, case.cir_start, tracking.position, code, shape, carrier_step)
+        for other in (at_finger, at_track):
+            assert abs(at_start.correlation - other.correlation) > 2 * CORRELATION_TOLERANCE
+            assert at_start.energy_signal >> 8 != other.energy_signal >> 8
+        assert abs(at_track.correlation - at_finger.correlation) > 2 * CORRELATION_TOLERANCE
+        assert at_track.energy_signal >> 8 != at_finger.energy_signal >> 8
+        assert 4 * case.cir_start + max(tap, tracking.position) + model.CHIP_SPACING * (model.CODE_CHIPS - 1) \
+            + model.CHIP_SAMPLES <= model.WINDOW_SAMPLES, "pulse window wraps"
+        params.update(demod_word=0, demod_sample=0, demod_frame=0, demod_seed=1, demod_shift=0, demod_correction=0,
+                      carrier_override=0, drift_override=0, dump_select=0x10,
+                      command=COMMAND_CAPTURE | COMMAND_CIR | COMMAND_SEARCH | COMMAND_TRACK)
+        pulse_lines = [
+            ("track_position", tracking.position, 0),
+            ("pulse_correlation", int(round(at_track.correlation)), CORRELATION_TOLERANCE),
+            ("pulse_energy_signal", at_track.energy_signal >> 8, 0),
+            ("pulse_energy_reference", at_track.energy_reference, 0),
+            ("start_pulse_correlation", int(round(at_start.correlation)), CORRELATION_TOLERANCE),
+            ("start_pulse_energy_signal", at_start.energy_signal >> 8, 0),
+        ]
+        result.update(params=params, pulse_lines=pulse_lines, at_start=at_start, at_finger=at_finger,
+                      at_track=at_track, half=None)
+        return result
+
+    # SHORT TRACKINGS
+    # The tracking with a dump must measure other figures than the tracking alone before it, so that a pulse record
+    # written before its estimates shows
+    assert tracking.moves == 0
+    alone = model.track(stream, 4 * track_word, code, tap, SHORT_TRACK_SYMBOLS, track_threshold)
+    dumped = model.track(stream, 4 * dump_track_word, code, tap, SHORT_TRACK_SYMBOLS, track_threshold)
+    assert alone.moves == 0 and dumped.moves == 0
+    alone_estimate = model.estimate(alone)
+    dumped_estimate = model.estimate(dumped)
+    short_tolerance = int(math.ceil(2 * FRACTION_ERROR * model.DRIFT_UNITS))
+    assert (abs(alone_estimate[0] - dumped_estimate[0]) > 2 * CARRIER_TOLERANCE
+            or abs(alone_estimate[1] - dumped_estimate[1]) > 2 * short_tolerance), (alone_estimate, dumped_estimate)
+
+    # DEMODULATION
+    reference_word = case.capture_delay + case.cir_start
+    demod_carrier = int(round(carrier_step))
+    demod_drift = int(round(clock_drift))
+    sent_half, sent_polarity = frame.symbols_sent()
+    best = None
+    for start in (int(math.floor(demod_real)), int(math.ceil(demod_real))):
+        metrics = model.demodulation_metrics(stream, start, layout, fingers, weights, demod_carrier, demod_drift,
+                                             start_chip=model.start_chips(start, reference_word))
+        chosen = metrics[np.arange(layout.symbols), sent_half]
+        other = metrics[np.arange(layout.symbols), 1 - sent_half]
+        score = float(np.min((np.abs(chosen) - np.abs(other)) / np.abs(chosen)))
+        if best is None or score > best[0]:
+            best = (score, start, metrics)
+    _, demod_start, metrics = best
+    start_chip = model.start_chips(demod_start, reference_word)
+    # The shift suits the payload's 2-chip bursts, so the PHR's 16-chip bursts saturate
+    payload_metrics = metrics[layout.burst_chips == layout.burst_chips[-1]]
+    demod_shift = max(0, math.ceil(math.log2(np.max(np.abs(payload_metrics)) / 96)))
+    _, saturations = model.soft_symbols(metrics, demod_shift)
+    assert np.max(np.abs(metrics)) < (1 << 25), "26-bit metric overflow"
+    phase_bound = max(PHASE_ERROR_MIN, abs(demod_carrier) * 2 * np.pi / model.PHASE_UNITS
+                      * PHASE_MARGIN_SAMPLES / model.SYMBOL_SAMPLES)
+    worst_soft = None
+    variants = 0
+    for phase_error in (-phase_bound, 0.0, phase_bound):
+        for slip in SLIPS:
+            for carrier_delta in (-CARRIER_TOLERANCE, 0, CARRIER_TOLERANCE):
+                for drift_delta in (-drift_tolerance, 0, drift_tolerance):
+                    trial = model.demodulation_metrics(
+                        stream, demod_start, layout, fingers, weights, demod_carrier + carrier_delta,
+                        demod_drift + drift_delta, phase_error, slip, start_chip=start_chip)
+                    trial_soft, _ = model.soft_symbols(trial, demod_shift)
+                    trial_half, trial_polarity = model.decisions(trial_soft)
+                    assert np.array_equal(trial_half, sent_half) and np.array_equal(trial_polarity, sent_polarity), (
+                        case.name, phase_error, slip, carrier_delta, drift_delta)
+                    chosen = np.abs(trial_soft[np.arange(layout.symbols), sent_half])
+                    other = np.abs(trial_soft[np.arange(layout.symbols), 1 - sent_half])
+                    gap = int(np.min(chosen - other))
+                    worst_soft = gap if worst_soft is None else min(worst_soft, gap)
+                    variants += 1
+    burst_metrics = model.demodulation_metrics(stream, demod_start, layout, fingers, weights, demod_carrier,
+                                               demod_drift, burst_phase=True, start_chip=start_chip)
+    burst_half, burst_polarity = model.decisions(model.soft_symbols(burst_metrics, demod_shift)[0])
+    assert np.array_equal(burst_half, sent_half) and np.array_equal(burst_polarity, sent_polarity), "burst phase"
+
+    # Decisions with the figures from before the tracking, 0 after a reset
+    stale = model.demodulation_metrics(stream, demod_start, layout, fingers, weights, 0, 0, start_chip=start_chip)
+    stale_half, stale_polarity = model.decisions(model.soft_symbols(stale, demod_shift)[0])
+    stale_errors = int(np.count_nonzero((stale_half != sent_half) | (stale_polarity != sent_polarity)))
+    assert stale_errors > 0
+
+    demod_word = demod_start // 4
+    track_end = dump_track_word + SHORT_TRACK_SYMBOLS * symbol_words + tap // 4 + TRACK_END_CYCLES
+    assert demod_word >= track_end + DEMOD_SPARE_CYCLES, (demod_word, track_end)
+
+    params.update(
+        later_track_word=dump_track_word, short_track_symbols=SHORT_TRACK_SYMBOLS, demod_word=demod_word,
+        demod_sample=demod_start % 4,
+        demod_frame=1 | (2 << 2) | (case.phr_symbols << 4) | (case.payload_symbols << 16),
+        demod_seed=case.demod_seed, demod_shift=demod_shift, demod_correction=3, carrier_override=0,
+        drift_override=0, dump_select=0x02,
+        command=COMMAND_CAPTURE | COMMAND_CIR | COMMAND_SEARCH | COMMAND_TRACK | COMMAND_DEMODULATE)
+    pulse_lines = [
+        ("carrier_step", demod_carrier, CARRIER_TOLERANCE),
+        ("clock_drift", demod_drift, drift_tolerance),
+        ("track_position", tracking.position, 0),
+        ("drift_span", drift_span, 0),
+    ]
+    result.update(
+        params=params, pulse_lines=pulse_lines, half=sent_half, polarity=sent_polarity, exact_soft=False,
+        demod_start=demod_start, demod_shift=demod_shift, worst_soft=worst_soft, variants=variants,
+        stale_errors=stale_errors, saturations=saturations, alone_estimate=alone_estimate, dumped_estimate=dumped_estimate,
+        start_turn=360 * ((demod_carrier * start_chip / model.SYMBOL_CHIPS / model.PHASE_UNITS + 0.5) % 1.0 - 0.5),
+        largest=int(np.max(np.abs(metrics))))
+    return result
+
+
+def write_short_case(result):
+    folder = CASES / result["case"].name
+    folder.mkdir(parents=True, exist_ok=True)
+    stream_path = folder / "stream.hex"
+    write_stream(stream_path, result["stream"], result["mask"])
+    assert np.array_equal(read_stream(stream_path, result["stream_words"]), result["stream"]), "stream read-back"
+    assert stream_path.stat().st_size < FILE_LIMIT, stream_path.stat().st_size
+    (folder / "params.txt").write_text("".join(f"{key} {value}\n" for key, value in result["params"].items()))
+    (folder / "fingers.txt").write_text("".join(
+        f"{f.valid} {f.tap} {f.i} {f.q} {f.magnitude}\n" for f in result["fingers"]))
+    (folder / "pulse.txt").write_text("".join(
+        f"{key} {value} {tolerance}\n" for key, value, tolerance in result["pulse_lines"]))
+    if result["half"] is not None:
+        (folder / "soft.txt").write_text(soft_lines(result))
+    return {path.name: path.stat().st_size for path in sorted(folder.iterdir())}
+
+
+def short_case_section(result):
+    case = result["case"]
+    params = result["params"]
+    tracking = result["tracking"]
+    title = case.name
+    if case.carrier_ppm == case.clock_ppm:
+        error = f"{case.clock_ppm:+g} ppm carrier and chip clock"
+    elif case.carrier_ppm == 0:
+        error = f"{case.clock_ppm:+g} ppm chip clock, no carrier error"
+    else:
+        error = f"{case.clock_ppm:+g} ppm chip clock, {case.carrier_ppm:+g} ppm carrier"
+    moves = f"{tracking.taps[0]} to {tracking.position} in {tracking.moves} " + (
+        "move" if tracking.moves == 1 else "moves")
+    rows = [
+        ("channel, code index", f"{case.channel}, {case.code}"),
+        ("frequency error", error),
+        ("noise per component", f"{case.noise:g} LSB"),
+        ("path: lag (peak LSB, phase)", f"{case.lag:g} ({case.gain[0]}, {case.gain[1]} deg)"),
+        ("capture_delay, cir_start", f"{case.capture_delay}, {case.cir_start}"),
+        ("CIR passes, lags", f"{SHORT_CIR_PASSES}, 0 to {LANES_MIN * SHORT_CIR_PASSES - 1}"),
+        ("search_threshold, finger 0", f"{result['threshold']}, {tracking.taps[0]}"),
+        ("track_word, track_symbols", f"{result['track_word']}, {case.track_symbols}"),
+        ("symbols from the CIR's symbol to tracking symbol 0", str(result["elapsed"])),
+        ("peak offset from finger 0 at tracking symbol 0", f"{result['offset']:+.2f} samples"),
+        ("track_threshold", str(result["track_threshold"])),
+        ("tracked taps", moves),
+    ]
+    figures = []
+    if result["half"] is None:
+        rows.append(("pulse_start", str(params["pulse_start"])))
+        for name, pulse_result in (("tap 0", result["at_start"]),
+                                   (f"finger 0 (tap {tracking.taps[0]})", result["at_finger"]),
+                                   (f"TRACK_POSITION (tap {tracking.position})", result["at_track"])):
+            figures += [
+                (f"PULSE_CORRELATION, window at {name}", f"{pulse_result.correlation:.0f}"),
+                (f"PULSE_ENERGY_SIGNAL, window at {name}", str(pulse_result.energy_signal >> 8)),
+            ]
+        figures.append(("PULSE_ENERGY_REFERENCE", str(result["at_track"].energy_reference)))
+    else:
+        layout = result["layout"]
+        alone, dumped = result["alone_estimate"], result["dumped_estimate"]
+        rows += [
+            ("later_track_word, short_track_symbols",
+             f"{params['later_track_word']}, {params['short_track_symbols']}"),
+            ("PHR", f"{case.phr_symbols} symbols at {RATE_NAMES[1]}"),
+            ("payload", f"{case.payload_symbols} symbols at {RATE_NAMES[2]}"),
+            ("demod_word, demod_sample", f"{params['demod_word']}, {params['demod_sample']}"),
+            ("demod_shift", str(result["demod_shift"])),
+        ]
+        figures = [
+            ("CARRIER_STEP", f"{result['carrier_step']:.1f} (frequency error alone {result['true_carrier']:.1f})"),
+            ("CLOCK_DRIFT", f"{result['clock_drift']:.1f} (clock error alone {result['true_drift']:.1f})"),
+            ("TRACK_POSITION, DRIFT_SPAN", f"{tracking.position}, {result['drift_span']}"),
+            ("CARRIER_STEP, CLOCK_DRIFT of symbols 0 and 1", f"{alone[0]:.1f}, {alone[1]:.1f}"),
+            ("CARRIER_STEP, CLOCK_DRIFT of symbols 5 and 6", f"{dumped[0]:.1f}, {dumped[1]:.1f}"),
+            ("DEMOD_SYMBOLS", str(layout.symbols)),
+            ("DEMOD_SATURATIONS", str(result["saturations"])),
+            ("largest metric", str(result["largest"])),
+            ("smallest soft gap over the variants", f"{result['worst_soft']} ({result['variants']} variants)"),
+            ("carrier turn from the CIR reference to the start", f"{result['start_turn']:+.0f} degrees"),
+            ("wrong decisions with carrier step and drift 0", f"{result['stale_errors']} of {layout.symbols}"),
+        ]
+    text = [title, "-" * len(title), "", textwrap.fill(case.purpose, 112), "", table(("item", "value"), rows), "",
+            table(("expected figure", "value"), figures), ""]
+    return "\n".join(text)
+
+
 def main():
     results = []
     for case in CASE_LIST:
@@ -1379,7 +1761,14 @@ def main():
         track_results.append(result)
         print(f"{case.name}: {result['stream_words']} words, {int(result['mask'].sum())} in file, "
               + ", ".join(f"{name} {size}" for name, size in sizes.items()))
-    (CASES / "README.rst").write_text(readme(results, track_results))
+    short_results = []
+    for case in SHORT_CASE_LIST:
+        result = build_short(case)
+        sizes = write_short_case(result)
+        short_results.append(result)
+        print(f"{case.name}: {result['stream_words']} words, {int(result['mask'].sum())} in file, "
+              + ", ".join(f"{name} {size}" for name, size in sizes.items()))
+    (CASES / "README.rst").write_text(readme(results, track_results, short_results))
 
 
 if __name__ == "__main__":

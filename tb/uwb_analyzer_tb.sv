@@ -2660,6 +2660,351 @@ module uwb_analyzer_tb;
     expect_register(ADDRESS_CUT_RECORDS, 32'h0, "CUT_RECORDS after a clk_adc reset with no record open");
   endtask
 
+  // SHORT-CIR CASES
+  // A case with a 3-pass CIR runs its commands one by one, and may run its stream more than once. Each run of the stream
+  // starts with a capture at adc_trigger, so the case's words keep their time stamps relative to capture word 0.
+  localparam logic [6:0] COMMAND_FIND = 7'h07;  // capture, CIR and search
+
+  task automatic program_short_case();
+    capture_delay = int'(parameter_value("capture_delay"));
+    write_register(ADDRESS_CAPTURE_MODE, 32'h1);
+    write_register(ADDRESS_CAPTURE_DELAY, 32'(capture_delay));
+    write_register(ADDRESS_CODE_PLUS, 32'(parameter_value("code_plus")));
+    write_register(ADDRESS_CODE_MINUS, 32'(parameter_value("code_minus")));
+    write_register(ADDRESS_CIR_START, {10'd0, 6'(parameter_value("cir_passes")), 5'd0, 11'(parameter_value("cir_start"))});
+    write_register(ADDRESS_SEARCH_THRESHOLD, 32'(parameter_value("search_threshold")));
+    write_register(ADDRESS_WEIGHT_SHIFT, 32'(parameter_value("weight_shift")));
+    write_register(ADDRESS_TRACK_CONTROL, {16'(parameter_value("track_threshold")), 16'(parameter_value("track_symbols"))});
+    write_register(ADDRESS_PULSE_SHAPE0, 32'(parameter_value("pulse_shape0")));
+    write_register(ADDRESS_PULSE_SHAPE1, 32'(parameter_value("pulse_shape1")));
+    write_register(ADDRESS_PULSE_SHAPE2, 32'(parameter_value("pulse_shape2")));
+    write_register(ADDRESS_PULSE_START, 32'(parameter_value("pulse_start")));
+    write_register(ADDRESS_DEMOD_FRAME, 32'(parameter_value("demod_frame")));
+    write_register(ADDRESS_DEMOD_SEED, 32'(parameter_value("demod_seed")));
+    write_register(ADDRESS_DEMOD_SHIFT, 32'(parameter_value("demod_shift")));
+    write_register(ADDRESS_DEMOD_CORRECTION, 32'(parameter_value("demod_correction")));
+    write_register(ADDRESS_CARRIER_OVERRIDE, 32'(parameter_value("carrier_override")));
+    write_register(ADDRESS_DRIFT_OVERRIDE, 32'(parameter_value("drift_override")));
+    write_register(ADDRESS_DUMP_SELECT, 32'h0);
+    if (lanes < parameter_value("lanes_min")) begin
+      stop_run($sformatf("case %s needs %0d lanes, the design has %0d", case_name, parameter_value("lanes_min"), lanes));
+    end
+    if (errors != 0) begin
+      stop_run("case files or configuration incomplete");
+    end
+  endtask
+
+  function automatic logic [47:0] case_time(input string key);
+    return capture_first - 48'(capture_delay) + 48'(parameter_value(key));
+  endfunction
+
+  realtime     trigger_time;  // clk_adc falling edge that drives stream word 0
+
+  // Starts a command that captures the case's stream and returns once capture word 0 has its time stamp
+  task automatic start_capture_command(input logic [6:0] command);
+    logic [31:0] status;
+    int          reads;
+    write_register(ADDRESS_COMMAND, 32'(command));
+    wait_busy($sformatf("command 0x%02h", command));
+    start_stream(SOURCE_CASE, 0);
+    trigger_time = $realtime;
+    capture_source = SOURCE_CASE;
+    capture_seed = 0;
+    reads = 0;
+    do begin
+      read_register(ADDRESS_STATUS, status);
+      reads++;
+      if (reads > 2000) begin
+        stop_run($sformatf("command 0x%02h: capture not over after %0d STATUS reads", command, reads));
+      end
+    end while (status[0] && status[10:8] == OPERATION_CAPTURE);
+    read_time(ADDRESS_CAPTURE_FIRST_LO, capture_first);
+  endtask
+
+  task automatic run_command(input logic [6:0] command, input int pause, output logic [31:0] status);
+    write_register(ADDRESS_COMMAND, 32'(command));
+    wait_idle($sformatf("command 0x%02h", command), 200000, status, pause);
+  endtask
+
+  task automatic check_command_end(input logic [6:0] command, input logic [31:0] status);
+    check_value($sformatf("STATUS.done flags after command 0x%02h", command), status[22:16], command);
+    check_value($sformatf("STATUS.rejected after command 0x%02h", command), status[1], 0);
+    check_value($sformatf("STATUS.late_start after command 0x%02h", command), status[2], 0);
+  endtask
+
+  task automatic print_cycles(input string what, input int operation);
+    logic [31:0] value;
+    read_register(ADDRESS_CYCLES_BASE + 12'(4 * operation), value);
+    $display("BENCH INFO %s: CYCLES_%0d = %0d", what, operation, value);
+  endtask
+
+  function automatic void check_figure(input string key, input longint actual);
+    longint difference;
+    if (!pulse_expected.exists(key)) begin
+      fail({"pulse.txt has no ", key});
+      return;
+    end
+    difference = actual - pulse_expected[key];
+    if (difference > pulse_tolerance[key] || -difference > pulse_tolerance[key]) begin
+      fail($sformatf("%s is %0d, expected %0d within %0d", key, actual, pulse_expected[key], pulse_tolerance[key]));
+    end
+  endfunction
+
+  // TRACK_POSITION, CARRIER_STEP and CLOCK_DRIFT
+  task automatic read_tracking(output logic [31:0] values [3]);
+    read_register(ADDRESS_TRACK_POSITION, values[0]);
+    read_register(ADDRESS_CARRIER_STEP, values[1]);
+    read_register(ADDRESS_CLOCK_DRIFT, values[2]);
+  endtask
+
+  localparam int WORDS_PER_SYMBOL = 1240;
+  localparam int TRACK_SETTLE_CYCLES = 1000;  // clk_adc cycles, well above the estimator's time after the last symbol
+
+  // The registers read in the cycle after STATUS shows the command done must hold the tracking's results already
+  task automatic check_tracking_settled(input string what, input logic [31:0] first [3]);
+    logic [31:0] later [3];
+    string       names [3];
+    names = '{"TRACK_POSITION", "CARRIER_STEP", "CLOCK_DRIFT"};
+    adc_cycles(TRACK_SETTLE_CYCLES);
+    read_tracking(later);
+    for (int index = 0; index < 3; index++) begin
+      if (first[index] !== later[index]) begin
+        fail($sformatf("%s: %s reads 0x%08h right after the command ended and 0x%08h %0d cycles later", what,
+                       names[index], first[index], later[index], TRACK_SETTLE_CYCLES));
+      end
+    end
+    $display("BENCH INFO %s: TRACK_POSITION tap %0d moves %0d span %0d, CARRIER_STEP %0d, CLOCK_DRIFT %0d", what,
+             later[0][9:0], later[0][23:16], later[0][29:24], $signed(later[1][15:0]), $signed(later[2][23:0]));
+  endtask
+
+  task automatic save_soft_values(output logic [15:0] values [$], input int symbols);
+    values.delete();
+    for (int symbol = 0; symbol < symbols && symbol / 4 + 1 < stream_beats.size(); symbol++) begin
+      values.push_back(stream_beats[symbol / 4 + 1][16 * (symbol % 4) +: 16]);
+    end
+  endtask
+
+  task automatic dump_soft_record(input logic [47:0] stamp, output int symbols);
+    logic [31:0] status;
+    logic [31:0] value;
+    int          records_before;
+    int          position;
+    write_register(ADDRESS_DUMP_SELECT, 32'h1 << SELECT_SOFT);
+    read_register(ADDRESS_DEMOD_SYMBOLS, value);
+    symbols = int'(value);
+    check_value("DEMOD_SYMBOLS", symbols, soft_symbols);
+    stream_beats.delete();
+    records_before = stream_records + stream_aborts;
+    run_command(7'h1 << COMMAND_DUMP, 0, status);
+    check_command_end(7'h1 << COMMAND_DUMP, status);
+    wait_records(records_before + 1, "soft-symbol dump");
+    host_cycles(64);
+    position = check_soft_record(0, stamp, symbols, 1'b1);
+    check_value("words in the soft-symbol dump", stream_beats.size(), position);
+  endtask
+
+  // TRACKING RESULTS BEFORE THE TRACKING ENDS
+  // The first run of the stream demodulates with the corrections measured by the same command. The second tracks symbols 0
+  // and 1 alone, then symbols 5 and 6 with a pulse-record dump, and demodulates with the first run's CARRIER_STEP and
+  // CLOCK_DRIFT as overrides. Both runs see the same samples from the same capture word 0, so both demodulations must give
+  // the same soft symbols.
+  task automatic test_track_results();
+    logic [6:0]  command;
+    logic [31:0] status;
+    logic [31:0] first [3];
+    logic [31:0] measured [3];
+    logic [31:0] registers [6];
+    logic [15:0] measured_values [$];
+    logic [15:0] override_values [$];
+    logic [47:0] demod_time;
+    logic [47:0] track_time;
+    int          symbols;
+    int          mismatches;
+    int          records_before;
+    int          position;
+    int          short_symbols;
+    int          reads;
+    access_t     access;
+    realtime     symbol_end;
+    realtime     busy_accept;
+
+    load_parameters();
+    load_stream();
+    load_fingers();
+    load_soft("soft.txt");
+    load_pulse();
+    watchdog_cycles = adc_cycle + 2 * longint'(stream_length) + 60000;
+    program_short_case();
+    short_symbols = int'(parameter_value("short_track_symbols"));
+
+    // MEASURED CORRECTIONS IN ONE COMMAND
+    command = 7'((1 << COMMAND_CAPTURE) | (1 << COMMAND_CIR) | (1 << COMMAND_SEARCH) | (1 << COMMAND_TRACK) |
+                 (1 << COMMAND_DEMODULATE));
+    start_capture_command(command);
+    write_time(ADDRESS_TRACK_TIME_LO, case_time("track_word"), 2'b00);
+    demod_time = case_time("demod_word");
+    write_time(ADDRESS_DEMOD_TIME_LO, demod_time, 2'(parameter_value("demod_sample")));
+    wait_idle("tracking and demodulation", 200000, status, POLL_PAUSE_CYCLES);
+    read_tracking(first);
+    check_command_end(command, status);
+    check_tracking_settled("command 0x2f", first);
+    read_tracking(measured);
+    check_figure("track_position", longint'(measured[0][9:0]));
+    check_figure("drift_span", longint'(measured[0][29:24]));
+    check_figure("carrier_step", longint'($signed(measured[1][15:0])));
+    check_figure("clock_drift", longint'($signed(measured[2][23:0])));
+    print_cycles("command 0x2f, tracking", COMMAND_TRACK);
+    dump_soft_record(demod_time, symbols);
+    save_soft_values(measured_values, symbols);
+
+    // TRACKING ALONE
+    write_register(ADDRESS_TRACK_CONTROL, {16'(parameter_value("track_threshold")), 16'(short_symbols)});
+    start_capture_command(COMMAND_FIND);
+    write_time(ADDRESS_TRACK_TIME_LO, case_time("track_word"), 2'b00);
+    wait_idle("second CIR and search", 20000, status, 16);
+    check_command_end(COMMAND_FIND, status);
+    command = 7'h1 << COMMAND_TRACK;
+    write_register(ADDRESS_COMMAND, 32'(command));
+    symbol_end = trigger_time + real'(parameter_value("track_word") + longint'(WORDS_PER_SYMBOL * short_symbols)) * adc_period;
+    busy_accept = $realtime;
+    reads = 0;
+    do begin
+      read_access(ADDRESS_STATUS, 0, access);
+      status = access.data;
+      if (status[0]) begin
+        busy_accept = access.accept_time;
+      end
+      reads++;
+      if (reads > 20000) begin
+        stop_run("tracking alone never ended");
+      end
+    end while (status[0]);
+    read_tracking(first);
+    check_command_end(command, status);
+    $display("BENCH INFO tracking alone ended %0d to %0d clk_adc cycles after stream word TRACK_TIME + %0d",
+             longint'((busy_accept - symbol_end) / adc_period), longint'((access.response_time - symbol_end) / adc_period),
+             WORDS_PER_SYMBOL * short_symbols);
+    track_time = case_time("later_track_word");
+    write_time(ADDRESS_TRACK_TIME_LO, track_time, 2'b00);
+    check_tracking_settled("tracking alone", first);
+    check_value("TRACK_POSITION tap after tracking alone", first[0][9:0], finger_tap[0]);
+    check_value("TRACK_POSITION moves after tracking alone", first[0][23:16], 0);
+    check_value("DRIFT_SPAN after tracking alone", first[0][29:24], short_symbols - 1);
+    print_cycles("tracking alone", COMMAND_TRACK);
+
+    // TRACKING WITH A DUMP
+    command = 7'((1 << COMMAND_TRACK) | (1 << COMMAND_DUMP));
+    write_register(ADDRESS_DUMP_SELECT, 32'h1 << SELECT_PULSE);
+    stream_beats.delete();
+    records_before = stream_records + stream_aborts;
+    run_command(command, 0, status);
+    check_command_end(command, status);
+    wait_records(records_before + 1, "pulse-record dump");
+    host_cycles(64);
+    adc_cycles(TRACK_SETTLE_CYCLES);
+    for (int index = 0; index < 6; index++) begin
+      read_register(ADDRESS_CARRIER_STEP + 12'(4 * index), registers[index]);
+    end
+    check_value("DRIFT_SPAN after tracking with a dump", registers[3][29:24], short_symbols - 1);
+    position = check_pulse_record(0, track_time, registers);
+    check_value("words in the pulse-record dump", stream_beats.size(), position);
+    print_cycles("tracking with a dump", COMMAND_TRACK);
+
+    // OVERRIDES
+    write_register(ADDRESS_DEMOD_CORRECTION, 32'h0);
+    write_register(ADDRESS_CARRIER_OVERRIDE, measured[1]);
+    write_register(ADDRESS_DRIFT_OVERRIDE, measured[2]);
+    demod_time = case_time("demod_word");
+    write_time(ADDRESS_DEMOD_TIME_LO, demod_time, 2'(parameter_value("demod_sample")));
+    command = 7'h1 << COMMAND_DEMODULATE;
+    run_command(command, POLL_PAUSE_CYCLES, status);
+    check_command_end(command, status);
+    dump_soft_record(demod_time, symbols);
+    save_soft_values(override_values, symbols);
+    check_value("soft symbols in both records", override_values.size(), measured_values.size());
+    mismatches = 0;
+    for (int symbol = 0; symbol < measured_values.size() && symbol < override_values.size(); symbol++) begin
+      if (measured_values[symbol] != override_values[symbol]) begin
+        mismatches++;
+        if (mismatches <= 4) begin
+          fail($sformatf("soft symbol %0d is %04h with the measured corrections and %04h with them as overrides", symbol,
+                         measured_values[symbol], override_values[symbol]));
+        end
+      end
+    end
+    if (mismatches > 0) begin
+      fail($sformatf("%0d of %0d soft symbols differ between the measured corrections and the same values as overrides",
+                     mismatches, symbols));
+    end
+  endtask
+
+  // PULSE WINDOW
+  // A pulse operation alone reads the window at TRACK_POSITION, which is 0 before any tracking since the clk_adc reset.
+  // The case's tracking moves twice, so the window at finger 0 gives other figures.
+  task automatic check_pulse_window(input string what, input string prefix, input int tap, output logic [31:0] registers [6]);
+    for (int index = 0; index < 6; index++) begin
+      read_register(ADDRESS_CARRIER_STEP + 12'(4 * index), registers[index]);
+    end
+    $display("BENCH INFO %s: PULSE_CORRELATION %0d, PULSE_ENERGY_SIGNAL %0d, TRACK_POSITION tap %0d", what,
+             registers[2][15:0], registers[4], registers[3][9:0]);
+    check_value({what, ": TRACK_POSITION tap"}, registers[3][9:0], tap);
+    check_figure({prefix, "pulse_correlation"}, longint'(registers[2][15:0]));
+    check_figure({prefix, "pulse_energy_signal"}, longint'(registers[4]));
+    check_figure("pulse_energy_reference", longint'(registers[5]));
+  endtask
+
+  task automatic test_pulse_window();
+    logic [6:0]  command;
+    logic [31:0] status;
+    logic [31:0] registers [6];
+    logic [47:0] track_time;
+    int          records_before;
+    int          position;
+
+    load_parameters();
+    load_stream();
+    load_fingers();
+    load_pulse();
+    watchdog_cycles = adc_cycle + 2 * longint'(stream_length) + 40000;
+    program_short_case();
+
+    // BEFORE ANY TRACKING
+    start_capture_command(COMMAND_FIND);
+    wait_idle("CIR and search", 20000, status, 16);
+    check_command_end(COMMAND_FIND, status);
+    expect_register(ADDRESS_FINGER_BASE, {1'b1, 21'h0, 10'(finger_tap[0])}, "FINGER0_TAP");
+    command = 7'h1 << COMMAND_PULSE;
+    run_command(command, 0, status);
+    check_command_end(command, status);
+    check_pulse_window("pulse before any tracking", "start_", 0, registers);
+    print_cycles("pulse before any tracking", COMMAND_PULSE);
+
+    // AFTER A COMMAND THAT TRACKED
+    command = 7'((1 << COMMAND_CAPTURE) | (1 << COMMAND_CIR) | (1 << COMMAND_SEARCH) | (1 << COMMAND_TRACK));
+    start_capture_command(command);
+    track_time = case_time("track_word");
+    write_time(ADDRESS_TRACK_TIME_LO, track_time, 2'b00);
+    wait_idle("capture to tracking", 20000, status, 16);
+    check_command_end(command, status);
+    command = 7'h1 << COMMAND_PULSE;
+    run_command(command, 0, status);
+    check_command_end(command, status);
+    check_pulse_window("pulse after a command that tracked", "", int'(pulse_expected["track_position"]), registers);
+    print_cycles("pulse after a command that tracked", COMMAND_PULSE);
+
+    // PULSE RECORD
+    write_register(ADDRESS_DUMP_SELECT, 32'h1 << SELECT_PULSE);
+    stream_beats.delete();
+    records_before = stream_records + stream_aborts;
+    command = 7'h1 << COMMAND_DUMP;
+    run_command(command, 0, status);
+    check_command_end(command, status);
+    wait_records(records_before + 1, "pulse-record dump");
+    host_cycles(64);
+    position = check_pulse_record(0, track_time, registers);
+    check_value("words in the pulse-record dump", stream_beats.size(), position);
+  endtask
+
   // RUNS
   // Each test runs in its own process, so that no process holds the timed code of all of them. The body of each is a
   // single loop statement: Verilator 5.046 splits a long process at its top level statements only, and a split between a
@@ -2672,6 +3017,8 @@ module uwb_analyzer_tb;
   localparam int TEST_AXIL_READY = 6;
   localparam int TEST_DUMP_CUT = 7;
   localparam int TEST_CORNERS = 8;
+  localparam int TEST_TRACK_RESULTS = 9;
+  localparam int TEST_PULSE_WINDOW = 10;
 
   function automatic int test_code(input string name);
     case (name)
@@ -2699,6 +3046,12 @@ module uwb_analyzer_tb;
       end
       "corners": begin
         return TEST_CORNERS;
+      end
+      "track_results": begin
+        return TEST_TRACK_RESULTS;
+      end
+      "pulse_window": begin
+        return TEST_PULSE_WINDOW;
       end
       default: begin
         return 0;
@@ -2826,6 +3179,20 @@ module uwb_analyzer_tb;
   initial forever begin : dump_cut_test
     while (test_selected != TEST_DUMP_CUT) @(test_selected);
     test_dump_cut_host();
+    test_selected = 0;
+    finish_test();
+  end
+
+  initial forever begin : track_results_test
+    while (test_selected != TEST_TRACK_RESULTS) @(test_selected);
+    test_track_results();
+    test_selected = 0;
+    finish_test();
+  end
+
+  initial forever begin : pulse_window_test
+    while (test_selected != TEST_PULSE_WINDOW) @(test_selected);
+    test_pulse_window();
     test_selected = 0;
     finish_test();
   end
