@@ -290,7 +290,8 @@ writes, with OKAY. Fields not listed read 0.
      - ``PULSE_START``
      - RW
      - 0
-     - [10:0] first capture word of the pulse window
+     - [10:0] first capture word of the pulse window. The window starts at the tap in ``TRACK_POSITION`` [9:0], which is 0
+       before any tracking since the clk_adc reset
    * - 0x0C0
      - ``CARRIER_STEP``
      - RO
@@ -394,12 +395,13 @@ writes, with OKAY. Fields not listed read 0.
 A CIR of P passes writes lags 0 to P × lanes - 1 and leaves the taps above them as they were, so a CIR record after it carries
 older taps there. The search that follows reads only the lags of the last CIR's passes.
 
-Search takes a fixed 296 cycles, and a pulse operation that follows tracking takes 1,962 or 1,963 cycles. The pulse operation
-ends only once the estimator has written ``CARRIER_STEP`` to ``PULSE_ENERGY_REFERENCE``, so the registers and a dump after it
-carry the new figures. The estimator runs on clk_cfg and takes the last tracked symbol at the next clk_cfg edge, so the
-operation ends on a clk_cfg edge. It takes 1,962 cycles when it starts in a clk_adc cycle that ends on a clk_cfg edge,
-and 1,963 when it starts in the other phase. Which phase that is depends on ``TRACK_TIME`` and the tracked tap, so the host
-should expect either figure.
+Search takes a fixed 296 cycles. Tracking ends only once the estimator has written ``TRACK_POSITION``, ``CARRIER_STEP`` and
+``CLOCK_DRIFT``, so a demodulation, pulse operation or dump later in the same command, and a register read after ``STATUS``
+shows the command done, take the new figures. The estimator runs on clk_cfg, so tracking ends on a clk_cfg edge, about 425
+cycles after stream word ``TRACK_TIME`` + 1,240 N + tap / 4, where tap is the last prompt tap (bench ``test=track_results``).
+A pulse operation likewise ends once the estimator has written ``PULSE_CORRELATION`` and both energies. After tracking it
+always starts in the same clk_cfg phase and takes 1,626 cycles. It took 1,626 cycles alone as well (bench
+``test=pulse_window``).
 
 The rejected and late-start flags are sticky and clear at the next accepted command. Late start is set when a start time stamp
 (capture, tracking or demodulation) had already passed when the operation started. That operation then starts at once, and its

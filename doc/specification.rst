@@ -142,10 +142,11 @@ Estimation
    off. CLOCK_DRIFT can therefore be off by about 0.35 sample over the span, plus noise.
 Pulse quality
    From capture word ``PULSE_START`` the pulse correlator takes, for each code chip j, the ten samples that start ``tau + 160 j``
-   samples in, where ``tau`` is the tracked position. It sums them against the pulse shape from ``PULSE_SHAPE0`` to
-   ``PULSE_SHAPE2`` times ``c[j]`` to give a cross sum ``X_j``, and it sums the signal energy ``Es`` over the same samples where
-   ``c[j]`` is not 0. The estimator turns each ``X_j`` back by ``j / 31`` of the carrier step, adds them, and divides the magnitude by
-   ``sqrt(Es × Er)``, where ``Er`` is the energy of the ideal pulse train. ``PULSE_CORRELATION`` is 32,768 for a perfect match.
+   samples in, where ``tau`` is the prompt tap in ``TRACK_POSITION`` (0 before any tracking). It sums them against the pulse
+   shape from ``PULSE_SHAPE0`` to ``PULSE_SHAPE2`` times ``c[j]`` to give a cross sum ``X_j``, and it sums the signal energy
+   ``Es`` over the same samples where ``c[j]`` is not 0. The estimator turns each ``X_j`` back by ``j / 31`` of the carrier step,
+   adds them, and divides the magnitude by ``sqrt(Es × Er)``, where ``Er`` is the energy of the ideal pulse train.
+   ``PULSE_CORRELATION`` is 32,768 for a perfect match.
 
 Units and pipeline
 ------------------

@@ -87,12 +87,10 @@ module uwb_analyzer_tb;
   localparam int PASS_CYCLES_LIMIT = 1245;
   localparam int PASS_CYCLES = 1240;
   // The search takes the same cycles for any CIR (256 reads, the pipeline drain, 20 merge cycles and four read-backs).
-  // 296, and 1,962 or 1,963, are this design's figures (interface note, operation times), held so that a change in the
-  // sequence shows. The pulse operation ends on a clk_cfg edge, so it is a cycle shorter when it starts in the phase that
-  // ends on one, and the bench can't see that phase.
+  // 296 and 1,626 are this design's figures (interface note, operation times), held so that a change in the sequence
+  // shows. Tracking ends on a clk_cfg edge, so a pulse operation after it always starts in the same clk_cfg phase.
   localparam int SEARCH_CYCLES = 296;
-  localparam int PULSE_AFTER_TRACK_CYCLES_MIN = 1962;
-  localparam int PULSE_AFTER_TRACK_CYCLES_MAX = 1963;
+  localparam int PULSE_AFTER_TRACK_CYCLES = 1626;
   localparam int STREAM_WORDS_MAX = 262144;
   localparam int AXIL_TIMEOUT_CYCLES = 4000;
   localparam int POLL_PAUSE_CYCLES = 256;  // clk_host cycles between STATUS polls where no end is timed
@@ -1474,10 +1472,7 @@ module uwb_analyzer_tb;
         check_value("CYCLES_2 (search)", value, SEARCH_CYCLES);
       end
       if (operation_index == COMMAND_PULSE && command[COMMAND_PULSE] && command[COMMAND_TRACK]) begin
-        if (value < PULSE_AFTER_TRACK_CYCLES_MIN || value > PULSE_AFTER_TRACK_CYCLES_MAX) begin
-          fail($sformatf("CYCLES_4 (pulse after tracking) is %0d, expected %0d or %0d", value, PULSE_AFTER_TRACK_CYCLES_MIN,
-                         PULSE_AFTER_TRACK_CYCLES_MAX));
-        end
+        check_value("CYCLES_4 (pulse after tracking)", value, PULSE_AFTER_TRACK_CYCLES);
       end
     end
     if (command[COMMAND_CIR]) begin
@@ -2665,7 +2660,7 @@ module uwb_analyzer_tb;
   // starts with a capture at adc_trigger, so the case's words keep their time stamps relative to capture word 0.
   localparam logic [6:0] COMMAND_FIND = 7'h07;  // capture, CIR and search
 
-  task automatic program_short_case();
+  task automatic program_short_case(input int errors_before);
     capture_delay = int'(parameter_value("capture_delay"));
     write_register(ADDRESS_CAPTURE_MODE, 32'h1);
     write_register(ADDRESS_CAPTURE_DELAY, 32'(capture_delay));
@@ -2689,7 +2684,7 @@ module uwb_analyzer_tb;
     if (lanes < parameter_value("lanes_min")) begin
       stop_run($sformatf("case %s needs %0d lanes, the design has %0d", case_name, parameter_value("lanes_min"), lanes));
     end
-    if (errors != 0) begin
+    if (errors != errors_before) begin
       stop_run("case files or configuration incomplete");
     end
   endtask
@@ -2814,6 +2809,8 @@ module uwb_analyzer_tb;
     logic [31:0] first [3];
     logic [31:0] measured [3];
     logic [31:0] registers [6];
+    logic [31:0] cycles [4];
+    longint      track_end;
     logic [15:0] measured_values [$];
     logic [15:0] override_values [$];
     logic [47:0] demod_time;
@@ -2823,18 +2820,20 @@ module uwb_analyzer_tb;
     int          records_before;
     int          position;
     int          short_symbols;
+    int          errors_before;
     int          reads;
     access_t     access;
     realtime     symbol_end;
     realtime     busy_accept;
 
+    errors_before = errors;
     load_parameters();
     load_stream();
     load_fingers();
     load_soft("soft.txt");
     load_pulse();
     watchdog_cycles = adc_cycle + 2 * longint'(stream_length) + 60000;
-    program_short_case();
+    program_short_case(errors_before);
     short_symbols = int'(parameter_value("short_track_symbols"));
 
     // MEASURED CORRECTIONS IN ONE COMMAND
@@ -2853,7 +2852,15 @@ module uwb_analyzer_tb;
     check_figure("drift_span", longint'(measured[0][29:24]));
     check_figure("carrier_step", longint'($signed(measured[1][15:0])));
     check_figure("clock_drift", longint'($signed(measured[2][23:0])));
-    print_cycles("command 0x2f, tracking", COMMAND_TRACK);
+    // The capture is taken to end with its last word, so the figure is low by the capture's write latency
+    for (int operation = 0; operation < 4; operation++) begin
+      read_register(ADDRESS_CYCLES_BASE + 12'(4 * operation), cycles[operation]);
+    end
+    track_end = longint'(capture_delay + WINDOW_WORDS) + longint'(cycles[1]) + longint'(cycles[2]) + longint'(cycles[3]) -
+                parameter_value("track_word") - longint'(WORDS_PER_SYMBOL) * parameter_value("track_symbols") -
+                longint'(measured[0][9:0] / 4);
+    $display("BENCH INFO command 0x2f: CYCLES_0 to CYCLES_3 = %0d, %0d, %0d, %0d", cycles[0], cycles[1], cycles[2], cycles[3]);
+    $display("BENCH INFO command 0x2f: tracking ended %0d cycles after stream word TRACK_TIME + 1,240 N + tap / 4", track_end);
     dump_soft_record(demod_time, symbols);
     save_soft_values(measured_values, symbols);
 
@@ -2960,13 +2967,15 @@ module uwb_analyzer_tb;
     logic [47:0] track_time;
     int          records_before;
     int          position;
+    int          errors_before;
 
+    errors_before = errors;
     load_parameters();
     load_stream();
     load_fingers();
     load_pulse();
     watchdog_cycles = adc_cycle + 2 * longint'(stream_length) + 40000;
-    program_short_case();
+    program_short_case(errors_before);
 
     // BEFORE ANY TRACKING
     start_capture_command(COMMAND_FIND);
