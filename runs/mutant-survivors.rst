@@ -1,6 +1,20 @@
 Mutant survivors
 ================
 
+The RTL mends of release 1.1 moved the lines of the estimator but left the draw's survivors where they were. The
+mutant check on commit f25169d, at a load average of about 13 beside a 12-thread routing run
+(``signoff run signoff/uwb_analyzer.toml -j 3 --only mutants``, 899 s), gave:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 899 s
+   all: 86.667 % (at least 85), 26 of 30 caught (0 others proved equivalent, 1 set aside)
+   control: 95 % (at least 70), 19 of 20 caught (4 others proved equivalent)
+
+The survivors are 0, 1, 29, 30 and 97 of the table below, with 0 now at ``pulse_estimator.sv:378``. Mutant 30 was left
+undecided beside the routing run, which is the 26 of 30 worked out below. Mutant 97 was simulated again on this RTL
+(section "Mutant 97 on the release 1.1 RTL").
+
 Survivor 12 of the earlier runs is caught now, by exact soft values in the runs with a carrier step. The mutant check
 on commit 2ab67b7 passed in 584 s, at a load average of 12 to 16 with a 12-thread routing run on the machine
 (``signoff run signoff/uwb_analyzer.toml -j 3 --only mutants``). Its line, and its two items as its report.json
@@ -208,6 +222,23 @@ not in the repository.
 
 In drift20, at 20 ppm the largest carrier error of the cases, the magnitude of the sum moves by 29 in 18,567,884
 and its phase by 0.014 degrees. Both runs end ``BENCH PASS`` on the mutant.
+
+Mutant 97 on the release 1.1 RTL
+--------------------------------
+
+We applied the mutant by hand to a copy of the RTL of commit 0107ce2 (only the enable of ``phase_q[15:0]`` inverted, as
+in the command's mutated netlist) and ran the eleven bench runs of ``design.json`` against it and against an unchanged
+copy. Every ``BENCH INFO`` and ``FIGURE`` line is the same in both, and every run ends ``BENCH PASS``. The pulse
+figures with a carrier are ``PULSE_CORRELATION`` 32,494 (drift20), 32,387 (phr_rate) and 27,806 (twopath30) in both.
+
+A bit-exact model of the pulse correlator and the estimator's pulse arithmetic, kept outside the repository, gives these
+three figures exactly. With the mutant the angle of a chip moves by at most 347 units of 2^-24 turn (0.0074 degrees).
+The rotated sums of phr_rate and twopath30 stay bit for bit the same, and drift20's turn by about 327 units of 2^-24
+turn, which moves its magnitude by 0.03 LSB. Over all 65,536 starting values of the low half, the figure before
+rounding moves by at most 0.037, 0.135 and 0.086 LSB in the three cases, against 0.22, 0.17 and 0.44 LSB to the
+nearest rounding boundary, so no value the host reads changes. A check that could see the mutant would need a case
+whose figure lies within about 0.1 LSB of a rounding boundary, which would test this mutant's timing rather than the
+design, so none was written.
 
 Not run
 -------
