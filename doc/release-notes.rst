@@ -1,38 +1,39 @@
-Release 1.0
+Release 1.1
 ===========
 
-Release 1.0 is the ``uwb_analyzer`` block as built by run release-1.0: ``make -k signoff handoff final NUM_CORES=12
-RUN=release-1.0`` on a clean clone of commit abc69c5 with an empty build folder, in one go from 2026-12-22 23:33:53 to
-2026-12-23 03:19:45 UTC (runs/release-1.0.rst). Its final database, netlist and DEF are byte for byte those of run
-full-11, which had the same design but was stopped and resumed during placement. The commits after abc69c5 add this
-run's records and documents and change no RTL, constraint, flow setting, script or sign-off configuration, so a
-rebuild of either gives the same databases.
+Release 1.1 is the ``uwb_analyzer`` block as built by run release-1.1 (runs/release-1.1.rst). The layout is ``make -k
+final NUM_CORES=12`` on a clean clone of commit 02fc6cf with an empty build folder, from 2026-12-24 03:06:49 to 06:41:44 UTC.
+The sign-off command, the own checks and the hand-off then ran in the same build folder with ``make -k signoff handoff
+final NUM_CORES=12 RUN=release-1.1`` on commit cc83c17, which changes the testbench, the reference model, its
+cases and the documents but no RTL, constraint, flow setting or flow script against 02fc6cf, so no stage was rebuilt.
 
-The sign-off command gave SIGNOFF PASS on the release run, and the project's hold reports, scan shift simulation,
-four-state run and floorplan check pass. The block is not signed off against the specification's clock-tree targets:
-clk_adc insertion delay at SS and the segment budget of the trees are missed, and the trunks are not held to M6 and M7.
-Each stands in ``signoff/pending`` with its figure and cause.
+The sign-off command gave **SIGNOFF FAIL** with 27 checks passed and its RTL comparison failed, and the floorplan
+check misses starting utilization by 0.1%, so release 1.1 is **not signed off**. Both stand in ``signoff/pending``. The
+other own checks pass: four-state run, scan shift simulation, layout checks (every insertion and skew target, clk_adc
+347.3 ps at SS against 350), both hold reports and the segment report's targets.
 
-Contents
---------
+Changes since release 1.0
+-------------------------
 
-- RTL in ``rtl/``, one module per file, at 24 correlator lanes (``rtl/uwb_pkg.sv``). The RTL was frozen at commit 00cf4ae
-  and has two changes since, each for a failing report or test: the 103 registers that nothing read are gone (commit
-  b13b0d5), and the pulse correlation is exact at low levels (commit 4ddd10c, runs/pulse-low-level.rst).
-- The self-checking testbench in ``tb/``, the Python reference model in ``model/`` and its cases in ``tests/cases/``.
-- Constraints of the two modes, ``constraints/func.sdc`` and ``constraints/shift.sdc``.
-- The flow in ``flow/`` and the ``Makefile``: synthesis, scan insertion and stitching, floorplan, power grid, placement, the
-  clock trees, hold and slew repair, routing, and the flavour swap on the routed database.
-- The sign-off configuration in ``signoff/``, with the specification's locked limits and the pending list.
-- The project's own checks in ``scripts/``: layout checks, clock-tree segments, hold reports, scan shift, four-state run,
-  floorplan check and the hand-off script.
-- Documents in ``doc/``: the specification, the interface note, the integration notes, the design review and these notes.
-- The run table and records in ``runs/``, with the release run's record, its two hold reports and its segment report.
+- Clock trees. Every clock-tree cell of the three domains takes its SLVT twin, the builder's buffer below each gate
+  comes out, a gate slower than 35 ps at SS is split across copies named after it, and a gate-enable driver with less
+  than 20 ps of slack at the tree step takes its SLVT twin or a larger size. This is the default build
+  (``TREE_SLVT=1``), and the specification's clock structure and segment budget describe it.
+- RTL, five mends:
 
-The hand-off folder is not committed. ``make handoff RUN=release-1.0`` builds it from the release run's final results
-(``build/handoff``, 50 files and ``manifest.tsv``): the routed database, DEF and GDS, the SPEF, the
-gate-level netlist with scan and the scan chain file, the abstract LEF, Liberty views of ``func`` at SS, TT and FF, the
-constraints of both modes and the timing reports by corner and mode. The integration notes describe each file.
+  - Tracking ends once the estimator has written ``TRACK_POSITION``, ``CARRIER_STEP`` and ``CLOCK_DRIFT`` (commit
+    e5218b5), so a demodulation or dump later in the same command, and a read after ``STATUS`` shows done, use the new
+    figures. Tracking now takes about 450 cycles longer, and the pulse operation after it 1,626 cycles.
+  - The demodulator takes its phase reference from the CIR that the last search read (commit 2062286).
+  - ``CARRIER_STEP`` leaves out the products across a tracking move (commit 1e04c7c).
+  - The pulse window sits at ``TRACK_POSITION`` in every pulse operation (commit 864f463).
+  - Each record carries the time stamp of the operation that produced its data (commit d6ac8d3).
+
+- Testbench: five new runs chained after existing ones (``track_results``, ``pulse_window``, ``later_cir``,
+  ``record_stamps`` and ``twopath30``), each failing on the RTL before its mend. The reference model follows the new
+  ``CARRIER_STEP`` rule, and its cases were regenerated.
+- Documents: the interface note, specification and integration notes state the register, reset, accuracy and timing
+  behaviour that the design has.
 
 Met
 ---
@@ -45,82 +46,80 @@ Every figure is from the release run, on its final database with the extracted p
 
    * - Target
      - Limit
-     - Release 1.0
+     - Release 1.1
    * - Setup at SS, TT and FF, func
      - met
-     - +10.9 / +142.3 / +193.8 ps
+     - +17.0 / +120.8 / +176.7 ps
    * - Hold at SS, TT and FF, func and shift
      - met
-     - func +30.8 / +22.8 / +9.3 ps, shift +16.3 / +13.2 / +7.7 ps
+     - func +32.1 / +19.5 / +3.6 ps, shift +27.7 / +16.7 / +3.6 ps
    * - Hold at TT, both modes (own report)
      - met
-     - func +22.85 ps, shift +13.23 ps, equal to the command's TT figures
+     - func +19.46 ps, shift +16.68 ps, equal to the command's TT figures
    * - Hold buffers and delay cells
      - under 10% of standard-cell area
-     - 8.36%
+     - 8.19%
+   * - Insertion delay at SS, clk_adc / clk_cfg / clk_host
+     - 350 / 420 / 350 ps
+     - 347.3 / 342.3 / 215.7 ps
    * - Skew at SS, clk_adc / clk_cfg / clk_host
      - 80 ps
-     - 67.0 / 66.3 / 30.1 ps
+     - 68.4 / 49.7 / 32.4 ps
    * - Skew between the clk_adc and clk_cfg registers that exchange data, SS / TT / FF
      - 80 ps
-     - 38.3 / 25.4 / 21.6 ps
-   * - Insertion delay at SS, clk_cfg / clk_host
-     - 420 / 350 ps
-     - 400.7 / 237.8 ps
+     - 37.6 / 26.2 / 19.6 ps
    * - Slew and capacitance
      - 0.32 ns, 23.04 fF
-     - 0.2964 ns at SS and 0.2934 ns at FF, 14.14 fF
-   * - Starting utilization
-     - 56%
-     - 56.74% (13,875.0 µm² of cells over 24,453.6 µm² placeable)
+     - 0.2861 ns at SS and 0.2626 ns at FF, 17.43 fF
+   * - Clock slew at TT
+     - 60 ps
+     - 49.7 ps
    * - SLVT share of cells
      - at most 35%
-     - 6.98%
+     - 11.70%
    * - Static IR drop, VDD / VSS
      - 3% per rail
-     - 1.83% / 1.69%
+     - 1.95% / 1.82%
    * - DRC, LVS, routing
      - clean
      - 0 router violations, DRC 0 on the deck's 77 windows, LVS pass
    * - Bench, gate-level bench, coverage, mutants
      - the limits' scores
-     - bench 16 of 16 items and the gate-level bench pass, coverage 98.8% of lines and 98.1% of branches, mutants 27 of 30 and 18 of 20
-   * - RTL against the final netlist
-     - proved
-     - 107 of 107 outputs and 19,018 of 19,018 register next states proved equal
+     - bench 16 of 16 items and the gate-level bench pass, coverage 98.9% of lines and 98.3% of branches, mutants 26 of 30 and 19 of 20
    * - Scan shift through all eight chains, four-state run
      - pass
-     - pass, 8 chains, 17,904 flops
+     - pass, 8 chains, 18,138 flops
 
-Missed
-------
+Power in the workload is 109.84 mW (release 1.0: 104.09 mW), 24.13 mW of it in the clock network and 2.48 mW leakage.
 
-- **clk_adc insertion delay at SS**: 384.4 ps against 350 ps (at TT 295.9, at FF 248.6). The
-  root mux output reaches the clock gates through the five cells of the rebuilt upper tree in up to 232.7 ps
-  against 125 in the budget, and the pin reaches the root mux output in 91.5 ps against 90. Best earlier
-  figures: the builder's tree balanced by measured arrival, 466.8 ps (full-5), and the same rebuilt tree, 384.4 ps
-  (full-11). SLVT twins for the upper tree's buffers took 35.0 ps off at the tree step (runs/tree-spine.rst, spine-g),
-  but the specification allows SLVT on the root cells only, so they would need a change to the specification and a
-  review of it first, and they have not been routed.
-- **Clock-tree segment budget**: 18 of 72 rows over at SS, TT and FF (runs/clock-segments-release-1.0.txt). The
-  cause is the one above, and the gates' subtrees are built by the builder from the leaf clusters, not to the budget.
-- **Clock trunks on M6 and M7**: the trunks from the clock pins to the root muxes are routed at double spacing on M5 to
-  M7 with the rest of the tree, because the global router gives no single net a layer range.
-- **Size**: 94,393 synthesized cells and 111,423 standard cells in the final database, against the
-  requirements' estimate of about 50,000 placed cells. The specification gives the corrected planned size and its reason
-  (Planned size), and the block is neither padded nor cut to reach the estimate.
-- Design review rows open at release: R15, R23, R24 (macro lead up to 32.7 ps against 25), R25 (landing of the two
-  trees within 20 ps not shown), R26 (the routed-database ECO is off), R27, R28, R29 (gate copies do not carry their
-  gate's name), R32 and R33, and R4 in part. The review gives each with its figure.
+Open
+----
+
+- **RTL comparison** (sign-off command, ``rtl``): 428 of 18,254 register next states not proved, 3 differing and 425
+  unmatched, the readers of 52 RTL registers that synthesis renames, merges or moves. The same 428 are left on the
+  synthesized netlist before scan. Every output and macro input is proved, equiv passes and the gate-level bench passes.
+  It is listed as a limit of the command's register pairing ('tool:'), and the RTL change that keeps those names
+  (runs/rtl-final-netlist.rst) needs a new layout run.
+- **Starting utilization**: 57.10% against 56% ± 1%. The outline is fixed, and the mends added 88.8 µm² of cells.
+- **Clock-tree segment budget**: 11 of 63 rows over (runs/clock-segments-release-1.1.txt), among them the macro clock
+  lead of up to 38.6 ps at SS against 25 (design review R24).
+- **Size**: 94,619 synthesized cells and 111,653 in the final database, against the requirements' estimate of about
+  50,000 (specification, Planned size).
+- **Estimator limit**: on two overlapping paths with clock drift ``CARRIER_STEP`` reads 157 units a symbol high, so bench
+  ``test=twopath30`` decides 130 of 219 symbols wrong against the transmitted bits. The design matches the reference
+  model exactly there; the limit is the specified estimator's (specification, Estimation).
+- Design review rows open at release are listed in the review with their release-1.1 figures.
 
 Known weaknesses of the checks:
 
-- Of the three surviving mutants, mutant 1 changes only a clock enable, which no bench of the command can see. Mutants 0
-  and 29 are equivalent by reading and under legal stimulus (runs/mutant-survivors.rst).
+- Of the five surviving mutants, 1 and 30 change only clock enables, 0 and 29 are equivalent by reading and under legal
+  stimulus, and 97 moves no value the host reads (runs/mutant-survivors.rst).
 - The scan shift simulation compares one random pattern.
-- The RTL comparison passes although some RTL registers reach the netlist under other names (runs/rtl-final-netlist.rst).
 - drift20 demodulates with measured corrections, so it compares decisions only.
-- The lanes regression at 24 and 48 lanes last ran on the RTL of commit 00aaa9a, which this release keeps unchanged.
+- The bench's runs took 46.6 s together in the sign-off run, over the command's 40 s guide, with other work on the
+  machine.
+- Gate-enable setup read -9.4 ps at the tree step and +18.1 ps after global routing; the 15 ps rule of the specification
+  is reported, not enforced.
 - Timing figures rest on SRAM views with a typical corner only, derated by 10%, so they are estimates.
 
 Rebuilding
@@ -131,11 +130,22 @@ Yosys with ``read_slang``, Verilator 5, Icarus Verilog, KLayout and Python 3 wit
 
 .. code-block:: sh
 
-   make -k signoff handoff final NUM_CORES=12 RUN=release-1.0
+   make -k signoff handoff final NUM_CORES=12 RUN=release-1.1
 
-``-k`` lets the hand-off and the picture follow, since ``make signoff`` exits 1 while a layout check or the segment
-report misses. Runs repeat exactly only at one thread count, so ``NUM_CORES=12`` gives this release's databases. On
-this machine (15 cores, 47 GB) the run took 3 h 45 min 52 s. It reached the GDS in 2 h 48 min 23 s, of which detailed
-routing took 1 h 57 min 02 s at 36.08 GB peak. The sign-off command then took 37 min, and the own checks,
-hand-off and picture 20 min. The build folder needs about 10 GB, and ``build`` may be a link to a
-folder elsewhere.
+``-k`` lets the hand-off and the picture follow where ``make signoff`` exits 1 on an own check. Runs repeat exactly
+only at one thread count, so ``NUM_CORES=12`` gives this release's databases. On this machine (15 cores, 47 GB) the layout took 3 h 35 min to the GDS and picture, of which detailed routing
+took 2 h 37 min 11 s at 36.54 GB peak beside other work. The sign-off command then took 51 min, and the own checks
+and hand-off 25 min. The build folder needs about
+10 GB, and ``build`` may be a link to a folder elsewhere.
+
+Release 1.0 is tagged ``release-1.0`` at commit abc69c5, where the default build was ``TREE_SLVT=0``. The same
+command with ``RUN=release-1.0`` on a checkout of that tag rebuilds it.
+
+Release 1.0
+===========
+
+Release 1.0 was built by run release-1.0: ``make -k signoff handoff final NUM_CORES=12 RUN=release-1.0`` on a clean
+clone of commit abc69c5 with an empty build folder, in one go from 2026-12-22 23:33:53 to 2026-12-23 03:19:45 UTC
+(runs/release-1.0.rst). The sign-off command gave SIGNOFF PASS. The block missed clk_adc insertion delay at SS (384.4
+ps against 350 ps), the tree's segment budget (18 of 72 rows over) and the trunk layers of the specification as it then
+stood. Power in the workload was 104.09 mW and the hold-buffer share 8.36%.

@@ -335,6 +335,17 @@ and DRC need routing, which only the full runs have.
      - 110,644
      - 16,195
      - full-12.rst
+   * - release-1.1
+     - layout by make final from a clean checkout of commit 02fc6cf, then make signoff, hand-off and picture on commit
+       cc83c17 in the same build folder: SIGNOFF FAIL on rtl alone, starting utilization 57.10%
+     - +17.0
+     - 0
+     - met at every corner in both modes (worst +3.6 at FF)
+     - 0
+     - 0 (router and deck)
+     - 111,653
+     - 16,381
+     - release-1.1.rst
 
 Cells and areas of synth-32, synth-24, synth-abc, place-fix and place-abc are synthesized figures from
 ``synth_stat.txt``, with the macros taken off the area. place-first gives the synthesized cells and the
@@ -362,3 +373,4 @@ full-11's figures are the sign-off command's, its cells and area those of runs/h
 release-1.0's figures are the sign-off command's, its cells and area those of runs/hold-share-release-1.0.txt.
 spine-h4's setup and cells are those of ``scripts/layout_figures.tcl`` at SS on placement parasitics with the platform's
 clock wire RC. full-12's figures are the sign-off command's, its cells and area those of runs/hold-share-full-12.txt.
+release-1.1's figures are the sign-off command's, its cells and area those of runs/hold-share-release-1.1.txt.
