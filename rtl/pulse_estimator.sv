@@ -11,6 +11,8 @@ module pulse_estimator (
   input  logic [7:0]         track_symbol_moves,
   input  logic signed [17:0] track_prompt_i,
   input  logic signed [17:0] track_prompt_q,
+  input  logic signed [17:0] track_shared_i,
+  input  logic signed [17:0] track_shared_q,
   input  logic [18:0]        track_early_magnitude,
   input  logic [18:0]        track_prompt_magnitude,
   input  logic [18:0]        track_late_magnitude,
@@ -39,6 +41,7 @@ module pulse_estimator (
   typedef enum logic [3:0] {
     IDLE,
     TRACK_ANGLE,
+    TRACK_PROMPT,
     TRACK_FRACTION,
     TRACK_CARRIER,
     TRACK_RATE,
@@ -88,6 +91,8 @@ module pulse_estimator (
   logic [7:0]         moves_q;
   logic signed [17:0] prompt_i_q;
   logic signed [17:0] prompt_q_q;
+  logic signed [17:0] shared_i_q;
+  logic signed [17:0] shared_q_q;
   logic [18:0]        early_magnitude_q;
   logic [18:0]        prompt_magnitude_q;
   logic [18:0]        late_magnitude_q;
@@ -118,6 +123,8 @@ module pulse_estimator (
     moves_q <= track_symbol_moves;
     prompt_i_q <= track_prompt_i;
     prompt_q_q <= track_prompt_q;
+    shared_i_q <= track_shared_i;
+    shared_q_q <= track_shared_q;
     early_magnitude_q <= track_early_magnitude;
     prompt_magnitude_q <= track_prompt_magnitude;
     late_magnitude_q <= track_late_magnitude;
@@ -211,11 +218,13 @@ module pulse_estimator (
   logic signed [16:0] last_fraction_q;
   logic               negative_q;
   logic               settled;
+  logic               moved;
   logic [5:0]         span;
 
   // A symbol that kept its prompt tap had its peak inside the move threshold. Only such symbols give a
   // position, because a symbol that moved may still be catching up with drift from before tracking.
   assign settled = next_tap_q == tap_q;
+  assign moved = (index_q != 6'd0) && (tap_q != previous_tap_q);
   assign span = last_index_q - first_index_q;
 
   assign work_enable = (state_q != IDLE) || track_pending || pulse_pending;
@@ -300,6 +309,9 @@ module pulse_estimator (
     if (state_q == PULSE_MAGNITUDE) begin
       cordic_x_in = sum_i_q;
       cordic_y_in = sum_q_q;
+    end else if (state_q == TRACK_ANGLE && moved) begin
+      cordic_x_in = 42'(shared_i_q) <<< 4;
+      cordic_y_in = 42'(shared_q_q) <<< 4;
     end else begin
       cordic_x_in = 42'(prompt_i_q) <<< 4;
       cordic_y_in = 42'(prompt_q_q) <<< 4;
@@ -343,6 +355,7 @@ module pulse_estimator (
 
   // SEQUENCE
   logic signed [23:0] angle_step;
+  logic               prompt_done;
   logic               carrier_update;
   logic               rate_update;
   logic               drift_update;
@@ -351,6 +364,7 @@ module pulse_estimator (
   logic               clear_valid;
 
   assign angle_step = cordic_angle_out - previous_angle_q;
+  assign prompt_done = cordic_done && ((state_q == TRACK_ANGLE && !moved) || state_q == TRACK_PROMPT);
 
   // The angle takes more than two cycles, so the fraction operands are ready when it ends
   always_ff @(posedge work_clk) begin
@@ -361,19 +375,22 @@ module pulse_estimator (
       denominator_magnitude_q <= denominator_q[19] ? 20'(-denominator_q) : 20'(denominator_q);
       negative_q <= numerator_q[19] ^ denominator_q[19];
     end
-    // A product across a move compares two taps, which differ in phase on a multipath channel, so only
-    // products of symbols at the same tap enter the carrier.
+    // Every symbol after the first gives one product, taken at the tap it shares with the symbol before, so a
+    // move adds no phase step between taps. The first angle is that product's. A symbol that moved takes its
+    // prompt angle, the reference for the next product, in a second pass.
     if (state_q == TRACK_ANGLE && cordic_done) begin
-      previous_angle_q <= cordic_angle_out;
-      previous_tap_q <= tap_q;
       if (index_q == 6'd0) begin
         phase_sum_q <= '0;
         product_count_q <= '0;
         settled_seen_q <= 1'b0;
-      end else if (tap_q == previous_tap_q) begin
+      end else begin
         phase_sum_q <= phase_sum_q + 30'(angle_step);
         product_count_q <= product_count_q + 6'd1;
       end
+    end
+    if (prompt_done) begin
+      previous_angle_q <= cordic_angle_out;
+      previous_tap_q <= tap_q;
     end
     if (state_q == TRACK_FRACTION && divider_done) begin
       if (settled && !settled_seen_q) begin
@@ -428,9 +445,12 @@ module pulse_estimator (
             state_q <= PULSE_MAGNITUDE;
           end
         end
-        TRACK_ANGLE: begin
+        TRACK_ANGLE, TRACK_PROMPT: begin
           if (cordic_done) begin
-            if (settled || last_q) begin
+            if (state_q == TRACK_ANGLE && moved) begin
+              cordic_start_q <= 1'b1;
+              state_q <= TRACK_PROMPT;
+            end else if (settled || last_q) begin
               divider_start_q <= 1'b1;
               state_q <= TRACK_FRACTION;
             end else begin

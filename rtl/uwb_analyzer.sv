@@ -198,6 +198,8 @@ module uwb_analyzer (
   logic [7:0]         track_symbol_moves;
   logic signed [17:0] track_prompt_i;
   logic signed [17:0] track_prompt_q;
+  logic signed [17:0] track_shared_i;
+  logic signed [17:0] track_shared_q;
   logic [18:0]        track_early_magnitude;
   logic [18:0]        track_prompt_magnitude;
   logic [18:0]        track_late_magnitude;
@@ -573,6 +575,8 @@ module uwb_analyzer (
     .track_symbol_moves(track_symbol_moves),
     .track_prompt_i(track_prompt_i),
     .track_prompt_q(track_prompt_q),
+    .track_shared_i(track_shared_i),
+    .track_shared_q(track_shared_q),
     .track_early_magnitude(track_early_magnitude),
     .track_prompt_magnitude(track_prompt_magnitude),
     .track_late_magnitude(track_late_magnitude)
@@ -647,6 +651,8 @@ module uwb_analyzer (
     .track_symbol_moves(track_symbol_moves),
     .track_prompt_i(track_prompt_i),
     .track_prompt_q(track_prompt_q),
+    .track_shared_i(track_shared_i),
+    .track_shared_q(track_shared_q),
     .track_early_magnitude(track_early_magnitude),
     .track_prompt_magnitude(track_prompt_magnitude),
     .track_late_magnitude(track_late_magnitude),
