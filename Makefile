@@ -371,8 +371,7 @@ $(WORK)/place.png: $(STAMPS)/place_report.sum
 
 # CI
 # Fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected
-# supply, then holds the placed design to the floorplan and scan targets. A floorplan miss that signoff/pending
-# lists is printed and passes CI, since it stays open until a new layout run; make signoff still fails on it.
+# supply, then holds the placed design to the floorplan and scan targets.
 ci-flow: $(RESULTS)/3_3_place_gp.odb
 	for mode in func shift; do \
 	  MODE=$$mode RESULTS=$(RESULTS) DB=$(RESULTS)/3_3_place_gp.odb $(OPENROAD) -exit flow/ci_checks.tcl > $(WORK)/ci_$$mode.log 2>&1 \
@@ -383,8 +382,7 @@ ci-flow: $(RESULTS)/3_3_place_gp.odb
 	done
 	$(OPENROAD) -python -exit scripts/check_floorplan.py --synth-odb $(RESULTS)/1_synth.odb \
 	  --placed-odb $(RESULTS)/3_3_place_gp.odb --floorplan $(WORK)/floorplan/floorplan.json \
-	  --chains $(WORK)/scan_chains.txt --config flow/config.mk > $(WORK)/ci_floorplan.log 2>&1 \
-	  || scripts/listed_misses.sh $(WORK)/ci_floorplan.log signoff/pending; \
+	  --chains $(WORK)/scan_chains.txt --config flow/config.mk > $(WORK)/ci_floorplan.log 2>&1; \
 	status=$$?; grep -E "^(PASS|FAIL)" $(WORK)/ci_floorplan.log; exit $$status
 
 clean-flow:
