@@ -27,7 +27,7 @@ ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flo
 ORFS_LAYOUT := $(subst flow/config.mk,flow/config_layout.mk,$(ORFS))
 OPENROAD := openroad -no_init -threads $(NUM_CORES)
 
-FLOW_SETTINGS := flow/config.mk flow/synth_canonicalize.tcl
+FLOW_SETTINGS := flow/config.mk flow/synth_canonicalize.tcl flow/post_synth.tcl
 FLOORPLAN_SOURCES := constraints/func.sdc flow/floorplan.py flow/post_floorplan.tcl flow/scan_insert.tcl flow/pdn.tcl
 PLACE_SOURCES := flow/post_global_place_skip_io.tcl flow/scan_insert.tcl flow/post_global_place.tcl flow/post_detail_place.tcl
 REPORT_SOURCES := flow/report_timing.tcl flow/write_def.tcl flow/save_image.py

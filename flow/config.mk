@@ -34,6 +34,7 @@ SRAM_WRAPPERS = $(foreach bank,0 1 2 3 4 5 6 7,sram_256x64$$uwb_analyzer.u_captu
 export SYNTH_KEEP_MODULES = $(SRAM_WRAPPERS)
 export SYNTH_HIER_SEPARATOR = /
 export SYNTH_CANONICALIZE_TCL = $(FLOW_DIR)/synth_canonicalize.tcl
+export POST_SYNTH_TCL = $(FLOW_DIR)/post_synth.tcl
 
 # LVT first, so flops, clock buffers, ties and hold buffers are LVT
 export ASAP7_USE_VT = LVT SLVT
