@@ -102,7 +102,7 @@ class Case:
     more_frames: tuple = ()
     cir_passes: int = 0  # CIR_START pass count, 0 for the whole CIR
     captured_frame: bool = False  # tracking and data in the captured frame, from the first symbol after the search
-    measured_decodes: bool = True  # False where the measured carrier gives wrong decisions in the model
+    residual_carrier: float = None  # carrier step in units a symbol apart from the chip clock error, None to follow it
     phase_margin: float = 0.0  # weight phase margin in degrees, 0 for the carrier turn over 5,120 samples
 
 
@@ -227,7 +227,35 @@ CASE_LIST = [
         capture_delay=64, cir_start=120, pulse_start=120, track_symbols=10,
         phr_rate=1, payload_rate=2, phr_symbols=19, payload_symbols=200, demod_seed=0x4C3D, demod_shift=10,
         correction=1, dump_select=0x1A, command=COMMAND_ALL, sparse_data=True,
-        cir_passes=43, captured_frame=True, measured_decodes=False, phase_margin=45.0),
+        cir_passes=43, captured_frame=True, phase_margin=45.0),
+    Case(
+        name="twopath20",
+        purpose="twopath30's channel at 20 ppm carrier and chip clock error, tracked over 10 symbols of the long "
+                "preamble from the first symbol boundary after the CIR and search, and a 200-symbol 6.81 Mb/s payload "
+                "behind the 19-symbol 850 kb/s PHR, demodulated with the measured carrier and the drift from the "
+                "override register.",
+        seed=73, channel=9, code=4, clock_ppm=20.0, noise=1.5,
+        lags=(203.0, 208.5), gains=((60, -40), (42, 50)),
+        capture_delay=64, cir_start=120, pulse_start=120, track_symbols=10,
+        phr_rate=1, payload_rate=2, phr_symbols=19, payload_symbols=200, demod_seed=0x4C3D, demod_shift=10,
+        correction=1, dump_select=0x02,
+        command=COMMAND_CAPTURE | COMMAND_CIR | COMMAND_SEARCH | COMMAND_TRACK | COMMAND_DEMODULATE | COMMAND_DUMP,
+        sparse_data=True, captured_frame=True, phase_margin=45.0),
+    Case(
+        name="onepath20",
+        purpose="One path with +20 ppm chip clock error and a residual carrier of -4,106 units a symbol set apart from "
+                "it, as after a down-conversion with another reference. Tracking starts at the first symbol boundary "
+                "after the whole CIR and search, so the tracker catches up 4.6 samples of drift and every tracked "
+                "symbol but the last moves. Each product then pairs the earlier symbol's prompt with the early or "
+                "late sum at the same tap. The 100-symbol 6.81 Mb/s payload behind the 19-symbol 850 kb/s PHR is "
+                "demodulated with the measured carrier and the drift from the override register.",
+        seed=80, channel=9, code=4, clock_ppm=20.0, noise=1.5, residual_carrier=-4106.0,
+        lags=(203.45,), gains=((64, -40),),
+        capture_delay=64, cir_start=120, pulse_start=120, track_symbols=5,
+        phr_rate=1, payload_rate=2, phr_symbols=19, payload_symbols=100, demod_seed=0x36E5, demod_shift=10,
+        correction=1, dump_select=0x02,
+        command=COMMAND_CAPTURE | COMMAND_CIR | COMMAND_SEARCH | COMMAND_TRACK | COMMAND_DEMODULATE | COMMAND_DUMP,
+        sparse_data=True, captured_frame=True),
 ]
 
 
@@ -290,7 +318,8 @@ def choose_track_threshold(stream, start, code, tap, symbols, nominal, moves):
 
 
 def every_product_step(tracking):
-    """Carrier step as the mean angle of every product, across moves too, for comparison with the estimator."""
+    """Carrier step as the mean angle of the prompt products alone, across moves too, for comparison with the
+    estimator."""
     steps = np.angle(tracking.prompt[1:] * np.conj(tracking.prompt[:-1]))
     return float(np.mean(steps)) * model.PHASE_UNITS / (2 * np.pi)
 
@@ -419,6 +448,8 @@ def build(case):
     code = model.code_values(case.code)
     error = case.clock_ppm * 1e-6
     carrier = error * CARRIER_FREQUENCIES[case.channel]
+    if case.residual_carrier is not None:
+        carrier = case.residual_carrier * SAMPLE_RATE / (model.SYMBOL_SAMPLES * model.PHASE_UNITS)
     lags = np.array(case.lags)
     gains = tuple(m * np.exp(1j * np.radians(p)) for m, p in case.gains)
     channel = Channel(tuple(lags - lags[0]), gains)
@@ -582,11 +613,11 @@ def build(case):
     true_carrier = phase_step(carrier)
     true_drift = drift_per_symbol * model.DRIFT_UNITS
     measured_carrier = int(round(carrier_step))
-    if case.correction & 1 and case.measured_decodes:
+    if case.correction == 3:
         demod_carrier = measured_carrier
         carrier_override = 0
     elif case.correction & 1:
-        # Margins and variants are taken at the frequency error, and the measured carrier's errors are counted below
+        # Margins and variants are taken at the true carrier, and the measured carrier's errors are counted below
         demod_carrier = int(round(true_carrier))
         carrier_override = 0
     else:
@@ -618,16 +649,15 @@ def build(case):
     _, demod_start, metrics = best
     start_chip = model.start_chips(demod_start, reference_word)
     measured_errors = {}
-    if not case.measured_decodes:
+    if case.correction == 1:
         steps = every_product_step(tracking)
         for name, step in (("the measured CARRIER_STEP (floating-point metrics)", measured_carrier),
-                           ("CARRIER_STEP over every product (floating-point metrics)", int(round(steps)))):
+                           ("CARRIER_STEP over the prompt products alone (floating-point metrics)",
+                            int(round(steps)))):
             trial = model.demodulation_metrics(stream, demod_start, layout, fingers, weights, step, demod_drift,
                                                start_chip=start_chip)
             trial_half, trial_pol = model.decisions(model.soft_symbols(trial, case.demod_shift)[0])
             measured_errors[name] = int(np.count_nonzero((trial_half != sent_half) | (trial_pol != sent_polarity)))
-        assert measured_errors["the measured CARRIER_STEP (floating-point metrics)"] > 0, (
-            "the measured carrier decodes")
     soft, saturations = model.soft_symbols(metrics, case.demod_shift)
     half, pol = model.decisions(soft)
     assert np.array_equal(half, sent_half) and np.array_equal(pol, sent_polarity), "nominal decisions"
@@ -638,22 +668,24 @@ def build(case):
     # EXACT SOFT VALUES
     # A measured CLOCK_DRIFT is known only within its tolerance, but the overrides and a measured CARRIER_STEP are
     # integers that the model gives exactly, so soft.txt then holds what the demodulator must produce with them.
+    # Expected decisions are always the transmitted ones, so soft values go into soft.txt only where they decide them.
     exact_soft = not (case.correction & 2)
     if exact_soft:
-        if case.correction & 1:
-            assert abs(carrier_step - design_carrier) <= 0.5 - ROUNDING_MARGIN, "CARRIER_STEP near a rounding edge"
         if design_carrier != demod_carrier:
             design_metrics = model.demodulation_metrics(stream, demod_start, layout, fingers, weights, design_carrier,
                                                         demod_drift, start_chip=start_chip)
             soft, saturations = model.soft_symbols(design_metrics, case.demod_shift)
         soft, saturations = exact_soft_values(stream, demod_start, layout, fingers, weights, design_carrier,
                                               demod_drift, case.demod_shift, start_chip, soft, saturations)
-        decided_half, decided_polarity = model.decisions(soft)
-        wrong = int(np.count_nonzero((decided_half != sent_half) | (decided_polarity != sent_polarity)))
-        if case.measured_decodes:
-            assert wrong == 0, "exact decisions"
+        exact_half, exact_polarity = model.decisions(soft)
+        wrong = int(np.count_nonzero((exact_half != sent_half) | (exact_polarity != sent_polarity)))
+        if case.correction & 1:
+            measured_errors = {"the measured CARRIER_STEP (exact soft values)": wrong, **measured_errors}
+            exact_soft = wrong == 0
+            if exact_soft:
+                assert abs(carrier_step - design_carrier) <= 0.5 - ROUNDING_MARGIN, "CARRIER_STEP near a rounding edge"
         else:
-            measured_errors = {"the measured CARRIER_STEP (soft.txt)": wrong, **measured_errors}
+            assert wrong == 0, "exact decisions"
     burst_metrics = model.demodulation_metrics(stream, demod_start, layout, fingers, weights, demod_carrier,
                                                demod_drift, burst_phase=True, start_chip=start_chip)
     half, pol = model.decisions(model.soft_symbols(burst_metrics, case.demod_shift)[0])
@@ -819,6 +851,8 @@ def build(case):
             ("track_position", tracking.position, 0),
             ("drift_span", drift_span, 0),
         ]
+        if not case.command & COMMAND_PULSE:
+            pulse_lines = [line for line in pulse_lines if line[0] != "pulse_correlation"]
 
     return dict(
         case=case, stream=stream, mask=mask, stream_words=stream_words, params=params,
@@ -1407,7 +1441,8 @@ def corrections(result):
 
 
 def products(tracking):
-    return f"{len(model.carrier_products(tracking))} of {len(tracking.prompt) - 1}"
+    across = sum(1 for k in range(1, len(tracking.prompt)) if tracking.taps[k] != tracking.taps[k - 1])
+    return f"{len(tracking.prompt) - 1}, {across} across a move"
 
 
 def case_section(result):
@@ -1417,6 +1452,8 @@ def case_section(result):
     title = f"{case.name}"
     fingers = ", ".join(f"{f.tap}" for f in result["fingers"] if f.valid)
     error = f"{case.clock_ppm:+g} ppm carrier and chip clock" if case.clock_ppm else "none"
+    if case.residual_carrier is not None:
+        error = f"{case.clock_ppm:+g} ppm chip clock, carrier {case.residual_carrier:+,.0f} units a symbol"
     paths = ", ".join(f"{lag:g} ({magnitude}, {phase} deg)" for lag, (magnitude, phase) in zip(case.lags, case.gains))
     rows = [
         ("channel, code index", f"{case.channel}, {case.code}"),
@@ -1475,13 +1512,16 @@ def case_section(result):
         figures += [
             ("CARRIER_STEP", f"{result['carrier_step']:.1f} "
                              f"(frequency error alone {result['true_carrier'] + 0.0:.1f})"),
-            ("CARRIER_STEP over every product", f"{every_product_step(result['tracking']):.1f}"),
+            ("CARRIER_STEP over the prompt products alone", f"{every_product_step(result['tracking']):.1f}"),
             ("CLOCK_DRIFT", f"{result['clock_drift']:.1f} (clock error alone {result['true_drift'] + 0.0:.1f})"),
-            ("PULSE_CORRELATION", f"{pulse_result.correlation:.0f} at tap {result['pulse_tap']} "
-                                  f"({pulse_result.uncorrected:.0f} without the carrier turn)"),
-            ("PULSE_ENERGY_SIGNAL", str(pulse_result.energy_signal >> 8)),
-            ("PULSE_ENERGY_REFERENCE", str(pulse_result.energy_reference)),
         ]
+        if case.command & COMMAND_PULSE:
+            figures += [
+                ("PULSE_CORRELATION", f"{pulse_result.correlation:.0f} at tap {result['pulse_tap']} "
+                                      f"({pulse_result.uncorrected:.0f} without the carrier turn)"),
+                ("PULSE_ENERGY_SIGNAL", str(pulse_result.energy_signal >> 8)),
+                ("PULSE_ENERGY_REFERENCE", str(pulse_result.energy_reference)),
+            ]
     text += [table(("expected figure", "value"), figures), ""]
     if result["further"]:
         rows = []
@@ -1546,7 +1586,7 @@ def track_case_section(result):
         figures.append(("CLOCK_DRIFT from symbol 0 to the last symbol", f"{result['old_drift']:.1f}"))
     figures += [
         ("CARRIER_STEP (frequency error alone)", f"{result['carrier_step']:.1f} ({result['true_carrier']:.1f})"),
-        ("CARRIER_STEP over every product", f"{every_product_step(tracking):.1f}"),
+        ("CARRIER_STEP over the prompt products alone", f"{every_product_step(tracking):.1f}"),
         ("TRACK_POSITION, DRIFT_SPAN", f"{tracking.position}, {result['drift_span']}"),
         ("settled offset reach, fraction bias range", f"{terms['limit']:.2f}, {terms['bias']:.3f} samples"),
         ("fraction noise deviation", f"{terms['fraction_noise']:.3f} samples"),
@@ -1568,11 +1608,24 @@ def readme(results, track_results, short_results, later_results):
     two_excess = two["carrier_step"] - two["true_carrier"]
     two_drift = abs(two["true_drift"]) / model.DRIFT_UNITS
     two_slope = abs(two_excess) * 360 / model.PHASE_UNITS / two_drift
-    two_errors = two["measured_errors"]["the measured CARRIER_STEP (soft.txt)"]
+    two_errors = two["measured_errors"]["the measured CARRIER_STEP (exact soft values)"]
     two_float_errors = two["measured_errors"]["the measured CARRIER_STEP (floating-point metrics)"]
-    two_carrier = int(round(two["carrier_step"]))
-    two_edge = 0.5 - abs(two["carrier_step"] - two_carrier)
     two_symbols = two["layout"].symbols
+    two20 = next(r for r in results if r["case"].name == "twopath20")
+    two20_excess = two20["carrier_step"] - two20["true_carrier"]
+    two20_errors = two20["measured_errors"]["the measured CARRIER_STEP (exact soft values)"]
+    measured = [r for r in results if r["case"].correction == 1]
+    measured_names = ", ".join(r["case"].name for r in measured)
+    exact = [r for r in measured if r["exact_soft"]]
+    inexact = [r for r in measured if not r["exact_soft"]]
+    exact_names = " and ".join(r["case"].name for r in exact)
+    exact_carriers = " and ".join(str(int(round(r["carrier_step"]))) for r in exact)
+    exact_means = " and ".join(f"{r['carrier_step']:.2f}" for r in exact)
+    exact_edges = " and ".join(f"{0.5 - abs(r['carrier_step'] - round(r['carrier_step'])):.2f}" for r in exact)
+    inexact_text = " ".join(
+        f"In {r['case'].name} {r['measured_errors']['the measured CARRIER_STEP (exact soft values)']} of "
+        f"{r['layout'].symbols} decisions with the measured CARRIER_STEP differ from the transmitted bits, so its "
+        "soft.txt gives the decisions alone and its run fails on them (see Limits)." for r in inexact)
     two_end = two["demod_start"] + model.CHIP_SAMPLES * two["layout"].total_chips
     two_span = (two_end - 4 * (two["reference_word"] + model.REFERENCE_WORDS)) / model.SYMBOL_SAMPLES
     two_turn = abs(two_excess) * two_span * 360 / model.PHASE_UNITS
@@ -1622,8 +1675,8 @@ Signal model
   saturated to 8 bits.
 - Every run has two frames. The first holds the preamble around the capture window. The second starts after the
   24-lane CIR and search and carries the tracked preamble symbols, the SFD, PHR and payload. demod_frames adds
-  further frames, each {gap:,} words after the end of the one before. In twopath30 the second frame carries on the
-  first one's symbols, so the two make one long preamble.
+  further frames, each {gap:,} words after the end of the one before. In onepath20, twopath20 and twopath30 the
+  second frame carries on the first one's symbols, so the two make one long preamble.
 - The carrier runs on with one phase through every frame of a case, as from one transmitter, so a data frame
   reaches its ``demod_word`` with the phase that the carrier error has added since the capture. The demodulator
   carries the CIR's phase to its start, from the middle of the correlated symbol (``cir_start`` + 620 words
@@ -1669,13 +1722,14 @@ deviation.
 Where the demodulator's corrections are integers that the model gives exactly, soft.txt gives both soft values of
 every symbol and the saturation count as the demodulator forms them, by the integer rules of the specification's
 drift removal for the chip grid slips and for each burst's angle and its rounded cosine and sine. The testbench
-compares them exactly. Every case but drift20, twopath30 and track_results takes both corrections from the override
-registers, and the generator checks that they give the transmitted decisions, and that without carrier and drift (workload,
-fullscale, spread and frames 2 and 3 of demod_frames) they equal the floating-point metrics. twopath30 takes its
-carrier from CARRIER_STEP, whose expected value {two_carrier} the model gives exactly, and its drift from the
-override register. Its soft.txt holds the soft values and decisions for that carrier, and {two_errors} of those
-{two_symbols} decisions differ from the transmitted bits (see Limits). Its transmitted decisions and variants are
-checked in the model at the frequency error. drift20 and track_results demodulate with their measured CARRIER_STEP
+compares them exactly. Every case but drift20, {measured_names} and track_results takes both corrections from the
+override registers, and the generator checks that they give the transmitted decisions, and that without carrier and
+drift (workload, fullscale, spread and frames 2 and 3 of demod_frames) they equal the floating-point metrics.
+{measured_names} take their carrier from CARRIER_STEP and their drift from the override register, and their
+transmitted decisions and variants are checked in the model at the signal's own carrier. Every soft.txt gives the
+transmitted decisions, so a run with the measured carrier is checked against the transmitted bits. Soft values are
+added where the measured CARRIER_STEP, which the model gives exactly, decides them all: {exact_names} (CARRIER_STEP
+{exact_carriers}). {inexact_text} drift20 and track_results demodulate with their measured CARRIER_STEP
 and CLOCK_DRIFT, and the model knows CLOCK_DRIFT only within its tolerance, so their soft.txt gives the decisions
 alone and their saturation counts above follow from the floating-point metrics.
 
@@ -1697,9 +1751,9 @@ Tolerances
   the change these cases check.
 - ``carrier_step``: 2 units (0.011 degrees). The 20-step CORDIC resolves angles to 2^-24 turn, well below
   one unit of 2^-16 turn, so the rounding of the mean to a whole unit is the main error. In drift20 the
-  payload still decodes at this error together with the update phase error above. twopath30's soft values hold
-  for CARRIER_STEP {two_carrier} alone, so that run needs the exact reading. The model's mean is
-  {two["carrier_step"]:.2f}, {two_edge:.2f} unit from a rounding edge.
+  payload still decodes at this error together with the update phase error above. The soft values of
+  {exact_names} hold for CARRIER_STEP {exact_carriers} alone, so those runs need the exact reading. The model's
+  means are {exact_means}, {exact_edges} unit from a rounding edge.
 - ``pulse_correlation``: 4 units, for the CORDIC magnitude, the truncated square root and the rounded
   division, each below one unit. In drift20 the figure without the carrier turn is more than twice this away
   from the expected one.
@@ -1725,13 +1779,13 @@ Limits
 - The variants hold the weight phase error constant over a run. At 850 kb/s (drift20, 20 ppm) one symbol already
   turns the carrier by {turn:.0f} degrees, so the weights must turn within each symbol. demod_frames lists how
   many decisions go wrong when they turn every eight symbols, once a symbol or never.
-- CARRIER_STEP is measured at a fixed prompt tap between moves, so with paths that overlap it also takes in the
-  change of the channel's phase at that tap as the peak drifts. In twopath30 it reads {two_excess:+.0f} units a
-  symbol off the frequency error, which is {two_slope:.1f} degrees a sample of channel phase at a drift of
+- Each product of CARRIER_STEP compares two symbols at one tap, so with paths that overlap it also takes in the
+  change of the channel's phase at that tap as the peak drifts past it. In twopath30 it reads {two_excess:+.0f}
+  units a symbol off the frequency error, which is {two_slope:.1f} degrees a sample of channel phase at a drift of
   {two_drift:.3f} sample a symbol. From the CIR's reference to the end of the payload the weights then turn
   {two_turn:.0f} degrees too far, and {two_errors} of {two_symbols} decisions differ from the transmitted bits
-  ({two_float_errors} with the floating-point metrics). twopath30's soft.txt expects those decisions, so its run
-  checks the demodulator against the specified CARRIER_STEP, not the transmitted bits.
+  ({two_float_errors} with the floating-point metrics), so the twopath30 run fails. In twopath20 it reads
+  {two20_excess:+.0f} units off and {two20_errors} decisions differ.
 - Finger search takes the four largest taps with no spacing rule, so the fingers sit on neighbouring lags of one
   or two paths.
 - fullscale carries three 110 kb/s symbols and 1,040 payload symbols (not a full 127-octet payload of about

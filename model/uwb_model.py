@@ -397,20 +397,29 @@ def settled_symbols(tracking):
     return [k for k in range(len(tracking.prompt)) if tracking.taps[k + 1] == tracking.taps[k]]
 
 
-def carrier_products(tracking):
-    """Symbols k whose product P[k] conj(P[k - 1]) enters the carrier step. Both prompts must come from the same tap,
-    because with more than one path the channel phase differs between neighbouring taps and a move would add it."""
-    return [k for k in range(1, len(tracking.prompt)) if tracking.taps[k] == tracking.taps[k - 1]]
+def shared_tap_sums(tracking):
+    """Sum S[k] of every symbol k >= 1 at the tap of symbol k - 1's prompt: the prompt when the tap stayed, the early
+    sum after a move up and the late sum after a move down. Each product S[k] conj(P[k - 1]) then compares one tap, so
+    on a multipath channel no step of the channel phase between neighbouring taps enters the carrier."""
+    sums = []
+    for k in range(1, len(tracking.prompt)):
+        move = tracking.taps[k] - tracking.taps[k - 1]
+        if move == 0:
+            sums.append(tracking.prompt[k])
+        elif move == 1:
+            sums.append(tracking.early[k])
+        else:
+            sums.append(tracking.late[k])
+    return np.array(sums, dtype=complex)
 
 
 def estimate(tracking):
-    """Carrier step as the mean angle of the products at one tap (0 with none), and clock drift from the first to the
-    last settled symbol. Returns the carrier step, the drift and the number of symbols that the drift spans (0 when not
-    measured)."""
-    kept = carrier_products(tracking)
+    """Carrier step as the mean angle of the N - 1 products S[k] conj(P[k - 1]) (0 for one symbol), and clock drift
+    from the first to the last settled symbol. Returns the carrier step, the drift and the number of symbols that the
+    drift spans (0 when not measured)."""
     carrier_step = 0.0
-    if kept:
-        steps = np.angle(tracking.prompt[kept] * np.conj(tracking.prompt[[k - 1 for k in kept]]))
+    if len(tracking.prompt) > 1:
+        steps = np.angle(shared_tap_sums(tracking) * np.conj(tracking.prompt[:-1]))
         carrier_step = float(np.mean(steps)) * PHASE_UNITS / (2 * np.pi)
     settled = settled_symbols(tracking)
     if len(settled) < 2:
