@@ -85,8 +85,8 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload +case=workload",
-      "+test=drift20 +then=twopath30",
-      "+test=fullscale +host_period_ns=2.5",
+      "+test=drift20 +then=twopath30,twopath20",
+      "+test=fullscale +then=onepath20 +host_period_ns=2.5",
       "+test=phr_rate +then=track_results +host_period_ns=2.5",
       "+test=demod_frames +then=later_cir +host_period_ns=2.5",
       "+test=carrier_phase +then=spread +host_period_ns=2.5",

@@ -234,7 +234,7 @@ CASE_LIST = [
                 "preamble from the first symbol boundary after the CIR and search, and a 200-symbol 6.81 Mb/s payload "
                 "behind the 19-symbol 850 kb/s PHR, demodulated with the measured carrier and the drift from the "
                 "override register.",
-        seed=73, channel=9, code=4, clock_ppm=20.0, noise=1.5,
+        seed=74, channel=9, code=4, clock_ppm=20.0, noise=1.5,
         lags=(203.0, 208.5), gains=((60, -40), (42, 50)),
         capture_delay=64, cir_start=120, pulse_start=120, track_symbols=10,
         phr_rate=1, payload_rate=2, phr_symbols=19, payload_symbols=200, demod_seed=0x4C3D, demod_shift=10,
@@ -607,6 +607,9 @@ def build(case):
     if tracking is not None:
         carrier_step, clock_drift, drift_span = model.estimate(tracking)
         pulse_tap = tracking.position
+        for k in model.settled_symbols(tracking):
+            e, p, l = (model.l1(tracking.early[k]), model.l1(tracking.prompt[k]), model.l1(tracking.late[k]))
+            assert p > min(e, l), "settled symbol with a negative fraction denominator"
     pulse_result = model.pulse_correlation(capture, case.pulse_start, pulse_tap, code, shape, carrier_step)
 
     # DEMODULATOR SETTINGS

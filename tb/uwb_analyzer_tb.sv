@@ -1280,7 +1280,9 @@ module uwb_analyzer_tb;
     int          cir_passes;
     bit          prior;
     logic [47:0] trigger_time;
+    int          errors_before;
 
+    errors_before = errors;
     load_parameters();
     load_stream();
     command = override_command ? command_bits : 7'(parameter_value("command"));
@@ -1329,7 +1331,7 @@ module uwb_analyzer_tb;
     write_register(ADDRESS_CARRIER_OVERRIDE, 32'(parameter_value("carrier_override")));
     write_register(ADDRESS_DRIFT_OVERRIDE, 32'(parameter_value("drift_override")));
     write_register(ADDRESS_DUMP_SELECT, 32'(select));
-    if (errors != 0) begin
+    if (errors != errors_before) begin
       stop_run("case files or configuration incomplete");
     end
 
@@ -3242,7 +3244,7 @@ module uwb_analyzer_tb;
   function automatic int test_code(input string name);
     case (name)
       "workload", "drift20", "fullscale", "phr_rate", "demod_frames", "carrier_phase", "settle20", "nextframe20", "stream",
-      "spread", "twopath30": begin
+      "spread", "twopath30", "twopath20", "onepath20": begin
         return TEST_CASE;
       end
       "reset_adc", "reset": begin
@@ -3284,14 +3286,29 @@ module uwb_analyzer_tb;
     endcase
   endfunction
 
-  // The bench has twelve runs, so a run may name a second test with +then=NAME. It starts from a new reset of both
-  // domains once the first has ended, with its own case files, the stream stopped and tready held high.
-  bit second_started = 1'b0;
+  // The bench has twelve runs, so a run may name further tests with +then=NAME,NAME. Each starts from a new reset of
+  // both domains once the one before has ended, with its own case files, the stream stopped and tready held high.
+  string following_tests [$];
+  bit    following_read = 1'b0;
 
   task automatic finish_test();
     string next;
-    if (!second_started && $value$plusargs("then=%s", next)) begin
-      second_started = 1'b1;
+    string list;
+    int    first;
+    if (!following_read) begin
+      following_read = 1'b1;
+      if ($value$plusargs("then=%s", list)) begin
+        first = 0;
+        for (int index = 0; index <= list.len(); index++) begin
+          if (index == list.len() || list[index] == ",") begin
+            following_tests.push_back(list.substr(first, index - 1));
+            first = index + 1;
+          end
+        end
+      end
+    end
+    if (following_tests.size() != 0) begin
+      next = following_tests.pop_front();
       test_name = next;
       case_name = next;
       $display("BENCH INFO test %s, case %s", test_name, case_name);
