@@ -1,0 +1,135 @@
+#!/usr/bin/env python3
+import math
+import sys
+
+import numpy as np
+
+import uwb_model as model
+from frame_generator import (
+    CARRIER_FREQUENCIES, SAMPLE_RATE, SHORT_SFD, SYMBOL_CHIPS, Channel, Frame, quantize, synthesize)
+from make_cases import (
+    CIR_CYCLES, LANES_MIN, MOVE_OFFSET, START_MARGIN, TRACK_ALLOWANCE, phase_step, window_sum)
+
+PASS_CYCLES = 1245
+CAPTURE_DELAY = 64
+CIR_START = 120
+STREAM_WORDS = 1 << 18
+SEARCH_ALLOWANCE = TRACK_ALLOWANCE - CIR_CYCLES  # search and host after the CIR
+
+
+def same_tap_step(tracking):
+    """Carrier step of the earlier estimator: prompt products of symbols at one tap only, 0 with none."""
+    kept = [k for k in range(1, len(tracking.prompt)) if tracking.taps[k] == tracking.taps[k - 1]]
+    if not kept:
+        return 0.0
+    steps = np.angle(tracking.prompt[kept] * np.conj(tracking.prompt[[k - 1 for k in kept]]))
+    return float(np.mean(steps)) * model.PHASE_UNITS / (2 * np.pi)
+
+
+def run_frame(seed, lanes, passes, symbols, clock_ppm, residual, lags, gains, phr_symbols, payload_symbols,
+              channel_number=9, code_index=4, noise=1.5):
+    rng = np.random.default_rng(seed)
+    code = model.code_values(code_index)
+    error = clock_ppm * 1e-6
+    if residual is None:
+        carrier = error * CARRIER_FREQUENCIES[channel_number]
+    else:
+        carrier = residual * SAMPLE_RATE / (model.SYMBOL_SAMPLES * model.PHASE_UNITS)
+    lags = np.array(lags, dtype=float)
+    channel = Channel(tuple(lags - lags[0]), tuple(m * np.exp(1j * np.radians(p)) for m, p in gains))
+
+    # one long preamble from before the capture to past the tracked symbols, then SFD, PHR and payload
+    capture_sample = 4 * CAPTURE_DELAY
+    s0 = 4 * CIR_START
+    lead = math.ceil((capture_sample + s0 + lags[0] + 400) / model.SYMBOL_SAMPLES)
+    allowance = passes * PASS_CYCLES + SEARCH_ALLOWANCE
+    symbol_words = model.SYMBOL_SAMPLES // 4
+    elapsed = math.ceil((model.WINDOW_WORDS + allowance + START_MARGIN - CIR_START) / symbol_words)
+    preamble = lead + elapsed + symbols + 1
+    bits = np.concatenate((rng.integers(0, 2, phr_symbols + payload_symbols - 2), [0, 0])).astype(np.int64)
+    frame = Frame(
+        code=code, start=capture_sample + s0 + lags[0] - lead * model.SYMBOL_SAMPLES / (1 + error),
+        preamble_symbols=preamble, channel=channel, clock_error=error, carrier_offset=carrier,
+        carrier_phase=float(rng.uniform(0, 2 * np.pi)), with_data=True, phr_rate=1, payload_rate=2,
+        phr_symbols=phr_symbols, payload_symbols=payload_symbols, seed=int(rng.integers(1, 1 << 15)), bits=bits)
+    samples = 4 * STREAM_WORDS
+    stream = quantize(synthesize(frame, samples), noise, np.ones(STREAM_WORDS, dtype=bool), rng)
+    capture = stream[capture_sample:capture_sample + model.WINDOW_SAMPLES]
+
+    # CIR over the passes run, search
+    cir_i, cir_q = model.circular_cir(capture, CIR_START, code, lanes)
+    reached = min(model.CIR_TAPS, passes * lanes)
+    cir_i[reached:] = 0
+    cir_q[reached:] = 0
+    magnitude = np.abs(cir_i) + np.abs(cir_q)
+    fingers = model.find_fingers(cir_i, cir_q, int(np.max(magnitude) // 4))
+    largest = max(max(abs(f.i), abs(f.q)) for f in fingers if f.valid)
+    weights = model.finger_weights(fingers, max(0, math.ceil(math.log2((largest + 1) / 128))))
+    tap = fingers[0].tap
+    strongest = int(np.argmin(np.abs(lags - tap)))
+
+    # tracking from the first symbol boundary after the search
+    track_word = CAPTURE_DELAY + CIR_START + elapsed * symbol_words
+    scale = fingers[0].magnitude / window_sum(lags[strongest] - tap)
+    threshold = int(round(scale * (window_sum(MOVE_OFFSET - 1) - window_sum(MOVE_OFFSET + 1))))
+    tracking = model.track(stream, 4 * track_word, code, tap, symbols, threshold)
+    old_step = same_tap_step(tracking)
+    new_step = model.estimate(tracking)[0]
+
+    # demodulation with the drift override and each carrier
+    true_step = phase_step(carrier)
+    drift = int(round(-model.SYMBOL_SAMPLES * error / (1 + error) * model.DRIFT_UNITS))
+    layout = frame.layout()
+    sent_half, sent_polarity = frame.symbols_sent()
+    data_chip = (preamble + len(SHORT_SFD)) * SYMBOL_CHIPS
+    demod_real = frame.start + (model.CHIP_SAMPLES * data_chip + 4.5) / (1 + error) + lags[strongest] - lags[0] - tap
+    reference_word = CAPTURE_DELAY + CIR_START
+
+    def wrong(start, step):
+        metrics = model.demodulation_metrics(stream, start, layout, fingers, weights, step, drift,
+                                             start_chip=model.start_chips(start, reference_word))
+        half, polarity = model.decisions(model.soft_symbols(metrics, 10)[0])
+        return int(np.count_nonzero((half != sent_half) | (polarity != sent_polarity)))
+
+    start = min((int(math.floor(demod_real)), int(math.ceil(demod_real))),
+                key=lambda s: wrong(s, int(round(true_step))))
+    return dict(
+        taps=tracking.taps, moves=tracking.moves, true=true_step, old=old_step, new=new_step,
+        wrong_true=wrong(start, int(round(true_step))), wrong_old=wrong(start, int(round(old_step))),
+        wrong_new=wrong(start, int(round(new_step))), symbols=layout.symbols)
+
+
+def report(title, rows):
+    print(title)
+    print(f"{'frame':>5} {'carrier':>8} {'moves':>5} {'old error':>9} {'new error':>9} "
+          f"{'wrong true':>10} {'wrong old':>9} {'wrong new':>9}")
+    for index, row in enumerate(rows):
+        print(f"{index:5d} {row['true']:8.0f} {row['moves']:5d} {row['old'] - row['true']:9.1f} "
+              f"{row['new'] - row['true']:9.1f} {row['wrong_true']:10d} {row['wrong_old']:9d} {row['wrong_new']:9d}")
+    old = np.array([abs(row["old"] - row["true"]) for row in rows])
+    new = np.array([abs(row["new"] - row["true"]) for row in rows])
+    print(f"largest error: old {old.max():.1f}, new {new.max():.1f}; wrong decisions of {rows[0]['symbols']} "
+          f"(true, old, new): largest {max(r['wrong_true'] for r in rows)}, {max(r['wrong_old'] for r in rows)}, "
+          f"{max(r['wrong_new'] for r in rows)}; frames with any: {sum(r['wrong_true'] > 0 for r in rows)}, "
+          f"{sum(r['wrong_old'] > 0 for r in rows)}, {sum(r['wrong_new'] > 0 for r in rows)}")
+    print()
+
+
+def main():
+    inputs = sys.argv[1:] or ["A", "B"]
+    magnitudes = np.linspace(4100, 7700, 6)
+    residuals = [sign * m for m in magnitudes for sign in (1, -1)]
+    if "A" in inputs:
+        for lanes, passes, symbols in ((LANES_MIN, 43, 5), (48, 22, 3)):
+            rows = [run_frame(1000 + n, lanes, passes, symbols, 20.0, residual, (203.45,), ((64, -40),), 19, 100)
+                    for n, residual in enumerate(residuals)]
+            report(f"Input A: one path, +20 ppm chip clock, {lanes} lanes, {passes} passes, N = {symbols}", rows)
+    if "B" in inputs:
+        for ppm in (20.0, 30.0):
+            rows = [run_frame(2000 + n, LANES_MIN, 43, 10, ppm, None, (203.0, 208.5), ((60, -40), (42, 50)), 19, 200)
+                    for n in range(16)]
+            report(f"Input B: two paths, {ppm:+g} ppm, 24 lanes, 43 passes, N = 10", rows)
+
+
+if __name__ == "__main__":
+    main()
