@@ -304,9 +304,10 @@ read 0.
      - RO
      - 0
      - [15:0] signed carrier phase step per preamble symbol, 2π/65,536 a step, [31:16] read 0. Within 2 units of the
-       definition where every tracked symbol has \|P\| of at least 7,035 (specification, Tracking), for steps more than 2
-       units from half a turn. Below that the angle of the prompt sum is coarser, and with two tracked symbols the error
-       can reach about 8 units at \|P\| of 1,000 and about 120 at 30
+       definition where every sum that enters a product (the prompt, or the early or late sum after a move) has a
+       magnitude of at least 7,035 (specification, Tracking), for steps more than 2 units from half a turn. Below that
+       its angle is coarser, and with two tracked symbols the error can reach about 8 units at \|P\| of 1,000 and about
+       120 at 30. With one tracked symbol it reads 0
    * - 0x0C4
      - ``CLOCK_DRIFT``
      - RO

@@ -136,17 +136,26 @@ Tracking
    placed by ``CAPTURE_TIME`` and ``CIR_START`` so that the predicted peak falls in the middle of a CIR of a few passes.
    At 24 lanes 10 passes give lags 0 to 239, so the frame may be 120 samples early or late, and the search puts finger 0
    on its peak. Tracking then starts at the first symbol boundary after the search, about 12 symbols into the frame.
-   A 16-symbol preamble leaves 3 symbols to track. That gives the position, and CARRIER_STEP from the one or two products
-   between symbols at one tap (one product in bench ``test=nextframe20``, 34 units below the carrier error), but
-   CLOCK_DRIFT spans at most two symbols there and has no useful accuracy.
+   A 16-symbol preamble leaves 3 symbols to track. That gives the position, and CARRIER_STEP from two products (bench
+   ``test=nextframe20``, 9 units below the carrier error), but CLOCK_DRIFT spans at most two symbols there and has no
+   useful accuracy.
 Estimation
-   ``CARRIER_STEP`` is the mean of the angles of ``P[k] conj(P[k-1])`` over the symbols k that were taken at the same tap
-   as symbol k-1. A product across a move is left out, as ``CLOCK_DRIFT`` leaves out the symbols that moved, because
-   with more than one path the channel phase differs between neighbouring taps and the mean would take in that step.
-   When no product is left, ``CARRIER_STEP`` reads 0. Between moves the peak still drifts past the tap, so with paths
-   that overlap the channel's phase slope times the drift is added too. In bench ``test=twopath30`` (two paths 5.5
-   samples apart, 30 ppm) that is 157 units a symbol, and the demodulation with it decides 130 of 219 symbols wrong. ``CLOCK_DRIFT`` is the change in position
-   from the first to the last settled symbol, divided by the symbols between them (``DRIFT_SPAN``). Position is ``tau_k``
+   ``CARRIER_STEP`` is the mean angle of N - 1 products, one for every tracked symbol k from 1 on. Each is taken at
+   the tap that symbol k shares with symbol k-1, ``S[k] conj(P[k-1])``, where ``S[k]`` is ``P[k]`` when the tap stayed,
+   ``E[k]`` when it moved one sample later (``tau_k = tau_{k-1} + 1``) and ``L[k]`` when it moved one sample earlier.
+   A product therefore never compares two taps, which differ in channel phase on a multipath channel, and the catch-up
+   moves after the capture still give products. The estimator forms ``angle(S[k]) - angle(P[k-1])`` from its CORDIC
+   angles, sums the N - 1 differences and divides by N - 1. With one tracked symbol ``CARRIER_STEP`` reads 0.
+
+   Within a product the peak still drifts past the tap by one symbol's drift, so with paths that overlap the channel's
+   phase slope at the tap times the drift is added. In bench ``test=twopath30`` (two paths 5.5 samples apart, 30 ppm)
+   that is 178 units a symbol, and the demodulation with it decides 184 of 219 symbols wrong. At 20 ppm (bench
+   ``test=twopath20``) it is 108 units, and every symbol is decided right. The run record on the carrier estimate gives
+   the spread over 16 frames each. One path has no such slope. In bench ``test=onepath20`` a carrier of -4,106 units
+   a symbol is set apart from the 20 ppm chip clock error and every tracked symbol but the last moves. CARRIER_STEP
+   reads -4,136 there, and every symbol is decided right.
+
+   ``CLOCK_DRIFT`` is the change in position from the first to the last settled symbol, divided by the symbols between them (``DRIFT_SPAN``). Position is ``tau_k``
    plus an early-late fraction ``(|L| - |E|) / (2 (|P| - min(|E|, |L|)))`` clipped to half a sample. With fewer than two
    settled symbols both are 0. Symbols that move are left out because the catch-up steps after the capture are not
    drift. Taking them in read 2.4 times the clock error at 20 ppm over 30 symbols (bench ``test=settle20``). The fraction is linear only near the
