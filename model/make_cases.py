@@ -1619,6 +1619,7 @@ def readme(results, track_results, short_results, later_results):
     two20_errors = two20["measured_errors"]["the measured CARRIER_STEP (exact soft values)"]
     measured = [r for r in results if r["case"].correction == 1]
     measured_names = ", ".join(r["case"].name for r in measured)
+    measured_list = ", ".join(r["case"].name for r in measured[:-1]) + " and " + measured[-1]["case"].name
     exact = [r for r in measured if r["exact_soft"]]
     inexact = [r for r in measured if not r["exact_soft"]]
     exact_names = " and ".join(r["case"].name for r in exact)
@@ -1632,6 +1633,36 @@ def readme(results, track_results, short_results, later_results):
     two_end = two["demod_start"] + model.CHIP_SAMPLES * two["layout"].total_chips
     two_span = (two_end - 4 * (two["reference_word"] + model.REFERENCE_WORDS)) / model.SYMBOL_SAMPLES
     two_turn = abs(two_excess) * two_span * 360 / model.PHASE_UNITS
+    corrections_paragraph = textwrap.fill(
+        "Where the demodulator's corrections are integers that the model gives exactly, soft.txt gives both soft "
+        "values of every symbol and the saturation count as the demodulator forms them, by the integer rules of the "
+        "specification's drift removal for the chip grid slips and for each burst's angle and its rounded cosine and "
+        f"sine. The testbench compares them exactly. Every case but drift20, {measured_names} and track_results "
+        "takes both corrections from the override registers, and the generator checks that they give the transmitted "
+        "decisions, and that without carrier and drift (workload, fullscale, spread and frames 2 and 3 of "
+        f"demod_frames) they equal the floating-point metrics. {measured_list} take their carrier from CARRIER_STEP "
+        "and their drift from the override register, and their transmitted decisions and variants are checked in the "
+        "model at the signal's own carrier. Every soft.txt gives the transmitted decisions, so a run with the measured "
+        "carrier is checked against the transmitted bits. Soft values are added where the measured CARRIER_STEP, "
+        f"which the model gives exactly, decides them all: {exact_names} (CARRIER_STEP {exact_carriers}). "
+        f"{inexact_text} drift20 and track_results demodulate with their measured CARRIER_STEP and CLOCK_DRIFT, and "
+        "the model knows CLOCK_DRIFT only within its tolerance, so their soft.txt gives the decisions alone and their "
+        "saturation counts above follow from the floating-point metrics.", 116, break_on_hyphens=False)
+    carrier_tolerance_tail = textwrap.fill(
+        "payload still decodes at this error together with the update phase error above. The soft values of "
+        f"{exact_names} hold for CARRIER_STEP {exact_carriers} alone, so those runs need the exact reading. The "
+        f"model's means are {exact_means}, {exact_edges} unit from a rounding edge.", 116,
+        initial_indent="  ", subsequent_indent="  ")
+    two_path_limit = textwrap.fill(
+        "Each product of CARRIER_STEP compares two symbols at one tap, so with paths that overlap it also takes in "
+        "the change of the channel's phase at that tap as the peak drifts past it. In twopath30 it reads "
+        f"{two_excess:+.0f} units a symbol off the frequency error, which is {two_slope:.1f} degrees a sample of "
+        f"channel phase at a drift of {two_drift:.3f} sample a symbol. From the CIR's reference to the end of the "
+        f"payload the weights then turn {two_turn:.0f} degrees too far, and {two_errors} of {two_symbols} decisions "
+        f"differ from the transmitted bits ({two_float_errors} with the floating-point metrics), so the twopath30 run "
+        f"fails. In twopath20 it reads {two20_excess:+.0f} units off and {two20_errors} decisions differ.", 116,
+        break_on_hyphens=False,
+        initial_indent="- ", subsequent_indent="  ")
     case_rows = [(r["case"].name, r["stream_words"], int(r["mask"].sum()), f"{r['params']['command']:#04x}",
                   f"{r['params']['dump_select']:#04x}") for r in results + track_results + short_results
                  + later_results]
@@ -1722,19 +1753,7 @@ Every variant gives the transmitted decisions from the 8-bit soft values. The ma
 symbols, of the metric gap between the halves and of the chosen half's metric, each over the metric's noise
 deviation.
 
-Where the demodulator's corrections are integers that the model gives exactly, soft.txt gives both soft values of
-every symbol and the saturation count as the demodulator forms them, by the integer rules of the specification's
-drift removal for the chip grid slips and for each burst's angle and its rounded cosine and sine. The testbench
-compares them exactly. Every case but drift20, {measured_names} and track_results takes both corrections from the
-override registers, and the generator checks that they give the transmitted decisions, and that without carrier and
-drift (workload, fullscale, spread and frames 2 and 3 of demod_frames) they equal the floating-point metrics.
-{measured_names} take their carrier from CARRIER_STEP and their drift from the override register, and their
-transmitted decisions and variants are checked in the model at the signal's own carrier. Every soft.txt gives the
-transmitted decisions, so a run with the measured carrier is checked against the transmitted bits. Soft values are
-added where the measured CARRIER_STEP, which the model gives exactly, decides them all: {exact_names} (CARRIER_STEP
-{exact_carriers}). {inexact_text} drift20 and track_results demodulate with their measured CARRIER_STEP
-and CLOCK_DRIFT, and the model knows CLOCK_DRIFT only within its tolerance, so their soft.txt gives the decisions
-alone and their saturation counts above follow from the floating-point metrics.
+{corrections_paragraph}
 
 Tolerances
 ----------
@@ -1754,9 +1773,7 @@ Tolerances
   the change these cases check.
 - ``carrier_step``: 2 units (0.011 degrees). The 20-step CORDIC resolves angles to 2^-24 turn, well below
   one unit of 2^-16 turn, so the rounding of the mean to a whole unit is the main error. In drift20 the
-  payload still decodes at this error together with the update phase error above. The soft values of
-  {exact_names} hold for CARRIER_STEP {exact_carriers} alone, so those runs need the exact reading. The model's
-  means are {exact_means}, {exact_edges} unit from a rounding edge.
+{carrier_tolerance_tail}
 - ``pulse_correlation``: 4 units, for the CORDIC magnitude, the truncated square root and the rounded
   division, each below one unit. In drift20 the figure without the carrier turn is more than twice this away
   from the expected one.
@@ -1782,13 +1799,7 @@ Limits
 - The variants hold the weight phase error constant over a run. At 850 kb/s (drift20, 20 ppm) one symbol already
   turns the carrier by {turn:.0f} degrees, so the weights must turn within each symbol. demod_frames lists how
   many decisions go wrong when they turn every eight symbols, once a symbol or never.
-- Each product of CARRIER_STEP compares two symbols at one tap, so with paths that overlap it also takes in the
-  change of the channel's phase at that tap as the peak drifts past it. In twopath30 it reads {two_excess:+.0f}
-  units a symbol off the frequency error, which is {two_slope:.1f} degrees a sample of channel phase at a drift of
-  {two_drift:.3f} sample a symbol. From the CIR's reference to the end of the payload the weights then turn
-  {two_turn:.0f} degrees too far, and {two_errors} of {two_symbols} decisions differ from the transmitted bits
-  ({two_float_errors} with the floating-point metrics), so the twopath30 run fails. In twopath20 it reads
-  {two20_excess:+.0f} units off and {two20_errors} decisions differ.
+{two_path_limit}
 - Finger search takes the four largest taps with no spacing rule, so the fingers sit on neighbouring lags of one
   or two paths.
 - fullscale carries three 110 kb/s symbols and 1,040 payload symbols (not a full 127-octet payload of about

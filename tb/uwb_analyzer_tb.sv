@@ -396,8 +396,8 @@ module uwb_analyzer_tb;
       $display("BENCH INFO %s: %0d clk_adc cycles, %0.1f ns", test_name, adc_cycle, $realtime);
       $display("BENCH PASS");
     end else begin
-      $display("BENCH FAIL %s: %0d errors (%0d bench, %0d stream, %0d axi4-lite)", test_name, total, errors, stream_errors,
-               axil_errors);
+      $display("BENCH FAIL run ending with %s: %0d errors (%0d bench, %0d stream, %0d axi4-lite)", test_name, total, errors,
+               stream_errors, axil_errors);
     end
     $finish;
   end
