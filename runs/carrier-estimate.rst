@@ -34,7 +34,8 @@ and cases (``--out /var/cache/uwb/estbuild/bench3``), after with d3bf5ee (``benc
 
 Before, drift20 and nextframe20 also failed on the earlier rule's CARRIER_STEP (3 and 25 units off the new expected
 values). After, ten of eleven runs pass, and the drift20 run fails on twopath30 alone. The runs
-simulated 48.5 s before and 39.4 s after on a shared machine.
+simulated 48.5 s before and 39.4 s after on a shared machine. With the twopath30 row in ``signoff/pending`` the bench
+reads OPEN, 15 of 16 items, and the runs took 41 s (commit e62a5db, ``bench5``).
 
 Model sweep
 -----------
