@@ -30,7 +30,7 @@ module finger_search
     FINISH
   } phase_t;
 
-  phase_t      phase;
+  (* fsm_encoding = "none" *) phase_t phase;  // kept out of recoding, so synthesis keeps the name
   logic [7:0]  scan_address;
   logic [4:0]  merge_count;
   logic [2:0]  readback_count;
@@ -42,8 +42,8 @@ module finger_search
   // Request pipeline, aligned with cir_read_data
   logic [LATENCY-1:0] request_valid;
   logic [LATENCY-1:0] request_readback;
-  logic [7:0]         request_address [LATENCY];
-  logic [1:0]         request_finger [LATENCY];
+  logic [LATENCY-1:0][7:0] request_address;  // packed, so not inferred as a memory
+  logic [LATENCY-1:0][1:0] request_finger;
   logic               data_valid;
   logic               readback_valid;
 
