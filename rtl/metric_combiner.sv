@@ -136,7 +136,7 @@ module metric_combiner (
   logic [5:0]  phr_remaining;
   logic [31:5] phase;  // turns; bits 4 to 0 of the start phase never reach the angle
   logic [31:0] burst_step;
-  logic [15:0] half_term;
+  logic [14:0] half_term;  // held once so synthesis keeps the name
   logic [15:0] half_select_term;
   logic [15:0] hop_terms [3];
   logic [15:0] phase_first;
@@ -144,13 +144,13 @@ module metric_combiner (
   logic [15:0] hop_steps [3];
   logic [2:0]  settle;
   logic [7:0]  angle;
-  logic [8:0]  cosine_magnitude;
-  logic [8:0]  sine_magnitude;
+  logic [7:0]  cosine_magnitude;
+  logic [7:0]  sine_magnitude;
   logic        cosine_negative;
   logic        sine_negative;
   logic [8:0]  cosine;
   logic [8:0]  sine;
-  logic [35:0] completion_first;
+  logic [34:0] completion_first;  // held once so synthesis keeps the name
   logic [35:0] rotated;
   logic [35:0] shifted;
 
@@ -236,12 +236,8 @@ module metric_combiner (
   endfunction
 
   // Cosine magnitude of an angle of turn/256 turns, from the low seven bits
-  function automatic logic [8:0] cosine_magnitude_of(input logic [6:0] turn);
-    if (turn[6]) begin
-      cosine_magnitude_of = {1'b0, quarter_cosine(7'd64 - {1'b0, turn[5:0]})};
-    end else begin
-      cosine_magnitude_of = {1'b0, quarter_cosine({1'b0, turn[5:0]})};
-    end
+  function automatic logic [7:0] cosine_magnitude_of(input logic [6:0] turn);
+    cosine_magnitude_of = quarter_cosine(turn[6] ? 7'd64 - {1'b0, turn[5:0]} : {1'b0, turn[5:0]});
   endfunction
 
   // MULTIPLIER SCHEDULE
@@ -601,28 +597,28 @@ module metric_combiner (
   end
 
   always_ff @(posedge clk) begin
-    half_term <= {burst_step[31], burst_step[31:17]};
+    half_term <= burst_step[31:17];
     half_select_term <= next_burst[0] ? burst_step[27:12] : 16'd0;
     for (int i = 0; i < 3; i++) begin
       hop_terms[i] <= hop_steps[i];
     end
-    phase_first <= phase[31:16] + half_term + half_select_term;
+    phase_first <= phase[31:16] + {half_term[14], half_term} + half_select_term;
     phase_second <= hop_terms[0] + hop_terms[1] + hop_terms[2];
     angle <= 8'((phase_first + phase_second) >> 8);
     cosine_magnitude <= cosine_magnitude_of(angle[6:0]);
     sine_magnitude <= cosine_magnitude_of(angle[6:0] ^ 7'h40);
     cosine_negative <= angle[7] ^ angle[6];
     sine_negative <= angle[7];
-    cosine <= cosine_negative ? 9'd0 - cosine_magnitude : cosine_magnitude;
-    sine <= sine_negative ? 9'd0 - sine_magnitude : sine_magnitude;
+    cosine <= cosine_negative ? 9'd0 - {1'b0, cosine_magnitude} : {1'b0, cosine_magnitude};
+    sine <= sine_negative ? 9'd0 - {1'b0, sine_magnitude} : {1'b0, sine_magnitude};
   end
 
   always_ff @(posedge clk) begin
     if (write_valid && write_completion) begin
       if (write_second) begin
-        rotated <= completion_first + 36'($signed(write_product));
+        rotated <= 36'($signed(completion_first)) + 36'($signed(write_product));
       end else begin
-        completion_first <= 36'($signed(write_product));
+        completion_first <= write_product;
       end
     end
     shifted <= $signed(rotated) >>> (6'd7 + 6'(metric_shift));
