@@ -375,8 +375,8 @@ module pulse_correlator (
   // The chip sum enters the rotation with 16 fraction bits. The rotation loses a few of its own LSBs, and
   // with only 4 fraction bits that moved the correlation of a perfect match with chip sums of 10 by 0.7%.
   logic               rotation_start_q;
-  logic signed [36:0] rotation_x_q;
-  logic signed [36:0] rotation_y_q;
+  logic signed [18:0] rotation_x_q;  // held once so synthesis keeps the name
+  logic signed [18:0] rotation_y_q;
   logic signed [23:0] rotation_angle_q;
   logic               rotation_nonzero_q;
   logic signed [36:0] rotated_x;
@@ -405,8 +405,8 @@ module pulse_correlator (
       phase_q <= '0;
       phase_carry_q <= 1'b0;
     end else if (chip_complete) begin
-      rotation_x_q <= complete_nonzero_q ? 37'(cross_i_acc) <<< 16 : 37'd0;
-      rotation_y_q <= complete_nonzero_q ? 37'(cross_q_acc) <<< 16 : 37'd0;
+      rotation_x_q <= complete_nonzero_q ? cross_i_acc : 19'sd0;
+      rotation_y_q <= complete_nonzero_q ? cross_q_acc : 19'sd0;
       rotation_angle_q <= {phase_q[31] ^ complete_negative_q, phase_q[30:8]};
       rotation_nonzero_q <= complete_nonzero_q;
       phase_q[15:0] <= phase_low_sum[15:0];
@@ -441,8 +441,8 @@ module pulse_correlator (
     .reset(reset),
     .scan_enable(scan_enable),
     .start(rotation_start_q),
-    .x_in(rotation_x_q),
-    .y_in(rotation_y_q),
+    .x_in(37'(rotation_x_q) <<< 16),
+    .y_in(37'(rotation_y_q) <<< 16),
     .angle_in(rotation_angle_q),
     .x_out(rotated_x),
     .y_out(rotated_y),

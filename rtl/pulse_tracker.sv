@@ -44,7 +44,7 @@ module pulse_tracker (
 
   // CONFIGURATION COPY
   logic [47:0]        arm_time_q;
-  logic signed [10:0] arm_offset_q;
+  logic signed [8:0]  arm_offset_q;  // held once so synthesis keeps the name
   logic [5:0]         symbols_q;
   logic [15:0]        threshold_q;
   logic [30:0]        plus_q;
@@ -76,7 +76,7 @@ module pulse_tracker (
   // word track_time + floor((tap + 3) / 4) - 1. The time comparison runs two words ahead, so the armed
   // time is that less two, and floor((tap + 3) / 4) - 3 equals floor((tap - 9) / 4).
   always_ff @(posedge config_clk) begin
-    arm_offset_q <= (11'(signed'({1'b0, track_initial_tap})) - 11'sd9) >>> 2;
+    arm_offset_q <= 9'((11'(signed'({1'b0, track_initial_tap})) - 11'sd9) >>> 2);
     symbols_q <= track_symbols;
     threshold_q <= track_threshold;
     plus_q <= code_plus;
@@ -95,7 +95,7 @@ module pulse_tracker (
       arm_time_q[23:0] <= arm_low_sum[23:0];
       arm_carry_q <= arm_low_sum[24];
     end else if (state_q == OFFSET) begin
-      arm_time_q[47:24] <= arm_time_q[47:24] + {24{arm_offset_q[10]}} + {23'd0, arm_carry_q};
+      arm_time_q[47:24] <= arm_time_q[47:24] + {24{arm_offset_q[8]}} + {23'd0, arm_carry_q};
     end else begin
       arm_time_q <= track_time;
     end
