@@ -167,6 +167,7 @@ module uwb_analyzer (
   logic [7:0]   cir_write_address;
   logic [3:0]   cir_write_mask;
   logic [255:0] cir_write_data;
+  logic [255:0] cir_bank_data;
   logic         search_read_enable;
   logic [7:0]   search_read_address;
   logic         dump_cir_read_enable;
@@ -478,6 +479,14 @@ module uwb_analyzer (
     .cir_write_data(cir_write_data)
   );
 
+  // The banks read each half word from its 20 significant bits and the mask from one bit. The copies are
+  // not read, so synthesis never merges them into a register of another name.
+  always_comb begin
+    for (int h = 0; h < 8; h++) begin
+      cir_bank_data[32*h +: 32] = 32'(signed'(cir_write_data[32*h +: 20]));
+    end
+  end
+
   // CIR readers drive zeros while idle, so their requests are merged by OR
   cir_buffer u_cir_buffer (
     .clk(clk_adc_root),
@@ -485,8 +494,8 @@ module uwb_analyzer (
     .scan_enable(scan_enable),
     .cir_write_enable(cir_write_enable),
     .cir_write_address(cir_write_address),
-    .cir_write_mask(cir_write_mask),
-    .cir_write_data(cir_write_data),
+    .cir_write_mask({4{cir_write_mask[0]}}),
+    .cir_write_data(cir_bank_data),
     .cir_read_enable(search_read_enable | dump_cir_read_enable),
     .cir_read_address(search_read_address | dump_cir_read_address),
     .cir_read_data(cir_read_data)
