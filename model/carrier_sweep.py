@@ -26,6 +26,13 @@ def same_tap_step(tracking):
     return float(np.mean(steps)) * model.PHASE_UNITS / (2 * np.pi)
 
 
+def slope_corrected(tracking, step, drift):
+    """Carrier step with the channel phase slope times the drift per symbol taken out. The slope is half the angle
+    between each symbol's late and early sums, which lie two samples apart."""
+    slope = float(np.mean(np.angle(tracking.late * np.conj(tracking.early)))) / 2
+    return step + drift / model.DRIFT_UNITS * slope * model.PHASE_UNITS / (2 * np.pi)
+
+
 def run_frame(seed, lanes, passes, symbols, clock_ppm, residual, lags, gains, phr_symbols, payload_symbols,
               channel_number=9, code_index=4, noise=1.5):
     rng = np.random.default_rng(seed)
@@ -74,11 +81,13 @@ def run_frame(seed, lanes, passes, symbols, clock_ppm, residual, lags, gains, ph
     threshold = int(round(scale * (window_sum(MOVE_OFFSET - 1) - window_sum(MOVE_OFFSET + 1))))
     tracking = model.track(stream, 4 * track_word, code, tap, symbols, threshold)
     old_step = same_tap_step(tracking)
-    new_step = model.estimate(tracking)[0]
+    new_step, measured_drift = model.estimate(tracking)[:2]
 
     # demodulation with the drift override and each carrier
     true_step = phase_step(carrier)
     drift = int(round(-model.SYMBOL_SAMPLES * error / (1 + error) * model.DRIFT_UNITS))
+    corrected_step = slope_corrected(tracking, new_step, drift)
+    measured_step = slope_corrected(tracking, new_step, measured_drift)
     layout = frame.layout()
     sent_half, sent_polarity = frame.symbols_sent()
     data_chip = (preamble + len(SHORT_SFD)) * SYMBOL_CHIPS
@@ -95,23 +104,31 @@ def run_frame(seed, lanes, passes, symbols, clock_ppm, residual, lags, gains, ph
                 key=lambda s: wrong(s, int(round(true_step))))
     return dict(
         taps=tracking.taps, moves=tracking.moves, true=true_step, old=old_step, new=new_step,
+        corrected=corrected_step, measured=measured_step, drift=drift, measured_drift=measured_drift,
         wrong_true=wrong(start, int(round(true_step))), wrong_old=wrong(start, int(round(old_step))),
-        wrong_new=wrong(start, int(round(new_step))), symbols=layout.symbols)
+        wrong_new=wrong(start, int(round(new_step))), wrong_corrected=wrong(start, int(round(corrected_step))),
+        wrong_measured=wrong(start, int(round(measured_step))), symbols=layout.symbols)
+
+
+ESTIMATES = ("old", "new", "corrected", "measured")
 
 
 def report(title, rows):
     print(title)
-    print(f"{'frame':>5} {'carrier':>8} {'moves':>5} {'old error':>9} {'new error':>9} "
-          f"{'wrong true':>10} {'wrong old':>9} {'wrong new':>9}")
+    print(f"{'frame':>5} {'carrier':>8} {'moves':>5} {'drift':>7} {'measured':>8} "
+          + " ".join(f"{name + ' error':>15}" for name in ESTIMATES)
+          + f" {'wrong true':>10} " + " ".join(f"{'wrong ' + name:>14}" for name in ESTIMATES))
     for index, row in enumerate(rows):
-        print(f"{index:5d} {row['true']:8.0f} {row['moves']:5d} {row['old'] - row['true']:9.1f} "
-              f"{row['new'] - row['true']:9.1f} {row['wrong_true']:10d} {row['wrong_old']:9d} {row['wrong_new']:9d}")
-    old = np.array([abs(row["old"] - row["true"]) for row in rows])
-    new = np.array([abs(row["new"] - row["true"]) for row in rows])
-    print(f"largest error: old {old.max():.1f}, new {new.max():.1f}; wrong decisions of {rows[0]['symbols']} "
-          f"(true, old, new): largest {max(r['wrong_true'] for r in rows)}, {max(r['wrong_old'] for r in rows)}, "
-          f"{max(r['wrong_new'] for r in rows)}; frames with any: {sum(r['wrong_true'] > 0 for r in rows)}, "
-          f"{sum(r['wrong_old'] > 0 for r in rows)}, {sum(r['wrong_new'] > 0 for r in rows)}")
+        print(f"{index:5d} {row['true']:8.0f} {row['moves']:5d} {row['drift']:7d} {row['measured_drift']:8.0f} "
+              + " ".join(f"{row[name] - row['true']:15.1f}" for name in ESTIMATES)
+              + f" {row['wrong_true']:10d} " + " ".join(f"{row['wrong_' + name]:14d}" for name in ESTIMATES))
+    print(f"wrong decisions of {rows[0]['symbols']}, true carrier: largest {max(r['wrong_true'] for r in rows)}, "
+          f"frames with any {sum(r['wrong_true'] > 0 for r in rows)}")
+    for name in ESTIMATES:
+        errors = [row[name] - row["true"] for row in rows]
+        wrong = [row["wrong_" + name] for row in rows]
+        print(f"{name:>9}: error {min(errors):+.1f} to {max(errors):+.1f}, wrong decisions largest {max(wrong)}, "
+              f"frames with any {sum(w > 0 for w in wrong)}")
     print()
 
 
