@@ -147,13 +147,13 @@ Estimation
    moves after the capture still give products. The estimator forms ``angle(S[k]) - angle(P[k-1])`` from its CORDIC
    angles, sums the N - 1 differences and divides by N - 1. With one tracked symbol ``CARRIER_STEP`` reads 0.
 
-   Within a product the peak still drifts past the tap by one symbol's drift, so with paths that overlap the channel's
-   phase slope at the tap times the drift is added. In bench ``test=twopath30`` (two paths 5.5 samples apart, 30 ppm)
-   that is 178 units a symbol, and the demodulation with it decides 184 of 219 symbols wrong. At 20 ppm (bench
-   ``test=twopath20``) it is 108 units, and every symbol is decided right. The run record on the carrier estimate gives
-   the spread over 16 frames each. One path has no such slope. In bench ``test=onepath20`` a carrier of -4,106 units
-   a symbol is set apart from the 20 ppm chip clock error and every tracked symbol but the last moves. CARRIER_STEP
-   reads -4,136 there, and every symbol is decided right.
+   Because the peak moves by the drift per symbol between the two symbols of a product, ``CARRIER_STEP`` also takes in
+   the channel's phase slope against delay at the tap times that drift. The slope is 0 on one path but not on paths
+   that overlap. In bench ``test=twopath30`` (two paths 5.5 samples apart, 30 ppm) this adds 178 units a symbol, and
+   the demodulation with it decides 184 of 219 symbols wrong. At 20 ppm (bench ``test=twopath20``) it is 108 units,
+   and every symbol is decided right. The run record on the carrier estimate gives the spread over 16 frames each. In
+   bench ``test=onepath20`` a carrier of -4,106 units a symbol is set apart from the 20 ppm chip clock error and every
+   tracked symbol but the last moves. CARRIER_STEP reads -4,136 there, and every symbol is decided right.
 
    ``CLOCK_DRIFT`` is the change in position from the first to the last settled symbol, divided by the symbols between them (``DRIFT_SPAN``). Position is ``tau_k``
    plus an early-late fraction ``(|L| - |E|) / (2 (|P| - min(|E|, |L|)))`` clipped to half a sample. With fewer than two
