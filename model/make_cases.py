@@ -1654,11 +1654,11 @@ def readme(results, track_results, short_results, later_results):
         f"model's means are {exact_means}, {exact_edges} unit from a rounding edge.", 116,
         initial_indent="  ", subsequent_indent="  ")
     two_path_limit = textwrap.fill(
-        "Each product of CARRIER_STEP compares two symbols at one tap, so with paths that overlap it also takes in "
-        "the change of the channel's phase at that tap as the peak drifts past it. In twopath30 it reads "
-        f"{two_excess:+.0f} units a symbol off the frequency error, which is {two_slope:.1f} degrees a sample of "
-        f"channel phase at a drift of {two_drift:.3f} sample a symbol. From the CIR's reference to the end of the "
-        f"payload the weights then turn {two_turn:.0f} degrees too far, and {two_errors} of {two_symbols} decisions "
+        "CARRIER_STEP also takes in the channel's phase slope against delay at the tap times the drift per symbol, "
+        "because the peak moves by that drift between the two symbols of a product. The slope is 0 on one path. In "
+        f"twopath30 CARRIER_STEP reads {two_excess:+.0f} units a symbol off the frequency error, a slope of "
+        f"{two_slope:.1f} degrees a sample at a drift of {two_drift:.3f} sample a symbol. From the CIR's reference to "
+        f"the end of the payload the weights then turn {two_turn:.0f} degrees too far, and {two_errors} of {two_symbols} decisions "
         f"differ from the transmitted bits ({two_float_errors} with the floating-point metrics), so the twopath30 run "
         f"fails. In twopath20 it reads {two20_excess:+.0f} units off and {two20_errors} decisions differ.", 116,
         break_on_hyphens=False,
