@@ -90,8 +90,8 @@ Remaining two-path error
 
 Every product compares two symbols at one tap while the peak moves by the drift per symbol, delta samples. It
 therefore takes in ``-delta s``, where ``s`` is the slope of the channel's phase against delay at that tap. On one
-path ``s`` is 0. In the bench case twopath30 it is about 6.6 degrees a sample and delta is -0.149 sample, which
-gives the +178 units a symbol there.
+path ``s`` is 0. In the bench case twopath30 the +178 units a symbol at a delta of -0.149 sample correspond to a
+slope of about 6.6 degrees a sample.
 
 As a trial in the model only, the sweep adds ``delta x mean_k(angle(L[k] conj E[k]) / 2)`` to the shared-tap mean
 (converted to units of 2π/65,536), which removes the slope measured from the early and late sums of each symbol.
