@@ -11,8 +11,10 @@ module pulse_estimator (
   input  logic [7:0]         track_symbol_moves,
   input  logic signed [17:0] track_prompt_i,
   input  logic signed [17:0] track_prompt_q,
-  input  logic signed [17:0] track_shared_i,
-  input  logic signed [17:0] track_shared_q,
+  input  logic signed [17:0] track_early_i,
+  input  logic signed [17:0] track_early_q,
+  input  logic signed [17:0] track_late_i,
+  input  logic signed [17:0] track_late_q,
   input  logic [18:0]        track_early_magnitude,
   input  logic [18:0]        track_prompt_magnitude,
   input  logic [18:0]        track_late_magnitude,
@@ -21,6 +23,7 @@ module pulse_estimator (
   input  logic signed [41:0] pulse_sum_q,
   input  logic [23:0]        pulse_signal_sum,
   input  logic [22:0]        pulse_reference_sum,
+  input  logic signed [23:0] correction_drift,
   output logic [31:0]        rotation_rate,
   output logic               rotation_ready,
   output logic [15:0]        carrier_step,
@@ -40,12 +43,14 @@ module pulse_estimator (
 
   typedef enum logic [3:0] {
     IDLE,
+    TRACK_EARLY,
+    TRACK_LATE,
     TRACK_ANGLE,
-    TRACK_PROMPT,
     TRACK_FRACTION,
+    TRACK_DRIFT,
+    TRACK_SLOPE,
     TRACK_CARRIER,
     TRACK_RATE,
-    TRACK_DRIFT,
     PULSE_MAGNITUDE,
     PULSE_PRODUCT,
     PULSE_ROOT,
@@ -91,8 +96,10 @@ module pulse_estimator (
   logic [7:0]         moves_q;
   logic signed [17:0] prompt_i_q;
   logic signed [17:0] prompt_q_q;
-  logic signed [17:0] shared_i_q;
-  logic signed [17:0] shared_q_q;
+  logic signed [17:0] early_i_q;
+  logic signed [17:0] early_q_q;
+  logic signed [17:0] late_i_q;
+  logic signed [17:0] late_q_q;
   logic [18:0]        early_magnitude_q;
   logic [18:0]        prompt_magnitude_q;
   logic [18:0]        late_magnitude_q;
@@ -123,8 +130,10 @@ module pulse_estimator (
     moves_q <= track_symbol_moves;
     prompt_i_q <= track_prompt_i;
     prompt_q_q <= track_prompt_q;
-    shared_i_q <= track_shared_i;
-    shared_q_q <= track_shared_q;
+    early_i_q <= track_early_i;
+    early_q_q <= track_early_q;
+    late_i_q <= track_late_i;
+    late_q_q <= track_late_q;
     early_magnitude_q <= track_early_magnitude;
     prompt_magnitude_q <= track_prompt_magnitude;
     late_magnitude_q <= track_late_magnitude;
@@ -211,20 +220,24 @@ module pulse_estimator (
   logic [5:0]         last_index_q;
   logic               settled_seen_q;
   logic signed [23:0] previous_angle_q;
+  logic signed [23:0] early_angle_q;
   logic [9:0]         previous_tap_q;
-  logic signed [29:0] phase_sum_q;
+  logic signed [39:0] phase_sum_q;
+  logic signed [31:0] slope_sum_q;
   logic [5:0]         product_count_q;
   logic signed [16:0] first_fraction_q;
   logic signed [16:0] last_fraction_q;
   logic               negative_q;
   logic               settled;
-  logic               moved;
+  logic               moved_later;
+  logic               moved_earlier;
   logic [5:0]         span;
 
   // A symbol that kept its prompt tap had its peak inside the move threshold. Only such symbols give a
   // position, because a symbol that moved may still be catching up with drift from before tracking.
   assign settled = next_tap_q == tap_q;
-  assign moved = (index_q != 6'd0) && (tap_q != previous_tap_q);
+  assign moved_later = tap_q == previous_tap_q + 10'd1;
+  assign moved_earlier = tap_q == previous_tap_q - 10'd1;
   assign span = last_index_q - first_index_q;
 
   assign work_enable = (state_q != IDLE) || track_pending || pulse_pending;
@@ -297,11 +310,17 @@ module pulse_estimator (
   assign drift_numerator = $signed({$signed(10'(last_tap_q - first_tap_q)), 16'd0}) + 27'(last_fraction_q) - 27'(first_fraction_q);
 
   // OPERANDS
-  logic [29:0] phase_sum_magnitude;
+  logic [39:0] phase_sum_magnitude;
   logic [26:0] drift_magnitude;
   logic [15:0] carrier_magnitude;
+  logic [23:0] correction_drift_magnitude;
+  logic [31:0] slope_sum_magnitude;
+  logic [38:0] correction;
 
-  assign phase_sum_magnitude = phase_sum_q[29] ? 30'(-phase_sum_q) : 30'(phase_sum_q);
+  assign phase_sum_magnitude = phase_sum_q[39] ? 40'(-phase_sum_q) : 40'(phase_sum_q);
+  assign correction_drift_magnitude = correction_drift[23] ? 24'(-correction_drift) : 24'(correction_drift);
+  assign slope_sum_magnitude = slope_sum_q[31] ? 32'(-slope_sum_q) : 32'(slope_sum_q);
+  assign correction = product[55:17];
   assign drift_magnitude = drift_numerator[26] ? 27'(-drift_numerator) : 27'(drift_numerator);
   assign carrier_magnitude = carrier_step[15] ? 16'(-$signed(carrier_step)) : carrier_step;
 
@@ -309,9 +328,12 @@ module pulse_estimator (
     if (state_q == PULSE_MAGNITUDE) begin
       cordic_x_in = sum_i_q;
       cordic_y_in = sum_q_q;
-    end else if (state_q == TRACK_ANGLE && moved) begin
-      cordic_x_in = 42'(shared_i_q) <<< 4;
-      cordic_y_in = 42'(shared_q_q) <<< 4;
+    end else if (state_q == TRACK_EARLY) begin
+      cordic_x_in = 42'(early_i_q) <<< 4;
+      cordic_y_in = 42'(early_q_q) <<< 4;
+    end else if (state_q == TRACK_LATE) begin
+      cordic_x_in = 42'(late_i_q) <<< 4;
+      cordic_y_in = 42'(late_q_q) <<< 4;
     end else begin
       cordic_x_in = 42'(prompt_i_q) <<< 4;
       cordic_y_in = 42'(prompt_q_q) <<< 4;
@@ -325,7 +347,7 @@ module pulse_estimator (
         divider_divisor = {12'd0, denominator_magnitude_q};
       end
       TRACK_CARRIER: begin
-        divider_dividend = {17'd0, phase_sum_magnitude, 1'b0};
+        divider_dividend = {7'd0, phase_sum_magnitude, 1'b0};
         divider_divisor = {18'd0, product_count_q, 8'd0};
       end
       TRACK_DRIFT: begin
@@ -347,6 +369,9 @@ module pulse_estimator (
     if (state_q == PULSE_SCALE) begin
       multiplier_a = 48'(cordic_x_out);
       multiplier_b = CORRELATION_SCALE;
+    end else if (state_q == TRACK_SLOPE) begin
+      multiplier_a = {24'd0, correction_drift_magnitude};
+      multiplier_b = slope_sum_magnitude;
     end else begin
       multiplier_a = {24'd0, signal_sum_q};
       multiplier_b = {9'd0, reference_sum_q};
@@ -355,7 +380,8 @@ module pulse_estimator (
 
   // SEQUENCE
   logic signed [23:0] angle_step;
-  logic               prompt_done;
+  logic signed [23:0] slope_step;
+  logic               product_done;
   logic               carrier_update;
   logic               rate_update;
   logic               drift_update;
@@ -364,7 +390,13 @@ module pulse_estimator (
   logic               clear_valid;
 
   assign angle_step = cordic_angle_out - previous_angle_q;
-  assign prompt_done = cordic_done && ((state_q == TRACK_ANGLE && !moved) || state_q == TRACK_PROMPT);
+  assign slope_step = cordic_angle_out - early_angle_q;
+
+  // The product's angle is the pass at the tap shared with the symbol before: early after a move later, late
+  // after a move earlier, prompt when the tap was kept.
+  assign product_done = cordic_done && (index_q != 6'd0)
+    && ((state_q == TRACK_EARLY && moved_later) || (state_q == TRACK_LATE && moved_earlier)
+        || (state_q == TRACK_ANGLE && tap_q == previous_tap_q));
 
   // The angle takes more than two cycles, so the fraction operands are ready when it ends
   always_ff @(posedge work_clk) begin
@@ -375,22 +407,28 @@ module pulse_estimator (
       denominator_magnitude_q <= denominator_q[19] ? 20'(-denominator_q) : 20'(denominator_q);
       negative_q <= numerator_q[19] ^ denominator_q[19];
     end
-    // Every symbol after the first gives one product, taken at the tap it shares with the symbol before, so a
-    // move adds no phase step between taps. The first angle is that product's. A symbol that moved takes its
-    // prompt angle, the reference for the next product, in a second pass.
-    if (state_q == TRACK_ANGLE && cordic_done) begin
-      if (index_q == 6'd0) begin
-        phase_sum_q <= '0;
-        product_count_q <= '0;
-        settled_seen_q <= 1'b0;
-      end else begin
-        phase_sum_q <= phase_sum_q + 30'(angle_step);
-        product_count_q <= product_count_q + 6'd1;
-      end
+    // PRODUCTS AND SLOPES
+    // Every symbol after the first gives one product at the tap it shares with the symbol before, and one
+    // late-early angle, the channel's phase slope over two samples.
+    if (state_q == TRACK_EARLY && cordic_done) begin
+      early_angle_q <= cordic_angle_out;
     end
-    if (prompt_done) begin
+    if (state_q == TRACK_LATE && cordic_done && index_q != 6'd0) begin
+      slope_sum_q <= slope_sum_q + 32'(slope_step);
+    end
+    if (product_done) begin
+      phase_sum_q <= phase_sum_q + 40'(angle_step);
+      product_count_q <= product_count_q + 6'd1;
+    end
+    if (state_q == TRACK_ANGLE && cordic_done) begin
       previous_angle_q <= cordic_angle_out;
       previous_tap_q <= tap_q;
+      if (index_q == 6'd0) begin
+        phase_sum_q <= '0;
+        slope_sum_q <= '0;
+        product_count_q <= '0;
+        settled_seen_q <= 1'b0;
+      end
     end
     if (state_q == TRACK_FRACTION && divider_done) begin
       if (settled && !settled_seen_q) begin
@@ -404,11 +442,27 @@ module pulse_estimator (
         last_index_q <= index_q;
         settled_seen_q <= 1'b1;
       end
-      negative_q <= phase_sum_q[29];
     end
-    // The carrier keeps the sign of the phase sum, which the rate rounding needs next
-    if (state_q == TRACK_RATE && divider_done) begin
+
+    // SLOPE CORRECTION
+    // Each product also holds the channel's phase slope times the drift per symbol, since the peak moves by the
+    // drift between the two symbols of a product. The drift that the demodulator uses takes it out, the measured
+    // one (written just before) or the override: half the slope sum, which spans two samples, times the drift
+    // in 2^-16 samples.
+    if (state_q == TRACK_SLOPE && multiplier_done) begin
+      if (correction_drift[23] ^ slope_sum_q[31]) begin
+        phase_sum_q <= phase_sum_q - 40'(correction);
+      end else begin
+        phase_sum_q <= phase_sum_q + 40'(correction);
+      end
+    end
+
+    // Each division's sign is taken on its first cycle. The carrier keeps its sign for the rate rounding.
+    if (state_q == TRACK_DRIFT && divider_start_q) begin
       negative_q <= drift_numerator[26];
+    end
+    if (state_q == TRACK_CARRIER && divider_start_q) begin
+      negative_q <= phase_sum_q[39];
     end
   end
 
@@ -416,7 +470,7 @@ module pulse_estimator (
   assign rate_update = (state_q == TRACK_RATE) && divider_done;
   assign drift_update = (state_q == TRACK_DRIFT) && divider_done;
   assign pulse_update = (state_q == PULSE_DIVIDE) && divider_done;
-  assign track_clear = (state_q == TRACK_ANGLE) && cordic_start_q && (index_q == 6'd0);
+  assign track_clear = (state_q == TRACK_EARLY) && cordic_start_q && (index_q == 6'd0);
   assign clear_valid = track_clear || ((state_q == PULSE_MAGNITUDE) && cordic_start_q);
 
   always_ff @(posedge clk) begin
@@ -438,19 +492,28 @@ module pulse_estimator (
           if (track_pending) begin
             track_seen_q <= track_toggle_q;
             cordic_start_q <= 1'b1;
-            state_q <= TRACK_ANGLE;
+            state_q <= TRACK_EARLY;
           end else if (pulse_pending) begin
             pulse_seen_q <= pulse_toggle_q;
             cordic_start_q <= 1'b1;
             state_q <= PULSE_MAGNITUDE;
           end
         end
-        TRACK_ANGLE, TRACK_PROMPT: begin
+        TRACK_EARLY: begin
           if (cordic_done) begin
-            if (state_q == TRACK_ANGLE && moved) begin
-              cordic_start_q <= 1'b1;
-              state_q <= TRACK_PROMPT;
-            end else if (settled || last_q) begin
+            cordic_start_q <= 1'b1;
+            state_q <= TRACK_LATE;
+          end
+        end
+        TRACK_LATE: begin
+          if (cordic_done) begin
+            cordic_start_q <= 1'b1;
+            state_q <= TRACK_ANGLE;
+          end
+        end
+        TRACK_ANGLE: begin
+          if (cordic_done) begin
+            if (settled || last_q) begin
               divider_start_q <= 1'b1;
               state_q <= TRACK_FRACTION;
             end else begin
@@ -462,10 +525,22 @@ module pulse_estimator (
           if (divider_done) begin
             if (last_q) begin
               divider_start_q <= 1'b1;
-              state_q <= TRACK_CARRIER;
+              state_q <= TRACK_DRIFT;
             end else begin
               state_q <= IDLE;
             end
+          end
+        end
+        TRACK_DRIFT: begin
+          if (divider_done) begin
+            multiplier_start_q <= 1'b1;
+            state_q <= TRACK_SLOPE;
+          end
+        end
+        TRACK_SLOPE: begin
+          if (multiplier_done) begin
+            divider_start_q <= 1'b1;
+            state_q <= TRACK_CARRIER;
           end
         end
         TRACK_CARRIER: begin
@@ -475,12 +550,6 @@ module pulse_estimator (
           end
         end
         TRACK_RATE: begin
-          if (divider_done) begin
-            divider_start_q <= 1'b1;
-            state_q <= TRACK_DRIFT;
-          end
-        end
-        TRACK_DRIFT: begin
           if (divider_done) begin
             state_q <= IDLE;
           end
@@ -554,15 +623,15 @@ module pulse_estimator (
       if (track_clear) begin
         rotation_ready <= 1'b0;
       end
-      if (rate_update) begin
-        rotation_rate <= negative_q ? 32'(rounded) : 32'(-$signed(rounded));
-        rotation_ready <= 1'b1;
+      if (drift_update) begin
+        clock_drift <= (settled_seen_q && span != 6'd0) ? drift_value : 24'd0;
       end
       if (carrier_update) begin
         carrier_step <= (product_count_q == 6'd0) ? 16'd0 : carrier_value;
       end
-      if (drift_update) begin
-        clock_drift <= (settled_seen_q && span != 6'd0) ? drift_value : 24'd0;
+      if (rate_update) begin
+        rotation_rate <= negative_q ? 32'(rounded) : 32'(-$signed(rounded));
+        rotation_ready <= 1'b1;
         track_position <= next_tap_q;
         track_moves <= moves_q;
         drift_span <= settled_seen_q ? span : 6'd0;

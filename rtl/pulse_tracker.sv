@@ -23,8 +23,10 @@ module pulse_tracker (
   output logic [7:0]         track_symbol_moves,
   output logic signed [17:0] track_prompt_i,
   output logic signed [17:0] track_prompt_q,
-  output logic signed [17:0] track_shared_i,
-  output logic signed [17:0] track_shared_q,
+  output logic signed [17:0] track_early_i,
+  output logic signed [17:0] track_early_q,
+  output logic signed [17:0] track_late_i,
+  output logic signed [17:0] track_late_q,
   output logic [18:0]        track_early_magnitude,
   output logic [18:0]        track_prompt_magnitude,
   output logic [18:0]        track_late_magnitude
@@ -478,8 +480,7 @@ module pulse_tracker (
   end
 
   // SYMBOL HAND-OFF
-  // Held for a whole symbol, so the estimator on clk_cfg reads it after the toggle changes. After a move the
-  // shared sum is the one at the previous symbol's tap: early after a move later, late after a move earlier.
+  // Held for a whole symbol, so the estimator on clk_cfg reads it after the toggle changes.
   logic handoff_clk;
 
   clock_gate u_handoff_gate (
@@ -497,8 +498,10 @@ module pulse_tracker (
     track_symbol_moves <= next_moves;
     track_prompt_i <= prompt_i_acc;
     track_prompt_q <= prompt_q_acc;
-    track_shared_i <= (delta_q == 2'sd1) ? early_i_acc : late_i_acc;
-    track_shared_q <= (delta_q == 2'sd1) ? early_q_acc : late_q_acc;
+    track_early_i <= early_i_acc;
+    track_early_q <= early_q_acc;
+    track_late_i <= late_i_acc;
+    track_late_q <= late_q_acc;
     track_early_magnitude <= early_magnitude_q;
     track_prompt_magnitude <= prompt_magnitude_q;
     track_late_magnitude <= late_magnitude_q;

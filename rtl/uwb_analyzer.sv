@@ -199,8 +199,10 @@ module uwb_analyzer (
   logic [7:0]         track_symbol_moves;
   logic signed [17:0] track_prompt_i;
   logic signed [17:0] track_prompt_q;
-  logic signed [17:0] track_shared_i;
-  logic signed [17:0] track_shared_q;
+  logic signed [17:0] track_early_i;
+  logic signed [17:0] track_early_q;
+  logic signed [17:0] track_late_i;
+  logic signed [17:0] track_late_q;
   logic [18:0]        track_early_magnitude;
   logic [18:0]        track_prompt_magnitude;
   logic [18:0]        track_late_magnitude;
@@ -584,8 +586,10 @@ module uwb_analyzer (
     .track_symbol_moves(track_symbol_moves),
     .track_prompt_i(track_prompt_i),
     .track_prompt_q(track_prompt_q),
-    .track_shared_i(track_shared_i),
-    .track_shared_q(track_shared_q),
+    .track_early_i(track_early_i),
+    .track_early_q(track_early_q),
+    .track_late_i(track_late_i),
+    .track_late_q(track_late_q),
     .track_early_magnitude(track_early_magnitude),
     .track_prompt_magnitude(track_prompt_magnitude),
     .track_late_magnitude(track_late_magnitude)
@@ -660,8 +664,10 @@ module uwb_analyzer (
     .track_symbol_moves(track_symbol_moves),
     .track_prompt_i(track_prompt_i),
     .track_prompt_q(track_prompt_q),
-    .track_shared_i(track_shared_i),
-    .track_shared_q(track_shared_q),
+    .track_early_i(track_early_i),
+    .track_early_q(track_early_q),
+    .track_late_i(track_late_i),
+    .track_late_q(track_late_q),
     .track_early_magnitude(track_early_magnitude),
     .track_prompt_magnitude(track_prompt_magnitude),
     .track_late_magnitude(track_late_magnitude),
@@ -670,6 +676,7 @@ module uwb_analyzer (
     .pulse_sum_q(pulse_sum_q),
     .pulse_signal_sum(pulse_signal_sum),
     .pulse_reference_sum(pulse_reference_sum),
+    .correction_drift(demod_clock_drift),
     .rotation_rate(rotation_rate),
     .rotation_ready(rotation_ready),
     .carrier_step(carrier_step),
