@@ -70,8 +70,9 @@ module pulse_estimator (
 
   // HAND-OFF CAPTURE
   // Both toggles come from clk_adc flops that hold their data for at least a symbol. The toggles are
-  // registered here first and the data is copied on the cycle a change is taken, so every path from
-  // clk_adc ends on a clk_cfg register with no logic in between and the arithmetic works from the copies.
+  // registered here first and the data is copied on the cycle a change is taken, so the arithmetic works from
+  // the copies. The early, late and prompt sums are copied one at a time, each as its angle starts, through a
+  // mux that is the only logic on a path from clk_adc.
   always_ff @(posedge clk) begin
     if (reset) begin
       track_toggle_q <= 1'b0;
@@ -94,12 +95,10 @@ module pulse_estimator (
   logic [9:0]         tap_q;
   logic [9:0]         next_tap_q;
   logic [7:0]         moves_q;
-  logic signed [17:0] prompt_i_q;
-  logic signed [17:0] prompt_q_q;
-  logic signed [17:0] early_i_q;
-  logic signed [17:0] early_q_q;
-  logic signed [17:0] late_i_q;
-  logic signed [17:0] late_q_q;
+  logic               operand_clk;
+  logic               operand_enable;
+  logic signed [17:0] operand_i_q;       // sum whose angle is taken
+  logic signed [17:0] operand_q_q;
   logic [18:0]        early_magnitude_q;
   logic [18:0]        prompt_magnitude_q;
   logic [18:0]        late_magnitude_q;
@@ -128,12 +127,6 @@ module pulse_estimator (
     tap_q <= track_symbol_tap;
     next_tap_q <= track_symbol_next_tap;
     moves_q <= track_symbol_moves;
-    prompt_i_q <= track_prompt_i;
-    prompt_q_q <= track_prompt_q;
-    early_i_q <= track_early_i;
-    early_q_q <= track_early_q;
-    late_i_q <= track_late_i;
-    late_q_q <= track_late_q;
     early_magnitude_q <= track_early_magnitude;
     prompt_magnitude_q <= track_prompt_magnitude;
     late_magnitude_q <= track_late_magnitude;
@@ -179,6 +172,30 @@ module pulse_estimator (
     .done(cordic_done)
   );
 
+  // ANGLE OPERAND
+  // Early on the symbol's accept, late and prompt as the angle before ends
+  assign operand_enable = track_accept || (cordic_done && (state_q == TRACK_EARLY || state_q == TRACK_LATE));
+
+  clock_gate u_operand_gate (
+    .clk(clk),
+    .enable(operand_enable),
+    .test_enable(scan_enable),
+    .gated_clk(operand_clk)
+  );
+
+  always_ff @(posedge operand_clk) begin
+    if (state_q == TRACK_EARLY) begin
+      operand_i_q <= track_late_i;
+      operand_q_q <= track_late_q;
+    end else if (state_q == TRACK_LATE) begin
+      operand_i_q <= track_prompt_i;
+      operand_q_q <= track_prompt_q;
+    end else begin
+      operand_i_q <= track_early_i;
+      operand_q_q <= track_early_q;
+    end
+  end
+
   serial_divider u_divider (
     .clk(clk),
     .reset(reset),
@@ -222,8 +239,8 @@ module pulse_estimator (
   logic signed [23:0] previous_angle_q;
   logic signed [23:0] early_angle_q;
   logic [9:0]         previous_tap_q;
-  logic signed [39:0] phase_sum_q;
-  logic signed [31:0] slope_sum_q;
+  logic signed [31:0] phase_sum_q;
+  logic signed [29:0] slope_sum_q;
   logic [5:0]         product_count_q;
   logic signed [16:0] first_fraction_q;
   logic signed [16:0] last_fraction_q;
@@ -310,17 +327,18 @@ module pulse_estimator (
   assign drift_numerator = $signed({$signed(10'(last_tap_q - first_tap_q)), 16'd0}) + 27'(last_fraction_q) - 27'(first_fraction_q);
 
   // OPERANDS
-  logic [39:0] phase_sum_magnitude;
+  logic [31:0] phase_sum_magnitude;
   logic [26:0] drift_magnitude;
   logic [15:0] carrier_magnitude;
   logic [23:0] correction_drift_magnitude;
-  logic [31:0] slope_sum_magnitude;
-  logic [38:0] correction;
+  logic [29:0] slope_sum_magnitude;
+  logic [29:0] correction;
 
-  assign phase_sum_magnitude = phase_sum_q[39] ? 40'(-phase_sum_q) : 40'(phase_sum_q);
+  assign phase_sum_magnitude = phase_sum_q[31] ? 32'(-phase_sum_q) : 32'(phase_sum_q);
   assign correction_drift_magnitude = correction_drift[23] ? 24'(-correction_drift) : 24'(correction_drift);
-  assign slope_sum_magnitude = slope_sum_q[31] ? 32'(-slope_sum_q) : 32'(slope_sum_q);
-  assign correction = product[55:17];
+  assign slope_sum_magnitude = slope_sum_q[29] ? 30'(-slope_sum_q) : 30'(slope_sum_q);
+  // Clipped at 2^30, which already saturates the carrier
+  assign correction = (product[53:47] != 7'd0) ? '1 : product[46:17];
   assign drift_magnitude = drift_numerator[26] ? 27'(-drift_numerator) : 27'(drift_numerator);
   assign carrier_magnitude = carrier_step[15] ? 16'(-$signed(carrier_step)) : carrier_step;
 
@@ -328,15 +346,9 @@ module pulse_estimator (
     if (state_q == PULSE_MAGNITUDE) begin
       cordic_x_in = sum_i_q;
       cordic_y_in = sum_q_q;
-    end else if (state_q == TRACK_EARLY) begin
-      cordic_x_in = 42'(early_i_q) <<< 4;
-      cordic_y_in = 42'(early_q_q) <<< 4;
-    end else if (state_q == TRACK_LATE) begin
-      cordic_x_in = 42'(late_i_q) <<< 4;
-      cordic_y_in = 42'(late_q_q) <<< 4;
     end else begin
-      cordic_x_in = 42'(prompt_i_q) <<< 4;
-      cordic_y_in = 42'(prompt_q_q) <<< 4;
+      cordic_x_in = 42'(operand_i_q) <<< 4;
+      cordic_y_in = 42'(operand_q_q) <<< 4;
     end
   end
 
@@ -347,7 +359,7 @@ module pulse_estimator (
         divider_divisor = {12'd0, denominator_magnitude_q};
       end
       TRACK_CARRIER: begin
-        divider_dividend = {7'd0, phase_sum_magnitude, 1'b0};
+        divider_dividend = {15'd0, phase_sum_magnitude, 1'b0};
         divider_divisor = {18'd0, product_count_q, 8'd0};
       end
       TRACK_DRIFT: begin
@@ -371,7 +383,7 @@ module pulse_estimator (
       multiplier_b = CORRELATION_SCALE;
     end else if (state_q == TRACK_SLOPE) begin
       multiplier_a = {24'd0, correction_drift_magnitude};
-      multiplier_b = slope_sum_magnitude;
+      multiplier_b = {2'd0, slope_sum_magnitude};
     end else begin
       multiplier_a = {24'd0, signal_sum_q};
       multiplier_b = {9'd0, reference_sum_q};
@@ -382,6 +394,8 @@ module pulse_estimator (
   logic signed [23:0] angle_step;
   logic signed [23:0] slope_step;
   logic               product_done;
+  logic               correction_done;
+  logic signed [31:0] phase_addend;
   logic               carrier_update;
   logic               rate_update;
   logic               drift_update;
@@ -397,6 +411,22 @@ module pulse_estimator (
   assign product_done = cordic_done && (index_q != 6'd0)
     && ((state_q == TRACK_EARLY && moved_later) || (state_q == TRACK_LATE && moved_earlier)
         || (state_q == TRACK_ANGLE && tap_q == previous_tap_q));
+  assign correction_done = (state_q == TRACK_SLOPE) && multiplier_done;
+
+  // SLOPE CORRECTION
+  // Each product also holds the channel's phase slope times the drift per symbol, since the peak moves by the
+  // drift between the two symbols of a product. The drift that the demodulator uses takes it out, the measured
+  // one (written just before) or the override: half the slope sum, which spans two samples, times the drift in
+  // 2^-16 samples.
+  always_comb begin
+    if (state_q != TRACK_SLOPE) begin
+      phase_addend = 32'(angle_step);
+    end else if (negative_q) begin
+      phase_addend = -$signed({2'd0, correction});
+    end else begin
+      phase_addend = $signed({2'd0, correction});
+    end
+  end
 
   // The angle takes more than two cycles, so the fraction operands are ready when it ends
   always_ff @(posedge work_clk) begin
@@ -414,10 +444,12 @@ module pulse_estimator (
       early_angle_q <= cordic_angle_out;
     end
     if (state_q == TRACK_LATE && cordic_done && index_q != 6'd0) begin
-      slope_sum_q <= slope_sum_q + 32'(slope_step);
+      slope_sum_q <= slope_sum_q + 30'(slope_step);
+    end
+    if (product_done || correction_done) begin
+      phase_sum_q <= phase_sum_q + phase_addend;
     end
     if (product_done) begin
-      phase_sum_q <= phase_sum_q + 40'(angle_step);
       product_count_q <= product_count_q + 6'd1;
     end
     if (state_q == TRACK_ANGLE && cordic_done) begin
@@ -444,25 +476,16 @@ module pulse_estimator (
       end
     end
 
-    // SLOPE CORRECTION
-    // Each product also holds the channel's phase slope times the drift per symbol, since the peak moves by the
-    // drift between the two symbols of a product. The drift that the demodulator uses takes it out, the measured
-    // one (written just before) or the override: half the slope sum, which spans two samples, times the drift
-    // in 2^-16 samples.
-    if (state_q == TRACK_SLOPE && multiplier_done) begin
-      if (correction_drift[23] ^ slope_sum_q[31]) begin
-        phase_sum_q <= phase_sum_q - 40'(correction);
-      end else begin
-        phase_sum_q <= phase_sum_q + 40'(correction);
-      end
-    end
-
-    // Each division's sign is taken on its first cycle. The carrier keeps its sign for the rate rounding.
+    // Each sign is taken on the first cycle of its step, when the multiplier also takes the drift, so the
+    // registers that give the drift are read once. The carrier keeps its sign for the rate rounding.
     if (state_q == TRACK_DRIFT && divider_start_q) begin
       negative_q <= drift_numerator[26];
     end
+    if (state_q == TRACK_SLOPE && multiplier_start_q) begin
+      negative_q <= correction_drift[23] ^ slope_sum_q[29];
+    end
     if (state_q == TRACK_CARRIER && divider_start_q) begin
-      negative_q <= phase_sum_q[39];
+      negative_q <= phase_sum_q[31];
     end
   end
 
