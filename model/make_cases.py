@@ -217,7 +217,9 @@ CASE_LIST = [
                 "with 30 ppm carrier and chip clock error on channel 9. One long preamble is tracked in the captured "
                 "frame from the first symbol boundary after the 24-lane CIR and search, so the tracker catches up "
                 "with the peak by one tap a symbol. Neighbouring taps differ in phase by the channel, so a product "
-                "across a move would add that step to CARRIER_STEP. The payload behind the 19-symbol 850 kb/s PHR is "
+                "across a move would add that step to CARRIER_STEP, and the peak drifts along the channel's phase "
+                "slope between the symbols of every product, which the slope term removes with the drift from "
+                "DRIFT_OVERRIDE. The payload behind the 19-symbol 850 kb/s PHR is "
                 "demodulated with the measured carrier and the drift from the override register, and soft.txt "
                 "holds the exact soft values for that carrier. The second path reaches into the next chip of a "
                 "6.81 Mb/s burst, which leaves about 50 degrees of weight phase margin, so the variants take 45 "
@@ -322,6 +324,14 @@ def every_product_step(tracking):
     estimator."""
     steps = np.angle(tracking.prompt[1:] * np.conj(tracking.prompt[:-1]))
     return float(np.mean(steps)) * model.PHASE_UNITS / (2 * np.pi)
+
+
+def drift_sensitivity(tracking, drift_tolerance):
+    """Change of CARRIER_STEP in units when the drift of its slope term moves by drift_tolerance."""
+    slopes = model.carrier_terms(tracking)[1]
+    if not len(slopes):
+        return 0.0
+    return drift_tolerance / model.DRIFT_UNITS * abs(float(np.mean(slopes))) / 2 * model.PHASE_UNITS / (2 * np.pi)
 
 
 def fixed_fraction(early, prompt, late):
@@ -604,8 +614,12 @@ def build(case):
                 stream, 4 * track_word, code, tap, case.track_symbols, track_threshold, rng)
             tracking = model.track(stream, 4 * track_word, code, tap, case.track_symbols, track_threshold)
             assert tracking.moves == 0 and 2 * abs(drift_units) < case.track_symbols - 1
+    true_drift = drift_per_symbol * model.DRIFT_UNITS
+    drift_override = 0 if case.correction & 2 else int(round(true_drift))
+    shared_tap_step = 0.0
     if tracking is not None:
-        carrier_step, clock_drift, drift_span = model.estimate(tracking)
+        carrier_step, clock_drift, drift_span = model.estimate(tracking, case.correction, drift_override)
+        shared_tap_step = model.estimate(tracking, 0, 0)[0]
         pulse_tap = tracking.position
         for k in model.settled_symbols(tracking):
             e, p, l = (model.l1(tracking.early[k]), model.l1(tracking.prompt[k]), model.l1(tracking.late[k]))
@@ -614,7 +628,6 @@ def build(case):
 
     # DEMODULATOR SETTINGS
     true_carrier = phase_step(carrier)
-    true_drift = drift_per_symbol * model.DRIFT_UNITS
     measured_carrier = int(round(carrier_step))
     if case.correction == 3:
         demod_carrier = measured_carrier
@@ -626,15 +639,15 @@ def build(case):
     else:
         demod_carrier = int(round(true_carrier))
         carrier_override = demod_carrier
-    if case.correction & 2:
-        demod_drift = int(round(clock_drift))
-        drift_override = 0
-    else:
-        demod_drift = int(round(true_drift))
-        drift_override = demod_drift
+    demod_drift = model.register_drift(clock_drift) if case.correction & 2 else drift_override
     design_carrier = measured_carrier if case.correction & 1 else demod_carrier
 
     drift_tolerance = int(math.ceil(2 * FRACTION_ERROR * model.DRIFT_UNITS / max(1, drift_span)))
+    sensitivity = 0.0
+    if tracking is not None and case.correction & 2:
+        # The estimator's slope term takes its own CLOCK_DRIFT, which may differ from the model's within the tolerance
+        sensitivity = drift_sensitivity(tracking, drift_tolerance)
+        assert sensitivity < CARRIER_TOLERANCE / 4, (case.name, sensitivity)
     carrier_spread = (-CARRIER_TOLERANCE, 0, CARRIER_TOLERANCE) if case.correction & 1 else (0,)
     drift_spread = (-drift_tolerance, 0, drift_tolerance) if case.correction & 2 else (0,)
 
@@ -653,10 +666,14 @@ def build(case):
     start_chip = model.start_chips(demod_start, reference_word)
     measured_errors = {}
     if case.correction == 1:
-        steps = every_product_step(tracking)
-        for name, step in (("the measured CARRIER_STEP (floating-point metrics)", measured_carrier),
-                           ("CARRIER_STEP over the prompt products alone (floating-point metrics)",
-                            int(round(steps)))):
+        trials = (
+            ("the measured CARRIER_STEP (floating-point metrics)", measured_carrier),
+            ("CARRIER_STEP without the slope term (floating-point metrics)", int(round(shared_tap_step))),
+            ("the slope term at the measured CLOCK_DRIFT (floating-point metrics)",
+             int(round(model.estimate(tracking, 3, 0)[0]))),
+            ("CARRIER_STEP over the prompt products alone (floating-point metrics)",
+             int(round(every_product_step(tracking)))))
+        for name, step in trials:
             trial = model.demodulation_metrics(stream, demod_start, layout, fingers, weights, step, demod_drift,
                                                start_chip=start_chip)
             trial_half, trial_pol = model.decisions(model.soft_symbols(trial, case.demod_shift)[0])
@@ -684,11 +701,8 @@ def build(case):
         wrong = int(np.count_nonzero((exact_half != sent_half) | (exact_polarity != sent_polarity)))
         if case.correction & 1:
             measured_errors = {"the measured CARRIER_STEP (exact soft values)": wrong, **measured_errors}
-            exact_soft = wrong == 0
-            if exact_soft:
-                assert abs(carrier_step - design_carrier) <= 0.5 - ROUNDING_MARGIN, "CARRIER_STEP near a rounding edge"
-        else:
-            assert wrong == 0, "exact decisions"
+            assert abs(carrier_step - design_carrier) <= 0.5 - ROUNDING_MARGIN, "CARRIER_STEP near a rounding edge"
+        assert wrong == 0, "exact decisions"
     burst_metrics = model.demodulation_metrics(stream, demod_start, layout, fingers, weights, demod_carrier,
                                                demod_drift, burst_phase=True, start_chip=start_chip)
     half, pol = model.decisions(model.soft_symbols(burst_metrics, case.demod_shift)[0])
@@ -864,11 +878,11 @@ def build(case):
         near_limit=near_limit, metrics=metrics, design_metrics=design_metrics,
         position_margin=position_margin, polarity_margin=polarity_margin,
         worst_soft=worst_soft, variants=variants, phase_bound=phase_bound, single_rate=single_rate, tracking=tracking,
-        track_offset=track_offset, carrier_step=carrier_step, clock_drift=clock_drift,
+        track_offset=track_offset, carrier_step=carrier_step, shared_tap_step=shared_tap_step, clock_drift=clock_drift,
         true_carrier=true_carrier, true_drift=true_drift, pulse=pulse_result, pulse_tap=pulse_tap,
         pulse_lines=pulse_lines, drift_tolerance=drift_tolerance, peaks=peaks, overwrite=overwrite,
         held=held, start_turn=start_turn, unturned=unturned, reference_word=reference_word, further=further,
-        measured_errors=measured_errors,
+        measured_errors=measured_errors, sensitivity=sensitivity,
         layout=layout, demod_carrier=demod_carrier, demod_drift=demod_drift, demod_start=demod_start,
         wrapped_lag=wrapped_lag, track_word=track_word, track_threshold=track_threshold)
 
@@ -1034,7 +1048,8 @@ def build_tracking(case):
     truth_offset = offset - tap  # peak offset from finger 0 at tracking symbol 0
     assert abs(truth_offset) < 10, truth_offset
     tracking = model.track(stream, 4 * track_word, code, tap, case.track_symbols, track_threshold)
-    carrier_step, clock_drift, drift_span = model.estimate(tracking)
+    # DEMOD_CORRECTION and DRIFT_OVERRIDE stay 0, so the carrier step takes no slope term
+    carrier_step, clock_drift, drift_span = model.estimate(tracking, 0, 0)
     old_first = tracking.taps[0] + model.early_late_fraction(tracking.early[0], tracking.prompt[0], tracking.late[0])
     old_last = tracking.taps[-2] + model.early_late_fraction(tracking.early[-1], tracking.prompt[-1], tracking.late[-1])
     old_drift = (old_last - old_first) / (case.track_symbols - 1) * model.DRIFT_UNITS
@@ -1425,6 +1440,11 @@ def write_track_case(result):
 # README
 
 
+def joined(items):
+    items = list(items)
+    return items[0] if len(items) == 1 else ", ".join(items[:-1]) + " and " + items[-1]
+
+
 def table(header, rows):
     widths = [max(len(str(cell)) for cell in column) for column in zip(header, *rows)]
     rule = "  ".join("=" * width for width in widths)
@@ -1515,6 +1535,7 @@ def case_section(result):
         figures += [
             ("CARRIER_STEP", f"{result['carrier_step']:.1f} "
                              f"(frequency error alone {result['true_carrier'] + 0.0:.1f})"),
+            ("CARRIER_STEP without the slope term", f"{result['shared_tap_step']:.1f}"),
             ("CARRIER_STEP over the prompt products alone", f"{every_product_step(result['tracking']):.1f}"),
             ("CLOCK_DRIFT", f"{result['clock_drift']:.1f} (clock error alone {result['true_drift'] + 0.0:.1f})"),
         ]
@@ -1608,31 +1629,25 @@ def readme(results, track_results, short_results, later_results):
     settle = next(r for r in track_results if r["case"].name == "settle20")
     settle_change = abs(settle["tracking"].position - settle["fingers"][0].tap)
     two = next(r for r in results if r["case"].name == "twopath30")
-    two_excess = two["carrier_step"] - two["true_carrier"]
-    two_drift = abs(two["true_drift"]) / model.DRIFT_UNITS
-    two_slope = abs(two_excess) * 360 / model.PHASE_UNITS / two_drift
-    two_errors = two["measured_errors"]["the measured CARRIER_STEP (exact soft values)"]
-    two_float_errors = two["measured_errors"]["the measured CARRIER_STEP (floating-point metrics)"]
-    two_symbols = two["layout"].symbols
     two20 = next(r for r in results if r["case"].name == "twopath20")
-    two20_excess = two20["carrier_step"] - two20["true_carrier"]
-    two20_errors = two20["measured_errors"]["the measured CARRIER_STEP (exact soft values)"]
+    two_symbols = two["layout"].symbols
+    two_drift = abs(two["true_drift"]) / model.DRIFT_UNITS
+    two_unsloped = two["shared_tap_step"] - two["true_carrier"]
+    two_slope = abs(two_unsloped) * 360 / model.PHASE_UNITS / two_drift
+    two_unsloped_errors = two["measured_errors"]["CARRIER_STEP without the slope term (floating-point metrics)"]
+    two20_unsloped = two20["shared_tap_step"] - two20["true_carrier"]
+    two_measured_errors = [r["measured_errors"]["the slope term at the measured CLOCK_DRIFT (floating-point metrics)"]
+                           for r in (two, two20)]
+    two_sloped = [r["carrier_step"] - r["true_carrier"] for r in (two, two20)]
+    two_measured_steps = [model.estimate(r["tracking"], 3, 0)[0] - r["true_carrier"] for r in (two, two20)]
     measured = [r for r in results if r["case"].correction == 1]
     measured_names = ", ".join(r["case"].name for r in measured)
-    measured_list = ", ".join(r["case"].name for r in measured[:-1]) + " and " + measured[-1]["case"].name
-    exact = [r for r in measured if r["exact_soft"]]
-    inexact = [r for r in measured if not r["exact_soft"]]
-    exact_names = " and ".join(r["case"].name for r in exact)
-    exact_carriers = " and ".join(str(int(round(r["carrier_step"]))) for r in exact)
-    exact_means = " and ".join(f"{r['carrier_step']:.2f}" for r in exact)
-    exact_edges = " and ".join(f"{0.5 - abs(r['carrier_step'] - round(r['carrier_step'])):.2f}" for r in exact)
-    inexact_text = " ".join(
-        f"In {r['case'].name} {r['measured_errors']['the measured CARRIER_STEP (exact soft values)']} of "
-        f"{r['layout'].symbols} decisions with the measured CARRIER_STEP differ from the transmitted bits, so its "
-        "soft.txt gives the decisions alone and its run fails on them (see Limits)." for r in inexact)
-    two_end = two["demod_start"] + model.CHIP_SAMPLES * two["layout"].total_chips
-    two_span = (two_end - 4 * (two["reference_word"] + model.REFERENCE_WORDS)) / model.SYMBOL_SAMPLES
-    two_turn = abs(two_excess) * two_span * 360 / model.PHASE_UNITS
+    measured_list = joined(r["case"].name for r in measured)
+    measured_carriers = joined(str(int(round(r["carrier_step"]))) for r in measured)
+    measured_means = joined(f"{r['carrier_step']:.2f}" for r in measured)
+    measured_edges = joined(f"{0.5 - abs(r['carrier_step'] - round(r['carrier_step'])):.2f}" for r in measured)
+    sensitivity = max(r["sensitivity"] for r in results + short_results)
+    sensitive_names = joined(r["case"].name for r in results + short_results if r["sensitivity"])
     corrections_paragraph = textwrap.fill(
         "Where the demodulator's corrections are integers that the model gives exactly, soft.txt gives both soft "
         "values of every symbol and the saturation count as the demodulator forms them, by the integer rules of the "
@@ -1642,26 +1657,31 @@ def readme(results, track_results, short_results, later_results):
         "decisions, and that without carrier and drift (workload, fullscale, spread and frames 2 and 3 of "
         f"demod_frames) they equal the floating-point metrics. {measured_list} take their carrier from CARRIER_STEP "
         "and their drift from the override register, and their transmitted decisions and variants are checked in the "
-        "model at the signal's own carrier. Every soft.txt gives the transmitted decisions, so a run with the measured "
-        "carrier is checked against the transmitted bits. Soft values are added where the measured CARRIER_STEP, "
-        f"which the model gives exactly, decides them all: {exact_names} (CARRIER_STEP {exact_carriers}). "
-        f"{inexact_text} drift20 and track_results demodulate with their measured CARRIER_STEP and CLOCK_DRIFT, and "
+        "model at the signal's own carrier. Their soft.txt gives the exact soft values for the measured CARRIER_STEP "
+        f"({measured_carriers}), which the model gives exactly, and those decide every symbol as transmitted. "
+        "drift20 and track_results demodulate with their measured CARRIER_STEP and CLOCK_DRIFT, and "
         "the model knows CLOCK_DRIFT only within its tolerance, so their soft.txt gives the decisions alone and their "
         "saturation counts above follow from the floating-point metrics.", 116, break_on_hyphens=False)
     carrier_tolerance_tail = textwrap.fill(
         "payload still decodes at this error together with the update phase error above. The soft values of "
-        f"{exact_names} hold for CARRIER_STEP {exact_carriers} alone, so those runs need the exact reading. The "
-        f"model's means are {exact_means}, {exact_edges} unit from a rounding edge.", 116,
+        f"{measured_list} hold for CARRIER_STEP {measured_carriers} alone, so those runs need the exact reading. The "
+        f"model's means are {measured_means}, {measured_edges} unit from a rounding edge. The slope term takes the "
+        f"drift in use. With the measured CLOCK_DRIFT ({sensitive_names}) the estimator's reading may differ from the "
+        f"model's within its tolerance, which moves CARRIER_STEP by at most {sensitivity:.3f} unit.", 116,
         initial_indent="  ", subsequent_indent="  ")
     two_path_limit = textwrap.fill(
-        "CARRIER_STEP also takes in the channel's phase slope against delay at the tap times the drift per symbol, "
-        "because the peak moves by that drift between the two symbols of a product. The slope is 0 on one path. In "
-        f"twopath30 CARRIER_STEP reads {two_excess:+.0f} units a symbol off the frequency error, a slope of "
-        f"{two_slope:.1f} degrees a sample at a drift of {two_drift:.3f} sample a symbol. From the CIR's reference to "
-        f"the end of the payload the weights then turn {two_turn:.0f} degrees too far, and {two_errors} of {two_symbols} decisions "
-        f"differ from the transmitted bits ({two_float_errors} with the floating-point metrics), so the twopath30 run "
-        f"fails. In twopath20 it reads {two20_excess:+.0f} units off and {two20_errors} decisions differ.", 116,
-        break_on_hyphens=False,
+        "CARRIER_STEP removes the channel's phase slope at the tap with the drift that the demodulator uses. Without "
+        f"the slope term twopath30 reads {two_unsloped:+.0f} units a symbol off the frequency error, a slope of "
+        f"{two_slope:.1f} degrees a sample at a drift of {two_drift:.3f} sample a symbol, and {two_unsloped_errors} of "
+        f"{two_symbols} decisions differ from the transmitted bits (floating-point metrics). twopath20 reads "
+        f"{two20_unsloped:+.0f} units off without it. With it they read {two_sloped[0]:+.1f} and {two_sloped[1]:+.1f} "
+        "units off. The measured CLOCK_DRIFT does not serve "
+        f"on these overlapping paths. It reads {two['clock_drift']:,.0f} in twopath30 and {two20['clock_drift']:,.0f} "
+        f"in twopath20 against {two['true_drift']:,.0f} and {two20['true_drift']:,.0f}, and the slope term at that "
+        f"drift leaves CARRIER_STEP {two_measured_steps[0]:+,.0f} and {two_measured_steps[1]:+,.0f} units off, "
+        f"with {two_measured_errors[0]} and {two_measured_errors[1]} of {two_symbols} decisions wrong even with the "
+        "drift override in the demodulator. Both cases therefore take their drift from DRIFT_OVERRIDE "
+        "(DEMOD_CORRECTION 1).", 116, break_on_hyphens=False,
         initial_indent="- ", subsequent_indent="  ")
     case_rows = [(r["case"].name, r["stream_words"], int(r["mask"].sum()), f"{r['params']['command']:#04x}",
                   f"{r['params']['dump_select']:#04x}") for r in results + track_results + short_results
@@ -1955,15 +1975,19 @@ def build_short(case):
 
     # TRACKING
     tracking = model.track(stream, 4 * track_word, code, tap, case.track_symbols, track_threshold)
-    carrier_step, clock_drift, drift_span = model.estimate(tracking)
+    correction = 3 if with_data else 0
+    carrier_step, clock_drift, drift_span = model.estimate(tracking, correction, 0)
     true_carrier = phase_step(carrier)
     true_drift = drift_per_symbol * model.DRIFT_UNITS
     drift_tolerance = int(math.ceil(2 * FRACTION_ERROR * model.DRIFT_UNITS / max(1, drift_span)))
+    sensitivity = drift_sensitivity(tracking, drift_tolerance) if correction & 2 else 0.0
+    assert sensitivity < CARRIER_TOLERANCE / 4, (case.name, sensitivity)
     result = dict(
         case=case, stream=stream, mask=mask, stream_words=stream_words, fingers=fingers, threshold=threshold,
         tracking=tracking, track_word=track_word, track_threshold=track_threshold, elapsed=elapsed,
         offset=case.lag + elapsed * drift_per_symbol - tap, carrier_step=carrier_step, clock_drift=clock_drift,
-        drift_span=drift_span, true_carrier=true_carrier, true_drift=true_drift, layout=layout)
+        drift_span=drift_span, true_carrier=true_carrier, true_drift=true_drift, layout=layout,
+        sensitivity=sensitivity)
     shape, shape_words = pulse_shape_registers()
     plus, minus = model.code_registers(code)
     params = {
@@ -2000,8 +2024,8 @@ def build_short(case):
         assert at_track.energy_signal >> 8 != at_finger.energy_signal >> 8
         assert 4 * case.cir_start + max(tap, tracking.position) + model.CHIP_SPACING * (model.CODE_CHIPS - 1) \
             + model.CHIP_SAMPLES <= model.WINDOW_SAMPLES, "pulse window wraps"
-        params.update(demod_word=0, demod_sample=0, demod_frame=0, demod_seed=1, demod_shift=0, demod_correction=0,
-                      carrier_override=0, drift_override=0, dump_select=0x10,
+        params.update(demod_word=0, demod_sample=0, demod_frame=0, demod_seed=1, demod_shift=0,
+                      demod_correction=correction, carrier_override=0, drift_override=0, dump_select=0x10,
                       command=COMMAND_CAPTURE | COMMAND_CIR | COMMAND_SEARCH | COMMAND_TRACK)
         pulse_lines = [
             ("track_position", tracking.position, 0),
@@ -2022,8 +2046,8 @@ def build_short(case):
     alone = model.track(stream, 4 * track_word, code, tap, SHORT_TRACK_SYMBOLS, track_threshold)
     dumped = model.track(stream, 4 * dump_track_word, code, tap, SHORT_TRACK_SYMBOLS, track_threshold)
     assert alone.moves == 0 and dumped.moves == 0
-    alone_estimate = model.estimate(alone)
-    dumped_estimate = model.estimate(dumped)
+    alone_estimate = model.estimate(alone, correction, 0)
+    dumped_estimate = model.estimate(dumped, correction, 0)
     short_tolerance = int(math.ceil(2 * FRACTION_ERROR * model.DRIFT_UNITS))
     assert (abs(alone_estimate[0] - dumped_estimate[0]) > 2 * CARRIER_TOLERANCE
             or abs(alone_estimate[1] - dumped_estimate[1]) > 2 * short_tolerance), (alone_estimate, dumped_estimate)
@@ -2088,7 +2112,7 @@ def build_short(case):
         later_track_word=dump_track_word, short_track_symbols=SHORT_TRACK_SYMBOLS, demod_word=demod_word,
         demod_sample=demod_start % 4,
         demod_frame=1 | (2 << 2) | (case.phr_symbols << 4) | (case.payload_symbols << 16),
-        demod_seed=case.demod_seed, demod_shift=demod_shift, demod_correction=3, carrier_override=0,
+        demod_seed=case.demod_seed, demod_shift=demod_shift, demod_correction=correction, carrier_override=0,
         drift_override=0, dump_select=0x02,
         command=COMMAND_CAPTURE | COMMAND_CIR | COMMAND_SEARCH | COMMAND_TRACK | COMMAND_DEMODULATE)
     pulse_lines = [

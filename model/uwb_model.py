@@ -413,22 +413,52 @@ def shared_tap_sums(tracking):
     return np.array(sums, dtype=complex)
 
 
-def estimate(tracking):
-    """Carrier step as the mean angle of the N - 1 products S[k] conj(P[k - 1]) (0 for one symbol), and clock drift
-    from the first to the last settled symbol. Returns the carrier step, the drift and the number of symbols that the
-    drift spans (0 when not measured)."""
-    carrier_step = 0.0
-    if len(tracking.prompt) > 1:
-        steps = np.angle(shared_tap_sums(tracking) * np.conj(tracking.prompt[:-1]))
-        carrier_step = float(np.mean(steps)) * PHASE_UNITS / (2 * np.pi)
+def measure_drift(tracking):
+    """CLOCK_DRIFT from the first to the last settled symbol, and the symbols it spans (0 when not measured)."""
     settled = settled_symbols(tracking)
     if len(settled) < 2:
-        return carrier_step, 0.0, 0
+        return 0.0, 0
     a, b = settled[0], settled[-1]
     first = tracking.taps[a] + early_late_fraction(tracking.early[a], tracking.prompt[a], tracking.late[a])
     last = tracking.taps[b] + early_late_fraction(tracking.early[b], tracking.prompt[b], tracking.late[b])
-    clock_drift = (last - first) / (b - a) * DRIFT_UNITS
-    return carrier_step, clock_drift, b - a
+    return (last - first) / (b - a) * DRIFT_UNITS, b - a
+
+
+def register_drift(clock_drift):
+    """CLOCK_DRIFT as the register holds it, rounded and saturated to 24 bits."""
+    return int(np.clip(np.round(clock_drift), -(1 << 23), (1 << 23) - 1))
+
+
+def estimate_drift(tracking, correction, drift_override):
+    """Drift that the demodulator uses, in DRIFT_UNITS a symbol: the measured CLOCK_DRIFT when DEMOD_CORRECTION[1] is
+    1, DRIFT_OVERRIDE when it is 0."""
+    if correction & 2:
+        return register_drift(measure_drift(tracking)[0])
+    return int(drift_override)
+
+
+def carrier_terms(tracking):
+    """Products a[k] = angle(S[k] conj(P[k - 1])) and slopes sigma[k] = angle(L[k] conj(E[k])) of the symbols k >= 1,
+    in radians."""
+    products = np.angle(shared_tap_sums(tracking) * np.conj(tracking.prompt[:-1]))
+    slopes = np.angle(tracking.late[1:] * np.conj(tracking.early[1:]))
+    return products, slopes
+
+
+def estimate(tracking, correction, drift_override):
+    """Carrier step, clock drift and the symbols that the drift spans. The carrier step is the mean of the N - 1
+    products plus the drift per symbol times the channel phase slope at the tap, half of each slope angle, since the
+    late and early sums lie two samples apart. The drift is the one the demodulator uses under DEMOD_CORRECTION[1]
+    and DRIFT_OVERRIDE. The carrier step is 0 for one symbol."""
+    clock_drift, span = measure_drift(tracking)
+    carrier_step = 0.0
+    if len(tracking.prompt) > 1:
+        drift = estimate_drift(tracking, correction, drift_override)
+        products, slopes = carrier_terms(tracking)
+        total = np.sum(products) + drift / DRIFT_UNITS * np.sum(slopes) / 2
+        carrier_step = float(total) / len(products) * PHASE_UNITS / (2 * np.pi)
+        carrier_step = float(np.clip(carrier_step, -PHASE_UNITS // 2, PHASE_UNITS // 2 - 1))
+    return carrier_step, clock_drift, span
 
 
 @dataclass
