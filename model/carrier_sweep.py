@@ -26,13 +26,6 @@ def same_tap_step(tracking):
     return float(np.mean(steps)) * model.PHASE_UNITS / (2 * np.pi)
 
 
-def slope_corrected(tracking, step, drift):
-    """Carrier step with the channel phase slope times the drift per symbol taken out. The slope is half the angle
-    between each symbol's late and early sums, which lie two samples apart."""
-    slope = float(np.mean(np.angle(tracking.late * np.conj(tracking.early)))) / 2
-    return step + drift / model.DRIFT_UNITS * slope * model.PHASE_UNITS / (2 * np.pi)
-
-
 def run_frame(seed, lanes, passes, symbols, clock_ppm, residual, lags, gains, phr_symbols, payload_symbols,
               channel_number=9, code_index=4, noise=1.5):
     rng = np.random.default_rng(seed)
@@ -80,14 +73,14 @@ def run_frame(seed, lanes, passes, symbols, clock_ppm, residual, lags, gains, ph
     scale = fingers[0].magnitude / window_sum(lags[strongest] - tap)
     threshold = int(round(scale * (window_sum(MOVE_OFFSET - 1) - window_sum(MOVE_OFFSET + 1))))
     tracking = model.track(stream, 4 * track_word, code, tap, symbols, threshold)
+    drift = int(round(-model.SYMBOL_SAMPLES * error / (1 + error) * model.DRIFT_UNITS))
     old_step = same_tap_step(tracking)
-    new_step, measured_drift = model.estimate(tracking)[:2]
+    shared_step = model.estimate(tracking, 0, 0)[0]
+    new_step, measured_drift = model.estimate(tracking, 1, drift)[:2]
+    measured_step = model.estimate(tracking, 3, 0)[0]
 
     # demodulation with the drift override and each carrier
     true_step = phase_step(carrier)
-    drift = int(round(-model.SYMBOL_SAMPLES * error / (1 + error) * model.DRIFT_UNITS))
-    corrected_step = slope_corrected(tracking, new_step, drift)
-    measured_step = slope_corrected(tracking, new_step, measured_drift)
     layout = frame.layout()
     sent_half, sent_polarity = frame.symbols_sent()
     data_chip = (preamble + len(SHORT_SFD)) * SYMBOL_CHIPS
@@ -103,14 +96,14 @@ def run_frame(seed, lanes, passes, symbols, clock_ppm, residual, lags, gains, ph
     start = min((int(math.floor(demod_real)), int(math.ceil(demod_real))),
                 key=lambda s: wrong(s, int(round(true_step))))
     return dict(
-        taps=tracking.taps, moves=tracking.moves, true=true_step, old=old_step, new=new_step,
-        corrected=corrected_step, measured=measured_step, drift=drift, measured_drift=measured_drift,
+        taps=tracking.taps, moves=tracking.moves, true=true_step, old=old_step, shared=shared_step, new=new_step,
+        measured=measured_step, drift=drift, measured_drift=measured_drift,
         wrong_true=wrong(start, int(round(true_step))), wrong_old=wrong(start, int(round(old_step))),
-        wrong_new=wrong(start, int(round(new_step))), wrong_corrected=wrong(start, int(round(corrected_step))),
+        wrong_shared=wrong(start, int(round(shared_step))), wrong_new=wrong(start, int(round(new_step))),
         wrong_measured=wrong(start, int(round(measured_step))), symbols=layout.symbols)
 
 
-ESTIMATES = ("old", "new", "corrected", "measured")
+ESTIMATES = ("old", "shared", "new", "measured")
 
 
 def report(title, rows):
