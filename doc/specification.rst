@@ -140,27 +140,47 @@ Tracking
    ``test=nextframe20``, 9 units below the carrier error), but CLOCK_DRIFT spans at most two symbols there and has no
    useful accuracy.
 Estimation
-   ``CARRIER_STEP`` is the mean angle of N - 1 products, one for every tracked symbol k from 1 on. Each is taken at
-   the tap that symbol k shares with symbol k-1, ``S[k] conj(P[k-1])``, where ``S[k]`` is ``P[k]`` when the tap stayed,
-   ``E[k]`` when it moved one sample later (``tau_k = tau_{k-1} + 1``) and ``L[k]`` when it moved one sample earlier.
-   A product therefore never compares two taps, which differ in channel phase on a multipath channel, and the catch-up
-   moves after the capture still give products. The estimator forms ``angle(S[k]) - angle(P[k-1])`` from its CORDIC
-   angles, sums the N - 1 differences and divides by N - 1. With one tracked symbol ``CARRIER_STEP`` reads 0.
-
-   Because the peak moves by the drift per symbol between the two symbols of a product, ``CARRIER_STEP`` also takes in
-   the channel's phase slope against delay at the tap times that drift. The slope is 0 on one path but not on paths
-   that overlap. In bench ``test=twopath30`` (two paths 5.5 samples apart, 30 ppm) this adds 178 units a symbol, and
-   the demodulation with it decides 184 of 219 symbols wrong. At 20 ppm (bench ``test=twopath20``) it is 108 units,
-   and every symbol is decided right. The run record on the carrier estimate gives the spread over 16 frames each. In
-   bench ``test=onepath20`` a carrier of -4,106 units a symbol is set apart from the 20 ppm chip clock error and every
-   tracked symbol but the last moves. CARRIER_STEP reads -4,136 there, and every symbol is decided right.
+   After the last tracked symbol the estimator writes ``CLOCK_DRIFT`` and then ``CARRIER_STEP``.
 
    ``CLOCK_DRIFT`` is the change in position from the first to the last settled symbol, divided by the symbols between them (``DRIFT_SPAN``). Position is ``tau_k``
    plus an early-late fraction ``(|L| - |E|) / (2 (|P| - min(|E|, |L|)))`` clipped to half a sample. With fewer than two
    settled symbols both are 0. Symbols that move are left out because the catch-up steps after the capture are not
    drift. Taking them in read 2.4 times the clock error at 20 ppm over 30 symbols (bench ``test=settle20``). The fraction is linear only near the
-   centre and reads about ``2d / (1 + 2|d|)`` for a peak d samples off, so each end of the span can be up to 0.18 sample
+   centre and reads about ``2x / (1 + 2|x|)`` for a peak x samples off, so each end of the span can be up to 0.18 sample
    off. CLOCK_DRIFT can therefore be off by about 0.35 sample over the span, plus noise.
+
+   ``CARRIER_STEP`` is formed from every tracked symbol k from 1 to N - 1:
+
+   - the product ``a[k]``, the angle of ``S[k] conj(P[k-1])``, where ``S[k]`` is the sum of symbol k at the tap of
+     ``P[k-1]``: ``P[k]`` when the tap stayed, ``E[k]`` when it moved one sample later (``tau_k = tau_{k-1} + 1``)
+     and ``L[k]`` when it moved one sample earlier
+   - the slope ``sigma[k]``, the angle of ``L[k] conj(E[k])``
+   - the drift ``d`` that the demodulator uses, in 2^-16 sample a symbol: ``DRIFT_OVERRIDE`` when
+     ``DEMOD_CORRECTION[1]`` is 0, and the ``CLOCK_DRIFT`` of the same tracking when it is 1.
+
+   ``CARRIER_STEP = (sum a[k] + d / 65,536 × sum sigma[k] / 2) / (N - 1)``
+
+   in units of 2π/65,536, rounded to nearest and saturated to 16 bits. Each angle is the difference of two CORDIC
+   angles, wrapped to (-π, π]. With one tracked symbol ``CARRIER_STEP`` reads 0.
+
+   A product never compares two taps, which differ in channel phase on a multipath channel, and the catch-up moves
+   after the capture still give products. Between the two symbols of a product the peak moves by the drift, so each
+   product also takes in minus the drift times the channel's phase slope against delay at the tap. ``E`` and ``L`` lie
+   two samples apart, so ``sigma[k] / 2`` is that slope, and the second term takes it out. The slope is near 0 on one
+   path. In bench ``test=twopath30`` (two paths 5.5 samples apart, 30 ppm, ``DRIFT_OVERRIDE`` -9,751) the slope is
+   6.7 degrees a sample, the second term is -182 units a symbol, and ``CARRIER_STEP`` reads 15,599 against the
+   carrier's 15,603. Without the second term it would read 15,781, and 184 of 219 decisions would be wrong. At 20 ppm
+   (bench ``test=twopath20``) it reads 10,406 against 10,402. In bench ``test=onepath20`` a carrier of -4,106 units a
+   symbol is set apart from the 20 ppm chip clock error and every tracked symbol but the last moves, and
+   ``CARRIER_STEP`` reads -4,136. All three decide every symbol right. Over 16 frames each of the model's carrier sweep
+   the two-path error is -7.3 to +14.1 units at 20 ppm and -10.8 to +11.2 at 30 ppm, and no frame decides a symbol
+   wrong (run record on the carrier estimate).
+
+   The measured ``CLOCK_DRIFT`` is not accurate on overlapping paths, because few symbols settle while the peak
+   crosses them. Over the same 16 frames it reads -64,969 to +4,070 at 20 ppm and -42,686 to +11,910 at 30 ppm,
+   against -6,501 and -9,751, and with it the slope term leaves ``CARRIER_STEP`` -1,040 to +171 and -536 to +388
+   units off. Where paths overlap, the host must therefore give the drift in ``DRIFT_OVERRIDE`` and set
+   ``DEMOD_CORRECTION[1]`` to 0, as bench ``test=twopath30`` and ``test=twopath20`` do.
 Pulse quality
    From capture word ``PULSE_START`` the pulse correlator takes, for each code chip j, the ten samples that start ``tau + 160 j``
    samples in, where ``tau`` is the prompt tap in ``TRACK_POSITION`` (0 before any tracking). It sums them against the pulse
