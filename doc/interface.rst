@@ -303,11 +303,13 @@ read 0.
      - ``CARRIER_STEP``
      - RO
      - 0
-     - [15:0] signed carrier phase step per preamble symbol, 2π/65,536 a step, [31:16] read 0. Within 2 units of the
+     - [15:0] signed carrier phase step per preamble symbol, 2π/65,536 a step, [31:16] read 0. It includes the slope
+       term with the drift that ``DEMOD_CORRECTION[1]`` selects (specification, Estimation). Within 2 units of the
        definition where every sum that enters a product (the prompt, or the early or late sum after a move) has a
        magnitude of at least 7,035 (specification, Tracking), for steps more than 2 units from half a turn. Below that
        its angle is coarser, and with two tracked symbols the error can reach about 8 units at \|P\| of 1,000 and about
-       120 at 30. With one tracked symbol it reads 0
+       120 at 30. The slope angles enter scaled by the drift in use over 131,072 (0.05 at 20 ppm), so their error
+       adds far less. With one tracked symbol it reads 0
    * - 0x0C4
      - ``CLOCK_DRIFT``
      - RO
@@ -369,7 +371,9 @@ read 0.
      - RW
      - 0
      - [0] carrier step taken from ``CARRIER_STEP`` (1) or ``CARRIER_OVERRIDE`` (0), [1] drift taken from ``CLOCK_DRIFT`` (1)
-       or ``DRIFT_OVERRIDE`` (0)
+       or ``DRIFT_OVERRIDE`` (0). [1] also sets the drift with which a tracking's ``CARRIER_STEP`` takes out the
+       channel's phase slope. On overlapping paths the measured ``CLOCK_DRIFT`` is far off, so [1] must then be 0
+       with the drift in ``DRIFT_OVERRIDE`` (specification, Estimation)
    * - 0x118
      - ``CARRIER_OVERRIDE``
      - RW
@@ -411,7 +415,7 @@ older taps there. The search that follows reads only the lags of the last CIR's 
 
 Search takes a fixed 296 cycles. Tracking ends only once the estimator has written ``TRACK_POSITION``, ``CARRIER_STEP`` and
 ``CLOCK_DRIFT``, so a demodulation, pulse operation or dump later in the same command, and a register read after ``STATUS``
-shows the command done, take the new figures. The estimator runs on clk_cfg, so tracking ends on a clk_cfg edge, about 425
+shows the command done, take the new figures. The estimator runs on clk_cfg, so tracking ends on a clk_cfg edge, about 581
 cycles after stream word ``TRACK_TIME`` + 1,240 N + tap / 4, where tap is the last prompt tap (bench ``test=track_results``).
 A pulse operation likewise ends once the estimator has written ``PULSE_CORRELATION`` and both energies. After tracking it
 always starts in the same clk_cfg phase and takes 1,626 cycles. It took 1,626 cycles alone as well (bench
@@ -548,6 +552,10 @@ Colliding requests
      - Ignored. ``STATUS`` rejected is set
    * - Configuration written while an operation runs
      - Taken at once. Each operation copies its configuration when it starts, so the new value serves the next operation
+   * - ``DEMOD_CORRECTION`` or ``DRIFT_OVERRIDE`` written while tracking runs
+     - The estimator reads both when it forms ``CARRIER_STEP`` after the last tracked symbol, so a write before then
+       serves that tracking's slope term. A write while the estimator forms it gives a ``CARRIER_STEP`` of no meaning,
+       so the host writes both before the command
    * - Capture, replay, CIR and soft-symbol banks
      - The sequencer gives each bank set to one operation at a time, so writes and reads of one bank set never meet. The order
        of operations is fixed, so no order is left free
