@@ -92,16 +92,16 @@ therefore takes in ``-delta s``, where ``s`` is the slope of the channel's phase
 path ``s`` is 0. In the bench case twopath30 the +178 units a symbol at a delta of -0.149 sample correspond to a
 slope of about 6.6 degrees a sample.
 
-A trial in the sweep at commit 6abb901 added ``delta x mean(angle(L[k] conj E[k]) / 2)`` over every tracked symbol to
+A trial in the sweep at commit 7403f35 added ``delta x mean(angle(L[k] conj E[k]) / 2)`` over every tracked symbol to
 the shared-tap mean and brought the 30 ppm error to -14.0 to +8.8 units with the drift that ``DRIFT_OVERRIDE`` holds.
 That term is now the design. The specification's Estimation section takes the slopes of symbols 1 to N-1, the same
 symbols as the products, and the drift that the demodulator uses (``DRIFT_OVERRIDE``, or the measured ``CLOCK_DRIFT``
 when ``DEMOD_CORRECTION[1]`` is 1), and the estimator writes ``CLOCK_DRIFT`` before ``CARRIER_STEP``. The model's
-``estimate`` follows it from commit 39099b1, and every case was regenerated there. The sweep takes the model's
-estimate from commit adf0f3d. The RTL (commit 554c8fe, merged at cd6d7c6) adds a CORDIC pass each for the early and
+``estimate`` follows it from commit f43fa40, and every case was regenerated there. The sweep takes the model's
+estimate from commit ebdf961. The RTL (commits a92687b and 031fdbf) adds a CORDIC pass each for the early and
 late sums of every symbol, a slope sum, and a multiply of that sum by the drift in use before the carrier division.
 
-Figures that changed in the cases (``python3 model/make_cases.py``, commit 39099b1). Every CLOCK_DRIFT,
+Figures that changed in the cases (``python3 model/make_cases.py``, commit f43fa40). Every CLOCK_DRIFT,
 TRACK_POSITION and DRIFT_SPAN, and every other case file, stays as it was.
 
 .. list-table::
@@ -150,8 +150,8 @@ and track_results the estimator's own CLOCK_DRIFT may differ from the model's wi
 CARRIER_STEP by at most 0.020 unit. The generator now requires every case with the measured carrier to decide every
 symbol right, and tracking to end within 640 cycles of the last symbol's word (was 480).
 
-Bench lines, ``signoff run signoff/uwb_analyzer.toml --only bench``, with the cases of 39099b1. Before, the RTL of
-a60ecf9 (``--out /var/cache/uwb/slopembuild/bench2``), after, the RTL of 554c8fe (``bench3``)::
+Bench lines, ``signoff run signoff/uwb_analyzer.toml --only bench``, with the cases of f43fa40. Before, the RTL of
+a60ecf9 (``--out /var/cache/uwb/slopembuild/bench2``), after, the RTL of a92687b (``bench3``)::
 
     before  twopath30  BENCH INFO CARRIER_STEP 15781, CLOCK_DRIFT 12310, PULSE_CORRELATION 27806, TRACK_POSITION tap 199 moves 5 span 4
             twopath30  BENCH FAIL carrier_step off by 182, tolerance 2 (expected 15599)
@@ -168,12 +168,12 @@ a60ecf9 (``--out /var/cache/uwb/slopembuild/bench2``), after, the RTL of 554c8fe
 
 Before, the bench read OPEN, 15 of 16 items, with the drift20 run (drift20, twopath30, twopath20) failing under its
 ``signoff/pending`` row. On the new RTL with that row still in (``bench1``) every run passed and the command failed
-the row itself ("nothing fails under the pending row"). With the row removed at commit 4f03d7e the bench passes 16
+the row itself ("nothing fails under the pending row"). With the row removed at commit 7c154ca the bench passes 16
 of 16 items (``bench3``). Tracking now ends 581 cycles after the last symbol's word instead of 425, and each
 tracking's ``CYCLES_3`` grows by 113 to 156 cycles. The runs took 50 to 52 s in each of the three bench runs on a
 shared machine, against 41 s before (``estbuild/bench5``), over the command's 40 s guide.
 
-Sweep, ``python3 model/carrier_sweep.py`` at commit adf0f3d (11 s). The old same-tap column is as in the first table.
+Sweep, ``python3 model/carrier_sweep.py`` at commit ebdf961 (11 s). The old same-tap column is as in the first table.
 Its summary lines at 30 ppm::
 
        shared: error +165.3 to +202.2, wrong decisions largest 218, frames with any 16
@@ -232,6 +232,6 @@ Not checked
 - The estimator reads ``DEMOD_CORRECTION`` and ``DRIFT_OVERRIDE`` after the last tracked symbol, and takes the
   magnitude and sign of the drift some 32 cycles apart, so a write during the estimator's last steps gives a
   ``CARRIER_STEP`` of no meaning. No bench run writes them during tracking.
-- Only the bench ran on the RTL of 554c8fe. Lint, gate-level bench, mutants, coverage, equivalence and the layout
+- Only the bench ran on the RTL of a92687b. Lint, gate-level bench, mutants, coverage, equivalence and the layout
   were not run on it. No gate-level bench, mutant or coverage run was made on 72304c3 either, and release 1.1's layout
   contains neither.
