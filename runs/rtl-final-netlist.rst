@@ -137,40 +137,77 @@ The 434 undecided points (correlator lane sums and CORDIC outputs) rest on the r
 Fix
 ---
 
-Every RTL register should have a flop of the same name in the netlist, so that the comparison never depends on
-pairing by function:
+The RTL now holds every register under a name that synthesis keeps, so the comparison never depends on pairing by
+function:
 
-- RTL: hold each sign-extended or replicated value once, and extend it where it is read (rotation_x_q and
-  rotation_y_q at 23 bits, arm_offset_q at 9, completion_first at 35, half_term at 15, each half of
-  cir_write_data at its significant width, one cir_write_mask bit). Declare cosine_magnitude and sine_magnitude
-  as 8 bits. Write the request_finger and request_address pipelines as packed arrays, so that they are not
-  memories. This goes with the removal of the unread registers.
-- Flow: ``-nordff`` keeps the table read registers where the RTL has them (no generated names in the trial), and
-  ``-nofsm`` keeps the RTL's state encodings. Their effect on timing was not measured.
-- ``finger_valid`` needs a name that both views share. We have not tried one.
-- The RTL comparison trial after synthesis must run on a netlist with the chains stitched. The recipe is
-  ``1_synth.odb``, then ``scan_swap_flops`` and ``scan_stitch_chains``, then ``--only rtl``, about 12 minutes at
-  2 threads. The unstitched synthesized netlist passed (runs/rtl-keep.rst) while the stitched one fails.
+- The finger search writes its ``request_finger`` and ``request_address`` pipelines as packed arrays, so they are not
+  memories, and keeps ``phase`` out of FSM recoding (commit bfaab98).
+- The combiner holds ``cosine_magnitude`` and ``sine_magnitude`` at 8 bits, reads the cosine table once per magnitude,
+  and holds ``completion_first`` and ``half_term`` without their sign copies (commit 8a4bd6c).
+- The pulse correlator holds ``rotation_x_q`` and ``rotation_y_q`` at the chip sum's 19 bits, and the tracker holds
+  ``arm_offset_q`` at 9 bits, each extended where it is read (commit 4c3daca).
+- The top level reads each half word of the CIR banks from its 20 significant bits and the write mask from one bit
+  (commit aa4bc5a).
+
+The synthesis settings are unchanged (no ``-nordff`` or ``-nofsm``). ``finger_valid`` pairs without a new name once
+the others keep theirs.
+
+A comparison after synthesis must run on a netlist with the chains stitched, because the unstitched synthesized
+netlist of full-3 passed (runs/rtl-keep.rst) while the stitched one failed. The recipe is ``1_synth.odb``, then
+``scan_swap_flops`` and ``scan_stitch_chains`` from ``flow/scan_insert.tcl`` in a scratch OpenROAD session, then
+``--only rtl``.
+
+Name-keeping RTL after synthesis
+--------------------------------
+
+The trial RTL is that of commit 13027b5 with the changes of bfaab98, 8a4bd6c, 4c3daca and aa4bc5a, so it has
+neither the estimator's shared-tap products (72304c3) nor its slope term (a92687b, 031fdbf). It was synthesized
+by the flow before the buffer removal of commit 16bcdf7 and compared with ``signoff run <copy of the configuration>
+--only rtl``, the copy's ``files.odb`` pointing at the database in question.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database
+     - Register next states
+     - Outputs, macro inputs
+     - Time
+   * - 1_synth, no scan
+     - 18,155 of 18,157 proved, 2 on the random runs, 0 differ, 0 unpaired
+     - 107 of 107, 1,072 of 1,072
+     - 446 s
+   * - 1_synth, ``scan_swap_flops`` and ``scan_stitch_chains``
+     - 18,239 of 18,241 proved, 2 on the random runs, 0 differ, 0 unpaired
+     - 107 of 107, 1,072 of 1,072
+     - 545 s
+
+Both runs passed the check. The two points on the random runs are ``u_pulse_correlator.square_i_high[11]`` and
+``square_q_high[11]``, with 0 differences in 64 runs of 20,000 cycles. The final database of the released RTL
+(commit 5d864e7) is compared in run release-1.2:
+
+.. FIGURES FROM RUN release-1.2
 
 Not run
 -------
 
-No RTL change was made or compared. The flow trial was not taken past synthesis and a scratch stitch. The rtl check
-was not run on 5_1_grt.odb or on the final database again. The sign-off run's figure for the final database
-stands, and 3_place and 4_cts give the same list. How the command pairs registers was not examined. The
-co-simulation of rtl-keep was not repeated on the final netlist.
+For full-3, the rtl check was not run on 5_1_grt.odb or on the final database again. The sign-off run's figure for
+that final database stands, and 3_place and 4_cts give the same list. How the command pairs registers was not
+examined. The co-simulation of rtl-keep was not repeated on the final netlist.
 
-Full-4 and a trial of a fix
+The name-keeping trial was not run with the estimator changes, and it was not placed or timed. Run release-1.2 is
+the first layout of the name-keeping RTL.
+
+Full-4 and an earlier trial
 ---------------------------
 
 Run full-4, with the 103 unread registers removed from the RTL and the pulse path widened, passed the ``rtl`` check
 on its final netlist with the chains stitched: 107 of 107 outputs and 19,018 of 19,018 register next states proved
 equal (runs/full-4.rst). We did not find which change brought the pairing back.
 
-Before that result was in, an RTL change that keeps the names of the registers listed above was tried: packed
-``request_finger`` and ``request_address`` pipelines, the combiner's magnitudes at 8 bits with the cosine table read
-once, each sign-extended or replicated value held once, and the finger search's state register kept out of FSM
-recoding. On a synthesized netlist with the chains stitched in a scratch session it passed the ``rtl`` check (17,921 of
-17,922 next states proved, one on the random runs, 609 s), with 93,738 cells and 17,809 flip-flops against full-4's
-94,393 and 17,904. Its bench, coverage, four-state and lane runs passed, but its mutant run scored 25 of 30, one short,
-since the draw follows the RTL. It is not in the RTL; it was not placed or timed.
+Before that result was in, the same kind of change was tried on the RTL of that time: packed ``request_finger`` and
+``request_address`` pipelines, the combiner's magnitudes at 8 bits with the cosine table read once, each
+sign-extended or replicated value held once, and the finger search's state register kept out of FSM recoding. On a
+synthesized netlist with the chains stitched in a scratch session it passed the ``rtl`` check (17,921 of 17,922 next
+states proved, one on the random runs, 609 s), with 93,738 cells and 17,809 flip-flops against full-4's 94,393 and
+17,904. Its bench, coverage, four-state and lane runs passed, but its mutant run scored 25 of 30, one short, since the
+draw follows the RTL. That trial was not placed or timed.
