@@ -578,9 +578,13 @@ tables. That takes about 42 ps off the 384.4 ps of run release-1.0, which gives 
   equal-delay stage in place of a gate, so no branch is padded with a chain of delay buffers.
 - The divider gate takes its clock from the clk_adc root output, beside the root mux, and drives the clk_cfg tree through a
   strong buffer of its own. The clk_cfg tree is built shorter by the divider's delay, so that clk_cfg registers land within
-  20 ps of the clk_adc registers. The 241 bits that pass from clk_adc registers straight into clk_cfg registers in the pulse
-  estimator, and the register writes into the lane code and threshold flops, have no logic between the registers, so their
-  hold closes only when the two trees land together. With clk_cfg 60 ps late they fail by about 30 ps at SS and FF.
+  20 ps of the clk_adc registers. In the pulse estimator 223 bits pass from clk_adc registers straight into clk_cfg
+  registers: the track capture registers (index, last, tap, next tap, moves and the three magnitudes, 92 bits) and the
+  pulse capture registers (the in-phase and quadrature cross sums, the signal sum and the reference sum, 131 bits).
+  These and the register writes into the lane code and threshold flops have no logic between the registers, so their
+  hold closes only when the two trees land together. With clk_cfg 60 ps late they fail by about 30 ps at SS and FF. The
+  early, late and prompt sums reach the 36 bits of the angle operand register (``operand_i_q``, ``operand_q_q``) through
+  a mux, and the two hand-off toggles through their reset gating.
 - clk_host is built to the same latency below its root mux as clk_adc, and scan_clk reaches the three root muxes at equal
   delay. The divider gate stays in the clk_cfg path in shift mode, so the trees land within the skew budget of one another
   there too. Port budgets count from the mean arrival of each clock, so the longer clk_host tree costs no port margin.
