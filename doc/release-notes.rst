@@ -1,125 +1,112 @@
-Release 1.1
+Release 1.2
 ===========
 
-Release 1.1 is the ``uwb_analyzer`` block as built by run release-1.1 (runs/release-1.1.rst). The layout is ``make -k
-final NUM_CORES=12`` on a clean clone of commit 02fc6cf with an empty build folder, from 2026-12-24 03:06:49 to 06:41:44 UTC.
-The sign-off command, the own checks and the hand-off then ran in the same build folder with ``make -k signoff handoff
-final NUM_CORES=12 RUN=release-1.1`` on commit cc83c17, which changes the testbench, the reference model, its
-cases and the documents but no RTL, constraint, flow setting or flow script against 02fc6cf, so no stage was rebuilt.
+Release 1.2 is the ``uwb_analyzer`` block as built by run release-1.2 (runs/release-1.2.rst). The layout is ``make -k
+final NUM_CORES=12`` on a clean clone of commit 5d864e7, where the RTL is final. Later commits change only documents and
+run records.
 
-The sign-off command gave **SIGNOFF FAIL** with 27 checks passed and its RTL comparison failed, and the floorplan
-check misses starting utilization by 0.1%, so release 1.1 is **not signed off**. Both stand in ``signoff/pending``. The
-other own checks pass: four-state run, scan shift simulation, layout checks (every insertion and skew target, clk_adc
-347.3 ps at SS against 350), both hold reports and the segment report's targets.
+.. FIGURES FROM RUN release-1.2
 
-Changes since release 1.0
+.. FIGURES FROM RUN release-1.2
+
+Changes since release 1.1
 -------------------------
 
-- Clock trees. Every clock-tree cell of the three domains takes its SLVT twin, the builder's buffer below each gate
-  comes out, a gate slower than 35 ps at SS is split across copies named after it, and a gate-enable driver with less
-  than 20 ps of slack at the tree step takes its SLVT twin or a larger size. This is the default build
-  (``TREE_SLVT=1``), and the specification's clock structure and segment budget describe it.
-- RTL, five mends:
+- Carrier estimate:
 
-  - Tracking ends once the estimator has written ``TRACK_POSITION``, ``CARRIER_STEP`` and ``CLOCK_DRIFT`` (commit
-    e5218b5), so a demodulation or dump later in the same command, and a read after ``STATUS`` shows done, use the new
-    figures. Tracking now takes about 450 cycles longer, and the pulse operation after it 1,626 cycles.
-  - The demodulator takes its phase reference from the CIR that the last search read (commit 2062286).
-  - ``CARRIER_STEP`` leaves out the products across a tracking move (commit 1e04c7c).
-  - The pulse window sits at ``TRACK_POSITION`` in every pulse operation (commit 864f463).
-  - Each record carries the time stamp of the operation that produced its data (commit d6ac8d3).
+  - Every tracked symbol after the first gives one product at the tap it shares with the symbol before, its prompt
+    when the tap stayed and its early or late sum after a move (commit 72304c3). A move no longer drops the product,
+    so one path with catch-up moves now measures the carrier, where ``CARRIER_STEP`` read 0 when every tracked symbol
+    moved.
+  - ``CARRIER_STEP`` adds a slope term, half the sum of the late-early angles of symbols 1 to N-1 times the drift that
+    the demodulator uses (commits a92687b and 031fdbf). It takes out the channel's phase slope, which each product
+    picks up as the peak drifts past the tap on overlapping paths. The drift is ``DRIFT_OVERRIDE``, or the measured
+    ``CLOCK_DRIFT`` of the same tracking when ``DEMOD_CORRECTION[1]`` is 1, and ``CLOCK_DRIFT`` is now written before
+    ``CARRIER_STEP``.
+  - Tracking now ends about 581 cycles after the last symbol's word instead of 425, and ``CYCLES_3`` of a tracking is
+    113 to 156 cycles longer.
+  - The estimator reads ``DEMOD_CORRECTION`` and ``DRIFT_OVERRIDE`` once, after the last tracked symbol, so they are
+    written before the command.
 
-- Testbench: five new runs chained after existing ones (``track_results``, ``pulse_window``, ``later_cir``,
-  ``record_stamps`` and ``twopath30``), each failing on the RTL before its mend. The reference model follows the new
-  ``CARRIER_STEP`` rule, and its cases were regenerated.
-- Documents: the interface note, specification and integration notes state the register, reset, accuracy and timing
-  behaviour that the design has.
+- RTL that keeps every register name through synthesis, so the sign-off command's RTL comparison pairs each register
+  by its name (commits bfaab98, 8a4bd6c, 4c3daca and aa4bc5a). The finger search's request pipelines are packed and
+  its state register is kept out of FSM recoding, the combiner's magnitudes are 8 bits wide, and every sign-extended
+  or replicated value is held once and extended where it is read (runs/rtl-final-netlist.rst).
+- Flow: ABC's fanout buffers are removed when the synthesized netlist is read, as timing-driven global placement did
+  before it placed (commit 16bcdf7). The floorplan and the starting utilization now count the netlist that placement
+  starts from.
+- CI: every floorplan miss fails ``ci-flow`` again, one listed in ``signoff/pending`` included (commit 59c2a78).
+- Testbench: cases onepath20 and twopath20 are chained after fullscale and after twopath30, ``+then`` takes a comma
+  list, and a chained case checks its own configuration errors only (commit 331aaf1). onepath20, twopath20 and
+  twopath30 take their carrier from ``CARRIER_STEP`` and are checked against the transmitted bits. The bench keeps
+  eleven runs.
+- Model and cases: the reference model follows the shared-tap products (commit 0c1734f) and the slope term (commit
+  f43fa40), where ``model/make_cases.py`` regenerated the cases. Tracking must end within 640 cycles of the last
+  symbol's word (was 480, commit 0d0ed49). ``model/carrier_sweep.py`` compares the carrier rules against the
+  transmitted bits over one-path and two-path frames (commits f78bc6c, 7403f35 and ebdf961).
+- Documents: the specification's Estimation and the interface note state the shared-tap products, the slope term,
+  the order of the two results, the tracking time and the limit of the measured drift on overlapping paths. The
+  specification's clock structure counts the estimator's bits from clk_adc to clk_cfg again (223 with no logic between
+  the registers). The test-case notes follow the cases, and the run records cover the carrier estimate and the RTL
+  comparison.
 
 Met
 ---
 
 Every figure is from the release run, on its final database with the extracted parasitics.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 40 20 40
-
-   * - Target
-     - Limit
-     - Release 1.1
-   * - Setup at SS, TT and FF, func
-     - met
-     - +17.0 / +120.8 / +176.7 ps
-   * - Hold at SS, TT and FF, func and shift
-     - met
-     - func +32.1 / +19.5 / +3.6 ps, shift +27.7 / +16.7 / +3.6 ps
-   * - Hold at TT, both modes (own report)
-     - met
-     - func +19.46 ps, shift +16.68 ps, equal to the command's TT figures
-   * - Hold buffers and delay cells
-     - under 10% of standard-cell area
-     - 8.19%
-   * - Insertion delay at SS, clk_adc / clk_cfg / clk_host
-     - 350 / 420 / 350 ps
-     - 347.3 / 342.3 / 215.7 ps
-   * - Skew at SS, clk_adc / clk_cfg / clk_host
-     - 80 ps
-     - 68.4 / 49.7 / 32.4 ps
-   * - Skew between the clk_adc and clk_cfg registers that exchange data, SS / TT / FF
-     - 80 ps
-     - 37.6 / 26.2 / 19.6 ps
-   * - Slew and capacitance
-     - 0.32 ns, 23.04 fF
-     - 0.2861 ns at SS and 0.2626 ns at FF, 17.43 fF
-   * - Clock slew at TT
-     - 60 ps
-     - 49.7 ps
-   * - SLVT share of cells
-     - at most 35%
-     - 11.70%
-   * - Static IR drop, VDD / VSS
-     - 3% per rail
-     - 1.95% / 1.82%
-   * - DRC, LVS, routing
-     - clean
-     - 0 router violations, DRC 0 on the deck's 77 windows, LVS pass
-   * - Bench, gate-level bench, coverage, mutants
-     - the limits' scores
-     - bench 16 of 16 items and the gate-level bench pass, coverage 98.9% of lines and 98.3% of branches, mutants 26 of 30 and 19 of 20
-   * - Scan shift through all eight chains, four-state run
-     - pass
-     - pass, 8 chains, 18,138 flops
-
-Power in the workload is 109.84 mW (release 1.0: 104.09 mW), 24.13 mW of it in the clock network and 2.48 mW leakage.
+.. FIGURES FROM RUN release-1.2
 
 Open
 ----
 
-- **RTL comparison** (sign-off command, ``rtl``): 428 of 18,254 register next states not proved, 3 differing and 425
-  unmatched, the readers of 52 RTL registers that synthesis renames, merges or moves. The same 428 are left on the
-  synthesized netlist before scan. Every output and macro input is proved, equiv passes and the gate-level bench passes.
-  It is listed as a limit of the command's register pairing ('tool:'), and the RTL change that keeps those names
-  (runs/rtl-final-netlist.rst) needs a new layout run.
-- **Starting utilization**: 57.10% against 56% ± 1%. The outline is fixed, and the mends added 88.8 µm² of cells.
-- **Clock-tree segment budget**: 11 of 63 rows over (runs/clock-segments-release-1.1.txt), among them the macro clock
-  lead of up to 38.6 ps at SS against 25 (design review R24).
-- **Size**: 94,619 synthesized cells and 111,653 in the final database, against the requirements' estimate of about
-  50,000 (specification, Planned size).
-- **Estimator limit**: on two overlapping paths with clock drift ``CARRIER_STEP`` reads 157 units a symbol high, so bench
-  ``test=twopath30`` decides 130 of 219 symbols wrong against the transmitted bits. The design matches the reference
-  model exactly there; the limit is the specified estimator's (specification, Estimation).
-- Design review rows open at release are listed in the review with their release-1.1 figures.
+- **RTL comparison** (sign-off command, ``rtl``): release 1.1 left 428 register next states unpaired or unproved, the
+  readers of 52 RTL registers that synthesis renamed, merged or moved. With the names kept, the synthesized netlist of
+  that change proved every register next state but two left to the random runs, with and without scan chains
+  (runs/rtl-final-netlist.rst). The result on the final database, and with it the ``tool:`` row in
+  ``signoff/pending``, come from the release run.
+
+.. FIGURES FROM RUN release-1.2
+
+- **Starting utilization** against 56% ± 1%, now counted on the netlist without ABC's fanout buffers. The outline is
+  fixed.
+
+.. FIGURES FROM RUN release-1.2
+
+- **Clock-tree segment budget**, among its rows the macro clock lead against 25 ps (design review R24).
+
+.. FIGURES FROM RUN release-1.2
+
+- **Size** against the requirements' estimate of about 50,000 cells (specification, Planned size).
+
+.. FIGURES FROM RUN release-1.2
+
+- **Measured drift on overlapping paths**: where paths overlap, the slope term needs the drift from
+  ``DRIFT_OVERRIDE`` with ``DEMOD_CORRECTION[1]`` at 0. With the measured ``CLOCK_DRIFT`` the model's sweep leaves
+  ``CARRIER_STEP`` up to 1,040 units off at 20 ppm and 536 at 30 ppm. This is a limit of the specified estimator
+  (specification, Estimation), and no bench case tracks overlapping paths with the measured drift.
+- Design review rows open at release are listed in the review.
 
 Known weaknesses of the checks:
 
-- Of the five surviving mutants, 1 and 30 change only clock enables, 0 and 29 are equivalent by reading and under legal
-  stimulus, and 97 moves no value the host reads (runs/mutant-survivors.rst).
+- Mutant survivors follow the RTL's draw. Release 1.1's five are explained in runs/mutant-survivors.rst.
+
+.. FIGURES FROM RUN release-1.2
+
 - The scan shift simulation compares one random pattern.
-- drift20 demodulates with measured corrections, so it compares decisions only.
-- The bench's runs took 46.6 s together in the sign-off run, over the command's 40 s guide, with other work on the
-  machine.
-- Gate-enable setup read -9.4 ps at the tree step and +18.1 ps after global routing; the 15 ps rule of the specification
-  is reported, not enforced.
+- drift20 and track_results demodulate with measured corrections, so they compare decisions only.
+- The bench's runs took 50 to 52 s in each bench run of the slope term on a shared machine (runs/carrier-estimate.rst),
+  over the command's 40 s guide.
+
+.. FIGURES FROM RUN release-1.2
+
+- The specification's 15 ps rule for gate-enable setup at the tree step is reported, not enforced.
+
+.. FIGURES FROM RUN release-1.2
+
+- onepath20 and twopath20 run at 24 lanes only, and the slope term was checked on one two-path channel in the model's
+  sweep, with floating-point metrics, and on the bench's twopath30 and twopath20.
+- No bench run writes ``DEMOD_CORRECTION`` or ``DRIFT_OVERRIDE`` while tracking runs.
 - Timing figures rest on SRAM views with a typical corner only, derated by 10%, so they are estimates.
 
 Rebuilding
@@ -130,16 +117,25 @@ Yosys with ``read_slang``, Verilator 5, Icarus Verilog, KLayout and Python 3 wit
 
 .. code-block:: sh
 
-   make -k signoff handoff final NUM_CORES=12 RUN=release-1.1
+   make -k signoff handoff final NUM_CORES=12 RUN=release-1.2
 
 ``-k`` lets the hand-off and the picture follow where ``make signoff`` exits 1 on an own check. Runs repeat exactly
-only at one thread count, so ``NUM_CORES=12`` gives this release's databases. On this machine (15 cores, 47 GB) the layout took 3 h 35 min to the GDS and picture, of which detailed routing
-took 2 h 37 min 11 s at 36.54 GB peak beside other work. The sign-off command then took 51 min, and the own checks
-and hand-off 25 min. The build folder needs about
-10 GB, and ``build`` may be a link to a folder elsewhere.
+only at one thread count, so ``NUM_CORES=12`` gives this release's databases. The build folder needs about 10 GB, and
+``build`` may be a link to a folder elsewhere.
 
-Release 1.0 is tagged ``release-1.0`` at commit abc69c5, where the default build was ``TREE_SLVT=0``. The same
-command with ``RUN=release-1.0`` on a checkout of that tag rebuilds it.
+.. FIGURES FROM RUN release-1.2
+
+Release 1.1
+===========
+
+Release 1.1 was built by run release-1.1 (runs/release-1.1.rst), with the layout on a clean clone of commit 02fc6cf and
+the sign-off command, own checks and hand-off on commit cc83c17, which changes no RTL, constraint or flow file. It
+brought SLVT clock trees (``TREE_SLVT=1``) and five RTL mends to tracking, the demodulator's phase reference,
+``CARRIER_STEP``, the pulse window and the record time stamps. The sign-off command gave **SIGNOFF FAIL** on its RTL
+comparison alone (428 of 18,254 register next states not proved) and starting utilization read 57.10% against 56% ± 1%,
+so release 1.1 was **not signed off**. Setup was met by +17.0 ps at SS and hold by +3.6 ps at FF, every insertion and
+skew target was met (clk_adc insertion 347.3 ps at SS against 350), and the hold-buffer share was 8.19%. Power in the
+workload was 109.84 mW.
 
 Release 1.0
 ===========
@@ -148,4 +144,5 @@ Release 1.0 was built by run release-1.0: ``make -k signoff handoff final NUM_CO
 clone of commit abc69c5 with an empty build folder, in one go from 2026-12-22 23:33:53 to 2026-12-23 03:19:45 UTC
 (runs/release-1.0.rst). The sign-off command gave SIGNOFF PASS. The block missed clk_adc insertion delay at SS (384.4
 ps against 350 ps), the tree's segment budget (18 of 72 rows over) and the trunk layers of the specification as it then
-stood. Power in the workload was 104.09 mW and the hold-buffer share 8.36%.
+stood. Power in the workload was 104.09 mW and the hold-buffer share 8.36%. The same command with
+``RUN=release-1.0`` on a checkout of commit abc69c5, whose default build was ``TREE_SLVT=0``, rebuilds it.
