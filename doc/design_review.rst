@@ -234,7 +234,7 @@ Figures name their run.
        to 38.6 ps at SS against 25, and by up to 31.6 ps at TT and 28.2 ps at FF (``u_cir_buffer/u_bank0`` at each).
        clk_adc skew is 68.4 ps at SS, macro-pin hold is met at every corner and the share is 8.19%.
    * - R25
-     - With clk_cfg landing 60 ps after clk_adc, the 241 bits that pass from clk_adc registers straight into clk_cfg registers
+     - With clk_cfg landing 60 ps after clk_adc, the 223 bits that pass from clk_adc registers straight into clk_cfg registers
        in the pulse estimator, and the lane-code writes, need about 107 ps of hold at SS against about 76 ps of clock to
        output and wire. They miss by about 31 ps at SS and 27 ps at FF, in both modes, since the divider stays in the clk_cfg
        path in shift mode.

@@ -553,9 +553,9 @@ Colliding requests
    * - Configuration written while an operation runs
      - Taken at once. Each operation copies its configuration when it starts, so the new value serves the next operation
    * - ``DEMOD_CORRECTION`` or ``DRIFT_OVERRIDE`` written while tracking runs
-     - The estimator reads both when it forms ``CARRIER_STEP`` after the last tracked symbol, so a write before then
-       serves that tracking's slope term. A write while the estimator forms it gives a ``CARRIER_STEP`` of no meaning,
-       so the host writes both before the command
+     - The estimator reads both on one cycle, when it forms ``CARRIER_STEP`` after the last tracked symbol, so a write
+       before then serves that tracking's slope term and a later write the next tracking's. The host writes both
+       before the command
    * - Capture, replay, CIR and soft-symbol banks
      - The sequencer gives each bank set to one operation at a time, so writes and reads of one bank set never meet. The order
        of operations is fixed, so no order is left free
