@@ -1,6 +1,22 @@
 Mutant survivors
 ================
 
+The estimator of release 1.2 takes three angles a symbol and forms the drift before the carrier, which moves its lines
+again. The check on commit 5d864e7, at a load of about 15 beside the 12-thread tree and hold steps of run release-1.2
+(``signoff run signoff/uwb_analyzer.toml -j 3 --only lock,design,bench,coverage,mutants``, mutants 759 s), gave:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 759 s
+   all: 86.667 % (at least 85), 26 of 30 caught (0 others proved equivalent, 1 set aside)
+   control: 95 % (at least 70), 19 of 20 caught (4 others proved equivalent)
+
+The survivors are again 0, 1, 29, 30 and 97. Mutant 0 is the same mutation, now at ``pulse_estimator.sv:465``: the
+fraction-done condition stuck at 1 for ``last_tap_q``. It stays equivalent by reading on the new sequence. A settled
+symbol always ends its angle passes with the fraction step, where ``last_tap_q`` takes the same ``tap_q``, a symbol
+that is not settled does not enable the write, and the work clock stops in IDLE. Mutant 30 was left undecided beside
+the layout run, as before.
+
 The RTL mends of release 1.1 moved the lines of the estimator but left the draw's survivors where they were. The
 mutant check on commit f25169d, at a load average of about 13 beside a 12-thread routing run
 (``signoff run signoff/uwb_analyzer.toml -j 3 --only mutants``, 899 s), gave:
