@@ -152,3 +152,103 @@ foreach pass {1 2} {
 }
 puts [format "cts: trim targets clk_adc %.0f clk_cfg %.0f clk_host %.0f ps" $::trim_target(clk_adc) \
         $::trim_target(clk_cfg) $::trim_target(clk_host)]
+
+# OVERSHOOT
+# A trim's delay depends on its wires and on where it lands, and a branch's sinks spread, so a chain can carry the
+# latest sinks of its branch past the target. In run release-1.2 the sinks behind two trims of one result FIFO entry
+# read 381.7 ps on this estimate against a target of 366 ps, and the routed clk_adc insertion was 354.1 ps at SS
+# against 350. Where the latest sink below a trim arrives at least trim_overshoot past its target and the earliest
+# would stay within trim_room of it without the trim, the topmost such trim of the chain comes out, and the sinks
+# are measured again before the next one.
+set ::trim_overshoot 5.0
+set ::trim_room 25.0
+
+# Earliest and latest arrival against the target of the sinks below the net, and each tree cell's own pair in
+# ::trim_late
+proc trim_lateness {net} {
+  set earliest inf
+  set latest -inf
+  foreach load $::trim_loads([$net getName]) {
+    lassign $load kind iterm other
+    if { $kind == "cell" } {
+      lassign [trim_lateness $other] early late
+      set ::trim_late([[$iterm getInst] getName]) [list $early $late]
+    } elseif { [info exists ::trim_arrival([$iterm getId])] } {
+      set early [expr { $::trim_arrival([$iterm getId]) - $::trim_target($other) }]
+      if { $kind == "macro" } {
+        set early [expr { $early + $::macro_lead }]
+      }
+      set late $early
+    } else {
+      continue
+    }
+    set earliest [expr { min($earliest, $early) }]
+    set latest [expr { max($latest, $late) }]
+  }
+  return [list $earliest $latest]
+}
+
+proc trim_removable {name} {
+  if { ![string match trimbuf* $name] || ![info exists ::trim_late($name)] } {
+    return 0
+  }
+  lassign $::trim_late($name) early late
+  return [expr { $late >= $::trim_overshoot && $early - $::trim_step >= -$::trim_room }]
+}
+
+proc trim_remove {inst} {
+  set input [$inst findITerm A]
+  set output [$inst findITerm Y]
+  set input_net [$input getNet]
+  set output_net [$output getNet]
+  foreach iterm [$output_net getITerms] {
+    if { [$iterm getInst] != $inst } {
+      $iterm disconnect
+      $iterm connect $input_net
+    }
+  }
+  $input disconnect
+  $output disconnect
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output_net
+}
+
+set removed_total 0
+foreach pass {3 4 5} {
+  estimate_parasitics -placement
+  array unset ::trim_loads
+  array unset ::trim_arrival
+  array unset ::trim_latest
+  array unset ::trim_late
+  foreach port $ports {
+    trim_walk [[$block findBTerm $port] getNet] $port
+  }
+  foreach port $ports {
+    trim_lateness [[$block findBTerm $port] getNet]
+  }
+  set removable {}
+  foreach name [array names ::trim_late] {
+    if { ![trim_removable $name] } {
+      continue
+    }
+    set inst [$block findInst $name]
+    set driver [[[$inst findITerm A] getNet] getFirstOutput]
+    if { $driver != "NULL" && [trim_removable [[$driver getInst] getName]] } {
+      continue
+    }
+    lappend removable $inst
+  }
+  foreach clock {clk_adc clk_cfg clk_host} {
+    puts [format "cts: trim pass %d, latest %s sink %s at %.0f ps" $pass $clock $::trim_latest_pin($clock) \
+            $::trim_latest($clock)]
+  }
+  foreach inst $removable {
+    trim_remove $inst
+  }
+  puts "cts: trim pass $pass, [llength $removable] trims removed"
+  incr removed_total [llength $removable]
+  if { [llength $removable] == 0 } {
+    break
+  }
+}
+puts "cts: $removed_total trims removed for branches $::trim_overshoot ps or more past the target"

@@ -168,6 +168,41 @@ proc read_guard_nets { file } {
   return $nets
 }
 
+# SCAN INPUTS ON GUARDED NETS
+# A scan flop's SI often hangs on the net of a register output that feeds a path short of setup, and the guard
+# then keeps the hold repair off the whole net. In run release-1.2 two such SI pins missed hold at FF by up to
+# 6.0 ps (capture_read_data[53] into drift_remainder[23], and the combiner's partial_b[1] into a lane's
+# accumulator). Each SI pin of a guarded net that misses the margin in this session gets a buffer of its own, so
+# that its branch leaves the guarded net and the repair below can delay it; the functional loads keep their net.
+proc split_guarded_scan_inputs { guarded margin } {
+  set split 0
+  foreach net $guarded {
+    set pins {}
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+      if { ![string match */SI [get_full_name $pin]] } {
+        continue
+      }
+      set slack [get_property $pin slack_min]
+      if { $slack == "INF" || $slack == "" || $slack >= $margin } {
+        continue
+      }
+      lappend pins $pin
+    }
+    if { [llength $pins] == 0 } {
+      continue
+    }
+    unset_dont_touch $net
+    foreach pin $pins {
+      puts [format "eco: scan input %s split off guarded net %s at %.1f ps" [get_full_name $pin] \
+              [get_full_name $net] [get_property $pin slack_min]]
+      insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $pin -buffer_name scanbuf -net_name scannet
+      incr split
+    }
+    set_dont_touch $net
+  }
+  puts "eco: $split scan inputs split off guarded nets"
+}
+
 proc input_endpoints_without_room { file room } {
   if { ![file exists $file] } {
     error "eco: $file missing; the functional session at SS writes it before the shift-mode sessions"
@@ -304,6 +339,9 @@ if { $step == "repair" } {
   set before [instance_masters]
   if { $parasitics == "global" } {
     global_route -start_incremental
+  }
+  if { $repair == "hold" && [llength $guarded] > 0 } {
+    split_guarded_scan_inputs $guarded $::env(HOLD_SLACK_MARGIN)
   }
   if { $repair == "hold" } {
     repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 0 -verbose
