@@ -172,35 +172,37 @@ proc read_guard_nets { file } {
 # A scan flop's SI often hangs on the net of a register output that feeds a path short of setup, and the guard
 # then keeps the hold repair off the whole net. In run release-1.2 two such SI pins missed hold at FF by up to
 # 6.0 ps (capture_read_data[53] into drift_remainder[23], and the combiner's partial_b[1] into a lane's
-# accumulator). Each SI pin of a guarded net that misses the margin in this session gets a buffer of its own, so
-# that its branch leaves the guarded net and the repair below can delay it; the functional loads keep their net.
-proc split_guarded_scan_inputs { guarded margin } {
-  set split 0
+# accumulator). A guarded net whose loads under the margin are all SI pins is released to the repair, which then
+# buffers those pins alone and leaves the functional loads on their net.
+proc release_scan_only_nets { guarded margin } {
+  set released {}
   foreach net $guarded {
-    set pins {}
+    set short {}
+    set functional 0
     foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
-      if { ![string match */SI [get_full_name $pin]] } {
-        continue
-      }
       set slack [get_property $pin slack_min]
       if { $slack == "INF" || $slack == "" || $slack >= $margin } {
         continue
       }
-      lappend pins $pin
+      if { [string match */SI [get_full_name $pin]] } {
+        lappend short $pin
+      } else {
+        set functional 1
+      }
     }
-    if { [llength $pins] == 0 } {
+    if { [llength $short] == 0 || $functional } {
       continue
     }
-    unset_dont_touch $net
-    foreach pin $pins {
-      puts [format "eco: scan input %s split off guarded net %s at %.1f ps" [get_full_name $pin] \
-              [get_full_name $net] [get_property $pin slack_min]]
-      insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $pin -buffer_name scanbuf -net_name scannet
-      incr split
+    foreach pin $short {
+      puts [format "eco: guarded net %s released for scan input %s at %.1f ps" [get_full_name $net] \
+              [get_full_name $pin] [get_property $pin slack_min]]
     }
-    set_dont_touch $net
+    lappend released $net
   }
-  puts "eco: $split scan inputs split off guarded nets"
+  if { [llength $released] > 0 } {
+    unset_dont_touch $released
+  }
+  puts "eco: [llength $released] guarded nets released for their scan inputs"
 }
 
 proc input_endpoints_without_room { file room } {
@@ -341,7 +343,7 @@ if { $step == "repair" } {
     global_route -start_incremental
   }
   if { $repair == "hold" && [llength $guarded] > 0 } {
-    split_guarded_scan_inputs $guarded $::env(HOLD_SLACK_MARGIN)
+    release_scan_only_nets $guarded $::env(HOLD_SLACK_MARGIN)
   }
   if { $repair == "hold" } {
     repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 0 -verbose
