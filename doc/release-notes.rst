@@ -2,8 +2,8 @@ Release 1.2
 ===========
 
 Release 1.2 is the ``uwb_analyzer`` block as built by run release-1.2 (runs/release-1.2.rst). The layout is ``make -k
-final NUM_CORES=12`` on a clean clone of commit 5d864e7, where the RTL is final. Later commits change only documents and
-run records.
+final NUM_CORES=12`` on a clean clone of commit e390a7c, where the RTL, constraints and flow are final. Later commits
+change only CI, documents and run records.
 
 .. FIGURES FROM RUN release-1.2
 
@@ -35,6 +35,12 @@ Changes since release 1.1
 - Flow: ABC's fanout buffers are removed when the synthesized netlist is read, as timing-driven global placement did
   before it placed (commit 16bcdf7). The floorplan and the starting utilization now count the netlist that placement
   starts from.
+- Clock trees: once the trims are in, the topmost trim of a chain comes out where the latest register below it lands 5
+  ps or more past the target and the earliest would stay within 25 ps of it (commit 175e6b9). A first layout of this
+  RTL missed the clk_adc insertion limit at SS by 4.1 ps behind trims that had overshot (runs/release-1.2.rst).
+- Hold on the global routes: a net that the setup guard keeps from the hold repair is released where every load under
+  the margin is a scan input, so that those SI pins are buffered alone (commit e390a7c). The first layout missed hold at
+  FF at two such SI pins.
 - CI: every floorplan miss fails ``ci-flow`` again, one listed in ``signoff/pending`` included (commit 59c2a78).
 - Testbench: cases onepath20 and twopath20 are chained after fullscale and after twopath30, ``+then`` takes a comma
   list, and a chained case checks its own configuration errors only (commit 331aaf1). onepath20, twopath20 and

@@ -463,7 +463,11 @@ Clock trees, scan and cells
   macro's clock pin. The branch trims aim the macro pins 25 ps ahead of the registers.
 - The tree builder's delay buffers are removed after it runs. The divider gate takes its clock from the root mux output, and
   every branch is brought up to its clock's latest register arrival at SS by delay buffers, with clk_adc and clk_cfg sharing
-  one target.
+  one target. A trim's delay depends on its wires, so once the trims are in, the topmost trim of a chain comes out where
+  the latest register below it lands 5 ps or more past the target and the earliest would stay within 25 ps of it, for
+  up to three rounds on a fresh estimate. In the first release 1.2 layout the latest registers, behind two trims of one
+  result FIFO entry, read 381.7 ps on placement parasitics against a target of 366 ps, and clk_adc missed its insertion
+  limit once routed (354.1 ps at SS).
 - Before the tree builder runs, the registers of each clock gate are cut into groups of at most 136 within 60 µm (half
   perimeter); the first group keeps the gate and each further group gets a copy of it on the same clock, enable and test
   enable, at the group's centre. A copy is named after its gate with the suffix ``_copy_N`` (``clkgate_group_N`` up to
@@ -493,9 +497,9 @@ Clock trees, scan and cells
   to its root mux is held to its segment of the budget, not to a layer, and is routed at double spacing on M5 to M7
   with the rest of the tree.
 - Full scan: every flop becomes an SDFH scan flop through a database script. Eight chains are built per clock tree: chains 0 to 5
-  on clk_adc, 6 on clk_cfg and 7 on clk_host. No chain ends on a synchronizer's first stage. In run release-1.0 chains 0 to 5
-  hold 2,650 or 2,651 flops each, chain 6 holds 1,743 and chain 7 holds 259, 17,904 in all, with no lockup latch, since
-  no chain changes tree. The integration notes give each chain's ports.
+  on clk_adc, 6 on clk_cfg and 7 on clk_host. No chain ends on a synchronizer's first stage. In run release-1.2 chains 0 to 5
+  hold 2,683 flops each, chain 6 holds 1,821 and chain 7 holds 259, 18,178 in all, with no lockup latch, since no chain
+  changes tree. The integration notes give each chain's ports.
 - Clock gating uses ``clock_gate`` wrappers on every register group with an enable.
 - Every clock-tree cell uses its SLVT twin: the root cells (the buffer at the clk_adc pin, the trunk buffers and the
   root muxes), the upper-tree buffers and branch drivers, the clock gates and their copies, the divider's gate and
@@ -608,7 +612,9 @@ in run full-5 the 15 worst FF endpoints of each mode lost at most 5.6 ps from th
 where its last miss had lost 18 ps from the placement estimate. The new cells are legalized alone and their nets routed
 globally again before detailed routing. Those sessions leave alone every net whose driver has less than 100 ps of
 functional setup slack at SS, because their derate does not scale the clock skew into the clock gates (in run full-6
-one delay cell cost 58.5 ps of setup at SS there). Slew and capacitance are repaired after them at SS and at FF, 20% inside
+one delay cell cost 58.5 ps of setup at SS there). A net left alone so is still repaired where every load under the
+margin is a scan input, since the repair then buffers those SI pins alone and leaves the functional loads on their net.
+Slew and capacitance are repaired after them at SS and at FF, 20% inside
 the limits, because the extracted slew of a net came out at least 13% above its global-route estimate in run full-10. The
 repair after global routing also splits
 nets of more than 64 loads, since a dense net of 86 loads read 139 ps of slew on the global routes and 323.5 ps once

@@ -183,3 +183,22 @@ Not checked
   ``flow/eco_hold.tcl`` for routing, off by default).
 - Whether the detailed router leaves a held net's special wire alone. No run with routing between hold and
   release reached its end.
+
+On the first release 1.2 layout
+-------------------------------
+
+The first layout of the release 1.2 RTL (runs/release-1.2.rst) missed hold at FF at two scan inputs, by up to 6.0 ps.
+We ran the routed-database hold repair once on a copy of its flow folder, with the routing step of
+``flow/eco_hold.tcl`` replaced by ``flow/eco_route.tcl`` in a change to the Makefile that was not committed, and the
+sessions ``hold:FF shift:FF`` on 8 threads:
+
+- The FF sessions inserted 2 buffers (``hold21352`` and ``hold21353``).
+- ``flow/eco_route.tcl`` held 113,057 nets as special wiring and routed the 4 nets on the new cells with 0 violations.
+- At the end of ``detailed_route`` the session stopped with a segmentation fault in
+  ``drt::io::Writer::updateDbAccessPoints``, in ``dbITerm::setAccessPoint``, and wrote no database.
+
+Two trials on the same database, in scratch sessions, stopped the same way: ``pin_access`` alone stopped in the same
+function, and ``detailed_route -no_pin_access`` stopped in ``initGuide``. We take the held nets, which are special in
+these sessions while their pins still carry access points, to be the trigger, but did not show it. The machine was
+replaced before the crash was traced further, and the change to the Makefile was lost with it. The routed-database
+repair stays off (``HOLD_ECO=0``), and ``flow/eco_route.tcl`` stays outside the flow.
