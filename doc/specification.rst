@@ -507,8 +507,8 @@ Clock trees, scan and cells
   clk_host root mux, which land that tree with the others in shift mode) and the leaf buffers. The trees then have one
   threshold voltage at every level in all three domains, and they track one another across corners and in shift mode,
   where scan_clk passes through all three. A twin has the footprint and pin loads of its LVT cell, so no wire changes.
-  Data cells are LVT first, with SLVT only where timing needs it. At most 35% of cells are SLVT. The trees hold about
-  3,400 cells (3,367 in trial spine-e), which puts the share near 10%, against 6.98% in run release-1.0.
+  Data cells are LVT first, with SLVT only where timing needs it. At most 35% of cells are SLVT. The SLVT share is 11.92% in
+  run release-1.2 (``make layout-checks``).
 - The flow builds the SLVT tree by default (``TREE_SLVT=1``). ``TREE_SLVT=0`` keeps LVT below the clk_adc root cells.
 - Hold buffers and delay cells stay under 10% of the standard-cell area. Hold buffers are the cells that hold repair
   inserts, in every stage that runs it, and delay cells are the kit's HB cells. Standard-cell area leaves out the macros
