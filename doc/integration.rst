@@ -5,27 +5,34 @@ Integration notes
 notes give the top-level owner what is needed to place, connect, time, power and test it. Ports, registers and the outcome of
 colliding requests are in the interface note, and the clocking plan is in the specification.
 
-The figures come from run release-1.1, the build of release 1.1 (``runs/release-1.1.rst``). Its layout is ``make -k
-final NUM_CORES=12`` on a clean clone of commit 02fc6cf, started at 03:06:49 UTC on 2026-12-24, with the GDS written at
-06:41:38. The sign-off command, the own checks and the hand-off then ran in the same build folder with ``make -k signoff
-handoff final NUM_CORES=12 RUN=release-1.1`` on commit cc83c17. That commit changes no RTL, constraint, flow setting,
-flow script or sign-off file against 02fc6cf, so no stage was rebuilt. Against release 1.0, every clock-tree cell is
-SLVT (``TREE_SLVT=1``) and five RTL mends change the netlist, so pins, chains, clock insertion and power all differ
-from release 1.0's. The clock trees are rebuilt from the gates up (``runs/tree-spine.rst``), and slew is repaired at SS
-and FF on the global routes. Timing figures rest on SRAM views that have a typical corner only, derated by 10%, so they
-are estimates.
+The figures come from run release-1.2, the build of release 1.2 (``runs/release-1.2.rst``). Its layout is ``make -k
+final NUM_CORES=12 RUN=release-1.2`` on a clean clone of commit e390a7c in an empty build folder, started at 19:48 UTC
+on 2026-12-24. It was stopped twice and restarted in the same folder, for the tree trims and for the hold sessions on
+the global routes, so that only the stages after a changed input were built again, and the GDS was written at 23:53:59.
+The sign-off command (``signoff run signoff/uwb_analyzer.toml -j 8 --record``), ``scripts/handoff.py --jobs 3`` and the
+own-check make targets then ran side by side on the same commit and the same final results, not through one make
+command. Against release 1.1 the netlist changed (the carrier estimate's shared-tap products and slope term, RTL that
+keeps its register names through synthesis, and ABC's fanout buffers removed when the synthesized netlist is read), the
+tree step takes out a trim whose branch lands past the target, and the hold sessions on the global routes release
+guarded nets that feed only scan inputs. Pins, chains, clock insertion, skew, arrivals, power and IR drop therefore all
+differ from release 1.1's. Every clock-tree cell is SLVT, the clock trees are rebuilt from the gates up
+(``runs/tree-spine.rst``), and slew is repaired at SS and FF on the global routes. Timing figures rest on SRAM views
+that have a typical corner only, derated by 10%, so they are estimates.
 
-The sign-off command gave SIGNOFF FAIL on release-1.1, on its comparison of the final netlist with the RTL, so the block
-is not signed off. On the layout, the tree's segment budget, the macros' clock lead and the starting utilization are
-missed. These are listed at the end with every other known miss. The top level must not count on a figure that stands
-there.
+The sign-off command gave ``SIGNOFF PASS uwb_analyzer: 28 passed; not applicable: frozen, antenna, rebuilt, levels,
+faults, record`` on release-1.2. The four-state run, the scan shift simulation, the layout checks, both hold reports,
+the segment report's targets and the floorplan check pass too. The run was not one ``make signoff`` from a clean
+checkout, since the layout was restarted twice and the command, the hand-off and the own checks ran side by side outside
+make. On the layout, the tree's segment budget and the macros' clock lead are missed. These are listed at the end with
+every other known miss. The top level must not count on a figure that stands there.
 
 Hand-off folder
 ---------------
 
 ``make handoff RUN=NAME`` writes ``build/handoff`` from the final results of a ``make signoff`` run. ``manifest.tsv`` lists
-every file with the run, the commit and its SHA-256. Release 1.1's folder holds 50 files besides the manifest, each of run
-release-1.1 and commit cc83c17.
+every file with the run, the commit and its SHA-256. Release 1.2's folder was written by ``scripts/handoff.py`` with the
+same arguments but three sessions at a time. It holds 50 files besides the manifest, each of run release-1.2 and commit
+e390a7c.
 
 .. list-table::
    :header-rows: 1
@@ -60,11 +67,12 @@ release-1.1 and commit cc83c17.
        skew between the clk_adc and clk_cfg registers that exchange data
    * - ``reports/MODE_CORNER/``
      - Worst paths (``setup.rpt``, ``hold.rpt``), totals (``summary.rpt``), and every failing endpoint with its slack
-       (``setup_failing.txt``, ``hold_failing.txt``, all empty in release-1.1)
+       (``setup_failing.txt``, ``hold_failing.txt``, all empty in release-1.2)
 
-On release-1.1's database the folder took 397 s with four sessions at a time, one thread each, while the sign-off
-command ran beside it. Each timing view took 144 to 158 s, each corner and mode of the reports 107 to 162 s, the
-abstract 18 s and the scan chains 11 s (``times.txt`` in the hand-off logs). Memory use was not measured.
+On release-1.2's database the folder took 431 s with three sessions at a time, one thread each, while the sign-off
+command and the own checks ran beside it. Each timing view took 130 to 145 s, each corner and mode of the reports 123
+to 148 s, the abstract 17 s and the scan chains 9 s (``times.txt`` in the hand-off logs). Memory use was not
+measured.
 
 Outline and pins
 ----------------
@@ -73,10 +81,10 @@ The block is 239.76 µm by 159.84 µm, with the origin at its lower left corner,
 and ``clk_adc`` are on the west edge, to face the digitizer, and the host interfaces on the east edge.
 
 The floorplan fixes each group's edge and layer, and the pin placer sets the positions along the edge from the
-placement, so positions follow the netlist and differ from release 1.0's. The table is read from the pin section of the
-DEF in release-1.1's hand-off folder, which holds all 262 signal pins and the 22 supply straps below.
+placement, so positions follow the netlist and change from one release to the next. The table is read from the pin
+section of the DEF in release-1.2's hand-off folder, which holds all 262 signal pins and the 22 supply straps below.
 
-.. list-table:: Signal pins, release-1.1 (pin shapes 0.084 × 0.024 µm on M4, 0.024 × 0.084 µm on M5)
+.. list-table:: Signal pins, release-1.2 (pin shapes 0.084 × 0.024 µm on M4, 0.024 × 0.084 µm on M5)
    :header-rows: 1
    :widths: 34 10 8 48
 
@@ -87,27 +95,31 @@ DEF in release-1.1's hand-off folder, which holds all 262 signal pins and the 22
    * - ``clk_adc``, ``rst_adc_n``
      - west
      - M4
-     - y 44.076 and 41.964
-   * - ``adc_data[63:0]``, ``adc_valid``, ``adc_trigger``
+     - y 23.052 and 22.188
+   * - ``adc_data[63:0]``, ``adc_valid``
      - west
      - M4
-     - y 78.252 to 90.540
+     - y 101.100 to 127.116, with ``adc_valid`` at 124.812
+   * - ``adc_trigger``
+     - west
+     - M4
+     - y 37.644
    * - ``clk_host``, ``rst_host_n``
      - east
      - M4
-     - y 44.076 and 40.620
+     - y 23.052 and 21.996
    * - AXI4-Lite (``s_axil_*``, 106 pins)
      - east
      - M4
-     - y 0.780 to 76.140, with ``s_axil_wdata`` at y 47.628 to 76.140 and ``s_axil_rdata`` at y 51.756 to 61.164
+     - y 0.780 to 68.940, with ``s_axil_wdata`` at y 36.396 to 61.548 and ``s_axil_rdata`` at y 58.476 to 68.940
    * - AXI4-Stream (``m_axis_*``, 67 pins)
      - east
      - M4
-     - y 3.372 to 45.708
+     - y 3.852 to 22.284
    * - ``scan_clk``, ``scan_mode``, ``scan_enable``, ``scan_in[7:0]``, ``scan_out[7:0]``
      - south
      - M5
-     - x 2.220 to 207.660, with ``scan_enable`` at 2.220, ``scan_mode`` at 39.180 and ``scan_clk`` at 124.140, each
+     - x 2.220 to 208.140, with ``scan_enable`` at 2.220, ``scan_mode`` at 63.948 and ``scan_clk`` at 112.812, each
        chain's pins in the scan chain file
 
 The supply pins are vertical straps on M9, 1.6 µm wide and 155.5 µm long (y 2.151 to 157.689), eleven for each rail at a
@@ -116,12 +128,12 @@ The supply pins are vertical straps on M9, 1.6 µm wide and 155.5 µm long (y 2.
 Keep-outs
 ~~~~~~~~~
 
-- Signals route on M1 to M7 inside the block, and M8 and M9 carry its grid. Release-1.1's abstract obstructs every layer
-  from M1 to M9, and the four threshold-voltage layers, across the full width from y 0 to 158.675 µm, so the top level
-  routes no signal over the block and reaches the pins at the edges. Note that the obstruction stops
-  1.165 µm short of the north edge, and the top level should treat that strip as blocked too.
+- Signals route on M1 to M7 inside the block, and M8 and M9 carry its grid. Release-1.2's abstract obstructs every layer
+  from M1 to M9, and the four threshold-voltage layers, across the full width from y 0 to 159.089 µm, so the top level
+  routes no signal over the block and reaches the pins at the edges. Note that the obstruction stops 0.751 µm short of
+  the north edge, and the top level should treat that strip as blocked too.
 - The top level connects its grid to the M9 straps from above. Nothing of the top level may be placed inside the outline.
-- Inside, each SRAM has a 1.08 µm halo in which no row is cut, and a soft band on its pin edge. These are internal and need no
+- Inside, each SRAM has a 1.08 µm halo in which the rows are cut, and a soft band on its pin edge. These are internal and need no
   action at the top level.
 
 Clocks
@@ -156,7 +168,7 @@ Insertion delay is the propagated arrival at the register and macro clock pins f
 of those arrivals. The clk_adc to clk_cfg skew is taken between the registers that exchange data across the two clocks.
 The figures are nominal, with the constraints' 5% derates in brackets.
 
-.. list-table:: Insertion delay and skew in ps, release-1.1, functional mode
+.. list-table:: Insertion delay and skew in ps, release-1.2, functional mode
    :header-rows: 1
 
    * - Clock
@@ -168,47 +180,47 @@ The figures are nominal, with the constraints' 5% derates in brackets.
      - FF
      - Limit
    * - clk_adc
-     - 347.3 (364.7)
-     - 279.0 (293.0)
-     - 243.4 (255.6)
-     - 68.4 (99.7)
-     - 57.6 (82.6)
-     - 52.6 (74.3)
+     - 340.5 (357.5)
+     - 274.5 (288.2)
+     - 240.4 (252.4)
+     - 70.4 (100.9)
+     - 58.2 (82.8)
+     - 53.1 (74.5)
      - 350, 80
    * - clk_cfg
-     - 342.3 (359.4)
-     - 269.1 (282.6)
-     - 230.1 (241.6)
-     - 49.7 (81.4)
-     - 38.1 (63.1)
-     - 32.3 (53.7)
+     - 339.0 (355.9)
+     - 267.1 (280.5)
+     - 231.3 (242.9)
+     - 56.3 (87.3)
+     - 45.1 (69.6)
+     - 42.0 (63.0)
      - 420, 80
    * - clk_host
-     - 215.7 (226.5)
-     - 162.6 (170.8)
-     - 133.9 (140.6)
-     - 32.4 (52.3)
-     - 26.2 (41.1)
-     - 23.2 (35.4)
+     - 167.5 (175.9)
+     - 127.4 (133.7)
+     - 105.5 (110.8)
+     - 31.2 (46.4)
+     - 24.5 (36.0)
+     - 21.1 (30.6)
      - 350, 80
    * - clk_adc to clk_cfg
      -
      -
      -
-     - 37.6 (39.5)
-     - 26.2 (27.5)
-     - 19.6 (20.6)
+     - 28.1 (29.5)
+     - 25.3 (26.6)
+     - 28.1 (29.6)
      - 80
 
-The table is the timing summary of release-1.1's hand-off folder (``reports/summary.txt``). The clock checks of
-``make layout-checks`` give the same figures on the same database (clk_adc 347.33 ps at SS), and every nominal figure
-meets its limit. The summary counts 16,152 clock pins on clk_adc, 1,759 on clk_cfg and 259 on clk_host, and takes the
-clk_adc to clk_cfg skew over the 4,268 register paths between the two. The 178 paths from one clock's registers into the
+The table is the timing summary of release-1.2's hand-off folder (``reports/summary.txt``). The clock checks of
+``make layout-checks`` give the same figures on the same database (clk_adc 340.50 ps at SS), and every nominal figure
+meets its limit. The summary counts 16,130 clock pins on clk_adc, 1,821 on clk_cfg and 259 on clk_host, and takes the
+clk_adc to clk_cfg skew over the 4,268 register paths between the two. The 176 paths from one clock's registers into the
 other clock's clock gate enables are clock gating checks. The layout checks report them apart and do not hold them to
-the skew limit, and they read 99.9, 71.9 and 56.0 ps at SS, TT and FF.
+the skew limit, and they read 83.8, 71.9 and 66.0 ps at SS, TT and FF.
 
-Release 1.0 read 384.4, 400.7 and 237.8 ps of insertion at SS on clk_adc, clk_cfg and clk_host. The SLVT trees are
-shorter at every corner, so a top-level clock balanced against release 1.0's views must be balanced again.
+Every insertion delay differs from release 1.1's, clk_host's by 48.2 ps at SS, so a top-level clock balanced against
+release 1.1's views must be balanced again.
 
 The timing views give the insertion delay of each clock port as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, so
 the top level can balance its clock to each instance against the view.
@@ -257,7 +269,7 @@ delay before the next edge there. The top level therefore sees the mean insertio
      - 5,000 / 0
      - as above
 
-.. list-table:: Mean clock arrival at the registers in ps (derated), release-1.1
+.. list-table:: Mean clock arrival at the registers in ps (derated), release-1.2
    :header-rows: 1
 
    * - Clock
@@ -265,24 +277,24 @@ delay before the next edge there. The top level therefore sees the mean insertio
      - TT
      - FF
    * - clk_adc
-     - 317.2
-     - 252.0
-     - 217.6
+     - 312.9
+     - 249.4
+     - 215.8
    * - clk_cfg
-     - 320.5
-     - 251.0
-     - 213.5
+     - 314.1
+     - 247.6
+     - 212.0
    * - clk_host
-     - 203.1
-     - 153.7
-     - 126.3
+     - 156.3
+     - 118.0
+     - 97.2
    * - scan_clk, shift mode
-     - 320.2
-     - 250.6
-     - 213.4
+     - 316.4
+     - 246.2
+     - 209.0
 
-The port registers lie close to that mean. In release-1.1's sign-off run the widest gap at SS is 11.1 ps over the 66 clk_adc
-port registers, 16.0 ps over the 194 clk_host port registers and 44.4 ps over the 275 port registers of shift mode, against
+The port registers lie close to that mean. In release-1.2's sign-off run the widest gap at SS is 14.4 ps over the 66 clk_adc
+port registers, 11.2 ps over the 194 clk_host port registers and 41.2 ps over the 275 port registers of shift mode, against
 40.1, 62.5 and 500 ps allowed by the sign-off command.
 
 Every input but ``m_axis_tready``, ``s_axil_bready`` and ``s_axil_rready`` goes straight into a register, and every output
@@ -329,7 +341,7 @@ an inverted output, so each flop inverts what it passes on. ``scan_out[i]`` is `
 in functional mode. Every scan port has a buffer of its own beside its pin, and on ``scan_out`` it follows the AND gate
 (``port_buffer_scan_out_*``).
 
-.. list-table:: Chains, release-1.1
+.. list-table:: Chains, release-1.2
    :header-rows: 1
 
    * - Chain
@@ -339,60 +351,60 @@ in functional mode. Every scan port has a buffer of its own beside its pin, and 
      - ``scan_out`` x (µm)
    * - 0
      - clk_adc
-     - 2,686
-     - 33.324
-     - 36.300
+     - 2,683
+     - 31.500
+     - 64.140
    * - 1
      - clk_adc
-     - 2,687
-     - 57.708
-     - 89.964
+     - 2,683
+     - 110.412
+     - 113.580
    * - 2
      - clk_adc
-     - 2,687
-     - 111.084
-     - 127.212
+     - 2,683
+     - 114.828
+     - 127.020
    * - 3
      - clk_adc
-     - 2,686
-     - 148.620
+     - 2,683
      - 148.812
+     - 148.716
    * - 4
      - clk_adc
-     - 2,687
-     - 174.156
-     - 195.660
+     - 2,683
+     - 181.068
+     - 189.132
    * - 5
      - clk_adc
-     - 2,687
-     - 206.124
-     - 207.660
+     - 2,683
+     - 208.140
+     - 208.044
    * - 6
      - clk_cfg
-     - 1,759
-     - 73.932
-     - 89.868
+     - 1,821
+     - 110.604
+     - 76.332
    * - 7
      - clk_host
      - 259
-     - 120.396
-     - 160.140
+     - 113.868
+     - 137.580
 
 Shift sequence:
 
 #. Set ``scan_mode`` to 1. It stays 1 for the whole test. Every flop is then clocked from ``scan_clk`` through the root
    clock muxes, the divider is bypassed and the reset synchronizers are held inactive. The clk_host tree is shorter than
-   the others, so a chain of buffers on its root mux's ``scan_clk`` input (five SLVT BUFx12 in release-1.1) delays it in
+   the others, so a chain of buffers on its root mux's ``scan_clk`` input (six SLVT BUFx12 in release-1.2) delays it in
    shift mode only. The clk_host registers are then clocked at about the mean ``scan_clk`` arrival, from which the
    shift-mode port budgets count. The functional clk_host tree does not pass these buffers.
-#. Set ``scan_enable`` to 1 and give 2,687 ``scan_clk`` cycles at up to 100 MHz to fill the longest chain, with
+#. Set ``scan_enable`` to 1 and give 2,683 ``scan_clk`` cycles at up to 100 MHz to fill the longest chain, with
    ``scan_in[i]`` driving chain i and ``scan_out[i]`` reading it.
 #. Only shift is constrained. A capture cycle with ``scan_enable`` at 0 uses the same clocks, but no capture mode is timed.
 #. Set ``scan_mode`` to 0 and reset both domains before functional use.
 
 In functional mode the top level must hold ``scan_mode``, ``scan_enable``, ``scan_in`` and ``scan_clk`` at 0. The functional
 constraints assume it by case analysis, so a toggling scan input is not timed. The four instances can share ``scan_clk``,
-``scan_mode`` and ``scan_enable``. Their chains can be brought out side by side (32 chains of up to 2,687 flops). A chain
+``scan_mode`` and ``scan_enable``. Their chains can be brought out side by side (32 chains of up to 2,683 flops). A chain
 that continues into another instance needs a lockup latch at the top level, since the two instances' ``scan_clk`` arrivals
 differ.
 
@@ -424,18 +436,19 @@ and straps run on M5 to M9.
      - 1.6
      - 21.6
 
-The SRAMs have typical views only, with no power figures, so their power is the requirements' estimate: 1.2 mW for each of the
-twelve 256x64 macros and 0.7 mW for each of the four 256x32 macros. The sign-off run of release-1.1 gives 109.84 mW in the
-workload at TT, against 104.09 mW in release 1.0. The sign-off command's power analysis counts 72.98 mW of it to the
-macros and 24.13 mW (22.0%) to the clock network. How the macro figure splits between the estimates and the macros'
-internal power was not examined.
+The SRAMs have typical views only. Each view charges a fixed energy to every clock edge, and the sign-off command adds
+the requirements' estimate on top: 1.2 mW for each of the twelve 256x64 macros and 0.7 mW for each of the four 256x32
+macros. The sign-off run of release-1.2 gives 109.37 mW in the workload at TT. The sign-off command's power analysis
+counts 72.98 mW of it to the macros and 23.73 mW (21.7%) to the clock network. Of the macro figure, 17.2 mW is the
+estimate and 55.78 mW the views' own power, about 3.49 mW for each macro whatever its traffic (the power check's
+instance table), so the macro power counts both and is an estimate.
 
-The static drop inside the block, with each rail held ideal at its eleven M9 straps, is 1.95% on ``VDD`` (13.6 mV) and 1.82%
-on ``VSS`` (12.7 mV) in release-1.1's sign-off run, against 1.83% and 1.69% in release 1.0. The worst ``VDD`` point lies near
-the north edge, at the clock buffer ``clkbuf_macro_pin_6`` (x 84.564, y 157.41 µm), and the worst ``VSS`` point at the
-clock buffer ``clkbuf_3_4_0_clknet_stage_44`` (x 208.44, y 143.1 µm). Of the 3% allowed on each rail, 1.05% (``VDD``) and
-1.18% (``VSS``) are left for the levels above: the chip grid to the straps, the bumps and the package. The drops add, so
-the top level must hold each instance's straps within that share at the block's full current.
+The static drop inside the block, with each rail held ideal at its eleven M9 straps, is 1.94% (13.6 mV) on ``VDD`` and
+1.92% (13.5 mV) on ``VSS`` in release-1.2's sign-off run. The worst ``VDD`` point lies near the north edge, at the clock
+buffer ``clkbuf_macro_pin_4`` (x 30.888, y 157.41 µm), and the worst ``VSS`` point at the clock buffer
+``clkbuf_macro_1`` (x 207.522, y 132.3 µm). Of the 3% allowed on each rail, 1.06% (``VDD``) and 1.08% (``VSS``) are left
+for the levels above: the chip grid to the straps, the bumps and the package. The drops add, so the top level must hold
+each instance's straps within that share at the block's full current.
 
 Four instances on one chip
 --------------------------
@@ -456,34 +469,29 @@ They must not share:
   instances on one clk_adc whose resets are released in the same cycle count alike, or one apart where a synchronizer's
   first stage resolves late, and a separate release puts an offset between them. A capture waiting for a trigger or a start
   time, and any operation waiting for its start time, ends only with ``rst_adc_n``, which also restarts the time stamp.
-- Supply margin. Each instance draws its own current through the chip grid, and its 1.95% on ``VDD`` is measured with its
-  straps ideal (release-1.1).
+- Supply margin. Each instance draws its own current through the chip grid, and its 1.94% on ``VDD`` is measured
+  with its straps ideal (release-1.2).
 
 Known misses
 ------------
 
-Every figure here is release-1.1's (``runs/release-1.1.rst``). Setup is met in both modes at every corner (+17.0 ps at
-SS), and so is hold (+3.6 ps at FF in both modes). Every slew and capacitance item is met at every corner, with the worst
-slew 0.2861 ns at SS and 0.2626 ns at FF against 0.32 ns, and the 60 ps clock slew limit is met everywhere (49.7 ps at
-TT). ``make layout-checks`` finds every insertion delay and skew within its limit at SS, TT and FF, with clk_adc at
-347.33 ps at SS against 350 and the skew between the clk_adc and clk_cfg registers that exchange data at 37.6 ps. The
-hold-buffer share is 8.19% (``runs/hold-share-release-1.1.txt``), the SLVT share 11.70%, and hold at TT +19.46 ps in
-func and +16.68 ps in shift (``runs/hold-typical-release-1.1.txt``). The four-state run and the scan shift simulation
-pass.
+Every figure here is release-1.2's (``runs/release-1.2.rst``). The sign-off command passes all 28 of its checks that
+apply, among them the comparison of the final netlist with the RTL (every output, register and macro input proved equal)
+and the bench runs on both netlists (22 of 22). Setup is met in both modes at every corner (+12.4 ps at SS), and so is
+hold (+9.1 ps at FF in func and +2.8 ps at FF in shift). Every slew and capacitance item is met at every corner, with
+the worst slew 0.3048 ns at SS and 0.2758 ns at FF against 0.32 ns, and the 60 ps clock slew limit is met everywhere
+(52.3 ps at TT). ``make layout-checks`` finds every insertion delay and skew within its limit at SS, TT and FF, with
+clk_adc at 340.50 ps at SS against 350 and the skew between the clk_adc and clk_cfg registers that exchange data at
+28.10 ps. The hold-buffer share is 8.29% (``runs/hold-share-release-1.2.txt``), the SLVT share 11.92%, and hold at TT
++18.62 ps in func and +10.52 ps in shift (``runs/hold-typical-release-1.2.txt``, equal to the sign-off command's TT
+sessions). The four-state run and the scan shift simulation pass, and the floorplan check passes with a starting
+utilization of 56.60% (13,841.1 µm² of cells, scan flops counted, over 24,453.6 µm² placeable).
 
-- Sign-off verdict SIGNOFF FAIL. The command's comparison of the final netlist with the RTL finds 428 of 18,254
-  registers' next states not proved equal to the RTL, with ``scan_enable`` and ``scan_mode`` at 0. Three differ
-  (``u_burst_demodulator.u_combiner.cosine_magnitude`` and ``sine_magnitude``, ``u_finger_search.request_finger[0]``)
-  and 425 are unmatched. The other 27 checks pass, among them the proof of the final netlist against the synthesized
-  netlist and the bench runs on both netlists (22 of 22).
-- Clock tree segments: 11 of 63 rows over the specification's segment budget (``make clock-segments``,
-  ``runs/clock-segments-release-1.1.txt``). In the clk_adc tree at SS, the pin to the root mux takes 93.0 ps against 92,
-  root to the gates up to 197.5 ps against 155, gate to register up to 67.6 ps against 60, and the latest register
-  347.3 ps against the budget's 342. Root to the gates of clk_cfg takes up to 209.5 ps at SS, and its latest register
-  342.3 ps against 342. At TT, root to the gates takes up to 160.8 ps on clk_adc and 163.2 ps on clk_cfg against 155.
-  The report's 18 insertion and skew targets are met.
+- Clock tree segments: 6 of 63 rows over the specification's segment budget (``make clock-segments``,
+  ``runs/clock-segments-release-1.2.txt``). In the clk_adc tree at SS, the pin to the root mux takes 97.9 ps against 92
+  and root to the gates up to 193.5 ps against 155. Root to the gates of clk_cfg takes up to 216.1 ps at SS and 167.5 ps
+  at TT against 155. The latest registers stay within the budget's 342 ps at SS (clk_adc 340.5 ps, clk_cfg 339.0 ps), and
+  the report's 18 insertion and skew targets are met.
 - Macro clock lead (design review R24), counted in the segment rows above: a macro's clock pin leads the mean arrival
-  at the registers that drive its inputs by up to 38.6 ps at SS (``u_cir_buffer/u_bank0``), 31.6 ps at TT and 28.2 ps
-  at FF against 25 ps. Ten of the 16 macros lead by more than 25 ps at SS, four at TT and one at FF.
-- Starting utilization 57.10% against 56% ± 1% in the floorplan check of ``make signoff`` (13,963.8 µm² of cells, scan
-  flops counted, over 24,453.6 µm² placeable).
+  at the registers that drive its inputs by up to 31.2 ps at SS (``u_capture_buffer/u_bank4``) and 25.4 ps at TT
+  against 25 ps, and by at most 22.5 ps at FF. Seven of the 16 macros lead by more than 25 ps at SS and one at TT.

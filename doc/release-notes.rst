@@ -2,12 +2,14 @@ Release 1.2
 ===========
 
 Release 1.2 is the ``uwb_analyzer`` block as built by run release-1.2 (runs/release-1.2.rst). The layout is ``make -k
-final NUM_CORES=12`` on a clean clone of commit e390a7c, where the RTL, constraints and flow are final. Later commits
+final NUM_CORES=12`` on commit e390a7c, where the RTL, constraints and flow are final (the run record gives how it was
+started on a clean clone and restarted). Later commits
 change only CI, documents and run records.
 
-.. FIGURES FROM RUN release-1.2
-
-.. FIGURES FROM RUN release-1.2
+The sign-off command ran in full in both modes at SS, TT and FF on the release run's final database and gave **SIGNOFF
+PASS** (28 checks passed, 6 not applicable), and every own check passed, so release 1.2 is **signed off**. The
+sign-off command, the hand-off script and the own checks ran side by side in the layout's build folder on commit
+e390a7c, not as the one command under Rebuilding.
 
 Changes since release 1.1
 -------------------------
@@ -61,55 +63,49 @@ Met
 
 Every figure is from the release run, on its final database with the extracted parasitics.
 
-.. FIGURES FROM RUN release-1.2
+- Setup in both modes at every corner: func +12.4 / +119.8 / +175.6 ps at SS / TT / FF, shift +4,407 ps at SS.
+- Hold in both modes at every corner: func +29.3 / +18.6 / +9.1 ps, shift +15.8 / +10.5 / +2.8 ps.
+- Clock insertion at SS: clk_adc 340.5 ps, clk_cfg 339.0 ps, clk_host 167.5 ps (limits 350, 420, 350). Skew at SS:
+  70.4, 56.3 and 31.2 ps, and 28.1 ps between the clk_adc and clk_cfg registers that exchange data (limit 80).
+- Hold-buffer share 8.29%, SLVT share 11.92%, hold at TT +18.62 ps in func and +10.52 ps in shift.
+- Starting utilization 56.60% (13,841.1 µm² of cells over 24,453.6 µm² placeable) against 56% ± 1%.
+- RTL against the final netlist: 107 of 107 outputs, 1,072 of 1,072 macro inputs and 18,275 of 18,275 register next
+  states proved equal to the RTL (runs/rtl-final-netlist.rst).
+- Bench 16 of 16 items, gate-level bench 22 of 22, coverage 98.9% of lines and 98.2% of branches, mutants 26 of 30
+  and 19 of 20.
+- Slew at most 0.3048 ns at SS (0.32 allowed), capacitance at most 14.95 fF, clock slew 52.3 ps at TT (60 allowed),
+  static drop 1.94% on VDD and 1.92% on VSS, 0 router violations, LVS and DRC pass.
+- Power in the workload 109.37 mW, 23.73 mW of it in the clock network.
+- CIR exact at 24 and 48 lanes (``make lanes-regression`` on commit e390a7c), scan shift through all 8 chains (18,178
+  flops) and the four-state run pass.
 
 Open
 ----
 
-- **RTL comparison** (sign-off command, ``rtl``): release 1.1 left 428 register next states unpaired or unproved, the
-  readers of 52 RTL registers that synthesis renamed, merged or moved. With the names kept, the synthesized netlist of
-  that change proved every register next state but two left to the random runs, with and without scan chains
-  (runs/rtl-final-netlist.rst). The result on the final database, and with it the ``tool:`` row in
-  ``signoff/pending``, come from the release run.
-
-.. FIGURES FROM RUN release-1.2
-
-- **Starting utilization** against 56% ± 1%, now counted on the netlist without ABC's fanout buffers. The outline is
-  fixed.
-
-.. FIGURES FROM RUN release-1.2
-
-- **Clock-tree segment budget**, among its rows the macro clock lead against 25 ps (design review R24).
-
-.. FIGURES FROM RUN release-1.2
-
-- **Size** against the requirements' estimate of about 50,000 cells (specification, Planned size).
-
-.. FIGURES FROM RUN release-1.2
-
+- **Clock-tree segment budget**: 6 of 63 rows over budget (runs/clock-segments-release-1.2.txt), among them the macro
+  clock lead at 31.2 ps against 25 at SS (design review R24) and clk_adc's root mux output to the gates at 193.5 ps
+  against 155. Every insertion and skew target is met.
+- **Size**: 96,454 cells after synthesis and 113,690 standard cells on the final database, taps, fill and decap
+  apart, against the requirements' estimate of about 50,000 (specification, Planned size).
 - **Measured drift on overlapping paths**: where paths overlap, the slope term needs the drift from
   ``DRIFT_OVERRIDE`` with ``DEMOD_CORRECTION[1]`` at 0. With the measured ``CLOCK_DRIFT`` the model's sweep leaves
   ``CARRIER_STEP`` up to 1,040 units off at 20 ppm and 536 at 30 ppm. This is a limit of the specified estimator
   (specification, Estimation), and no bench case tracks overlapping paths with the measured drift.
+- The routed-database hold repair stays off (``HOLD_ECO=0``): its routing session stopped in the detailed router on the
+  first layout of this RTL (runs/eco-route.rst).
 - Design review rows open at release are listed in the review.
 
 Known weaknesses of the checks:
 
-- Mutant survivors follow the RTL's draw. Release 1.1's five are explained in runs/mutant-survivors.rst.
-
-.. FIGURES FROM RUN release-1.2
-
+- Mutant survivors follow the RTL's draw. The check on this RTL kept release 1.1's five, 0, 1, 29, 30 and 97
+  (runs/mutant-survivors.rst).
 - The scan shift simulation compares one random pattern.
 - drift20 and track_results demodulate with measured corrections, so they compare decisions only.
-- The bench's runs took 50 to 52 s in each bench run of the slope term on a shared machine (runs/carrier-estimate.rst),
-  over the command's 40 s guide.
-
-.. FIGURES FROM RUN release-1.2
-
-- The specification's 15 ps rule for gate-enable setup at the tree step is reported, not enforced.
-
-.. FIGURES FROM RUN release-1.2
-
+- The bench's runs took 53 to 57 s in the sign-off and CI runs of this release, over the command's 40 s guide.
+- The specification's 15 ps rule for gate-enable setup at the tree step is reported, not enforced. The tree step read
+  +21.5 ps at the enables in this run.
+- The trim step's 25 ps room for the earliest register was chosen on one tree database, the first layout's; a limit of
+  20 ps was tried there and kept the latest register 5 ps later.
 - onepath20 and twopath20 run at 24 lanes only, and the slope term was checked on one two-path channel in the model's
   sweep, with floating-point metrics, and on the bench's twopath30 and twopath20.
 - No bench run writes ``DEMOD_CORRECTION`` or ``DRIFT_OVERRIDE`` while tracking runs.
@@ -127,9 +123,8 @@ Yosys with ``read_slang``, Verilator 5, Icarus Verilog, KLayout and Python 3 wit
 
 ``-k`` lets the hand-off and the picture follow where ``make signoff`` exits 1 on an own check. Runs repeat exactly
 only at one thread count, so ``NUM_CORES=12`` gives this release's databases. The build folder needs about 10 GB, and
-``build`` may be a link to a folder elsewhere.
-
-.. FIGURES FROM RUN release-1.2
+``build`` may be a link to a folder elsewhere. In run release-1.2 the layout took about 4 h at 12 threads, detailed
+routing 2 h 23 min of it at a peak of 36.9 GB, and the sign-off command 53 min (3,177 s for its last check).
 
 Release 1.1
 ===========

@@ -346,6 +346,29 @@ and DRC need routing, which only the full runs have.
      - 111,653
      - 16,381
      - release-1.1.rst
+   * - release-1.2-first
+     - layout by make final from a clean clone of commit 5d864e7 on an earlier machine, then make signoff, hand-off and
+       picture on commit 788183d: the slack check failed on hold at FF (-6.0 ps at two SI pins), clk_adc insertion at SS
+       354.1 ps in the early hand-off; the machine was replaced before the command ended
+     - +27.3
+     - 0
+     - -6.0 at FF in both modes, 2 of 37,835 endpoints
+     - 0
+     - 0 (router)
+     - not kept
+     - not kept
+     - release-1.2.rst
+   * - release-1.2
+     - layout by make final on commit e390a7c (started on a clean clone of 788183d, restarted twice), then the sign-off
+       command, hand-off and own checks side by side: SIGNOFF PASS, clk_adc insertion at SS 340.5 ps
+     - +12.4
+     - 0
+     - met at every corner in both modes (worst +2.8 at FF in shift)
+     - 0
+     - 0 (router and deck)
+     - 113,690
+     - 16,595
+     - release-1.2.rst
 
 Cells and areas of synth-32, synth-24, synth-abc, place-fix and place-abc are synthesized figures from
 ``synth_stat.txt``, with the macros taken off the area. place-first gives the synthesized cells and the
@@ -374,3 +397,6 @@ release-1.0's figures are the sign-off command's, its cells and area those of ru
 spine-h4's setup and cells are those of ``scripts/layout_figures.tcl`` at SS on placement parasitics with the platform's
 clock wire RC. full-12's figures are the sign-off command's, its cells and area those of runs/hold-share-full-12.txt.
 release-1.1's figures are the sign-off command's, its cells and area those of runs/hold-share-release-1.1.txt.
+release-1.2-first's setup and hold are those of its early hand-off folder's timing summary, since its sign-off command did
+not end (runs/release-1.2.rst). release-1.2's figures are the sign-off command's, its cells and area those of
+runs/hold-share-release-1.2.txt.
