@@ -372,11 +372,14 @@ def track(stream, start, code, tap, symbols, threshold):
         early.append(sums[0])
         prompt.append(sums[1])
         late.append(sums[2])
-        difference = l1(sums[2]) - l1(sums[0])
+        e, p, l = l1(sums[0]), l1(sums[1]), l1(sums[2])
+        difference = l - e
         margins.append(abs(abs(difference) - threshold))
-        if -difference > threshold:
+        # Within the threshold, a symbol still moves toward the larger of |E| and |L| when that is above |P| and |P|
+        # exceeds the smaller by less than half the threshold, since the three sums then form no peak
+        if -difference > threshold or (difference < 0 and p < e and 2 * (p - l) < threshold):
             taps.append(taps[-1] - 1)
-        elif difference > threshold:
+        elif difference > threshold or (difference > 0 and p < l and 2 * (p - e) < threshold):
             taps.append(taps[-1] + 1)
         else:
             taps.append(taps[-1])

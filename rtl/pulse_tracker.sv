@@ -384,6 +384,12 @@ module pulse_tracker (
   logic [10:0]        difference_low_q;
   logic [9:0]         difference_high;
   logic signed [19:0] difference_q;
+  logic [10:0]        above_early_low_q;
+  logic [10:0]        above_late_low_q;
+  logic [9:0]         above_early_high;
+  logic [9:0]         above_late_high;
+  logic signed [19:0] above_early_q;
+  logic signed [19:0] above_late_q;
   logic               decide;
   logic               move_later_q;
   logic               move_earlier_q;
@@ -411,9 +417,16 @@ module pulse_tracker (
 
   assign decide = decision_step_q[8];
   assign difference_high = {1'b0, late_magnitude_q[18:10]} - {1'b0, early_magnitude_q[18:10]} - {9'd0, difference_low_q[10]};
+  assign above_early_high = {1'b0, prompt_magnitude_q[18:10]} - {1'b0, early_magnitude_q[18:10]}
+                            - {9'd0, above_early_low_q[10]};
+  assign above_late_high = {1'b0, prompt_magnitude_q[18:10]} - {1'b0, late_magnitude_q[18:10]}
+                           - {9'd0, above_late_low_q[10]};
 
   // The absolute value of -2^17 is 2^17, which the unsigned 18 bits hold. Less than -threshold is
   // written as the inverted difference at least the threshold, since ~d = -d - 1.
+  // A symbol whose late-early difference lies within the threshold also moves toward the larger of |E| and |L|
+  // when that is above |P| and |P| exceeds the smaller by less than half the threshold: the three sums then form no
+  // peak, as where a later path cancels the first one, and the tracker would otherwise settle there.
   always_ff @(posedge run_clk) begin
     absolute_i_q <= 18'(select_i[17] ? -select_i : select_i);
     absolute_q_q <= 18'(select_q[17] ? -select_q : select_q);
@@ -432,8 +445,16 @@ module pulse_tracker (
     end
     difference_low_q <= {1'b0, late_magnitude_q[9:0]} - {1'b0, early_magnitude_q[9:0]};
     difference_q <= $signed({difference_high, difference_low_q[9:0]});
-    move_later_q <= difference_q > $signed({4'd0, threshold_q});
-    move_earlier_q <= $signed(~difference_q) >= $signed({4'd0, threshold_q});
+    above_early_low_q <= {1'b0, prompt_magnitude_q[9:0]} - {1'b0, early_magnitude_q[9:0]};
+    above_late_low_q <= {1'b0, prompt_magnitude_q[9:0]} - {1'b0, late_magnitude_q[9:0]};
+    above_early_q <= $signed({above_early_high, above_early_low_q[9:0]});
+    above_late_q <= $signed({above_late_high, above_late_low_q[9:0]});
+    move_later_q <= (difference_q > $signed({4'd0, threshold_q}))
+                    || (difference_q > 20'sd0 && above_late_q < 20'sd0
+                        && $signed({above_early_q, 1'b0}) < $signed({5'd0, threshold_q}));
+    move_earlier_q <= ($signed(~difference_q) >= $signed({4'd0, threshold_q}))
+                      || (difference_q < 20'sd0 && above_early_q < 20'sd0
+                          && $signed({above_late_q, 1'b0}) < $signed({5'd0, threshold_q}));
   end
 
   // POSITION
