@@ -90,9 +90,9 @@
       "+test=phr_rate +then=track_results +host_period_ns=2.5",
       "+test=demod_frames +then=later_cir +host_period_ns=2.5",
       "+test=carrier_phase +then=spread +host_period_ns=2.5",
-      "+test=settle20 +then=nextframe20 +host_period_ns=2.5",
+      "+test=settle20 +then=nextframe20,cancel14 +host_period_ns=2.5",
       "+test=reset +then=dump_reset",
-      "+test=axil +then=pulse_window",
+      "+test=axil +then=pulse_window,cancel24",
       "+test=dump_cut_host +then=corners +pulse_low_level",
       "+test=stream +then=record_stamps"
     ]

@@ -104,6 +104,7 @@ class Case:
     captured_frame: bool = False  # tracking and data in the captured frame, from the first symbol after the search
     residual_carrier: float = None  # carrier step in units a symbol apart from the chip clock error, None to follow it
     phase_margin: float = 0.0  # weight phase margin in degrees, 0 for the carrier turn over 5,120 samples
+    peak_offset: float = None  # first path's place from tau_0 at the tracking start, None to plan it
 
 
 CASE_LIST = [
@@ -255,6 +256,40 @@ CASE_LIST = [
         lags=(203.45,), gains=((64, -40),),
         capture_delay=64, cir_start=120, pulse_start=120, track_symbols=5,
         phr_rate=1, payload_rate=2, phr_symbols=19, payload_symbols=100, demod_seed=0x36E5, demod_shift=10,
+        correction=1, dump_select=0x02,
+        command=COMMAND_CAPTURE | COMMAND_CIR | COMMAND_SEARCH | COMMAND_TRACK | COMMAND_DEMODULATE | COMMAND_DUMP,
+        sparse_data=True, captured_frame=True),
+    Case(
+        name="cancel14",
+        purpose="Two paths, the second 2.8 samples after the first at 0.84 of its amplitude and turned by 172 degrees, "
+                "so that it cancels the first path's tail, with +14 ppm chip clock error and a residual carrier of "
+                "-4,238 units a symbol set apart from it. The host places the tracked frame so that at the tracking "
+                "start the first path lies 2.9 samples before tau_0 and the peak of the two about 6 samples before it, "
+                "within the pull-in. tau_0 then lies where the paths cancel: |P| is below |E|, and the early-late "
+                "difference is within the threshold. The tracker must move toward the peak rather than settle there. "
+                "The 200-symbol 6.81 Mb/s payload behind the 19-symbol 850 kb/s PHR is demodulated with the measured "
+                "carrier and the drift from the override register.",
+        seed=5106, channel=9, code=4, clock_ppm=14.0, noise=1.5, residual_carrier=-4238.0,
+        lags=(203.5, 206.3), gains=((64, -40), (53.76, 132)),
+        capture_delay=64, cir_start=120, pulse_start=120, track_symbols=10,
+        phr_rate=1, payload_rate=2, phr_symbols=19, payload_symbols=200, demod_seed=0x36E5, demod_shift=10,
+        correction=1, dump_select=0x02,
+        command=COMMAND_CAPTURE | COMMAND_CIR | COMMAND_SEARCH | COMMAND_TRACK | COMMAND_DEMODULATE | COMMAND_DUMP,
+        sparse_data=True, peak_offset=-2.9),
+    Case(
+        name="cancel24",
+        purpose="Two paths, the second 3.4 samples after the first at 0.87 of its amplitude and turned by 169 degrees, "
+                "with +24 ppm chip clock error and a residual carrier of 81 units a symbol set apart from it. Tracking "
+                "starts at the first symbol boundary after the 24-lane CIR and search, where the drift since the "
+                "capture has left finger 0 on a tap where the second path cancels the first: |P| is below |E| and "
+                "|L|, a third of the peak, and the early-late difference is within the threshold. The tracker must "
+                "move toward the peak rather than settle there. The 200-symbol 6.81 Mb/s payload behind the "
+                "19-symbol 850 kb/s PHR is demodulated with the measured carrier and the drift from the override "
+                "register.",
+        seed=7494, channel=9, code=4, clock_ppm=24.0, noise=1.5, residual_carrier=81.0,
+        lags=(203.25, 206.65), gains=((64, -40), (55.68, 129)),
+        capture_delay=64, cir_start=120, pulse_start=120, track_symbols=10,
+        phr_rate=1, payload_rate=2, phr_symbols=19, payload_symbols=200, demod_seed=0x4C3D, demod_shift=10,
         correction=1, dump_select=0x02,
         command=COMMAND_CAPTURE | COMMAND_CIR | COMMAND_SEARCH | COMMAND_TRACK | COMMAND_DEMODULATE | COMMAND_DUMP,
         sparse_data=True, captured_frame=True),
@@ -527,7 +562,10 @@ def build(case):
         second_start = first_frame.start + (lead + elapsed - PREAMBLE_BEFORE_TRACK) * model.SYMBOL_SAMPLES / (1 + error)
     elif case.track_symbols:
         track_word = int(math.ceil((track_limit + START_MARGIN) / 100.0) * 100)
-        track_offset, planned_moves = plan_track_offset(drift_per_symbol, case.track_symbols, MOVE_OFFSET)
+        if case.peak_offset is None:
+            track_offset, planned_moves = plan_track_offset(drift_per_symbol, case.track_symbols, MOVE_OFFSET)
+        else:
+            track_offset, planned_moves = case.peak_offset, None
         preamble = PREAMBLE_BEFORE_TRACK + case.track_symbols + PREAMBLE_AFTER_TRACK
         second_start = (4 * track_word + tap - (lags[strongest] - lags[0]) + track_offset
                         - PREAMBLE_BEFORE_TRACK * model.SYMBOL_SAMPLES / (1 + error))
@@ -597,7 +635,7 @@ def build(case):
     clock_drift = 0.0
     drift_span = 0
     pulse_tap = tap
-    if case.captured_frame:
+    if case.captured_frame or case.peak_offset is not None:
         # Threshold for the move offset on finger 0's pulse, as the host sets it from the CIR alone
         scale = fingers[0].magnitude / window_sum(lags[strongest] - tap)
         track_threshold = int(round(scale * (window_sum(MOVE_OFFSET - 1) - window_sum(MOVE_OFFSET + 1))))

@@ -3244,7 +3244,7 @@ module uwb_analyzer_tb;
   function automatic int test_code(input string name);
     case (name)
       "workload", "drift20", "fullscale", "phr_rate", "demod_frames", "carrier_phase", "settle20", "nextframe20", "stream",
-      "spread", "twopath30", "twopath20", "onepath20": begin
+      "spread", "twopath30", "twopath20", "onepath20", "cancel14", "cancel24": begin
         return TEST_CASE;
       end
       "reset_adc", "reset": begin
