@@ -27,7 +27,7 @@ def same_tap_step(tracking):
 
 
 def run_frame(seed, lanes, passes, symbols, clock_ppm, residual, lags, gains, phr_symbols, payload_symbols,
-              channel_number=9, code_index=4, noise=1.5):
+              channel_number=9, code_index=4, noise=1.5, tap_shift=0):
     rng = np.random.default_rng(seed)
     code = model.code_values(code_index)
     error = clock_ppm * 1e-6
@@ -72,7 +72,7 @@ def run_frame(seed, lanes, passes, symbols, clock_ppm, residual, lags, gains, ph
     track_word = CAPTURE_DELAY + CIR_START + elapsed * symbol_words
     scale = fingers[0].magnitude / window_sum(lags[strongest] - tap)
     threshold = int(round(scale * (window_sum(MOVE_OFFSET - 1) - window_sum(MOVE_OFFSET + 1))))
-    tracking = model.track(stream, 4 * track_word, code, tap, symbols, threshold)
+    tracking = model.track(stream, 4 * track_word, code, tap + tap_shift, symbols, threshold)  # tau_0
     drift = int(round(-model.SYMBOL_SAMPLES * error / (1 + error) * model.DRIFT_UNITS))
     old_step = same_tap_step(tracking)
     shared_step = model.estimate(tracking, 0, 0)[0]
@@ -95,8 +95,13 @@ def run_frame(seed, lanes, passes, symbols, clock_ppm, residual, lags, gains, ph
 
     start = min((int(math.floor(demod_real)), int(math.ceil(demod_real))),
                 key=lambda s: wrong(s, int(round(true_step))))
+    # |P| of the last symbol against the largest magnitude within 10 taps of its prompt tap
+    offsets, values = model.template_offsets(code)
+    base = 4 * track_word + model.SYMBOL_SAMPLES * (symbols - 1)
+    profile = [model.l1(complex(np.sum(stream[base + tracking.taps[-2] + d + offsets] * values)))
+               for d in range(-10, 11)]
     return dict(
-        taps=tracking.taps, moves=tracking.moves, true=true_step, old=old_step, shared=shared_step, new=new_step,
+        taps=tracking.taps, moves=tracking.moves, peak_ratio=profile[10] / max(profile), threshold=threshold, true=true_step, old=old_step, shared=shared_step, new=new_step,
         measured=measured_step, drift=drift, measured_drift=measured_drift,
         wrong_true=wrong(start, int(round(true_step))), wrong_old=wrong(start, int(round(old_step))),
         wrong_shared=wrong(start, int(round(shared_step))), wrong_new=wrong(start, int(round(new_step))),
@@ -125,8 +130,56 @@ def report(title, rows):
     print()
 
 
+def random_frame(n, tap_shift=0):
+    """Frame n of the random two-path sweep: second path 1.5 to 9.5 samples later at 0.3 to 0.9 of the first, at any
+    phase for even n and within 40 degrees of opposite phase for odd n, and 10 to 20 ppm chip clock and carrier error
+    of either sign. tau_0 lies tap_shift samples after finger 0."""
+    rng = np.random.default_rng(5000 + n)
+    first = float(rng.uniform(200.0, 201.0))
+    delay = float(rng.uniform(1.5, 9.5))
+    gain = float(rng.uniform(0.3, 0.9))
+    turn = float(rng.uniform(0.0, 360.0)) if n % 2 == 0 else float(rng.uniform(140.0, 220.0))
+    ppm = float(rng.uniform(10.0, 20.0)) * (1 if rng.integers(0, 2) else -1)
+    row = run_frame(6000 + n, LANES_MIN, 43, 10, ppm, None, (first, first + delay), ((60, -40), (60 * gain, turn - 40)),
+                    19, 200, tap_shift=tap_shift)
+    row.update(delay=delay, gain=gain, turn=turn, ppm=ppm, shift=tap_shift)
+    return row
+
+
+def shifted_frame(n):
+    """Frame n of the random sweep with tau_0 placed 2 to 6 samples after finger 0, away from the peak the way
+    the drift carries it, as a host placement within the pull-in may leave it."""
+    shift = 2 + n % 5
+    row = random_frame(n, 0)
+    return random_frame(n, shift if row["ppm"] > 0 else -shift)
+
+
+def opposite(row):
+    return abs((row["turn"] - 180.0 + 180.0) % 360.0 - 180.0) <= 40.0
+
+
+def sweep_report(rows):
+    print(f"{'frame':>5} {'delay':>5} {'gain':>4} {'turn':>4} {'ppm':>6} {'shift':>5} {'moves':>5} {'P/peak':>6} "
+          f"{'error':>7} {'wrong':>5} {'wrong true':>10}")
+    for index, row in enumerate(rows):
+        print(f"{index:5d} {row['delay']:5.2f} {row['gain']:4.2f} {row['turn']:4.0f} {row['ppm']:+6.1f} "
+              f"{row['shift']:+5d} {row['moves']:5d} {row['peak_ratio']:6.2f} {row['new'] - row['true']:+7.1f} "
+              f"{row['wrong_new']:5d} {row['wrong_true']:10d}")
+    near = [r for r in rows if r["delay"] <= 7.0 and opposite(r)]
+    for name, group in (("all frames", rows), ("second path within 7 samples and 40 degrees of opposite phase", near),
+                        ("the other frames", [r for r in rows if r not in near])):
+        errors = [abs(r["new"] - r["true"]) for r in group]
+        held = [abs(r["new"] - r["true"]) for r in group if r["wrong_new"] == 0]
+        print(f"{name}: {len(group)} frames, CARRIER_STEP error largest {max(errors):.1f} units a symbol, "
+              f"largest where every decision held {max(held) if held else float('nan'):.1f}, "
+              f"frames with any wrong decision {sum(r['wrong_new'] > 0 for r in group)} "
+              f"(with the signal's carrier {sum(r['wrong_true'] > 0 for r in group)}), "
+              f"last |P| under 0.75 of the largest magnitude within 10 taps {sum(r['peak_ratio'] < 0.75 for r in group)}")
+    print()
+
+
 def main():
-    inputs = sys.argv[1:] or ["A", "B"]
+    inputs = sys.argv[1:] or ["A", "B", "R", "S"]
     magnitudes = np.linspace(4100, 7700, 6)
     residuals = [sign * m for m in magnitudes for sign in (1, -1)]
     if "A" in inputs:
@@ -139,6 +192,19 @@ def main():
             rows = [run_frame(2000 + n, LANES_MIN, 43, 10, ppm, None, (203.0, 208.5), ((60, -40), (42, 50)), 19, 200)
                     for n in range(16)]
             report(f"Input B: two paths, {ppm:+g} ppm, 24 lanes, 43 passes, N = 10", rows)
+    if "R" in inputs or "S" in inputs:
+        from multiprocessing import Pool
+        with Pool(3) as pool:
+            if "R" in inputs:
+                rows = pool.map(random_frame, range(288))
+                print("Input R: 288 random two-path frames, 24 lanes, 43 passes, N = 10 from the first symbol after "
+                      "the search, tau_0 on finger 0, carrier with the chip clock error")
+                sweep_report(rows)
+            if "S" in inputs:
+                rows = pool.map(shifted_frame, range(288))
+                print("Input S: the frames of input R with tau_0 2 to 6 samples after finger 0 in the drift's "
+                      "direction")
+                sweep_report(rows)
 
 
 if __name__ == "__main__":
