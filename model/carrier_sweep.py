@@ -174,7 +174,9 @@ def sweep_report(rows):
               f"largest where every decision held {max(held) if held else float('nan'):.1f}, "
               f"frames with any wrong decision {sum(r['wrong_new'] > 0 for r in group)} "
               f"(with the signal's carrier {sum(r['wrong_true'] > 0 for r in group)}), "
-              f"last |P| under 0.75 of the largest magnitude within 10 taps {sum(r['peak_ratio'] < 0.75 for r in group)}")
+              f"more than 100 units off {sum(abs(r['new'] - r['true']) > 100 for r in group)}, last |P| under 0.5 and "
+              f"under 0.3 of the largest magnitude within 10 taps {sum(r['peak_ratio'] < 0.5 for r in group)} and "
+              f"{sum(r['peak_ratio'] < 0.3 for r in group)}")
     print()
 
 
