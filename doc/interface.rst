@@ -304,7 +304,9 @@ read 0.
      - RO
      - 0
      - [15:0] signed carrier phase step per preamble symbol, 2π/65,536 a step, [31:16] read 0. It includes the slope
-       term with the drift that ``DEMOD_CORRECTION[1]`` selects (specification, Estimation). Within 2 units of the
+       term with the drift that ``DEMOD_CORRECTION[1]`` selects (specification, Estimation). On overlapping paths it
+       is off the carrier by what the slope term leaves, up to several hundred units where the tracked symbols cross a
+       cancellation of the paths (specification, Estimation). Within 2 units of the
        definition where every sum that enters a product (the prompt, or the early or late sum after a move) has a
        magnitude of at least 7,035 (specification, Tracking), for steps more than 2 units from half a turn. Below that
        its angle is coarser, and with two tracked symbols the error can reach about 8 units at \|P\| of 1,000 and about

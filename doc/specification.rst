@@ -121,14 +121,31 @@ Tracking
    ``sum over n of x[T + 4,960 k + tau + n] t[n]``, so the window moves with the tap, and its magnitude is ``|I| + |Q|``
    (``|P|`` for the prompt). A tap below 0 reads samples before ``T``, and taps are reported modulo 1,024. ``tau_0`` is
    finger 0. When the early magnitude exceeds the late one by more than
-   the threshold, the next symbol uses ``tau_k - 1``, and ``tau_k + 1`` in the opposite case. A symbol whose decision keeps the
-   tap is settled.
+   the threshold, the next symbol uses ``tau_k - 1``, and ``tau_k + 1`` in the opposite case. Within the threshold the
+   three sums form no peak when the larger of ``|E|`` and ``|L|`` is above ``|P|`` and ``|P|`` exceeds the smaller by less
+   than half the threshold, and the next symbol then moves one tap toward the larger (toward neither when they are
+   equal). A symbol whose decision keeps the tap is settled.
+
+   On one path ``|P|`` falls below ``|L|`` or ``|E|`` only for a peak more than half a sample off, and up to the 0.6-sample
+   offset ``|P|`` then exceeds the smaller by 0.84 to 0.92 of the threshold, so a peak within the threshold settles as
+   before. Where a later path cancels the first near opposite phase, the magnitude between them falls to a flat trough
+   in which the early-late difference is a small fraction of the threshold. Without the second rule the tracker would
+   settle there: in bench ``test=cancel14`` (second path 2.8 samples later at 0.84 and 172 degrees, the peak about 6
+   samples before ``tau_0``) it would hold ``tau_0`` for 9 symbols with ``|P|`` at 1,020 to 1,453, and in
+   ``test=cancel24`` (3.4 samples, 0.87, 169 degrees, 24 ppm, from the first symbol after the search) for all 10
+   symbols with ``|P|`` at 1,869 to 2,023. With it the first makes 8 moves and the second 7, and their last three symbols
+   hold ``|P|`` of 3,909 to 5,189 and 5,757 to 5,785, at the peak of the two paths.
 
    The peak drifts between the capture and ``T`` by the chip clock error times the symbols in between. After a 24-lane CIR
    and the search, tracking in the captured frame starts about 46 symbols after the CIR's symbol, where 20 ppm has moved
    the peak 4.6 samples. The tracker then moves by one sample a symbol until it has caught up. With the threshold set for
-   a 0.6-sample offset, the early-late difference stays above it out to about 12 samples, so the host must place the peak
-   within 10 samples of ``tau_0`` at ``T``.
+   a 0.6-sample offset, the early-late difference of one path stays above it out to about 12 samples, so the host must
+   place the peak within 10 samples of ``tau_0`` at ``T``. On overlapping paths the tracker climbs to the nearest maximum
+   of ``|P|`` on the side of the larger of ``|E|`` and ``|L|``, and where a second path cancels the first, that can be a
+   small side lobe of the cancellation rather than the peak. In the model's carrier sweep (run record on tracking where paths cancel)
+   no frame ends below half the largest magnitude within 10 taps when ``tau_0`` is finger 0 and tracking starts at the
+   first symbol after the search at 10 to 20 ppm. With ``tau_0`` 2 to 6 samples from finger 0, 24 of 288 two-path frames
+   end below half of it and 15 below 0.3, on a side lobe or still catching up.
 
    A next frame is timed by the transmitter's clock, so it misses its predicted place by the clock error times the frame
    interval, 100 samples at 20 ppm over 1 ms. Tracking at the old finger 0 would see only noise in E, P and L. The host
@@ -165,21 +182,41 @@ Estimation
 
    A product never compares two taps, which differ in channel phase on a multipath channel, and the catch-up moves
    after the capture still give products. Between the two symbols of a product the peak moves by the drift, so each
-   product also takes in minus the drift times the channel's phase slope against delay at the tap. ``E`` and ``L`` lie
-   two samples apart, so ``sigma[k] / 2`` is that slope, and the second term takes it out. The slope is near 0 on one
-   path. In bench ``test=twopath30`` (two paths 5.5 samples apart, 30 ppm, ``DRIFT_OVERRIDE`` -9,751) the slope is
-   6.7 degrees a sample, the second term is -182 units a symbol, and ``CARRIER_STEP`` reads 15,599 against the
-   carrier's 15,603. Without the second term it would read 15,781, and 184 of 219 decisions would be wrong. At 20 ppm
-   (bench ``test=twopath20``) it reads 10,406 against 10,402. In bench ``test=onepath20`` a carrier of -4,106 units a
+   product also takes in the change of the channel's phase at the tap over that move. ``E`` and ``L`` lie two samples
+   apart, so ``sigma[k] / 2`` is the channel's phase slope against delay at the tap, and the second term takes out the
+   part of the change that is linear over the drift. The slope is near 0 on one path. In bench ``test=twopath30`` (two
+   paths 5.5 samples apart, 30 ppm, ``DRIFT_OVERRIDE`` -9,751) the slope is 6.7 degrees a sample, the second term is
+   -182 units a symbol, and ``CARRIER_STEP`` reads 15,599 against the carrier's 15,603. Without the second term it
+   would read 15,781, and 184 of 219 decisions would be wrong. In bench ``test=onepath20`` a carrier of -4,106 units a
    symbol is set apart from the 20 ppm chip clock error and every tracked symbol but the last moves, and
-   ``CARRIER_STEP`` reads -4,136. All three decide every symbol right. Over 16 frames each of the model's carrier sweep
-   the two-path error is -7.3 to +14.1 units at 20 ppm and -10.8 to +11.2 at 30 ppm, and no frame decides a symbol
-   wrong (run record on the carrier estimate).
+   ``CARRIER_STEP`` reads -4,136.
+
+   On overlapping paths the rest of the change remains: its curvature over the drift, and the fast turn of the phase
+   where a second path near opposite phase cancels the first, which the catch-up moves cross. The model's carrier
+   sweep (run record on tracking where paths cancel) tracks 288 random two-path frames, the second path 1.5 to 9.5 samples later at
+   0.3 to 0.9 of the first, half of them at any phase and half within 40 degrees of opposite phase, at 10 to 20 ppm of
+   either sign, with the signal's drift in ``DRIFT_OVERRIDE`` and 200-symbol 6.81 Mb/s payloads:
+
+   - ``tau_0`` on finger 0 and tracking from the first symbol after the search: ``CARRIER_STEP`` is at most 41.6 units
+     off, and no frame decides a symbol wrong.
+   - ``tau_0`` 2 to 6 samples from finger 0, so that the tracker catches up through the region where the paths
+     cancel: up to 786 units off, 16 frames more than 100 units off, and 11 frames with wrong decisions, 8 of them
+     with the second path within 7 samples and 40 degrees of opposite phase. With the signal's carrier none is wrong.
+     The largest error in a frame whose decisions all hold is 131.6 units.
+
+   An error of more than about 100 units a symbol can therefore turn 6.81 Mb/s decisions wrong over a 200-symbol
+   payload in this flow. It arises where the tracked symbols cross or stop in a cancellation, as when ``tau_0`` lies
+   several samples from the peak, and the registers do not flag it. On channels with a strong second path within a
+   few samples, the measured carrier serves where ``tau_0`` is finger 0 and tracking starts at the first symbol after
+   the search; elsewhere the host gives the carrier in ``CARRIER_OVERRIDE`` with ``DEMOD_CORRECTION[0]`` at 0. In bench
+   ``test=cancel14`` and ``test=cancel24``, whose catch-up crosses a cancellation, ``CARRIER_STEP`` reads -4,184
+   against -4,238 and 167 against 81, and every decision holds.
 
    The measured ``CLOCK_DRIFT`` is not accurate on overlapping paths, because few symbols settle while the peak
-   crosses them. Over the same 16 frames it reads -64,969 to +4,070 at 20 ppm and -42,686 to +11,910 at 30 ppm,
-   against -6,501 and -9,751, and with it the slope term leaves ``CARRIER_STEP`` -1,040 to +171 and -536 to +388
-   units off. Where paths overlap, the host must therefore give the drift in ``DRIFT_OVERRIDE`` and set
+   crosses them. On twopath30's channel, over 16 frames each of the model's carrier sweep, it reads -64,969 to
+   +4,070 at 20 ppm and -42,686 to +15,417 at 30 ppm, against -6,501 and -9,751, and with it the slope term leaves
+   ``CARRIER_STEP`` -1,040 to +171 and -536 to +498 units off, where the override's drift leaves -7.3 to +14.1 and
+   -10.8 to +12.8. Where paths overlap, the host must therefore give the drift in ``DRIFT_OVERRIDE`` and set
    ``DEMOD_CORRECTION[1]`` to 0, as bench ``test=twopath30`` and ``test=twopath20`` do.
 Pulse quality
    From capture word ``PULSE_START`` the pulse correlator takes, for each code chip j, the ten samples that start ``tau + 160 j``

@@ -265,7 +265,7 @@ CASE_LIST = [
                 "so that it cancels the first path's tail, with +14 ppm chip clock error and a residual carrier of "
                 "-4,238 units a symbol set apart from it. The host places the tracked frame so that at the tracking "
                 "start the first path lies 2.9 samples before tau_0 and the peak of the two about 6 samples before it, "
-                "within the pull-in. tau_0 then lies where the paths cancel: |P| is below |E|, and the early-late "
+                "within the pull-in. tau_0 then lies where the paths cancel: ``|P|`` is below ``|E|``, and the early-late "
                 "difference is within the threshold. The tracker must move toward the peak rather than settle there. "
                 "The 200-symbol 6.81 Mb/s payload behind the 19-symbol 850 kb/s PHR is demodulated with the measured "
                 "carrier and the drift from the override register.",
@@ -281,8 +281,8 @@ CASE_LIST = [
         purpose="Two paths, the second 3.4 samples after the first at 0.87 of its amplitude and turned by 169 degrees, "
                 "with +24 ppm chip clock error and a residual carrier of 81 units a symbol set apart from it. Tracking "
                 "starts at the first symbol boundary after the 24-lane CIR and search, where the drift since the "
-                "capture has left finger 0 on a tap where the second path cancels the first: |P| is below |E| and "
-                "|L|, a third of the peak, and the early-late difference is within the threshold. The tracker must "
+                "capture has left finger 0 on a tap where the second path cancels the first: ``|P|`` is below ``|E|`` and "
+                "``|L|``, a third of the peak, and the early-late difference is within the threshold. The tracker must "
                 "move toward the peak rather than settle there. The 200-symbol 6.81 Mb/s payload behind the "
                 "19-symbol 850 kb/s PHR is demodulated with the measured carrier and the drift from the override "
                 "register.",
@@ -1707,8 +1707,12 @@ def readme(results, track_results, short_results, later_results):
         f"drift in use. With the measured CLOCK_DRIFT ({sensitive_names}) the estimator's reading may differ from the "
         f"model's within its tolerance, which moves CARRIER_STEP by at most {sensitivity:.3f} unit.", 116,
         initial_indent="  ", subsequent_indent="  ")
+    cancel = [r for r in results if r["case"].name.startswith("cancel")]
+    cancel_names = joined(r["case"].name for r in cancel)
+    cancel_errors = joined(f"{r['carrier_step'] - r['true_carrier']:+.1f}" for r in cancel)
     two_path_limit = textwrap.fill(
-        "CARRIER_STEP removes the channel's phase slope at the tap with the drift that the demodulator uses. Without "
+        "CARRIER_STEP removes the part of the channel's phase change at the tap that is linear over the drift that "
+        "the demodulator uses. Without "
         f"the slope term twopath30 reads {two_unsloped:+.0f} units a symbol off the frequency error, a slope of "
         f"{two_slope:.1f} degrees a sample at a drift of {two_drift:.3f} sample a symbol, and {two_unsloped_errors} of "
         f"{two_symbols} decisions differ from the transmitted bits (floating-point metrics). twopath20 reads "
@@ -1719,7 +1723,10 @@ def readme(results, track_results, short_results, later_results):
         f"drift leaves CARRIER_STEP {two_measured_steps[0]:+,.0f} and {two_measured_steps[1]:+,.0f} units off, "
         f"with {two_measured_errors[0]} and {two_measured_errors[1]} of {two_symbols} decisions wrong even with the "
         "drift override in the demodulator. Both cases therefore take their drift from DRIFT_OVERRIDE "
-        "(DEMOD_CORRECTION 1).", 116, break_on_hyphens=False,
+        "(DEMOD_CORRECTION 1). These figures are of one channel each and do not stand for the two-path accuracy, which "
+        "the specification's Estimation gives from the model's carrier sweep over random channels: where the tracked "
+        f"symbols cross a cancellation, as in {cancel_names}, CARRIER_STEP reads {cancel_errors} units off, and in the "
+        "sweep errors of more than about 100 units turn decisions wrong.", 116, break_on_hyphens=False,
         initial_indent="- ", subsequent_indent="  ")
     case_rows = [(r["case"].name, r["stream_words"], int(r["mask"].sum()), f"{r['params']['command']:#04x}",
                   f"{r['params']['dump_select']:#04x}") for r in results + track_results + short_results
@@ -1848,8 +1855,8 @@ Limits
   catch-up symbols leave a span of {settle["drift_span"]} of {settle["case"].track_symbols - 1} symbols, so the same fraction error weighs more on each
   symbol, and the tolerance against the clock error is {settle["drift_tolerance"]} units.
 - When ``|P|`` is below both ``|E|`` and ``|L|`` the fraction's denominator is negative. The estimator divides the
-  magnitudes and takes the sign of the quotient, which gives minus the model's clipped half sample. No case has such a
-  settled symbol, and a settled symbol gets there only at a very low signal to noise ratio.
+  magnitudes and takes the sign of the quotient, which gives minus the model's clipped half sample. The tracker moves
+  on from such a symbol unless ``|E|`` and ``|L|`` are equal, so a settled symbol gets there only then. No case has one.
 - The pulse replay reads the first frame's capture at TRACK_POSITION, which was tracked on the second frame. In
   drift20 they differ from finger 0 by {tap_change} tap, and the correlation changes little because the peak is flat.
   In settle20 TRACK_POSITION ends {settle_change} taps from finger 0, so a pulse operation after that tracking would
