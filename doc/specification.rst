@@ -452,8 +452,9 @@ floorplan script derives the core from the synthesized area and the keep-outs it
   17.2 mW of macros in all.
 
 As built, the die is 239.76 µm by 159.84 µm and the core runs from (1.458, 2.160) to (238.302, 157.680) µm. The outline
-was fixed at RTL freeze from 56% starting utilization of the frozen RTL, and the floorplan script keeps it. The macros
-stand as below in run release-1.0 (lower left corners; ``MY`` is mirrored about the y axis, so its pins face east).
+was fixed at RTL freeze from 56% starting utilization of the frozen RTL, and the floorplan script keeps it. The script
+places the macros as below (lower left corners; ``MY`` is mirrored about the y axis, so its pins face east), as read
+from the floorplan database of run release-1.3.
 
 .. list-table:: Macro placement (µm)
    :header-rows: 1
@@ -502,13 +503,10 @@ Clock trees, scan and cells
   every branch is brought up to its clock's latest register arrival at SS by delay buffers, with clk_adc and clk_cfg sharing
   one target. A trim's delay depends on its wires, so once the trims are in, the topmost trim of a chain comes out where
   the latest register below it lands 5 ps or more past the target and the earliest would stay within 25 ps of it, for
-  up to three rounds on a fresh estimate. In the first release 1.2 layout the latest registers, behind two trims of one
-  result FIFO entry, read 381.7 ps on placement parasitics against a target of 366 ps, and clk_adc missed its insertion
-  limit once routed (354.1 ps at SS).
+  up to three rounds on a fresh estimate.
 - Before the tree builder runs, the registers of each clock gate are cut into groups of at most 136 within 60 µm (half
   perimeter); the first group keeps the gate and each further group gets a copy of it on the same clock, enable and test
-  enable, at the group's centre. A copy is named after its gate with the suffix ``_copy_N`` (``clkgate_group_N`` up to
-  release 1.0). Ungated clk_adc and clk_cfg registers are grouped the same way, each group behind a stage buffer. Every
+  enable, at the group's centre. A copy is named after its gate with the suffix ``_copy_N``. Ungated clk_adc and clk_cfg registers are grouped the same way, each group behind a stage buffer. Every
   register is so one gate or one stage below the upper tree.
 - After the builder, its buffers between the root and the cells that drive registers come out, and the upper tree is
   rebuilt from those cells up: groups of at most 16 loads within 60 µm under one BUFx16f each, the span doubled at each
@@ -573,9 +571,8 @@ as a miss where the insertion delay or skew that it feeds misses its limit. We a
 database, so that the scatter between the tree step's estimate and the extracted result does not decide the verdict
 against 350 ps.
 
-The clk_adc and clk_cfg rows follow the structure as built, with every tree cell SLVT. On release 1.0's latest clk_adc
-path the LVT cells below the root mux take about 237 ps, and their SLVT twins are 16 to 18% faster at SS in the kit's
-tables. That takes about 42 ps off the 384.4 ps of run release-1.0, which gives the 342 ps below.
+The clk_adc and clk_cfg rows follow the structure as built, with every tree cell SLVT; SLVT tree cells are 16 to 18%
+faster at SS than their LVT twins in the kit's tables.
 
 .. list-table:: Nominal latency budget at SS (ps)
    :header-rows: 1
@@ -607,14 +604,8 @@ tables. That takes about 42 ps off the 384.4 ps of run release-1.0, which gives 
      - 342
      - 310
 
-- Measured in run release-1.0 at SS, nominal (``make clock-segments``, runs/clock-segments-release-1.0.txt), with the
-  upper trees rebuilt from the gates up and LVT below the clk_adc root cells, the trees do not keep this budget: clk_adc
-  pin to root mux 91.5 ps, root to the gates 151.8 to 232.7 ps through five cells, the gates 20.9 to 41.5 ps, gate to
-  register 25.0 to 105.3 ps, ungated registers 257.6 to 291.4 ps from the root, macro lead 8.6 to 32.7 ps, insertion
-  384.4 ps; clk_cfg root to the gates 171.6 to 254.4 ps with the divider gate (25.7 ps) and its buffer (31.2 ps),
-  insertion 400.7 ps; clk_host within every row but its gates (up to 38.2 ps), insertion 237.8 ps. Run full-8's trees,
-  balanced by measured arrival to each clock's latest register, read 491.8 ps for clk_adc
-  (runs/clock-segments-full-8.txt).
+- Each run's measured segments against these rows are in its clock-segment report (``make clock-segments``,
+  runs/clock-segments-RUN.txt).
 - Every register sits exactly one clock gate below its root, the divider aside. A group of ungated registers takes an
   equal-delay stage in place of a gate, so no branch is padded with a chain of delay buffers.
 - The divider gate takes its clock from the clk_adc root output, beside the root mux, and drives the clk_cfg tree through a
