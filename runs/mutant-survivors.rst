@@ -1,6 +1,20 @@
 Mutant survivors
 ================
 
+The tracker's no-peak move of release 1.3 adds two differences and their comparisons to ``pulse_tracker.sv``. The
+check on commit 27ba200, whose RTL is that of 5f56651, beside the 12-thread global-route hold steps of run
+release-1.3 (``signoff run signoff/uwb_analyzer.toml -j 3 --only lock,design,bench,coverage,mutants``, mutants 931 s),
+gave:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 931 s
+   all: 86.667 % (at least 85), 26 of 30 caught (0 others proved equivalent, 1 set aside)
+   control: 95 % (at least 70), 19 of 20 caught (4 others proved equivalent)
+
+The survivors are again 0 (``pulse_estimator.sv:465``), 1, 29, 30 and 97, at the lines of release 1.2, and no mutant
+of the draw falls in the new tracker lines.
+
 The estimator of release 1.2 takes three angles a symbol and forms the drift before the carrier, which moves its lines
 again. The check on commit 5d864e7, at a load of about 15 beside the 12-thread tree and hold steps of run release-1.2
 (``signoff run signoff/uwb_analyzer.toml -j 3 --only lock,design,bench,coverage,mutants``, mutants 759 s), gave:
