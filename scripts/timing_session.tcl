@@ -291,8 +291,9 @@ proc clock_figures_nominal_and_derated { } {
 # ports' buffers (port_buffer_ and the port's name) count with the repair buffers, as do the buffers of the fanout
 # limit in the repair after global routing (fanout).
 set ::clock_tree_names {^(clkbuf|clkload|delaybuf|trimbuf|landbuf)}
+# The resizer names the first buffer of a kind without a number (split), and the next ones split1, split2 and so on
 set ::buffer_origins {
-  {^(place|wire|load_slew|rebuffer|split|clone|fanout|input|output)[0-9]+$}  repair
+  {^(place|wire|load_slew|rebuffer|split|clone|fanout|input|output)[0-9]*$}  repair
   {^port_buffer_}                                                     repair
   {^_[0-9]+_$}                                                        synthesis
 }
