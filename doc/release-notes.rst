@@ -1,113 +1,95 @@
-Release 1.2
+Release 1.3
 ===========
 
-Release 1.2 is the ``uwb_analyzer`` block as built by run release-1.2 (runs/release-1.2.rst). The layout is ``make -k
-final NUM_CORES=12`` on commit e390a7c, where the RTL, constraints and flow are final (the run record gives how it was
-started on a clean clone and restarted). Later commits
-change only CI, documents and run records.
+Release 1.3 is the ``uwb_analyzer`` block as built by run release-1.3 (runs/release-1.3.rst). The layout is ``make -k
+final NUM_CORES=12 RUN=release-1.3`` on a clean clone of commit 5f56651, in one go in an empty build folder, where the
+RTL, constraints and flow are final. The sign-off command, the hand-off script and the own checks ran side by side in
+that build folder on commit 7e55c74, which changes no RTL, constraint or flow file, and hold-share and layout-checks
+ran again on commit 7555f45, which mends their cell classes. They were not run as the one command under Rebuilding.
 
-The sign-off command ran in full in both modes at SS, TT and FF on the release run's final database and gave **SIGNOFF
-PASS** (28 checks passed, 6 not applicable), and every own check passed, so release 1.2 is **signed off**. The
-sign-off command, the hand-off script and the own checks ran side by side in the layout's build folder on commit
-e390a7c, not as the one command under Rebuilding.
+The sign-off command ran in full in both modes at SS, TT and FF on the release run's final database and gave
+**SIGNOFF PASS** (28 checks passed, 6 not applicable). The own layout checks miss one target, the clk_adc insertion
+delay at SS (364.1 ps against 350), so release 1.3 is **not signed off**. Every other own check passed, and the miss
+stands in ``signoff/pending``.
 
-Changes since release 1.1
+Changes since release 1.2
 -------------------------
 
-- Carrier estimate:
-
-  - Every tracked symbol after the first gives one product at the tap it shares with the symbol before, its prompt
-    when the tap stayed and its early or late sum after a move (commit 72304c3). A move no longer drops the product,
-    so one path with catch-up moves now measures the carrier, where ``CARRIER_STEP`` read 0 when every tracked symbol
-    moved.
-  - ``CARRIER_STEP`` adds a slope term, half the sum of the late-early angles of symbols 1 to N-1 times the drift that
-    the demodulator uses (commits a92687b and 031fdbf). It takes out the channel's phase slope, which each product
-    picks up as the peak drifts past the tap on overlapping paths. The drift is ``DRIFT_OVERRIDE``, or the measured
-    ``CLOCK_DRIFT`` of the same tracking when ``DEMOD_CORRECTION[1]`` is 1, and ``CLOCK_DRIFT`` is now written before
-    ``CARRIER_STEP``.
-  - Tracking now ends about 581 cycles after the last symbol's word instead of 425, and ``CYCLES_3`` of a tracking is
-    113 to 156 cycles longer.
-  - The estimator reads ``DEMOD_CORRECTION`` and ``DRIFT_OVERRIDE`` once, after the last tracked symbol, so they are
-    written before the command.
-
-- RTL that keeps every register name through synthesis, so the sign-off command's RTL comparison pairs each register
-  by its name (commits bfaab98, 8a4bd6c, 4c3daca and aa4bc5a). The finger search's request pipelines are packed and
-  its state register is kept out of FSM recoding, the combiner's magnitudes are 8 bits wide, and every sign-extended
-  or replicated value is held once and extended where it is read (runs/rtl-final-netlist.rst).
-- Flow: ABC's fanout buffers are removed when the synthesized netlist is read, as timing-driven global placement did
-  before it placed (commit 16bcdf7). The floorplan and the starting utilization now count the netlist that placement
-  starts from.
-- Clock trees: once the trims are in, the topmost trim of a chain comes out where the latest register below it lands 5
-  ps or more past the target and the earliest would stay within 25 ps of it (commit 175e6b9). A first layout of this
-  RTL missed the clk_adc insertion limit at SS by 4.1 ps behind trims that had overshot (runs/release-1.2.rst).
-- Hold on the global routes: a net that the setup guard keeps from the hold repair is released where every load under
-  the margin is a scan input, so that those SI pins are buffered alone (commit e390a7c). The first layout missed hold at
-  FF at two such SI pins.
-- CI: every floorplan miss fails ``ci-flow`` again, one listed in ``signoff/pending`` included (commit 59c2a78).
-- Testbench: cases onepath20 and twopath20 are chained after fullscale and after twopath30, ``+then`` takes a comma
-  list, and a chained case checks its own configuration errors only (commit 331aaf1). onepath20, twopath20 and
-  twopath30 take their carrier from ``CARRIER_STEP`` and are checked against the transmitted bits. The bench keeps
-  eleven runs.
-- Model and cases: the reference model follows the shared-tap products (commit 0c1734f) and the slope term (commit
-  f43fa40), where ``model/make_cases.py`` regenerated the cases. Tracking must end within 640 cycles of the last
-  symbol's word (was 480, commit 0d0ed49). ``model/carrier_sweep.py`` compares the carrier rules against the
-  transmitted bits over one-path and two-path frames (commits f78bc6c, 7403f35 and ebdf961).
-- Documents: the specification's Estimation and the interface note state the shared-tap products, the slope term,
-  the order of the two results, the tracking time and the limit of the measured drift on overlapping paths. The
-  specification's clock structure counts the estimator's bits from clk_adc to clk_cfg again (223 with no logic between
-  the registers). The test-case notes follow the cases, and the run records cover the carrier estimate and the RTL
-  comparison.
+- Tracking: within the threshold, a symbol now also moves one tap toward the larger of ``|E|`` and ``|L|`` when that
+  is above ``|P|`` and ``|P|`` exceeds the smaller by less than half the threshold (commit 5f56651). The three sums then
+  form no peak, as where a later path near opposite phase cancels the first, and tracking used to settle there with
+  ``|P|`` a fifth to a third of the peak's. On one path a peak within the threshold still settles, since ``|P|`` then
+  exceeds the smaller neighbour by 0.84 to 0.92 of the threshold. The decision comes at the same step, so tracking
+  still ends about 581 cycles after the last symbol's word and a pulse operation after it still takes 1,626 cycles.
+- Testbench: cases cancel14 and cancel24 put ``tau_0`` where a second path cancels the first, and are chained after
+  nextframe20 and pulse_window (commit 1dce015). On the RTL of release 1.2 both fail on their tracking results and
+  exact soft values (cancel24 stays on its first tap for all 10 symbols); on this RTL both reach the peak and decide
+  every symbol as transmitted. The bench keeps eleven runs.
+- Model: ``model/make_cases.py`` places a tracked frame at a given peak offset, and ``model/carrier_sweep.py`` adds
+  288 random two-path frames tracked with ``tau_0`` on finger 0 and 2 to 6 samples from it (commits a1b2e7e and
+  5b4d6f1, output in runs/carrier-sweep-release-1.3.txt).
+- Documents: the specification's Tracking gives the move rule and restates the pull-in for overlapping paths, and its
+  Estimation says that the slope term takes out only the part of the channel's phase change that is linear over the
+  drift and gives what remains from the sweep. The interface note's ``CARRIER_STEP`` row points there, and the
+  test-case notes no longer let the one-channel twopath figures stand for the two-path accuracy. The specification
+  gives no older run's figures as the design's (macro placement, planned size, clock segments).
 
 Met
 ---
 
 Every figure is from the release run, on its final database with the extracted parasitics.
 
-- Setup in both modes at every corner: func +12.4 / +119.8 / +175.6 ps at SS / TT / FF, shift +4,407 ps at SS.
-- Hold in both modes at every corner: func +29.3 / +18.6 / +9.1 ps, shift +15.8 / +10.5 / +2.8 ps.
-- Clock insertion at SS: clk_adc 340.5 ps, clk_cfg 339.0 ps, clk_host 167.5 ps (limits 350, 420, 350). Skew at SS:
-  70.4, 56.3 and 31.2 ps, and 28.1 ps between the clk_adc and clk_cfg registers that exchange data (limit 80).
-- Hold-buffer share 8.29%, SLVT share 11.92%, hold at TT +18.62 ps in func and +10.52 ps in shift.
-- Starting utilization 56.60% (13,841.1 µm² of cells over 24,453.6 µm² placeable) against 56% ± 1%.
-- RTL against the final netlist: 107 of 107 outputs, 1,072 of 1,072 macro inputs and 18,275 of 18,275 register next
-  states proved equal to the RTL (runs/rtl-final-netlist.rst).
-- Bench 16 of 16 items, gate-level bench 22 of 22, coverage 98.9% of lines and 98.2% of branches, mutants 26 of 30
+- Setup in both modes at every corner: func +8.1 / +118.0 / +176.0 ps at SS / TT / FF, shift +4,388.6 ps at SS.
+- Hold in both modes at every corner: func +25.3 / +13.4 / +2.0 ps, shift +16.8 / +10.5 / +2.0 ps.
+- Skew at SS: clk_adc 76.8 ps, clk_cfg 54.1 ps, clk_host 44.5 ps, and 39.7 ps between the clk_adc and clk_cfg
+  registers that exchange data (limit 80). Insertion at SS: clk_cfg 367.3 ps (limit 420), clk_host 171.8 ps (350).
+- Hold-buffer share 8.43%, SLVT share 12.34%, hold at TT +13.36 ps in func and +10.54 ps in shift.
+- Starting utilization 56.92% (13,919.3 µm² of cells over 24,453.6 µm² placeable) against 56% ± 1%.
+- RTL against the final netlist: 107 of 107 outputs, 1,072 of 1,072 macro inputs and 18,337 of 18,337 register next
+  states proved equal to the RTL.
+- Bench 16 of 16 items, gate-level bench 22 of 22, coverage 98.9% of lines and 98.3% of branches, mutants 26 of 30
   and 19 of 20.
-- Slew at most 0.3048 ns at SS (0.32 allowed), capacitance at most 14.95 fF, clock slew 52.3 ps at TT (60 allowed),
-  static drop 1.94% on VDD and 1.92% on VSS, 0 router violations, LVS and DRC pass.
-- Power in the workload 109.37 mW, 23.73 mW of it in the clock network.
-- CIR exact at 24 and 48 lanes (``make lanes-regression`` on commit e390a7c), scan shift through all 8 chains (18,178
-  flops) and the four-state run pass.
+- Slew at most 0.298 ns at SS (0.32 allowed), capacitance at most 17.53 fF, clock slew 45.9 ps at TT (60 allowed),
+  static drop 1.93% on VDD and 1.69% on VSS, 0 router violations, LVS and DRC pass.
+- Power in the workload 108.47 mW, 22.75 mW of it in the clock network.
+- CIR exact at 24 and 48 lanes (``make lanes-regression`` on the RTL of 5f56651), scan shift through all 8 chains
+  (18,240 flops) and the four-state run pass.
 
 Open
 ----
 
-- **Clock-tree segment budget**: 6 of 63 rows over budget (runs/clock-segments-release-1.2.txt), among them the macro
-  clock lead at 31.2 ps against 25 at SS (design review R24) and clk_adc's root mux output to the gates at 193.5 ps
-  against 155. Every insertion and skew target is met.
-- **Size**: 96,454 cells after synthesis and 113,690 standard cells on the final database, taps, fill and decap
+- **clk_adc insertion delay**: 364.1 ps at SS against 350 (``make layout-checks``, runs/release-1.3.rst). The tree
+  step's trims raised every branch to a latest register that read 387 ps on placement parasitics, 21 ps later than in
+  release 1.2; the cause of that one late branch was not found in this run, and no new layout followed.
+- **Clock-tree segment budget**: 11 of 63 rows over budget (runs/clock-segments-release-1.3.txt), among them
+  clk_adc's root mux output to the gates at 218.3 ps against 155 and the macro clock lead at 28.9 ps against 25.
+- **Size**: 96,965 cells after synthesis and 114,610 standard cells on the final database, taps, fill and decap
   apart, against the requirements' estimate of about 50,000 (specification, Planned size).
-- **Measured drift on overlapping paths**: where paths overlap, the slope term needs the drift from
-  ``DRIFT_OVERRIDE`` with ``DEMOD_CORRECTION[1]`` at 0. With the measured ``CLOCK_DRIFT`` the model's sweep leaves
-  ``CARRIER_STEP`` up to 1,040 units off at 20 ppm and 536 at 30 ppm. This is a limit of the specified estimator
-  (specification, Estimation), and no bench case tracks overlapping paths with the measured drift.
-- The routed-database hold repair stays off (``HOLD_ECO=0``): its routing session stopped in the detailed router on the
-  first layout of this RTL (runs/eco-route.rst).
+- **Carrier on overlapping paths**: where the tracked symbols cross or stop in a cancellation of two paths,
+  ``CARRIER_STEP`` can be several hundred units off; in the model's sweep with ``tau_0`` 2 to 6 samples from finger 0,
+  11 of 288 two-path frames decide symbols wrong (specification, Estimation). With ``tau_0`` on finger 0 and tracking
+  from the first symbol after the search, none does.
+- **Tracking on overlapping paths** reaches the nearest maximum of ``|P|``, which can be a side lobe of a
+  cancellation: 15 of 288 frames of the same sweep end below 0.3 of the largest magnitude within 10 taps
+  (specification, Tracking).
+- **Measured drift on overlapping paths**: the slope term needs the drift from ``DRIFT_OVERRIDE`` with
+  ``DEMOD_CORRECTION[1]`` at 0 there (specification, Estimation).
+- The routed-database hold repair stays off (``HOLD_ECO=0``, runs/eco-route.rst).
 - Design review rows open at release are listed in the review.
 
 Known weaknesses of the checks:
 
-- Mutant survivors follow the RTL's draw. The check on this RTL kept release 1.1's five, 0, 1, 29, 30 and 97
-  (runs/mutant-survivors.rst).
+- Mutant survivors follow the RTL's draw: 0, 1, 29, 30 and 97, as in release 1.2 (runs/mutant-survivors.rst).
 - The scan shift simulation compares one random pattern.
 - drift20 and track_results demodulate with measured corrections, so they compare decisions only.
-- The bench's runs took 53 to 57 s in the sign-off and CI runs of this release, over the command's 40 s guide.
+- The bench's runs took 56 s in this release, over the command's 40 s guide.
 - The specification's 15 ps rule for gate-enable setup at the tree step is reported, not enforced. The tree step read
-  +21.5 ps at the enables in this run.
-- The trim step's 25 ps room for the earliest register was chosen on one tree database, the first layout's; a limit of
-  20 ps was tried there and kept the latest register 5 ps later.
-- onepath20 and twopath20 run at 24 lanes only, and the slope term was checked on one two-path channel in the model's
-  sweep, with floating-point metrics, and on the bench's twopath30 and twopath20.
+  +18.4 ps at the enables in this run.
+- The trim step's 25 ps room for the earliest register was chosen on one tree database.
+- The two frames of the tracking report were not reproduced in the model: cancel14 and cancel24 hold their channels
+  with a host placement and a larger drift, and on the old RTL they fail on tracking results and exact soft values,
+  not on decisions (runs/tracking-cancel.rst). They, onepath20 and twopath20 run at 24 lanes only.
+- The carrier sweep uses floating-point metrics and the model's frames only.
 - No bench run writes ``DEMOD_CORRECTION`` or ``DRIFT_OVERRIDE`` while tracking runs.
 - Timing figures rest on SRAM views with a typical corner only, derated by 10%, so they are estimates.
 
@@ -119,12 +101,23 @@ Yosys with ``read_slang``, Verilator 5, Icarus Verilog, KLayout and Python 3 wit
 
 .. code-block:: sh
 
-   make -k signoff handoff final NUM_CORES=12 RUN=release-1.2
+   make -k signoff handoff final NUM_CORES=12 RUN=release-1.3
 
 ``-k`` lets the hand-off and the picture follow where ``make signoff`` exits 1 on an own check. Runs repeat exactly
-only at one thread count, so ``NUM_CORES=12`` gives this release's databases. The build folder needs about 10 GB, and
-``build`` may be a link to a folder elsewhere. In run release-1.2 the layout took about 4 h at 12 threads, detailed
-routing 2 h 23 min of it at a peak of 36.9 GB, and the sign-off command 53 min (3,177 s for its last check).
+only at one thread count, so ``NUM_CORES=12`` gives this release's databases. The build folder needs about 11 GB, and
+``build`` may be a link to a folder elsewhere. In run release-1.3 the layout took 3 h 8 min at 12 threads, detailed
+routing 2 h 11 min of it at a peak of 37.6 GB, and the sign-off command 53 min (3,176 s for its last check).
+
+Release 1.2
+===========
+
+Release 1.2 was built by run release-1.2 (runs/release-1.2.rst), with the layout on commit e390a7c and the sign-off
+command, own checks and hand-off on the same commit. It brought the shared-tap carrier products and the slope term in
+``CARRIER_STEP``, RTL that keeps every register name, ABC's fanout buffers removed at synthesis read, the trim
+overshoot removal in the tree step and the release of guarded nets for their scan inputs. The sign-off command gave
+**SIGNOFF PASS** (28 checks passed, 6 not applicable) and every own check passed, so release 1.2 was **signed off**.
+Setup was met by +12.4 ps at SS and hold by +2.8 ps at FF, clk_adc insertion read 340.5 ps at SS, the hold-buffer
+share 8.29% and starting utilization 56.60%. Power in the workload was 109.37 mW.
 
 Release 1.1
 ===========

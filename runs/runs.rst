@@ -369,6 +369,17 @@ and DRC need routing, which only the full runs have.
      - 113,690
      - 16,595
      - release-1.2.rst
+   * - release-1.3
+     - layout by make final on a clean clone of commit 5f56651 in one go, then the sign-off command, hand-off and own
+       checks side by side on 7e55c74: SIGNOFF PASS, clk_adc insertion at SS 364.1 ps against 350 (own check failed)
+     - +8.1
+     - 0
+     - met at every corner in both modes (worst +2.0 at FF)
+     - 0
+     - 0 (router and deck)
+     - 114,610
+     - 16,708
+     - release-1.3.rst
 
 Cells and areas of synth-32, synth-24, synth-abc, place-fix and place-abc are synthesized figures from
 ``synth_stat.txt``, with the macros taken off the area. place-first gives the synthesized cells and the
@@ -399,4 +410,5 @@ clock wire RC. full-12's figures are the sign-off command's, its cells and area 
 release-1.1's figures are the sign-off command's, its cells and area those of runs/hold-share-release-1.1.txt.
 release-1.2-first's setup and hold are those of its early hand-off folder's timing summary, since its sign-off command did
 not end (runs/release-1.2.rst). release-1.2's figures are the sign-off command's, its cells and area those of
-runs/hold-share-release-1.2.txt.
+runs/hold-share-release-1.2.txt. release-1.3's figures are the sign-off command's, its cells and area those of
+runs/hold-share-release-1.3.txt.
