@@ -5,34 +5,33 @@ Integration notes
 notes give the top-level owner what is needed to place, connect, time, power and test it. Ports, registers and the outcome of
 colliding requests are in the interface note, and the clocking plan is in the specification.
 
-The figures come from run release-1.2, the build of release 1.2 (``runs/release-1.2.rst``). Its layout is ``make -k
-final NUM_CORES=12 RUN=release-1.2`` on a clean clone of commit e390a7c in an empty build folder, started at 19:48 UTC
-on 2026-12-24. It was stopped twice and restarted in the same folder, for the tree trims and for the hold sessions on
-the global routes, so that only the stages after a changed input were built again, and the GDS was written at 23:53:59.
-The sign-off command (``signoff run signoff/uwb_analyzer.toml -j 8 --record``), ``scripts/handoff.py --jobs 3`` and the
-own-check make targets then ran side by side on the same commit and the same final results, not through one make
-command. Against release 1.1 the netlist changed (the carrier estimate's shared-tap products and slope term, RTL that
-keeps its register names through synthesis, and ABC's fanout buffers removed when the synthesized netlist is read), the
-tree step takes out a trim whose branch lands past the target, and the hold sessions on the global routes release
-guarded nets that feed only scan inputs. Pins, chains, clock insertion, skew, arrivals, power and IR drop therefore all
-differ from release 1.1's. Every clock-tree cell is SLVT, the clock trees are rebuilt from the gates up
-(``runs/tree-spine.rst``), and slew is repaired at SS and FF on the global routes. Timing figures rest on SRAM views
-that have a typical corner only, derated by 10%, so they are estimates.
+The figures come from run release-1.3, the build of release 1.3 (``runs/release-1.3.rst``). Its layout is ``make -k
+final NUM_CORES=12 RUN=release-1.3`` on a clean clone of commit 5f56651 in an empty build folder, started at 02:54 UTC
+on 2026-12-25, and the GDS was written at 06:01:56. The sign-off command (``signoff run signoff/uwb_analyzer.toml -j 8
+--record``), ``scripts/handoff.py --jobs 3`` and the own-check make targets then ran side by side in the same build
+folder on the same final results, not through one make command, on commit 7e55c74, whose RTL, constraints and flow
+equal 5f56651's. Against release 1.2 only the pulse tracker's RTL changed, which now moves toward the larger of
+``|E|`` and ``|L|`` where the three sums form no peak. Pin positions, chains, clock insertion, skew, arrivals, power
+and IR drop therefore all differ from release 1.2's. Every clock-tree cell is SLVT, the clock trees are rebuilt from
+the gates up (``runs/tree-spine.rst``), and slew is repaired at SS and FF on the global routes. Timing figures rest on
+SRAM views that have a typical corner only, derated by 10%, so they are estimates.
 
 The sign-off command gave ``SIGNOFF PASS uwb_analyzer: 28 passed; not applicable: frozen, antenna, rebuilt, levels,
-faults, record`` on release-1.2. The four-state run, the scan shift simulation, the layout checks, both hold reports,
-the segment report's targets and the floorplan check pass too. The run was not one ``make signoff`` from a clean
-checkout, since the layout was restarted twice and the command, the hand-off and the own checks ran side by side outside
-make. On the layout, the tree's segment budget and the macros' clock lead are missed. These are listed at the end with
-every other known miss. The top level must not count on a figure that stands there.
+faults, record`` on release-1.3. The four-state run, the scan shift simulation and the floorplan check pass too. The
+clock segment report fails on one of its targets, since clk_adc's insertion delay at SS is 364.1 ps against 350 ps.
+The layout checks pass 24 of their 25 targets and fail the same insertion, and the hold-buffer share is 8.43%. Both
+first stopped at a buffer that their cell classes did not know and ran again on commit 7555f45, which mends the
+classes, on the same database. The run was not one ``make signoff``
+from a clean checkout, since the command, the hand-off and the own checks ran side by side outside make. These misses
+are listed at the end with every other known miss. The top level must not count on a figure that stands there.
 
 Hand-off folder
 ---------------
 
 ``make handoff RUN=NAME`` writes ``build/handoff`` from the final results of a ``make signoff`` run. ``manifest.tsv`` lists
-every file with the run, the commit and its SHA-256. Release 1.2's folder was written by ``scripts/handoff.py`` with the
-same arguments but three sessions at a time. It holds 50 files besides the manifest, each of run release-1.2 and commit
-e390a7c.
+every file with the run, the commit and its SHA-256. Release 1.3's folder was written by ``scripts/handoff.py`` with the
+same arguments but three sessions at a time. It holds 50 files besides the manifest, each of run release-1.3 and commit
+7e55c74.
 
 .. list-table::
    :header-rows: 1
@@ -67,11 +66,11 @@ e390a7c.
        skew between the clk_adc and clk_cfg registers that exchange data
    * - ``reports/MODE_CORNER/``
      - Worst paths (``setup.rpt``, ``hold.rpt``), totals (``summary.rpt``), and every failing endpoint with its slack
-       (``setup_failing.txt``, ``hold_failing.txt``, all empty in release-1.2)
+       (``setup_failing.txt``, ``hold_failing.txt``, all empty in release-1.3)
 
-On release-1.2's database the folder took 431 s with three sessions at a time, one thread each, while the sign-off
-command and the own checks ran beside it. Each timing view took 130 to 145 s, each corner and mode of the reports 123
-to 148 s, the abstract 17 s and the scan chains 9 s (``times.txt`` in the hand-off logs). Memory use was not
+On release-1.3's database the folder took 362 s with three sessions at a time, one thread each, while the sign-off
+command and the own checks ran beside it. Each timing view took 116 to 128 s, each corner and mode of the reports 100
+to 129 s, the abstract 11 s and the scan chains 6 s (``times.txt`` in the hand-off logs). Memory use was not
 measured.
 
 Outline and pins
@@ -82,9 +81,9 @@ and ``clk_adc`` are on the west edge, to face the digitizer, and the host interf
 
 The floorplan fixes each group's edge and layer, and the pin placer sets the positions along the edge from the
 placement, so positions follow the netlist and change from one release to the next. The table is read from the pin
-section of the DEF in release-1.2's hand-off folder, which holds all 262 signal pins and the 22 supply straps below.
+section of the DEF in release-1.3's hand-off folder, which holds all 262 signal pins and the 22 supply straps below.
 
-.. list-table:: Signal pins, release-1.2 (pin shapes 0.084 × 0.024 µm on M4, 0.024 × 0.084 µm on M5)
+.. list-table:: Signal pins, release-1.3 (pin shapes 0.084 × 0.024 µm on M4, 0.024 × 0.084 µm on M5)
    :header-rows: 1
    :widths: 34 10 8 48
 
@@ -95,31 +94,31 @@ section of the DEF in release-1.2's hand-off folder, which holds all 262 signal 
    * - ``clk_adc``, ``rst_adc_n``
      - west
      - M4
-     - y 23.052 and 22.188
+     - y 24.876 and 22.572
    * - ``adc_data[63:0]``, ``adc_valid``
      - west
      - M4
-     - y 101.100 to 127.116, with ``adc_valid`` at 124.812
+     - y 100.140 to 120.300, with ``adc_valid`` at 112.140
    * - ``adc_trigger``
      - west
      - M4
-     - y 37.644
+     - y 34.860
    * - ``clk_host``, ``rst_host_n``
      - east
      - M4
-     - y 23.052 and 21.996
+     - y 24.876 and 21.516
    * - AXI4-Lite (``s_axil_*``, 106 pins)
      - east
      - M4
-     - y 0.780 to 68.940, with ``s_axil_wdata`` at y 36.396 to 61.548 and ``s_axil_rdata`` at y 58.476 to 68.940
+     - y 0.780 to 69.420, with ``s_axil_wdata`` at y 40.332 to 69.420 and ``s_axil_rdata`` at y 49.068 to 67.980
    * - AXI4-Stream (``m_axis_*``, 67 pins)
      - east
      - M4
-     - y 3.852 to 22.284
+     - y 4.332 to 22.476
    * - ``scan_clk``, ``scan_mode``, ``scan_enable``, ``scan_in[7:0]``, ``scan_out[7:0]``
      - south
      - M5
-     - x 2.220 to 208.140, with ``scan_enable`` at 2.220, ``scan_mode`` at 63.948 and ``scan_clk`` at 112.812, each
+     - x 2.220 to 208.140, with ``scan_enable`` at 2.220, ``scan_mode`` at 58.476 and ``scan_clk`` at 183.564, each
        chain's pins in the scan chain file
 
 The supply pins are vertical straps on M9, 1.6 µm wide and 155.5 µm long (y 2.151 to 157.689), eleven for each rail at a
@@ -128,9 +127,9 @@ The supply pins are vertical straps on M9, 1.6 µm wide and 155.5 µm long (y 2.
 Keep-outs
 ~~~~~~~~~
 
-- Signals route on M1 to M7 inside the block, and M8 and M9 carry its grid. Release-1.2's abstract obstructs every layer
-  from M1 to M9, and the four threshold-voltage layers, across the full width from y 0 to 159.089 µm, so the top level
-  routes no signal over the block and reaches the pins at the edges. Note that the obstruction stops 0.751 µm short of
+- Signals route on M1 to M7 inside the block, and M8 and M9 carry its grid. Release-1.3's abstract obstructs every layer
+  from M1 to M9, and the four threshold-voltage layers, across the full width from y 0 to 158.585 µm, so the top level
+  routes no signal over the block and reaches the pins at the edges. Note that the obstruction stops 1.255 µm short of
   the north edge, and the top level should treat that strip as blocked too.
 - The top level connects its grid to the M9 straps from above. Nothing of the top level may be placed inside the outline.
 - Inside, each SRAM has a 1.08 µm halo in which the rows are cut, and a soft band on its pin edge. These are internal and need no
@@ -168,7 +167,7 @@ Insertion delay is the propagated arrival at the register and macro clock pins f
 of those arrivals. The clk_adc to clk_cfg skew is taken between the registers that exchange data across the two clocks.
 The figures are nominal, with the constraints' 5% derates in brackets.
 
-.. list-table:: Insertion delay and skew in ps, release-1.2, functional mode
+.. list-table:: Insertion delay and skew in ps, release-1.3, functional mode
    :header-rows: 1
 
    * - Clock
@@ -180,47 +179,49 @@ The figures are nominal, with the constraints' 5% derates in brackets.
      - FF
      - Limit
    * - clk_adc
-     - 340.5 (357.5)
-     - 274.5 (288.2)
-     - 240.4 (252.4)
-     - 70.4 (100.9)
-     - 58.2 (82.8)
-     - 53.1 (74.5)
+     - 364.1 (382.3)
+     - 289.5 (303.9)
+     - 249.6 (262.0)
+     - 76.8 (109.4)
+     - 62.0 (87.9)
+     - 54.1 (76.3)
      - 350, 80
    * - clk_cfg
-     - 339.0 (355.9)
-     - 267.1 (280.5)
-     - 231.3 (242.9)
-     - 56.3 (87.3)
-     - 45.1 (69.6)
-     - 42.0 (63.0)
+     - 367.3 (385.7)
+     - 291.1 (305.6)
+     - 250.3 (262.8)
+     - 54.1 (88.1)
+     - 41.4 (68.4)
+     - 34.6 (57.9)
      - 420, 80
    * - clk_host
-     - 167.5 (175.9)
-     - 127.4 (133.7)
-     - 105.5 (110.8)
-     - 31.2 (46.4)
-     - 24.5 (36.0)
-     - 21.1 (30.6)
+     - 171.8 (180.4)
+     - 129.9 (136.4)
+     - 106.9 (112.2)
+     - 44.5 (59.5)
+     - 33.9 (45.2)
+     - 28.0 (37.3)
      - 350, 80
    * - clk_adc to clk_cfg
      -
      -
      -
-     - 28.1 (29.5)
-     - 25.3 (26.6)
-     - 28.1 (29.6)
+     - 39.7 (41.6)
+     - 30.4 (31.9)
+     - 24.7 (26.0)
      - 80
 
-The table is the timing summary of release-1.2's hand-off folder (``reports/summary.txt``). The clock checks of
-``make layout-checks`` give the same figures on the same database (clk_adc 340.50 ps at SS), and every nominal figure
-meets its limit. The summary counts 16,130 clock pins on clk_adc, 1,821 on clk_cfg and 259 on clk_host, and takes the
-clk_adc to clk_cfg skew over the 4,268 register paths between the two. The 176 paths from one clock's registers into the
-other clock's clock gate enables are clock gating checks. The layout checks report them apart and do not hold them to
-the skew limit, and they read 83.8, 71.9 and 66.0 ps at SS, TT and FF.
+The table is the timing summary of release-1.3's hand-off folder (``reports/summary.txt``). The clock segment report
+(``make clock-segments``, ``runs/clock-segments-release-1.3.txt``) gives the same insertion and skew on the same
+database (clk_adc 364.13 ps at SS). Every nominal figure meets its limit but clk_adc's insertion at SS, which is
+14.1 ps over its 350 ps (Known misses). The summary counts 16,192 clock pins on clk_adc, 1,821 on clk_cfg and 259 on
+clk_host, and takes the clk_adc to clk_cfg skew over the 4,268 register paths between the two. The paths from one
+clock's registers into the other clock's clock gate enables are clock gating checks, which the layout checks report
+apart and do not hold to the skew limit. In release-1.3 they read at most 75.06 ps at SS, 56.73 ps at TT and 46.87 ps at
+FF.
 
-Every insertion delay differs from release 1.1's, clk_host's by 48.2 ps at SS, so a top-level clock balanced against
-release 1.1's views must be balanced again.
+Every insertion delay differs from release 1.2's, clk_adc's by 23.6 ps and clk_cfg's by 28.3 ps at SS, so a top-level
+clock balanced against older views must be balanced again.
 
 The timing views give the insertion delay of each clock port as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, so
 the top level can balance its clock to each instance against the view.
@@ -269,7 +270,7 @@ delay before the next edge there. The top level therefore sees the mean insertio
      - 5,000 / 0
      - as above
 
-.. list-table:: Mean clock arrival at the registers in ps (derated), release-1.2
+.. list-table:: Mean clock arrival at the registers in ps (derated), release-1.3
    :header-rows: 1
 
    * - Clock
@@ -277,25 +278,26 @@ delay before the next edge there. The top level therefore sees the mean insertio
      - TT
      - FF
    * - clk_adc
-     - 312.9
-     - 249.4
-     - 215.8
+     - 330.3
+     - 262.3
+     - 226.1
    * - clk_cfg
-     - 314.1
-     - 247.6
-     - 212.0
+     - 338.8
+     - 267.7
+     - 229.6
    * - clk_host
-     - 156.3
-     - 118.0
-     - 97.2
+     - 154.6
+     - 116.6
+     - 95.8
    * - scan_clk, shift mode
-     - 316.4
-     - 246.2
-     - 209.0
+     - 345.9
+     - 271.7
+     - 231.7
 
-The port registers lie close to that mean. In release-1.2's sign-off run the widest gap at SS is 14.4 ps over the 66 clk_adc
-port registers, 11.2 ps over the 194 clk_host port registers and 41.2 ps over the 275 port registers of shift mode, against
-40.1, 62.5 and 500 ps allowed by the sign-off command.
+The table is read from the hand-off's ``reports/summary.txt``, and the sign-off command's clocks check gives the same
+means. The port registers lie close to that mean. In release-1.3's sign-off run the widest gap at SS is 15.5 ps over the
+66 clk_adc port registers, 13.7 ps over the 194 clk_host port registers and 60.0 ps over the 275 port registers of shift
+mode, against 40.1, 62.5 and 500 ps allowed by the sign-off command.
 
 Every input but ``m_axis_tready``, ``s_axil_bready`` and ``s_axil_rready`` goes straight into a register, and every output
 leaves one. Those three pass some logic ahead of their register (interface note, Ports).
@@ -341,7 +343,7 @@ an inverted output, so each flop inverts what it passes on. ``scan_out[i]`` is `
 in functional mode. Every scan port has a buffer of its own beside its pin, and on ``scan_out`` it follows the AND gate
 (``port_buffer_scan_out_*``).
 
-.. list-table:: Chains, release-1.2
+.. list-table:: Chains, release-1.3 (``netlist/uwb_analyzer_scan_chains.txt`` in the hand-off folder)
    :header-rows: 1
 
    * - Chain
@@ -351,60 +353,60 @@ in functional mode. Every scan port has a buffer of its own beside its pin, and 
      - ``scan_out`` x (µm)
    * - 0
      - clk_adc
-     - 2,683
-     - 31.500
-     - 64.140
+     - 2,693
+     - 5.388
+     - 62.892
    * - 1
      - clk_adc
-     - 2,683
-     - 110.412
-     - 113.580
+     - 2,693
+     - 110.700
+     - 78.348
    * - 2
      - clk_adc
-     - 2,683
-     - 114.828
-     - 127.020
+     - 2,694
+     - 112.716
+     - 113.484
    * - 3
      - clk_adc
-     - 2,683
+     - 2,693
+     - 146.892
      - 148.812
-     - 148.716
    * - 4
      - clk_adc
-     - 2,683
-     - 181.068
-     - 189.132
+     - 2,693
+     - 179.148
+     - 185.196
    * - 5
      - clk_adc
-     - 2,683
+     - 2,694
      - 208.140
-     - 208.044
+     - 207.660
    * - 6
      - clk_cfg
      - 1,821
-     - 110.604
-     - 76.332
+     - 58.380
+     - 53.100
    * - 7
      - clk_host
      - 259
-     - 113.868
-     - 137.580
+     - 114.060
+     - 94.092
 
 Shift sequence:
 
 #. Set ``scan_mode`` to 1. It stays 1 for the whole test. Every flop is then clocked from ``scan_clk`` through the root
    clock muxes, the divider is bypassed and the reset synchronizers are held inactive. The clk_host tree is shorter than
-   the others, so a chain of buffers on its root mux's ``scan_clk`` input (six SLVT BUFx12 in release-1.2) delays it in
+   the others, so a chain of buffers on its root mux's ``scan_clk`` input (nine SLVT BUFx12 in release-1.3) delays it in
    shift mode only. The clk_host registers are then clocked at about the mean ``scan_clk`` arrival, from which the
    shift-mode port budgets count. The functional clk_host tree does not pass these buffers.
-#. Set ``scan_enable`` to 1 and give 2,683 ``scan_clk`` cycles at up to 100 MHz to fill the longest chain, with
+#. Set ``scan_enable`` to 1 and give 2,694 ``scan_clk`` cycles at up to 100 MHz to fill the longest chain, with
    ``scan_in[i]`` driving chain i and ``scan_out[i]`` reading it.
 #. Only shift is constrained. A capture cycle with ``scan_enable`` at 0 uses the same clocks, but no capture mode is timed.
 #. Set ``scan_mode`` to 0 and reset both domains before functional use.
 
 In functional mode the top level must hold ``scan_mode``, ``scan_enable``, ``scan_in`` and ``scan_clk`` at 0. The functional
 constraints assume it by case analysis, so a toggling scan input is not timed. The four instances can share ``scan_clk``,
-``scan_mode`` and ``scan_enable``. Their chains can be brought out side by side (32 chains of up to 2,683 flops). A chain
+``scan_mode`` and ``scan_enable``. Their chains can be brought out side by side (32 chains of up to 2,694 flops). A chain
 that continues into another instance needs a lockup latch at the top level, since the two instances' ``scan_clk`` arrivals
 differ.
 
@@ -438,15 +440,15 @@ and straps run on M5 to M9.
 
 The SRAMs have typical views only. Each view charges a fixed energy to every clock edge, and the sign-off command adds
 the requirements' estimate on top: 1.2 mW for each of the twelve 256x64 macros and 0.7 mW for each of the four 256x32
-macros. The sign-off run of release-1.2 gives 109.37 mW in the workload at TT. The sign-off command's power analysis
-counts 72.98 mW of it to the macros and 23.73 mW (21.7%) to the clock network. Of the macro figure, 17.2 mW is the
+macros. The sign-off run of release-1.3 gives 108.47 mW in the workload at TT. The sign-off command's power analysis
+counts 72.98 mW of it to the macros and 22.75 mW (21.0%) to the clock network. Of the macro figure, 17.2 mW is the
 estimate and 55.78 mW the views' own power, about 3.49 mW for each macro whatever its traffic (the power check's
 instance table), so the macro power counts both and is an estimate.
 
-The static drop inside the block, with each rail held ideal at its eleven M9 straps, is 1.94% (13.6 mV) on ``VDD`` and
-1.92% (13.5 mV) on ``VSS`` in release-1.2's sign-off run. The worst ``VDD`` point lies near the north edge, at the clock
-buffer ``clkbuf_macro_pin_4`` (x 30.888, y 157.41 µm), and the worst ``VSS`` point at the clock buffer
-``clkbuf_macro_1`` (x 207.522, y 132.3 µm). Of the 3% allowed on each rail, 1.06% (``VDD``) and 1.08% (``VSS``) are left
+The static drop inside the block, with each rail held ideal at its eleven M9 straps, is 1.93% (13.5 mV) on ``VDD`` and
+1.69% (11.8 mV) on ``VSS`` in release-1.3's sign-off run. The worst ``VDD`` point lies near the north edge, at the clock
+buffer ``clkbuf_macro_pin_6`` (x 84.564, y 157.41 µm), and the worst ``VSS`` point at the clock buffer
+``clkbuf_macro_pin_2`` (x 207.522, y 43.74 µm). Of the 3% allowed on each rail, 1.07% (``VDD``) and 1.31% (``VSS``) are left
 for the levels above: the chip grid to the straps, the bumps and the package. The drops add, so the top level must hold
 each instance's straps within that share at the block's full current.
 
@@ -469,29 +471,39 @@ They must not share:
   instances on one clk_adc whose resets are released in the same cycle count alike, or one apart where a synchronizer's
   first stage resolves late, and a separate release puts an offset between them. A capture waiting for a trigger or a start
   time, and any operation waiting for its start time, ends only with ``rst_adc_n``, which also restarts the time stamp.
-- Supply margin. Each instance draws its own current through the chip grid, and its 1.94% on ``VDD`` is measured
-  with its straps ideal (release-1.2).
+- Supply margin. Each instance draws its own current through the chip grid, and its 1.93% on ``VDD`` is measured
+  with its straps ideal (release-1.3).
 
 Known misses
 ------------
 
-Every figure here is release-1.2's (``runs/release-1.2.rst``). The sign-off command passes all 28 of its checks that
+Every figure here is release-1.3's (``runs/release-1.3.rst``). The sign-off command passes all 28 of its checks that
 apply, among them the comparison of the final netlist with the RTL (every output, register and macro input proved equal)
-and the bench runs on both netlists (22 of 22). Setup is met in both modes at every corner (+12.4 ps at SS), and so is
-hold (+9.1 ps at FF in func and +2.8 ps at FF in shift). Every slew and capacitance item is met at every corner, with
-the worst slew 0.3048 ns at SS and 0.2758 ns at FF against 0.32 ns, and the 60 ps clock slew limit is met everywhere
-(52.3 ps at TT). ``make layout-checks`` finds every insertion delay and skew within its limit at SS, TT and FF, with
-clk_adc at 340.50 ps at SS against 350 and the skew between the clk_adc and clk_cfg registers that exchange data at
-28.10 ps. The hold-buffer share is 8.29% (``runs/hold-share-release-1.2.txt``), the SLVT share 11.92%, and hold at TT
-+18.62 ps in func and +10.52 ps in shift (``runs/hold-typical-release-1.2.txt``, equal to the sign-off command's TT
-sessions). The four-state run and the scan shift simulation pass, and the floorplan check passes with a starting
-utilization of 56.60% (13,841.1 µm² of cells, scan flops counted, over 24,453.6 µm² placeable).
+and the bench runs on both netlists (22 of 22). Setup is met in both modes at every corner (+8.1 ps at SS), and so is
+hold (+2.0 ps at FF in both modes). Every slew and capacitance item is met at every corner, with the worst slew
+0.298 ns at SS and 0.2571 ns at FF against 0.32 ns, and the 60 ps clock slew limit is met everywhere (45.9 ps at TT).
+Hold at TT is +13.36 ps in func and +10.54 ps in shift (``runs/hold-typical-release-1.3.txt``, equal to the sign-off
+command's TT sessions). The four-state run and the scan shift simulation pass, and the floorplan check passes with a
+starting utilization of 56.92% (13,919.3 µm² of cells, scan flops counted, over 24,453.6 µm² placeable).
 
-- Clock tree segments: 6 of 63 rows over the specification's segment budget (``make clock-segments``,
-  ``runs/clock-segments-release-1.2.txt``). In the clk_adc tree at SS, the pin to the root mux takes 97.9 ps against 92
-  and root to the gates up to 193.5 ps against 155. Root to the gates of clk_cfg takes up to 216.1 ps at SS and 167.5 ps
-  at TT against 155. The latest registers stay within the budget's 342 ps at SS (clk_adc 340.5 ps, clk_cfg 339.0 ps), and
-  the report's 18 insertion and skew targets are met.
+- clk_adc insertion delay: 364.1 ps at SS against the specification's 350 ps, the one missed target of 18 in the clock
+  segment report (``make clock-segments``, ``runs/clock-segments-release-1.3.txt``). At TT and FF it is 289.5 and
+  249.6 ps, and the clk_adc skew stays within 80 ps at every corner (76.8 ps at SS). The report names three rows of
+  the clk_adc tree at SS as its cause, listed below.
+- Clock tree segments: 11 of 63 rows over the specification's segment budget, in the same report. In the clk_adc tree
+  at SS, the pin to the root mux takes 97.4 ps against 92, root to the gates up to 218.3 ps against 155 and root to
+  the ungated registers up to 261.9 ps against 250, and the latest register lands at 364.1 ps against the budget's 342.
+  In the clk_cfg tree at SS, root to the gates takes up to 238.6 ps and root to the ungated registers up to 269.9 ps,
+  and the latest register lands at 367.3 ps, within its 420 ps limit but over the budget's 342. Root to the gates
+  also exceeds 155 ps at TT (174.0 ps on clk_adc, 186.1 ps on clk_cfg) and on clk_cfg at FF (157.7 ps).
 - Macro clock lead (design review R24), counted in the segment rows above: a macro's clock pin leads the mean arrival
-  at the registers that drive its inputs by up to 31.2 ps at SS (``u_capture_buffer/u_bank4``) and 25.4 ps at TT
-  against 25 ps, and by at most 22.5 ps at FF. Seven of the 16 macros lead by more than 25 ps at SS and one at TT.
+  at the registers that drive its inputs by up to 28.9 ps at SS (``u_cir_buffer/u_bank2``) against 25 ps, and by at
+  most 23.1 ps at TT and 20.2 ps at FF. Three of the 16 macros (``u_cir_buffer/u_bank1`` to ``u_bank3``) lead by more
+  than 25 ps at SS, and none at TT.
+- Hold-buffer share, SLVT share and the layout checks: ``make layout-checks`` and ``make hold-share`` first stopped at
+  a buffer named ``split``, which the timing repair on the global routes inserted to split a net's loads and which
+  their cell classes did not know. They ran again from a clean clone of commit 7555f45, which mends the classes, on the
+  same database: hold-buffer share 8.43% (``runs/hold-share-release-1.3.txt``), SLVT share 12.34%, and 24 of 25 layout
+  checks pass, the clk_adc insertion at SS failing.
+- Hold at FF: the worst path in both modes (+2.0 ps) runs from ``u_cir_buffer/u_bank3/write_data_q[3]`` into the
+  macro's ``wd_in[3]``, and the macro's timing view has a typical corner only, so this margin is an estimate.

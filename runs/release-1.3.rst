@@ -78,9 +78,31 @@ step, taken before any trim. In this run that was ``u_capture_buffer/u_bank3/wri
 parasitics, against 366 ps in release-1.2, so the trim target and with it every trimmed branch sat about 21 ps later,
 and the root mux output to the gates reads up to 218.3 ps at SS against 193.5 ps in release-1.2. The tree step differs
 from release 1.2's only through placement, which the added tracker cells moved (132 gate copies against 118, 372
-clock gates against 358). Why that one capture register arrived 21 ps after the rest at the tree step was not
-looked into in this run, and no fix was laid out: a new layout from the tree step takes about three hours here, which
-would not have ended within the session. The miss stands in ``signoff/pending``.
+clock gates against 358).
+
+The tree databases of both runs (``4_1_cts.odb``), timed at SS as the tree step times them (placement parasitics, clock
+wires at M5's resistance, no derates), show where that register's branch lost its time. These are the databases
+after the whole tree step, so the figures differ from the trim step's own (387 ps for this register in its first
+pass), and only the comparison between the runs is read from them. Arrivals in ps from the clock edge::
+
+    release-1.3                                                    release-1.2
+    102 u_clock_reset/u_adc_root/u_cell/Y                          102 u_clock_reset/u_adc_root/u_cell/Y
+    131 clkbuf_spine_clk_adc_root/Y (9 loads)                      130 clkbuf_spine_clk_adc_root/Y (8 loads)
+    156 clkbuf_branch_0_4/Y                                        153 clkbuf_branch_0_4/Y
+    211 clkbuf_spine_clk_adc_1_1/Y (BUFx24, 28.9 fF, 54.6 ps)      190 clkbuf_spine_clk_adc_1_3/Y (BUFx24, 33.9 fF, 37.0 ps)
+    235 clkbuf_branch_6_0/Y (branch driver)
+    267 clkbuf_spine_clk_adc_0_11_half/Y                           227 clkbuf_spine_clk_adc_0_13_half/Y
+    292 clkbuf_stage_14/Y                                          254 clkbuf_stage_16/Y
+                                                                   277 trimbuf6538/Y
+    338 u_capture_buffer/u_bank3/write_data_q[45]/CLK             320 u_capture_buffer/u_bank3/write_data_q[45]/CLK
+
+In release-1.3 the rebuilt upper tree reaches that corner of the capture banks through one more level, a branch
+driver that the tree step added below a spine buffer (16 branch drivers on 11 nets, against 15 on 10), and the spine
+buffer above it takes 54.6 ps into its loads against 37.0 ps. That branch then needs no trim and sets the target for
+every other. The fix belongs in the spine and branch-driver step (``flow/tree_spine.tcl``), or in a trim target that
+leaves one such branch late instead of raising the rest; neither was tried. A new layout from the tree step takes
+about three hours here and would not have ended within the session, so none was started. The miss stands in
+``signoff/pending``.
 
 Own checks
 ----------
