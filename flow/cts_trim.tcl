@@ -120,7 +120,12 @@ proc trim_insert {net applied rounding} {
 
 # TARGETS AND TRIMS
 # The first pass rounds down, so that no chain passes its target. The second adds what is still missing once
-# the first chains' parasitics are in.
+# the first chains' parasitics are in, rounded to the nearest step, so a chain can land half a step past the
+# target, and the spread of a branch's own sinks carries its latest ones further. Each target therefore lies
+# trim_aim, half a step, below its clock's latest register: in run release-1.3, with the target on the latest
+# register, the trimmed branches ended 9 ps past it at the tree step (396 ps against 387) and set the routed
+# insertion (runs/cts-insertion.rst). The latest untrimmed branches stay where they are.
+set ::trim_aim [expr { $::trim_step / 2.0 }]
 set ports {clk_adc clk_host}
 foreach pass {1 2} {
   estimate_parasitics -placement
@@ -133,9 +138,9 @@ foreach pass {1 2} {
   }
   # clk_adc and clk_cfg registers exchange data, so both clocks take the later of their latest arrivals
   if { $pass == 1 } {
-    set ::trim_target(clk_adc) [expr { max($::trim_latest(clk_adc), $::trim_latest(clk_cfg)) }]
+    set ::trim_target(clk_adc) [expr { max($::trim_latest(clk_adc), $::trim_latest(clk_cfg)) - $::trim_aim }]
     set ::trim_target(clk_cfg) $::trim_target(clk_adc)
-    set ::trim_target(clk_host) $::trim_latest(clk_host)
+    set ::trim_target(clk_host) [expr { $::trim_latest(clk_host) - $::trim_aim }]
   }
   foreach port $ports {
     trim_need [[$block findBTerm $port] getNet]

@@ -9,8 +9,10 @@
 #   centre of each group, until one root buffer beside the root cell drives the rest; the divider gate stays on
 #   the root mux output, and the clk_cfg tree below the divider's buffer is rebuilt the same way;
 # - each clock gate becomes an ICGx5 and each stage buffer a BUFx16f, and the first buffer of the builder's tree
-#   below it goes where it drove at most spine_drive_loads cells;
-# - every load farther than spine_reach um from the driver of an upper net gets a branch driver of its own;
+#   below it goes where it drove at most spine_drive_loads cells, and below a stage buffer a builder buffer that
+#   drives two buffers or fewer goes where the stage buffer then drives at most spine_fanout loads;
+# - every load farther than spine_reach um from the root buffer or the divider's buffer gets a branch driver of
+#   its own;
 # - the clk_adc trunk gets a BUFx16f at the pin, and its buffers and the root mux their SLVT twins.
 set ::spine_cell BUFx16f_ASAP7_75t_L
 set ::spine_root_cell BUFx24_ASAP7_75t_L
@@ -327,6 +329,61 @@ puts "cts: $spine_gates clock gates to $::spine_gate_cell, the first buffer belo
   $spine_stages stage buffers to $::spine_stage_cell with the buffer below them out;\
   $spine_large_gates gates to $::spine_large_gate_cell"
 
+# STAGE SUBTREES
+# Below a stage buffer the builder's tree can keep a level of buffers that each drive two leaf buffers: one cell
+# delay (23 ps at SS) that the gated branches do not have. In run release-1.3 the latest untrimmed clk_adc
+# registers, the capture bank 3 write registers, sat behind such a level below clkbuf_stage_14, and the trims
+# raise every branch to the latest register (runs/cts-insertion.rst). Such a buffer comes out where the stage
+# buffer then drives at most spine_fanout loads, and its loads hang on the stage buffer's net.
+set stage_collapsed 0
+foreach inst [$block getInsts] {
+  if { ![string match clkbuf_stage_* [$inst getName]] } {
+    continue
+  }
+  set net [[$inst findITerm Y] getNet]
+  if { $net == "NULL" } {
+    continue
+  }
+  set count [spine_load_count $net]
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    set buffer [$iterm getInst]
+    set name [$buffer getName]
+    if { ![string match clkbuf_* $name] || [string match clkbuf_macro* $name] \
+           || ![string match BUF* [[$buffer getMaster] getName]] } {
+      continue
+    }
+    set below [[$buffer findITerm Y] getNet]
+    if { $below == "NULL" } {
+      continue
+    }
+    set moved {}
+    foreach load [$below getITerms] {
+      if { [$load isInputSignal] } {
+        lappend moved $load
+      }
+    }
+    if { [llength $moved] > 2 || $count - 1 + [llength $moved] > $::spine_fanout } {
+      continue
+    }
+    foreach load $moved {
+      $load disconnect
+    }
+    $iterm disconnect
+    [$buffer findITerm Y] disconnect
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $below
+    foreach load $moved {
+      $load connect $net
+    }
+    set count [expr { $count - 1 + [llength $moved] }]
+    incr stage_collapsed
+  }
+}
+puts "cts: $stage_collapsed buffers below stage buffers out, their loads on the stage buffer"
+
 set spine_root_net [[$root_mux findITerm Y] getNet]
 spine_rebuild $spine_root_net [list $divider_gate] $::spine_root_cell clk_adc
 set spine_divider_buffer NULL
@@ -344,9 +401,13 @@ spine_rebuild [[$spine_divider_buffer findITerm Y] getNet] {} "" clk_cfg
 # A net of the rebuilt tree that fans out over the die shares its first wires between branches, and their
 # resistance carries the load of every branch behind them: in trial spine-c the root buffer's output
 # reached the level-1 buffers 57 to 88 ps after it on placement parasitics. Each load farther than spine_reach um
-# from its net's driver gets a driver of its own beside that driver, so each long wire carries only its own load.
+# from the root buffer or the divider's buffer gets a driver of its own beside that driver, so each long wire
+# carries only its own load. The lower upper-tree nets get none (spine_reach_lower): there a driver costs about
+# 26 ps at SS for a wire of 40 to 60 um, and in run release-1.3 the latest untrimmed clk_adc registers sat behind
+# two branch drivers in series (runs/cts-insertion.rst).
 set ::spine_reach 50.0
-proc spine_isolate {net tag} {
+set ::spine_reach_lower inf
+proc spine_isolate {net tag reach} {
   set block [ord::get_db_block]
   set driver [[net_driver $net] getInst]
   lassign [$driver getLocation] dx dy
@@ -360,7 +421,7 @@ proc spine_isolate {net tag} {
     }
     lassign [sink_xy $iterm] x y
     set distance [expr { abs($x - [ord::dbu_to_microns $dx]) + abs($y - [ord::dbu_to_microns $dy]) }]
-    if { $distance > $::spine_reach } {
+    if { $distance > $reach } {
       lappend far $iterm
     }
   }
@@ -384,7 +445,11 @@ foreach inst [$block getInsts] {
 lappend spine_nets [[$spine_divider_buffer findITerm Y] getNet]
 set spine_index 0
 foreach net $spine_nets {
-  incr spine_branches [spine_isolate $net $spine_index]
+  set reach $::spine_reach_lower
+  if { [regexp {^clkbuf_(spine_.*_root|divider)} [[[net_driver $net] getInst] getName]] } {
+    set reach $::spine_reach
+  }
+  incr spine_branches [spine_isolate $net $spine_index $reach]
   incr spine_index
 }
 puts "cts: $spine_branches branch drivers on [llength $spine_nets] nets of the rebuilt trees"
