@@ -500,22 +500,26 @@ Clock trees, scan and cells
   registers' leaf, one beside that net's driver, so that the wire to the macro loads no net of the tree, and one beside the
   macro's clock pin. The branch trims aim the macro pins 25 ps ahead of the registers.
 - The tree builder's delay buffers are removed after it runs. The divider gate takes its clock from the root mux output, and
-  every branch is brought up to its clock's latest register arrival at SS by delay buffers, with clk_adc and clk_cfg sharing
-  one target. A trim's delay depends on its wires, so once the trims are in, the topmost trim of a chain comes out where
-  the latest register below it lands 5 ps or more past the target and the earliest would stay within 25 ps of it, for
-  up to three rounds on a fresh estimate.
+  every branch is brought up to its clock's target at SS by delay buffers, with clk_adc and clk_cfg sharing one target.
+  The target lies half a trim step (10 ps) below the clock's latest register arrival, since the second trim round rounds
+  each chain to the nearest step. A trim's delay depends on its wires, so once the trims are in, the topmost trim of a
+  chain comes out where the latest register below it lands 5 ps or more past the target and the earliest would stay
+  within 25 ps of it, for up to three rounds on a fresh estimate.
 - Before the tree builder runs, the registers of each clock gate are cut into groups of at most 136 within 60 µm (half
   perimeter); the first group keeps the gate and each further group gets a copy of it on the same clock, enable and test
   enable, at the group's centre. A copy is named after its gate with the suffix ``_copy_N``. Ungated clk_adc and clk_cfg registers are grouped the same way, each group behind a stage buffer. Every
   register is so one gate or one stage below the upper tree.
 - After the builder, its buffers between the root and the cells that drive registers come out, and the upper tree is
   rebuilt from those cells up: groups of at most 16 loads within 60 µm under one BUFx16f each, the span doubled at each
-  level above, one BUFx24 beside the root mux, and a BUFx16f branch driver beside the driver of an upper net for each
-  load more than about 50 µm from it; the clk_cfg tree below the divider's buffer is rebuilt the same way. The branch
-  drivers stay because one long net behind a single strong buffer misses the 60 ps clock slew at TT. Every clock gate is
-  an ICGx5 and every stage buffer a BUFx16f, and the builder's first buffer below a gate or stage goes where it drove at
-  most 12 cells, and with the SLVT tree below every gate and stage buffer, since a gate over its segment is then split
-  (below). In trial spine-h the latest clk_adc registers sat behind such a kept buffer. Larger gates load the lowest
+  level above, one BUFx24 beside the root mux, and a BUFx16f branch driver beside the root buffer and beside the divider's
+  buffer for each of their loads more than about 50 µm away; the clk_cfg tree below the divider's buffer is rebuilt the
+  same way. The branch drivers stay because one long net behind a single strong buffer misses the 60 ps clock slew at TT.
+  The lower upper-tree nets take none, since there a driver costs about 26 ps at SS for a wire of 40 to 60 µm. Every
+  clock gate is an ICGx5 and every stage buffer a BUFx16f, and the builder's first buffer below a gate or stage goes where
+  it drove at most 12 cells, and with the SLVT tree below every gate and stage buffer, since a gate over its segment is
+  then split (below). Below a stage buffer, a builder buffer that drives two buffers or fewer goes too where the stage
+  buffer then drives at most 16 loads, so that the registers behind it sit one leaf buffer below the stage buffer, as
+  gated registers sit below their gate. In trial spine-h the latest clk_adc registers sat behind such a kept buffer. Larger gates load the lowest
   upper level with a 5.7 fF clock pin and made clk_adc later at the tree step (421.6 against 406.8 ps at SS in trial spine-f). A BUFx16f stands beside the clk_adc pin. This structure is on
   from commit 6542d58 (runs/tree-spine.rst); ``TREE_GROUPS=0`` and ``TREE_SPINE=0`` build the earlier one.
 - A leaf net of at least eight registers that spread over more than 60 µm (half perimeter of their box) is cut in two
