@@ -454,7 +454,7 @@ floorplan script derives the core from the synthesized area and the keep-outs it
 As built, the die is 239.76 µm by 159.84 µm and the core runs from (1.458, 2.160) to (238.302, 157.680) µm. The outline
 was fixed at RTL freeze from 56% starting utilization of the frozen RTL, and the floorplan script keeps it. The script
 places the macros as below (lower left corners; ``MY`` is mirrored about the y axis, so its pins face east), as read
-from the floorplan database of run release-1.3.
+from the floorplan database of run release-1.4.
 
 .. list-table:: Macro placement (µm)
    :header-rows: 1
@@ -481,8 +481,8 @@ Planned size
 ~~~~~~~~~~~~
 
 The plan put the block at about 45,000 synthesized and 50,000 placed cells at 32 lanes. At 24 lanes, the smallest count
-the requirements accept, synthesis gives 96,965 cells and the final database holds 114,610 standard cells, taps, fill and
-decap apart (run release-1.3). The planned size is therefore about 97,000 synthesized cells. The correlator bank is about a
+the requirements accept, synthesis gives 96,965 cells and the final database holds 114,008 standard cells, taps, fill and
+decap apart (run release-1.4). The planned size is therefore about 97,000 synthesized cells. The correlator bank is about a
 third over its estimate, and the units after it are two to four times theirs: the burst demodulator needs its 16-entry burst table and
 a multiplier, the finger search five sorted lists, and the pulse units three complex accumulators a lag with the CORDIC,
 divider and square root (runs/synth-lanes.rst). The block is neither padded nor cut to reach the estimate, and the die
@@ -536,7 +536,7 @@ Clock trees, scan and cells
   to its root mux is held to its segment of the budget, not to a layer, and is routed at double spacing on M5 to M7
   with the rest of the tree.
 - Full scan: every flop becomes an SDFH scan flop through a database script. Eight chains are built per clock tree: chains 0 to 5
-  on clk_adc, 6 on clk_cfg and 7 on clk_host. No chain ends on a synchronizer's first stage. In run release-1.3 chains 0, 1, 3
+  on clk_adc, 6 on clk_cfg and 7 on clk_host. No chain ends on a synchronizer's first stage. In run release-1.4 chains 0, 1, 3
   and 4 hold 2,693 flops each, chains 2 and 5 hold 2,694, chain 6 holds 1,821 and chain 7 holds 259, 18,240 in all,
   with no lockup latch, since no chain changes tree. The integration notes give each chain's ports.
 - Clock gating uses ``clock_gate`` wrappers on every register group with an enable.
@@ -546,8 +546,8 @@ Clock trees, scan and cells
   clk_host root mux, which land that tree with the others in shift mode) and the leaf buffers. The trees then have one
   threshold voltage at every level in all three domains, and they track one another across corners and in shift mode,
   where scan_clk passes through all three. A twin has the footprint and pin loads of its LVT cell, so no wire changes.
-  Data cells are LVT first, with SLVT only where timing needs it. At most 35% of cells are SLVT. The SLVT share is 12.34% in
-  run release-1.3 (``make layout-checks``).
+  Data cells are LVT first, with SLVT only where timing needs it. At most 35% of cells are SLVT. The SLVT share is 12.22% in
+  run release-1.4 (``make layout-checks``).
 - The flow builds the SLVT tree by default (``TREE_SLVT=1``). ``TREE_SLVT=0`` keeps LVT below the clk_adc root cells.
 - Hold buffers and delay cells stay under 10% of the standard-cell area. Hold buffers are the cells that hold repair
   inserts, in every stage that runs it, and delay cells are the kit's HB cells. Standard-cell area leaves out the macros

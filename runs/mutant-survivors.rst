@@ -15,6 +15,9 @@ gave:
 The survivors are again 0 (``pulse_estimator.sv:465``), 1, 29, 30 and 97, at the lines of release 1.2, and no mutant
 of the draw falls in the new tracker lines.
 
+Release 1.4 changes no RTL. The sign-off command of run release-1.4, on commit 827e2f1, gave
+the same scores and survivors (26 of 30 and 19 of 20; survivors 0, 1, 29, 30 and 97).
+
 The estimator of release 1.2 takes three angles a symbol and forms the drift before the carrier, which moves its lines
 again. The check on commit 5d864e7, at a load of about 15 beside the 12-thread tree and hold steps of run release-1.2
 (``signoff run signoff/uwb_analyzer.toml -j 3 --only lock,design,bench,coverage,mutants``, mutants 759 s), gave:

@@ -380,6 +380,27 @@ and DRC need routing, which only the full runs have.
      - 114,610
      - 16,708
      - release-1.3.rst
+   * - cts-d
+     - release-1.3's placement through the tree step alone with the tree step of 2d6de1c (trials cts-a to cts-d)
+     - +0.8
+     - 0
+     - not repaired at this stage
+     - not routed
+     - not run
+     - not measured
+     - not measured
+     - cts-insertion.rst
+   * - release-1.4
+     - layout by make final on a clean clone of commit 2d6de1c from the tree step, on release-1.3's placement, then the
+       sign-off command, hand-off and own checks side by side on 827e2f1: SIGNOFF PASS, every own check passed
+     - +20.0
+     - 0
+     - met at every corner in both modes (worst +0.7 at FF in shift)
+     - 0
+     - 0 (router and deck)
+     - 114,008
+     - 16,620
+     - release-1.4.rst
 
 Cells and areas of synth-32, synth-24, synth-abc, place-fix and place-abc are synthesized figures from
 ``synth_stat.txt``, with the macros taken off the area. place-first gives the synthesized cells and the
@@ -411,4 +432,6 @@ release-1.1's figures are the sign-off command's, its cells and area those of ru
 release-1.2-first's setup and hold are those of its early hand-off folder's timing summary, since its sign-off command did
 not end (runs/release-1.2.rst). release-1.2's figures are the sign-off command's, its cells and area those of
 runs/hold-share-release-1.2.txt. release-1.3's figures are the sign-off command's, its cells and area those of
-runs/hold-share-release-1.3.txt.
+runs/hold-share-release-1.3.txt. cts-d's setup is the tree step's own
+report at SS on placement parasitics (the gate enables; other endpoints +8.7 ps). release-1.4's figures are the sign-off
+command's, its cells and area those of runs/hold-share-release-1.4.txt.
