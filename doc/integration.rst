@@ -5,33 +5,37 @@ Integration notes
 notes give the top-level owner what is needed to place, connect, time, power and test it. Ports, registers and the outcome of
 colliding requests are in the interface note, and the clocking plan is in the specification.
 
-The figures come from run release-1.3, the build of release 1.3 (``runs/release-1.3.rst``). Its layout is ``make -k
-final NUM_CORES=12 RUN=release-1.3`` on a clean clone of commit 5f56651 in an empty build folder, started at 02:54 UTC
-on 2026-12-25, and the GDS was written at 06:01:56. The sign-off command (``signoff run signoff/uwb_analyzer.toml -j 8
---record``), ``scripts/handoff.py --jobs 3`` and the own-check make targets then ran side by side in the same build
-folder on the same final results, not through one make command, on commit 7e55c74, whose RTL, constraints and flow
-equal 5f56651's. Against release 1.2 only the pulse tracker's RTL changed, which now moves toward the larger of
-``|E|`` and ``|L|`` where the three sums form no peak. Pin positions, chains, clock insertion, skew, arrivals, power
-and IR drop therefore all differ from release 1.2's. Every clock-tree cell is SLVT, the clock trees are rebuilt from
-the gates up (``runs/tree-spine.rst``), and slew is repaired at SS and FF on the global routes. Timing figures rest on
-SRAM views that have a typical corner only, derated by 10%, so they are estimates.
+The figures come from run release-1.4, the build of release 1.4 (``runs/release-1.4.rst``). Its layout is ``make -k
+final NUM_CORES=12 RUN=release-1.4`` on a clean clone of commit 2d6de1c, started at 08:46 UTC on 2026-12-25, and the
+GDS was written at 11:28:22. The build folder was seeded with run release-1.3's synthesis, floorplan and placement
+results, whose inputs are unchanged, so make started at the clock tree step. The sign-off command (``signoff run
+signoff/uwb_analyzer.toml -j 8 --record``), ``scripts/handoff.py --jobs 3`` and the own-check make targets then ran
+side by side in the same build folder on the same final results, not through one make command, on commit 827e2f1,
+whose RTL, constraints and flow equal 2d6de1c's. Release 1.4 changes only the clock tree step (``runs/cts-insertion.rst``),
+so the netlist differs from release 1.3's only in the clock trees and the hold buffers and repair that follow from
+them, and the pins have not moved. Clock insertion, skew, arrivals, power and IR drop differ. The clock trees follow
+the specification (Clock trees, scan and cells). Every tree cell is SLVT. The upper trees are rebuilt from the gates
+and stage buffers up, with branch drivers only on the nets of the root buffer and the divider's buffer, and a builder
+buffer that drives two buffers or fewer below a stage buffer is taken out where the stage buffer then drives at most
+16 loads. Every branch is trimmed by delay buffers to its clock's target at SS, half a trim step (10 ps) below the
+clock's latest register, with clk_adc and clk_cfg sharing one target. Slew is repaired at SS and FF on the global
+routes. Timing figures rest on SRAM views that have a typical corner only, derated by 10%, so they are estimates.
 
 The sign-off command gave ``SIGNOFF PASS uwb_analyzer: 28 passed; not applicable: frozen, antenna, rebuilt, levels,
-faults, record`` on release-1.3. The four-state run, the scan shift simulation and the floorplan check pass too. The
-clock segment report fails on one of its targets, since clk_adc's insertion delay at SS is 364.1 ps against 350 ps.
-The layout checks pass 24 of their 25 targets and fail the same insertion, and the hold-buffer share is 8.43%. Both
-first stopped at a buffer that their cell classes did not know and ran again on commit 7555f45, which mends the
-classes, on the same database. The run was not one ``make signoff``
-from a clean checkout, since the command, the hand-off and the own checks ran side by side outside make. These misses
-are listed at the end with every other known miss. The top level must not count on a figure that stands there.
+faults, record`` on release-1.4. The own checks pass as well: the four-state run, the scan shift simulation, the
+floorplan check, the clock segment report (18 of 18 targets), the layout checks (25 of 25 targets) and the hold-buffer
+share of 8.23%. The run was not one ``make signoff`` from a clean checkout, since its layout started from release-1.3's
+placement, and the command, the hand-off and the own checks ran side by side outside make. The clock tree segments
+over their budget and one macro's clock lead are listed at the end with every other known weakness. The top level must
+not count on a figure that stands there.
 
 Hand-off folder
 ---------------
 
 ``make handoff RUN=NAME`` writes ``build/handoff`` from the final results of a ``make signoff`` run. ``manifest.tsv`` lists
-every file with the run, the commit and its SHA-256. Release 1.3's folder was written by ``scripts/handoff.py`` with the
-same arguments but three sessions at a time. It holds 50 files besides the manifest, each of run release-1.3 and commit
-7e55c74.
+every file with the run, the commit and its SHA-256. Release 1.4's folder was written by ``scripts/handoff.py`` with the
+same arguments but three sessions at a time. It holds 50 files besides the manifest, each of run release-1.4 and commit
+827e2f1.
 
 .. list-table::
    :header-rows: 1
@@ -66,11 +70,11 @@ same arguments but three sessions at a time. It holds 50 files besides the manif
        skew between the clk_adc and clk_cfg registers that exchange data
    * - ``reports/MODE_CORNER/``
      - Worst paths (``setup.rpt``, ``hold.rpt``), totals (``summary.rpt``), and every failing endpoint with its slack
-       (``setup_failing.txt``, ``hold_failing.txt``, all empty in release-1.3)
+       (``setup_failing.txt``, ``hold_failing.txt``, all empty in release-1.4)
 
-On release-1.3's database the folder took 362 s with three sessions at a time, one thread each, while the sign-off
-command and the own checks ran beside it. Each timing view took 116 to 128 s, each corner and mode of the reports 100
-to 129 s, the abstract 11 s and the scan chains 6 s (``times.txt`` in the hand-off logs). Memory use was not
+On release-1.4's database the folder took 434 s with three sessions at a time, one thread each, while the sign-off
+command and the own checks ran beside it. Each timing view took 134 to 165 s, each corner and mode of the reports 110
+to 157 s, the abstract 11 s and the scan chains 9 s (``times.txt`` in the hand-off logs). Memory use was not
 measured.
 
 Outline and pins
@@ -81,9 +85,9 @@ and ``clk_adc`` are on the west edge, to face the digitizer, and the host interf
 
 The floorplan fixes each group's edge and layer, and the pin placer sets the positions along the edge from the
 placement, so positions follow the netlist and change from one release to the next. The table is read from the pin
-section of the DEF in release-1.3's hand-off folder, which holds all 262 signal pins and the 22 supply straps below.
+section of the DEF in release-1.4's hand-off folder, which holds all 262 signal pins and the 22 supply straps below.
 
-.. list-table:: Signal pins, release-1.3 (pin shapes 0.084 × 0.024 µm on M4, 0.024 × 0.084 µm on M5)
+.. list-table:: Signal pins, release-1.4 (pin shapes 0.084 × 0.024 µm on M4, 0.024 × 0.084 µm on M5)
    :header-rows: 1
    :widths: 34 10 8 48
 
@@ -127,7 +131,7 @@ The supply pins are vertical straps on M9, 1.6 µm wide and 155.5 µm long (y 2.
 Keep-outs
 ~~~~~~~~~
 
-- Signals route on M1 to M7 inside the block, and M8 and M9 carry its grid. Release-1.3's abstract obstructs every layer
+- Signals route on M1 to M7 inside the block, and M8 and M9 carry its grid. Release-1.4's abstract obstructs every layer
   from M1 to M9, and the four threshold-voltage layers, across the full width from y 0 to 158.585 µm, so the top level
   routes no signal over the block and reaches the pins at the edges. Note that the obstruction stops 1.255 µm short of
   the north edge, and the top level should treat that strip as blocked too.
@@ -167,7 +171,7 @@ Insertion delay is the propagated arrival at the register and macro clock pins f
 of those arrivals. The clk_adc to clk_cfg skew is taken between the registers that exchange data across the two clocks.
 The figures are nominal, with the constraints' 5% derates in brackets.
 
-.. list-table:: Insertion delay and skew in ps, release-1.3, functional mode
+.. list-table:: Insertion delay and skew in ps, release-1.4, functional mode
    :header-rows: 1
 
    * - Clock
@@ -179,49 +183,48 @@ The figures are nominal, with the constraints' 5% derates in brackets.
      - FF
      - Limit
    * - clk_adc
-     - 364.1 (382.3)
-     - 289.5 (303.9)
-     - 249.6 (262.0)
-     - 76.8 (109.4)
-     - 62.0 (87.9)
-     - 54.1 (76.3)
+     - 328.9 (345.3)
+     - 261.7 (274.8)
+     - 229.5 (240.9)
+     - 67.0 (96.5)
+     - 54.1 (77.6)
+     - 50.5 (70.9)
      - 350, 80
    * - clk_cfg
-     - 367.3 (385.7)
-     - 291.1 (305.6)
-     - 250.3 (262.8)
-     - 54.1 (88.1)
-     - 41.4 (68.4)
-     - 34.6 (57.9)
+     - 333.0 (349.6)
+     - 261.8 (274.9)
+     - 223.7 (234.9)
+     - 49.3 (80.1)
+     - 36.3 (60.6)
+     - 30.2 (51.1)
      - 420, 80
    * - clk_host
-     - 171.8 (180.4)
-     - 129.9 (136.4)
-     - 106.9 (112.2)
-     - 44.5 (59.5)
-     - 33.9 (45.2)
-     - 28.0 (37.3)
+     - 165.7 (174.0)
+     - 124.5 (130.7)
+     - 101.8 (106.9)
+     - 25.6 (40.9)
+     - 19.0 (30.5)
+     - 15.6 (25.0)
      - 350, 80
    * - clk_adc to clk_cfg
      -
      -
      -
-     - 39.7 (41.6)
-     - 30.4 (31.9)
-     - 24.7 (26.0)
+     - 49.5 (51.9)
+     - 38.5 (40.4)
+     - 32.1 (33.7)
      - 80
 
-The table is the timing summary of release-1.3's hand-off folder (``reports/summary.txt``). The clock segment report
-(``make clock-segments``, ``runs/clock-segments-release-1.3.txt``) gives the same insertion and skew on the same
-database (clk_adc 364.13 ps at SS). Every nominal figure meets its limit but clk_adc's insertion at SS, which is
-14.1 ps over its 350 ps (Known misses). The summary counts 16,192 clock pins on clk_adc, 1,821 on clk_cfg and 259 on
-clk_host, and takes the clk_adc to clk_cfg skew over the 4,268 register paths between the two. The paths from one
-clock's registers into the other clock's clock gate enables are clock gating checks, which the layout checks report
-apart and do not hold to the skew limit. In release-1.3 they read at most 75.06 ps at SS, 56.73 ps at TT and 46.87 ps at
-FF.
+The table is the timing summary of release-1.4's hand-off folder (``reports/summary.txt``). The clock segment report
+(``make clock-segments``, ``runs/clock-segments-release-1.4.txt``) gives the same insertion and skew on the same
+database (clk_adc 328.87 ps at SS). Every nominal figure meets its limit, and the layout checks pass all of their
+insertion and skew targets at SS, TT and FF. The summary counts 16,192 clock pins on clk_adc, 1,821 on clk_cfg and 259
+on clk_host, and takes the clk_adc to clk_cfg skew over the 4,268 register paths between the two. The 182 paths from one clock's registers into the other clock's clock gate enables are clock gating
+checks, which the layout checks report apart and do not hold to the skew limit. In release-1.4 they read at most
+66.11 ps at SS, 51.29 ps at TT and 43.65 ps at FF.
 
-Every insertion delay differs from release 1.2's, clk_adc's by 23.6 ps and clk_cfg's by 28.3 ps at SS, so a top-level
-clock balanced against older views must be balanced again.
+Every insertion delay has changed since the views of earlier releases, so a top-level clock balanced against those
+must be balanced again.
 
 The timing views give the insertion delay of each clock port as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs, so
 the top level can balance its clock to each instance against the view.
@@ -270,7 +273,7 @@ delay before the next edge there. The top level therefore sees the mean insertio
      - 5,000 / 0
      - as above
 
-.. list-table:: Mean clock arrival at the registers in ps (derated), release-1.3
+.. list-table:: Mean clock arrival at the registers in ps (derated), release-1.4
    :header-rows: 1
 
    * - Clock
@@ -278,25 +281,25 @@ delay before the next edge there. The top level therefore sees the mean insertio
      - TT
      - FF
    * - clk_adc
-     - 330.3
-     - 262.3
-     - 226.1
+     - 300.7
+     - 239.3
+     - 207.0
    * - clk_cfg
-     - 338.8
-     - 267.7
-     - 229.6
+     - 308.8
+     - 244.1
+     - 209.6
    * - clk_host
-     - 154.6
-     - 116.6
-     - 95.8
+     - 150.0
+     - 113.0
+     - 92.8
    * - scan_clk, shift mode
-     - 345.9
-     - 271.7
-     - 231.7
+     - 315.0
+     - 247.2
+     - 210.8
 
 The table is read from the hand-off's ``reports/summary.txt``, and the sign-off command's clocks check gives the same
-means. The port registers lie close to that mean. In release-1.3's sign-off run the widest gap at SS is 15.5 ps over the
-66 clk_adc port registers, 13.7 ps over the 194 clk_host port registers and 60.0 ps over the 275 port registers of shift
+means. The port registers lie close to that mean. In release-1.4's sign-off run the widest gap at SS is 7.8 ps over the
+66 clk_adc port registers, 12.3 ps over the 194 clk_host port registers and 68.2 ps over the 275 port registers of shift
 mode, against 40.1, 62.5 and 500 ps allowed by the sign-off command.
 
 Every input but ``m_axis_tready``, ``s_axil_bready`` and ``s_axil_rready`` goes straight into a register, and every output
@@ -343,7 +346,7 @@ an inverted output, so each flop inverts what it passes on. ``scan_out[i]`` is `
 in functional mode. Every scan port has a buffer of its own beside its pin, and on ``scan_out`` it follows the AND gate
 (``port_buffer_scan_out_*``).
 
-.. list-table:: Chains, release-1.3 (``netlist/uwb_analyzer_scan_chains.txt`` in the hand-off folder)
+.. list-table:: Chains, release-1.4 (``netlist/uwb_analyzer_scan_chains.txt`` in the hand-off folder)
    :header-rows: 1
 
    * - Chain
@@ -396,7 +399,7 @@ Shift sequence:
 
 #. Set ``scan_mode`` to 1. It stays 1 for the whole test. Every flop is then clocked from ``scan_clk`` through the root
    clock muxes, the divider is bypassed and the reset synchronizers are held inactive. The clk_host tree is shorter than
-   the others, so a chain of buffers on its root mux's ``scan_clk`` input (nine SLVT BUFx12 in release-1.3) delays it in
+   the others, so a chain of buffers on its root mux's ``scan_clk`` input (eight SLVT BUFx12 in release-1.4) delays it in
    shift mode only. The clk_host registers are then clocked at about the mean ``scan_clk`` arrival, from which the
    shift-mode port budgets count. The functional clk_host tree does not pass these buffers.
 #. Set ``scan_enable`` to 1 and give 2,694 ``scan_clk`` cycles at up to 100 MHz to fill the longest chain, with
@@ -440,17 +443,18 @@ and straps run on M5 to M9.
 
 The SRAMs have typical views only. Each view charges a fixed energy to every clock edge, and the sign-off command adds
 the requirements' estimate on top: 1.2 mW for each of the twelve 256x64 macros and 0.7 mW for each of the four 256x32
-macros. The sign-off run of release-1.3 gives 108.47 mW in the workload at TT. The sign-off command's power analysis
-counts 72.98 mW of it to the macros and 22.75 mW (21.0%) to the clock network. Of the macro figure, 17.2 mW is the
+macros. The sign-off run of release-1.4 gives 106.71 mW in the workload at TT. The sign-off command's power analysis
+counts 72.98 mW of it to the macros and 21.01 mW (19.7%) to the clock network. Of the macro figure, 17.2 mW is the
 estimate and 55.78 mW the views' own power, about 3.49 mW for each macro whatever its traffic (the power check's
-instance table), so the macro power counts both and is an estimate.
+instance table), so the macro power counts both and is an estimate. The activity comes from a simulation without cell
+delays, so glitch power is left out.
 
-The static drop inside the block, with each rail held ideal at its eleven M9 straps, is 1.93% (13.5 mV) on ``VDD`` and
-1.69% (11.8 mV) on ``VSS`` in release-1.3's sign-off run. The worst ``VDD`` point lies near the north edge, at the clock
-buffer ``clkbuf_macro_pin_6`` (x 84.564, y 157.41 µm), and the worst ``VSS`` point at the clock buffer
-``clkbuf_macro_pin_2`` (x 207.522, y 43.74 µm). Of the 3% allowed on each rail, 1.07% (``VDD``) and 1.31% (``VSS``) are left
-for the levels above: the chip grid to the straps, the bumps and the package. The drops add, so the top level must hold
-each instance's straps within that share at the block's full current.
+The static drop inside the block, with each rail held ideal at its eleven M9 straps, is 1.89% (13.3 mV) on ``VDD`` and
+1.97% (13.8 mV) on ``VSS`` in release-1.4's sign-off run. The worst ``VDD`` point lies near the north edge, at the clock
+buffer ``clkbuf_macro_pin_6`` (x 84.564, y 157.41 µm), and the worst ``VSS`` point at ``landbuf7904`` (x 207.684,
+y 35.64 µm), a buffer of the clk_host landing chain. Of the 3% allowed on each rail, 1.11% (``VDD``) and 1.03% (``VSS``)
+are left for the levels above: the chip grid to the straps, the bumps and the package. The drops add, so the top level
+must hold each instance's straps within that share at the block's full current.
 
 Four instances on one chip
 --------------------------
@@ -471,39 +475,35 @@ They must not share:
   instances on one clk_adc whose resets are released in the same cycle count alike, or one apart where a synchronizer's
   first stage resolves late, and a separate release puts an offset between them. A capture waiting for a trigger or a start
   time, and any operation waiting for its start time, ends only with ``rst_adc_n``, which also restarts the time stamp.
-- Supply margin. Each instance draws its own current through the chip grid, and its 1.93% on ``VDD`` is measured
-  with its straps ideal (release-1.3).
+- Supply margin. Each instance draws its own current through the chip grid, and its 1.89% on ``VDD`` and 1.97% on
+  ``VSS`` are measured with its straps ideal (release-1.4).
 
 Known misses
 ------------
 
-Every figure here is release-1.3's (``runs/release-1.3.rst``). The sign-off command passes all 28 of its checks that
+Every figure here is release-1.4's (``runs/release-1.4.rst``). The sign-off command passes all 28 of its checks that
 apply, among them the comparison of the final netlist with the RTL (every output, register and macro input proved equal)
-and the bench runs on both netlists (22 of 22). Setup is met in both modes at every corner (+8.1 ps at SS), and so is
-hold (+2.0 ps at FF in both modes). Every slew and capacitance item is met at every corner, with the worst slew
-0.298 ns at SS and 0.2571 ns at FF against 0.32 ns, and the 60 ps clock slew limit is met everywhere (45.9 ps at TT).
-Hold at TT is +13.36 ps in func and +10.54 ps in shift (``runs/hold-typical-release-1.3.txt``, equal to the sign-off
-command's TT sessions). The four-state run and the scan shift simulation pass, and the floorplan check passes with a
-starting utilization of 56.92% (13,919.3 µm² of cells, scan flops counted, over 24,453.6 µm² placeable).
+and the bench runs on both netlists (22 of 22). Setup is met in both modes at every corner (+20.0 ps at SS), and so is
+hold (+2.8 ps at FF in func, +0.7 ps at FF in shift). Every slew and capacitance item is met at every corner, with the
+worst slew 0.2939 ns at SS and 0.2498 ns at FF against 0.32 ns, and the clock slew at TT is at most 47.5 ps against
+60 ps. Hold at TT is +12.95 ps in func and +6.28 ps in shift (``runs/hold-typical-release-1.4.txt``, equal to
+the sign-off command's TT sessions). The four-state run and the scan shift simulation pass, and the floorplan check
+passes with a starting utilization of 56.92% (13,919.3 µm² of cells, scan flops counted, over 24,453.6 µm² placeable).
+The layout checks pass all 25 of their targets, with the clk_adc insertion at 328.87 ps at SS against 350 ps, the
+hold-buffer share at 8.23% (``runs/hold-share-release-1.4.txt``) and the SLVT share at 12.22%. The clock segment report
+meets all 18 of its targets.
 
-- clk_adc insertion delay: 364.1 ps at SS against the specification's 350 ps, the one missed target of 18 in the clock
-  segment report (``make clock-segments``, ``runs/clock-segments-release-1.3.txt``). At TT and FF it is 289.5 and
-  249.6 ps, and the clk_adc skew stays within 80 ps at every corner (76.8 ps at SS). The report names three rows of
-  the clk_adc tree at SS as its cause, listed below.
-- Clock tree segments: 11 of 63 rows over the specification's segment budget, in the same report. In the clk_adc tree
-  at SS, the pin to the root mux takes 97.4 ps against 92, root to the gates up to 218.3 ps against 155 and root to
-  the ungated registers up to 261.9 ps against 250, and the latest register lands at 364.1 ps against the budget's 342.
-  In the clk_cfg tree at SS, root to the gates takes up to 238.6 ps and root to the ungated registers up to 269.9 ps,
-  and the latest register lands at 367.3 ps, within its 420 ps limit but over the budget's 342. Root to the gates
-  also exceeds 155 ps at TT (174.0 ps on clk_adc, 186.1 ps on clk_cfg) and on clk_cfg at FF (157.7 ps).
+- Clock tree segments: 6 of 63 rows over the specification's segment budget (``make clock-segments``,
+  ``runs/clock-segments-release-1.4.txt``). In the clk_adc tree at SS, the pin to the root mux takes 96.6 ps against
+  92, root to the gates up to 185.0 ps against 155 and a gate to its registers up to 65.3 ps against 60. In the
+  clk_cfg tree, root to the gates takes up to 204.4 ps at SS and 160.2 ps at TT against 155. The insertion delay and
+  skew that these rows feed meet their limits at every corner, so the report passes, and the rows stand as misses of
+  the build against its budget.
 - Macro clock lead (design review R24), counted in the segment rows above: a macro's clock pin leads the mean arrival
-  at the registers that drive its inputs by up to 28.9 ps at SS (``u_cir_buffer/u_bank2``) against 25 ps, and by at
-  most 23.1 ps at TT and 20.2 ps at FF. Three of the 16 macros (``u_cir_buffer/u_bank1`` to ``u_bank3``) lead by more
-  than 25 ps at SS, and none at TT.
-- Hold-buffer share, SLVT share and the layout checks: ``make layout-checks`` and ``make hold-share`` first stopped at
-  a buffer named ``split``, which the timing repair on the global routes inserted to split a net's loads and which
-  their cell classes did not know. They ran again from a clean clone of commit 7555f45, which mends the classes, on the
-  same database: hold-buffer share 8.43% (``runs/hold-share-release-1.3.txt``), SLVT share 12.34%, and 24 of 25 layout
-  checks pass, the clk_adc insertion at SS failing.
-- Hold at FF: the worst path in both modes (+2.0 ps) runs from ``u_cir_buffer/u_bank3/write_data_q[3]`` into the
-  macro's ``wd_in[3]``, and the macro's timing view has a typical corner only, so this margin is an estimate.
+  at the registers that drive its inputs by up to 26.25 ps at SS (``u_cir_buffer/u_bank0``) against 25 ps. No other
+  macro leads by more than 25 ps at SS, and the lead is at most 21.71 ps at TT and 19.55 ps at FF.
+- Hold at FF: the margins are thin. In func the worst path (+2.8 ps) is a scan stitch from
+  ``u_capture_buffer/capture_read_data[61]`` to the SI pin of ``u_correlator_bank/g_group[0].data_q[5]``. In shift it
+  runs from the port ``rst_adc_n`` into the first stage of its synchronizer (+0.7 ps), timed with the shift-mode
+  minimum input delay of 0 from the mean scan_clk arrival, so in shift mode a change of ``rst_adc_n`` must reach the
+  port no earlier than that mean arrival after the scan_clk edge that launches it.
