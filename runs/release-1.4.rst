@@ -58,9 +58,10 @@ Stages
 
 The flavour-swap sessions (``flow/eco_vt.tcl``) read the constraints before the parasitics, so an input delay that
 counts from the mean clock arrival took that arrival from unannotated wires. In shift mode they read hold at -8.2 ps
-at FF and -1.4 ps at TT, on ``rst_adc_n`` into the adc reset synchronizer and on ``scan_in[0]``. Our timing sessions,
-which read the parasitics first as the sign-off command does, read the same paths at +0.7 ps at FF and +6.3 ps at TT,
-and the command agrees (below). In func mode the session's figures after the swap equal the hand-off's (setup +20.0 ps
+at FF and -1.4 ps at TT, on ``rst_adc_n`` into the adc reset synchronizer and on ``scan_in[0]``. Scratch sessions on the
+final database with ``open_timing_session`` of ``scripts/timing_session.tcl``, which reads the parasitics before the
+constraints as the sign-off command does, read shift-mode hold at worst +0.7 ps at FF (``rst_adc_n``, with
+``scan_in[0]`` at +5.8 ps) and +6.3 ps at TT, and the command agrees (below). In func mode the session's figures after the swap equal the hand-off's (setup +20.0 ps
 and hold +23.5 ps at SS). No hold path led to a swap here, but a swap decision on a port path can rest on the wrong
 figure. The session order is a weakness of the flow and is listed in the release notes. It was left as built, so that
 the run stays what make rebuilds.
